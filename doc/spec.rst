@@ -1,0 +1,248 @@
+Tayra-CDU specification
+=======================
+
+Tayra-CDU checks, once per 1 ms safety cycle, that a seven-axis arm stopping
+along its planned path stays clear of every person and fixture that sensor
+fusion reports. The motion planner sends a step of up to 16 poses. We turn each
+pose into eight body transforms, walk each enabled body's bounding-sphere tree,
+move the visited spheres into the world frame, and test each sphere against
+every capsule of the current frame. Each step ends with one 32-bit result that
+carries the stop and slow-down flags and the smallest clearance found.
+
+The block is one flat level, ``tayra_cdu``, in IHP SG13G2 at 133 MHz (7.5 ns),
+with 15 SRAM macros. Port and register details are in the interface
+specification (Tayra-CDU interface specification). This document gives the
+function, the exact arithmetic that the RTL and the reference model share, the
+unit boundaries, clocking, reset, test and the floorplan.
+
+Number formats
+--------------
+
+=====================  ==========================================  ==========
+Quantity               Format                                      Range
+=====================  ==========================================  ==========
+Joint angle            18-bit two's complement binary angle,       [-pi, pi)
+                       2^17 = pi
+Sine, cosine,          16-bit signed Q2.14                         [-2, 2)
+rotation term
+Translation term       16-bit signed mm with 3 fraction bits       [-4096, 4096) mm
+Position (sphere       13-bit signed integer mm                    [-4096, 4095]
+centre, capsule end)
+Segment vector         14-bit signed integer mm                    [-8192, 8191]
+Radius, margin         10-bit unsigned integer mm                  [0, 1023]
+Clearance              13-bit signed integer mm, saturated         [-4096, 4095]
+=====================  ==========================================  ==========
+
+Throughout, ``a >>> n`` is an arithmetic right shift (floor division by 2^n),
+``rnd14(x) = (x + 2^13) >>> 14``, ``sat16`` clamps to [-32768, 32767] and
+``sat13`` clamps to [-4096, 4095].
+
+Memory words
+------------
+
+Tree word (one sphere, 64 bits, address = node, node 0 is the root):
+
+=======  ===========================================
+Bits     Field
+=======  ===========================================
+12:0     centre x, body frame, signed mm
+25:13    centre y
+38:26    centre z
+48:39    radius, mm
+56:49    first child node
+59:57    child count minus one
+60       leaf
+63:61    zero
+=======  ===========================================
+
+Children of a node are stored contiguously from ``first child``, at most
+eight. The leaf bit makes the child fields unused.
+
+Transform row word (64 bits, macro X\ *r* holds row *r*, address =
+{step bank, pose[3:0], body[2:0]}): bits 15:0 R[r][0], 31:16 R[r][1],
+47:32 R[r][2] (Q2.14), 63:48 t[r] (mm, 3 fraction bits).
+
+Capsule record (128 bits, written by capsule ingress; C0 holds bits 31:0, C1
+63:32, C2 95:64 and C3 127:96; address = {frame bank, capsule[6:0]}):
+
+=======  ===========================================
+Bits     Field
+=======  ===========================================
+12:0     p0 x, signed mm
+25:13    p0 y
+38:26    p0 z
+52:39    d x = p1 x - p0 x, signed 14-bit mm
+66:53    d y
+80:67    d z
+90:81    radius, mm
+114:91   reciprocal mantissa m, 24 bits
+119:115  reciprocal exponent k, 5 bits
+120      degenerate (p0 = p1)
+127:121  zero
+=======  ===========================================
+
+Reciprocal: with L2 = dx^2 + dy^2 + dz^2 > 0, k = floor(log2(L2)) and
+L2n = L2 << (29 - k), so that L2n lies in [2^29, 2^30),
+m = floor((2^53 - 1) / L2n). Then m / 2^(24+k) approximates 1 / L2 with a
+relative error under 2^-23. For L2 = 0 the record has degenerate = 1 and
+m = k = 0.
+
+Sine and cosine (CORDIC)
+------------------------
+
+``cdu_cordic`` maps one 18-bit angle to Q2.14 cosine and sine, bit-exactly as
+follows.
+
+1. Fold: for angle >= 2^16, phi = angle - 2^17 and negate = 1; for
+   angle < -2^16, phi = angle + 2^17 and negate = 1; otherwise phi = angle and
+   negate = 0. phi lies in [-2^16, 2^16].
+2. Start: z = phi << 2 (20-bit signed, 2^19 = pi), x = 39797 (the CORDIC gain
+   0.6072529350 in Q2.16), y = 0. x and y are 20-bit signed Q3.16.
+3. For i = 0 to 15: with s = +1 when z >= 0, else -1,
+   x' = x - s (y >>> i), y' = y + s (x >>> i), z' = z - s ATAN[i], where
+   ATAN[i] = round(atan(2^-i) / pi * 2^19) (round half away from zero).
+4. cos = (x + 2) >>> 2, sin = (y + 2) >>> 2, both negated when negate = 1.
+
+Forward kinematics
+------------------
+
+Body 0 uses the base transform T0 from the link registers unchanged. For joint
+j = 1 to 7, with c and s the CORDIC outputs of angle j and L(j) the link
+transform of joint j (rotation LR in Q2.14, translation Lt in mm Q.3):
+
+1. A[r][0] = sat16(rnd14(R[r][0] c + R[r][1] s)),
+   A[r][1] = sat16(rnd14(R[r][1] c - R[r][0] s)), A[r][2] = R[r][2],
+   where R is the rotation of T(j-1). This is R times Rz(theta j).
+2. T(j).R[r][q] = sat16(rnd14(A[r][0] LR[0][q] + A[r][1] LR[1][q] +
+   A[r][2] LR[2][q])).
+3. T(j).t[r] = sat16(t[r] + rnd14(A[r][0] Lt[0] + A[r][1] Lt[1] +
+   A[r][2] Lt[2])), where t is the translation of T(j-1).
+
+Each sum is formed at full precision and rounded once. T(j) is the transform of
+body j. The link parameters are 8 blocks of 12 16-bit terms (block 0 is T0,
+block j is L(j)); term e = 4r + q of block b (q = 3 for the translation) sits at
+bits 192b + 16e + 15 : 192b + 16e of ``link_params``.
+
+Transform
+---------
+
+A sphere centre c = (cx, cy, cz) of body b at pose p moves to the world frame as
+w[r] = sat13((R[r][0] cx + R[r][1] cy + R[r][2] cz + (t[r] << 11) + 2^13) >>> 14)
+with R and t from the transform rows of (p, b).
+
+Pair test
+---------
+
+For a world sphere (w, rs) and a capsule record (p0, d, rc, m, k, degenerate):
+
+1. v = w - p0 (per axis, 14-bit signed), tn = v . d.
+2. If degenerate or tn <= 0: t16 = 0. Otherwise
+   t16 = min((tn * m) >> (8 + k), 65536). t16 is the clamped segment parameter
+   in units of 2^-16.
+3. o[a] = (t16 d[a] + 2^15) >>> 16, e[a] = v[a] - o[a], D2 = ex^2 + ey^2 + ez^2.
+4. S = rs + rc + ALLOW, where ALLOW is the arithmetic allowance below.
+   The pair is *near* when D2 <= (S + slow margin)^2 and *stop* when
+   D2 <= (S + stop margin)^2.
+5. The pair clearance is sat13(isqrt(D2) - S), with isqrt the integer square
+   root (floor).
+
+A lane holds one sphere for one revolution of the frame's n capsules and then
+gives the sphere's verdict: near (any pair near), stop (any pair stop), and the
+smallest pair clearance with its capsule index; on a tie the lower capsule index
+wins.
+
+Arithmetic allowance
+--------------------
+
+ALLOW is the worst-case distance error of the fixed-point FK, transform and
+pair test, rounded up to whole millimetres. It is added to both thresholds and
+subtracted from the clearance, so the flags are conservative and the reported
+clearance never exceeds the true geometric clearance. The derivation below fixes
+ALLOW = 12 mm.
+
+Traversal and reduction
+-----------------------
+
+A walk covers one (pose, body) pair of the step for each enabled body. Up to
+eight walks run at once, in eight walk slots, and any free slot takes the next
+pending (pose, body) pair in the order pose-major, body-minor, so several poses
+of one body can be walked together. Pose p becomes pending once forward
+kinematics has written its transforms.
+
+A walk starts by issuing the root (node 0). Whenever a group of siblings has
+been issued, the walk collects all their verdicts, then descends into each
+sibling that was near and is not a leaf, in sibling order, issuing that
+sibling's children as the next group. The stack holds at most eight levels
+(the root is level 0); a walk that would go deeper ends the step with the depth
+fault.
+
+A sphere's verdict decides its part in the result:
+
+- not near (it cleared every capsule): its clearance is offered to the
+  reduction, and its children are skipped;
+- near and a leaf: its clearance is offered, slow is raised, and stop is raised
+  if its verdict has stop;
+- near and internal: the walk descends, and nothing is offered.
+
+The reduction keeps the smallest offered (clearance, pose, body, capsule),
+comparing the four fields in that order, so the result does not depend on the
+order in which spheres finish. A step in which nothing is offered reports
+clearance 4095 with pose, body and capsule zero.
+
+Step flow
+---------
+
+A step's traversal starts when forward kinematics has begun it, the result
+register is free and the unit is enabled. At that moment the stop margin, slow
+margin, cycle budget and body enables are copied into the step, and the step
+takes the newest complete capsule frame. The step ends when all its walks are
+done and nothing is in flight, and the result is loaded. The result fields:
+
+=============  =============================================================
+Outcome        Result
+=============  =============================================================
+normal         stop, slow and clearance as above; fault = frame fault
+discarded      stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
+step
+no frame       stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
+since reset
+overrun        stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
+depth fault    stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
+=============  =============================================================
+
+A discarded step (no last flag by its 16th pose, or a first flag before its
+last) is kept in order as a step of its own and gives its own result. A capsule
+frame discarded since the previous step started sets the fault bit (the frame
+fault) of the next step to start. Stale is set when the step takes the same
+frame as the step before it, or when the frame taken completed more than the
+frame age limit (cycles) before the step started.
+
+Result word: bit 31 stop, 30 slow, 29 fault, 28 stale, 27:15 clearance,
+14:11 pose, 10:8 body, 7:1 capsule, 0 step parity (0 for the first step after
+reset, then alternating, counting every result).
+
+Unit boundaries
+---------------
+
+The top level ``tayra_cdu`` fixes each unit's ports. The internal buses are:
+
+Sphere (74 bits, transform unit to lanes): 12:0 wx, 25:13 wy, 38:26 wz,
+48:39 radius, 61:49 tag, 62 leaf, 70:63 first child, 73:71 child count minus one.
+
+Tag (13 bits): 12:10 walk slot, 9:7 sibling index in its group, 6:3 pose,
+2:0 body.
+
+Verdict (47 bits, lane to reduction and on to traversal): 12:0 clearance,
+19:13 capsule, 20 stop, 21 near, 34:22 tag, 35 leaf, 43:36 first child,
+46:44 child count minus one.
+
+SRAM wrappers register every input beside the macro and every DOUT bit behind
+it: a read requested in cycle t is on ``rdata`` in cycle t+3. The tree and
+transform stores add one register, so the traversal's issue in cycle t returns
+the tree word and the three transform rows in cycle t+4. A transform-store read
+has priority over a forward-kinematics write, which waits (``wr_ready`` low).
+
+BIST bus: ``bist_cmd`` is broadcast to every collar; each macro has its own
+``bist_en`` and ``bist_inj`` and returns ``bist_fail``. Macro numbers: tree banks
+T0 to T7 are 0 to 7, transform rows X0 to X2 are 8 to 10, capsule banks C0 to C3
+are 11 to 14.
