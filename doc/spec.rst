@@ -37,6 +37,48 @@ Throughout, ``a >>> n`` is an arithmetic right shift (floor division by 2^n),
 ``rnd14(x) = (x + 2^13) >>> 14``, ``sat16`` clamps to [-32768, 32767] and
 ``sat13`` clamps to [-4096, 4095].
 
+The widths follow from the workcell and the accuracy we need. One angle LSB is
+24 urad, which moves a point 3 m away by 0.07 mm. One Q2.14 LSB (u = 2^-14) is
+0.06 mm per metre of lever arm, and the range of [-2, 2) holds the two-term sums
+of step 1 of forward kinematics before they are rounded. Translations carry
+1/8 mm so that seven rounded joint translations stay under 1 mm together.
+Positions cover a cube of about 8 m at 1 mm, which is also the resolution of
+the capsules from sensor fusion.
+
+Port words
+----------
+
+Pose word (128 bits, ``pose_data``):
+
+=======  ===========================================
+Bits     Field
+=======  ===========================================
+17:0     angle of joint 1
+35:18    angle of joint 2, and so on to joint 7
+125:108  angle of joint 7
+126      last pose of the step
+127      first pose of the step
+=======  ===========================================
+
+Capsule word (128 bits, ``caps_data``):
+
+=======  ===========================================
+Bits     Field
+=======  ===========================================
+12:0     p0 x, signed mm
+25:13    p0 y
+38:26    p0 z
+51:39    p1 x, signed mm
+64:52    p1 y
+77:65    p1 z
+87:78    radius, mm
+125:88   zero
+126      last capsule of the frame
+127      first capsule of the frame
+=======  ===========================================
+
+A single-pose step, or a single-capsule frame, has both flags set.
+
 Memory words
 ------------
 
@@ -86,6 +128,24 @@ L2n = L2 << (29 - k), so that L2n lies in [2^29, 2^30),
 m = floor((2^53 - 1) / L2n). Then m / 2^(24+k) approximates 1 / L2 with a
 relative error under 2^-23. For L2 = 0 the record has degenerate = 1 and
 m = k = 0.
+
+The longest segment has L2 = 3 x 8191^2 = 201,277,443, which is below 2^28, so
+k never exceeds 27 and fits its 5 bits. m always lies in [2^23, 2^24 - 1] and
+never overestimates 1 / L2. In the pair test, v . d needs 29 signed bits and
+the product with m stays under 2^52.
+
+The reciprocal sets how well the lane finds the closest point. Because m rounds
+down and the product is floored, t16 is below the exact t x 2^16 by less than
+1.008 units, which is a parameter error under 1.54e-5 of the segment length.
+On a 2 m capsule the closest point therefore lies at most 0.031 mm along the
+axis from the exact one. Since the exact point is the nearest one, this can
+only raise the distance, and by no more than 0.031 mm. Rounding the closest
+point to whole millimetres (step 3 of the pair test) moves the distance by up
+to 0.87 mm either way, and that term dominates. For p0 = p1 the record is
+degenerate, t16 = 0 and e = v, so D2 is the exact squared distance from p0.
+For comparison, a 9-bit reciprocal would put the point up to 62 mm off on the
+same capsule. The reference model measures at most 0.73 mm of pair-test
+distance error over 20,000 random integer points and segments from 0 to 4 m.
 
 Sine and cosine (CORDIC)
 ------------------------
@@ -158,7 +218,79 @@ ALLOW is the worst-case distance error of the fixed-point FK, transform and
 pair test, rounded up to whole millimetres. It is added to both thresholds and
 subtracted from the clearance, so the flags are conservative and the reported
 clearance never exceeds the true geometric clearance. The derivation below fixes
-ALLOW = 12 mm.
+ALLOW = 11 mm.
+
+By true clearance we mean the one computed exactly from the angles, link terms,
+tree words and capsule words as they are loaded. How well the link terms match
+the real arm is a question for the configuration and is not part of ALLOW. The
+bound holds only under these configuration rules, which the software that loads
+links and trees must keep:
+
+=======================================  ===================================
+Quantity                                 Rule
+=======================================  ===================================
+Rotation terms of T0 and of every L(j)   a rotation matrix rounded to Q2.14
+Link translations, sum of abs(Lt(j))     at most 2,048 mm
+over joints 1 to 7
+Tree centre, distance from its body's    at most 1,024 mm
+origin
+Base translation, abs(t) of T0           at most 900 mm
+=======================================  ===================================
+
+The last rule keeps every transform translation and every world centre within
+4,000 mm of the origin on each axis, so sat16 and sat13 never act on them.
+
+We follow the error of each rotation row as a vector length, in units of
+u = 2^-14. Three sources add to it at every joint:
+
+=================================================  ==========
+Source                                             Bound
+=================================================  ==========
+CORDIC, length of the (cos, sin) error, checked    3.48 u
+over all 2^18 angles
+Rounding of A, six terms of half an LSB            1.22 u
+Rounding of T(j) rotation, nine terms of half      1.50 u
+an LSB
+=================================================  ==========
+
+Rz and L(j) are rotations to within 1.5 u, so an error carried in from T(j-1)
+passes on at the same size. The rotation error after joint j is then
+E(j) = 6.21 u x j, which gives E(7) = 43.5 u = 2.65e-3. The translation of
+T(j) takes the error of A, at most F(j) = E(j-1) + 4.70 u, times the length
+of Lt(j), plus 1/16 mm of rounding per axis. F(7) = 42.0 u = 2.56e-3 bounds
+every F(j). Adding up, in millimetres:
+
+==============================================  ==========================  ======
+Term                                            Bound                       mm
+==============================================  ==========================  ======
+Rotation error of body 7 on the tree centre     E(7) x 1,024                2.72
+Rotation error on the link translations         F(7) x 2,048                5.25
+Translation rounding, 7 joints                  7 x sqrt(3) / 16            0.76
+World centre rounded to whole mm                sqrt(3) / 2                 0.87
+Closest point rounded to whole mm               sqrt(3) / 2                 0.87
+Segment parameter on the longest segment        1.008 x 2^-16 x 14,187      0.22
+Total                                                                       10.69
+==============================================  ==========================  ======
+
+Rounded up, ALLOW = 11 mm. The integer square root rounds down and the
+thresholds are compared with D2 as exact integers, so neither adds error on the
+unsafe side.
+
+Take the centre at (169.5, 169.5, 500) mm, 239.71 mm from a capsule axis along
+z with both radii zero and a stop margin of 240 mm. The transform rounds it to
+(170, 170, 500) and D2 = 57,800. Without the allowance stop would be missed
+(57,800 > 240^2). With it the stop threshold is (240 + 11)^2 = 63,001, so stop
+is raised, and the clearance is reported as 240 - 11 = 229 mm, below the true
+239.71 mm.
+
+The bound is far above what the arithmetic does in practice, because it
+assumes that every rounding in the chain falls the same way. The reference
+model (``python3 model/tayra_model.py --selftest``) checks 20,000 random and
+rounding-boundary pairs against the exact clearance, with capsules placed
+within 3 mm of the stop and slow thresholds. Its largest distance error is
+1.40 mm, and a search over angles for the worst world centre finds 1.62 mm.
+With ALLOW = 0 the same check fails (426 of 3,000 pairs, and the example
+above).
 
 Traversal and reduction
 -----------------------

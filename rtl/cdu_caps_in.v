@@ -1,3 +1,8 @@
+// Capsule ingress: turns each capsule word into its 128-bit capsule record.
+// One word is in work at a time. We form d = p1 - p0, square and sum its axes
+// on one multiplier, normalize L2 by single-bit shifts and divide (2^53 - 1)
+// by it one quotient bit per cycle, so a capsule takes at most 61 cycles.
+// caps_ready is high only while no word is in work.
 module cdu_caps_in (
   input  wire         clk,
   input  wire         rst_n,
@@ -13,4 +18,195 @@ module cdu_caps_in (
   output wire         rec_last,
   output wire [127:0] rec_data
 );
+
+  localparam [2:0] ST_IDLE   = 3'd0;
+  localparam [2:0] ST_DIFF   = 3'd1;
+  localparam [2:0] ST_SQUARE = 3'd2;
+  localparam [2:0] ST_NORM   = 3'd3;
+  localparam [2:0] ST_SHIFT  = 3'd4;
+  localparam [2:0] ST_DIVIDE = 3'd5;
+  localparam [2:0] ST_OUT    = 3'd6;
+
+  reg  [2:0]  state;
+  reg  [4:0]  count;
+  reg         ready_q;
+  reg         valid_q;
+  reg         first_q;
+  reg         last_q;
+  reg  [38:0] p0;
+  reg  [9:0]  radius;
+  reg  [13:0] seg_x;
+  reg  [13:0] seg_y;
+  reg  [13:0] seg_z;
+  reg  [25:0] square;
+  reg  [27:0] length2;
+  reg  [29:0] divisor;
+  reg  [29:0] remainder;
+  reg  [23:0] quotient;
+  reg  [4:0]  exponent;
+  reg         degenerate;
+
+  wire take = caps_valid & ready_q;
+
+  // Square and accumulate, one axis per cycle
+  reg signed [13:0] axis;
+
+  always @(*) begin
+    case (count[1:0])
+      2'd0:    axis = seg_x;
+      2'd1:    axis = seg_y;
+      default: axis = seg_z;
+    endcase
+  end
+
+  wire signed [27:0] axis_square = axis * axis;
+
+  // Control and operands
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state   <= ST_IDLE;
+      count   <= 5'd0;
+      ready_q <= 1'b0;
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
+      p0      <= 39'd0;
+      radius  <= 10'd0;
+      seg_x   <= 14'd0;
+      seg_y   <= 14'd0;
+      seg_z   <= 14'd0;
+      square  <= 26'd0;
+      length2 <= 28'd0;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          ready_q <= 1'b1;
+          if (take) begin
+            ready_q <= 1'b0;
+            p0      <= caps_data[38:0];
+            seg_x   <= {caps_data[51], caps_data[51:39]};
+            seg_y   <= {caps_data[64], caps_data[64:52]};
+            seg_z   <= {caps_data[77], caps_data[77:65]};
+            radius  <= caps_data[87:78];
+            last_q  <= caps_data[126];
+            first_q <= caps_data[127];
+            state   <= ST_DIFF;
+          end
+        end
+
+        ST_DIFF: begin
+          seg_x   <= seg_x - {p0[12], p0[12:0]};
+          seg_y   <= seg_y - {p0[25], p0[25:13]};
+          seg_z   <= seg_z - {p0[38], p0[38:26]};
+          count   <= 5'd0;
+          length2 <= 28'd0;
+          state   <= ST_SQUARE;
+        end
+
+        ST_SQUARE: begin
+          square <= axis_square[25:0];
+          if (count != 5'd0) begin
+            length2 <= length2 + {2'b00, square};
+          end
+          count <= count + 5'd1;
+          if (count == 5'd3) begin
+            state <= ST_NORM;
+          end
+        end
+
+        ST_NORM: begin
+          state <= (length2 == 28'd0) ? ST_OUT : ST_SHIFT;
+          if (length2 == 28'd0) begin
+            valid_q <= 1'b1;
+          end
+        end
+
+        ST_SHIFT: begin
+          count <= 5'd23;
+          if (divisor[29]) begin
+            state <= ST_DIVIDE;
+          end
+        end
+
+        ST_DIVIDE: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            valid_q <= 1'b1;
+            state   <= ST_OUT;
+          end
+        end
+
+        ST_OUT: begin
+          if (rec_ready) begin
+            valid_q <= 1'b0;
+            ready_q <= 1'b1;
+            state   <= ST_IDLE;
+          end
+        end
+
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Reciprocal divider, clock-gated outside its own states
+  wire divider_on = (state == ST_NORM) | (state == ST_SHIFT) | (state == ST_DIVIDE);
+  wire divider_clk;
+
+  cdu_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (divider_on),
+    .test_enable (scan_en),
+    .gclk        (divider_clk)
+  );
+
+  // Every dividend bit below the first 29 is one, so each step shifts in a 1
+  wire [30:0] partial    = {remainder, 1'b1};
+  wire [30:0] difference = partial - {1'b0, divisor};
+  wire        subtract   = ~difference[30];
+
+  always @(posedge divider_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor    <= 30'd0;
+      remainder  <= 30'd0;
+      quotient   <= 24'd0;
+      exponent   <= 5'd0;
+      degenerate <= 1'b0;
+    end else begin
+      case (state)
+        ST_NORM: begin
+          divisor    <= {2'b00, length2};
+          remainder  <= 30'h1FFF_FFFF;
+          quotient   <= 24'd0;
+          exponent   <= (length2 == 28'd0) ? 5'd0 : 5'd29;
+          degenerate <= length2 == 28'd0;
+        end
+
+        ST_SHIFT: begin
+          if (!divisor[29]) begin
+            divisor  <= {divisor[28:0], 1'b0};
+            exponent <= exponent - 5'd1;
+          end
+        end
+
+        ST_DIVIDE: begin
+          remainder <= subtract ? difference[29:0] : partial[29:0];
+          quotient  <= {quotient[22:0], subtract};
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Outputs
+  assign caps_ready = ready_q;
+  assign rec_valid  = valid_q;
+  assign rec_first  = first_q;
+  assign rec_last   = last_q;
+  assign rec_data   = {7'd0, degenerate, exponent, quotient, radius, seg_z, seg_y, seg_x, p0};
+
 endmodule

@@ -1,3 +1,9 @@
+// Pair-test lane. A sphere is tested against n consecutive words of the
+// capsule stream, one pair per cycle, through a fixed pipeline that forms the
+// clamped closest point, the squared distance, both threshold compares and an
+// integer square root. The last stage folds the pairs of one sphere into its
+// verdict. A new sphere waits in a pending register and moves in as the
+// current sphere's last pair enters, so spheres follow back to back.
 module cdu_lane (
   input  wire         clk,
   input  wire         rst_n,
@@ -18,4 +24,625 @@ module cdu_lane (
   output wire         verdict_valid,
   output wire [46:0]  verdict
 );
+
+  localparam [11:0] ALLOW = 12'd12;
+
+  // Sphere hand-over
+  reg         pend_valid;
+  reg         cur_valid;
+  reg  [7:0]  cur_left;
+  reg         idle_q;
+  reg  [73:0] pend_sphere;
+  reg  [73:0] cur_sphere;
+
+  wire pair_in   = cur_valid & cap_valid;
+  wire pair_last = pair_in & (cur_left == 8'd1);
+  wire advance   = pend_valid & (~cur_valid | pair_last);
+
+  wire       pend_valid_next = load | (pend_valid & ~advance);
+  wire       cur_valid_next  = advance | (cur_valid & ~pair_last);
+  wire [7:0] cur_left_next   = advance ? cap_count :
+                               pair_in ? cur_left - 8'd1 : cur_left;
+
+  // The lane reports idle three pairs before the current sphere ends. The
+  // transform unit's load then lands in the pending register one cycle before
+  // the last pair, which is what back-to-back hand-over needs.
+  wire idle_next = ~pend_valid_next & (~cur_valid_next | (cur_left_next <= 8'd3));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      cur_valid  <= 1'b0;
+      cur_left   <= 8'd0;
+      idle_q     <= 1'b0;
+    end else begin
+      pend_valid <= pend_valid_next;
+      cur_valid  <= cur_valid_next;
+      cur_left   <= cur_left_next;
+      idle_q     <= idle_next;
+    end
+  end
+
+  assign idle = idle_q;
+
+  wire pend_clk;
+  wire cur_clk;
+
+  cdu_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (pend_clk)
+  );
+
+  cdu_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (cur_clk)
+  );
+
+  always @(posedge pend_clk or negedge rst_n) begin
+    if (!rst_n)
+      pend_sphere <= 74'd0;
+    else
+      pend_sphere <= sphere;
+  end
+
+  always @(posedge cur_clk or negedge rst_n) begin
+    if (!rst_n)
+      cur_sphere <= 74'd0;
+    else
+      cur_sphere <= pend_sphere;
+  end
+
+  // Pipeline clock
+  // Every pipeline register, the accumulator and the verdict register run on
+  // pipe_clk. The enable covers every valid bit, so a stopped stage holds only
+  // bubbles and the verdict pulse still falls after one cycle.
+  reg         s1_valid;
+  reg         s2_valid;
+  reg         s3_valid;
+  reg         s4_valid;
+  reg         s5_valid;
+  reg         s6_valid;
+  reg         s7_valid;
+  reg         s8_valid;
+  reg         s9_valid;
+  reg         s10_valid;
+  reg         s11_valid;
+  reg         s12_valid;
+  reg         s13_valid;
+  reg         verdict_valid_q;
+
+  wire pipe_enable = pair_in | s1_valid | s2_valid | s3_valid | s4_valid |
+                     s5_valid | s6_valid | s7_valid | s8_valid | s9_valid |
+                     s10_valid | s11_valid | s12_valid | s13_valid |
+                     verdict_valid_q;
+  wire pipe_clk;
+
+  cdu_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
+  // Pair fields
+  wire signed [12:0] wx = cur_sphere[12:0];
+  wire signed [12:0] wy = cur_sphere[25:13];
+  wire signed [12:0] wz = cur_sphere[38:26];
+  wire        [9:0]  rs = cur_sphere[48:39];
+
+  wire signed [12:0] p0x = cap_record[12:0];
+  wire signed [12:0] p0y = cap_record[25:13];
+  wire signed [12:0] p0z = cap_record[38:26];
+  wire        [9:0]  rc  = cap_record[90:81];
+
+  // Carried with each pair: last flag, capsule index and sphere fields
+  wire [32:0] pair_tag = {pair_last, cap_index, cur_sphere[73:49]};
+
+  // Offset from p0 and reach
+  wire signed [13:0] vx = {wx[12], wx} - {p0x[12], p0x};
+  wire signed [13:0] vy = {wy[12], wy} - {p0y[12], p0y};
+  wire signed [13:0] vz = {wz[12], wz} - {p0z[12], p0z};
+  wire        [11:0] reach = {2'b00, rs} + {2'b00, rc} + ALLOW;
+
+  // Pipeline registers
+  reg  signed [13:0] s1_vx, s1_vy, s1_vz;
+  reg  signed [13:0] s1_dx, s1_dy, s1_dz;
+  reg         [23:0] s1_m;
+  reg         [4:0]  s1_k;
+  reg                s1_deg;
+  reg         [11:0] s1_reach;
+  reg         [32:0] s1_tag;
+
+  reg  signed [26:0] s2_px, s2_py, s2_pz;
+  reg  signed [13:0] s2_vx, s2_vy, s2_vz;
+  reg  signed [13:0] s2_dx, s2_dy, s2_dz;
+  reg         [23:0] s2_m;
+  reg         [4:0]  s2_k;
+  reg                s2_deg;
+  reg         [11:0] s2_reach;
+  reg         [32:0] s2_tag;
+
+  reg         [27:0] s3_tn;
+  reg  signed [13:0] s3_vx, s3_vy, s3_vz;
+  reg  signed [13:0] s3_dx, s3_dy, s3_dz;
+  reg         [23:0] s3_m;
+  reg         [4:0]  s3_k;
+  reg         [11:0] s3_reach;
+  reg         [32:0] s3_tag;
+
+  reg         [39:0] s4_low;
+  reg         [39:0] s4_high;
+  reg  signed [13:0] s4_vx, s4_vy, s4_vz;
+  reg  signed [13:0] s4_dx, s4_dy, s4_dz;
+  reg         [4:0]  s4_k;
+  reg         [11:0] s4_reach;
+  reg         [32:0] s4_tag;
+
+  reg         [16:0] s5_t16;
+  reg  signed [13:0] s5_vx, s5_vy, s5_vz;
+  reg  signed [13:0] s5_dx, s5_dy, s5_dz;
+  reg         [11:0] s5_reach;
+  reg         [32:0] s5_tag;
+
+  reg  signed [30:0] s6_ox, s6_oy, s6_oz;
+  reg  signed [13:0] s6_vx, s6_vy, s6_vz;
+  reg         [11:0] s6_reach;
+  reg         [32:0] s6_tag;
+
+  reg  signed [15:0] s7_ex, s7_ey, s7_ez;
+  reg         [11:0] s7_reach;
+  reg         [32:0] s7_tag;
+
+  reg         [27:0] s8_sx, s8_sy, s8_sz;
+  reg         [25:0] s8_slow_limit;
+  reg         [25:0] s8_stop_limit;
+  reg         [11:0] s8_reach;
+  reg         [32:0] s8_tag;
+
+  reg         [29:0] s9_d2;
+  reg                s9_near;
+  reg                s9_stop;
+  reg         [11:0] s9_reach;
+  reg         [32:0] s9_tag;
+
+  reg         [29:0] s10_d2;
+  reg         [16:0] s10_rem;
+  reg         [14:0] s10_root;
+  reg                s10_near;
+  reg                s10_stop;
+  reg         [11:0] s10_reach;
+  reg         [32:0] s10_tag;
+
+  reg         [29:0] s11_d2;
+  reg         [16:0] s11_rem;
+  reg         [14:0] s11_root;
+  reg                s11_near;
+  reg                s11_stop;
+  reg         [11:0] s11_reach;
+  reg         [32:0] s11_tag;
+
+  reg         [29:0] s12_d2;
+  reg         [16:0] s12_rem;
+  reg         [14:0] s12_root;
+  reg                s12_near;
+  reg                s12_stop;
+  reg         [11:0] s12_reach;
+  reg         [32:0] s12_tag;
+
+  reg         [14:0] s13_root;
+  reg                s13_near;
+  reg                s13_stop;
+  reg         [11:0] s13_reach;
+  reg         [32:0] s13_tag;
+
+  reg                acc_open;
+  reg  signed [12:0] acc_clear;
+  reg         [6:0]  acc_index;
+  reg                acc_near;
+  reg                acc_stop;
+  reg         [46:0] verdict_q;
+
+  // Dot product
+  wire signed [26:0] px = s1_vx * s1_dx;
+  wire signed [26:0] py = s1_vy * s1_dy;
+  wire signed [26:0] pz = s1_vz * s1_dz;
+
+  // Clamp below at zero
+  wire signed [28:0] tn = {{2{s2_px[26]}}, s2_px} + {{2{s2_py[26]}}, s2_py} +
+                          {{2{s2_pz[26]}}, s2_pz};
+  wire               tn_positive = ~s2_deg & ~tn[28] & (tn != 29'd0);
+
+  // Scaled by the reciprocal, in two halves
+  wire [39:0] part_low  = s3_tn * s3_m[11:0];
+  wire [39:0] part_high = s3_tn * s3_m[23:12];
+
+  // Segment parameter, clamped at 2^16
+  wire [51:0] scaled = {12'd0, s4_low} + {s4_high, 12'd0};
+  wire [5:0]  shift  = {1'b0, s4_k} + 6'd8;
+  wire [51:0] t_full = scaled >> shift;
+  wire [16:0] t16    = (t_full > 52'd65536) ? 17'd65536 : t_full[16:0];
+
+  // Closest point offset
+  wire signed [17:0] t16_signed = {1'b0, s5_t16};
+  wire signed [31:0] ox = t16_signed * s5_dx;
+  wire signed [31:0] oy = t16_signed * s5_dy;
+  wire signed [31:0] oz = t16_signed * s5_dz;
+
+  // Error vector
+  wire signed [30:0] ox_round = s6_ox + 31'sd32768;
+  wire signed [30:0] oy_round = s6_oy + 31'sd32768;
+  wire signed [30:0] oz_round = s6_oz + 31'sd32768;
+  wire signed [15:0] ex = {{2{s6_vx[13]}}, s6_vx} - {ox_round[30], ox_round[30:16]};
+  wire signed [15:0] ey = {{2{s6_vy[13]}}, s6_vy} - {oy_round[30], oy_round[30:16]};
+  wire signed [15:0] ez = {{2{s6_vz[13]}}, s6_vz} - {oz_round[30], oz_round[30:16]};
+
+  // Squares and threshold squares
+  wire signed [31:0] sx = s7_ex * s7_ex;
+  wire signed [31:0] sy = s7_ey * s7_ey;
+  wire signed [31:0] sz = s7_ez * s7_ez;
+  wire        [12:0] slow_reach = {1'b0, s7_reach} + {3'b000, slow_margin};
+  wire        [12:0] stop_reach = {1'b0, s7_reach} + {3'b000, stop_margin};
+  wire        [25:0] slow_limit = slow_reach * slow_reach;
+  wire        [25:0] stop_limit = stop_reach * stop_reach;
+
+  // Squared distance and compares
+  wire [29:0] d2 = {2'b00, s8_sx} + {2'b00, s8_sy} + {2'b00, s8_sz};
+
+  // Integer square root
+  // One root bit per step, four steps per stage. The partial remainder never
+  // exceeds twice the partial root, so step s works on s+3 bits only.
+  wire [16:0] root_rem  [0:15];
+  wire [14:0] root_bits [0:15];
+
+  assign root_rem[0]  = 17'd0;
+  assign root_bits[0] = 15'd0;
+
+  genvar s;
+  generate
+    for (s = 0; s < 15; s = s + 1) begin : g_root
+      wire [16:0] rem_in  = (s == 4)  ? s10_rem :
+                            (s == 8)  ? s11_rem :
+                            (s == 12) ? s12_rem : root_rem[s];
+      wire [14:0] bits_in = (s == 4)  ? s10_root :
+                            (s == 8)  ? s11_root :
+                            (s == 12) ? s12_root : root_bits[s];
+      wire [29:0] source  = (s < 4)  ? s9_d2 :
+                            (s < 8)  ? s10_d2 :
+                            (s < 12) ? s11_d2 : s12_d2;
+      wire [18:0] partial = {rem_in, source[2 * (14 - s) + 1], source[2 * (14 - s)]};
+      wire [16:0] trial   = {bits_in, 2'b01};
+      wire        fits    = partial[s + 2:0] >= trial[s + 2:0];
+      wire [16:0] reduced = partial[s + 2:0] - trial[s + 2:0];
+      wire [16:0] kept    = fits ? reduced : partial[16:0];
+
+      assign root_rem[s + 1]  = kept[s + 1:0];
+      assign root_bits[s + 1] = {bits_in[13:0], fits};
+    end
+  endgenerate
+
+  // Clearance
+  // The reach is below 4096, so only the upper saturation can apply.
+  wire signed [15:0] clear_diff = {1'b0, s13_root} - {4'b0000, s13_reach};
+  wire signed [12:0] clear = (clear_diff > 16'sd4095) ? 13'sd4095 : clear_diff[12:0];
+
+  // Per-sphere minimum, lower capsule index on a tie
+  wire [6:0] pair_index = s13_tag[31:25];
+  wire       take_pair  = ~acc_open | (clear < acc_clear) |
+                          ((clear == acc_clear) & (pair_index < acc_index));
+
+  wire signed [12:0] best_clear = take_pair ? clear : acc_clear;
+  wire        [6:0]  best_index = take_pair ? pair_index : acc_index;
+  wire               best_near  = s13_near | (acc_open & acc_near);
+  wire               best_stop  = s13_stop | (acc_open & acc_stop);
+
+  always @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_vx <= 14'sd0;
+      s1_vy <= 14'sd0;
+      s1_vz <= 14'sd0;
+      s1_dx <= 14'sd0;
+      s1_dy <= 14'sd0;
+      s1_dz <= 14'sd0;
+      s1_m <= 24'd0;
+      s1_k <= 5'd0;
+      s1_deg <= 1'b0;
+      s1_reach <= 12'd0;
+      s1_tag <= 33'd0;
+
+      s2_valid <= 1'b0;
+      s2_px <= 27'sd0;
+      s2_py <= 27'sd0;
+      s2_pz <= 27'sd0;
+      s2_vx <= 14'sd0;
+      s2_vy <= 14'sd0;
+      s2_vz <= 14'sd0;
+      s2_dx <= 14'sd0;
+      s2_dy <= 14'sd0;
+      s2_dz <= 14'sd0;
+      s2_m <= 24'd0;
+      s2_k <= 5'd0;
+      s2_deg <= 1'b0;
+      s2_reach <= 12'd0;
+      s2_tag <= 33'd0;
+
+      s3_valid <= 1'b0;
+      s3_tn <= 28'd0;
+      s3_vx <= 14'sd0;
+      s3_vy <= 14'sd0;
+      s3_vz <= 14'sd0;
+      s3_dx <= 14'sd0;
+      s3_dy <= 14'sd0;
+      s3_dz <= 14'sd0;
+      s3_m <= 24'd0;
+      s3_k <= 5'd0;
+      s3_reach <= 12'd0;
+      s3_tag <= 33'd0;
+
+      s4_valid <= 1'b0;
+      s4_low <= 40'd0;
+      s4_high <= 40'd0;
+      s4_vx <= 14'sd0;
+      s4_vy <= 14'sd0;
+      s4_vz <= 14'sd0;
+      s4_dx <= 14'sd0;
+      s4_dy <= 14'sd0;
+      s4_dz <= 14'sd0;
+      s4_k <= 5'd0;
+      s4_reach <= 12'd0;
+      s4_tag <= 33'd0;
+
+      s5_valid <= 1'b0;
+      s5_t16 <= 17'd0;
+      s5_vx <= 14'sd0;
+      s5_vy <= 14'sd0;
+      s5_vz <= 14'sd0;
+      s5_dx <= 14'sd0;
+      s5_dy <= 14'sd0;
+      s5_dz <= 14'sd0;
+      s5_reach <= 12'd0;
+      s5_tag <= 33'd0;
+
+      s6_valid <= 1'b0;
+      s6_ox <= 31'sd0;
+      s6_oy <= 31'sd0;
+      s6_oz <= 31'sd0;
+      s6_vx <= 14'sd0;
+      s6_vy <= 14'sd0;
+      s6_vz <= 14'sd0;
+      s6_reach <= 12'd0;
+      s6_tag <= 33'd0;
+
+      s7_valid <= 1'b0;
+      s7_ex <= 16'sd0;
+      s7_ey <= 16'sd0;
+      s7_ez <= 16'sd0;
+      s7_reach <= 12'd0;
+      s7_tag <= 33'd0;
+
+      s8_valid <= 1'b0;
+      s8_sx <= 28'd0;
+      s8_sy <= 28'd0;
+      s8_sz <= 28'd0;
+      s8_slow_limit <= 26'd0;
+      s8_stop_limit <= 26'd0;
+      s8_reach <= 12'd0;
+      s8_tag <= 33'd0;
+
+      s9_valid <= 1'b0;
+      s9_d2 <= 30'd0;
+      s9_near <= 1'b0;
+      s9_stop <= 1'b0;
+      s9_reach <= 12'd0;
+      s9_tag <= 33'd0;
+
+      s10_valid <= 1'b0;
+      s10_d2 <= 30'd0;
+      s10_rem <= 17'd0;
+      s10_root <= 15'd0;
+      s10_near <= 1'b0;
+      s10_stop <= 1'b0;
+      s10_reach <= 12'd0;
+      s10_tag <= 33'd0;
+
+      s11_valid <= 1'b0;
+      s11_d2 <= 30'd0;
+      s11_rem <= 17'd0;
+      s11_root <= 15'd0;
+      s11_near <= 1'b0;
+      s11_stop <= 1'b0;
+      s11_reach <= 12'd0;
+      s11_tag <= 33'd0;
+
+      s12_valid <= 1'b0;
+      s12_d2 <= 30'd0;
+      s12_rem <= 17'd0;
+      s12_root <= 15'd0;
+      s12_near <= 1'b0;
+      s12_stop <= 1'b0;
+      s12_reach <= 12'd0;
+      s12_tag <= 33'd0;
+
+      s13_valid <= 1'b0;
+      s13_root <= 15'd0;
+      s13_near <= 1'b0;
+      s13_stop <= 1'b0;
+      s13_reach <= 12'd0;
+      s13_tag <= 33'd0;
+
+      acc_open <= 1'b0;
+      acc_clear <= 13'sd0;
+      acc_index <= 7'd0;
+      acc_near <= 1'b0;
+      acc_stop <= 1'b0;
+      verdict_valid_q <= 1'b0;
+      verdict_q <= 47'd0;
+    end else begin
+      // Offset and reach
+      s1_valid <= pair_in;
+      s1_vx <= vx;
+      s1_vy <= vy;
+      s1_vz <= vz;
+      s1_dx <= cap_record[52:39];
+      s1_dy <= cap_record[66:53];
+      s1_dz <= cap_record[80:67];
+      s1_m <= cap_record[114:91];
+      s1_k <= cap_record[119:115];
+      s1_deg <= cap_record[120];
+      s1_reach <= reach;
+      s1_tag <= pair_tag;
+
+      // Dot product terms
+      s2_valid <= s1_valid;
+      s2_px <= px;
+      s2_py <= py;
+      s2_pz <= pz;
+      s2_vx <= s1_vx;
+      s2_vy <= s1_vy;
+      s2_vz <= s1_vz;
+      s2_dx <= s1_dx;
+      s2_dy <= s1_dy;
+      s2_dz <= s1_dz;
+      s2_m <= s1_m;
+      s2_k <= s1_k;
+      s2_deg <= s1_deg;
+      s2_reach <= s1_reach;
+      s2_tag <= s1_tag;
+
+      // Projection
+      s3_valid <= s2_valid;
+      s3_tn <= tn_positive ? tn[27:0] : 28'd0;
+      s3_vx <= s2_vx;
+      s3_vy <= s2_vy;
+      s3_vz <= s2_vz;
+      s3_dx <= s2_dx;
+      s3_dy <= s2_dy;
+      s3_dz <= s2_dz;
+      s3_m <= s2_m;
+      s3_k <= s2_k;
+      s3_reach <= s2_reach;
+      s3_tag <= s2_tag;
+
+      // Reciprocal partial products
+      s4_valid <= s3_valid;
+      s4_low <= part_low;
+      s4_high <= part_high;
+      s4_vx <= s3_vx;
+      s4_vy <= s3_vy;
+      s4_vz <= s3_vz;
+      s4_dx <= s3_dx;
+      s4_dy <= s3_dy;
+      s4_dz <= s3_dz;
+      s4_k <= s3_k;
+      s4_reach <= s3_reach;
+      s4_tag <= s3_tag;
+
+      // Segment parameter
+      s5_valid <= s4_valid;
+      s5_t16 <= t16;
+      s5_vx <= s4_vx;
+      s5_vy <= s4_vy;
+      s5_vz <= s4_vz;
+      s5_dx <= s4_dx;
+      s5_dy <= s4_dy;
+      s5_dz <= s4_dz;
+      s5_reach <= s4_reach;
+      s5_tag <= s4_tag;
+
+      // Closest point
+      s6_valid <= s5_valid;
+      s6_ox <= ox[30:0];
+      s6_oy <= oy[30:0];
+      s6_oz <= oz[30:0];
+      s6_vx <= s5_vx;
+      s6_vy <= s5_vy;
+      s6_vz <= s5_vz;
+      s6_reach <= s5_reach;
+      s6_tag <= s5_tag;
+
+      // Error vector
+      s7_valid <= s6_valid;
+      s7_ex <= ex;
+      s7_ey <= ey;
+      s7_ez <= ez;
+      s7_reach <= s6_reach;
+      s7_tag <= s6_tag;
+
+      // Squares
+      s8_valid <= s7_valid;
+      s8_sx <= sx[27:0];
+      s8_sy <= sy[27:0];
+      s8_sz <= sz[27:0];
+      s8_slow_limit <= slow_limit;
+      s8_stop_limit <= stop_limit;
+      s8_reach <= s7_reach;
+      s8_tag <= s7_tag;
+
+      // Distance and flags
+      s9_valid <= s8_valid;
+      s9_d2 <= d2;
+      s9_near <= {4'd0, s8_slow_limit} >= d2;
+      s9_stop <= {4'd0, s8_stop_limit} >= d2;
+      s9_reach <= s8_reach;
+      s9_tag <= s8_tag;
+
+      // Root bits 14 to 11
+      s10_valid <= s9_valid;
+      s10_d2 <= s9_d2;
+      s10_rem <= root_rem[4];
+      s10_root <= root_bits[4];
+      s10_near <= s9_near;
+      s10_stop <= s9_stop;
+      s10_reach <= s9_reach;
+      s10_tag <= s9_tag;
+
+      // Root bits 10 to 7
+      s11_valid <= s10_valid;
+      s11_d2 <= s10_d2;
+      s11_rem <= root_rem[8];
+      s11_root <= root_bits[8];
+      s11_near <= s10_near;
+      s11_stop <= s10_stop;
+      s11_reach <= s10_reach;
+      s11_tag <= s10_tag;
+
+      // Root bits 6 to 3
+      s12_valid <= s11_valid;
+      s12_d2 <= s11_d2;
+      s12_rem <= root_rem[12];
+      s12_root <= root_bits[12];
+      s12_near <= s11_near;
+      s12_stop <= s11_stop;
+      s12_reach <= s11_reach;
+      s12_tag <= s11_tag;
+
+      // Root bits 2 to 0
+      s13_valid <= s12_valid;
+      s13_root <= root_bits[15];
+      s13_near <= s12_near;
+      s13_stop <= s12_stop;
+      s13_reach <= s12_reach;
+      s13_tag <= s12_tag;
+
+      // Accumulate and emit
+      verdict_valid_q <= s13_valid & s13_tag[32];
+      if (s13_valid) begin
+        acc_open <= ~s13_tag[32];
+        acc_clear <= best_clear;
+        acc_index <= best_index;
+        acc_near <= best_near;
+        acc_stop <= best_stop;
+      end
+      if (s13_valid & s13_tag[32])
+        verdict_q <= {s13_tag[24:0], best_near, best_stop, best_index, best_clear};
+    end
+  end
+
+  assign verdict_valid = verdict_valid_q;
+  assign verdict       = verdict_q;
+
 endmodule

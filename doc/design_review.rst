@@ -1,0 +1,153 @@
+Tayra-CDU design review
+=======================
+
+The plan was read against the requirements before any design work, by working
+concrete cases through it and recomputing its budgets. Each finding below has
+its failing case, its severity, the fix that is now in the specification or the
+reason for none, and the test or run that covers it. DR-13 to DR-16 came from a
+second reading of the plan and the requirements, once the first findings were
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A single FIFO of child ranges with credit-based issue fills with 16
+       ranges after the roots fail, nothing is in flight, and the head range
+       waits for a free entry that no verdict will ever free. The step runs to
+       its budget and reports a false stop.
+     - high
+     - Eight depth-first walks with their own stacks of at most eight levels,
+       sharing only the issue port, which the sphere queue's credits gate. A
+       deeper tree is a configuration fault.
+     - Formal proof of deadlock freedom in formal/; bench runs with full-depth
+       trees, every node near, and the peak step.
+   * - DR-2
+     - Frames stream back to back, so bank B is half written at every step
+       boundary and every step takes bank A again with stale clear.
+     - high
+     - Mailbox hand-over: a complete frame is never overwritten before a step
+       takes it. Stale means the same frame as the step before. No frame since
+       reset gives stop and fault.
+     - Bench run with frames faster and slower than steps and a step with no
+       frame since reset.
+   * - DR-3
+     - Software raises stop to 200 mm and slow to 300 mm, stop first. Between
+       the two writes a parent clears on the old slow margin and a leaf inside
+       the new stop margin is never tested.
+     - high
+     - Margins, budget and body enables are copied at step start. A write that
+       makes stop larger than slow ends with PSLVERR and changes nothing.
+     - Bench run with margins written mid-step and the refused write.
+   * - DR-4
+     - A reset after capsule 19 of 40 makes the rest a valid 21-capsule frame;
+       a 17-pose step becomes two results.
+     - high
+     - First and last flags; the ingress drops words until a first flag after a
+       reset or framing error; a step or frame without its last flag by pose 16
+       or capsule 128 is discarded with the fault bit.
+     - Bench reset and framing runs (17 poses, 129 capsules, missing first
+       flag).
+   * - DR-5
+     - Result N waits with res_ready low while a light step N+1 finishes, so
+       its stop cannot be registered within five cycles.
+     - medium
+     - Traversal of step N+1 starts only after result N is taken, so the
+       result register is free whenever a step ends.
+     - Assertion in cdu_reduce and its proof with res_ready unconstrained;
+       bench run with res_ready held low across a step end.
+   * - DR-6
+     - A centre 239.71 mm from the capsule axis rounds to 240.4 mm, and stop
+       is missed against a 240 mm threshold.
+     - medium
+     - The worst-case arithmetic error is derived, rounded up to whole
+       millimetres, added to both thresholds and subtracted from the clearance.
+     - Model self-test against exact geometry; bench cases on rounding
+       boundaries.
+   * - DR-7
+     - With the squared length in the capsule record only 9 bits remain for the
+       reciprocal, and a 2 m capsule's closest point is up to 62 mm off.
+     - medium
+     - The record holds a floating reciprocal with a 24-bit mantissa, and the
+       lane forms the closest point from the clamped parameter.
+     - Model accuracy test over long, short and degenerate capsules; bench
+       cases from it.
+   * - DR-8
+     - Four capsule banks side by side need 2,811 um on a 2,800 um edge and
+       wall off the south pins.
+     - high
+     - Capsule banks as a 2 x 2 block with one pin channel, the west part of
+       the south edge free of macros, and a 2.8 x 1.75 mm first estimate.
+     - First placement run and the floorplan check (pin sides, keep-out,
+       utilization over the L).
+   * - DR-9
+     - A limit of 133,000 cycles passes a build that idles half the time, and
+       32,768 fails every correct build.
+     - medium
+     - The goal is 65,536 / LANES + 3,000 cycles, tightened to the chosen lane
+       count at RTL freeze.
+     - The workload run's peak_step_cycles figure against the locked goal.
+   * - DR-10
+     - March C- on all 15 macros at once draws six to seven times the peak
+       step's macro power.
+     - medium
+     - BIST runs in groups whose macro power stays at or below the peak
+       step's, sized from the kit's Liberty energies; the power window is the
+       peak step's traversal.
+     - The bench's BIST run (cycle count against the grouping) and the power
+       run with its window on the peak step.
+   * - DR-11
+     - Macro input hold of 0.85 to 1.05 ns at slow needs delay cells on up to
+       2,300 macro inputs with a balanced tree.
+     - medium
+     - The macros' clock pins are fed about 0.7 ns ahead of the register
+       sinks.
+     - Routed hold at slow and fast in func and bist, and the hold-buffer count
+       in the run record.
+   * - DR-12
+     - The cell ceiling of 66,000 lets a netlist of up to 99,000 cells pass.
+     - low
+     - None: the ceiling is twice the estimate because synthesis settings move
+       the count by half. The lane count is chosen from the placed count.
+     - Cell counts at first synthesis and placement in runs/.
+   * - DR-13
+     - A step takes frame 1 from bank 0, frame 2 completes in bank 1, and the
+       planner pauses for 500 ms. Sensor fusion cannot deliver anything newer
+       although bank 0 is free, and the next step takes frame 2 with stale
+       clear on 500 ms old data.
+     - high
+     - Between steps a new frame is written into the bank that holds the
+       older frame. A frame older than the frame age limit at step start marks
+       the result stale.
+     - Bench run with a frame left unused during a pause, then overtaken, and
+       a frame that ages past the limit.
+   * - DR-14
+     - A discarded step reported at once can fill the result register ahead of
+       a stop; reported in the next result, it gives step N's result step
+       N+1's fault and loses a result.
+     - high
+     - A discarded step is queued in order as an empty step that returns its
+       own stop-and-fault result once the previous result is taken. A
+       discarded frame sets the fault bit of the next step to start.
+     - Bench framing runs checking result order and parity.
+   * - DR-15
+     - With one walk per body, a step in which one body visits 121 spheres per
+       pose needs about 49,900 cycles against 35,768.
+     - high
+     - Any free walk slot takes any pending (pose, body), so several poses of
+       one body are walked together.
+     - The workload run includes the uneven case.
+   * - DR-16
+     - Scan shift and at-speed capture can enable all 15 macros every cycle,
+       far above the grid's signed-off current.
+     - medium
+     - The SRAM wrappers hold the macro enables inactive in scan test mode, in
+       shift and capture. BIST still reaches the macros.
+     - Four-state and scan simulations with scan mode set; equivalence in
+       functional mode.

@@ -1,0 +1,358 @@
+// Proof harness: traversal, reduction and result register against free neighbours
+module traverse_formal #(
+  parameter LANES         = 2,
+  parameter QUEUE_DEPTH   = 2,
+  parameter WALKS         = 2,
+  parameter LEVELS        = 3,
+  parameter MAX_POSES     = 2,
+  parameter LIVE          = 1,
+  parameter CLOSE_LIMIT   = 6,
+  parameter POP_LIMIT     = 3,
+  parameter LANE_LIMIT    = 4,
+  parameter PROGRESS_LIMIT = 20
+) (
+  input wire clk
+);
+
+  // Reset for the first cycle, then never again
+  reg rst_n;
+  initial rst_n = 1'b0;
+
+  always @(posedge clk)
+    rst_n <= 1'b1;
+
+  // Free inputs
+  (* anyseq *) wire        enable;
+  (* anyseq *) wire [19:0] budget_in;
+  (* anyseq *) wire [7:0]  body_en_in;
+  (* anyseq *) wire        step_avail;
+  (* anyseq *) wire        step_bank;
+  (* anyseq *) wire        res_ready;
+  (* anyseq *) wire        frame_ok_in;
+  (* anyseq *) wire        frame_stale_in;
+  (* anyseq *) wire        frame_fault_in;
+  (* anyseq *) wire        fk_increment;
+  (* anyseq *) wire        fk_close;
+  (* anyseq *) wire        fk_close_discard;
+  (* anyseq *) wire        pop_request;
+  (* anyseq *) wire [2:0]  pop_choice;
+  (* anyseq *) wire [LANES-1:0]    lane_done;
+  (* anyseq *) wire [LANES*47-1:0] verdict_data;
+
+  wire              step_start;
+  wire              busy;
+  wire              step_release;
+  wire              frame_take;
+  wire              frame_release;
+  wire              res_free;
+  wire              issue_valid;
+  wire [12:0]       issue_tag;
+  wire [7:0]        issue_node;
+  wire [7:0]        issue_xform_addr;
+  reg               sphere_pop;
+  wire [LANES-1:0]    vt_valid;
+  wire [LANES*47-1:0] vt_verdict;
+  reg  [LANES-1:0]    lane_valid;
+  reg  [LANES*47-1:0] lane_verdict;
+  wire              end_valid;
+  wire              end_overrun;
+  wire              end_discard;
+  wire              end_noframe;
+  wire              end_depth;
+  wire              end_stale;
+  wire              end_frame_fault;
+  wire              res_load;
+  wire [31:0]       res_word;
+  wire              res_valid;
+  wire [31:0]       res_data;
+
+  // Step copies, as the registers make them
+  reg [19:0] budget;
+  reg [7:0]  body_en;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget  <= 20'd0;
+      body_en <= 8'd0;
+    end else if (step_start) begin
+      budget  <= budget_in;
+      body_en <= body_en_in;
+    end
+  end
+
+  // Frame held by the step
+  reg frame_ok;
+  reg frame_stale;
+  reg frame_fault;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ok    <= 1'b0;
+      frame_stale <= 1'b0;
+      frame_fault <= 1'b0;
+    end else if (frame_take) begin
+      frame_ok    <= frame_ok_in;
+      frame_stale <= frame_stale_in;
+      frame_fault <= frame_fault_in;
+    end
+  end
+
+  // Forward kinematics: poses become ready one at a time, and a normal step closes together
+  // with its last pose (or with none). A discard can close the step at any time.
+  reg [4:0] poses_ready;
+  reg       closed;
+  reg       discard;
+  reg [4:0] close_age;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poses_ready <= 5'd0;
+      closed      <= 1'b0;
+      discard     <= 1'b0;
+    end else if (step_release) begin
+      poses_ready <= 5'd0;
+      closed      <= 1'b0;
+      discard     <= 1'b0;
+    end else if (!closed) begin
+      if (fk_close_discard) begin
+        closed  <= 1'b1;
+        discard <= 1'b1;
+      end else begin
+        if (fk_increment && poses_ready < MAX_POSES)
+          poses_ready <= poses_ready + 5'd1;
+        if (fk_close && ((fk_increment && poses_ready < MAX_POSES) || poses_ready == 5'd0))
+          closed <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      close_age <= 5'd0;
+    else if (!busy || closed)
+      close_age <= 5'd0;
+    else if (close_age != 5'd31)
+      close_age <= close_age + 5'd1;
+  end
+
+  // Sphere queue, lanes and verdicts
+  reg [QUEUE_DEPTH-1:0]    queued;
+  reg [QUEUE_DEPTH*13-1:0] queued_tag;
+  reg [LANES-1:0]          lane_busy;
+  reg [LANES*13-1:0]       lane_tag;
+  reg [LANES*4-1:0]        lane_age;
+  reg [3:0]                pop_wait;
+
+  reg                   queue_room;
+  reg [QUEUE_DEPTH-1:0] queue_slot;
+  reg                   lane_room;
+  reg [LANES-1:0]       lane_slot;
+  reg                   pop_now;
+  reg [12:0]            pop_tag;
+
+  always @* begin : choose
+    integer i;
+    queue_room = 1'b0;
+    queue_slot = {QUEUE_DEPTH{1'b0}};
+    for (i = QUEUE_DEPTH - 1; i >= 0; i = i - 1) begin
+      if (!queued[i]) begin
+        queue_room = 1'b1;
+        queue_slot = {{QUEUE_DEPTH-1{1'b0}}, 1'b1} << i;
+      end
+    end
+    lane_room = 1'b0;
+    lane_slot = {LANES{1'b0}};
+    for (i = LANES - 1; i >= 0; i = i - 1) begin
+      if (!lane_busy[i]) begin
+        lane_room = 1'b1;
+        lane_slot = {{LANES-1{1'b0}}, 1'b1} << i;
+      end
+    end
+    pop_now = 1'b0;
+    pop_tag = 13'd0;
+    for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+      if (pop_choice == i && queued[i]) begin
+        pop_now = pop_request && lane_room;
+        pop_tag = queued_tag[i*13 +: 13];
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin : lanes
+    integer i;
+    if (!rst_n) begin
+      queued       <= {QUEUE_DEPTH{1'b0}};
+      queued_tag   <= {QUEUE_DEPTH*13{1'b0}};
+      lane_busy    <= {LANES{1'b0}};
+      lane_tag     <= {LANES*13{1'b0}};
+      lane_age     <= {LANES*4{1'b0}};
+      lane_valid   <= {LANES{1'b0}};
+      lane_verdict <= {LANES*47{1'b0}};
+      sphere_pop   <= 1'b0;
+    end else begin
+      sphere_pop <= pop_now;
+      lane_valid <= {LANES{1'b0}};
+      for (i = 0; i < LANES; i = i + 1) begin
+        if (lane_busy[i]) begin
+          lane_age[i*4 +: 4] <= lane_age[i*4 +: 4] + 4'd1;
+          if (lane_done[i] || lane_age[i*4 +: 4] == LANE_LIMIT - 1) begin
+            lane_busy[i]  <= 1'b0;
+            lane_valid[i] <= 1'b1;
+            lane_verdict[i*47 +: 47] <= {verdict_data[i*47 + 35 +: 12], lane_tag[i*13 +: 13], verdict_data[i*47 +: 22]};
+          end
+        end
+        if (pop_now && lane_slot[i]) begin
+          lane_busy[i]           <= 1'b1;
+          lane_age[i*4 +: 4]     <= 4'd0;
+          lane_tag[i*13 +: 13]   <= pop_tag;
+        end
+      end
+      for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+        if (pop_now && pop_choice == i)
+          queued[i] <= 1'b0;
+        if (issue_valid && queue_slot[i]) begin
+          queued[i]             <= 1'b1;
+          queued_tag[i*13 +: 13] <= issue_tag;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pop_wait <= 4'd0;
+    else if (pop_now || !(|queued) || !lane_room)
+      pop_wait <= 4'd0;
+    else if (pop_wait != 4'd15)
+      pop_wait <= pop_wait + 4'd1;
+  end
+
+  // Units under proof
+  cdu_traverse #(
+    .LANES       (LANES),
+    .QUEUE_DEPTH (QUEUE_DEPTH),
+    .WALKS       (WALKS),
+    .LEVELS      (LEVELS)
+  ) u_traverse (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .enable           (enable),
+    .budget           (budget),
+    .body_en          (body_en),
+    .step_start       (step_start),
+    .busy             (busy),
+    .step_avail       (step_avail),
+    .step_bank        (step_bank),
+    .step_poses_ready (poses_ready),
+    .step_closed      (closed),
+    .step_discard     (discard),
+    .step_release     (step_release),
+    .frame_take       (frame_take),
+    .frame_release    (frame_release),
+    .frame_ok         (frame_ok),
+    .frame_stale      (frame_stale),
+    .frame_fault      (frame_fault),
+    .res_free         (res_free),
+    .issue_valid      (issue_valid),
+    .issue_tag        (issue_tag),
+    .issue_node       (issue_node),
+    .issue_xform_addr (issue_xform_addr),
+    .sphere_pop       (sphere_pop),
+    .vt_valid         (vt_valid),
+    .vt_verdict       (vt_verdict),
+    .end_valid        (end_valid),
+    .end_overrun      (end_overrun),
+    .end_discard      (end_discard),
+    .end_noframe      (end_noframe),
+    .end_depth        (end_depth),
+    .end_stale        (end_stale),
+    .end_frame_fault  (end_frame_fault)
+  );
+
+  cdu_reduce #(
+    .LANES (LANES)
+  ) u_reduce (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_valid      (lane_valid),
+    .lane_verdict    (lane_verdict),
+    .vt_valid        (vt_valid),
+    .vt_verdict      (vt_verdict),
+    .step_start      (step_start),
+    .end_valid       (end_valid),
+    .end_overrun     (end_overrun),
+    .end_discard     (end_discard),
+    .end_noframe     (end_noframe),
+    .end_depth       (end_depth),
+    .end_stale       (end_stale),
+    .end_frame_fault (end_frame_fault),
+    .res_load        (res_load),
+    .res_word        (res_word)
+  );
+
+  cdu_result u_result (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .load      (res_load),
+    .word      (res_word),
+    .res_free  (res_free),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data)
+  );
+
+  // Stop bound at the port
+  reg [2:0] verdict_age;
+  reg       step_verdicts;
+  reg       normal_end;
+  reg       res_valid_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_age   <= 3'd7;
+      step_verdicts <= 1'b0;
+      normal_end    <= 1'b0;
+      res_valid_q   <= 1'b0;
+    end else begin
+      res_valid_q <= res_valid;
+      if (|lane_valid)
+        verdict_age <= 3'd1;
+      else if (verdict_age != 3'd7)
+        verdict_age <= verdict_age + 3'd1;
+      if (step_start)
+        step_verdicts <= 1'b0;
+      else if (|lane_valid)
+        step_verdicts <= 1'b1;
+      if (end_valid)
+        normal_end <= !(end_overrun || end_discard || end_noframe || end_depth) && step_verdicts;
+    end
+  end
+
+  // Progress
+  reg [5:0] quiet_cycles;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      quiet_cycles <= 6'd0;
+    else if (!busy || issue_valid || (|vt_valid) || end_valid)
+      quiet_cycles <= 6'd0;
+    else if (quiet_cycles != 6'd63)
+      quiet_cycles <= quiet_cycles + 6'd1;
+  end
+
+  // Neighbour rules and checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assume (pop_wait < POP_LIMIT);
+      if (LIVE)
+        assume (close_age < CLOSE_LIMIT);
+
+      assert (!issue_valid || queue_room);
+      assert (!res_load || res_free);
+      assert (!(res_valid && !res_valid_q && normal_end) || verdict_age <= 5);
+      if (LIVE)
+        assert (quiet_cycles < PROGRESS_LIMIT);
+    end
+  end
+
+endmodule

@@ -1,0 +1,389 @@
+# Floorplan and scan targets of tayra_cdu, checked on a placed database (openroad -exit)
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc verdict {name problems} {
+  global passed failed
+  if {[llength $problems] == 0} {
+    puts "PASS $name"
+    incr passed
+  } else {
+    puts "FAIL $name"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+    if {[llength $problems] > 20} {
+      puts "  ... [expr {[llength $problems] - 20}] more"
+    }
+    incr failed
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+# Outline
+# The die is an L: a box less its northeast notch, which takes 40% of the
+# width and 45% of the height.
+set problems {}
+set die [$block getDieArea]
+set box_width [$die xMax]
+set box_height [$die yMax]
+set notch_x [expr {round(0.60 * $box_width)}]
+set notch_y [expr {round(0.55 * $box_height)}]
+set points {}
+set polygon_points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$polygon_points size]} {incr index} {
+  set point [$polygon_points get $index]
+  lappend points [list [$point getX] [$point getY]]
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
+set expected [list [list 0 0] [list $box_width 0] [list $box_width $notch_y] \
+  [list $notch_x $notch_y] [list $notch_x $box_height] [list 0 $box_height]]
+foreach corner $expected {
+  set close 0
+  foreach point $points {
+    if {abs([lindex $point 0] - [lindex $corner 0]) <= $dbu && abs([lindex $point 1] - [lindex $corner 1]) <= $dbu} {
+      set close 1
+    }
+  }
+  if {!$close} {
+    lappend problems "die has no corner at ([um [lindex $corner 0]], [um [lindex $corner 1]])"
+  }
+}
+if {[llength $points] != 6} {
+  lappend problems "die polygon has [llength $points] corners, not 6"
+}
+verdict "outline is the L ([um $box_width] x [um $box_height] um, notch from ([um $notch_x], [um $notch_y]))" $problems
+
+# Utilization over the L
+# Cells and macros over the core polygon, which excludes the notch.
+set core [$block getCoreArea]
+set margin_x [$core xMin]
+set margin_y [$core yMin]
+set core_area [expr {double([$core dx]) * [$core dy] \
+  - double([$core xMax] - ($notch_x - $margin_x)) * ([$core yMax] - ($notch_y - $margin_y))}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set low $::env(UTIL_MIN)
+set high $::env(UTIL_MAX)
+set problems {}
+if {$utilization < $low || $utilization > $high} {
+  lappend problems [format "%.1f%% is outside %s%% to %s%%" $utilization $low $high]
+}
+verdict [format "utilization over the L %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]] $problems
+
+# Notch keep-out
+# No row, cell, pin, grid shape, route guide or wire may enter the notch.
+proc in_notch {box} {
+  global notch_x notch_y
+  return [expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y}]
+}
+set problems {}
+foreach row [$block getRows] {
+  if {[in_notch [$row getBBox]]} {
+    lappend problems "row [$row getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[in_notch [$inst getBBox]]} {
+    lappend problems "instance [$inst getName]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[in_notch $box]} {
+        lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[in_notch $box]} {
+        lappend problems "[$net getName] shape at ([um [$box xMin]], [um [$box yMin]])"
+      }
+    }
+  }
+  foreach guide [$net getGuides] {
+    if {[in_notch [$guide getBox]]} {
+      lappend problems "[$net getName] route guide on [[$guide getLayer] getName]"
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "" && [in_notch $box]} {
+      lappend problems "[$net getName] wire"
+    }
+  }
+}
+verdict "notch keep-out on every layer" $problems
+
+# Pin sides
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq "" || [$bpin getPlacementStatus] eq "NONE"} {
+    return ""
+  }
+  return [$bpin getBBox]
+}
+
+set caps_west $box_width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set caps_west [expr {min($caps_west, [[$inst getBBox] xMin])}]
+  }
+}
+set problems {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $name]
+  if {$box eq ""} {
+    lappend problems "$name is not placed"
+    continue
+  }
+  if {[string match pose_* $name]} {
+    set side [expr {[$box xMin] == 0 && [$box yMax] <= $notch_y ? "ok" : "not on the west edge of the south arm"}]
+  } elseif {[string match res_* $name]} {
+    set side [expr {[$box xMax] == $notch_x && [$box yMin] >= $notch_y ? "ok" : "not on the notch's inner west edge"}]
+  } elseif {[string match apb_* $name] || $name in {pclk presetn}} {
+    set side [expr {[$box yMax] == $notch_y && [$box xMin] >= $notch_x ? "ok" : "not on the notch's inner south edge"}]
+  } else {
+    set side [expr {[$box yMin] == 0 && [$box xMax] < $caps_west ? "ok" : "not on the south edge west of the capsule banks"}]
+  }
+  if {$side ne "ok"} {
+    lappend problems "$name at ([um [$box xMin]], [um [$box yMin]]) is $side"
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {Metal2 Metal3}} {
+    lappend problems "$name is on $layer"
+  }
+}
+verdict "pin sides" $problems
+
+# Macros
+# R0 or MX only, so the pins lie on the south or north edge. Pins face logic
+# through a channel of at least 40 um, and a macro may abut another only
+# back to back.
+set channel_min [expr {40 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set problems {}
+if {[llength $macros] != 15} {
+  lappend problems "[llength $macros] macros, not 15"
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  set box [$inst getBBox]
+  if {$orientation ni {R0 MX}} {
+    lappend problems "$name is $orientation"
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    lappend problems "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] || [in_notch $box]} {
+    lappend problems "$name lies outside the core"
+  }
+  if {$orientation eq "R0"} {
+    set front_low [expr {[$box yMin] - $channel_min}]
+    set front_high [$box yMin]
+  } else {
+    set front_low [$box yMax]
+    set front_high [expr {[$box yMax] + $channel_min}]
+  }
+  if {$front_low < [$core yMin] || $front_high > [$core yMax]} {
+    lappend problems "$name faces the core edge with its pins"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$other_box yMax] > $front_low && [$other_box yMin] < $front_high} {
+      lappend problems "$name pins face [$other getName] closer than 40 um"
+    }
+    if {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+      lappend problems "$name overlaps [$other getName]"
+    }
+  }
+}
+verdict "macro orientation, pin channels and overlaps" $problems
+
+# Routing layers
+# Signals on Metal2 to Metal5 above the Metal1 pins, and the grid on Metal1,
+# Metal5, TopMetal1 and TopMetal2 (with the macros' own Metal4 pins).
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set grid_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
+set problems {}
+set guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] ni $grid_layers} {
+          lappend problems "[$net getName] strap on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+    continue
+  }
+  foreach guide [$net getGuides] {
+    incr guides
+    if {[[$guide getLayer] getName] ni $signal_layers} {
+      lappend problems "[$net getName] routed on [[$guide getLayer] getName]"
+      break
+    }
+  }
+}
+verdict "routing layers ($guides route guides read)" $problems
+
+# Scan chains
+# Until chains are stitched, every scan flop has SCE on scan_en and SCD tied
+# low. Once stitched there are eight chains within one flop of each other in
+# length, and no chain's bounding box overlaps another's by more than 10%.
+set scan_flops {}
+set problems {}
+set tied 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend scan_flops $inst
+  set enable_net [$sce getNet]
+  if {$enable_net eq "NULL"} {
+    lappend problems "[$inst getName] SCE is open"
+  }
+  set data_net [[$inst findITerm SCD] getNet]
+  if {$data_net eq "NULL"} {
+    lappend problems "[$inst getName] SCD is open"
+    continue
+  }
+  foreach iterm [$data_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      incr tied
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_df* $master] && ![string match u_tap.* [$inst getName]]} {
+    lappend problems "[$inst getName] is a plain flop ($master)"
+  }
+}
+set stitched [expr {[llength $scan_flops] - $tied}]
+if {$::env(CHAINS) eq "unstitched"} {
+  if {$stitched != 0} {
+    lappend problems "$stitched scan flops are stitched, but the flow expects none yet"
+  }
+  verdict "scan flops ([llength $scan_flops], chains not stitched yet)" $problems
+} else {
+  set lengths {}
+  set boxes {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set box ""
+    set seen [dict create]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set output ""
+        if {$pin eq "SCD"} {
+          incr length
+          set output Q
+        } elseif {[llength [$inst getITerms]] <= 6 && $pin in {A D}} {
+          foreach candidate {X Q Y} {
+            if {[$inst findITerm $candidate] ne "NULL"} {
+              set output $candidate
+            }
+          }
+        }
+        if {$output ne ""} {
+          dict set seen [$inst getName] 1
+          set inst_box [$inst getBBox]
+          if {$box eq ""} {
+            set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+          } else {
+            set box [list [expr {min([lindex $box 0], [$inst_box xMin])}] [expr {min([lindex $box 1], [$inst_box yMin])}] \
+              [expr {max([lindex $box 2], [$inst_box xMax])}] [expr {max([lindex $box 3], [$inst_box yMax])}]]
+          }
+          set next [[$inst findITerm $output] getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    lappend lengths $length
+    lappend boxes $box
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  if {$total != [llength $scan_flops]} {
+    lappend problems "chains hold $total of [llength $scan_flops] scan flops"
+  }
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend problems "chain lengths $lengths differ by more than one"
+  }
+  for {set first 0} {$first < 8} {incr first} {
+    for {set second 0} {$second < 8} {incr second} {
+      if {$first == $second} {
+        continue
+      }
+      lassign [lindex $boxes $first] x0 y0 x1 y1
+      lassign [lindex $boxes $second] u0 v0 u1 v1
+      set overlap [expr {max(0.0, min($x1, $u1) - max($x0, $u0)) * max(0.0, min($y1, $v1) - max($y0, $v0))}]
+      set own [expr {max(1.0, double($x1 - $x0) * ($y1 - $y0))}]
+      if {$overlap / $own > 0.10} {
+        lappend problems [format "chain %d overlaps chain %d by %.0f%%" $first $second [expr {100 * $overlap / $own}]]
+      }
+    }
+  }
+  verdict "scan chains (lengths $lengths)" $problems
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}

@@ -1,0 +1,2 @@
+include = "signoff/tayra_cdu.limits.toml"
+design = "design.json"

@@ -1,0 +1,1000 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs in tests/cases from the reference model."""
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import tayra_model as model  # noqa: E402
+
+# Program opcodes, as the testbench decodes them
+OP = dict(END=0x00, POSE=0x01, CAPS=0x02, EXPECT=0x03, WAIT_RESULTS=0x04, WAIT_POSES=0x05, WAIT_CAPS=0x06,
+          IDLE=0x07, APB_WRITE=0x08, APB_READ=0x09, APB_POLL=0x0A, RESET=0x0B, RESET_WAIT=0x0C,
+          TAP_RESET=0x0D, TAP_IR=0x0E, TAP_DR=0x0F, TAP_POLL=0x10, RES_READY=0x11, STALLS=0x12,
+          LABEL=0x13, WATCHDOG=0x14, FLUSH=0x15, WAIT_POSE_N=0x16, WAIT_CAPS_N=0x17, RANDOM=0x18,
+          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B)
+
+# Registers
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+FAULT = 0x00C
+STOP_MARGIN = 0x010
+SLOW_MARGIN = 0x014
+CYCLE_BUDGET = 0x018
+BODY_ENABLE = 0x01C
+FRAME_AGE_LIMIT = 0x020
+STEP_COUNT = 0x024
+TREE_ADDR = 0x030
+TREE_DATA_LO = 0x034
+TREE_DATA_HI = 0x038
+LINK = 0x100
+
+ID_VALUE = 0x7A1CD001
+
+RST = 1
+PRESET = 2
+TRST = 4
+
+# Minimum reset lengths, in edges of each reset's own clock
+MIN_RST_CLK = 4
+MIN_PRESET_PCLK = 4
+MIN_TRST_TCK = 4
+
+MASK32 = 0xFFFFFFFF
+
+
+class Program:
+    """A list of testbench commands, written as one hex word each."""
+
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.words = []
+        self.poses = 0
+        self.capsules = 0
+        self.results = 0
+
+    def op(self, name, arg=0, a=0, b=0):
+        self.words.append((OP[name] << 280) | ((arg & 0xFFFFFF) << 256) | ((a & (2**128 - 1)) << 128) | (b & (2**128 - 1)))
+
+    def label(self, text):
+        data = text.encode()[:16].ljust(16, b"\0")
+        self.op("LABEL", a=int.from_bytes(data, "big"))
+
+    def watchdog(self, cycles):
+        self.op("WATCHDOG", a=cycles)
+
+    def stalls(self, pose=20, caps=20, res=20):
+        self.op("STALLS", arg=pose | (caps << 8) | (res << 16))
+
+    def res_ready(self, mode):
+        self.op("RES_READY", arg={"random": 0, "low": 1, "high": 2}[mode])
+
+    def idle(self, cycles):
+        while cycles > 0:
+            self.op("IDLE", arg=min(cycles, 0xFFFFFF))
+            cycles -= 0xFFFFFF
+
+    def pclk_idle(self, cycles):
+        self.op("PCLK_IDLE", arg=cycles)
+
+    def write(self, address, data, error=False, either=False):
+        self.op("APB_WRITE", arg=int(error) | (int(either) << 1), a=address, b=data & MASK32)
+
+    def read(self, address, value=0, mask=MASK32, error=False, either=False):
+        self.op("APB_READ", arg=int(error) | (int(either) << 1), a=address, b=((mask & MASK32) << 32) | (value & mask & MASK32))
+
+    def poll(self, address, value, mask=MASK32, tries=2000):
+        self.op("APB_POLL", arg=tries, a=address, b=((mask & MASK32) << 32) | (value & mask & MASK32))
+
+    def pose(self, word, figure=0):
+        self.op("POSE", arg=figure, a=word)
+        self.poses += 1
+
+    def capsule(self, word):
+        self.op("CAPS", a=word)
+        self.capsules += 1
+
+    def expect(self, word, mask=MASK32, figure=0):
+        self.op("EXPECT", arg=figure, b=((mask & MASK32) << 32) | (word & mask & MASK32))
+        self.results += 1
+
+    def wait_results(self, timeout=0):
+        self.op("WAIT_RESULTS", a=timeout)
+
+    def wait_poses(self, timeout=0):
+        self.op("WAIT_POSES", a=timeout)
+
+    def wait_capsules(self, timeout=0):
+        self.op("WAIT_CAPS", a=timeout)
+
+    def wait_pose_count(self, count, timeout=0):
+        self.op("WAIT_POSE_N", a=count, b=timeout)
+
+    def wait_capsule_count(self, count, timeout=0):
+        self.op("WAIT_CAPS_N", a=count, b=timeout)
+
+    def reset(self, which, clk=4, pclk=4, tck=4, background=False, delay_ps=0):
+        edges = (clk & 0xFFFF) | ((pclk & 0xFFFF) << 16) | ((tck & 0xFFFF) << 32)
+        self.op("RESET", arg=which | (int(background) << 3), a=edges | (delay_ps << 80))
+
+    def reset_wait(self):
+        self.op("RESET_WAIT")
+
+    def flush(self, results=False, poses=False, capsules=False):
+        self.op("FLUSH", arg=int(results) | (int(poses) << 1) | (int(capsules) << 2))
+
+    def tap_reset(self):
+        self.op("TAP_RESET")
+
+    def tap_ir(self, length, value, expect=0, mask=0):
+        self.op("TAP_IR", arg=length, a=value, b=(mask << 64) | (expect & mask))
+
+    def tap_dr(self, length, value=0, expect=0, mask=0):
+        self.op("TAP_DR", arg=length, a=value, b=(mask << 64) | (expect & mask))
+
+    def tap_poll(self, length, expect, mask, tries=200, value=0):
+        self.op("TAP_POLL", arg=length | (tries << 8), a=value, b=(mask << 64) | (expect & mask))
+
+    def random_traffic(self, cycles):
+        self.op("RANDOM", arg=cycles)
+
+    def progress(self):
+        self.op("PRINT")
+
+    def save(self):
+        self.op("END")
+        path = os.path.join(HERE, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// Generated by tests/cases/gen_cases.py with model/tayra_model.py; do not edit.\n")
+            out.write(f"// {self.title}\n")
+            for word in self.words:
+                out.write(f"{word:072x}\n")
+        return path
+
+
+
+# Geometry helpers
+
+IDENTITY = [16384, 0, 0, 0, 0, 16384, 0, 0, 0, 0, 16384, 0]
+
+
+def mm8(value):
+    return int(round(value * 8))
+
+
+def straight_links(base=(0.0, 0.0, 0.0), step=60.0):
+    """Identity rotations, a base offset and a fixed step along z per joint."""
+    links = [list(IDENTITY) for _ in range(8)]
+    links[0][3], links[0][7], links[0][11] = (mm8(x) for x in base)
+    for joint in range(1, 8):
+        links[joint][11] = mm8(step)
+    return links
+
+
+def node(centre, radius, first=0, count=1, leaf=1):
+    return {"c": tuple(centre), "r": radius, "first": first, "count": count, "leaf": leaf}
+
+
+def ring(rng, count, radius, z, jitter=0):
+    """Points spread around the z axis."""
+    points = []
+    for index in range(count):
+        angle = 2 * math.pi * (index + rng.random() * 0.3) / max(count, 1)
+        points.append((int(radius * math.cos(angle)) + rng.randint(-jitter, jitter),
+                       int(radius * math.sin(angle)) + rng.randint(-jitter, jitter),
+                       z + rng.randint(-jitter, jitter)))
+    return points
+
+
+def sixteen_tree(rng, z=0):
+    """Root, eight children, and seven grandchildren under the first child."""
+    nodes = [node((0, 0, z), 400, first=1, count=8, leaf=0)]
+    for index, point in enumerate(ring(rng, 8, 120, z, 20)):
+        nodes.append(node(point, 90 + rng.randint(0, 60), first=9 if index == 0 else 0,
+                          count=7 if index == 0 else 1, leaf=0 if index == 0 else 1))
+    for point in ring(rng, 7, 60, z, 10):
+        x, y, zz = nodes[1]["c"]
+        nodes.append(node((x + point[0] // 2, y + point[1] // 2, zz), 30 + rng.randint(0, 30)))
+    return nodes
+
+
+def heavy_tree(rng, z=0):
+    """Root, 8 internal children, 64 grandchildren of which 6 have 8 children each: 121 nodes."""
+    nodes = [node((0, 0, z), 500, first=1, count=8, leaf=0)]
+    for index, point in enumerate(ring(rng, 8, 150, z, 20)):
+        nodes.append(node(point, 200, first=9 + 8 * index, count=8, leaf=0))
+    for parent in range(1, 9):
+        for point in ring(rng, 8, 50, 0, 10):
+            x, y, zz = nodes[parent]["c"]
+            nodes.append(node((x + point[0], y + point[1], zz + point[2]), 60))
+    for index in range(6):
+        nodes[9 + index].update(first=73 + 8 * index, count=8, leaf=0)
+        for point in ring(rng, 8, 20, 0, 5):
+            x, y, zz = nodes[9 + index]["c"]
+            nodes.append(node((x + point[0], y + point[1], zz + point[2]), 20))
+    return nodes
+
+
+def chain_tree(levels, centre=(0, 0, 0), radius=300):
+    """A chain in which every node has one child, levels deep."""
+    nodes = []
+    for level in range(levels):
+        last = level == levels - 1
+        nodes.append(node(centre, max(1, radius - 10 * level), first=level + 1, count=1, leaf=int(last)))
+    return nodes
+
+
+def root_tree(centre, radius=100):
+    return [node(centre, radius)]
+
+
+def clip13(point):
+    return tuple(max(-4096, min(4095, int(round(x)))) for x in point)
+
+
+# A test case: one program and the model's view of the same traffic
+
+class Case:
+    def __init__(self, name, title, seed=1):
+        self.prog = Program(name, title)
+        self.rng = random.Random(seed)
+        self.links = [list(IDENTITY) for _ in range(8)]
+        self.trees = [[model.pack_tree_word(node((0, 0, 0), 10))] for _ in range(8)]
+        self.now = 0
+        self.stop_margin = 100
+        self.slow_margin = 300
+        self.body_en = 0xFF
+        self.budget = 133000
+        self.age_limit = 133000
+        self.enabled = False
+        self.seq = model.StepSequencer(self.trees, self.links, 100, 300, 0xFF, 133000)
+        self.step_count = 0
+        self.frame_seq = 0
+        self.last_result = None
+
+    # Configuration
+
+    def settings(self):
+        return {"trees": self.trees, "links": self.links, "stop_margin": self.stop_margin,
+                "slow_margin": self.slow_margin, "body_en": self.body_en, "age_limit": self.age_limit}
+
+    def sync_model(self):
+        self.seq.config.update(self.settings())
+
+    def enable(self, on=True):
+        self.prog.write(CTRL, int(on))
+        self.enabled = on
+
+    def load_links(self, links):
+        for block in range(8):
+            for term in range(12):
+                if links[block][term] != self.links[block][term]:
+                    self.prog.write(LINK + 64 * block + 4 * term, links[block][term] & 0xFFFF)
+        self.links = [list(block) for block in links]
+        self.sync_model()
+
+    def load_tree(self, body, nodes, verify=False):
+        words = [model.pack_tree_word(n) if isinstance(n, dict) else n for n in nodes]
+        self.prog.write(TREE_ADDR, body << 8)
+        for word in words:
+            self.prog.write(TREE_DATA_LO, word & MASK32)
+            self.prog.write(TREE_DATA_HI, word >> 32)
+        if verify:
+            self.prog.write(TREE_ADDR, body << 8)
+            for word in words:
+                self.prog.read(TREE_DATA_LO, word & MASK32)
+                self.prog.read(TREE_DATA_HI, word >> 32)
+        self.trees[body] = words
+        self.sync_model()
+
+    def load_trees(self, trees):
+        for body, nodes in enumerate(trees):
+            self.load_tree(body, nodes)
+
+    def margins(self, stop, slow):
+        """Writes in the order that keeps stop <= slow at every moment."""
+        if slow >= self.slow_margin:
+            self.prog.write(SLOW_MARGIN, slow)
+            self.prog.write(STOP_MARGIN, stop)
+        else:
+            self.prog.write(STOP_MARGIN, stop)
+            self.prog.write(SLOW_MARGIN, slow)
+        self.stop_margin, self.slow_margin = stop, slow
+        self.sync_model()
+
+    def set_body_enable(self, mask):
+        self.prog.write(BODY_ENABLE, mask)
+        self.body_en = mask
+        self.sync_model()
+
+    def set_budget(self, cycles):
+        self.prog.write(CYCLE_BUDGET, cycles)
+        self.budget = cycles
+
+    def set_age_limit(self, cycles):
+        self.prog.write(FRAME_AGE_LIMIT, cycles)
+        self.age_limit = cycles
+        self.sync_model()
+
+    def core_reset_state(self):
+        """What rst_n leaves: registers at reset values, no frame, parity 0. Tree banks keep their words."""
+        self.links = [list(IDENTITY) for _ in range(8)]
+        self.stop_margin, self.slow_margin = 100, 300
+        self.body_en = 0xFF
+        self.budget = 133000
+        self.age_limit = 133000
+        self.enabled = False
+        self.seq.reset()
+        self.sync_model()
+        self.step_count = 0
+        self.frame_seq = 0
+
+    # Traffic
+
+    def idle(self, cycles):
+        self.prog.idle(cycles)
+        self.now += cycles
+
+    def capsule_words(self, capsules, first=True, last=True):
+        words = []
+        for index, (p0, p1, radius) in enumerate(capsules):
+            words.append(model.pack_caps_word(p0, p1, radius, first and index == 0,
+                                              last and index == len(capsules) - 1))
+        return words
+
+    def frame(self, capsules, wait=True, settle=300):
+        """A whole frame; by default waits until it is in and has settled."""
+        for word in self.capsule_words(capsules):
+            self.prog.capsule(word)
+        self.frame_done(capsules)
+        if wait:
+            self.prog.wait_capsules()
+            self.idle(settle)
+
+    def frame_done(self, capsules):
+        records = [model.caps_record(p0, p1, radius) for p0, p1, radius in capsules]
+        self.seq.run([("frame", records, self.now)])
+        self.frame_seq = (self.frame_seq + 1) & 0xFF
+
+    def frame_discarded(self):
+        self.seq.run([("frame_discard",)])
+
+    def step(self, poses, figure=0, discarded=False, overrun=False, mask=MASK32, send=True, expect=True):
+        """A step of poses (lists of seven angles); the expected result goes ahead of its poses."""
+        flags = {"discarded": discarded, "overrun": overrun}
+        word = self.seq.run([("step", poses, self.now, flags)])[0]
+        result = self.seq.results[-1]
+        self.last_result = result
+        self.step_count += 1
+        if expect:
+            self.prog.expect(word, mask, figure)
+        if send:
+            for index, angles in enumerate(poses):
+                self.prog.pose(model.pack_pose_word(angles, index == 0, index == len(poses) - 1),
+                               figure if index == 0 else 0)
+        return result
+
+    def random_poses(self, count):
+        return [model.random_angles(self.rng) for _ in range(count)]
+
+    def far_capsules(self, count, z=-3000):
+        """Capsules well away from any body, to fill a frame."""
+        capsules = []
+        for _ in range(count):
+            p0 = (self.rng.randint(-3500, 3500), self.rng.randint(-3500, 3500), z + self.rng.randint(-500, 0))
+            p1 = (p0[0] + self.rng.randint(-400, 400), p0[1] + self.rng.randint(-400, 400), p0[2] - self.rng.randint(0, 400))
+            capsules.append((p0, clip13(p1), self.rng.randint(0, 200)))
+        return capsules
+
+    def world_point(self, pose, body, centre):
+        return model.xform_point(model.fk_pose(pose, self.links)[body], centre)
+
+    def start(self, watchdog):
+        self.prog.watchdog(watchdog)
+        self.prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK)
+        self.prog.tap_reset()
+
+    def save(self):
+        return self.prog.save()
+
+
+# Runs
+
+def workload_case():
+    case = Case("workload", "Peak step, 16 poses x 128 visited spheres x 32 capsules, then the uneven step", seed=11)
+    prog = case.prog
+    case.start(400000)
+    prog.stalls(pose=0, caps=10, res=0)
+    rng = case.rng
+
+    prog.label("configure")
+    base = (40.0, -25.0, 150.0)
+    case.load_links(straight_links(base, 60.0))
+    case.load_trees([sixteen_tree(rng) for _ in range(8)])
+    case.enable()
+
+    # One capsule beside the arm keeps every sphere near, so every tree is walked to its leaves.
+    beside = ((int(base[0]) + 140, int(base[1]), 0), (int(base[0]) + 140, int(base[1]), 1000), 80)
+    capsules = [beside] + case.far_capsules(31)
+    poses = case.random_poses(16)
+
+    prog.label("peak step")
+    case.frame(capsules)
+    result = case.step(poses, figure=1)
+    assert result["visited"] == 2048, result["visited"]
+    prog.wait_results()
+
+    # Body 0 holds the whole load; the other roots sit 2.5 m up their own axes and clear every capsule.
+    prog.label("uneven step")
+    case.enable(False)
+    case.load_tree(0, heavy_tree(rng))
+    for body in range(1, 8):
+        case.load_tree(body, root_tree((0, 0, 2500), 100))
+    case.enable()
+    uneven = [((int(base[0]) + 170, int(base[1]), 0), (int(base[0]) + 170, int(base[1]), 400), 80)]
+    case.frame(uneven + case.far_capsules(31))
+    result = case.step(case.random_poses(16), figure=2)
+    assert result["visited"] == 2048, result["visited"]
+    prog.wait_results()
+
+    prog.read(STEP_COUNT, 2)
+    return case
+
+
+
+def near_capsules(case, poses, count, margin_choices):
+    """Capsules placed about a threshold away from random leaves of the first pose."""
+    rng = case.rng
+    capsules = []
+    exact = model.exact_pose(poses[0], case.links)
+    while len(capsules) < count:
+        body = rng.randrange(8)
+        nodes = [model.unpack_tree_word(word) for word in case.trees[body]]
+        leaf = rng.choice([n for n in nodes if n["leaf"]] or nodes)
+        point = model.exact_point(exact[body], leaf["c"])
+        radius = rng.randrange(0, 250)
+        target = leaf["r"] + radius + rng.choice(margin_choices) + rng.uniform(-4.0, 4.0)
+        placed = model.capsule_near(rng, point, max(target, 0.0))
+        if placed is not None:
+            capsules.append((placed[0], placed[1], radius))
+    return capsules
+
+
+def estimate_cycles(result, capsules, lanes=2):
+    return result["visited"] * max(capsules, 1) // lanes
+
+
+def random_case(name, seed, steps=12):
+    case = Case(name, "Random links, trees, frames and steps against the model, seed %d" % seed, seed=seed)
+    prog = case.prog
+    rng = case.rng
+    case.start(1500000)
+    prog.stalls(pose=rng.choice([0, 20, 50]), caps=rng.choice([0, 20, 50]), res=rng.choice([0, 30, 70]))
+
+    prog.label("configure")
+    case.load_links(model.random_links(rng))
+    case.load_trees([model.build_tree(rng, 3, 3) for _ in range(8)])
+    case.enable()
+
+    cycles = 0
+    done = 0
+    while done < steps:
+        if rng.random() < 0.4:
+            prog.wait_results()
+            stop = rng.randrange(0, 300)
+            case.margins(stop, stop + rng.randrange(0, 300))
+            case.set_body_enable(rng.choice([0xFF, 0xFF, rng.randrange(1, 256)]))
+        else:
+            prog.wait_results()
+        poses = case.random_poses(rng.randint(1, 4))
+        count = rng.randint(1, 8)
+        capsules = near_capsules(case, poses, count, [case.stop_margin, case.slow_margin, 500])
+        capsules += case.far_capsules(rng.randint(0, 2))
+        prog.label("frame %d" % done)
+        case.frame(capsules)
+        for _ in range(rng.randint(1, 3)):
+            result = case.step(poses)
+            cycles += estimate_cycles(result, len(capsules))
+            done += 1
+            poses = case.random_poses(rng.randint(1, 4))
+    prog.wait_results()
+    prog.read(STEP_COUNT, case.step_count)
+    print("%s: about %d step cycles" % (name, cycles))
+    return case
+
+
+
+def small_world(case, seed_trees=True):
+    """Straight links and sixteen-node trees near the origin, for runs about flow rather than geometry."""
+    base = (30.0, 10.0, 100.0)
+    case.load_links(straight_links(base, 50.0))
+    if seed_trees:
+        case.load_trees([sixteen_tree(case.rng) for _ in range(8)])
+    return base
+
+
+def scene(case, base, count, offset=None):
+    """One capsule at a chosen distance from the arm's axis, and far ones to fill the frame."""
+    rng = case.rng
+    offset = rng.randint(150, 700) if offset is None else offset
+    x, y, z = (int(v) for v in base)
+    near = ((x + offset, y, rng.randint(-200, 100)), (x + offset, y + rng.randint(-100, 100), 900), rng.randint(20, 120))
+    return [near] + case.far_capsules(count - 1)
+
+
+def frames_case():
+    case = Case("frames", "Capsule frames faster and slower than steps, no frame since reset, stale by age", seed=31)
+    prog = case.prog
+    rng = case.rng
+    case.start(1000000)
+    prog.stalls(pose=20, caps=20, res=20)
+    base = small_world(case)
+    case.enable()
+
+    prog.label("no frame")
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0x01, 0x01)
+    prog.write(FAULT, 0x01)
+    prog.read(FAULT, 0x00, 0x01)
+    prog.read(STATUS, 0, 0xFF00)
+
+    prog.label("fresh then same")
+    case.frame(scene(case, base, 6))
+    prog.read(STATUS, case.frame_seq << 8, 0xFF00)
+    case.step(case.random_poses(3))
+    case.step(case.random_poses(3))
+    prog.wait_results()
+
+    # Each step lasts far longer than a frame takes to write, and res_ready stays high, so every step
+    # takes the frame that completed while the step before it ran.
+    prog.label("frames faster")
+    prog.res_ready("high")
+    case.frame(scene(case, base, 24))
+    frames = [scene(case, base, 24) for _ in range(3)]
+    for index in range(3):
+        case.step(case.random_poses(8))
+        for word in case.capsule_words(frames[index]):
+            prog.capsule(word)
+        case.frame_done(frames[index])
+    prog.wait_results()
+    prog.wait_capsules()
+    prog.read(STATUS, case.frame_seq << 8, 0xFF00)
+    case.step(case.random_poses(4))
+    prog.wait_results()
+    prog.res_ready("random")
+
+    prog.label("frames slower")
+    case.frame(scene(case, base, 5))
+    for _ in range(3):
+        case.step(case.random_poses(2))
+    prog.wait_results()
+
+    # The frame ages while the planner pauses; a later frame overtakes an unused one.
+    prog.label("stale by age")
+    case.set_age_limit(3000)
+    case.frame(scene(case, base, 4))
+    case.idle(6000)
+    case.step(case.random_poses(1))
+    prog.wait_results()
+    case.frame(scene(case, base, 4))
+    case.idle(6000)
+    case.frame(scene(case, base, 4))
+    case.step(case.random_poses(1))
+    prog.wait_results()
+    prog.read(STATUS, case.frame_seq << 8, 0xFF00)
+    case.frame(scene(case, base, 4))
+    case.idle(1000)
+    case.step(case.random_poses(1))
+    prog.wait_results()
+    prog.read(STEP_COUNT, case.step_count)
+    return case
+
+
+def margins_case():
+    case = Case("margins", "Margins, budget and body enables written mid-step, refused writes, overrun", seed=41)
+    prog = case.prog
+    rng = case.rng
+    case.start(1000000)
+    prog.stalls(pose=10, caps=10, res=10)
+    base = small_world(case)
+    case.enable()
+
+    # A leaf sits between the old and the new slow margin, so the two steps must differ.
+    prog.label("mid-step write")
+    case.frame(scene(case, base, 8, offset=520))
+    case.step(case.random_poses(16))
+    first = case.last_result
+    prog.poll(STATUS, 1, 1)
+    case.margins(350, 600)
+    case.set_body_enable(0x7E)
+    case.set_budget(90000)
+    second = case.step(case.random_poses(16))
+    assert (first["slow"], first["stop"]) != (second["slow"], second["stop"]), (first, second)
+    prog.wait_results()
+
+    prog.label("refused margins")
+    prog.write(STOP_MARGIN, 601, error=True)
+    prog.write(SLOW_MARGIN, 349, error=True)
+    prog.read(STOP_MARGIN, 350)
+    prog.read(SLOW_MARGIN, 600)
+    prog.write(STOP_MARGIN, 600)
+    prog.write(SLOW_MARGIN, 600)
+    prog.write(SLOW_MARGIN, 1023)
+    prog.write(STOP_MARGIN, 1023)
+    prog.write(SLOW_MARGIN, 1022, error=True)
+    prog.write(STOP_MARGIN, 0)
+    prog.write(SLOW_MARGIN, 0)
+    prog.write(STOP_MARGIN, 1, error=True)
+    prog.read(STOP_MARGIN, 0)
+    prog.read(SLOW_MARGIN, 0)
+    case.stop_margin, case.slow_margin = 0, 0
+    case.margins(100, 300)
+    case.set_body_enable(0xFF)
+
+    # Clearing enable while a step runs leaves it running, and busy still closes the tree window.
+    prog.label("busy window")
+    case.step(case.random_poses(16))
+    prog.poll(STATUS, 1, 1)
+    case.enable(False)
+    prog.write(TREE_ADDR, 0x100, error=True)
+    prog.read(TREE_DATA_LO, error=True)
+    prog.write(LINK + 4, 0x1234, error=True)
+    prog.read(LINK, error=True)
+    prog.wait_results()
+    prog.poll(STATUS, 0, 1)
+    prog.read(TREE_ADDR, 0)
+    prog.read(LINK, 16384)
+    case.enable()
+
+    prog.label("overrun")
+    case.set_budget(400)
+    case.step(case.random_poses(16), overrun=True)
+    prog.wait_results()
+    prog.read(FAULT, 0x08, 0x08)
+    prog.write(FAULT, 0x08)
+    case.set_budget(133000)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0x00, 0x08)
+    return case
+
+
+
+def send_poses(case, poses, first=True, last=True):
+    for index, angles in enumerate(poses):
+        case.prog.pose(model.pack_pose_word(angles, first and index == 0, last and index == len(poses) - 1))
+
+
+def send_capsules(case, capsules, first=True, last=True):
+    for word in case.capsule_words(capsules, first, last):
+        case.prog.capsule(word)
+
+
+def flow_case():
+    case = Case("flow", "Framing errors on poses and capsules, result order, res_ready held low", seed=51)
+    prog = case.prog
+    case.start(1000000)
+    prog.stalls(pose=15, caps=15, res=15)
+    base = small_world(case)
+    case.enable()
+    case.frame(scene(case, base, 6))
+
+    prog.label("17 poses")
+    poses = case.random_poses(17)
+    case.step(poses[:16], discarded=True, send=False)
+    send_poses(case, poses)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0x22, 0x22)
+    prog.write(FAULT, 0x3F)
+    prog.read(FAULT, 0)
+
+    prog.label("first before last")
+    poses = case.random_poses(5)
+    case.step(poses, discarded=True, send=False)
+    send_poses(case, poses, last=False)
+    case.step(case.random_poses(3))
+    case.step(case.random_poses(1))
+    prog.wait_results()
+
+    prog.label("missing first")
+    send_poses(case, case.random_poses(3), first=False)
+    send_poses(case, case.random_poses(1), first=False, last=False)
+    case.step(case.random_poses(16))
+    prog.wait_results()
+    prog.read(FAULT, 0x02, 0x22)
+    prog.write(FAULT, 0x3F)
+
+    prog.label("129 capsules")
+    send_capsules(case, scene(case, base, 129))
+    case.frame_discarded()
+    prog.wait_capsules()
+    case.idle(300)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0x04, 0x04)
+    case.frame(scene(case, base, 128))
+    case.step(case.random_poses(1))
+    prog.wait_results()
+
+    prog.label("capsules no first")
+    send_capsules(case, scene(case, base, 5), first=False)
+    prog.wait_capsules()
+    case.idle(300)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    case.frame(scene(case, base, 1))
+    case.step(case.random_poses(1))
+    prog.wait_results()
+
+    # The first result waits at the port while the second step is ready behind it.
+    prog.label("res_ready low")
+    prog.res_ready("low")
+    case.frame(scene(case, base, 4))
+    case.step(case.random_poses(6))
+    case.step(case.random_poses(1))
+    case.step(case.random_poses(2))
+    case.idle(20000)
+    prog.res_ready("random")
+    prog.wait_results()
+    prog.read(STEP_COUNT, case.step_count)
+    return case
+
+
+def geometry_case():
+    case = Case("geometry", "Rounding boundaries, long, short and degenerate capsules, ties, depth", seed=61)
+    prog = case.prog
+    rng = case.rng
+    case.start(1500000)
+    prog.stalls(pose=10, caps=10, res=10)
+
+    # The rounding case of the design review: a centre at (169.5, 169.5, 500) mm and a 240 mm threshold.
+    prog.label("half-mm centre")
+    links = [list(IDENTITY) for _ in range(8)]
+    links[0][3], links[0][7], links[0][11] = 1356, 1356, 4000
+    case.load_links(links)
+    case.load_trees([root_tree((0, 0, 0), 0)] + [root_tree((0, 0, 3000), 0)] * 7)
+    case.margins(240, 240)
+    case.set_body_enable(0x01)
+    case.enable()
+    case.frame([((0, 0, -1000), (0, 0, 1000), 0)])
+    result = case.step([[0] * 7])
+    assert result["stop"] == 1, result
+    prog.wait_results()
+
+    # Thresholds met within a millimetre, with boundary angles and half-millimetre translations.
+    prog.label("thresholds")
+    case.enable(False)
+    case.load_links(model.random_links(rng))
+    case.load_trees([model.build_tree(rng, 1, 3) for _ in range(8)])
+    case.margins(100, 300)
+    case.enable()
+    for index in range(10):
+        body = rng.randrange(8)
+        case.set_body_enable(1 << body)
+        angles = [rng.choice(model.BOUNDARY_ANGLES) for _ in range(7)]
+        leaf = model.unpack_tree_word(rng.choice(case.trees[body]))
+        exact = model.exact_pose(angles, case.links)
+        point = model.exact_point(exact[body], leaf["c"])
+        capsules = []
+        for _ in range(4):
+            radius = rng.randrange(0, 200)
+            target = leaf["r"] + radius + rng.choice([100, 300]) + rng.choice([-0.5, 0.0, 0.5, 1.0])
+            placed = model.capsule_near(rng, point, target)
+            if placed:
+                capsules.append((placed[0], placed[1], radius))
+        case.frame(capsules)
+        case.step([angles])
+        prog.wait_results()
+
+    prog.label("long and short")
+    case.set_body_enable(0xFF)
+    for length in (8000, 6000, 4000, 1, 2, 0, 0):
+        poses = case.random_poses(1)
+        world = case.world_point(poses[0], 3, model.unpack_tree_word(case.trees[3][0])["c"])
+        direction = [rng.gauss(0.0, 1.0) for _ in range(3)]
+        norm = math.sqrt(sum(x * x for x in direction))
+        half = length / 2.0
+        p0 = clip13([world[a] - half * direction[a] / norm + rng.randint(-150, 150) for a in range(3)])
+        p1 = clip13([world[a] + half * direction[a] / norm for a in range(3)]) if length else p0
+        if length >= 6000:
+            p0, p1 = (-4096, -4096, -4096), (4095, 4095, 4095)
+        beyond = clip13([p1[a] + rng.randint(-300, 300) for a in range(3)])
+        case.frame([(p0, p1, rng.randrange(0, 300)), (p1, beyond, 40), (beyond, beyond, 0)])
+        case.step(poses)
+        prog.wait_results()
+
+    prog.label("saturation")
+    case.enable(False)
+    case.load_links([list(IDENTITY) for _ in range(8)])
+    case.load_trees([root_tree((-4000, -4000, -4000), 0)] * 8)
+    case.enable()
+    case.frame([((4095, 4095, 4095), (4095, 4095, 4000), 0)])
+    result = case.step([[0] * 7])
+    assert result["clearance"] == 4095, result
+    case.set_body_enable(0x00)
+    case.step([[0] * 7])
+    prog.wait_results()
+
+    # Identical bodies and poses and a repeated capsule: the lowest pose, body and capsule win.
+    prog.label("ties")
+    case.set_body_enable(0xFF)
+    case.enable(False)
+    case.load_trees([sixteen_tree(random.Random(5))] * 8)
+    case.enable()
+    twin = ((200, 0, -100), (200, 0, 600), 30)
+    case.frame(case.far_capsules(2) + [twin, twin])
+    case.step([[0] * 7] * 3)
+    prog.wait_results()
+
+    prog.label("depth")
+    case.enable(False)
+    case.load_tree(0, chain_tree(9))
+    case.load_tree(1, chain_tree(8))
+    case.enable()
+    case.frame([((0, 0, -500), (0, 0, 500), 100)])
+    case.set_body_enable(0x02)
+    result = case.step([[0] * 7])
+    assert result["visited"] == 8 and result["stop"] == 1, result
+    case.set_body_enable(0x03)
+    case.step([[0] * 7])
+    prog.wait_results()
+    prog.read(FAULT, 0x10, 0x10)
+
+    # Every node near in a full binary tree eight levels deep.
+    prog.label("full depth")
+    full = []
+    for index in range(255):
+        level = int(math.log2(index + 1))
+        leaf = level == 7
+        full.append(node((rng.randint(-50, 50), rng.randint(-50, 50), rng.randint(-50, 50)), 100 - 10 * level,
+                         first=0 if leaf else 2 * index + 1, count=1 if leaf else 2, leaf=int(leaf)))
+    case.enable(False)
+    case.load_tree(2, full)
+    case.enable()
+    case.set_body_enable(0x06)
+    result = case.step([[0] * 7])
+    assert result["visited"] == 255 + 8, result
+    prog.wait_results()
+    return case
+
+
+
+def apb_case():
+    case = Case("apb", "APB registers, tree window, link parameters and every PSLVERR case", seed=71)
+    prog = case.prog
+    rng = case.rng
+    case.start(600000)
+
+    prog.label("reset values")
+    for address, value in ((ID, ID_VALUE), (CTRL, 0), (STATUS, 0), (FAULT, 0), (STOP_MARGIN, 100),
+                           (SLOW_MARGIN, 300), (CYCLE_BUDGET, 133000), (BODY_ENABLE, 0xFF),
+                           (FRAME_AGE_LIMIT, 133000), (STEP_COUNT, 0), (TREE_ADDR, 0)):
+        prog.read(address, value)
+    for block in range(8):
+        for term in range(12):
+            prog.read(LINK + 64 * block + 4 * term, 16384 if term in (0, 5, 10) else 0)
+
+    prog.label("read and write")
+    prog.write(CTRL, MASK32)
+    prog.read(CTRL, 1)
+    prog.write(CTRL, 0)
+    prog.read(CTRL, 0)
+    for address, width in ((CYCLE_BUDGET, 20), (BODY_ENABLE, 8), (FRAME_AGE_LIMIT, 24)):
+        for value in (MASK32, 0, 0xA5A5A5A5, 0x5A5A5A5A):
+            prog.write(address, value)
+            prog.read(address, value & ((1 << width) - 1))
+    prog.write(SLOW_MARGIN, 0xFFFFFC00 | 700)
+    prog.read(SLOW_MARGIN, 700)
+    prog.write(STOP_MARGIN, 0xFFFFFC00 | 650)
+    prog.read(STOP_MARGIN, 650)
+    prog.write(FAULT, MASK32)
+    prog.read(FAULT, 0)
+
+    prog.label("tree window")
+    prog.write(TREE_ADDR, 0x307)
+    prog.write(TREE_DATA_LO, 0x56789ABC)
+    prog.write(TREE_DATA_HI, 0x00001234)
+    prog.read(TREE_ADDR, 0x308)
+    prog.read(TREE_DATA_HI, 0x00001234)
+    prog.write(TREE_ADDR, 0x307)
+    prog.read(TREE_DATA_LO, 0x56789ABC)
+    prog.read(TREE_DATA_HI, 0x00001234)
+    prog.read(TREE_ADDR, 0x308)
+    prog.write(TREE_ADDR, 0xFFFFF8FF)
+    prog.read(TREE_ADDR, 0x0FF)
+    words = {}
+    for body in range(8):
+        for node_index in (0, 1, 254, 255):
+            words[(body, node_index)] = rng.getrandbits(64)
+    for body in range(8):
+        prog.write(TREE_ADDR, (body << 8) | 254)
+        for node_index in (254, 255, 0, 1):
+            word = words[(body, node_index)]
+            prog.write(TREE_DATA_LO, word & MASK32)
+            prog.write(TREE_DATA_HI, word >> 32)
+        prog.read(TREE_ADDR, (body << 8) | 2)
+    for body in range(8):
+        prog.write(TREE_ADDR, (body << 8) | 255)
+        for node_index in (255, 0, 1):
+            word = words[(body, node_index)]
+            prog.read(TREE_DATA_LO, word & MASK32)
+            prog.read(TREE_DATA_HI, word >> 32)
+        prog.read(TREE_ADDR, (body << 8) | 2)
+
+    prog.label("link terms")
+    for block in range(8):
+        for term in range(12):
+            value = rng.randrange(-32768, 32768)
+            prog.write(LINK + 64 * block + 4 * term, (value & 0xFFFF) | (rng.getrandbits(16) << 16))
+            prog.read(LINK + 64 * block + 4 * term, value & MASK32)
+
+    prog.label("bad addresses")
+    for address in (0x028, 0x02C, 0x03C, 0x040, 0x0FC, 0x300, 0x7FC, 0xFFC, 0x130, 0x13C, 0x2F0, 0x2FC):
+        prog.read(address, error=True)
+        prog.write(address, MASK32, error=True)
+    for address in (0x001, 0x002, 0x003, 0x006, 0x031, 0x101):
+        prog.read(address, error=True)
+        prog.write(address, MASK32, error=True)
+    prog.read(CTRL, 0)
+    for address in (ID, STATUS, STEP_COUNT):
+        prog.write(address, MASK32, error=True)
+    prog.read(ID, ID_VALUE)
+    prog.read(STATUS, 0)
+    prog.read(STEP_COUNT, 0)
+
+    prog.label("enabled window")
+    prog.write(TREE_ADDR, 0x100)
+    prog.write(CTRL, 1)
+    prog.write(TREE_ADDR, 0x200, error=True)
+    prog.read(TREE_ADDR, error=True)
+    prog.write(TREE_DATA_LO, 1, error=True)
+    prog.read(TREE_DATA_LO, error=True)
+    prog.write(TREE_DATA_HI, 1, error=True)
+    prog.read(TREE_DATA_HI, error=True)
+    prog.write(LINK + 4, 7, error=True)
+    prog.read(LINK + 4, error=True)
+    prog.write(CTRL, 0)
+    prog.read(TREE_ADDR, 0x100)
+
+    prog.label("refused margins")
+    prog.write(STOP_MARGIN, 701, error=True)
+    prog.write(SLOW_MARGIN, 649, error=True)
+    prog.read(STOP_MARGIN, 650)
+    prog.read(SLOW_MARGIN, 700)
+    prog.write(STOP_MARGIN, 700)
+    prog.write(STOP_MARGIN, 100)
+    prog.write(SLOW_MARGIN, 300)
+
+    # Any access while the clk domain is held in reset is refused and reads zero.
+    prog.label("clk in reset")
+    prog.reset(RST, clk=400, background=True)
+    prog.pclk_idle(2)
+    prog.read(ID, error=True)
+    prog.write(CTRL, 1, error=True)
+    prog.read(STOP_MARGIN, error=True)
+    prog.reset_wait()
+    prog.read(ID, ID_VALUE, either=True)
+    prog.read(ID, ID_VALUE)
+    prog.read(CTRL, 0)
+    prog.read(LINK, 16384)
+    prog.read(LINK + 4, 0)
+    return case
+
+
+def main():
+    cases = [workload_case, lambda: random_case("random", 21), frames_case, margins_case, flow_case, geometry_case, apb_case]
+    for make in cases:
+        print(make().save())
+
+
+if __name__ == "__main__":
+    main()
