@@ -26,31 +26,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20},
-    {"port": "tck", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tayra_cdu_tb",
-    "files": ["tb/tayra_cdu_tb.sv"],
+    "files": [
+      "tb/tayra_cdu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=frames +seed=3",
+      "+test=margins +seed=4",
+      "+test=flow +seed=5",
+      "+test=geometry +seed=6",
+      "+test=apb +seed=7",
+      "+test=resets +seed=8",
+      "+test=crossing +seed=9",
+      "+test=tap +seed=10"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tayra_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_peak_step_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

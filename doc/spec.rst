@@ -230,11 +230,11 @@ links and trees must keep:
 Quantity                                 Rule
 =======================================  ===================================
 Rotation terms of T0 and of every L(j)   a rotation matrix rounded to Q2.14
-Link translations, sum of abs(Lt(j))     at most 2,048 mm
-over joints 1 to 7
+Link translations, sum of the lengths    at most 2,048 mm
+of Lt(j) over joints 1 to 7
 Tree centre, distance from its body's    at most 1,024 mm
 origin
-Base translation, abs(t) of T0           at most 900 mm
+Base translation, length of t of T0      at most 900 mm
 =======================================  ===================================
 
 The last rule keeps every transform translation and every world centre within
@@ -253,7 +253,7 @@ Rounding of T(j) rotation, nine terms of half      1.50 u
 an LSB
 =================================================  ==========
 
-Rz and L(j) are rotations to within 1.5 u, so an error carried in from T(j-1)
+Rz and L(j) are rotations to within 3 u, so an error carried in from T(j-1)
 passes on at the same size. The rotation error after joint j is then
 E(j) = 6.21 u x j, which gives E(7) = 43.5 u = 2.65e-3. The translation of
 T(j) takes the error of A, at most F(j) = E(j-1) + 4.70 u, times the length
@@ -289,17 +289,18 @@ model (``python3 model/tayra_model.py --selftest``) checks 20,000 random and
 rounding-boundary pairs against the exact clearance, with capsules placed
 within 3 mm of the stop and slow thresholds. Its largest distance error is
 1.40 mm, and a search over angles for the worst world centre finds 1.62 mm.
-With ALLOW = 0 the same check fails (426 of 3,000 pairs, and the example
-above).
+With ALLOW = 0 the self-test fails, on 426 of 3,000 pairs and on the example
+above.
 
 Traversal and reduction
 -----------------------
 
 A walk covers one (pose, body) pair of the step for each enabled body. Up to
-eight walks run at once, in eight walk slots, and any free slot takes the next
-pending (pose, body) pair in the order pose-major, body-minor, so several poses
-of one body can be walked together. Pose p becomes pending once forward
-kinematics has written its transforms.
+eight walks run at once, in eight walk slots. Any free slot can take any
+pending (pose, body) pair, so several poses of one body can be walked together.
+The order is free, because neither the result nor the number of visited
+spheres depends on it. Pose p becomes pending once forward kinematics has
+written its transforms.
 
 A walk starts by issuing the root (node 0). Whenever a group of siblings has
 been issued, the walk collects all their verdicts, then descends into each
@@ -333,21 +334,42 @@ done and nothing is in flight, and the result is loaded. The result fields:
 =============  =============================================================
 Outcome        Result
 =============  =============================================================
-normal         stop, slow and clearance as above; fault = frame fault
-discarded      stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
-step
-no frame       stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
-since reset
-overrun        stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
-depth fault    stop = 1, fault = 1, clearance -4096, pose, body, capsule 0
+normal         stop, slow and clearance as above, fault = frame fault
+discarded      stop = slow = fault = 1, clearance -4096, pose, body and
+step           capsule 0
+no frame       stop = slow = fault = 1, clearance -4096, pose, body and
+since reset    capsule 0, stale = 0
+overrun        stop = slow = fault = 1, clearance -4096, pose, body and
+               capsule 0
+depth fault    stop = slow = fault = 1, clearance -4096, pose, body and
+               capsule 0
 =============  =============================================================
 
 A discarded step (no last flag by its 16th pose, or a first flag before its
-last) is kept in order as a step of its own and gives its own result. A capsule
-frame discarded since the previous step started sets the fault bit (the frame
-fault) of the next step to start. Stale is set when the step takes the same
-frame as the step before it, or when the frame taken completed more than the
-frame age limit (cycles) before the step started.
+last) is kept in order as an empty step and gives its own result. It starts
+like any other step, copying the registers and taking the newest complete
+frame, but runs no walk. A capsule frame discarded since the previous step
+started sets the fault bit (the frame fault) of the next step to start,
+whether that step is discarded or not.
+
+Stale is set when the step takes the same frame as the step before it, or when
+the frame it takes completed more than the frame age limit (FRAME_AGE_LIMIT,
+in cycles) before the step started. For example, with the reset value of
+133,000 cycles, a frame that completed 1.1 ms before the step start gives a
+stale result even if no earlier step used it.
+
+Capsule frames
+~~~~~~~~~~~~~~
+
+The capsule store has two banks of one frame each. A new frame is written into
+the bank that holds the older frame, provided no step holds that bank, and the
+older frame is lost from the new frame's first record on. Between steps this
+means that the newest complete frame is always kept and can be taken. While a
+step holds one bank and the other bank holds a complete frame that no step has
+taken yet, caps_ready stays low until the step ends. A step therefore always
+takes the newest complete frame, and the frame that a step holds is never
+overwritten. Every complete frame gets the next sequence number (frame_seq, 1
+for the first frame after reset).
 
 Result word: bit 31 stop, 30 slow, 29 fault, 28 stale, 27:15 clearance,
 14:11 pose, 10:8 body, 7:1 capsule, 0 step parity (0 for the first step after
@@ -378,3 +400,182 @@ BIST bus: ``bist_cmd`` is broadcast to every collar; each macro has its own
 ``bist_en`` and ``bist_inj`` and returns ``bist_fail``. Macro numbers: tree banks
 T0 to T7 are 0 to 7, transform rows X0 to X2 are 8 to 10, capsule banks C0 to C3
 are 11 to 14.
+
+Peak step
+---------
+
+The peak step has 16 poses, 128 visited spheres per pose and 32 capsules, which
+is 65,536 pair tests. Each lane tests one pair per cycle, so the pair tests
+alone take 65,536 / LANES cycles. The workload run of the testbench counts
+``peak_step_cycles`` from the step's first pose handshake to its result
+handshake, on a step that finds the unit idle (no step running and the previous
+result taken). The limit is 65,536 / LANES + 3,000 cycles:
+
+=====  ===========  ============  ========================
+LANES  Pair tests   Limit         Share of the 1 ms cycle
+=====  ===========  ============  ========================
+1      65,536       68,536        52%
+2      32,768       35,768        27%
+3      21,846       24,846        19%
+=====  ===========  ============  ========================
+
+The 3,000 cycles cover the part of the window in which the lanes are not
+testing pairs. The figures below are estimates until the RTL is measured.
+
+=====================================================  =========
+Part                                                   Cycles
+=====================================================  =========
+Ingress and FK of the first pose, until all eight      about 90
+transforms are written (64-cycle schedule)
+Fill, from the first issue to the first lane load      about 10
+(store read 4, transform unit, sphere queue)
+Tail, the last walk descending alone through up to     about 370
+7 levels at one round trip (about 20 + n) each
+Drain, last verdict to the result handshake            about 6
+=====================================================  =========
+
+That leaves about 2,500 cycles, 8% of the two-lane figure, for bubbles in the
+middle of the step, when every walk waits for verdicts at once and the sphere
+queue runs dry. We expect few, because eight walks feed lanes that hold each
+sphere for 32 cycles. FK is not a limit after the first pose. It needs 64
+cycles per pose, against 2,048 cycles of pair tests per pose at the peak with
+two lanes, and a transform-store read takes only one cycle in 16 then.
+
+Clocks and resets
+-----------------
+
+==========  ===========================  ========================================
+Clock       Period                       Domain
+==========  ===========================  ========================================
+clk         7.5 ns (20 ns in shift)      datapath, macros, registers, BIST
+pclk        20 ns                        APB slave and its side of the crossing
+tck         50 ns                        TAP
+==========  ===========================  ========================================
+
+The clocks are asynchronous in function. Every reset is asserted at once and
+released through two synchronizer stages on its own clock (``cdu_reset_sync``),
+so a domain leaves reset two of its clock edges after the pin rises. In scan
+test mode ``rst_n`` and ``presetn`` reach the flops directly. Each reset acts
+alone as follows:
+
+=========  ==============================  ======================================
+Reset      Clears                          Other domains
+=========  ==============================  ======================================
+rst_n      the whole clk domain            APB accesses end with PSLVERR
+presetn    the pclk side of the APB        unaffected
+           bridge
+trst_n     the TAP                         function unaffected unless a test
+                                           mode was on
+=========  ==============================  ======================================
+
+``rst_n`` empties both ingresses, FK, the transform banks (pending steps are
+lost) and both capsule banks (frame_seq returns to 0). It clears traversal,
+lanes, reduction and the result register, so an untaken result is lost, and
+sets every register to its reset value (CTRL.enable 0, links to identity).
+The result parity restarts at 0 and the BIST controller returns to idle. The
+tree banks keep their contents, because the macros have no reset. pose_ready,
+caps_ready and res_valid stay low until two clk edges after release, and the
+ingresses then drop words up to the next first flag. An APB access made during
+the reset, or cut short by it, ends with PSLVERR.
+
+``presetn`` leaves the clk domain running, with its registers, steps and
+results. A write that has already passed to the clk side takes effect entirely
+or not at all. ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE
+selected, which clears SCAN_MODE and BIST_MODE. A running BIST stops without
+setting done.
+
+Since assertion is asynchronous, no clock edge is needed inside the domain
+that is reset. A reset must still last until every handshake that leaves its
+domain has returned to idle and the other side has seen it. The longest case
+is ``presetn`` in the middle of an APB access whose request has just reached
+the clk side:
+
+====================================================  =======
+Step                                                  ns
+====================================================  =======
+xreq fall crosses two clk flops, plus one clk phase   22.5
+The clk side finishes its access (at most 8 cycles,   60.0
+a tree-word read included)
+xack falls                                            7.5
+xack fall crosses two pclk flops, plus one pclk       60.0
+phase
+Total                                                 150.0
+====================================================  =======
+
+For ``rst_n`` the pclk side must see clk_alive fall, which takes 60 ns. For
+``trst_n`` the two tck synchronizer stages take 100 ns, and the clk domain sees
+BIST_MODE fall 22.5 ns after that. We use one minimum for all three resets,
+150 ns, which is 20 clk cycles, 7.5 pclk cycles and 3 tck cycles. The
+testbench applies each reset at that length, alone and together.
+
+Test
+----
+
+In scan test mode the SRAM wrappers hold the macros' functional enables
+inactive in shift and in capture, so scan patterns never read or write a macro.
+The BIST ports are not gated by scan mode, so BIST reaches the macros whatever
+the scan state.
+
+BIST tests the macros in groups whose macro power stays at or below the peak
+step's. The kit's Liberty gives these energies per access at the typical corner
+(1.20 V, 25 C), so the figures here are estimates:
+
+=================================  ========  =========
+Macro                              Read, pJ  Write, pJ
+=================================  ========  =========
+RM_IHPSG13_1P_256x64_c2_bm_bist    49.63     63.44
+RM_IHPSG13_2P_256x32_c2_bm_bist,   26.01     33.45
+each port
+=================================  ========  =========
+
+In the peak step the four capsule banks are read every cycle (104.0 pJ). Every
+visited sphere reads its tree word and three transform rows (198.5 pJ), and
+every pose writes 24 transform rows (1,523 pJ). Per cycle:
+
+=====  ==============  ===============  ============  ==========  =======
+LANES  Capsule reads   Tree and rows    FK writes     Total, pJ   mW
+=====  ==============  ===============  ============  ==========  =======
+1      104.0           6.2              0.4           110.6       14.7
+2      104.0           12.4             0.7           117.2       15.6
+3      104.0           18.6             1.1           123.8       16.5
+=====  ==============  ===============  ============  ==========  =======
+
+A March element runs for 256 cycles, about 2 us, which is long against the
+grid's time constants, so we hold the worst element to the budget and not
+just the average. We also take the one-lane figure, 110.6 pJ, since LANES is
+not yet fixed. The worst element writes in every cycle. One single-port macro
+then draws 63.4 pJ and two draw 126.9 pJ, which is too much. Two capsule banks
+on one port draw 66.9 pJ, and the 63.4 pJ of one single-port macro plus one
+capsule port is still under budget, but mixing the types saves no passes.
+
+The tree banks and transform rows are therefore tested one macro at a time, in
+11 groups. The capsule banks are tested two at a time, one port after the
+other, in 2 groups of two passes each. That makes 13 groups and 15 passes of
+March C- (10 x 256 cycles each), about 38,400 cycles or 0.29 ms. BIST then draws
+at most 66.9 pJ per cycle from the macros, about 60% of the budget.
+
+Floorplan
+---------
+
+The die is an L around the lockstep cores, which take the northeast notch of
+40% of the bounding box's width and 45% of its height. The L's area is
+therefore 1 - 0.40 x 0.45 = 82% of the box. The macros take 1.410 mm2:
+
+==================================  =====  =================  =========
+Macros                              Count  Size, um           mm2
+==================================  =====  =================  =========
+Tree banks and transform rows       11     784.48 x 118.78    1.025
+Capsule banks                       4      702.83 x 136.97    0.385
+Total                                                         1.410
+==================================  =====  =================  =========
+
+With about 0.7 mm2 of cells, 53% utilization needs (1.410 + 0.7) / 0.53 =
+3.98 mm2 of L, so the box must be 4.86 mm2. Its width is set by the west arm,
+which holds X0 to X2 and T0 to T3 in two columns of 784.48 um with a 40 um
+channel between them (1,609 um). That arm takes 60% of the width, so the box
+must be at least 2.68 mm wide. A 2.8 mm by 1.75 mm box gives 4.02 mm2 of L and
+52.5% utilization, and leaves 71 um at the west arm's edges for pins and the
+ring. Its south arm is 0.96 mm high, enough for the 2 x 2 capsule block
+(1.446 x 0.314 mm with a 40 um channel) on the south edge and for T4 to T7
+(475 um stacked) under the notch. This is the first estimate. The outline is
+fixed at RTL freeze from the measured cell area.

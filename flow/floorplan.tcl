@@ -107,7 +107,7 @@ place_on_rows [lindex $tree_banks 2] $east_x $row3 R0
 place_on_rows [lindex $tree_banks 3] $east_x $row4 MX
 
 # South arm, east edge under the notch: T4 to T7 stacked from the south edge up
-set stack_x [expr {$core_right - $one_width}]
+set stack_x [expr {$core_right - $one_width - 1.0}]
 set stack1 $core_y
 set stack2 [expr {$stack1 + $one_height + $channel}]
 set stack3 [expr {$stack2 + $one_height + $back_gap}]

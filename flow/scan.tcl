@@ -5,7 +5,7 @@ source flow/setup.tcl
 
 # Every flop outside the TAP becomes a mux-D scan flop. The TAP runs on tck
 # and selects the test modes, so it stays out of the chains.
-set tap_flops [get_cells -filter "is_sequential == true" u_tap.*]
+set tap_flops [get_cells -filter "ref_name =~ sg13g2_df*" u_tap.*]
 if {[llength $tap_flops] > 0} {
   set_dont_touch $tap_flops
 }
@@ -24,11 +24,10 @@ set tie [odb::dbInst_create $block $tie_master scan_data_tie]
 [$tie findITerm L_LO] connect $tie_net
 set scan_flops 0
 foreach inst [$block getInsts] {
-  set sce [$inst findITerm SCE]
-  if {$sce eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  $sce connect $scan_enable
+  [$inst findITerm SCE] connect $scan_enable
   [$inst findITerm SCD] connect $tie_net
   incr scan_flops
 }

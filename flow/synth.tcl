@@ -13,20 +13,23 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 }
 
 # RTL
+# Assertions are read as SystemVerilog and then dropped.
 foreach file $::env(RTL_FILES) {
-  read_verilog $file
+  read_verilog -sv $file
 }
 chparam -set LANES $::env(LANES) $top
 hierarchy -check -top $top
+chformal -remove
 
-# Generic synthesis, flat
-synth -flatten -top $top -noabc
-opt -purge
-
-# Flops keep the names of the registers they hold, so that equivalence and the
-# scan description can find them.
+# Generic synthesis
+# Flops are named after the register they hold while the hierarchy still
+# stands, so that every flop keeps its unit's prefix after flattening (the
+# TAP's mode flops would otherwise take the name of a net in u_mbist).
+synth -top $top -run :check -noabc
 splitnets
 yosys rename -wire {t:$_*DFF*}
+flatten
+opt -full -purge
 
 # Only the Q-output reset flop is mapped, because its scan twin
 # (sg13g2_sdfrbpq_1) is what scan replacement puts in its place.

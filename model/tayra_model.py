@@ -486,6 +486,9 @@ class StepSequencer:
                        "age_limit": age_limit}
         self.reset()
 
+    def frame_seq(self):
+        return self.sequence & 0xFF
+
     def reset(self):
         self.newest = None
         self.sequence = 0
@@ -499,7 +502,7 @@ class StepSequencer:
         for event in events:
             kind = event[0]
             if kind == "frame":
-                self.sequence = (self.sequence + 1) & 0xFF
+                self.sequence += 1
                 self.newest = (self.sequence, event[1], event[2])
             elif kind == "frame_discard":
                 self.frame_fault = True
@@ -585,7 +588,7 @@ def quantized_rotation(rng):
     return [[int(round(value * 16384)) for value in row] for row in matrix]
 
 
-def random_links(rng, chain_limit=2048.0, base_limit=1000.0):
+def random_links(rng, chain_limit=2048.0, base_limit=900.0):
     """Links within the configuration rules, with half-millimetre translations often."""
     lengths = [rng.random() for _ in range(7)]
     scale = chain_limit / sum(lengths)

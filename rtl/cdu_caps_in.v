@@ -1,8 +1,8 @@
 // Capsule ingress: turns each capsule word into its 128-bit capsule record.
-// One word is in work at a time. We form d = p1 - p0, square and sum its axes
-// on one multiplier, normalize L2 by single-bit shifts and divide (2^53 - 1)
-// by it one quotient bit per cycle, so a capsule takes at most 61 cycles.
-// caps_ready is high only while no word is in work.
+// One word is in work at a time. We form d = p1 - p0, square its axes by
+// shift and add, normalize L2 by single-bit shifts and divide (2^53 - 1) by it
+// one quotient bit per cycle, all on one set of registers. A capsule takes at
+// most about 75 cycles, and caps_ready is high only while no word is in work.
 module cdu_caps_in (
   input  wire         clk,
   input  wire         rst_n,
@@ -38,7 +38,7 @@ module cdu_caps_in (
   reg  [13:0] seg_x;
   reg  [13:0] seg_y;
   reg  [13:0] seg_z;
-  reg  [25:0] square;
+  reg  [1:0]  axis;
   reg  [27:0] length2;
   reg  [29:0] divisor;
   reg  [29:0] remainder;
@@ -48,18 +48,18 @@ module cdu_caps_in (
 
   wire take = caps_valid & ready_q;
 
-  // Square and accumulate, one axis per cycle
-  reg signed [13:0] axis;
+  // Magnitude of the axis being squared
+  reg  [13:0] seg;
 
   always @(*) begin
-    case (count[1:0])
-      2'd0:    axis = seg_x;
-      2'd1:    axis = seg_y;
-      default: axis = seg_z;
+    case (axis)
+      2'd0:    seg = seg_x;
+      2'd1:    seg = seg_y;
+      default: seg = seg_z;
     endcase
   end
 
-  wire signed [27:0] axis_square = axis * axis;
+  wire [13:0] magnitude = seg[13] ? (~seg + 14'd1) : seg;
 
   // Control and operands
   always @(posedge clk or negedge rst_n) begin
@@ -75,7 +75,7 @@ module cdu_caps_in (
       seg_x   <= 14'd0;
       seg_y   <= 14'd0;
       seg_z   <= 14'd0;
-      square  <= 26'd0;
+      axis    <= 2'd0;
       length2 <= 28'd0;
     end else begin
       case (state)
@@ -98,19 +98,27 @@ module cdu_caps_in (
           seg_x   <= seg_x - {p0[12], p0[12:0]};
           seg_y   <= seg_y - {p0[25], p0[25:13]};
           seg_z   <= seg_z - {p0[38], p0[38:26]};
+          axis    <= 2'd0;
           count   <= 5'd0;
           length2 <= 28'd0;
           state   <= ST_SQUARE;
         end
 
+        // Count 0 loads an axis, and each later cycle adds one multiplier
+        // bit until no set bit is left.
         ST_SQUARE: begin
-          square <= axis_square[25:0];
+          count <= 5'd1;
           if (count != 5'd0) begin
-            length2 <= length2 + {2'b00, square};
-          end
-          count <= count + 5'd1;
-          if (count == 5'd3) begin
-            state <= ST_NORM;
+            if (remainder[0]) begin
+              length2 <= length2 + divisor[27:0];
+            end
+            if (remainder[13:1] == 13'd0) begin
+              count <= 5'd0;
+              axis  <= axis + 2'd1;
+              if (axis == 2'd2) begin
+                state <= ST_NORM;
+              end
+            end
           end
         end
 
@@ -151,8 +159,8 @@ module cdu_caps_in (
     end
   end
 
-  // Reciprocal divider, clock-gated outside its own states
-  wire divider_on = (state == ST_NORM) | (state == ST_SHIFT) | (state == ST_DIVIDE);
+  // Square and divide registers, clock-gated outside their own states
+  wire divider_on = (state == ST_SQUARE) | (state == ST_NORM) | (state == ST_SHIFT) | (state == ST_DIVIDE);
   wire divider_clk;
 
   cdu_clock_gate u_divider_gate (
@@ -176,6 +184,16 @@ module cdu_caps_in (
       degenerate <= 1'b0;
     end else begin
       case (state)
+        ST_SQUARE: begin
+          if (count == 5'd0) begin
+            divisor   <= {16'd0, magnitude};
+            remainder <= {16'd0, magnitude};
+          end else begin
+            divisor   <= {divisor[28:0], 1'b0};
+            remainder <= {1'b0, remainder[29:1]};
+          end
+        end
+
         ST_NORM: begin
           divisor    <= {2'b00, length2};
           remainder  <= 30'h1FFF_FFFF;

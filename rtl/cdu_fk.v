@@ -265,15 +265,15 @@ module cdu_fk (
   end
 
   // Row engines
-  wire sum_load = advance & (mult_op != OP_NONE);
-  wire a0_load  = advance & (result_op == OP_A0);
-  wire a1_load  = advance & (result_op == OP_A1);
-  wire r0_load  = (advance & (result_op == OP_R0)) | load_base;
-  wire r1_load  = (advance & (result_op == OP_R1)) | load_base;
-  wire r2_load  = (advance & (result_op == OP_R2)) | load_base;
-  wire t_load   = (advance & (result_op == OP_T)) | load_base;
+  wire product_load = advance & (mult_op != OP_NONE);
+  wire a0_load      = advance & (result_op == OP_A0);
+  wire a1_load      = advance & (result_op == OP_A1);
+  wire r0_load      = (advance & (result_op == OP_R0)) | load_base;
+  wire r1_load      = (advance & (result_op == OP_R1)) | load_base;
+  wire r2_load      = (advance & (result_op == OP_R2)) | load_base;
+  wire t_load       = (advance & (result_op == OP_T)) | load_base;
 
-  wire sum_clk;
+  wire product_clk;
   wire a0_clk;
   wire a1_clk;
   wire r0_clk;
@@ -281,15 +281,72 @@ module cdu_fk (
   wire r2_clk;
   wire t_clk;
 
-  cdu_clock_gate u_sum_gate (.clk(clk), .enable(sum_load), .test_enable(scan_en), .gclk(sum_clk));
-  cdu_clock_gate u_a0_gate  (.clk(clk), .enable(a0_load),  .test_enable(scan_en), .gclk(a0_clk));
-  cdu_clock_gate u_a1_gate  (.clk(clk), .enable(a1_load),  .test_enable(scan_en), .gclk(a1_clk));
-  cdu_clock_gate u_r0_gate  (.clk(clk), .enable(r0_load),  .test_enable(scan_en), .gclk(r0_clk));
-  cdu_clock_gate u_r1_gate  (.clk(clk), .enable(r1_load),  .test_enable(scan_en), .gclk(r1_clk));
-  cdu_clock_gate u_r2_gate  (.clk(clk), .enable(r2_load),  .test_enable(scan_en), .gclk(r2_clk));
-  cdu_clock_gate u_t_gate   (.clk(clk), .enable(t_load),   .test_enable(scan_en), .gclk(t_clk));
+  cdu_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
 
-  wire        rot_ops = (mult_op == OP_R0) | (mult_op == OP_R1) | (mult_op == OP_R2) | (mult_op == OP_T);
+  cdu_clock_gate u_a0_gate (
+    .clk         (clk),
+    .enable      (a0_load),
+    .test_enable (scan_en),
+    .gclk        (a0_clk)
+  );
+
+  cdu_clock_gate u_a1_gate (
+    .clk         (clk),
+    .enable      (a1_load),
+    .test_enable (scan_en),
+    .gclk        (a1_clk)
+  );
+
+  cdu_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (r0_load),
+    .test_enable (scan_en),
+    .gclk        (r0_clk)
+  );
+
+  cdu_clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (r1_load),
+    .test_enable (scan_en),
+    .gclk        (r1_clk)
+  );
+
+  cdu_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (r2_load),
+    .test_enable (scan_en),
+    .gclk        (r2_clk)
+  );
+
+  cdu_clock_gate u_t_gate (
+    .clk         (clk),
+    .enable      (t_load),
+    .test_enable (scan_en),
+    .gclk        (t_clk)
+  );
+
+
+  wire issue_rot = (issue_op == OP_R0) | (issue_op == OP_R1) | (issue_op == OP_R2) | (issue_op == OP_T);
+
+  // Row operand selects, decoded at issue to keep them off the multiplier path
+  reg use_a;
+  reg use_swap;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_a    <= 1'b0;
+      use_swap <= 1'b0;
+    end else if (advance) begin
+      use_a    <= issue_rot;
+      use_swap <= issue_op == OP_A1;
+    end
+  end
+
   wire [63:0] row_word [0:2];
 
   genvar r;
@@ -301,33 +358,41 @@ module cdu_fk (
       reg signed [15:0] trans;
       reg signed [15:0] a0;
       reg signed [15:0] a1;
-      reg signed [32:0] sum;
+      reg signed [31:0] product0;
+      reg signed [31:0] product1;
+      reg signed [31:0] product2;
 
       // Multiply
       // R times Rz puts the old third column through unchanged, so the third
       // product always takes rot2, which has not been rewritten yet at that point.
-      wire signed [15:0] mul_a0 = rot_ops ? a0 : ((mult_op == OP_A1) ? rot1 : rot0);
-      wire signed [15:0] mul_a1 = rot_ops ? a1 : ((mult_op == OP_A1) ? rot0 : rot1);
+      wire signed [15:0] mul_a0 = use_a ? a0 : (use_swap ? rot1 : rot0);
+      wire signed [15:0] mul_a1 = use_a ? a1 : (use_swap ? rot0 : rot1);
       wire signed [15:0] mul_b0 = operand0;
       wire signed [15:0] mul_b1 = operand1;
       wire signed [15:0] mul_b2 = operand2;
-      wire signed [32:0] dot = mul_a0 * mul_b0 + mul_a1 * mul_b1 + rot2 * mul_b2 + 33'sd8192;
 
-      always @(posedge sum_clk or negedge rst_n) begin
+      always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
-          sum <= 33'sd0;
+          product0 <= 32'sd0;
+          product1 <= 32'sd0;
+          product2 <= 32'sd0;
         end else begin
-          sum <= dot;
+          product0 <= mul_a0 * mul_b0;
+          product1 <= mul_a1 * mul_b1;
+          product2 <= rot2 * mul_b2;
         end
       end
 
-      // Round, add and saturate
-      wire signed [18:0] rounded = sum[32:14];
-      wire signed [15:0] addend  = (result_op == OP_T) ? trans : 16'sd0;
-      wire signed [19:0] total   = rounded + addend;
-      wire               over    = ~total[19] & (total[18:15] != 4'b0000);
-      wire               under   = total[19] & (total[18:15] != 4'b1111);
-      wire signed [15:0] value   = over ? 16'sh7fff : (under ? 16'sh8000 : total[15:0]);
+      // Sum, round and saturate
+      // The translation goes into the sum at 2^14, which rounds exactly as
+      // adding it after the rounding shift.
+      wire signed [15:0] addend = (result_op == OP_T) ? trans : 16'sd0;
+      wire signed [29:0] scaled = {addend, 14'd0};
+      wire signed [34:0] sum    = product0 + product1 + product2 + scaled + 35'sd8192;
+      wire signed [20:0] total  = sum[34:14];
+      wire               over   = ~total[20] & (total[19:15] != 5'b00000);
+      wire               under  = total[20] & (total[19:15] != 5'b11111);
+      wire signed [15:0] value  = over ? 16'sh7fff : (under ? 16'sh8000 : total[15:0]);
 
       // Base transform
       wire [15:0] base_rot0  = link_params[64*r + 15 : 64*r];

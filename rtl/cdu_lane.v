@@ -113,11 +113,12 @@ module cdu_lane (
   reg         s11_valid;
   reg         s12_valid;
   reg         s13_valid;
+  reg         s14_valid;
   reg         verdict_valid_q;
 
   wire pipe_enable = pair_in | s1_valid | s2_valid | s3_valid | s4_valid |
                      s5_valid | s6_valid | s7_valid | s8_valid | s9_valid |
-                     s10_valid | s11_valid | s12_valid | s13_valid |
+                     s10_valid | s11_valid | s12_valid | s13_valid | s14_valid |
                      verdict_valid_q;
   wire pipe_clk;
 
@@ -194,6 +195,8 @@ module cdu_lane (
   reg         [32:0] s6_tag;
 
   reg  signed [15:0] s7_ex, s7_ey, s7_ez;
+  reg         [12:0] s7_slow_reach;
+  reg         [12:0] s7_stop_reach;
   reg         [11:0] s7_reach;
   reg         [32:0] s7_tag;
 
@@ -233,11 +236,19 @@ module cdu_lane (
   reg         [11:0] s12_reach;
   reg         [32:0] s12_tag;
 
+  reg         [29:0] s13_d2;
+  reg         [16:0] s13_rem;
   reg         [14:0] s13_root;
   reg                s13_near;
   reg                s13_stop;
   reg         [11:0] s13_reach;
   reg         [32:0] s13_tag;
+
+  reg         [14:0] s14_root;
+  reg                s14_near;
+  reg                s14_stop;
+  reg         [11:0] s14_reach;
+  reg         [32:0] s14_tag;
 
   reg                acc_open;
   reg  signed [12:0] acc_clear;
@@ -272,28 +283,28 @@ module cdu_lane (
   wire signed [31:0] oy = t16_signed * s5_dy;
   wire signed [31:0] oz = t16_signed * s5_dz;
 
-  // Error vector
+  // Error vector and threshold reach
   wire signed [30:0] ox_round = s6_ox + 31'sd32768;
   wire signed [30:0] oy_round = s6_oy + 31'sd32768;
   wire signed [30:0] oz_round = s6_oz + 31'sd32768;
   wire signed [15:0] ex = {{2{s6_vx[13]}}, s6_vx} - {ox_round[30], ox_round[30:16]};
   wire signed [15:0] ey = {{2{s6_vy[13]}}, s6_vy} - {oy_round[30], oy_round[30:16]};
   wire signed [15:0] ez = {{2{s6_vz[13]}}, s6_vz} - {oz_round[30], oz_round[30:16]};
+  wire        [12:0] slow_reach = {1'b0, s6_reach} + {3'b000, slow_margin};
+  wire        [12:0] stop_reach = {1'b0, s6_reach} + {3'b000, stop_margin};
 
   // Squares and threshold squares
   wire signed [31:0] sx = s7_ex * s7_ex;
   wire signed [31:0] sy = s7_ey * s7_ey;
   wire signed [31:0] sz = s7_ez * s7_ez;
-  wire        [12:0] slow_reach = {1'b0, s7_reach} + {3'b000, slow_margin};
-  wire        [12:0] stop_reach = {1'b0, s7_reach} + {3'b000, stop_margin};
-  wire        [25:0] slow_limit = slow_reach * slow_reach;
-  wire        [25:0] stop_limit = stop_reach * stop_reach;
+  wire        [25:0] slow_limit = s7_slow_reach * s7_slow_reach;
+  wire        [25:0] stop_limit = s7_stop_reach * s7_stop_reach;
 
   // Squared distance and compares
   wire [29:0] d2 = {2'b00, s8_sx} + {2'b00, s8_sy} + {2'b00, s8_sz};
 
   // Integer square root
-  // One root bit per step, four steps per stage. The partial remainder never
+  // One root bit per step, three steps per stage. The partial remainder never
   // exceeds twice the partial root, so step s works on s+3 bits only.
   wire [16:0] root_rem  [0:15];
   wire [14:0] root_bits [0:15];
@@ -304,15 +315,18 @@ module cdu_lane (
   genvar s;
   generate
     for (s = 0; s < 15; s = s + 1) begin : g_root
-      wire [16:0] rem_in  = (s == 4)  ? s10_rem :
-                            (s == 8)  ? s11_rem :
-                            (s == 12) ? s12_rem : root_rem[s];
-      wire [14:0] bits_in = (s == 4)  ? s10_root :
-                            (s == 8)  ? s11_root :
-                            (s == 12) ? s12_root : root_bits[s];
-      wire [29:0] source  = (s < 4)  ? s9_d2 :
-                            (s < 8)  ? s10_d2 :
-                            (s < 12) ? s11_d2 : s12_d2;
+      wire [16:0] rem_in  = (s == 3)  ? s10_rem :
+                            (s == 6)  ? s11_rem :
+                            (s == 9)  ? s12_rem :
+                            (s == 12) ? s13_rem : root_rem[s];
+      wire [14:0] bits_in = (s == 3)  ? s10_root :
+                            (s == 6)  ? s11_root :
+                            (s == 9)  ? s12_root :
+                            (s == 12) ? s13_root : root_bits[s];
+      wire [29:0] source  = (s < 3)  ? s9_d2 :
+                            (s < 6)  ? s10_d2 :
+                            (s < 9)  ? s11_d2 :
+                            (s < 12) ? s12_d2 : s13_d2;
       wire [18:0] partial = {rem_in, source[2 * (14 - s) + 1], source[2 * (14 - s)]};
       wire [16:0] trial   = {bits_in, 2'b01};
       wire        fits    = partial[s + 2:0] >= trial[s + 2:0];
@@ -326,18 +340,18 @@ module cdu_lane (
 
   // Clearance
   // The reach is below 4096, so only the upper saturation can apply.
-  wire signed [15:0] clear_diff = {1'b0, s13_root} - {4'b0000, s13_reach};
+  wire signed [15:0] clear_diff = {1'b0, s14_root} - {4'b0000, s14_reach};
   wire signed [12:0] clear = (clear_diff > 16'sd4095) ? 13'sd4095 : clear_diff[12:0];
 
   // Per-sphere minimum, lower capsule index on a tie
-  wire [6:0] pair_index = s13_tag[31:25];
+  wire [6:0] pair_index = s14_tag[31:25];
   wire       take_pair  = ~acc_open | (clear < acc_clear) |
                           ((clear == acc_clear) & (pair_index < acc_index));
 
   wire signed [12:0] best_clear = take_pair ? clear : acc_clear;
   wire        [6:0]  best_index = take_pair ? pair_index : acc_index;
-  wire               best_near  = s13_near | (acc_open & acc_near);
-  wire               best_stop  = s13_stop | (acc_open & acc_stop);
+  wire               best_near  = s14_near | (acc_open & acc_near);
+  wire               best_stop  = s14_stop | (acc_open & acc_stop);
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,6 +435,8 @@ module cdu_lane (
       s7_ex <= 16'sd0;
       s7_ey <= 16'sd0;
       s7_ez <= 16'sd0;
+      s7_slow_reach <= 13'd0;
+      s7_stop_reach <= 13'd0;
       s7_reach <= 12'd0;
       s7_tag <= 33'd0;
 
@@ -468,11 +484,20 @@ module cdu_lane (
       s12_tag <= 33'd0;
 
       s13_valid <= 1'b0;
+      s13_d2 <= 30'd0;
+      s13_rem <= 17'd0;
       s13_root <= 15'd0;
       s13_near <= 1'b0;
       s13_stop <= 1'b0;
       s13_reach <= 12'd0;
       s13_tag <= 33'd0;
+
+      s14_valid <= 1'b0;
+      s14_root <= 15'd0;
+      s14_near <= 1'b0;
+      s14_stop <= 1'b0;
+      s14_reach <= 12'd0;
+      s14_tag <= 33'd0;
 
       acc_open <= 1'b0;
       acc_clear <= 13'sd0;
@@ -569,6 +594,8 @@ module cdu_lane (
       s7_ex <= ex;
       s7_ey <= ey;
       s7_ez <= ez;
+      s7_slow_reach <= slow_reach;
+      s7_stop_reach <= stop_reach;
       s7_reach <= s6_reach;
       s7_tag <= s6_tag;
 
@@ -590,55 +617,65 @@ module cdu_lane (
       s9_reach <= s8_reach;
       s9_tag <= s8_tag;
 
-      // Root bits 14 to 11
+      // Root bits 14 to 12
       s10_valid <= s9_valid;
       s10_d2 <= s9_d2;
-      s10_rem <= root_rem[4];
-      s10_root <= root_bits[4];
+      s10_rem <= root_rem[3];
+      s10_root <= root_bits[3];
       s10_near <= s9_near;
       s10_stop <= s9_stop;
       s10_reach <= s9_reach;
       s10_tag <= s9_tag;
 
-      // Root bits 10 to 7
+      // Root bits 11 to 9
       s11_valid <= s10_valid;
       s11_d2 <= s10_d2;
-      s11_rem <= root_rem[8];
-      s11_root <= root_bits[8];
+      s11_rem <= root_rem[6];
+      s11_root <= root_bits[6];
       s11_near <= s10_near;
       s11_stop <= s10_stop;
       s11_reach <= s10_reach;
       s11_tag <= s10_tag;
 
-      // Root bits 6 to 3
+      // Root bits 8 to 6
       s12_valid <= s11_valid;
       s12_d2 <= s11_d2;
-      s12_rem <= root_rem[12];
-      s12_root <= root_bits[12];
+      s12_rem <= root_rem[9];
+      s12_root <= root_bits[9];
       s12_near <= s11_near;
       s12_stop <= s11_stop;
       s12_reach <= s11_reach;
       s12_tag <= s11_tag;
 
-      // Root bits 2 to 0
+      // Root bits 5 to 3
       s13_valid <= s12_valid;
-      s13_root <= root_bits[15];
+      s13_d2 <= s12_d2;
+      s13_rem <= root_rem[12];
+      s13_root <= root_bits[12];
       s13_near <= s12_near;
       s13_stop <= s12_stop;
       s13_reach <= s12_reach;
       s13_tag <= s12_tag;
 
+      // Root bits 2 to 0
+      s14_valid <= s13_valid;
+      s14_root <= root_bits[15];
+      s14_near <= s13_near;
+      s14_stop <= s13_stop;
+      s14_reach <= s13_reach;
+      s14_tag <= s13_tag;
+
       // Accumulate and emit
-      verdict_valid_q <= s13_valid & s13_tag[32];
-      if (s13_valid) begin
-        acc_open <= ~s13_tag[32];
+      verdict_valid_q <= s14_valid & s14_tag[32];
+      if (s14_valid) begin
+        acc_open <= ~s14_tag[32];
         acc_clear <= best_clear;
         acc_index <= best_index;
         acc_near <= best_near;
         acc_stop <= best_stop;
       end
-      if (s13_valid & s13_tag[32])
-        verdict_q <= {s13_tag[24:0], best_near, best_stop, best_index, best_clear};
+      if (s14_valid & s14_tag[32])
+        verdict_q <= {s14_tag[24:0], best_near, best_stop, best_index, best_clear};
     end
   end
 

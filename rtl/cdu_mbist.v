@@ -1,5 +1,5 @@
 // Memory BIST controller, March C- through the BIST ports of all 15 macros.
-// The macros are tested in groups of GROUP, one pass per group and port, with
+// The macros are tested in small groups, one pass per group and port, with
 // one idle cycle on each side of every change of bist_en. Each read is checked
 // in its collar, and the fail pulses come back a fixed ROUND_TRIP cycles after
 // issue, which is how we tie a failure to its address and port.
@@ -19,11 +19,14 @@ module cdu_mbist (
 );
 
   // Grouping
-  localparam GROUP         = 2;
+  // Two single-port macros writing together draw more than the peak step's
+  // macro power, so they run alone; the capsule banks run in pairs.
+  localparam SINGLE_GROUP  = 1;
+  localparam DUAL_GROUP    = 2;
   localparam SINGLE_PORT   = 11;
   localparam DUAL_PORT     = 4;
-  localparam SINGLE_PASSES = (SINGLE_PORT + GROUP - 1) / GROUP;
-  localparam DUAL_GROUPS   = (DUAL_PORT + GROUP - 1) / GROUP;
+  localparam SINGLE_PASSES = (SINGLE_PORT + SINGLE_GROUP - 1) / SINGLE_GROUP;
+  localparam DUAL_GROUPS   = (DUAL_PORT + DUAL_GROUP - 1) / DUAL_GROUP;
   localparam PASSES        = SINGLE_PASSES + 2 * DUAL_GROUPS;
 
   // Issue to fail input: output register, store input stage, collar pin
@@ -45,10 +48,10 @@ module cdu_mbist (
     begin
       for (m = 0; m < SINGLE_PORT + DUAL_PORT; m = m + 1) begin
         if (m < SINGLE_PORT) begin
-          pass_mask[m] = (pass_index < SINGLE_PASSES) && (m / GROUP == pass_index);
+          pass_mask[m] = (pass_index < SINGLE_PASSES) && (m / SINGLE_GROUP == pass_index);
         end else begin
           pass_mask[m] = (pass_index >= SINGLE_PASSES) &&
-                         ((m - SINGLE_PORT) / GROUP == (pass_index - SINGLE_PASSES) / 2);
+                         ((m - SINGLE_PORT) / DUAL_GROUP == (pass_index - SINGLE_PASSES) / 2);
         end
       end
     end
@@ -97,14 +100,14 @@ module cdu_mbist (
   );
 
   // Control from the TAP
-  wire [15:0] ctrl_sync;
+  wire [14:0] ctrl_sync;
 
   cdu_sync #(
-    .WIDTH (16)
+    .WIDTH (15)
   ) u_ctrl_sync (
     .clk   (gclk),
     .rst_n (rst_n),
-    .d     (bist_ctrl),
+    .d     (bist_ctrl[14:0]),
     .q     (ctrl_sync)
   );
 
@@ -204,10 +207,14 @@ module cdu_mbist (
           end
         end
 
-        default: begin
+        DONE: begin
           if (!start | !mode_sync) begin
             state <= IDLE;
           end
+        end
+
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

@@ -1,9 +1,9 @@
 // Configuration registers, tree window and the clk side of the APB crossing.
 // Once the synchronized xreq is high we capture address and data, run the
 // access in the next cycle (a tree word waits for the tree store), and hold
-// xack, xrdata and xerr until xreq falls. After our own reset a request that
-// is already pending was issued before the reset, so it is answered with an
-// error and not executed, and clk_alive rises only after that.
+// xack, xrdata and xerr until xreq falls. After our own reset clk_alive stays
+// low for 16 cycles and then until xreq is low, so the pclk side has seen the
+// reset and dropped any request that it raised before.
 module cdu_regs (
   input  wire          clk,
   input  wire          rst_n,
@@ -48,11 +48,10 @@ module cdu_regs (
 );
 
   localparam [2:0] ST_SETTLE = 3'd0;
-  localparam [2:0] ST_STALE  = 3'd1;
-  localparam [2:0] ST_IDLE   = 3'd2;
-  localparam [2:0] ST_EXEC   = 3'd3;
-  localparam [2:0] ST_TREE   = 3'd4;
-  localparam [2:0] ST_ACK    = 3'd5;
+  localparam [2:0] ST_IDLE   = 3'd1;
+  localparam [2:0] ST_EXEC   = 3'd2;
+  localparam [2:0] ST_TREE   = 3'd3;
+  localparam [2:0] ST_ACK    = 3'd4;
 
   localparam [11:0] ADDR_ID         = 12'h000;
   localparam [11:0] ADDR_CTRL       = 12'h004;
@@ -84,7 +83,7 @@ module cdu_regs (
 
   // Registers
   reg  [2:0]  state;
-  reg  [1:0]  settle;
+  reg  [3:0]  settle;
   reg         alive_q;
   reg         ack_q;
   reg         err_q;
@@ -161,7 +160,7 @@ module cdu_regs (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= ST_SETTLE;
-      settle    <= 2'd0;
+      settle    <= 4'd0;
       alive_q   <= 1'b0;
       ack_q     <= 1'b0;
       err_q     <= 1'b0;
@@ -175,23 +174,13 @@ module cdu_regs (
       cfg_req_q <= 1'b0;
 
       case (state)
+        // The pclk side may still see the old clk_alive for three pclk cycles
+        // and raise a request on it. The 16 cycles let such a request reach
+        // us, and we wait for the pclk side to abort it rather than run it.
         ST_SETTLE: begin
-          if (settle != 2'd3) begin
-            settle <= settle + 2'd1;
-          end else if (req_sync) begin
-            ack_q   <= 1'b1;
-            err_q   <= 1'b1;
-            rdata_q <= 32'd0;
-            state   <= ST_STALE;
-          end else begin
-            alive_q <= 1'b1;
-            state   <= ST_IDLE;
-          end
-        end
-
-        ST_STALE: begin
-          if (!req_sync) begin
-            ack_q   <= 1'b0;
+          if (settle != 4'd15) begin
+            settle <= settle + 4'd1;
+          end else if (!req_sync) begin
             alive_q <= 1'b1;
             state   <= ST_IDLE;
           end
@@ -224,8 +213,12 @@ module cdu_regs (
           end
         end
 
+        // A request withdrawn by presetn gets no late xack, which the next
+        // request could take for its own.
         ST_TREE: begin
-          if (cfg_we_q || cfg_rvalid) begin
+          if (!req_sync) begin
+            state <= ST_IDLE;
+          end else if (cfg_we_q || cfg_rvalid) begin
             ack_q   <= 1'b1;
             err_q   <= 1'b0;
             rdata_q <= cfg_we_q ? 32'd0 : cfg_rdata[31:0];

@@ -32,6 +32,7 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_WAIT_CLK_N   = 8'h19;
   localparam logic [7:0] OP_PCLK_IDLE    = 8'h1a;
   localparam logic [7:0] OP_PULSE_PRINT  = 8'h1b;
+  localparam logic [7:0] OP_APB_READ2    = 8'h1c;
 
   localparam int PROGRAM_WORDS = 16384;
   localparam int DEFAULT_WAIT = 400000;
@@ -196,6 +197,7 @@ module tayra_cdu_tb;
   // Pose driver
   logic [131:0] pose_queue[$];
   logic [3:0]   pose_mark;
+  logic         withdraw;
   longint       pose_count;
   longint       figure_start[16];
 
@@ -204,6 +206,7 @@ module tayra_cdu_tb;
     pose_data = '0;
     pose_mark = '0;
     pose_count = 0;
+    withdraw = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -217,7 +220,10 @@ module tayra_cdu_tb;
         figure_start[pose_mark] = cycle;
     end
 
-    if (!pose_valid || taken) begin
+    if (withdraw) begin
+      pose_valid <= 1'b0;
+      pose_mark <= '0;
+    end else if (!pose_valid || taken) begin
       if (started && pose_queue.size() > 0 && $urandom_range(99) >= pose_gap) begin
         entry = pose_queue.pop_front();
         pose_valid <= 1'b1;
@@ -248,7 +254,9 @@ module tayra_cdu_tb;
     if (taken)
       caps_count = caps_count + 1;
 
-    if (!caps_valid || taken) begin
+    if (withdraw) begin
+      caps_valid <= 1'b0;
+    end else if (!caps_valid || taken) begin
       if (started && caps_queue.size() > 0 && $urandom_range(99) >= caps_gap) begin
         caps_valid <= 1'b1;
         caps_data <= caps_queue.pop_front();
@@ -261,12 +269,14 @@ module tayra_cdu_tb;
 
   // Result scoreboard
   logic [67:0] expect_queue[$];
+  logic        ignore_results;
   longint      result_count;
   logic        res_held;
   logic [31:0] res_held_data;
 
   initial begin
     res_ready = 1'b0;
+    ignore_results = 1'b0;
     result_count = 0;
     res_held = 1'b0;
     res_held_data = '0;
@@ -280,7 +290,9 @@ module tayra_cdu_tb;
 
     if (started && res_valid && res_ready) begin
       result_count = result_count + 1;
-      if (expect_queue.size() == 0) begin
+      if (ignore_results) begin
+        $display("[%0d] result %08h ignored", cycle, res_data);
+      end else if (expect_queue.size() == 0) begin
         fail($sformatf("unexpected result %08h (result %0d)", res_data, result_count));
       end else begin
         entry = expect_queue.pop_front();
@@ -433,23 +445,33 @@ module tayra_cdu_tb;
     tap_clock(1'b0, 1'b0, seen);
   endtask
 
-  // Shifts from Run-Test/Idle and returns there; bit 0 goes first.
+  // Shifts from Test-Logic-Reset or Run-Test/Idle and ends in Run-Test/Idle; bit 0 goes first. A trst_n
+  // pulse during the shift ends it, as it resets the tester's sequence too.
   task automatic tap_shift(input logic instruction, input int length, input logic [63:0] value,
-                           output logic [63:0] captured);
+                           output logic [63:0] captured, output logic aborted);
     logic seen;
+    logic [7:0] path;
+    int steps;
 
     captured = '0;
-    tap_clock(1'b1, 1'b0, seen);
-    if (instruction)
-      tap_clock(1'b1, 1'b0, seen);
-    tap_clock(1'b0, 1'b0, seen);
-    tap_clock(1'b0, 1'b0, seen);
-    for (int i = 0; i < length; i++) begin
+    aborted = 1'b0;
+    path = instruction ? 8'b0000_0110 : 8'b0000_0010;
+    steps = instruction ? 5 : 4;
+    for (int i = 0; i < steps && !aborted; i++) begin
+      tap_clock(path[i], 1'b0, seen);
+      aborted = !trst_n;
+    end
+    for (int i = 0; i < length && !aborted; i++) begin
       tap_clock(i == length - 1, value[i], seen);
       captured[i] = seen;
+      aborted = !trst_n;
     end
-    tap_clock(1'b1, 1'b0, seen);
-    tap_clock(1'b0, 1'b0, seen);
+    if (!aborted) begin
+      tap_clock(1'b1, 1'b0, seen);
+      tap_clock(1'b0, 1'b0, seen);
+    end
+    if (aborted)
+      wait (trst_n);
   endtask
 
   // Resets
@@ -669,6 +691,13 @@ module tayra_cdu_tb;
                            a[11:0], read_data, b[31:0], b[63:32]));
         end
 
+        OP_APB_READ2: begin
+          apb_access(1'b0, a[11:0], 32'h0, read_data, error, aborted);
+          if (!aborted && (error || (read_data !== b[31:0] && read_data !== b[63:32])))
+            fail($sformatf("APB read %03h is %08h (PSLVERR %0d), expected %08h or %08h",
+                           a[11:0], read_data, error, b[31:0], b[63:32]));
+        end
+
         OP_APB_POLL: begin
           matched = 0;
           for (tries = 0; tries < arg[15:0] && !matched; tries++) begin
@@ -696,8 +725,8 @@ module tayra_cdu_tb;
           tap_reset();
 
         OP_TAP_IR, OP_TAP_DR: begin
-          tap_shift(op == OP_TAP_IR, arg[7:0], a[63:0], captured);
-          if ((captured & b[127:64]) !== (b[63:0] & b[127:64]))
+          tap_shift(op == OP_TAP_IR, arg[7:0], a[63:0], captured, aborted);
+          if (!aborted && (captured & b[127:64]) !== (b[63:0] & b[127:64]))
             fail($sformatf("TAP %s shift captured %016h, expected %016h under mask %016h",
                            op == OP_TAP_IR ? "IR" : "DR", captured, b[63:0], b[127:64]));
         end
@@ -705,7 +734,7 @@ module tayra_cdu_tb;
         OP_TAP_POLL: begin
           matched = 0;
           for (tries = 0; tries < arg[23:8] && !matched; tries++) begin
-            tap_shift(1'b0, arg[7:0], a[63:0], captured);
+            tap_shift(1'b0, arg[7:0], a[63:0], captured, aborted);
             matched = (captured & b[127:64]) === (b[63:0] & b[127:64]);
           end
           if (!matched)
@@ -734,8 +763,16 @@ module tayra_cdu_tb;
           watchdog_cycles = a[39:0];
 
         OP_FLUSH: begin
-          if (arg[0])
+          if (arg[0]) begin
             expect_queue.delete();
+            ignore_results = 1'b0;
+          end
+          if (arg[3]) begin
+            withdraw = 1'b1;
+            @(posedge clk);
+            @(posedge clk);
+            withdraw = 1'b0;
+          end
           if (arg[1])
             pose_queue.delete();
           if (arg[2])
@@ -762,8 +799,10 @@ module tayra_cdu_tb;
           while (cycle < a[39:0])
             @(posedge clk);
 
-        OP_RANDOM:
+        OP_RANDOM: begin
+          ignore_results = 1'b1;
           random_traffic(arg);
+        end
 
         OP_PULSE_PRINT:
           $display("[%0d] poses %0d, capsules %0d, results %0d", cycle, pose_count, caps_count, result_count);

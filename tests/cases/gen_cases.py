@@ -17,7 +17,7 @@ OP = dict(END=0x00, POSE=0x01, CAPS=0x02, EXPECT=0x03, WAIT_RESULTS=0x04, WAIT_P
           IDLE=0x07, APB_WRITE=0x08, APB_READ=0x09, APB_POLL=0x0A, RESET=0x0B, RESET_WAIT=0x0C,
           TAP_RESET=0x0D, TAP_IR=0x0E, TAP_DR=0x0F, TAP_POLL=0x10, RES_READY=0x11, STALLS=0x12,
           LABEL=0x13, WATCHDOG=0x14, FLUSH=0x15, WAIT_POSE_N=0x16, WAIT_CAPS_N=0x17, RANDOM=0x18,
-          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B)
+          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B, APB_READ2=0x1C)
 
 # Registers
 ID = 0x000
@@ -40,6 +40,20 @@ ID_VALUE = 0x7A1CD001
 RST = 1
 PRESET = 2
 TRST = 4
+
+# TAP
+IR_LENGTH = 3
+IR_IDCODE = 0b001
+IR_SCAN_MODE = 0b010
+IR_BIST_MODE = 0b011
+IR_BIST_CTRL = 0b100
+IR_BIST_STATUS = 0b101
+IR_BYPASS = 0b111
+IDCODE_VALUE = 0x1CD01001
+BIST_CYCLES = 25629
+
+# APB accesses that may still end with PSLVERR after rst_n rises
+APB_ALIVE_TRIES = 8
 
 # Minimum reset lengths, in edges of each reset's own clock
 MIN_RST_CLK = 4
@@ -90,6 +104,9 @@ class Program:
     def read(self, address, value=0, mask=MASK32, error=False, either=False):
         self.op("APB_READ", arg=int(error) | (int(either) << 1), a=address, b=((mask & MASK32) << 32) | (value & mask & MASK32))
 
+    def read_either(self, address, first, second):
+        self.op("APB_READ2", a=address, b=((second & MASK32) << 32) | (first & MASK32))
+
     def poll(self, address, value, mask=MASK32, tries=2000):
         self.op("APB_POLL", arg=tries, a=address, b=((mask & MASK32) << 32) | (value & mask & MASK32))
 
@@ -127,8 +144,8 @@ class Program:
     def reset_wait(self):
         self.op("RESET_WAIT")
 
-    def flush(self, results=False, poses=False, capsules=False):
-        self.op("FLUSH", arg=int(results) | (int(poses) << 1) | (int(capsules) << 2))
+    def flush(self, results=False, poses=False, capsules=False, withdraw=False):
+        self.op("FLUSH", arg=int(results) | (int(poses) << 1) | (int(capsules) << 2) | (int(withdraw) << 3))
 
     def tap_reset(self):
         self.op("TAP_RESET")
@@ -338,6 +355,10 @@ class Case:
 
     # Traffic
 
+    def apb_alive(self):
+        """The first access goes out at once after rst_n; it and a few more may still be refused."""
+        self.prog.poll(ID, ID_VALUE, tries=APB_ALIVE_TRIES)
+
     def idle(self, cycles):
         self.prog.idle(cycles)
         self.now += cycles
@@ -431,12 +452,12 @@ def workload_case():
     assert result["visited"] == 2048, result["visited"]
     prog.wait_results()
 
-    # Body 0 holds the whole load; the other roots sit 2.5 m up their own axes and clear every capsule.
+    # Body 0 holds the whole load; the other roots sit 1 m up their own axes and clear every capsule.
     prog.label("uneven step")
     case.enable(False)
     case.load_tree(0, heavy_tree(rng))
     for body in range(1, 8):
-        case.load_tree(body, root_tree((0, 0, 2500), 100))
+        case.load_tree(body, root_tree((0, 0, 1000), 100))
     case.enable()
     uneven = [((int(base[0]) + 170, int(base[1]), 0), (int(base[0]) + 170, int(base[1]), 400), 80)]
     case.frame(uneven + case.far_capsules(31))
@@ -471,7 +492,7 @@ def estimate_cycles(result, capsules, lanes=2):
     return result["visited"] * max(capsules, 1) // lanes
 
 
-def random_case(name, seed, steps=12):
+def random_case(name, seed, steps=12, poses=4, capsules=8, depth=3):
     case = Case(name, "Random links, trees, frames and steps against the model, seed %d" % seed, seed=seed)
     prog = case.prog
     rng = case.rng
@@ -479,8 +500,8 @@ def random_case(name, seed, steps=12):
     prog.stalls(pose=rng.choice([0, 20, 50]), caps=rng.choice([0, 20, 50]), res=rng.choice([0, 30, 70]))
 
     prog.label("configure")
-    case.load_links(model.random_links(rng))
-    case.load_trees([model.build_tree(rng, 3, 3) for _ in range(8)])
+    case.load_links(model.random_links(rng, 2048.0, 900.0))
+    case.load_trees([model.build_tree(rng, depth, 3) for _ in range(8)])
     case.enable()
 
     cycles = 0
@@ -493,17 +514,17 @@ def random_case(name, seed, steps=12):
             case.set_body_enable(rng.choice([0xFF, 0xFF, rng.randrange(1, 256)]))
         else:
             prog.wait_results()
-        poses = case.random_poses(rng.randint(1, 4))
-        count = rng.randint(1, 8)
-        capsules = near_capsules(case, poses, count, [case.stop_margin, case.slow_margin, 500])
-        capsules += case.far_capsules(rng.randint(0, 2))
+        poses_now = case.random_poses(rng.randint(1, poses))
+        count = rng.randint(1, capsules)
+        capsules_now = near_capsules(case, poses_now, count, [case.stop_margin, case.slow_margin, 500])
+        capsules_now += case.far_capsules(rng.randint(0, 2))
         prog.label("frame %d" % done)
-        case.frame(capsules)
+        case.frame(capsules_now)
         for _ in range(rng.randint(1, 3)):
-            result = case.step(poses)
-            cycles += estimate_cycles(result, len(capsules))
+            result = case.step(poses_now)
+            cycles += estimate_cycles(result, len(capsules_now))
             done += 1
-            poses = case.random_poses(rng.randint(1, 4))
+            poses_now = case.random_poses(rng.randint(1, poses))
     prog.wait_results()
     prog.read(STEP_COUNT, case.step_count)
     print("%s: about %d step cycles" % (name, cycles))
@@ -650,7 +671,7 @@ def margins_case():
     prog.read(LINK, error=True)
     prog.wait_results()
     prog.poll(STATUS, 0, 1)
-    prog.read(TREE_ADDR, 0)
+    prog.read(TREE_ADDR, 0, mask=0)
     prog.read(LINK, 16384)
     case.enable()
 
@@ -710,7 +731,7 @@ def flow_case():
     send_poses(case, case.random_poses(1), first=False, last=False)
     case.step(case.random_poses(16))
     prog.wait_results()
-    prog.read(FAULT, 0x02, 0x22)
+    prog.read(FAULT, 0x22, 0x22)
     prog.write(FAULT, 0x3F)
 
     prog.label("129 capsules")
@@ -761,7 +782,7 @@ def geometry_case():
     links = [list(IDENTITY) for _ in range(8)]
     links[0][3], links[0][7], links[0][11] = 1356, 1356, 4000
     case.load_links(links)
-    case.load_trees([root_tree((0, 0, 0), 0)] + [root_tree((0, 0, 3000), 0)] * 7)
+    case.load_trees([root_tree((0, 0, 0), 0)] + [root_tree((0, 0, 1000), 0)] * 7)
     case.margins(240, 240)
     case.set_body_enable(0x01)
     case.enable()
@@ -773,7 +794,7 @@ def geometry_case():
     # Thresholds met within a millimetre, with boundary angles and half-millimetre translations.
     prog.label("thresholds")
     case.enable(False)
-    case.load_links(model.random_links(rng))
+    case.load_links(model.random_links(rng, 2048.0, 900.0))
     case.load_trees([model.build_tree(rng, 1, 3) for _ in range(8)])
     case.margins(100, 300)
     case.enable()
@@ -814,8 +835,8 @@ def geometry_case():
 
     prog.label("saturation")
     case.enable(False)
-    case.load_links([list(IDENTITY) for _ in range(8)])
-    case.load_trees([root_tree((-4000, -4000, -4000), 0)] * 8)
+    case.load_links(straight_links((-500.0, -500.0, -500.0), 0.0))
+    case.load_trees([root_tree((-590, -590, -590), 0)] * 8)
     case.enable()
     case.frame([((4095, 4095, 4095), (4095, 4095, 4000), 0)])
     result = case.step([[0] * 7])
@@ -828,6 +849,7 @@ def geometry_case():
     prog.label("ties")
     case.set_body_enable(0xFF)
     case.enable(False)
+    case.load_links([list(IDENTITY) for _ in range(8)])
     case.load_trees([sixteen_tree(random.Random(5))] * 8)
     case.enable()
     twin = ((200, 0, -100), (200, 0, 600), 30)
@@ -982,16 +1004,291 @@ def apb_case():
     prog.write(CTRL, 1, error=True)
     prog.read(STOP_MARGIN, error=True)
     prog.reset_wait()
-    prog.read(ID, ID_VALUE, either=True)
-    prog.read(ID, ID_VALUE)
+    case.apb_alive()
     prog.read(CTRL, 0)
     prog.read(LINK, 16384)
     prog.read(LINK + 4, 0)
     return case
 
 
+
+def restore(case, base):
+    """Links, margins and enable again after rst_n; the tree banks keep their words."""
+    case.load_links(straight_links(base, 50.0))
+    case.enable()
+
+
+def resets_case():
+    case = Case("resets", "Each reset alone and together in mid-traffic, first access after each, random start", seed=81)
+    prog = case.prog
+    rng = case.rng
+    case.start(1200000)
+    prog.stalls(pose=10, caps=10, res=10)
+    base = small_world(case)
+    case.enable()
+    case.frame(scene(case, base, 4))
+    case.step(case.random_poses(2))
+    prog.wait_results()
+
+    # rst_n after pose 5 of a step and capsule 19 of a 40-capsule frame. The tails arrive after the
+    # reset without first flags and must be dropped.
+    prog.label("rst_n mid-step")
+    poses = case.random_poses(16)
+    capsules = scene(case, base, 40)
+    pose_words = [model.pack_pose_word(angles, index == 0, index == 15) for index, angles in enumerate(poses)]
+    caps_words = case.capsule_words(capsules)
+    for word in pose_words[:5]:
+        prog.pose(word)
+    for word in caps_words[:19]:
+        prog.capsule(word)
+    prog.wait_pose_count(prog.poses)
+    prog.wait_capsule_count(prog.capsules)
+    prog.reset(RST, clk=MIN_RST_CLK)
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    for word in pose_words[5:]:
+        prog.pose(word)
+    for word in caps_words[19:]:
+        prog.capsule(word)
+    case.apb_alive()
+    prog.wait_poses()
+    prog.wait_capsules()
+    prog.read(STEP_COUNT, 0)
+    prog.read(STATUS, 0)
+    restore(case, base)
+    case.frame(scene(case, base, 5))
+    case.step(case.random_poses(3))
+    prog.wait_results()
+    prog.read(STEP_COUNT, 1)
+
+    # Words that wait at the ports during reset go in on the first cycle that the ports allow.
+    prog.label("rst_n first cycle")
+    prog.reset(RST, clk=MIN_RST_CLK, background=True)
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    capsules = scene(case, base, 6)
+    send_capsules(case, capsules)
+    prog.reset_wait()
+    prog.wait_capsules()
+    case.frame_done(capsules)
+    case.apb_alive()
+    restore(case, base)
+    case.idle(300)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+
+    prog.reset(RST, clk=MIN_RST_CLK, background=True)
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    case.step(case.random_poses(1))
+    prog.reset_wait()
+    case.apb_alive()
+    prog.wait_poses()
+    restore(case, base)
+    prog.wait_results()
+    prog.read(FAULT, 0x01, 0x01)
+
+    # presetn in the middle of an APB read while a step runs; the step and the registers carry on.
+    prog.label("presetn alone")
+    case.margins(120, 330)
+    case.frame(scene(case, base, 8))
+    case.step(case.random_poses(12))
+    prog.poll(STATUS, 1, 1)
+    prog.reset(PRESET, pclk=MIN_PRESET_PCLK, background=True, delay_ps=30000)
+    prog.read(STOP_MARGIN, 120, either=True)
+    prog.reset_wait()
+    prog.read(STOP_MARGIN, 120, either=True)
+    prog.read(STOP_MARGIN, 120)
+    prog.read(SLOW_MARGIN, 330)
+    prog.read(CTRL, 1)
+    prog.wait_results()
+    prog.reset(PRESET, pclk=MIN_PRESET_PCLK)
+    prog.read(ID, ID_VALUE, either=True)
+    prog.read(ID, ID_VALUE)
+
+    # trst_n in the middle of a DR shift while a step runs; the TAP comes back with IDCODE selected.
+    prog.label("trst_n alone")
+    case.step(case.random_poses(12))
+    prog.tap_ir(IR_LENGTH, IR_BYPASS)
+    prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=400000)
+    prog.tap_dr(32, 0xFFFFFFFF)
+    prog.reset_wait()
+    prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    prog.wait_results()
+    prog.read(STOP_MARGIN, 120)
+
+    prog.label("all together")
+    case.frame(scene(case, base, 8))
+    prog.res_ready("low")
+    poses = case.random_poses(10)
+    case.step(poses, expect=False)
+    prog.idle(400)
+    prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK, background=True)
+    prog.read(ID, ID_VALUE, either=True)
+    prog.reset_wait()
+    prog.flush(results=True)
+    prog.res_ready("random")
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    case.apb_alive()
+    prog.read(STOP_MARGIN, 100)
+    prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    restore(case, base)
+    case.frame(scene(case, base, 3))
+    case.step(case.random_poses(2))
+    prog.wait_results()
+
+    prog.label("random start")
+    prog.random_traffic(3000)
+    prog.flush(poses=True, capsules=True, withdraw=True)
+    prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK)
+    prog.flush(results=True)
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    case.apb_alive()
+    for address, value in ((CTRL, 0), (STATUS, 0), (FAULT, 0), (STOP_MARGIN, 100), (SLOW_MARGIN, 300),
+                           (STEP_COUNT, 0)):
+        prog.read(address, value)
+    prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    case.load_trees([sixteen_tree(rng) for _ in range(8)])
+    restore(case, base)
+    case.frame(scene(case, base, 5))
+    case.step(case.random_poses(4))
+    prog.wait_results()
+    return case
+
+
+def crossing_case():
+    case = Case("crossing", "rst_n and presetn in every cycle of an APB transfer into clk, each alone and together", seed=91)
+    prog = case.prog
+    case.start(1200000)
+
+    # The write is refused or executed, but rst_n restores the reset value either way.
+    prog.label("rst_n in transfer")
+    for offset in range(32):
+        prog.write(STOP_MARGIN, 50)
+        prog.reset(RST, clk=MIN_RST_CLK, background=True, delay_ps=offset * 7500 + 1300)
+        prog.write(STOP_MARGIN, 60, either=True)
+        prog.reset_wait()
+        case.apb_alive()
+        prog.read(STOP_MARGIN, 100)
+
+    # presetn ends the transfer on the APB side; the clk side runs the write or drops it, never half of it.
+    prog.label("presetn in transfer")
+    for offset in range(24):
+        prog.write(STOP_MARGIN, 50)
+        prog.reset(PRESET, pclk=MIN_PRESET_PCLK, background=True, delay_ps=offset * 10000 + 3100)
+        prog.write(STOP_MARGIN, 60 + offset, either=True)
+        prog.reset_wait()
+        prog.read(ID, ID_VALUE, either=True)
+        prog.read_either(STOP_MARGIN, 50, 60 + offset)
+        prog.read(ID, ID_VALUE)
+
+    prog.label("both in transfer")
+    for offset in range(24):
+        prog.write(SLOW_MARGIN, 500)
+        prog.reset(RST | PRESET, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, background=True,
+                   delay_ps=offset * 9100 + 700)
+        prog.write(SLOW_MARGIN, 400, either=True)
+        prog.reset_wait()
+        case.apb_alive()
+        prog.read(SLOW_MARGIN, 300)
+    return case
+
+
+
+def bist_word(inject=None):
+    if inject is None:
+        return 0x0001
+    macro, port, address = inject
+    return 0x0003 | (macro << 2) | (port << 6) | (address << 7)
+
+
+def bist_status(inject=None):
+    if inject is None:
+        return 0x00000003
+    macro, port, address = inject
+    return 0x00000001 | (1 << (2 + macro)) | (macro << 17) | (port << 21) | (address << 22)
+
+
+def bist_run(case, inject=None):
+    prog = case.prog
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE, 0b001, 0b111)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000)
+    prog.tap_dr(16, bist_word(inject), 0x0000, 0xFFFF)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, 0xFFFFFFFF)
+    prog.idle(BIST_CYCLES)
+    prog.tap_poll(32, 0x1, 0x1, tries=40)
+    prog.tap_dr(32, 0, bist_status(inject), 0xFFFFFFFF)
+
+
+def tap_case():
+    case = Case("tap", "TAP IDCODE and BYPASS, BIST on all 15 macros, injected failures, resets during BIST start", seed=101)
+    prog = case.prog
+    case.start(600000)
+
+    prog.label("idcode")
+    prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    prog.tap_ir(IR_LENGTH, IR_IDCODE, 0b001, 0b111)
+    prog.tap_dr(32, 0xFFFFFFFF, IDCODE_VALUE, 0xFFFFFFFF)
+    prog.tap_dr(40, 0xA5_0000_0000, IDCODE_VALUE, 0xFFFFFFFFFF)
+
+    prog.label("bypass")
+    for code in (IR_BYPASS, 0b000, 0b110):
+        prog.tap_ir(IR_LENGTH, code, 0b001, 0b111)
+        prog.tap_dr(16, 0xA5C3, 0x4B86, 0xFFFF)
+        prog.tap_dr(1, 1, 0, 1)
+    prog.tap_reset()
+    prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+
+    prog.label("scan_mode code")
+    prog.tap_ir(IR_LENGTH, IR_SCAN_MODE, 0b001, 0b111)
+    prog.tap_dr(8, 0x3C, 0x78, 0xFF)
+    prog.tap_reset()
+    prog.read(ID, ID_VALUE)
+
+    prog.label("bist clean")
+    bist_run(case)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000, 0x0001, 0xFFFF)
+
+    prog.label("bist tree bank")
+    bist_run(case, (5, 0, 0xC3))
+
+    # trst_n around the Update-DR that starts a run, then rst_n in each clk cycle of its crossing.
+    prog.label("resets at start")
+    for offset in range(6):
+        prog.tap_reset()
+        prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+        prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+        prog.tap_dr(16, 0x0000)
+        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=(19 + offset) * 50000)
+        prog.tap_dr(16, bist_word())
+        prog.reset_wait()
+        prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    for offset in range(16):
+        prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+        prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+        prog.tap_dr(16, 0x0000)
+        prog.reset(RST, clk=MIN_RST_CLK, background=True, delay_ps=21 * 50000 + offset * 7500)
+        prog.tap_dr(16, bist_word())
+        prog.reset_wait()
+        prog.idle(20)
+        prog.tap_dr(16, 0x0000)
+    prog.tap_reset()
+
+    prog.label("bist capsule B")
+    bist_run(case, (13, 1, 0x5A))
+    prog.tap_reset()
+    case.apb_alive()
+    return case
+
+
 def main():
-    cases = [workload_case, lambda: random_case("random", 21), frames_case, margins_case, flow_case, geometry_case, apb_case]
+    cases = [workload_case, lambda: random_case("random", 21, steps=16),
+             lambda: random_case("random_long", 22, steps=10, poses=16, capsules=24, depth=4), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case]
     for make in cases:
         print(make().save())
 

@@ -33,7 +33,7 @@ module tb_cordic;
   integer cycle = 0;
   integer k;
   reg [31:0] vector_seed = 32'd1;
-  reg [255:0] path;
+  reg [1023:0] path;
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -54,12 +54,12 @@ module tb_cordic;
     if (rst_n) begin
       cycle = cycle + 1;
       if (out_valid !== sent_valid[LATENCY]) begin
-        $display("FAIL cycle %0d: out_valid %b, expected %b", cycle, out_valid, sent_valid[LATENCY]);
+        $display("cycle %0d: out_valid %b, expected %b", cycle, out_valid, sent_valid[LATENCY]);
         errors = errors + 1;
       end
       if (sent_valid[LATENCY] && {cos_out, sin_out} !== expected[sent[LATENCY]]) begin
         if (errors < 10) begin
-          $display("FAIL angle %0d: cos %0d sin %0d, expected %0d %0d", sent[LATENCY],
+          $display("angle %0d: cos %0d sin %0d, expected %0d %0d", sent[LATENCY],
                    $signed(cos_out), $signed(sin_out),
                    $signed(expected[sent[LATENCY]][31:16]), $signed(expected[sent[LATENCY]][15:0]));
         end
@@ -86,10 +86,11 @@ module tb_cordic;
         sent_valid[0] = 1'b0;
       end
       if (checked == 262144) begin
+        $display("tb_cordic: %0d angles, %0d errors", checked, errors);
         if (errors == 0) begin
-          $display("PASS tb_cordic: %0d angles", checked);
+          $display("BENCH PASS");
         end else begin
-          $display("FAIL tb_cordic: %0d errors", errors);
+          $display("BENCH FAIL");
         end
         $finish;
       end
@@ -98,7 +99,8 @@ module tb_cordic;
 
   initial begin
     #(7.5 * 400000);
-    $display("FAIL tb_cordic: watchdog after %0d angles", checked);
+    $display("tb_cordic: watchdog after %0d angles", checked);
+    $display("BENCH FAIL");
     $finish;
   end
 

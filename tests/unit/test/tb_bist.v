@@ -249,6 +249,12 @@ module tb_bist;
     // Injected failures
     bist_run(inject(4'd0, 1'b0, 8'h5a), status);
     expect_status("tree bank 0 at 0x5a", status, 1'b0, 15'h0001, 4'd0, 1'b0, 8'h5a);
+    bist_run(16'h2d6f, status);
+    expect_status("capsule bank 0 port B at 0x5a", status, 1'b0, 15'h0800, 4'd11, 1'b1, 8'h5a);
+    if (status !== 32'h16b6_2001) begin
+      $display("BENCH FAIL status word %h, expected 16b62001", status);
+      errors = errors + 1;
+    end
     bist_run(inject(4'd11, 1'b1, 8'hff), status);
     expect_status("capsule bank 0 port B at 0xff", status, 1'b0, 15'h0800, 4'd11, 1'b1, 8'hff);
     bist_run(inject(4'd11, 1'b0, 8'h00), status);

@@ -1,0 +1,79 @@
+# Tayra-CDU implementation flow
+
+DESIGN := tayra_cdu
+LANES ?= 2
+BOX_WIDTH ?= 3720
+BOX_HEIGHT ?= 2330
+OUT ?= build/$(DESIGN)
+
+export FLOW_OUT := $(OUT)
+export LANES BOX_WIDTH BOX_HEIGHT
+export TMPDIR := /tmp
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -no_init -exit
+SETUP := flow/setup.tcl flow/rc.tcl
+SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
+
+.PHONY: synth floorplan place groute check-floorplan early ci-flow clean
+
+synth: $(OUT)/1_synth.stamp
+floorplan: $(OUT)/2_3_pdn.stamp
+place: $(OUT)/3_place.stamp
+groute: $(OUT)/4_groute.stamp
+ci-flow: synth floorplan place groute check-floorplan early
+
+# Stage runner
+# A stage runs again only when the content of its inputs or its settings
+# changes. A newer date alone just refreshes the stamp.
+define run_stage
+@mkdir -p $(OUT)/logs
+@hash="$$(sha256sum $(filter-out %.stamp,$^) | sha256sum | cut -c1-16) $(2)"; \
+if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+  echo "$(notdir $@): inputs unchanged"; touch $@; \
+else \
+  rm -f $@; echo "$(notdir $@): $(1)"; start=$$(date +%s); \
+  $(1) > $(OUT)/logs/$(basename $(notdir $@)).log 2>&1 \
+    || { tail -20 $(OUT)/logs/$(basename $(notdir $@)).log; exit 1; }; \
+  echo "$(notdir $@): done in $$(( $$(date +%s) - start )) s"; \
+  echo "$$hash" > $@; \
+fi
+endef
+
+$(OUT)/1_synth.stamp: $(RTL) flow/synth.tcl flow/abc.script
+	$(call run_stage,env SYNTH_OUT=$(OUT) RTL_FILES="$(RTL)" FLOW_DIR=flow ABC_PERIOD_PS=7500 yosys -c flow/synth.tcl,LANES=$(LANES))
+
+$(OUT)/2_1_floorplan.stamp: $(OUT)/1_synth.stamp $(OUT)/1_synth.v flow/floorplan.tcl $(SETUP)
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,BOX=$(BOX_WIDTH)x$(BOX_HEIGHT))
+
+$(OUT)/2_2_scan.stamp: $(OUT)/2_1_floorplan.stamp $(OUT)/2_1_floorplan.odb flow/scan.tcl $(SETUP)
+	$(call run_stage,$(OPENROAD) flow/scan.tcl)
+
+$(OUT)/2_3_pdn.stamp: $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.tcl $(SETUP)
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl)
+
+$(OUT)/3_place.stamp: $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/place.tcl)
+
+$(OUT)/4_groute.stamp: $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/groute.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/groute.tcl)
+
+# Databases come with their stamps
+$(OUT)/1_synth.v: $(OUT)/1_synth.stamp ;
+$(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.stamp ;
+$(OUT)/2_2_scan.odb: $(OUT)/2_2_scan.stamp ;
+$(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.stamp ;
+$(OUT)/3_place.odb: $(OUT)/3_place.stamp ;
+
+# Floorplan and scan targets on the routed guides. Chains are stitched in a
+# later stage, so the check is told to expect none yet.
+check-floorplan: $(OUT)/4_groute.stamp
+	CHECK_DB=$(OUT)/4_groute.odb UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
+
+early: $(OUT)/3_place.stamp
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/signoff-early
+
+clean:
+	rm -rf $(OUT) build/signoff-early
