@@ -15,7 +15,9 @@ OPENROAD := openroad -no_init -exit
 SETUP := flow/setup.tcl flow/rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 
-.PHONY: synth floorplan place groute check-floorplan early ci-flow clean
+.PHONY: synth floorplan place groute check-floorplan early ci-flow clean FORCE
+
+FORCE:
 
 synth: $(OUT)/1_synth.stamp
 floorplan: $(OUT)/2_3_pdn.stamp
@@ -25,10 +27,11 @@ ci-flow: synth floorplan place groute check-floorplan early
 
 # Stage runner
 # A stage runs again only when the content of its inputs or its settings
-# changes. A newer date alone just refreshes the stamp.
+# changes, so every stamp is looked at on each run (FORCE) and a newer date
+# alone only refreshes it.
 define run_stage
 @mkdir -p $(OUT)/logs
-@hash="$$(sha256sum $(filter-out %.stamp,$^) | sha256sum | cut -c1-16) $(2)"; \
+@hash="$$(sha256sum $(filter-out %.stamp FORCE,$^) | sha256sum | cut -c1-16) $(2)"; \
 if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
   echo "$(notdir $@): inputs unchanged"; touch $@; \
 else \
@@ -40,22 +43,22 @@ else \
 fi
 endef
 
-$(OUT)/1_synth.stamp: $(RTL) flow/synth.tcl flow/abc.script
+$(OUT)/1_synth.stamp: FORCE $(RTL) flow/synth.tcl flow/abc.script
 	$(call run_stage,env SYNTH_OUT=$(OUT) RTL_FILES="$(RTL)" FLOW_DIR=flow ABC_PERIOD_PS=7500 yosys -c flow/synth.tcl,LANES=$(LANES))
 
-$(OUT)/2_1_floorplan.stamp: $(OUT)/1_synth.stamp $(OUT)/1_synth.v flow/floorplan.tcl $(SETUP)
+$(OUT)/2_1_floorplan.stamp: FORCE $(OUT)/1_synth.stamp $(OUT)/1_synth.v flow/floorplan.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,BOX=$(BOX_WIDTH)x$(BOX_HEIGHT))
 
-$(OUT)/2_2_scan.stamp: $(OUT)/2_1_floorplan.stamp $(OUT)/2_1_floorplan.odb flow/scan.tcl $(SETUP)
+$(OUT)/2_2_scan.stamp: FORCE $(OUT)/2_1_floorplan.stamp $(OUT)/2_1_floorplan.odb flow/scan.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/scan.tcl)
 
-$(OUT)/2_3_pdn.stamp: $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.tcl $(SETUP)
+$(OUT)/2_3_pdn.stamp: FORCE $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl)
 
-$(OUT)/3_place.stamp: $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
+$(OUT)/3_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/place.tcl)
 
-$(OUT)/4_groute.stamp: $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/groute.tcl $(SETUP) $(SDC)
+$(OUT)/4_groute.stamp: FORCE $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/groute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/groute.tcl)
 
 # Databases come with their stamps

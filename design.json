@@ -68,11 +68,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=2",
+      "+test=random_long +seed=11",
       "+test=frames +seed=3",
       "+test=margins +seed=4",
       "+test=flow +seed=5",
@@ -80,7 +81,8 @@
       "+test=apb +seed=7",
       "+test=resets +seed=8",
       "+test=crossing +seed=9",
-      "+test=tap +seed=10"
+      "+test=tap +seed=10",
+      "+test=trst +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

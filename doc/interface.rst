@@ -1,13 +1,128 @@
 Tayra-CDU interface specification
 =================================
 
+Tayra-CDU is seen from outside through three streaming ports on ``clk`` (poses
+in, capsules in, results out), an APB3 slave on ``pclk``, a JTAG TAP on ``tck``
+and the scan ports. The motion planner sends the poses of a step, sensor fusion
+sends capsule frames at its own rate, and the unit answers every step with one
+result word. Software configures the unit over APB while it is disabled
+(CTRL.enable = 0), loading the sphere trees and the link parameters, and then
+enables it. This document gives what a testbench can see at these ports. The
+arithmetic behind the result is in the Tayra-CDU specification.
+
+Ports
+-----
+
+=============  ===  =====  =====  =============================================
+Port           Dir  Width  Clock  Function
+=============  ===  =====  =====  =============================================
+clk            in   1      .      core clock, 133 MHz (50 MHz in scan shift)
+rst_n          in   1      async  core reset, active low
+pose_valid     in   1      clk    pose word offered
+pose_ready     out  1      clk    pose word taken when both are high
+pose_data      in   128    clk    pose word
+caps_valid     in   1      clk    capsule word offered
+caps_ready     out  1      clk    capsule word taken when both are high
+caps_data      in   128    clk    capsule word
+res_valid      out  1      clk    result word offered
+res_ready      in   1      clk    result word taken when both are high
+res_data       out  32     clk    result word
+pclk           in   1      .      APB clock, 50 MHz
+presetn        in   1      async  APB reset, active low
+apb_psel       in   1      pclk   APB3 select
+apb_penable    in   1      pclk   APB3 enable
+apb_pwrite     in   1      pclk   APB3 write
+apb_paddr      in   12     pclk   APB3 byte address
+apb_pwdata     in   32     pclk   APB3 write data
+apb_prdata     out  32     pclk   APB3 read data
+apb_pready     out  1      pclk   APB3 ready
+apb_pslverr    out  1      pclk   APB3 error
+tck            in   1      .      JTAG clock, 20 MHz
+tms            in   1      tck    JTAG mode select
+tdi            in   1      tck    JTAG data in
+tdo            out  1      tck    JTAG data out
+trst_n         in   1      async  JTAG reset, active low
+scan_en        in   1      clk    scan shift enable
+scan_in        in   8      clk    scan chain inputs
+scan_out       out  8      clk    scan chain outputs
+=============  ===  =====  =====  =============================================
+
+Every output is driven from a flop. The three streaming ports follow the usual
+valid/ready rules: a word is transferred in a cycle in which valid and ready
+are both high, and a sender keeps valid high and the word unchanged until
+then. Ready may depend on nothing that the sender does in the same cycle.
+
+Word formats
+------------
+
+The pose word and the capsule word are defined in the Tayra-CDU specification,
+"Port words". The result word, and the outcomes that set its fields, are in
+"Step flow". The tree word written through the tree window is the tree word of
+"Memory words", and the link parameters are the terms of "Forward kinematics"
+in the layout of the link registers below. The capsule record and the
+transform rows are internal and not visible at the ports.
+
+Streaming ports
+---------------
+
+Poses
+~~~~~
+
+A step is up to 16 pose words, the first with bit 127 set and the last with
+bit 126 set. pose_ready is low in reset and while both transform banks are full,
+so a planner that runs ahead of the unit is held off. Framing errors are handled as in the specification: words
+before a first flag are dropped, and a step with a first flag before its last
+or without a last flag by its 16th pose is discarded and gives a result of its
+own with stop and fault set. Each such event sets FAULT.pose framing.
+
+Capsules
+~~~~~~~~
+
+A frame is up to 128 capsule words, delimited by bits 127 (first) and 126
+(last) in the same way. A word is taken at most every 71 cycles, because each
+capsule is turned into its record before the next is taken, so a full frame
+takes under 10,000 cycles (75 us). caps_ready is low in reset, while a word is
+being processed, and while the mailbox holds the next frame back (see
+"Capsule frames" in the specification). Note that the port still takes one
+word of a held-back frame before caps_ready falls, because that word waits
+inside the unit.
+
+Framing follows these rules, and every case pulses FAULT.capsule framing once:
+
+- A word without the first flag while no frame is open is dropped.
+- A word with the first flag while a frame is open discards the open frame and
+  starts a new one with this word.
+- A frame whose 128th word has no last flag is discarded, and the words that
+  follow are dropped up to the next first flag. The 129th word is therefore
+  counted as a dropped word as well.
+
+A discarded frame is never taken by a step, and the next step to start reports
+fault (the frame fault), whether it takes an older frame or none. For the frame
+age limit, a frame completes when its last record is stored, which is 9 to 71
+clk cycles after its last word is taken at the port.
+
+Results
+~~~~~~~
+
+res_valid stays high with the result until res_ready is seen high. Results
+leave in step order, one per step, including discarded steps. While a result
+waits, the next step's traversal does not start, and pose_ready falls once
+both transform banks are full, so back-pressure on the result port stops the
+pose port after at most one more step. No result is ever dropped or
+overwritten.
+
 Registers
 ---------
 
 The registers sit behind an APB3 slave on ``pclk``. Every access crosses into
-the ``clk`` domain, where the registers live, and comes back with PREADY, so
-every access has wait states. Addresses are byte addresses of 32-bit registers.
-Bits not listed read as zero and ignore writes.
+the ``clk`` domain, where the registers live, as a four-phase request and
+acknowledge, and PREADY rises once the answer is back. At the functional
+clocks the access phase lasts about five pclk cycles, one more for a tree word,
+and a single cycle for an access refused at once because the clk domain is in
+reset. The crossing needs the pclk period to lie between one and five clk
+periods (20 ns against 7.5 ns in function, and against 20 ns in scan shift).
+Addresses are byte addresses of 32-bit registers. Bits not listed read as zero
+and ignore writes.
 
 ==========  ===============  ======  ==============  ==========================================
 Address     Name             Access  Reset           Fields
@@ -27,16 +142,15 @@ Address     Name             Access  Reset           Fields
 0x030       TREE_ADDR        RW      0               [10:8] body, [7:0] node
 0x034       TREE_DATA_LO     RW      0               [31:0] tree word bits 31:0
 0x038       TREE_DATA_HI     RW      0               [31:0] tree word bits 63:32
-0x100       LINK             RW      see below       [15:0] term, sign-extended on read
-to 0x2FC
+0x100+      LINK             RW      see below       [15:0] term, sign-extended on read,
+                                                     up to 0x2FC
 ==========  ===============  ======  ==============  ==========================================
 
 STATUS.busy is high while a step's traversal runs. STATUS.frame_seq is the
 sequence number of the last complete capsule frame (0 after reset, 1 for the
 first frame, wrapping after 255). STEP_COUNT counts results, including those of
 discarded steps, and wraps. A FAULT bit is set by its event and cleared by
-writing 1 to it. An event in the same cycle as the clearing write wins, so no
-event is lost. The FAULT bits are set by these events:
+writing 1 to it. The FAULT bits are set by these events:
 
 =====  ================  ======================================================
 Bit    Name              Set when
@@ -105,3 +219,306 @@ An access ends with PSLVERR, and has no effect, in these cases:
   ``clk`` reset interrupts.
 
 A read that ends with PSLVERR returns zero on PRDATA.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can reach the same register,
+memory or frame in the same or overlapping cycles.
+
+==========================================  ==============================================
+Case                                        Outcome
+==========================================  ==============================================
+Copied register written during a step       The step keeps the copies of margins, budget
+                                            and body enables taken at its start, and the
+                                            write acts from the next step.
+Such a write in the cycle a step starts     The step uses the old value.
+CTRL.enable cleared during a step           The running step finishes and gives its
+                                            result. No further step starts.
+Tree window access against traversal        Cannot happen, because the window is refused
+                                            while the unit is enabled or busy.
+Link write against forward kinematics       The write is refused while enabled or busy.
+                                            Poses are still taken while the unit is
+                                            disabled, and a step whose forward kinematics
+                                            overlaps a link write mixes old and new terms,
+                                            so software must send no poses while it writes
+                                            them.
+Frame completing while a step holds one     The step never sees it. It holds the frame it
+                                            took until it ends.
+Frame completing in the cycle of a take     The step takes the previous complete frame,
+                                            and the new frame is the newest for the next
+                                            step.
+New frame while a frame waits untaken       While a step holds one bank and the other bank
+                                            holds a frame that no step has taken,
+                                            caps_ready falls until the step ends.
+Two frames complete between steps           The next step takes the newer. The older frame
+                                            is never taken.
+FAULT event with a clearing write           The event wins and the bit stays set.
+Result waiting on res_ready                 See "Results". Nothing is lost.
+==========================================  ==============================================
+
+Resets
+------
+
+Each reset's effect on its own and its minimum length are given in the
+Tayra-CDU specification, "Clocks and resets". At the register interface a
+``rst_n`` pulse is seen as follows. From the cycle in which ``rst_n`` falls
+until 16 clk cycles after the core reset synchronizer releases, and then until
+the pclk side has ended any access that was pending, the clk domain does not
+accept register accesses. An access during that time ends with PSLVERR, one
+pclk cycle after the access phase starts, and an access that was waiting for
+the clk side when the reset came ends with PSLVERR within three pclk cycles.
+Such an access never takes effect after the reset. At the functional clocks an
+access can expect an answer again about 200 ns after ``rst_n`` rises.
+
+After ``presetn`` the pclk side first waits four pclk cycles for its
+synchronizers to fill and for the clk side to finish the access that the reset
+cut short, so an access in the first cycles after ``presetn`` rises gets wait
+states and then completes normally. An access cut short by ``presetn`` may or
+may not have taken effect, and no later access ever receives its answer.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 on ``tck``, with ``trst_n`` as its asynchronous
+reset. The TAP controller, the instruction shift and the data shift act on the
+rising edge of ``tck``. The instruction, the mode register, BIST_CTRL and
+``tdo`` change on the falling edge. The TAP is not on a scan chain, and it has
+no boundary-scan register, so EXTEST and SAMPLE are not provided. The
+instruction register is 3 bits long and captures 001 in Capture-IR.
+
+=====  ===========  ===================  ======
+Code   Instruction  Data register        Length
+=====  ===========  ===================  ======
+001    IDCODE       identification       32
+010    SCAN_MODE    bypass               1
+011    BIST_MODE    bypass               1
+100    BIST_CTRL    BIST control         16
+101    BIST_STATUS  BIST status          32
+111    BYPASS       bypass               1
+=====  ===========  ===================  ======
+
+The codes 000 and 110 also select the bypass register. IDCODE is the
+instruction after ``trst_n`` and after Test-Logic-Reset. The bypass register
+captures 0. Data registers shift towards ``tdo`` from bit 0.
+
+The IDCODE is 0x1CD0_1001: version 1 in bits 31:28, part number 0xCD01 in bits
+27:12, manufacturer 0 in bits 11:1 and 1 in bit 0. The manufacturer field must
+be replaced with the JEDEC code of the chip's vendor at integration.
+
+Test modes
+~~~~~~~~~~
+
+``scan_mode`` and ``bist_mode`` come from a mode register in the TAP and are
+static while a test runs. The register changes only in these cases:
+
+===========================================  ===========  ===========
+Event                                        scan_mode    bist_mode
+===========================================  ===========  ===========
+``trst_n`` low, or Test-Logic-Reset          0            0
+Update-IR with SCAN_MODE                     1            0
+Update-IR with BIST_MODE                     0            1
+Update-IR with any other instruction         unchanged    unchanged
+===========================================  ===========  ===========
+
+So the tester selects a mode once and then uses BYPASS, BIST_CTRL or
+BIST_STATUS freely. Five TCK cycles with TMS high return the block to
+functional mode. Test-Logic-Reset also clears BIST_CTRL.
+
+In scan mode the core and APB resets come straight from ``rst_n`` and
+``presetn``, and every SRAM wrapper holds its macro's enables low, so scan
+shift and capture never access a macro. Macro contents are undefined after
+scan test.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+BIST_CTRL drives ``bist_ctrl``. It is loaded in Update-DR, and Capture-DR reads
+back its current value.
+
+=====  =============  ===================================================
+Bits   Field          Meaning
+=====  =============  ===================================================
+0      start          a run starts when start is 1 in BIST mode
+1      inject         invert the expected data at one macro, port and address
+5:2    inject macro   macro number, 0 to 14
+6      inject port    0 for port A, 1 for port B (capsule banks only)
+14:7   inject addr    word address
+15     reserved       write 0
+=====  =============  ===================================================
+
+BIST_STATUS captures ``bist_status`` in Capture-DR. Only the done bit is
+synchronized into ``tck``, and the other fields are taken when the
+synchronized done bit is 1. Before that, the whole register reads zero.
+
+=====  =============  ===================================================
+Bits   Field          Meaning
+=====  =============  ===================================================
+0      done           the run has finished
+1      pass           done and no read failed
+16:2   fail map       bit 2+m is set when macro m failed on either port
+20:17  first macro    macro of the first failing read
+21     first port     port of that read (0 for single-port macros)
+29:22  first addr     word address of that read
+31:30  reserved       read 0
+=====  =============  ===================================================
+
+When several macros fail in the same cycle, the lowest macro number is
+reported as the first.
+
+Running BIST from the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run looks like this, with ``clk`` at 133 MHz and ``rst_n`` released:
+
+1. Load BIST_MODE.
+2. Load BIST_CTRL and shift 0x0000, then shift the start word. A clean run is
+   0x0001. To inject at capsule bank C0 (macro 11), port B, address 0x5A, the
+   word is 0x2D6F.
+3. Load BIST_STATUS and capture until done reads 1. A run takes about 193 us.
+4. Compare with the expected word. A clean run returns 0x0000_0003. The
+   injection above returns 0x16B6_2001 (done, fail map bit 11, first macro
+   11, port B, address 0x5A).
+
+The configuration bits must not change while start is 1. They may be written
+in the same Update-DR as start, because the controller first uses them more
+than 256 cycles after it sees start. A new run needs start to go back to 0
+first.
+
+Memory BIST
+-----------
+
+The BIST controller (``cdu_mbist``) runs March C- on the 15 macros through
+their BIST ports at the full ``clk`` rate, one operation per cycle. Each macro's
+wrapper holds a collar that drives the BIST pins, checks every read against
+the expected background locally and returns a one-bit fail per read. Macros are
+numbered T0 to T7 = 0 to 7, X0 to X2 = 8 to 10 and C0 to C3 = 11 to 14.
+
+March C- is used with solid backgrounds of all zeros and all ones:
+
+=======  =========  ===========
+Element  Direction  Operations
+=======  =========  ===========
+0        up         w0
+1        up         r0, w1
+2        up         r1, w0
+3        down       r0, w1
+4        down       r1, w0
+5        up         r0
+=======  =========  ===========
+
+That is 10 operations per word, or 2,560 cycles for one port of a 256-word
+macro. Read and write of one word take two successive cycles.
+
+Groups and passes
+~~~~~~~~~~~~~~~~~
+
+A single-port macro is tested alone and the capsule banks in pairs, to keep
+the macros' BIST power at or below the peak step's (the specification derives
+this from the kit's Liberty energies). A pass runs the whole march on one group
+through one port. Single-port macros go first by number, then each capsule pair
+runs port A and then port B:
+
+=====  ===============  ====
+Pass   Macros           Port
+=====  ===============  ====
+0-7    T0 to T7, alone  A
+8-10   X0 to X2, alone  A
+11     C0, C1           A
+12     C0, C1           B
+13     C2, C3           A
+14     C2, C3           B
+=====  ===============  ====
+
+Each pass raises ``bist_en`` for its group one cycle before the first
+operation and keeps it one cycle after the last, so no access falls in the
+cycle before or after a change of a macro's BIST_EN, as the macro datasheet
+requires. A pass therefore takes 2,562 cycles.
+
+The run length follows from this. The controller sees start three cycles after
+``bist_ctrl`` changes (two synchronizer flops and the idle state), runs 15
+passes of 2,562 cycles and then waits 6 cycles for the last fail pulse. That
+is 3 + 15 x 2,562 + 6 = 38,439 cycles, or 289 us at 133 MHz, from the change
+of start to ``bist_status`` done. The TAP sees done within three ``tck``
+cycles.
+
+BIST bus
+~~~~~~~~
+
+``bist_en`` and ``bist_inj`` have one bit per macro. ``bist_cmd`` is broadcast
+to every collar:
+
+=====  =========  ======================================================
+Bits   Field      Meaning
+=====  =========  ======================================================
+7:0    address    word address
+8      valid      an operation in this cycle
+9      write      1 for a write, 0 for a read
+10     data       the written bit, or the expected bit of a read
+11     port       0 for port A, 1 for port B
+12     inject     invert the expected bit where ``bist_inj`` is 1
+15:13  zero
+=====  =========  ======================================================
+
+A collar acts on a command only where its ``bist_en`` is 1. A single-port
+collar ignores port B commands. The written data and the expected read data
+are the data bit repeated across the word.
+
+Every store adds exactly one register stage on ``bist_en``, ``bist_inj`` and
+``bist_cmd`` on the way in and one on ``bist_fail`` on the way out. The fail
+pulse of a read issued by the controller's sequencer in cycle k is at the
+controller's ``bist_fail`` input in cycle k+7:
+
+============================  =====
+Stage                         Cycle
+============================  =====
+sequencer state               k
+controller output register    k+1
+store input register          k+2
+collar pin flops              k+3
+DOUT valid                    k+4
+collar DOUT flops             k+5
+collar fail flop              k+6
+store output register         k+7
+============================  =====
+
+The controller carries each command's port and address along a matching
+delay line, which is how it reports the first failing address. A store that
+adds a different number of stages breaks that report.
+
+Injection
+~~~~~~~~~
+
+With the inject bit of BIST_CTRL set, the controller raises ``bist_inj`` for
+the chosen macro and sets the command's inject bit on every read of the chosen
+port and address. That collar then expects the inverted background, so each
+of the five reads of that word fails (elements 1 to 5) and the first one is
+reported. An injection at port B of a single-port macro never matches, and
+the run passes.
+
+Mode changes and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller's clock is gated off outside BIST mode, and the gate opens in
+scan shift. ``bist_mode`` is synchronized into ``clk``. When it falls during a
+run, the controller drops the command, keeps ``bist_en`` for one more cycle,
+clears it and stops. Done is then not set, and the results of that run are
+incomplete. A ``clk`` reset ends a run at once and clears the results.
+
+Functional requests must not reach a wrapper while its ``bist_en`` is 1, so in
+BIST mode the unit must stay disabled (CTRL.enable = 0) with its ports idle.
+
+SRAM wrappers
+-------------
+
+Every macro sits in a wrapper that drives each macro input from a flop placed
+beside it and captures every DOUT bit in a flop with no logic in between. A
+read requested in cycle t is on ``rdata`` (``rd_data`` of a two-port wrapper)
+in cycle t+3, and only that cycle is guaranteed. A read requested one cycle
+or more after a write to the same address returns the written data.
+
+The single-port wrapper reads or writes one word per cycle. In the two-port
+wrapper port A only writes and port B only reads. A read and a write of the
+same address in the same cycle return undefined data, and the capsule store
+never issues them. The byte masks are tied high and A_DLY and B_DLY are tied
+to 1.

@@ -29,7 +29,7 @@ synth -top $top -run :check -noabc
 splitnets
 yosys rename -wire {t:$_*DFF*}
 flatten
-opt -full -purge
+opt -purge
 
 # Only the Q-output reset flop is mapped, because its scan twin
 # (sg13g2_sdfrbpq_1) is what scan replacement puts in its place.

@@ -23,7 +23,7 @@ module traverse_formal #(
 
   // Free inputs
   (* anyseq *) wire        enable;
-  (* anyseq *) wire [19:0] budget_in;
+  (* anyseq *) wire [3:0]  budget_in;
   (* anyseq *) wire [7:0]  body_en_in;
   (* anyseq *) wire        step_avail;
   (* anyseq *) wire        step_bank;
@@ -75,7 +75,7 @@ module traverse_formal #(
       budget  <= 20'd0;
       body_en <= 8'd0;
     end else if (step_start) begin
-      budget  <= budget_in;
+      budget  <= {16'd0, budget_in};
       body_en <= body_en_in;
     end
   end

@@ -1,6 +1,8 @@
-// Sine and cosine of an 18-bit binary angle by 16 CORDIC rotations, two per stage.
-// The fold into [-pi/2, pi/2) is only wiring at the input, and the rounding and the
-// negation back share the last stage, so a result leaves eight cycles after its angle.
+// Sine and cosine of an 18-bit binary angle by 16 CORDIC rotations over eight stages.
+// The fold into [-pi/2, pi/2) is only wiring at the input. The first stage takes three
+// rotations, because x and y are still constants chosen by the first directions, the next
+// six take two each, and the last takes one with the rounding and the negation back,
+// so a result leaves eight cycles after its angle.
 // The pipeline never stalls, and out_valid only marks which results came from in_valid.
 module cdu_cordic (
   input  wire        clk,
@@ -38,12 +40,13 @@ module cdu_cordic (
     end
   endfunction
 
-  // Two rotations, returned as {x, y, z}
-  function [54:0] rotate2;
+  // Rotations first to last, returned as {x, y, z}
+  function [54:0] rotate;
     input [17:0] x_in;
     input [17:0] y_in;
     input [18:0] z_in;
     input integer first;
+    input integer last;
     reg signed [17:0] x;
     reg signed [17:0] y;
     reg signed [18:0] z;
@@ -54,7 +57,7 @@ module cdu_cordic (
       x = x_in;
       y = y_in;
       z = z_in;
-      for (k = first; k < first + 2; k = k + 1) begin
+      for (k = first; k <= last; k = k + 1) begin
         x_shift = x >>> k;
         y_shift = y >>> k;
         if (z[18]) begin
@@ -67,7 +70,7 @@ module cdu_cordic (
           z = z - atan_term(k);
         end
       end
-      rotate2 = {x, y, z};
+      rotate = {x, y, z};
     end
   endfunction
 
@@ -87,16 +90,18 @@ module cdu_cordic (
   assign negate_chain[0] = angle[17] ^ angle[16];
   assign valid_chain[0]  = in_valid;
 
-  // Rotations 0 to 13
-  // x and y stay within 18 bits and z within 18 - 2s bits after stage s for every
+  // Rotations 0 to 14
+  // x and y stay within 18 bits and z within 17 - 2s bits after stage s for every
   // input angle, so the registers are cut below the 20 bits of the arithmetic
   // definition without changing any result.
   genvar s;
   generate
     for (s = 0; s < 7; s = s + 1) begin : g_stage
-      localparam ZW = 18 - 2 * s;
+      localparam ZW    = 17 - 2 * s;
+      localparam FIRST = (s == 0) ? 0 : 2 * s + 1;
+      localparam LAST  = 2 * s + 2;
 
-      wire [54:0] rotated = rotate2(x_chain[18*s +: 18], y_chain[18*s +: 18], z_chain[19*s +: 19], 2 * s);
+      wire [54:0] rotated = rotate(x_chain[18*s +: 18], y_chain[18*s +: 18], z_chain[19*s +: 19], FIRST, LAST);
 
       reg               valid_q;
       reg               negate_q;
@@ -128,8 +133,8 @@ module cdu_cordic (
     end
   endgenerate
 
-  // Rotations 14 and 15, round to Q2.14 and unfold
-  wire [54:0]        last_rotated = rotate2(x_chain[143:126], y_chain[143:126], z_chain[151:133], 14);
+  // Rotation 15, round to Q2.14 and unfold
+  wire [54:0]        last_rotated = rotate(x_chain[143:126], y_chain[143:126], z_chain[151:133], 15, 15);
   wire signed [17:0] x_round      = last_rotated[54:37] + 18'sd2;
   wire signed [17:0] y_round      = last_rotated[36:19] + 18'sd2;
   wire signed [15:0] cos_fold     = x_round[17:2];

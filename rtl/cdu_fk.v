@@ -46,7 +46,7 @@ module cdu_fk (
   reg       run;
   reg [5:0] slot;
   reg       pose_active;
-  reg       tail_active;
+  reg       finish_active;
   reg       take;
   reg       write_pending;
   reg [7:0] write_addr;
@@ -85,12 +85,12 @@ module cdu_fk (
       run         <= 1'b0;
       slot        <= 6'd0;
       pose_active <= 1'b0;
-      tail_active <= 1'b0;
+      finish_active <= 1'b0;
     end else if (boundary) begin
       run         <= pose_ok | (run & pose_active);
       slot        <= 6'd0;
       pose_active <= pose_ok;
-      tail_active <= run & pose_active;
+      finish_active <= run & pose_active;
     end else if (advance) begin
       slot        <= slot + 6'd1;
     end
@@ -331,21 +331,8 @@ module cdu_fk (
   );
 
 
-  wire issue_rot = (issue_op == OP_R0) | (issue_op == OP_R1) | (issue_op == OP_R2) | (issue_op == OP_T);
-
-  // Row operand selects, decoded at issue to keep them off the multiplier path
-  reg use_a;
-  reg use_swap;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      use_a    <= 1'b0;
-      use_swap <= 1'b0;
-    end else if (advance) begin
-      use_a    <= issue_rot;
-      use_swap <= issue_op == OP_A1;
-    end
-  end
+  wire issue_rot  = (issue_op == OP_R0) | (issue_op == OP_R1) | (issue_op == OP_R2) | (issue_op == OP_T);
+  wire issue_swap = issue_op == OP_A1;
 
   wire [63:0] row_word [0:2];
 
@@ -362,11 +349,31 @@ module cdu_fk (
       reg signed [31:0] product1;
       reg signed [31:0] product2;
 
+      // First operands
+      // These are taken at issue, a cycle before the multiply, when the state they
+      // read is already final. R times Rz puts the old third column through
+      // unchanged, so the third product always takes rot2 itself, which is only
+      // rewritten after the last op that reads it.
+      reg signed [15:0] mul_a0;
+      reg signed [15:0] mul_a1;
+
+      always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mul_a0 <= 16'sd0;
+          mul_a1 <= 16'sd0;
+        end else if (issue_rot) begin
+          mul_a0 <= a0;
+          mul_a1 <= a1;
+        end else if (issue_swap) begin
+          mul_a0 <= rot1;
+          mul_a1 <= rot0;
+        end else begin
+          mul_a0 <= rot0;
+          mul_a1 <= rot1;
+        end
+      end
+
       // Multiply
-      // R times Rz puts the old third column through unchanged, so the third
-      // product always takes rot2, which has not been rewritten yet at that point.
-      wire signed [15:0] mul_a0 = use_a ? a0 : (use_swap ? rot1 : rot0);
-      wire signed [15:0] mul_a1 = use_a ? a1 : (use_swap ? rot0 : rot1);
       wire signed [15:0] mul_b0 = operand0;
       wire signed [15:0] mul_b1 = operand1;
       wire signed [15:0] mul_b2 = operand2;
@@ -456,7 +463,7 @@ module cdu_fk (
   // Body k is complete from slot 8k+10, so its write is raised at slot 8k+9 and
   // body 7 comes at slot 1 of the next period. The row words are the engine state
   // itself, which the freeze at phase 6 holds until the write is taken.
-  wire write_set   = advance & (phase == 3'd1) & ((joint != 3'd0) ? pose_active : tail_active);
+  wire write_set   = advance & (phase == 3'd1) & ((joint != 3'd0) ? pose_active : finish_active);
   wire write_first = write_set & (joint == 3'd1);
   wire write_done  = write_pending & wr_ready;
   wire pose_done   = write_done & (write_addr[2:0] == 3'd7);

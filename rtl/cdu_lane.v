@@ -25,7 +25,7 @@ module cdu_lane (
   output wire [46:0]  verdict
 );
 
-  localparam [11:0] ALLOW = 12'd12;
+  localparam [11:0] ALLOW = 12'd11;
 
   // Sphere hand-over
   reg         pend_valid;
@@ -41,12 +41,14 @@ module cdu_lane (
 
   wire       pend_valid_next = load | (pend_valid & ~advance);
   wire       cur_valid_next  = advance | (cur_valid & ~pair_last);
+  // A frame must hold at least one capsule, or the sphere never finishes.
   wire [7:0] cur_left_next   = advance ? cap_count :
                                pair_in ? cur_left - 8'd1 : cur_left;
 
   // The lane reports idle three pairs before the current sphere ends. The
   // transform unit's load then lands in the pending register one cycle before
-  // the last pair, which is what back-to-back hand-over needs.
+  // the last pair, which is what back-to-back hand-over needs. With frames of
+  // one or two capsules a lane takes a sphere every third cycle.
   wire idle_next = ~pend_valid_next & (~cur_valid_next | (cur_left_next <= 8'd3));
 
   always @(posedge clk or negedge rst_n) begin

@@ -6,3 +6,94 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes, one SDC each
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[files]
+synth = "build/tayra_cdu/1_synth.v"
+odb = "build/tayra_cdu/6_final.odb"
+gds = "build/tayra_cdu/6_final.gds"
+
+# Resets
+# The reset bypass in cdu_reset_sync hands rst_n and presetn straight to the
+# flops in scan test, so the test modes have entries of their own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own cdu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["bist"]
+reason = "BIST runs with SCAN_MODE clear, so the resets are released through cdu_reset_sync as in operation"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in scan test the tester drives rst_n and presetn to every flop through the cdu_reset_sync bypass, and holds them inactive while it shifts and captures"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q*"]
+reason = "APB request toggle into the clk domain (u_regs.u_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q*", "u_regs.alive_q*"]
+reason = "acknowledge toggle and clk-alive level back into the pclk domain (u_apb.u_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_mode_q*"]
+reason = "BIST_MODE register into the clk domain (u_mbist.u_mode_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.ctrl_q*"]
+reason = "BIST_CTRL register into the clk domain (u_mbist.u_ctrl_sync); it is written only while the controller is idle and is read after start has passed the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done*"]
+reason = "BIST done level into the tck domain (u_tap.u_done_sync)"
+
+# Data held across a synchronized strobe
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.write_q*", "u_apb.addr_q*", "u_apb.wdata_q*"]
+reason = "APB command, held from the request toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q*", "u_regs.err_q*"]
+reason = "read data and error, held from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.passed*", "u_mbist.fail_map*", "u_mbist.first_*"]
+reason = "BIST status, stable once done is set and read through BIST_STATUS after done has passed u_tap.u_done_sync"
+
+# Static test-mode signals
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_mode_q*"]
+reason = "SCAN_MODE is loaded through the TAP before a scan test and held for all of it; case analysis fixes it in every mode"

@@ -1,4 +1,4 @@
-// Tayra-CDU top-level testbench: runs one command program from tests/cases and checks every result word.
+// Tayra-CDU top-level testbench, driven by a command program from tests/cases
 `timescale 1ns/1ps
 
 module tayra_cdu_tb;
@@ -31,7 +31,7 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_RANDOM       = 8'h18;
   localparam logic [7:0] OP_WAIT_CLK_N   = 8'h19;
   localparam logic [7:0] OP_PCLK_IDLE    = 8'h1a;
-  localparam logic [7:0] OP_PULSE_PRINT  = 8'h1b;
+  localparam logic [7:0] OP_PRINT        = 8'h1b;
   localparam logic [7:0] OP_APB_READ2    = 8'h1c;
 
   localparam int PROGRAM_WORDS = 16384;
@@ -530,7 +530,7 @@ module tayra_cdu_tb;
     join_none
   endtask
 
-  // Random inputs, used to leave the design in an arbitrary state before a reset
+  // Random inputs ahead of a reset
   task automatic random_traffic(input int cycles);
     logic [31:0] read_data;
     logic        error;
@@ -558,7 +558,7 @@ module tayra_cdu_tb;
     join
   endtask
 
-  // Program
+  // Program words are {op 8 bits, arg 24, a 128, b 128}, as tests/cases/gen_cases.py writes them.
   logic [287:0] program_words[PROGRAM_WORDS];
 
   function automatic bit timed_out(input longint start, input longint limit);
@@ -804,7 +804,7 @@ module tayra_cdu_tb;
           random_traffic(arg);
         end
 
-        OP_PULSE_PRINT:
+        OP_PRINT:
           $display("[%0d] poses %0d, capsules %0d, results %0d", cycle, pose_count, caps_count, result_count);
 
         default: begin

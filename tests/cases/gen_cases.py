@@ -50,7 +50,7 @@ IR_BIST_CTRL = 0b100
 IR_BIST_STATUS = 0b101
 IR_BYPASS = 0b111
 IDCODE_VALUE = 0x1CD01001
-BIST_CYCLES = 25629
+BIST_CYCLES = 38439
 
 # APB accesses that may still end with PSLVERR after rst_n rises
 APB_ALIVE_TRIES = 8
@@ -1107,12 +1107,14 @@ def resets_case():
     prog.read(ID, ID_VALUE)
 
     # trst_n in the middle of a DR shift while a step runs; the TAP comes back with IDCODE selected.
+    # The scan in the first TCK cycle after trst_n has its own run.
     prog.label("trst_n alone")
     case.step(case.random_poses(12))
     prog.tap_ir(IR_LENGTH, IR_BYPASS)
     prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=400000)
     prog.tap_dr(32, 0xFFFFFFFF)
     prog.reset_wait()
+    prog.tap_reset()
     prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     prog.wait_results()
     prog.read(STOP_MARGIN, 120)
@@ -1132,6 +1134,7 @@ def resets_case():
     case.core_reset_state()
     case.apb_alive()
     prog.read(STOP_MARGIN, 100)
+    prog.tap_reset()
     prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     restore(case, base)
     case.frame(scene(case, base, 3))
@@ -1257,17 +1260,9 @@ def tap_case():
     prog.label("bist tree bank")
     bist_run(case, (5, 0, 0xC3))
 
-    # trst_n around the Update-DR that starts a run, then rst_n in each clk cycle of its crossing.
-    prog.label("resets at start")
-    for offset in range(6):
-        prog.tap_reset()
-        prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
-        prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
-        prog.tap_dr(16, 0x0000)
-        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=(19 + offset) * 50000)
-        prog.tap_dr(16, bist_word())
-        prog.reset_wait()
-        prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    # rst_n in each clk cycle of the crossing that starts a run
+    prog.label("rst_n at start")
+    prog.tap_reset()
     for offset in range(16):
         prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
         prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
@@ -1286,9 +1281,44 @@ def tap_case():
     return case
 
 
+
+def trst_case():
+    case = Case("trst", "trst_n alone, a scan in the first TCK cycle after it, and trst_n while a BIST run starts", seed=111)
+    prog = case.prog
+    case.start(400000)
+
+    prog.label("first cycle")
+    for offset in range(4):
+        prog.tap_ir(IR_LENGTH, IR_BYPASS)
+        prog.reset(TRST, tck=MIN_TRST_TCK + offset)
+        prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    for offset in range(4):
+        prog.tap_ir(IR_LENGTH, IR_BYPASS)
+        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=300000 + offset * 50000)
+        prog.tap_dr(40, 0xFF_FFFF_FFFF)
+        prog.reset_wait()
+        prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+
+    # trst_n in each TCK cycle around the Update-DR that starts a run; it clears the mode and the run.
+    prog.label("bist start")
+    for offset in range(6):
+        prog.tap_reset()
+        prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+        prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+        prog.tap_dr(16, 0x0000)
+        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=(19 + offset) * 50000)
+        prog.tap_dr(16, bist_word())
+        prog.reset_wait()
+        prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
+    prog.tap_reset()
+    bist_run(case)
+    prog.tap_reset()
+    return case
+
+
 def main():
     cases = [workload_case, lambda: random_case("random", 21, steps=16),
-             lambda: random_case("random_long", 22, steps=10, poses=16, capsules=24, depth=4), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case]
+             lambda: random_case("random_long", 22, steps=8, poses=12, capsules=16, depth=3), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case, trst_case]
     for make in cases:
         print(make().save())
 

@@ -40,7 +40,7 @@ module lane_tb;
   reg [127:0] vectors [0:8191];
   reg [127:0] frame   [0:127];
   reg [73:0]  spheres [0:255];
-  reg [46:0]  expect  [0:255];
+  reg [46:0]  expected  [0:255];
 
   integer base;
   integer count;
@@ -79,9 +79,9 @@ module lane_tb;
   // Verdict check
   always @(posedge clk) begin
     if (verdict_valid) begin
-      if (received >= total || verdict !== expect[received]) begin
+      if (received >= total || verdict !== expected[received]) begin
         errors = errors + 1;
-        $display("MISMATCH sphere %0d: got %h expected %h", received, verdict, expect[received]);
+        $display("MISMATCH sphere %0d: got %h expected %h", received, verdict, expected[received]);
       end
       if (rate && received > 0 && cycle - last_verdict != spacing) begin
         errors = errors + 1;
@@ -129,7 +129,7 @@ module lane_tb;
         frame[index] = vectors[base + 1 + index];
       for (index = 0; index < total; index = index + 1) begin
         spheres[index] = vectors[base + 1 + cap_count + index][73:0];
-        expect[index] = vectors[base + 1 + cap_count + index][120:74];
+        expected[index] = vectors[base + 1 + cap_count + index][120:74];
       end
       base = base + 1 + cap_count + total;
       issued = 0;
