@@ -425,8 +425,8 @@ testing pairs. The figures below are estimates until the RTL is measured.
 =====================================================  =========
 Part                                                   Cycles
 =====================================================  =========
-Ingress and FK of the first pose, until all eight      about 90
-transforms are written (64-cycle schedule)
+Ingress and FK of the first pose, until all eight      about 390
+transforms are written (one shared multiplier)
 Fill, from the first issue to the first lane load      about 10
 (store read 4, transform unit, sphere queue)
 Tail, the last walk descending alone through up to     about 370
@@ -434,12 +434,13 @@ Tail, the last walk descending alone through up to     about 370
 Drain, last verdict to the result handshake            about 6
 =====================================================  =========
 
-That leaves about 2,500 cycles, 8% of the two-lane figure, for bubbles in the
+That leaves about 2,200 cycles, 7% of the two-lane figure, for bubbles in the
 middle of the step, when every walk waits for verdicts at once and the sphere
 queue runs dry. We expect few, because eight walks feed lanes that hold each
-sphere for 32 cycles. FK is not a limit after the first pose. It needs 64
-cycles per pose, against 2,048 cycles of pair tests per pose at the peak with
-two lanes, and a transform-store read takes only one cycle in 16 then.
+sphere for 32 cycles. FK is not a limit after the first pose. It needs about
+380 cycles per pose on its one multiply-accumulate, against 2,048 cycles of pair
+tests per pose at the peak with two lanes, and a transform-store read takes
+only one cycle in 16 then.
 
 Clocks and resets
 -----------------

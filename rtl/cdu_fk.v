@@ -1,10 +1,9 @@
-// Forward kinematics: turns each pose item into eight body transforms and writes them,
+// Forward kinematics turns each pose item into eight body transforms and writes them,
 // one (pose, body) per store write, into the transform bank of the pose's step.
-// A pose runs on a fixed 64-cycle schedule. The CORDIC sees angle j during slots
-// 8(j-1) to 8j-1, and joint j takes slots 8j to 8j+7 on three row engines, each of
-// which forms one three-term dot product per cycle: issue, multiply, round and write.
-// Body k can be written during slots 8k+10 to 8k+14 (body 7 falls in the next period),
-// and the engine freezes in the last of them until the store has taken the write.
+// Every product runs through one 16x16 multiply-accumulate, first T0 times 1.0 while the
+// CORDIC turns angle 1, then 16 per row and joint (A[r][0], A[r][1], then the sums for
+// t, R0, R1 and R2), so the transform registers are updated in place.
+// The CORDIC turns the next angle once the last row of a joint has read its sine and cosine.
 module cdu_fk (
   input  wire          clk,
   input  wire          rst_n,
@@ -34,22 +33,35 @@ module cdu_fk (
   input  wire          step_release
 );
 
-  localparam [2:0] OP_NONE = 3'd0;
-  localparam [2:0] OP_A0   = 3'd1;
-  localparam [2:0] OP_A1   = 3'd2;
-  localparam [2:0] OP_R0   = 3'd3;
-  localparam [2:0] OP_R1   = 3'd4;
-  localparam [2:0] OP_R2   = 3'd5;
-  localparam [2:0] OP_T    = 3'd6;
+  // Destinations besides R columns 0 to 2
+  localparam [2:0] DEST_T  = 3'd3;
+  localparam [2:0] DEST_A0 = 3'd4;
+  localparam [2:0] DEST_A1 = 3'd5;
 
   // Sequencer state
-  reg       run;
-  reg [5:0] slot;
-  reg       pose_active;
-  reg       finish_active;
+  reg       busy;
+  reg       issuing;
+  reg [2:0] joint;
+  reg       second_half;
+  reg [1:0] row;
+  reg [1:0] column;
+  reg [1:0] term;
   reg       take;
   reg       write_pending;
   reg [7:0] write_addr;
+
+  // Pipeline control, multiply-accumulate and write-back stages
+  reg       mul_valid;
+  reg       mul_first;
+  reg       mul_last;
+  reg       mul_add_t;
+  reg       mul_joint_end;
+  reg [1:0] mul_row;
+  reg [2:0] mul_dest;
+  reg       back_write;
+  reg       back_joint_end;
+  reg [1:0] back_row;
+  reg [2:0] back_dest;
 
   // Step state, head and tail
   reg       open;
@@ -64,42 +76,84 @@ module cdu_fk (
   reg       tail_closed;
   reg       tail_discard;
 
-  // Freeze and advance
-  wire [2:0] phase = slot[2:0];
-  wire [2:0] joint = slot[5:3];
-  wire freeze  = write_pending & (phase == 3'd6);
-  wire advance = run & ~freeze;
+  // Freeze
+  // A write-back into the transform registers waits while the previous body's
+  // write is still pending, because the row words are those registers. The whole
+  // pipeline stops with it.
+  wire back_to_transform = back_write & ~back_dest[2];
+  wire advance           = ~(write_pending & back_to_transform);
 
   // Pose start
   wire new_bank   = ~last_bank;
   wire bank_held  = (head_valid & (head_bank == new_bank)) | (tail_valid & (head_bank != new_bank));
   wire pose_ok    = item_valid & ~take & ~item_end & (open | ~bank_held);
-  wire period_end = advance & (pose_active ? (slot == 6'd63) : (slot == 6'd6));
-  wire boundary   = ~run | period_end;
-  wire start      = boundary & pose_ok;
+  wire idle       = ~busy & ~write_pending;
+  wire start      = idle & pose_ok;
   wire begin_step = start & ~open;
-  wire end_take   = ~run & item_valid & item_end & ~take;
+  wire end_take   = idle & item_valid & item_end & ~take;
+  wire start_bank = open ? last_bank : new_bank;
+
+  // Issue
+  wire cordic_valid;
+  wire base_phase = joint == 3'd0;
+  wire issue      = issuing & advance & (base_phase | second_half | cordic_valid);
+  wire row_end    = base_phase ? (column == 2'd3) : second_half & (column == 2'd3) & (term == 2'd2);
+  wire joint_end  = row_end & (row == 2'd2);
+  wire pose_end   = joint_end & (joint == 3'd7);
+  wire next_angle = issue & ~second_half & (row == 2'd2) & (term == 2'd3) & (joint != 3'd7);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run         <= 1'b0;
-      slot        <= 6'd0;
-      pose_active <= 1'b0;
-      finish_active <= 1'b0;
-    end else if (boundary) begin
-      run         <= pose_ok | (run & pose_active);
-      slot        <= 6'd0;
-      pose_active <= pose_ok;
-      finish_active <= run & pose_active;
-    end else if (advance) begin
-      slot        <= slot + 6'd1;
+      busy        <= 1'b0;
+      issuing     <= 1'b0;
+      joint       <= 3'd0;
+      second_half <= 1'b0;
+      row         <= 2'd0;
+      column      <= 2'd0;
+      term        <= 2'd0;
+    end else if (start) begin
+      busy        <= 1'b1;
+      issuing     <= 1'b1;
+      joint       <= 3'd0;
+      second_half <= 1'b0;
+      row         <= 2'd0;
+      column      <= 2'd0;
+      term        <= 2'd0;
+    end else if (issue) begin
+      if (pose_end) begin
+        issuing <= 1'b0;
+        joint   <= 3'd0;
+      end else if (joint_end) begin
+        joint   <= joint + 3'd1;
+      end
+      if (base_phase) begin
+        column      <= column + 2'd1;
+        if (row_end) begin
+          row       <= (row == 2'd2) ? 2'd0 : row + 2'd1;
+        end
+      end else if (~second_half & (term == 2'd3)) begin
+        second_half <= 1'b1;
+        term        <= 2'd0;
+      end else if (row_end) begin
+        second_half <= 1'b0;
+        row         <= (row == 2'd2) ? 2'd0 : row + 2'd1;
+        column      <= 2'd0;
+        term        <= 2'd0;
+      end else if (second_half & (term == 2'd2)) begin
+        column      <= column + 2'd1;
+        term        <= 2'd0;
+      end else begin
+        term        <= term + 2'd1;
+      end
+    end else if (back_write & back_joint_end & advance & (write_addr[2:0] == 3'd6)) begin
+      busy        <= 1'b0;
     end
   end
 
   // Item handshake
-  // The pose item is held at the ingress until its seventh angle has passed the
-  // CORDIC input, so no angle register is needed here.
-  wire pose_take = advance & pose_active & (slot == 6'd55);
+  // The pose item is held at the ingress until its seventh angle has entered the
+  // CORDIC, so no angle register is needed here.
+  wire pose_take = next_angle & (joint == 3'd6);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,46 +167,9 @@ module cdu_fk (
 
   wire end_seen = item_valid & take & item_end;
 
-  // Operation issue
-  reg [2:0] issue_op;
-
-  always @* begin
-    issue_op = OP_NONE;
-    if (advance & pose_active) begin
-      case (phase)
-        3'd0:    issue_op = OP_A0;
-        3'd1:    issue_op = OP_A1;
-        3'd4:    issue_op = OP_R0;
-        3'd5:    issue_op = OP_R1;
-        3'd6:    issue_op = OP_R2;
-        3'd7:    issue_op = OP_T;
-        default: issue_op = OP_NONE;
-      endcase
-    end
-    if (joint == 3'd0) begin
-      issue_op = OP_NONE;
-    end
-  end
-
-  reg [2:0] mult_op;
-  reg [2:0] result_op;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mult_op   <= OP_NONE;
-      result_op <= OP_NONE;
-    end else if (advance) begin
-      mult_op   <= issue_op;
-      result_op <= mult_op;
-    end
-  end
-
-  wire load_base = advance & pose_active & (slot == 6'd7);
-
   // CORDIC
-  // The angle stays on the CORDIC input for eight cycles, so with the eight-cycle
-  // latency its output is steady from slot 8j to 8j+7 and both A operations of
-  // joint j read it directly.
+  // The joint counter is zero between poses, so it also names the angle to load
+  // next, joint 1 at the start and joint j+1 once joint j has read its sine.
   reg [17:0] angle;
 
   always @* begin
@@ -167,35 +184,52 @@ module cdu_fk (
     endcase
   end
 
-  wire        engine_clk;
-  wire        cordic_valid;
+  wire        cordic_start = start | next_angle;
+  wire        cordic_clk;
   wire [15:0] cos_value;
   wire [15:0] sin_value;
 
-  cdu_clock_gate u_engine_gate (
+  cdu_clock_gate u_cordic_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (cordic_start | ~cordic_valid),
     .test_enable (scan_en),
-    .gclk        (engine_clk)
+    .gclk        (cordic_clk)
   );
 
   cdu_cordic u_cordic (
-    .clk       (engine_clk),
+    .clk       (cordic_clk),
     .rst_n     (rst_n),
-    .in_valid  (pose_active),
+    .in_valid  (cordic_start),
     .angle     (angle),
     .out_valid (cordic_valid),
     .cos_out   (cos_value),
     .sin_out   (sin_value)
   );
 
-  // Second operands, shared by the rows
-  // Rotation and translation ops take column q = phase - 4 of link block j, so the
-  // translation column (q = 3) needs no case of its own.
+  // Transform and A registers
+  wire [15:0] rot0 [0:2];
+  wire [15:0] rot1 [0:2];
+  wire [15:0] rot2 [0:2];
+  wire [15:0] trans [0:2];
+  reg  [15:0] a0;
+  reg  [15:0] a1;
+
+  // Operand selection
+  // The first part of a row forms A[r][0] = R0 c + R1 s and A[r][1] = R1 c + R0 (-s),
+  // where -s cannot overflow because |s| <= 2^14. The second part runs the columns
+  // t, R0, R1, R2, each as R2 LR[2][q] + A0 LR[0][q] + A1 LR[1][q], so that R[r][2]
+  // is rewritten only after the last product that reads it. A0 and A1 are read by
+  // the first column in exactly the cycles their write-backs land, so this order
+  // needs no interlock, and any reordering must keep that distance.
+  wire [1:0] link_col   = column - 2'd1;
+  wire [1:0] link_row   = {term == 2'd0, term == 2'd2};
+  wire [3:0] link_index = base_phase ? {row, column} : {link_row, link_col};
+
   reg [191:0] link_block;
 
   always @* begin
     case (joint)
+      3'd0:    link_block = link_params[191:0];
       3'd1:    link_block = link_params[383:192];
       3'd2:    link_block = link_params[575:384];
       3'd3:    link_block = link_params[767:576];
@@ -206,87 +240,159 @@ module cdu_fk (
     endcase
   end
 
-  reg [15:0] link_term0;
-  reg [15:0] link_term1;
-  reg [15:0] link_term2;
+  wire [15:0] link_term = link_block[16*link_index +: 16];
+
+  reg [15:0] row_rot0;
+  reg [15:0] row_rot1;
+  reg [15:0] row_rot2;
 
   always @* begin
-    case (phase[1:0])
-      2'd0:    link_term0 = link_block[15:0];
-      2'd1:    link_term0 = link_block[31:16];
-      2'd2:    link_term0 = link_block[47:32];
-      default: link_term0 = link_block[63:48];
-    endcase
-    case (phase[1:0])
-      2'd0:    link_term1 = link_block[79:64];
-      2'd1:    link_term1 = link_block[95:80];
-      2'd2:    link_term1 = link_block[111:96];
-      default: link_term1 = link_block[127:112];
-    endcase
-    case (phase[1:0])
-      2'd0:    link_term2 = link_block[143:128];
-      2'd1:    link_term2 = link_block[159:144];
-      2'd2:    link_term2 = link_block[175:160];
-      default: link_term2 = link_block[191:176];
+    case (row)
+      2'd0: begin
+        row_rot0 = rot0[0];
+        row_rot1 = rot1[0];
+        row_rot2 = rot2[0];
+      end
+      2'd1: begin
+        row_rot0 = rot0[1];
+        row_rot1 = rot1[1];
+        row_rot2 = rot2[1];
+      end
+      default: begin
+        row_rot0 = rot0[2];
+        row_rot1 = rot1[2];
+        row_rot2 = rot2[2];
+      end
     endcase
   end
 
-  wire        operand_clk;
-  wire        operand_load = issue_op != OP_NONE;
-  reg  [15:0] operand0;
-  reg  [15:0] operand1;
-  reg  [15:0] operand2;
+  wire [15:0] sin_negated = 16'd0 - sin_value;
+  reg  [15:0] operand_a;
+  reg  [15:0] operand_b;
+
+  always @* begin
+    if (base_phase) begin
+      operand_a = 16'h4000;
+      operand_b = link_term;
+    end else if (second_half) begin
+      case (term)
+        2'd0:    operand_a = row_rot2;
+        2'd1:    operand_a = a0;
+        default: operand_a = a1;
+      endcase
+      operand_b = link_term;
+    end else begin
+      operand_a = (term == 2'd1 || term == 2'd2) ? row_rot1 : row_rot0;
+      operand_b = term[0] ? (term[1] ? sin_negated : sin_value) : cos_value;
+    end
+  end
+
+  // Issue controls
+  wire       issue_first = base_phase | (second_half ? (term == 2'd0) : ~term[0]);
+  wire       issue_last  = base_phase | (second_half ? (term == 2'd2) : term[0]);
+  wire       issue_add_t = second_half & (column == 2'd0);
+  wire [2:0] issue_dest  = base_phase  ? {1'b0, column} :
+                           second_half ? ((column == 2'd0) ? DEST_T : {1'b0, link_col}) :
+                                         (term[1] ? DEST_A1 : DEST_A0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_valid      <= 1'b0;
+      mul_first      <= 1'b0;
+      mul_last       <= 1'b0;
+      mul_add_t      <= 1'b0;
+      mul_joint_end  <= 1'b0;
+      mul_row        <= 2'd0;
+      mul_dest       <= 3'd0;
+      back_write     <= 1'b0;
+      back_joint_end <= 1'b0;
+      back_row       <= 2'd0;
+      back_dest      <= 3'd0;
+    end else if (advance) begin
+      mul_valid      <= issue;
+      mul_first      <= issue_first;
+      mul_last       <= issue_last;
+      mul_add_t      <= issue_add_t;
+      mul_joint_end  <= joint_end;
+      mul_row        <= row;
+      mul_dest       <= issue_dest;
+      back_write     <= mul_valid & mul_last;
+      back_joint_end <= mul_joint_end;
+      back_row       <= mul_row;
+      back_dest      <= mul_dest;
+    end
+  end
+
+  // Multiply-accumulate
+  // A sum starts from the rounding constant 2^13, and a translation sum also
+  // from t[r] at 2^14, which rounds exactly as adding t after the shift. Three
+  // full-range products and t stay inside 33 bits. The start value or running
+  // sum goes into the multiplier's own adder tree, so one carry chain ends it.
+  wire operand_clk;
+  wire sum_clk;
 
   cdu_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (operand_load),
+    .enable      (issue),
     .test_enable (scan_en),
     .gclk        (operand_clk)
   );
 
+  cdu_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (advance & mul_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  reg signed [15:0] mul_a;
+  reg signed [15:0] mul_b;
+  reg signed [32:0] sum;
+
   always @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand0 <= 16'd0;
-      operand1 <= 16'd0;
-      operand2 <= 16'd0;
-    end else if (issue_op == OP_A0) begin
-      operand0 <= cos_value;
-      operand1 <= sin_value;
-      operand2 <= 16'd0;
-    end else if (issue_op == OP_A1) begin
-      operand0 <= cos_value;
-      operand1 <= 16'd0 - sin_value;
-      operand2 <= 16'd0;
+      mul_a <= 16'sd0;
+      mul_b <= 16'sd0;
     end else begin
-      operand0 <= link_term0;
-      operand1 <= link_term1;
-      operand2 <= link_term2;
+      mul_a <= operand_a;
+      mul_b <= operand_b;
     end
   end
 
-  // Row engines
-  wire product_load = advance & (mult_op != OP_NONE);
-  wire a0_load      = advance & (result_op == OP_A0);
-  wire a1_load      = advance & (result_op == OP_A1);
-  wire r0_load      = (advance & (result_op == OP_R0)) | load_base;
-  wire r1_load      = (advance & (result_op == OP_R1)) | load_base;
-  wire r2_load      = (advance & (result_op == OP_R2)) | load_base;
-  wire t_load       = (advance & (result_op == OP_T)) | load_base;
+  reg [15:0] row_trans;
 
-  wire product_clk;
+  always @* begin
+    case (mul_row)
+      2'd0:    row_trans = trans[0];
+      2'd1:    row_trans = trans[1];
+      default: row_trans = trans[2];
+    endcase
+  end
+
+  wire signed [15:0] addend   = mul_add_t ? row_trans : 16'sd0;
+  wire signed [32:0] start_at = {{3{addend[15]}}, addend, 14'h2000};
+  wire signed [32:0] base     = mul_first ? start_at : sum;
+
+  always @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum <= 33'sd0;
+    end else begin
+      sum <= base + mul_a * mul_b;
+    end
+  end
+
+  // Round and saturate
+  wire signed [18:0] total = sum[32:14];
+  wire               over  = ~total[18] & (total[17:15] != 3'b000);
+  wire               under = total[18] & (total[17:15] != 3'b111);
+  wire signed [15:0] value = over ? 16'sh7fff : (under ? 16'sh8000 : total[15:0]);
+
+  // Register write-back
+  wire back_load = advance & back_write;
+  wire a0_load   = back_load & (back_dest == DEST_A0);
+  wire a1_load   = back_load & (back_dest == DEST_A1);
   wire a0_clk;
   wire a1_clk;
-  wire r0_clk;
-  wire r1_clk;
-  wire r2_clk;
-  wire t_clk;
-
-  cdu_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (product_load),
-    .test_enable (scan_en),
-    .gclk        (product_clk)
-  );
 
   cdu_clock_gate u_a0_gate (
     .clk         (clk),
@@ -302,172 +408,66 @@ module cdu_fk (
     .gclk        (a1_clk)
   );
 
-  cdu_clock_gate u_r0_gate (
-    .clk         (clk),
-    .enable      (r0_load),
-    .test_enable (scan_en),
-    .gclk        (r0_clk)
-  );
+  always @(posedge a0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a0 <= 16'd0;
+    end else begin
+      a0 <= value;
+    end
+  end
 
-  cdu_clock_gate u_r1_gate (
-    .clk         (clk),
-    .enable      (r1_load),
-    .test_enable (scan_en),
-    .gclk        (r1_clk)
-  );
-
-  cdu_clock_gate u_r2_gate (
-    .clk         (clk),
-    .enable      (r2_load),
-    .test_enable (scan_en),
-    .gclk        (r2_clk)
-  );
-
-  cdu_clock_gate u_t_gate (
-    .clk         (clk),
-    .enable      (t_load),
-    .test_enable (scan_en),
-    .gclk        (t_clk)
-  );
-
-
-  wire issue_rot  = (issue_op == OP_R0) | (issue_op == OP_R1) | (issue_op == OP_R2) | (issue_op == OP_T);
-  wire issue_swap = issue_op == OP_A1;
-
-  wire [63:0] row_word [0:2];
+  always @(posedge a1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a1 <= 16'd0;
+    end else begin
+      a1 <= value;
+    end
+  end
 
   genvar r;
+  genvar c;
   generate
     for (r = 0; r < 3; r = r + 1) begin : g_row
-      reg signed [15:0] rot0;
-      reg signed [15:0] rot1;
-      reg signed [15:0] rot2;
-      reg signed [15:0] trans;
-      reg signed [15:0] a0;
-      reg signed [15:0] a1;
-      reg signed [31:0] product0;
-      reg signed [31:0] product1;
-      reg signed [31:0] product2;
+      wire [63:0] word;
 
-      // First operands
-      // These are taken at issue, a cycle before the multiply, when the state they
-      // read is already final. R times Rz puts the old third column through
-      // unchanged, so the third product always takes rot2 itself, which is only
-      // rewritten after the last op that reads it.
-      reg signed [15:0] mul_a0;
-      reg signed [15:0] mul_a1;
+      for (c = 0; c < 4; c = c + 1) begin : g_reg
+        wire       load = back_load & (back_row == r) & (back_dest == c);
+        wire       reg_clk;
+        reg [15:0] data;
 
-      always @(posedge operand_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          mul_a0 <= 16'sd0;
-          mul_a1 <= 16'sd0;
-        end else if (issue_rot) begin
-          mul_a0 <= a0;
-          mul_a1 <= a1;
-        end else if (issue_swap) begin
-          mul_a0 <= rot1;
-          mul_a1 <= rot0;
-        end else begin
-          mul_a0 <= rot0;
-          mul_a1 <= rot1;
+        cdu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load),
+          .test_enable (scan_en),
+          .gclk        (reg_clk)
+        );
+
+        always @(posedge reg_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            data <= 16'd0;
+          end else begin
+            data <= value;
+          end
         end
+
+        assign word[16*c +: 16] = data;
       end
 
-      // Multiply
-      wire signed [15:0] mul_b0 = operand0;
-      wire signed [15:0] mul_b1 = operand1;
-      wire signed [15:0] mul_b2 = operand2;
-
-      always @(posedge product_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          product0 <= 32'sd0;
-          product1 <= 32'sd0;
-          product2 <= 32'sd0;
-        end else begin
-          product0 <= mul_a0 * mul_b0;
-          product1 <= mul_a1 * mul_b1;
-          product2 <= rot2 * mul_b2;
-        end
-      end
-
-      // Sum, round and saturate
-      // The translation goes into the sum at 2^14, which rounds exactly as
-      // adding it after the rounding shift.
-      wire signed [15:0] addend = (result_op == OP_T) ? trans : 16'sd0;
-      wire signed [29:0] scaled = {addend, 14'd0};
-      wire signed [34:0] sum    = product0 + product1 + product2 + scaled + 35'sd8192;
-      wire signed [20:0] total  = sum[34:14];
-      wire               over   = ~total[20] & (total[19:15] != 5'b00000);
-      wire               under  = total[20] & (total[19:15] != 5'b11111);
-      wire signed [15:0] value  = over ? 16'sh7fff : (under ? 16'sh8000 : total[15:0]);
-
-      // Base transform
-      wire [15:0] base_rot0  = link_params[64*r + 15 : 64*r];
-      wire [15:0] base_rot1  = link_params[64*r + 31 : 64*r + 16];
-      wire [15:0] base_rot2  = link_params[64*r + 47 : 64*r + 32];
-      wire [15:0] base_trans = link_params[64*r + 63 : 64*r + 48];
-
-      always @(posedge a0_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          a0 <= 16'sd0;
-        end else begin
-          a0 <= value;
-        end
-      end
-
-      always @(posedge a1_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          a1 <= 16'sd0;
-        end else begin
-          a1 <= value;
-        end
-      end
-
-      always @(posedge r0_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rot0 <= 16'sd0;
-        end else begin
-          rot0 <= load_base ? base_rot0 : value;
-        end
-      end
-
-      always @(posedge r1_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rot1 <= 16'sd0;
-        end else begin
-          rot1 <= load_base ? base_rot1 : value;
-        end
-      end
-
-      always @(posedge r2_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rot2 <= 16'sd0;
-        end else begin
-          rot2 <= load_base ? base_rot2 : value;
-        end
-      end
-
-      always @(posedge t_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          trans <= 16'sd0;
-        end else begin
-          trans <= load_base ? base_trans : value;
-        end
-      end
-
-      assign row_word[r] = {trans, rot2, rot1, rot0};
+      assign rot0[r]  = word[15:0];
+      assign rot1[r]  = word[31:16];
+      assign rot2[r]  = word[47:32];
+      assign trans[r] = word[63:48];
     end
   endgenerate
 
   // Store writes
-  // Body k is complete from slot 8k+10, so its write is raised at slot 8k+9 and
-  // body 7 comes at slot 1 of the next period. The row words are the engine state
-  // itself, which the freeze at phase 6 holds until the write is taken.
-  wire write_set   = advance & (phase == 3'd1) & ((joint != 3'd0) ? pose_active : finish_active);
-  wire write_first = write_set & (joint == 3'd1);
-  wire write_done  = write_pending & wr_ready;
-  wire pose_done   = write_done & (write_addr[2:0] == 3'd7);
-  wire done_bank   = write_addr[7];
+  // Body j is written once the last sum of joint j is back, with joint 0 for T0.
+  // The row words are the transform registers themselves. The body field is set
+  // to 7 at the start so that the first write turns it to 0.
+  wire write_set  = back_load & back_joint_end;
+  wire write_done = write_pending & wr_ready;
+  wire pose_done  = write_done & (write_addr[2:0] == 3'd7);
+  wire done_bank  = write_addr[7];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,19 +479,19 @@ module cdu_fk (
       end else if (write_done) begin
         write_pending <= 1'b0;
       end
-      if (write_first) begin
-        write_addr <= {last_bank, item_pose, 3'd0};
+      if (start) begin
+        write_addr <= {start_bank, item_pose, 3'd7};
       end else if (write_set) begin
-        write_addr[2:0] <= joint - 3'd1;
+        write_addr[2:0] <= write_addr[2:0] + 3'd1;
       end
     end
   end
 
   assign wr_req  = write_pending;
   assign wr_addr = write_addr;
-  assign wr_row0 = row_word[0];
-  assign wr_row1 = row_word[1];
-  assign wr_row2 = row_word[2];
+  assign wr_row0 = {trans[0], rot2[0], rot1[0], rot0[0]};
+  assign wr_row1 = {trans[1], rot2[1], rot1[1], rot0[1]};
+  assign wr_row2 = {trans[2], rot2[2], rot1[2], rot0[2]};
 
   // Step tracking
   // A released head hands its place to the tail. Events name their step by bank,

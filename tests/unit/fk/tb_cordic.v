@@ -1,8 +1,8 @@
-// Every 18-bit angle through the CORDIC against the model, with random input gaps
+// Every 18-bit angle through the CORDIC against the model, with gaps and restarts
 `timescale 1ns/1ps
 module tb_cordic;
 
-  localparam LATENCY = 8;
+  localparam LATENCY = 16;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -25,82 +25,103 @@ module tb_cordic;
   );
 
   reg [31:0] expected [0:262143];
-  reg [17:0] sent [0:LATENCY];
-  reg        sent_valid [0:LATENCY];
-  integer next_angle = 0;
   integer checked = 0;
+  integer restarts = 0;
   integer errors = 0;
-  integer cycle = 0;
+  integer next_angle;
+  integer wait_cycles;
   integer k;
-  reg [31:0] vector_seed = 32'd1;
+  reg [31:0] seed = 32'd1;
   reg [1023:0] path;
+
+  task fail;
+    input [8*48-1:0] what;
+    begin
+      if (errors < 10) begin
+        $display("angle %0d: %0s", next_angle, what);
+      end
+      errors = errors + 1;
+    end
+  endtask
+
+  task advance_seed;
+    begin
+      seed = seed * 32'd1103515245 + 32'd12345;
+    end
+  endtask
+
+  // One angle on in_valid for a cycle
+  task send;
+    input [17:0] value;
+    begin
+      in_valid <= 1'b1;
+      angle <= value;
+      @(posedge clk);
+      in_valid <= 1'b0;
+      angle <= seed[31:14];
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "cordic.hex";
     end
     $readmemh(path, expected);
-    for (k = 0; k <= LATENCY; k = k + 1) begin
-      sent[k] = 18'd0;
-      sent_valid[k] = 1'b0;
-    end
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
-  end
+    @(posedge clk);
 
-  // Stimulus and check
-  // An angle driven after edge t is sampled at edge t+1 and read here after edge t+1+LATENCY.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      cycle = cycle + 1;
-      if (out_valid !== sent_valid[LATENCY]) begin
-        $display("cycle %0d: out_valid %b, expected %b", cycle, out_valid, sent_valid[LATENCY]);
-        errors = errors + 1;
-      end
-      if (sent_valid[LATENCY] && {cos_out, sin_out} !== expected[sent[LATENCY]]) begin
-        if (errors < 10) begin
-          $display("angle %0d: cos %0d sin %0d, expected %0d %0d", sent[LATENCY],
-                   $signed(cos_out), $signed(sin_out),
-                   $signed(expected[sent[LATENCY]][31:16]), $signed(expected[sent[LATENCY]][15:0]));
+    for (next_angle = 0; next_angle < 262144; next_angle = next_angle + 1) begin
+      // Idle gap, in which the previous result must hold
+      advance_seed;
+      repeat (seed[17:16]) begin
+        @(posedge clk);
+        #1;
+        if (next_angle > 0 && (out_valid !== 1'b1 || {cos_out, sin_out} !== expected[next_angle - 1])) begin
+          fail("result not held while idle");
         end
-        errors = errors + 1;
       end
-      if (sent_valid[LATENCY]) begin
-        checked = checked + 1;
-      end
-      for (k = LATENCY; k > 0; k = k - 1) begin
-        sent[k] = sent[k - 1];
-        sent_valid[k] = sent_valid[k - 1];
-      end
-      vector_seed = vector_seed * 32'd1103515245 + 32'd12345;
-      if (next_angle < 262144 && vector_seed[20:18] != 3'd0) begin
-        in_valid <= 1'b1;
-        angle <= next_angle;
-        sent[0] = next_angle;
-        sent_valid[0] = 1'b1;
-        next_angle = next_angle + 1;
-      end else begin
-        in_valid <= 1'b0;
-        angle <= vector_seed[31:14];
-        sent[0] = 18'd0;
-        sent_valid[0] = 1'b0;
-      end
-      if (checked == 262144) begin
-        $display("tb_cordic: %0d angles, %0d errors", checked, errors);
-        if (errors == 0) begin
-          $display("BENCH PASS");
-        end else begin
-          $display("BENCH FAIL");
+
+      // A decoy angle, cut short by the real one
+      if (seed[20:18] == 3'd0) begin
+        send(seed[31:14]);
+        advance_seed;
+        repeat (seed[19:16] % LATENCY) begin
+          @(posedge clk);
+          #1;
+          if (out_valid !== 1'b0) begin
+            fail("out_valid during a rotation");
+          end
         end
-        $finish;
+        restarts = restarts + 1;
       end
+
+      send(next_angle);
+      wait_cycles = 0;
+      #1;
+      while (out_valid !== 1'b1 && wait_cycles < LATENCY + 4) begin
+        @(posedge clk);
+        #1;
+        wait_cycles = wait_cycles + 1;
+      end
+      if (wait_cycles != LATENCY) begin
+        $display("  result after %0d cycles", wait_cycles);
+        fail("latency");
+      end
+      if ({cos_out, sin_out} !== expected[next_angle]) begin
+        $display("  cos %0d sin %0d, expected %0d %0d", $signed(cos_out), $signed(sin_out),
+                 $signed(expected[next_angle][31:16]), $signed(expected[next_angle][15:0]));
+        fail("result differs from the model");
+      end
+      checked = checked + 1;
     end
-  end
 
-  initial begin
-    #(7.5 * 400000);
-    $display("tb_cordic: watchdog after %0d angles", checked);
-    $display("BENCH FAIL");
+    $display("tb_cordic: %0d angles, %0d restarts, %0d errors", checked, restarts, errors);
+    if (errors == 0 && checked == 262144) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 

@@ -125,6 +125,7 @@ module tb_fk;
   integer framing_seen = 0;
   integer burst_start = -1;
   integer burst_end = -1;
+  integer pose_worst = 0;
   integer k;
 
   task fail;
@@ -191,6 +192,44 @@ module tb_fk;
       end
       pose_valid <= 1'b0;
       word_index = word_index + 1;
+    end
+  end
+
+  // Pose latency
+  // A pose counts from when its item is offered or the previous pose's last
+  // write, whichever is later, to its own last write. Items are queued because
+  // the ingress offers the next one while a pose is still running.
+  localparam POSE_LIMIT = 500;
+
+  integer item_cycle [0:1023];
+  integer item_in = 0;
+  integer item_out = 0;
+  integer pose_from = 0;
+  integer latency;
+  reg     item_new = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && item_valid && item_new && !item_end) begin
+      item_cycle[item_in % 1024] = cycle;
+      item_in = item_in + 1;
+    end
+    if (rst_n && item_valid) begin
+      item_new = item_ready;
+    end
+    if (rst_n && wr_req && wr_ready && wr_addr[2:0] == 3'd7) begin
+      if (item_out < item_in && item_cycle[item_out % 1024] > pose_from) begin
+        pose_from = item_cycle[item_out % 1024];
+      end
+      latency = cycle - pose_from;
+      if (latency > pose_worst) begin
+        pose_worst = latency;
+      end
+      if (noise == 0 && latency > POSE_LIMIT) begin
+        $display("  pose %0d: last write %0d cycles after its start", item_out, latency);
+        fail("pose latency over the limit");
+      end
+      pose_from = cycle;
+      item_out = item_out + 1;
     end
   end
 
@@ -315,6 +354,7 @@ module tb_fk;
     if (burst_end > 0) begin
       $display("FK cycles for the first step: %0d", burst_end - burst_start);
     end
+    $display("FK cycles per pose, worst: %0d", pose_worst);
     $display("tb_fk: %0d writes, %0d steps, %0d errors", write_index, step_index, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
