@@ -5,9 +5,10 @@ LANES ?= 2
 BOX_WIDTH ?= 3720
 BOX_HEIGHT ?= 2330
 OUT ?= build/$(DESIGN)
+REPAIR_PASSES ?= 500
 
 export FLOW_OUT := $(OUT)
-export LANES BOX_WIDTH BOX_HEIGHT
+export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES
 export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -55,8 +56,11 @@ $(OUT)/2_2_scan.stamp: FORCE $(OUT)/2_1_floorplan.stamp $(OUT)/2_1_floorplan.odb
 $(OUT)/2_3_pdn.stamp: FORCE $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl)
 
-$(OUT)/3_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
+$(OUT)/3_1_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/place.tcl)
+
+$(OUT)/3_place.stamp: FORCE $(OUT)/3_1_place.stamp $(OUT)/3_1_place.odb flow/repair.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/repair.tcl,PASSES=$(REPAIR_PASSES))
 
 $(OUT)/4_groute.stamp: FORCE $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/groute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/groute.tcl)
@@ -66,6 +70,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp ;
 $(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.stamp ;
 $(OUT)/2_2_scan.odb: $(OUT)/2_2_scan.stamp ;
 $(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.stamp ;
+$(OUT)/3_1_place.odb: $(OUT)/3_1_place.stamp ;
 $(OUT)/3_place.odb: $(OUT)/3_place.stamp ;
 
 # Floorplan and scan targets on the routed guides. Chains are stitched in a

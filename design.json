@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -1,4 +1,4 @@
-# Placement of tayra_cdu with design and timing repair
+# Global and detailed placement of tayra_cdu with design repair
 
 read_db $::env(FLOW_OUT)/2_3_pdn.odb
 source flow/setup.tcl
@@ -34,29 +34,19 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
 
-# Timing repair
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
-detailed_placement
-improve_placement
-global_connect
-
 # Legality and supplies
 check_placement -verbose
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Reports
 estimate_parasitics -placement
-report_worst_slack -max -digits 3 > $reports/3_place_slack.txt
-report_tns -digits 3 >> $reports/3_place_slack.txt
-report_worst_slack -min -digits 3 >> $reports/3_place_slack.txt
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $reports/3_place_paths.txt
-report_design_area > $reports/3_place_area.txt
-puts "instances: [llength [[ord::get_db_block] getInsts]]"
+report_worst_slack -max -digits 3 > $reports/3_1_place_slack.txt
+report_tns -digits 3 >> $reports/3_1_place_slack.txt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $reports/3_1_place_paths.txt
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_design_area
 
-write_db $out/3_place.odb
+write_db $out/3_1_place.odb

@@ -1,14 +1,16 @@
 // Proof harness: traversal, reduction and result register against free neighbours
 module traverse_formal #(
-  parameter LANES         = 2,
-  parameter QUEUE_DEPTH   = 2,
-  parameter WALKS         = 2,
-  parameter LEVELS        = 3,
-  parameter MAX_POSES     = 2,
-  parameter LIVE          = 1,
-  parameter CLOSE_LIMIT   = 6,
-  parameter POP_LIMIT     = 3,
-  parameter LANE_LIMIT    = 4,
+  parameter LANES          = 2,
+  parameter QUEUE_DEPTH    = 8,
+  parameter WALKS          = 8,
+  parameter LEVELS         = 8,
+  parameter MAX_POSES      = 16,
+  parameter BODY_MASK      = 8'hff,
+  parameter COUNT_MASK     = 3'd7,
+  parameter LIVE           = 1,
+  parameter CLOSE_LIMIT    = 6,
+  parameter POP_LIMIT      = 3,
+  parameter LANE_LIMIT     = 4,
   parameter PROGRESS_LIMIT = 20
 ) (
   input wire clk
@@ -76,7 +78,7 @@ module traverse_formal #(
       body_en <= 8'd0;
     end else if (step_start) begin
       budget  <= {16'd0, budget_in};
-      body_en <= body_en_in;
+      body_en <= body_en_in & BODY_MASK;
     end
   end
 
@@ -178,8 +180,9 @@ module traverse_formal #(
     end
   end
 
+  integer i;
+
   always @(posedge clk or negedge rst_n) begin : lanes
-    integer i;
     if (!rst_n) begin
       queued       <= {QUEUE_DEPTH{1'b0}};
       queued_tag   <= {QUEUE_DEPTH*13{1'b0}};
@@ -198,7 +201,8 @@ module traverse_formal #(
           if (lane_done[i] || lane_age[i*4 +: 4] == LANE_LIMIT - 1) begin
             lane_busy[i]  <= 1'b0;
             lane_valid[i] <= 1'b1;
-            lane_verdict[i*47 +: 47] <= {verdict_data[i*47 + 35 +: 12], lane_tag[i*13 +: 13], verdict_data[i*47 +: 22]};
+            lane_verdict[i*47 +: 47] <= {verdict_data[i*47 + 44 +: 3] & COUNT_MASK, verdict_data[i*47 + 35 +: 9],
+                                          lane_tag[i*13 +: 13], verdict_data[i*47 +: 22]};
           end
         end
         if (pop_now && lane_slot[i]) begin
@@ -338,6 +342,87 @@ module traverse_formal #(
       quiet_cycles <= 6'd0;
     else if (quiet_cycles != 6'd63)
       quiet_cycles <= quiet_cycles + 6'd1;
+  end
+
+
+  // Invariants that tie the units' own state to the harness, so that induction
+  // starts only from consistent states
+  reg [3:0] queue_count;
+
+  always @* begin : count_queue
+    integer i;
+    queue_count = 4'd0;
+    for (i = 0; i < QUEUE_DEPTH; i = i + 1)
+      queue_count = queue_count + {3'd0, queued[i]};
+  end
+
+  genvar walk;
+  generate
+    for (walk = 0; walk < WALKS; walk = walk + 1) begin : g_check
+      reg [4:0] in_flight;
+
+      always @* begin : count_flight
+        integer i;
+        in_flight = {4'd0, issue_valid && issue_tag[12:10] == walk};
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1)
+          in_flight = in_flight + {4'd0, queued[i] && queued_tag[i*13 + 10 +: 3] == walk};
+        for (i = 0; i < LANES; i = i + 1) begin
+          in_flight = in_flight + {4'd0, lane_busy[i] && lane_tag[i*13 + 10 +: 3] == walk};
+          in_flight = in_flight + {4'd0, lane_valid[i] && lane_verdict[i*47 + 32 +: 3] == walk};
+          in_flight = in_flight + {4'd0, vt_valid[i] && vt_verdict[i*47 + 32 +: 3] == walk};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst_n) begin
+          assert ({1'b0, u_traverse.g_walk[walk].pending_q} == in_flight);
+          assert (u_traverse.g_walk[walk].active_q || !u_traverse.g_walk[walk].issuing_q);
+          assert (u_traverse.g_walk[walk].active_q || u_traverse.g_walk[walk].pending_q == 4'd0);
+          assert (busy || !u_traverse.g_walk[walk].active_q);
+          if (u_traverse.g_walk[walk].active_q)
+            assert (body_en[u_traverse.g_walk[walk].body_q] && {1'b0, u_traverse.g_walk[walk].pose_q} < poses_ready &&
+                    !step_start && u_traverse.checked_q);
+          if (u_traverse.g_walk[walk].issuing_q)
+            assert (u_traverse.g_walk[walk].pending_q <= {1'b0, u_traverse.g_walk[walk].sibling_q} &&
+                    u_traverse.g_walk[walk].sibling_q <= u_traverse.g_walk[walk].last_q);
+          else if (u_traverse.g_walk[walk].active_q)
+            assert (u_traverse.g_walk[walk].pending_q <= {1'b0, u_traverse.g_walk[walk].last_q} + 4'd1);
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin : consistent
+    integer i;
+    if (rst_n) begin
+      assert ({1'b0, u_traverse.credits_q} + {3'd0, issue_valid} + queue_count + {3'd0, sphere_pop} == QUEUE_DEPTH);
+      assert (!issue_valid || issue_tag[12:10] < WALKS);
+      for (i = 0; i < QUEUE_DEPTH; i = i + 1)
+        assert (!queued[i] || queued_tag[i*13 + 10 +: 3] < WALKS);
+      for (i = 0; i < LANES; i = i + 1) begin
+        assert (!lane_busy[i] || lane_tag[i*13 + 10 +: 3] < WALKS);
+        assert (!lane_valid[i] || lane_verdict[i*47 + 32 +: 3] < WALKS);
+        assert (!vt_valid[i] || vt_verdict[i*47 + 32 +: 3] < WALKS);
+      end
+      assert (res_free == !res_valid);
+      assert (poses_ready <= MAX_POSES && (closed || !discard));
+      assert (busy || !u_traverse.checked_q);
+      assert (!step_start || (busy && !u_traverse.checked_q));
+      assert (u_reduce.step_open_q == ((busy && !step_start) || end_valid));
+      assert (u_reduce.step_verdicts_q == step_verdicts);
+      assert (u_reduce.verdict_age_q == verdict_age);
+      if (busy) begin
+        assert (res_free && !res_valid && !res_load && !u_traverse.result_pending_q);
+        if (step_verdicts && !step_start)
+          assert (body_en != 8'd0 && poses_ready != 5'd0);
+        if (u_traverse.checked_q)
+          assert (u_traverse.next_pose_q <= poses_ready && (body_en == 8'd0 || body_en[u_traverse.next_body_q]));
+      end
+      if (end_valid)
+        assert (res_free && !res_valid && !res_load);
+      if (res_load)
+        assert (u_reduce.bound_applies_q == normal_end);
+    end
   end
 
   // Neighbour rules and checks

@@ -168,19 +168,20 @@ module cdu_traverse #(
   reg [3:0]             grant_pose;
   reg [2:0]             grant_body;
 
+  reg [WALKS-1:0]       later;
+  reg [WALKS-1:0]       later_requests;
+
+  // The lowest requesting walk after the last grant wins, else the lowest of all
   always @* begin : arbiter
-    integer offset;
     integer index;
-    grant       = {WALKS{1'b0}};
-    grant_found = 1'b0;
-    for (offset = 1; offset <= WALKS; offset = offset + 1) begin
-      for (index = 0; index < WALKS; index = index + 1) begin
-        if (!grant_found && walk_issuing[index] && ({29'd0, last_grant_q} + offset) % WALKS == index) begin
-          grant[index] = 1'b1;
-          grant_found  = 1'b1;
-        end
-      end
-    end
+    for (index = 0; index < WALKS; index = index + 1)
+      later[index] = index > last_grant_q;
+    later_requests = walk_issuing & later;
+    if (|later_requests)
+      grant = later_requests & (~later_requests + {{WALKS-1{1'b0}}, 1'b1});
+    else
+      grant = walk_issuing & (~walk_issuing + {{WALKS-1{1'b0}}, 1'b1});
+    grant_found = |walk_issuing;
     if (!(go && credits_q != 0)) begin
       grant       = {WALKS{1'b0}};
       grant_found = 1'b0;
@@ -254,24 +255,25 @@ module cdu_traverse #(
         localparam [2:0]   SIBLING       = SIBLING_INDEX[2:0];
 
         reg [LANES-1:0] write;
+        reg [10:0]      range_next;
         reg [10:0]      range_q;
 
         always @* begin : write_select
           integer lane_index;
-          for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
+          range_next = range_q;
+          for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
             write[lane_index] = lane_here[lane_index] && level_q == LEVEL &&
                                 (place == 0 || vt_sibling[lane_index*3 +: 3] == SIBLING);
+            if (write[lane_index])
+              range_next = vt_range[lane_index*11 +: 11];
+          end
         end
 
-        always @(posedge clk or negedge rst_n) begin : range_write
-          integer lane_index;
-          if (!rst_n) begin
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
             range_q <= 11'd0;
-          end else begin
-            for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
-              if (write[lane_index])
-                range_q <= vt_range[lane_index*11 +: 11];
-          end
+          else
+            range_q <= range_next;
         end
 
         assign mask_set[place]           = |write;

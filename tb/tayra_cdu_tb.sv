@@ -33,6 +33,7 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_PCLK_IDLE    = 8'h1a;
   localparam logic [7:0] OP_PRINT        = 8'h1b;
   localparam logic [7:0] OP_APB_READ2    = 8'h1c;
+  localparam logic [7:0] OP_TAP_CLOCKS   = 8'h1d;
 
   localparam int PROGRAM_WORDS = 16384;
   localparam int DEFAULT_WAIT = 400000;
@@ -218,6 +219,8 @@ module tayra_cdu_tb;
       pose_count = pose_count + 1;
       if (pose_mark != 0)
         figure_start[pose_mark] = cycle;
+      if (pose_mark == 1)
+        $display("FIGURE peak_start_ns %0.1f", $realtime);
     end
 
     if (withdraw) begin
@@ -302,8 +305,10 @@ module tayra_cdu_tb;
         if ((res_data & mask) !== (value & mask))
           fail($sformatf("result %0d is %08h, expected %08h under mask %08h (%s)",
                          result_count, res_data, value, mask, describe(res_data ^ value, mask)));
-        if (figure == 1)
+        if (figure == 1) begin
           $display("FIGURE peak_step_cycles %0d", cycle - figure_start[1]);
+          $display("FIGURE peak_end_ns %0.1f", $realtime);
+        end
         else if (figure == 2)
           $display("FIGURE uneven_step_cycles %0d", cycle - figure_start[2]);
         else if (figure != 0)
@@ -486,44 +491,29 @@ module tayra_cdu_tb;
     started = 1'b0;
   end
 
-  // Each reset is asserted at an arbitrary moment and released just after an edge of its own clock.
-  task automatic pulse_rst(input int edges);
-    rst_n = 1'b0;
-    repeat (edges)
-      @(posedge clk);
-    #(clk_period * 0.2);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic pulse_presetn(input int edges);
-    presetn = 1'b0;
-    repeat (edges)
-      @(posedge pclk);
-    #4.0;
-    presetn = 1'b1;
-  endtask
-
-  task automatic pulse_trst(input int edges);
-    trst_n = 1'b0;
-    repeat (edges)
-      @(posedge tck);
-    #10.0;
-    trst_n = 1'b1;
-  endtask
-
-  task automatic start_reset(input logic [2:0] which, input logic [47:0] edges, input longint delay_ps);
+  // Each reset is held for its own time in ps, asserted and released independently of the clocks.
+  task automatic start_reset(input logic [2:0] which, input logic [127:0] times);
     reset_busy = reset_busy + 1;
     fork
       begin
-        if (delay_ps > 0)
-          #(delay_ps * 0.001);
+        if (times[127:96] > 0)
+          #(times[127:96] * 0.001);
         fork
-          if (which[0])
-            pulse_rst(edges[15:0]);
-          if (which[1])
-            pulse_presetn(edges[31:16]);
-          if (which[2])
-            pulse_trst(edges[47:32]);
+          if (which[0]) begin
+            rst_n = 1'b0;
+            #(times[31:0] * 0.001);
+            rst_n = 1'b1;
+          end
+          if (which[1]) begin
+            presetn = 1'b0;
+            #(times[63:32] * 0.001);
+            presetn = 1'b1;
+          end
+          if (which[2]) begin
+            trst_n = 1'b0;
+            #(times[95:64] * 0.001);
+            trst_n = 1'b1;
+          end
         join
         reset_busy = reset_busy - 1;
       end
@@ -578,6 +568,7 @@ module tayra_cdu_tb;
     logic         error;
     logic         aborted;
     logic [63:0]  captured;
+    logic         seen;
     int           tries;
     bit           matched;
 
@@ -710,7 +701,7 @@ module tayra_cdu_tb;
         end
 
         OP_RESET: begin
-          start_reset(arg[2:0], a[47:0], a[111:80]);
+          start_reset(arg[2:0], a);
           if (!arg[3]) begin
             #0.001;
             wait (reset_busy == 0);
@@ -723,6 +714,10 @@ module tayra_cdu_tb;
 
         OP_TAP_RESET:
           tap_reset();
+
+        OP_TAP_CLOCKS:
+          repeat (arg[7:0])
+            tap_clock(arg[8], 1'b0, seen);
 
         OP_TAP_IR, OP_TAP_DR: begin
           tap_shift(op == OP_TAP_IR, arg[7:0], a[63:0], captured, aborted);

@@ -17,4 +17,9 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xprop.vvp" -s xprop_tb \
   $files tb/xprop_tb.v 2> "$out/iverilog.log" || { grep -v "sorry: ifnone" "$out/iverilog.log"; exit 1; }
 
 vvp -n "$out/xprop.vvp" | tee "$out/xprop.log"
+
+# A failed assertion counts as well as an unknown output.
+if grep -q "^ERROR" "$out/xprop.log"; then
+  exit 1
+fi
 grep -q "^XPROP PASS" "$out/xprop.log"

@@ -17,7 +17,7 @@ OP = dict(END=0x00, POSE=0x01, CAPS=0x02, EXPECT=0x03, WAIT_RESULTS=0x04, WAIT_P
           IDLE=0x07, APB_WRITE=0x08, APB_READ=0x09, APB_POLL=0x0A, RESET=0x0B, RESET_WAIT=0x0C,
           TAP_RESET=0x0D, TAP_IR=0x0E, TAP_DR=0x0F, TAP_POLL=0x10, RES_READY=0x11, STALLS=0x12,
           LABEL=0x13, WATCHDOG=0x14, FLUSH=0x15, WAIT_POSE_N=0x16, WAIT_CAPS_N=0x17, RANDOM=0x18,
-          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B, APB_READ2=0x1C)
+          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B, APB_READ2=0x1C, TAP_CLOCKS=0x1D)
 
 # Registers
 ID = 0x000
@@ -55,10 +55,11 @@ BIST_CYCLES = 38439
 # APB accesses that may still end with PSLVERR after rst_n rises
 APB_ALIVE_TRIES = 8
 
-# Minimum reset lengths, in edges of each reset's own clock
-MIN_RST_CLK = 4
-MIN_PRESET_PCLK = 4
-MIN_TRST_TCK = 4
+# The specification's minimum length for every reset
+MIN_RESET_NS = 150.0
+
+# The TAP leaves reset two TCK edges after trst_n rises
+TAP_RESET_EDGES = 2
 
 MASK32 = 0xFFFFFFFF
 
@@ -137,9 +138,11 @@ class Program:
     def wait_capsule_count(self, count, timeout=0):
         self.op("WAIT_CAPS_N", a=count, b=timeout)
 
-    def reset(self, which, clk=4, pclk=4, tck=4, background=False, delay_ps=0):
-        edges = (clk & 0xFFFF) | ((pclk & 0xFFFF) << 16) | ((tck & 0xFFFF) << 32)
-        self.op("RESET", arg=which | (int(background) << 3), a=edges | (delay_ps << 80))
+    def reset(self, which, length_ns=MIN_RESET_NS, background=False, delay_ps=0, lengths=None):
+        """Pulses the chosen resets; lengths gives (rst_n, presetn, trst_n) in ns where they differ."""
+        rst, preset, trst = lengths or (length_ns, length_ns, length_ns)
+        times = (int(rst * 1000) | (int(preset * 1000) << 32) | (int(trst * 1000) << 64) | (int(delay_ps) << 96))
+        self.op("RESET", arg=which | (int(background) << 3), a=times)
 
     def reset_wait(self):
         self.op("RESET_WAIT")
@@ -149,6 +152,9 @@ class Program:
 
     def tap_reset(self):
         self.op("TAP_RESET")
+
+    def tap_clocks(self, count, tms):
+        self.op("TAP_CLOCKS", arg=count | (int(tms) << 8))
 
     def tap_ir(self, length, value, expect=0, mask=0):
         self.op("TAP_IR", arg=length, a=value, b=(mask << 64) | (expect & mask))
@@ -246,6 +252,39 @@ def chain_tree(levels, centre=(0, 0, 0), radius=300):
         last = level == levels - 1
         nodes.append(node(centre, max(1, radius - 10 * level), first=level + 1, count=1, leaf=int(last)))
     return nodes
+
+
+def wide_tree(rng, body, top):
+    """Eight levels of eight-sibling groups: the level-1 siblings in top are internal, and below them
+    one or two per group, 233 nodes. Also gives each node's level-1 ancestor."""
+    nodes = [node((0, 0, 0), 300, first=1, count=8, leaf=0)]
+    ancestor = [None]
+    groups = [(1, None)]
+    spots = [(x, y) for x in range(-280, 281, 80) for y in range(-280, 281, 80)]
+    rng.shuffle(spots)
+    for level in range(1, 8):
+        internal_nodes = []
+        for first, above in groups:
+            if level == 7:
+                internal = []
+            elif level == 1:
+                internal = list(top)
+            else:
+                internal = rng.sample(range(8), 2 if level % 2 else 1)
+            for sibling in range(8):
+                line = sibling if level == 1 else above
+                if sibling in internal:
+                    nodes.append(node((rng.randint(-20, 20), rng.randint(-20, 20), 0), 300 - 20 * level, leaf=0))
+                    internal_nodes.append((len(nodes) - 1, line))
+                else:
+                    x, y = spots.pop() if level == 7 else (rng.randint(-300, 300), rng.randint(-300, 300))
+                    nodes.append(node((x, y, 40 * body - 120 + rng.randint(-5, 5)), 5))
+                ancestor.append(line)
+        groups = []
+        for index, line in internal_nodes:
+            nodes[index].update(first=len(nodes) + 8 * len(groups), count=8)
+            groups.append((len(nodes) + 8 * len(groups), line))
+    return nodes, ancestor
 
 
 def root_tree(centre, radius=100):
@@ -419,7 +458,7 @@ class Case:
 
     def start(self, watchdog):
         self.prog.watchdog(watchdog)
-        self.prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK)
+        self.prog.reset(RST | PRESET | TRST)
         self.prog.tap_reset()
 
     def save(self):
@@ -746,6 +785,15 @@ def flow_case():
     case.step(case.random_poses(1))
     prog.wait_results()
 
+    prog.label("capsule first twice")
+    send_capsules(case, scene(case, base, 5), last=False)
+    case.frame_discarded()
+    case.frame(scene(case, base, 3))
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0x04, 0x04)
+    prog.write(FAULT, 0x04)
+
     prog.label("capsules no first")
     send_capsules(case, scene(case, base, 5), first=False)
     prog.wait_capsules()
@@ -886,6 +934,35 @@ def geometry_case():
     result = case.step([[0] * 7])
     assert result["visited"] == 255 + 8, result
     prog.wait_results()
+
+    # Wide groups at every level, in four bodies and two poses, so all eight walk slots see every stack
+    # level and sibling position. Pose 1 turns the bodies a quarter turn, so its spheres differ from
+    # pose 0's, and each step puts its only capsule on one deep leaf of one pose.
+    prog.label("wide trees")
+    case.enable(False)
+    case.load_links([list(IDENTITY) for _ in range(8)])
+    wide = {}
+    for body in range(1, 5):
+        wide[body] = wide_tree(rng, body, ((body - 1) * 2, (body - 1) * 2 + 1))
+        case.load_tree(body, wide[body][0])
+    case.enable()
+    case.set_body_enable(0x1E)
+    case.margins(0, 1000)
+    poses = [[0] * 7, [1 << 16] + [0] * 6]
+    for index in range(16):
+        pose = index % 2
+        body = 1 + (index // 2) % 4
+        nodes, ancestor = wide[body]
+        line = ((body - 1) * 2) + (index // 8)
+        leaves = [i for i, n in enumerate(nodes) if n["leaf"] and ancestor[i] == line and nodes[i]["r"] == 5]
+        target = nodes[rng.choice(leaves)]
+        point = case.world_point(poses[pose], body, target["c"])
+        case.frame([(point, point, 0)], settle=150)
+        result = case.step(poses)
+        assert (result["stop"], result["pose"], result["body"]) == (1, pose, body), (index, result)
+        assert result["visited"] == 2 * 4 * 233, result
+        prog.wait_results()
+    case.margins(100, 300)
     return case
 
 
@@ -952,6 +1029,18 @@ def apb_case():
             prog.read(TREE_DATA_HI, word >> 32)
         prog.read(TREE_ADDR, (body << 8) | 2)
 
+    # A refused access right before a tree word access must not leave its error behind.
+    prog.write(TREE_ADDR, 0x500)
+    prog.read(0x0FC, error=True)
+    prog.write(TREE_DATA_LO, 0x13572468)
+    prog.write(0x0F8, 1, error=True)
+    prog.write(TREE_DATA_HI, 0x0ACE)
+    prog.write(TREE_ADDR, 0x500)
+    prog.read(0x001, error=True)
+    prog.read(TREE_DATA_LO, 0x13572468)
+    prog.write(ID, 0, error=True)
+    prog.read(TREE_DATA_HI, 0x0ACE)
+
     prog.label("link terms")
     for block in range(8):
         for term in range(12):
@@ -998,7 +1087,7 @@ def apb_case():
 
     # Any access while the clk domain is held in reset is refused and reads zero.
     prog.label("clk in reset")
-    prog.reset(RST, clk=400, background=True)
+    prog.reset(RST, length_ns=3000, background=True)
     prog.pclk_idle(2)
     prog.read(ID, error=True)
     prog.write(CTRL, 1, error=True)
@@ -1043,7 +1132,7 @@ def resets_case():
         prog.capsule(word)
     prog.wait_pose_count(prog.poses)
     prog.wait_capsule_count(prog.capsules)
-    prog.reset(RST, clk=MIN_RST_CLK)
+    prog.reset(RST)
     case.seq.run([("reset",)])
     case.core_reset_state()
     for word in pose_words[5:]:
@@ -1063,7 +1152,7 @@ def resets_case():
 
     # Words that wait at the ports during reset go in on the first cycle that the ports allow.
     prog.label("rst_n first cycle")
-    prog.reset(RST, clk=MIN_RST_CLK, background=True)
+    prog.reset(RST, background=True)
     case.seq.run([("reset",)])
     case.core_reset_state()
     capsules = scene(case, base, 6)
@@ -1077,7 +1166,7 @@ def resets_case():
     case.step(case.random_poses(2))
     prog.wait_results()
 
-    prog.reset(RST, clk=MIN_RST_CLK, background=True)
+    prog.reset(RST, background=True)
     case.seq.run([("reset",)])
     case.core_reset_state()
     case.step(case.random_poses(1))
@@ -1088,33 +1177,49 @@ def resets_case():
     prog.wait_results()
     prog.read(FAULT, 0x01, 0x01)
 
+    # rst_n at different points of a running traversal, with verdicts and results in flight
+    prog.label("rst_n traversal")
+    for delay_ns in (90, 700, 2300):
+        case.frame(scene(case, base, 6))
+        case.step(case.random_poses(16), expect=False)
+        prog.poll(STATUS, 1, 1)
+        prog.reset(RST, background=True, delay_ps=delay_ns * 1000)
+        prog.reset_wait()
+        prog.flush(results=True, poses=True)
+        case.seq.run([("reset",)])
+        case.core_reset_state()
+        case.apb_alive()
+        prog.wait_poses()
+        restore(case, base)
+        case.frame(scene(case, base, 3))
+        case.step(case.random_poses(3))
+        prog.wait_results()
+        prog.read(STEP_COUNT, 1)
+
     # presetn in the middle of an APB read while a step runs; the step and the registers carry on.
     prog.label("presetn alone")
     case.margins(120, 330)
     case.frame(scene(case, base, 8))
     case.step(case.random_poses(12))
     prog.poll(STATUS, 1, 1)
-    prog.reset(PRESET, pclk=MIN_PRESET_PCLK, background=True, delay_ps=30000)
+    prog.reset(PRESET, background=True, delay_ps=30000)
     prog.read(STOP_MARGIN, 120, either=True)
     prog.reset_wait()
-    prog.read(STOP_MARGIN, 120, either=True)
     prog.read(STOP_MARGIN, 120)
     prog.read(SLOW_MARGIN, 330)
     prog.read(CTRL, 1)
     prog.wait_results()
-    prog.reset(PRESET, pclk=MIN_PRESET_PCLK)
-    prog.read(ID, ID_VALUE, either=True)
+    prog.reset(PRESET)
     prog.read(ID, ID_VALUE)
 
     # trst_n in the middle of a DR shift while a step runs; the TAP comes back with IDCODE selected.
-    # The scan in the first TCK cycle after trst_n has its own run.
     prog.label("trst_n alone")
     case.step(case.random_poses(12))
     prog.tap_ir(IR_LENGTH, IR_BYPASS)
-    prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=400000)
+    prog.reset(TRST, background=True, delay_ps=400000)
     prog.tap_dr(32, 0xFFFFFFFF)
     prog.reset_wait()
-    prog.tap_reset()
+    prog.tap_clocks(TAP_RESET_EDGES, 0)
     prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     prog.wait_results()
     prog.read(STOP_MARGIN, 120)
@@ -1125,7 +1230,7 @@ def resets_case():
     poses = case.random_poses(10)
     case.step(poses, expect=False)
     prog.idle(400)
-    prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK, background=True)
+    prog.reset(RST | PRESET | TRST, background=True)
     prog.read(ID, ID_VALUE, either=True)
     prog.reset_wait()
     prog.flush(results=True)
@@ -1134,7 +1239,7 @@ def resets_case():
     case.core_reset_state()
     case.apb_alive()
     prog.read(STOP_MARGIN, 100)
-    prog.tap_reset()
+    prog.tap_clocks(TAP_RESET_EDGES, 0)
     prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     restore(case, base)
     case.frame(scene(case, base, 3))
@@ -1144,7 +1249,7 @@ def resets_case():
     prog.label("random start")
     prog.random_traffic(3000)
     prog.flush(poses=True, capsules=True, withdraw=True)
-    prog.reset(RST | PRESET | TRST, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, tck=MIN_TRST_TCK)
+    prog.reset(RST | PRESET | TRST)
     prog.flush(results=True)
     case.seq.run([("reset",)])
     case.core_reset_state()
@@ -1170,7 +1275,7 @@ def crossing_case():
     prog.label("rst_n in transfer")
     for offset in range(32):
         prog.write(STOP_MARGIN, 50)
-        prog.reset(RST, clk=MIN_RST_CLK, background=True, delay_ps=offset * 7500 + 1300)
+        prog.reset(RST, background=True, delay_ps=offset * 7500 + 1300)
         prog.write(STOP_MARGIN, 60, either=True)
         prog.reset_wait()
         case.apb_alive()
@@ -1180,17 +1285,16 @@ def crossing_case():
     prog.label("presetn in transfer")
     for offset in range(24):
         prog.write(STOP_MARGIN, 50)
-        prog.reset(PRESET, pclk=MIN_PRESET_PCLK, background=True, delay_ps=offset * 10000 + 3100)
+        prog.reset(PRESET, background=True, delay_ps=offset * 10000 + 3100)
         prog.write(STOP_MARGIN, 60 + offset, either=True)
         prog.reset_wait()
-        prog.read(ID, ID_VALUE, either=True)
         prog.read_either(STOP_MARGIN, 50, 60 + offset)
         prog.read(ID, ID_VALUE)
 
     prog.label("both in transfer")
     for offset in range(24):
         prog.write(SLOW_MARGIN, 500)
-        prog.reset(RST | PRESET, clk=MIN_RST_CLK, pclk=MIN_PRESET_PCLK, background=True,
+        prog.reset(RST | PRESET, background=True,
                    delay_ps=offset * 9100 + 700)
         prog.write(SLOW_MARGIN, 400, either=True)
         prog.reset_wait()
@@ -1246,11 +1350,33 @@ def tap_case():
     prog.tap_reset()
     prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
 
+    # Scan mode with scan_en low and the resets high leaves the registers as they were.
     prog.label("scan_mode code")
+    prog.write(STOP_MARGIN, 77)
+    prog.write(BODY_ENABLE, 0x5A)
     prog.tap_ir(IR_LENGTH, IR_SCAN_MODE, 0b001, 0b111)
     prog.tap_dr(8, 0x3C, 0x78, 0xFF)
+    prog.idle(100)
     prog.tap_reset()
     prog.read(ID, ID_VALUE)
+    prog.read(STOP_MARGIN, 77)
+    prog.read(BODY_ENABLE, 0x5A)
+
+    # A start word without BIST mode must not touch the macros.
+    prog.label("start, no mode")
+    words = [case.rng.getrandbits(61) for _ in range(4)]
+    case.load_tree(0, words)
+    prog.tap_ir(IR_LENGTH, IR_BYPASS)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, bist_word())
+    prog.idle(1500)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, 0xFFFFFFFF)
+    prog.tap_reset()
+    prog.write(TREE_ADDR, 0)
+    for word in words:
+        prog.read(TREE_DATA_LO, word & MASK32)
+        prog.read(TREE_DATA_HI, word >> 32)
 
     prog.label("bist clean")
     bist_run(case)
@@ -1267,7 +1393,7 @@ def tap_case():
         prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
         prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
         prog.tap_dr(16, 0x0000)
-        prog.reset(RST, clk=MIN_RST_CLK, background=True, delay_ps=21 * 50000 + offset * 7500)
+        prog.reset(RST, background=True, delay_ps=21 * 50000 + offset * 7500)
         prog.tap_dr(16, bist_word())
         prog.reset_wait()
         prog.idle(20)
@@ -1290,13 +1416,15 @@ def trst_case():
     prog.label("first cycle")
     for offset in range(4):
         prog.tap_ir(IR_LENGTH, IR_BYPASS)
-        prog.reset(TRST, tck=MIN_TRST_TCK + offset)
+        prog.reset(TRST, delay_ps=offset * 13000)
+        prog.tap_clocks(TAP_RESET_EDGES, 0)
         prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     for offset in range(4):
         prog.tap_ir(IR_LENGTH, IR_BYPASS)
-        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=300000 + offset * 50000)
+        prog.reset(TRST, background=True, delay_ps=300000 + offset * 50000)
         prog.tap_dr(40, 0xFF_FFFF_FFFF)
         prog.reset_wait()
+        prog.tap_clocks(TAP_RESET_EDGES, 0)
         prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
 
     # trst_n in each TCK cycle around the Update-DR that starts a run; it clears the mode and the run.
@@ -1306,9 +1434,10 @@ def trst_case():
         prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
         prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
         prog.tap_dr(16, 0x0000)
-        prog.reset(TRST, tck=MIN_TRST_TCK, background=True, delay_ps=(19 + offset) * 50000)
+        prog.reset(TRST, background=True, delay_ps=(19 + offset) * 50000)
         prog.tap_dr(16, bist_word())
         prog.reset_wait()
+        prog.tap_clocks(TAP_RESET_EDGES, 0)
         prog.tap_dr(32, 0, IDCODE_VALUE, 0xFFFFFFFF)
     prog.tap_reset()
     bist_run(case)
