@@ -1,7 +1,7 @@
 # Tayra-CDU implementation flow
 
 DESIGN := tayra_cdu
-LANES ?= 2
+LANES ?= 1
 BOX_WIDTH ?= 3720
 BOX_HEIGHT ?= 2330
 OUT ?= build/$(DESIGN)

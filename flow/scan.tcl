@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set tie_net [odb::dbNet_create $block scan_data_tie]
-set tie [odb::dbInst_create $block $tie_master scan_data_tie]
+set tie [odb::dbInst_create $block $tie_master scan_data_tie_cell]
 [$tie findITerm L_LO] connect $tie_net
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -35,7 +35,8 @@ puts "scan flops: $scan_flops, plain flops left in u_tap: [llength $tap_flops]"
 
 # Tie cells
 # Each tie net is split into groups of eight loads in name order, so a tie
-# cell serves neighbouring bits and the fanout limit of eight holds.
+# cell serves neighbouring bits and the fanout limit of eight holds. Cells
+# and nets get different names, since Verilog gives both one name space.
 proc split_tie_net {net} {
   set block [ord::get_db_block]
   set driver ""
@@ -55,7 +56,7 @@ proc split_tie_net {net} {
     incr group
     set name "[$net getName]_$group"
     set group_net [odb::dbNet_create $block $name]
-    set tie [odb::dbInst_create $block $master $name]
+    set tie [odb::dbInst_create $block $master ${name}_cell]
     [$tie findITerm $port] connect $group_net
     foreach load [lrange $loads $first [expr {$first + 7}]] {
       [lindex $load 1] disconnect

@@ -3,7 +3,7 @@
 // walks every enabled body's sphere tree for every pose, and the lanes test each
 // visited sphere against every capsule of the frame that the step holds.
 module tayra_cdu #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input  wire         clk,
   input  wire         rst_n,

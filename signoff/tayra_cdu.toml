@@ -63,11 +63,6 @@ reason = "acknowledge toggle and clk-alive level back into the pclk domain (u_ap
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_mode_q*"]
-reason = "BIST_MODE register into the clk domain (u_mbist.u_mode_sync)"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_tap.ctrl_q*"]
 reason = "BIST_CTRL register into the clk domain (u_mbist.u_ctrl_sync); it is written only while the controller is idle and is read after start has passed the synchronizer"
 
@@ -97,3 +92,8 @@ reason = "BIST status, stable once done is set and read through BIST_STATUS afte
 scheme = "static"
 from = ["u_tap.scan_mode_q*"]
 reason = "SCAN_MODE is loaded through the TAP before a scan test and held for all of it; case analysis fixes it in every mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.bist_mode_q*"]
+reason = "BIST_MODE is loaded through the TAP before a BIST run and held for all of it, and case analysis fixes it in every mode; u_mbist.u_mode_sync still synchronizes it into clk"
