@@ -287,6 +287,11 @@ rising edge of ``tck``. The instruction, the mode register, BIST_CTRL and
 no boundary-scan register, so EXTEST and SAMPLE are not provided. The
 instruction register is 3 bits long and captures 001 in Capture-IR.
 
+Note that the release of ``trst_n`` passes through a two-stage reset
+synchronizer on ``tck``, so the TAP stays in Test-Logic-Reset for the first two
+rising edges of ``tck`` after ``trst_n`` rises and follows ``tms`` from the
+third. A tester must hold ``tms`` high, or simply wait, for those two cycles.
+
 =====  ===========  ===================  ======
 Code   Instruction  Data register        Length
 =====  ===========  ===================  ======
@@ -375,7 +380,7 @@ A run looks like this, with ``clk`` at 133 MHz and ``rst_n`` released:
 2. Load BIST_CTRL and shift 0x0000, then shift the start word. A clean run is
    0x0001. To inject at capsule bank C0 (macro 11), port B, address 0x5A, the
    word is 0x2D6F.
-3. Load BIST_STATUS and capture until done reads 1. A run takes about 193 us.
+3. Load BIST_STATUS and capture until done reads 1. A run takes about 289 us (38,439 clk cycles).
 4. Compare with the expected word. A clean run returns 0x0000_0003. The
    injection above returns 0x16B6_2001 (done, fail map bit 11, first macro
    11, port B, address 0x5A).

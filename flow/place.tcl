@@ -21,6 +21,12 @@ if {[string trim $setup_messages] ne ""} {
   error "check_setup found unconstrained or unclocked logic"
 }
 
+# Scan enable
+# Case analysis holds scan_en at 0 in func, and repair skips a constant net,
+# which left its 15,662 loads on one unbuffered net. The flow frees it so that
+# repair_design builds its tree and shift paths are timed.
+unset_case_analysis [get_ports scan_en]
+
 # Port buffers
 buffer_ports -inputs -outputs
 

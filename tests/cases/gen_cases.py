@@ -287,6 +287,39 @@ def wide_tree(rng, body, top):
     return nodes, ancestor
 
 
+def slot_tree(rng, path, centre=(300, 0, 0)):
+    """A path of internal siblings at position path down to a level-7 target leaf, and at each level
+    one more internal sibling beside it with a single leaf below. Returns the nodes and the target."""
+    extra = path - 1 if path > 0 else 1
+    cx, cy, cz = centre
+    target = (cx + rng.randint(-10, 10), cy + rng.randint(-10, 10), cz + rng.randint(-10, 10))
+    spread = []
+
+    def spot():
+        while True:
+            point = (cx + rng.randint(-80, 80), cy + rng.randint(-80, 80), cz + rng.randint(-80, 80))
+            if sum((point[a] - target[a]) ** 2 for a in range(3)) > 40 ** 2:
+                return point
+
+    # Groups of levels 1 to 7 at 1, 9, .., 49, and the single leaves under the extra siblings from 57.
+    # Every extra first child is above every group, so two ranges ORed together never give the path's.
+    nodes = [node(centre, 300, first=1, count=8, leaf=0)]
+    for level in range(1, 8):
+        group = 1 + 8 * (level - 1)
+        for sibling in range(8):
+            if level < 7 and sibling == path:
+                nodes.append(node(centre, 250, first=group + 8, count=8, leaf=0))
+            elif level < 7 and sibling == extra:
+                nodes.append(node(centre, 250, first=56 + level, count=1, leaf=0))
+            elif level == 7 and sibling == path:
+                nodes.append(node(target, 5))
+            else:
+                nodes.append(node(spot(), 5))
+    for level in range(1, 7):
+        nodes.append(node(spot(), 5))
+    return nodes, target
+
+
 def root_tree(centre, radius=100):
     return [node(centre, radius)]
 
@@ -962,8 +995,52 @@ def geometry_case():
         assert (result["stop"], result["pose"], result["body"]) == (1, pose, body), (index, result)
         assert result["visited"] == 2 * 4 * 233, result
         prog.wait_results()
+
+    # Eight poses of one body fill the eight walk slots in pose order, because res_ready holds the
+    # previous result until all eight poses are ready. Each step puts its capsule on the target leaf of
+    # one pose, so that slot alone must descend its path and, at every level, pick one of two siblings.
+    prog.label("walk slots")
+    case.enable(False)
+    case.load_links([list(IDENTITY) for _ in range(8)])
+    targets = {}
+    for body in range(1, 8):
+        nodes, targets[body] = slot_tree(rng, body)
+        case.load_tree(body, nodes)
+    case.enable()
+    slot_steps(case, range(1, 8), targets)
+    prog.wait_results()
+    case.enable(False)
+    nodes, targets[1] = slot_tree(rng, 0)
+    case.load_tree(1, nodes)
+    case.enable()
+    slot_steps(case, [1], targets)
+    prog.wait_results()
     case.margins(100, 300)
+    case.set_body_enable(0xFF)
     return case
+
+
+def slot_steps(case, bodies, targets):
+    prog = case.prog
+    poses = [[(slot - 4) << 15] + [0] * 6 for slot in range(8)]
+    case.margins(0, 1000)
+    prog.res_ready("low")
+    case.set_body_enable(1 << bodies[0])
+    case.frame([((0, 0, 3000), (0, 0, 3000), 0)], settle=150)
+    case.step(poses[:1])
+    for body in bodies:
+        case.set_body_enable(1 << body)
+        for slot in range(8):
+            point = case.world_point(poses[slot], body, targets[body])
+            case.frame([(point, point, 0)], settle=150)
+            result = case.step(poses)
+            assert (result["pose"], result["body"]) == (slot, body), (slot, body, result)
+            prog.wait_pose_count(prog.poses)
+            case.idle(600)
+            prog.res_ready("high")
+            case.idle(8)
+            prog.res_ready("low")
+    prog.res_ready("random")
 
 
 
