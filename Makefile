@@ -2,8 +2,8 @@
 
 DESIGN := tayra_cdu
 LANES ?= 1
-BOX_WIDTH ?= 3720
-BOX_HEIGHT ?= 2330
+BOX_WIDTH ?= 3340
+BOX_HEIGHT ?= 2090
 OUT ?= build/$(DESIGN)
 REPAIR_PASSES ?= 500
 
@@ -16,15 +16,19 @@ OPENROAD := openroad -no_init -exit
 SETUP := flow/setup.tcl flow/rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 
-.PHONY: synth floorplan place groute check-floorplan early ci-flow clean FORCE
+.PHONY: synth floorplan global-place place groute check-floorplan check-placed early early-placed ci-flow clean FORCE
 
 FORCE:
 
 synth: $(OUT)/1_synth.stamp
 floorplan: $(OUT)/2_3_pdn.stamp
+global-place: $(OUT)/3_1_place.stamp
 place: $(OUT)/3_place.stamp
 groute: $(OUT)/4_groute.stamp
-ci-flow: synth floorplan place groute check-floorplan early
+# CI stops after global and detailed placement with design repair: timing
+# repair and global route take over an hour at this size and run in the full
+# flow only.
+ci-flow: synth floorplan global-place check-placed early-placed
 
 # Stage runner
 # A stage runs again only when the content of its inputs or its settings
@@ -80,8 +84,47 @@ check-floorplan: $(OUT)/4_groute.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
 
+check-placed: $(OUT)/3_1_place.stamp
+	CHECK_DB=$(OUT)/3_1_place.odb UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_placed.log; exit $$status
+
+early-placed: $(OUT)/3_1_place.stamp
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_1_place.odb --out build/signoff-early
+
 early: $(OUT)/3_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/signoff-early
 
 clean:
 	rm -rf $(OUT) build/signoff-early
+
+# Function checks: lock, design, bench, goals and mutants through signoff
+# (items listed in tb/pending stay open and do not fail the run).
+.PHONY: bench formal xprop unit ci ci-function
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals -j 4 --out build/signoff-bench
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,mutants -j 6 --out build/signoff-ci
+
+formal:
+	$(MAKE) -C formal all
+
+xprop:
+	bash tb/xprop.sh
+
+unit:
+	$(MAKE) -C tests/unit/fk all
+	$(MAKE) -C tests/unit/io all
+	$(MAKE) -C tests/unit/lane
+	$(MAKE) -C tests/unit/xform
+	$(MAKE) -C tests/unit/test icarus
+	bash tests/unit/traverse/run.sh
+
+# The README's test command. The three parts are independent and run side by
+# side under make -j3.
+ci:
+	$(MAKE) -j3 ci-function ci-proofs ci-flow
+
+.PHONY: ci-proofs
+ci-proofs: formal xprop unit

@@ -379,6 +379,10 @@ module traverse_formal #(
           assert (u_traverse.g_walk[walk].active_q || !u_traverse.g_walk[walk].issuing_q);
           assert (u_traverse.g_walk[walk].active_q || u_traverse.g_walk[walk].pending_q == 4'd0);
           assert (busy || !u_traverse.g_walk[walk].active_q);
+          if (u_traverse.grant_q[walk])
+            assert (u_traverse.g_walk[walk].issuing_q && u_traverse.checked_q);
+          if (u_traverse.request_q[walk] && u_traverse.go)
+            assert (u_traverse.g_walk[walk].issuing_q);
           if (u_traverse.g_walk[walk].active_q)
             assert (body_en[u_traverse.g_walk[walk].body_q] && {1'b0, u_traverse.g_walk[walk].pose_q} < poses_ready &&
                     !step_start && u_traverse.checked_q);
@@ -395,7 +399,9 @@ module traverse_formal #(
   always @(posedge clk) begin : consistent
     integer i;
     if (rst_n) begin
-      assert ({1'b0, u_traverse.credits_q} + {3'd0, issue_valid} + queue_count + {3'd0, sphere_pop} == QUEUE_DEPTH);
+      assert ({1'b0, u_traverse.credits_q} + {3'd0, |u_traverse.grant_q} + {3'd0, issue_valid} + queue_count +
+              {3'd0, sphere_pop} == QUEUE_DEPTH);
+      assert ((u_traverse.grant_q & (u_traverse.grant_q - 1'b1)) == {WALKS{1'b0}});
       assert (!issue_valid || issue_tag[12:10] < WALKS);
       for (i = 0; i < QUEUE_DEPTH; i = i + 1)
         assert (!queued[i] || queued_tag[i*13 + 10 +: 3] < WALKS);

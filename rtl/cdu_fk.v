@@ -2,7 +2,8 @@
 // one (pose, body) per store write, into the transform bank of the pose's step.
 // Every product runs through one 16x16 multiply-accumulate, first T0 times 1.0 while the
 // CORDIC turns angle 1, then 16 per row and joint (A[r][0], A[r][1], then the sums for
-// t, R0, R1 and R2), so the transform registers are updated in place.
+// t, R0, R1 and R2), so the transform registers are updated in place. The product is
+// registered before it is accumulated, and each row waits one cycle before it reads A1.
 // The CORDIC turns the next angle once the last row of a joint has read its sine and cosine.
 module cdu_fk (
   input  wire          clk,
@@ -47,6 +48,7 @@ module cdu_fk (
   reg [1:0] column;
   reg [1:0] term;
   reg       take;
+  reg       gap_done;
   reg       write_pending;
   reg [7:0] write_addr;
 
@@ -58,6 +60,13 @@ module cdu_fk (
   reg       mul_joint_end;
   reg [1:0] mul_row;
   reg [2:0] mul_dest;
+  reg       prod_valid;
+  reg       prod_first;
+  reg       prod_last;
+  reg       prod_add_t;
+  reg       prod_joint_end;
+  reg [1:0] prod_row;
+  reg [2:0] prod_dest;
   reg       back_write;
   reg       back_joint_end;
   reg [1:0] back_row;
@@ -94,13 +103,27 @@ module cdu_fk (
   wire start_bank = open ? last_bank : new_bank;
 
   // Issue
+  // A1 is written back four cycles after its last product issues, one cycle
+  // after the first column would read it, so one empty cycle is issued first.
   wire cordic_valid;
+  wire a1_gap     = second_half & (column == 2'd0) & (term == 2'd2) & ~gap_done;
   wire base_phase = joint == 3'd0;
-  wire issue      = issuing & advance & (base_phase | second_half | cordic_valid);
+  wire issue      = issuing & advance & (base_phase | second_half | cordic_valid) & ~a1_gap;
   wire row_end    = base_phase ? (column == 2'd3) : second_half & (column == 2'd3) & (term == 2'd2);
   wire joint_end  = row_end & (row == 2'd2);
   wire pose_end   = joint_end & (joint == 3'd7);
   wire next_angle = issue & ~second_half & (row == 2'd2) & (term == 2'd3) & (joint != 3'd7);
+
+  // A1 gap
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_done <= 1'b0;
+    end else if (start | issue) begin
+      gap_done <= 1'b0;
+    end else if (issuing & advance & a1_gap) begin
+      gap_done <= 1'b1;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,9 +241,9 @@ module cdu_fk (
   // The first part of a row forms A[r][0] = R0 c + R1 s and A[r][1] = R1 c + R0 (-s),
   // where -s cannot overflow because |s| <= 2^14. The second part runs the columns
   // t, R0, R1, R2, each as R2 LR[2][q] + A0 LR[0][q] + A1 LR[1][q], so that R[r][2]
-  // is rewritten only after the last product that reads it. A0 and A1 are read by
-  // the first column in exactly the cycles their write-backs land, so this order
-  // needs no interlock, and any reordering must keep that distance.
+  // is rewritten only after the last product that reads it. A0 is read by the first
+  // column in exactly the cycle its write-back lands, and A1 after the gap above, so
+  // any reordering must keep those distances.
   wire [1:0] link_col   = column - 2'd1;
   wire [1:0] link_row   = {term == 2'd0, term == 2'd2};
   wire [3:0] link_index = base_phase ? {row, column} : {link_row, link_col};
@@ -304,6 +327,13 @@ module cdu_fk (
       mul_joint_end  <= 1'b0;
       mul_row        <= 2'd0;
       mul_dest       <= 3'd0;
+      prod_valid     <= 1'b0;
+      prod_first     <= 1'b0;
+      prod_last      <= 1'b0;
+      prod_add_t     <= 1'b0;
+      prod_joint_end <= 1'b0;
+      prod_row       <= 2'd0;
+      prod_dest      <= 3'd0;
       back_write     <= 1'b0;
       back_joint_end <= 1'b0;
       back_row       <= 2'd0;
@@ -316,19 +346,26 @@ module cdu_fk (
       mul_joint_end  <= joint_end;
       mul_row        <= row;
       mul_dest       <= issue_dest;
-      back_write     <= mul_valid & mul_last;
-      back_joint_end <= mul_joint_end;
-      back_row       <= mul_row;
-      back_dest      <= mul_dest;
+      prod_valid     <= mul_valid;
+      prod_first     <= mul_first;
+      prod_last      <= mul_last;
+      prod_add_t     <= mul_add_t;
+      prod_joint_end <= mul_joint_end;
+      prod_row       <= mul_row;
+      prod_dest      <= mul_dest;
+      back_write     <= prod_valid & prod_last;
+      back_joint_end <= prod_joint_end;
+      back_row       <= prod_row;
+      back_dest      <= prod_dest;
     end
   end
 
   // Multiply-accumulate
   // A sum starts from the rounding constant 2^13, and a translation sum also
   // from t[r] at 2^14, which rounds exactly as adding t after the shift. Three
-  // full-range products and t stay inside 33 bits. The start value or running
-  // sum goes into the multiplier's own adder tree, so one carry chain ends it.
+  // full-range products and t stay inside 33 bits.
   wire operand_clk;
+  wire product_clk;
   wire sum_clk;
 
   cdu_clock_gate u_operand_gate (
@@ -338,15 +375,23 @@ module cdu_fk (
     .gclk        (operand_clk)
   );
 
-  cdu_clock_gate u_sum_gate (
+  cdu_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (advance & mul_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  cdu_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (advance & prod_valid),
     .test_enable (scan_en),
     .gclk        (sum_clk)
   );
 
   reg signed [15:0] mul_a;
   reg signed [15:0] mul_b;
+  reg signed [31:0] product;
   reg signed [32:0] sum;
 
   always @(posedge operand_clk or negedge rst_n) begin
@@ -359,25 +404,33 @@ module cdu_fk (
     end
   end
 
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= 32'sd0;
+    end else begin
+      product <= mul_a * mul_b;
+    end
+  end
+
   reg [15:0] row_trans;
 
   always @* begin
-    case (mul_row)
+    case (prod_row)
       2'd0:    row_trans = trans[0];
       2'd1:    row_trans = trans[1];
       default: row_trans = trans[2];
     endcase
   end
 
-  wire signed [15:0] addend   = mul_add_t ? row_trans : 16'sd0;
+  wire signed [15:0] addend   = prod_add_t ? row_trans : 16'sd0;
   wire signed [32:0] start_at = {{3{addend[15]}}, addend, 14'h2000};
-  wire signed [32:0] base     = mul_first ? start_at : sum;
+  wire signed [32:0] base     = prod_first ? start_at : sum;
 
   always @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= 33'sd0;
     end else begin
-      sum <= base + mul_a * mul_b;
+      sum <= base + product;
     end
   end
 

@@ -116,12 +116,13 @@ module cdu_lane (
   reg         s12_valid;
   reg         s13_valid;
   reg         s14_valid;
+  reg         s15_valid;
   reg         verdict_valid_q;
 
   wire pipe_enable = pair_in | s1_valid | s2_valid | s3_valid | s4_valid |
                      s5_valid | s6_valid | s7_valid | s8_valid | s9_valid |
                      s10_valid | s11_valid | s12_valid | s13_valid | s14_valid |
-                     verdict_valid_q;
+                     s15_valid | verdict_valid_q;
   wire pipe_clk;
 
   cdu_clock_gate u_pipe_gate (
@@ -177,46 +178,47 @@ module cdu_lane (
   reg         [11:0] s3_reach;
   reg         [32:0] s3_tag;
 
-  reg         [39:0] s4_low;
-  reg         [39:0] s4_high;
+  reg         [33:0] s4_part0;
+  reg         [33:0] s4_part1;
+  reg         [33:0] s4_part2;
+  reg         [33:0] s4_part3;
   reg  signed [13:0] s4_vx, s4_vy, s4_vz;
   reg  signed [13:0] s4_dx, s4_dy, s4_dz;
   reg         [4:0]  s4_k;
   reg         [11:0] s4_reach;
   reg         [32:0] s4_tag;
 
-  reg         [16:0] s5_t16;
+  reg         [51:0] s5_scaled;
   reg  signed [13:0] s5_vx, s5_vy, s5_vz;
   reg  signed [13:0] s5_dx, s5_dy, s5_dz;
+  reg         [4:0]  s5_k;
   reg         [11:0] s5_reach;
   reg         [32:0] s5_tag;
 
-  reg  signed [30:0] s6_ox, s6_oy, s6_oz;
+  reg         [16:0] s6_t16;
   reg  signed [13:0] s6_vx, s6_vy, s6_vz;
+  reg  signed [13:0] s6_dx, s6_dy, s6_dz;
   reg         [11:0] s6_reach;
   reg         [32:0] s6_tag;
 
-  reg  signed [15:0] s7_ex, s7_ey, s7_ez;
-  reg         [12:0] s7_slow_reach;
-  reg         [12:0] s7_stop_reach;
+  reg  signed [30:0] s7_ox, s7_oy, s7_oz;
+  reg  signed [13:0] s7_vx, s7_vy, s7_vz;
   reg         [11:0] s7_reach;
   reg         [32:0] s7_tag;
 
-  reg         [27:0] s8_sx, s8_sy, s8_sz;
-  reg         [25:0] s8_slow_limit;
-  reg         [25:0] s8_stop_limit;
+  reg  signed [15:0] s8_ex, s8_ey, s8_ez;
+  reg         [12:0] s8_slow_reach;
+  reg         [12:0] s8_stop_reach;
   reg         [11:0] s8_reach;
   reg         [32:0] s8_tag;
 
-  reg         [29:0] s9_d2;
-  reg                s9_near;
-  reg                s9_stop;
+  reg         [27:0] s9_sx, s9_sy, s9_sz;
+  reg         [25:0] s9_slow_limit;
+  reg         [25:0] s9_stop_limit;
   reg         [11:0] s9_reach;
   reg         [32:0] s9_tag;
 
   reg         [29:0] s10_d2;
-  reg         [16:0] s10_rem;
-  reg         [14:0] s10_root;
   reg                s10_near;
   reg                s10_stop;
   reg         [11:0] s10_reach;
@@ -246,11 +248,19 @@ module cdu_lane (
   reg         [11:0] s13_reach;
   reg         [32:0] s13_tag;
 
+  reg         [29:0] s14_d2;
+  reg         [16:0] s14_rem;
   reg         [14:0] s14_root;
   reg                s14_near;
   reg                s14_stop;
   reg         [11:0] s14_reach;
   reg         [32:0] s14_tag;
+
+  reg         [14:0] s15_root;
+  reg                s15_near;
+  reg                s15_stop;
+  reg         [11:0] s15_reach;
+  reg         [32:0] s15_tag;
 
   reg                acc_open;
   reg  signed [12:0] acc_clear;
@@ -269,41 +279,46 @@ module cdu_lane (
                           {{2{s2_pz[26]}}, s2_pz};
   wire               tn_positive = ~s2_deg & ~tn[28] & (tn != 29'd0);
 
-  // Scaled by the reciprocal, in two halves
-  wire [39:0] part_low  = s3_tn * s3_m[11:0];
-  wire [39:0] part_high = s3_tn * s3_m[23:12];
+  // Scaled by the reciprocal, in four slices
+  wire [33:0] part0 = s3_tn * s3_m[5:0];
+  wire [33:0] part1 = s3_tn * s3_m[11:6];
+  wire [33:0] part2 = s3_tn * s3_m[17:12];
+  wire [33:0] part3 = s3_tn * s3_m[23:18];
+
+  // Slices summed
+  wire [51:0] scaled = {18'd0, s4_part0} + {12'd0, s4_part1, 6'd0} +
+                       {6'd0, s4_part2, 12'd0} + {s4_part3, 18'd0};
 
   // Segment parameter, clamped at 2^16
-  wire [51:0] scaled = {12'd0, s4_low} + {s4_high, 12'd0};
-  wire [5:0]  shift  = {1'b0, s4_k} + 6'd8;
-  wire [51:0] t_full = scaled >> shift;
+  wire [5:0]  shift  = {1'b0, s5_k} + 6'd8;
+  wire [51:0] t_full = s5_scaled >> shift;
   wire [16:0] t16    = (t_full > 52'd65536) ? 17'd65536 : t_full[16:0];
 
   // Closest point offset
-  wire signed [17:0] t16_signed = {1'b0, s5_t16};
-  wire signed [31:0] ox = t16_signed * s5_dx;
-  wire signed [31:0] oy = t16_signed * s5_dy;
-  wire signed [31:0] oz = t16_signed * s5_dz;
+  wire signed [17:0] t16_signed = {1'b0, s6_t16};
+  wire signed [31:0] ox = t16_signed * s6_dx;
+  wire signed [31:0] oy = t16_signed * s6_dy;
+  wire signed [31:0] oz = t16_signed * s6_dz;
 
   // Error vector and threshold reach
-  wire signed [30:0] ox_round = s6_ox + 31'sd32768;
-  wire signed [30:0] oy_round = s6_oy + 31'sd32768;
-  wire signed [30:0] oz_round = s6_oz + 31'sd32768;
-  wire signed [15:0] ex = {{2{s6_vx[13]}}, s6_vx} - {ox_round[30], ox_round[30:16]};
-  wire signed [15:0] ey = {{2{s6_vy[13]}}, s6_vy} - {oy_round[30], oy_round[30:16]};
-  wire signed [15:0] ez = {{2{s6_vz[13]}}, s6_vz} - {oz_round[30], oz_round[30:16]};
-  wire        [12:0] slow_reach = {1'b0, s6_reach} + {3'b000, slow_margin};
-  wire        [12:0] stop_reach = {1'b0, s6_reach} + {3'b000, stop_margin};
+  wire signed [30:0] ox_round = s7_ox + 31'sd32768;
+  wire signed [30:0] oy_round = s7_oy + 31'sd32768;
+  wire signed [30:0] oz_round = s7_oz + 31'sd32768;
+  wire signed [15:0] ex = {{2{s7_vx[13]}}, s7_vx} - {ox_round[30], ox_round[30:16]};
+  wire signed [15:0] ey = {{2{s7_vy[13]}}, s7_vy} - {oy_round[30], oy_round[30:16]};
+  wire signed [15:0] ez = {{2{s7_vz[13]}}, s7_vz} - {oz_round[30], oz_round[30:16]};
+  wire        [12:0] slow_reach = {1'b0, s7_reach} + {3'b000, slow_margin};
+  wire        [12:0] stop_reach = {1'b0, s7_reach} + {3'b000, stop_margin};
 
   // Squares and threshold squares
-  wire signed [31:0] sx = s7_ex * s7_ex;
-  wire signed [31:0] sy = s7_ey * s7_ey;
-  wire signed [31:0] sz = s7_ez * s7_ez;
-  wire        [25:0] slow_limit = s7_slow_reach * s7_slow_reach;
-  wire        [25:0] stop_limit = s7_stop_reach * s7_stop_reach;
+  wire signed [31:0] sx = s8_ex * s8_ex;
+  wire signed [31:0] sy = s8_ey * s8_ey;
+  wire signed [31:0] sz = s8_ez * s8_ez;
+  wire        [25:0] slow_limit = s8_slow_reach * s8_slow_reach;
+  wire        [25:0] stop_limit = s8_stop_reach * s8_stop_reach;
 
   // Squared distance and compares
-  wire [29:0] d2 = {2'b00, s8_sx} + {2'b00, s8_sy} + {2'b00, s8_sz};
+  wire [29:0] d2 = {2'b00, s9_sx} + {2'b00, s9_sy} + {2'b00, s9_sz};
 
   // Integer square root
   // One root bit per step, three steps per stage. The partial remainder never
@@ -317,18 +332,18 @@ module cdu_lane (
   genvar s;
   generate
     for (s = 0; s < 15; s = s + 1) begin : g_root
-      wire [16:0] rem_in  = (s == 3)  ? s10_rem :
-                            (s == 6)  ? s11_rem :
-                            (s == 9)  ? s12_rem :
-                            (s == 12) ? s13_rem : root_rem[s];
-      wire [14:0] bits_in = (s == 3)  ? s10_root :
-                            (s == 6)  ? s11_root :
-                            (s == 9)  ? s12_root :
-                            (s == 12) ? s13_root : root_bits[s];
-      wire [29:0] source  = (s < 3)  ? s9_d2 :
-                            (s < 6)  ? s10_d2 :
-                            (s < 9)  ? s11_d2 :
-                            (s < 12) ? s12_d2 : s13_d2;
+      wire [16:0] rem_in  = (s == 3)  ? s11_rem :
+                            (s == 6)  ? s12_rem :
+                            (s == 9)  ? s13_rem :
+                            (s == 12) ? s14_rem : root_rem[s];
+      wire [14:0] bits_in = (s == 3)  ? s11_root :
+                            (s == 6)  ? s12_root :
+                            (s == 9)  ? s13_root :
+                            (s == 12) ? s14_root : root_bits[s];
+      wire [29:0] source  = (s < 3)  ? s10_d2 :
+                            (s < 6)  ? s11_d2 :
+                            (s < 9)  ? s12_d2 :
+                            (s < 12) ? s13_d2 : s14_d2;
       wire [18:0] partial = {rem_in, source[2 * (14 - s) + 1], source[2 * (14 - s)]};
       wire [16:0] trial   = {bits_in, 2'b01};
       wire        fits    = partial[s + 2:0] >= trial[s + 2:0];
@@ -342,18 +357,18 @@ module cdu_lane (
 
   // Clearance
   // The reach is below 4096, so only the upper saturation can apply.
-  wire signed [15:0] clear_diff = {1'b0, s14_root} - {4'b0000, s14_reach};
+  wire signed [15:0] clear_diff = {1'b0, s15_root} - {4'b0000, s15_reach};
   wire signed [12:0] clear = (clear_diff > 16'sd4095) ? 13'sd4095 : clear_diff[12:0];
 
   // Per-sphere minimum, lower capsule index on a tie
-  wire [6:0] pair_index = s14_tag[31:25];
+  wire [6:0] pair_index = s15_tag[31:25];
   wire       take_pair  = ~acc_open | (clear < acc_clear) |
                           ((clear == acc_clear) & (pair_index < acc_index));
 
   wire signed [12:0] best_clear = take_pair ? clear : acc_clear;
   wire        [6:0]  best_index = take_pair ? pair_index : acc_index;
-  wire               best_near  = s14_near | (acc_open & acc_near);
-  wire               best_stop  = s14_stop | (acc_open & acc_stop);
+  wire               best_near  = s15_near | (acc_open & acc_near);
+  wire               best_stop  = s15_stop | (acc_open & acc_stop);
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,8 +415,10 @@ module cdu_lane (
       s3_tag <= 33'd0;
 
       s4_valid <= 1'b0;
-      s4_low <= 40'd0;
-      s4_high <= 40'd0;
+      s4_part0 <= 34'd0;
+      s4_part1 <= 34'd0;
+      s4_part2 <= 34'd0;
+      s4_part3 <= 34'd0;
       s4_vx <= 14'sd0;
       s4_vy <= 14'sd0;
       s4_vz <= 14'sd0;
@@ -413,55 +430,58 @@ module cdu_lane (
       s4_tag <= 33'd0;
 
       s5_valid <= 1'b0;
-      s5_t16 <= 17'd0;
+      s5_scaled <= 52'd0;
       s5_vx <= 14'sd0;
       s5_vy <= 14'sd0;
       s5_vz <= 14'sd0;
       s5_dx <= 14'sd0;
       s5_dy <= 14'sd0;
       s5_dz <= 14'sd0;
+      s5_k <= 5'd0;
       s5_reach <= 12'd0;
       s5_tag <= 33'd0;
 
       s6_valid <= 1'b0;
-      s6_ox <= 31'sd0;
-      s6_oy <= 31'sd0;
-      s6_oz <= 31'sd0;
+      s6_t16 <= 17'd0;
       s6_vx <= 14'sd0;
       s6_vy <= 14'sd0;
       s6_vz <= 14'sd0;
+      s6_dx <= 14'sd0;
+      s6_dy <= 14'sd0;
+      s6_dz <= 14'sd0;
       s6_reach <= 12'd0;
       s6_tag <= 33'd0;
 
       s7_valid <= 1'b0;
-      s7_ex <= 16'sd0;
-      s7_ey <= 16'sd0;
-      s7_ez <= 16'sd0;
-      s7_slow_reach <= 13'd0;
-      s7_stop_reach <= 13'd0;
+      s7_ox <= 31'sd0;
+      s7_oy <= 31'sd0;
+      s7_oz <= 31'sd0;
+      s7_vx <= 14'sd0;
+      s7_vy <= 14'sd0;
+      s7_vz <= 14'sd0;
       s7_reach <= 12'd0;
       s7_tag <= 33'd0;
 
       s8_valid <= 1'b0;
-      s8_sx <= 28'd0;
-      s8_sy <= 28'd0;
-      s8_sz <= 28'd0;
-      s8_slow_limit <= 26'd0;
-      s8_stop_limit <= 26'd0;
+      s8_ex <= 16'sd0;
+      s8_ey <= 16'sd0;
+      s8_ez <= 16'sd0;
+      s8_slow_reach <= 13'd0;
+      s8_stop_reach <= 13'd0;
       s8_reach <= 12'd0;
       s8_tag <= 33'd0;
 
       s9_valid <= 1'b0;
-      s9_d2 <= 30'd0;
-      s9_near <= 1'b0;
-      s9_stop <= 1'b0;
+      s9_sx <= 28'd0;
+      s9_sy <= 28'd0;
+      s9_sz <= 28'd0;
+      s9_slow_limit <= 26'd0;
+      s9_stop_limit <= 26'd0;
       s9_reach <= 12'd0;
       s9_tag <= 33'd0;
 
       s10_valid <= 1'b0;
       s10_d2 <= 30'd0;
-      s10_rem <= 17'd0;
-      s10_root <= 15'd0;
       s10_near <= 1'b0;
       s10_stop <= 1'b0;
       s10_reach <= 12'd0;
@@ -495,11 +515,20 @@ module cdu_lane (
       s13_tag <= 33'd0;
 
       s14_valid <= 1'b0;
+      s14_d2 <= 30'd0;
+      s14_rem <= 17'd0;
       s14_root <= 15'd0;
       s14_near <= 1'b0;
       s14_stop <= 1'b0;
       s14_reach <= 12'd0;
       s14_tag <= 33'd0;
+
+      s15_valid <= 1'b0;
+      s15_root <= 15'd0;
+      s15_near <= 1'b0;
+      s15_stop <= 1'b0;
+      s15_reach <= 12'd0;
+      s15_tag <= 33'd0;
 
       acc_open <= 1'b0;
       acc_clear <= 13'sd0;
@@ -556,8 +585,10 @@ module cdu_lane (
 
       // Reciprocal partial products
       s4_valid <= s3_valid;
-      s4_low <= part_low;
-      s4_high <= part_high;
+      s4_part0 <= part0;
+      s4_part1 <= part1;
+      s4_part2 <= part2;
+      s4_part3 <= part3;
       s4_vx <= s3_vx;
       s4_vy <= s3_vy;
       s4_vz <= s3_vz;
@@ -568,116 +599,129 @@ module cdu_lane (
       s4_reach <= s3_reach;
       s4_tag <= s3_tag;
 
-      // Segment parameter
+      // Reciprocal product
       s5_valid <= s4_valid;
-      s5_t16 <= t16;
+      s5_scaled <= scaled;
       s5_vx <= s4_vx;
       s5_vy <= s4_vy;
       s5_vz <= s4_vz;
       s5_dx <= s4_dx;
       s5_dy <= s4_dy;
       s5_dz <= s4_dz;
+      s5_k <= s4_k;
       s5_reach <= s4_reach;
       s5_tag <= s4_tag;
 
-      // Closest point
+      // Segment parameter
       s6_valid <= s5_valid;
-      s6_ox <= ox[30:0];
-      s6_oy <= oy[30:0];
-      s6_oz <= oz[30:0];
+      s6_t16 <= t16;
       s6_vx <= s5_vx;
       s6_vy <= s5_vy;
       s6_vz <= s5_vz;
+      s6_dx <= s5_dx;
+      s6_dy <= s5_dy;
+      s6_dz <= s5_dz;
       s6_reach <= s5_reach;
       s6_tag <= s5_tag;
 
-      // Error vector
+      // Closest point
       s7_valid <= s6_valid;
-      s7_ex <= ex;
-      s7_ey <= ey;
-      s7_ez <= ez;
-      s7_slow_reach <= slow_reach;
-      s7_stop_reach <= stop_reach;
+      s7_ox <= ox[30:0];
+      s7_oy <= oy[30:0];
+      s7_oz <= oz[30:0];
+      s7_vx <= s6_vx;
+      s7_vy <= s6_vy;
+      s7_vz <= s6_vz;
       s7_reach <= s6_reach;
       s7_tag <= s6_tag;
 
-      // Squares
+      // Error vector
       s8_valid <= s7_valid;
-      s8_sx <= sx[27:0];
-      s8_sy <= sy[27:0];
-      s8_sz <= sz[27:0];
-      s8_slow_limit <= slow_limit;
-      s8_stop_limit <= stop_limit;
+      s8_ex <= ex;
+      s8_ey <= ey;
+      s8_ez <= ez;
+      s8_slow_reach <= slow_reach;
+      s8_stop_reach <= stop_reach;
       s8_reach <= s7_reach;
       s8_tag <= s7_tag;
 
-      // Distance and flags
+      // Squares
       s9_valid <= s8_valid;
-      s9_d2 <= d2;
-      s9_near <= {4'd0, s8_slow_limit} >= d2;
-      s9_stop <= {4'd0, s8_stop_limit} >= d2;
+      s9_sx <= sx[27:0];
+      s9_sy <= sy[27:0];
+      s9_sz <= sz[27:0];
+      s9_slow_limit <= slow_limit;
+      s9_stop_limit <= stop_limit;
       s9_reach <= s8_reach;
       s9_tag <= s8_tag;
 
-      // Root bits 14 to 12
+      // Distance and flags
       s10_valid <= s9_valid;
-      s10_d2 <= s9_d2;
-      s10_rem <= root_rem[3];
-      s10_root <= root_bits[3];
-      s10_near <= s9_near;
-      s10_stop <= s9_stop;
+      s10_d2 <= d2;
+      s10_near <= {4'd0, s9_slow_limit} >= d2;
+      s10_stop <= {4'd0, s9_stop_limit} >= d2;
       s10_reach <= s9_reach;
       s10_tag <= s9_tag;
 
-      // Root bits 11 to 9
+      // Root bits 14 to 12
       s11_valid <= s10_valid;
       s11_d2 <= s10_d2;
-      s11_rem <= root_rem[6];
-      s11_root <= root_bits[6];
+      s11_rem <= root_rem[3];
+      s11_root <= root_bits[3];
       s11_near <= s10_near;
       s11_stop <= s10_stop;
       s11_reach <= s10_reach;
       s11_tag <= s10_tag;
 
-      // Root bits 8 to 6
+      // Root bits 11 to 9
       s12_valid <= s11_valid;
       s12_d2 <= s11_d2;
-      s12_rem <= root_rem[9];
-      s12_root <= root_bits[9];
+      s12_rem <= root_rem[6];
+      s12_root <= root_bits[6];
       s12_near <= s11_near;
       s12_stop <= s11_stop;
       s12_reach <= s11_reach;
       s12_tag <= s11_tag;
 
-      // Root bits 5 to 3
+      // Root bits 8 to 6
       s13_valid <= s12_valid;
       s13_d2 <= s12_d2;
-      s13_rem <= root_rem[12];
-      s13_root <= root_bits[12];
+      s13_rem <= root_rem[9];
+      s13_root <= root_bits[9];
       s13_near <= s12_near;
       s13_stop <= s12_stop;
       s13_reach <= s12_reach;
       s13_tag <= s12_tag;
 
-      // Root bits 2 to 0
+      // Root bits 5 to 3
       s14_valid <= s13_valid;
-      s14_root <= root_bits[15];
+      s14_d2 <= s13_d2;
+      s14_rem <= root_rem[12];
+      s14_root <= root_bits[12];
       s14_near <= s13_near;
       s14_stop <= s13_stop;
       s14_reach <= s13_reach;
       s14_tag <= s13_tag;
 
+      // Root bits 2 to 0
+      s15_valid <= s14_valid;
+      s15_root <= root_bits[15];
+      s15_near <= s14_near;
+      s15_stop <= s14_stop;
+      s15_reach <= s14_reach;
+      s15_tag <= s14_tag;
+
       // Accumulate and emit
-      verdict_valid_q <= s14_valid & s14_tag[32];
-      if (s14_valid) begin
-        acc_open <= ~s14_tag[32];
+      verdict_valid_q <= s15_valid & s15_tag[32];
+      if (s15_valid) begin
+        acc_open <= ~s15_tag[32];
         acc_clear <= best_clear;
         acc_index <= best_index;
         acc_near <= best_near;
         acc_stop <= best_stop;
       end
-      if (s14_valid & s14_tag[32])
-        verdict_q <= {s14_tag[24:0], best_near, best_stop, best_index, best_clear};
+      if (s15_valid & s15_tag[32])
+        verdict_q <= {s15_tag[24:0], best_near, best_stop, best_index, best_clear};
     end
   end
 

@@ -138,7 +138,7 @@ module cdu_tap (
       case (instruction)
         IDCODE:      dr_shift <= IDCODE_VALUE;
         BIST_CTRL:   dr_shift <= {16'd0, ctrl_q};
-        BIST_STATUS: dr_shift <= done_sync ? bist_status : 32'd0;
+        BIST_STATUS: dr_shift <= done_sync ? {bist_status[31:1], done_sync} : 32'd0;
         default:     dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin

@@ -110,7 +110,6 @@ module cdu_traverse #(
 
   // Walk status
   wire [WALKS-1:0]   walk_active;
-  wire [WALKS-1:0]   walk_issuing;
   wire [WALKS-1:0]   walk_idle;
   wire [WALKS-1:0]   walk_quiet;
   wire [WALKS-1:0]   walk_depth;
@@ -158,47 +157,62 @@ module cdu_traverse #(
   end
 
   // Issue arbitration, round robin
+  // Requests and grants are both registered, because the walks and the arbiter lie far apart
+  // after placement. A request is then one cycle old, so a walk granted in the previous cycle
+  // sits out one turn. The credit is spent when the grant is chosen.
   reg [CREDIT_BITS-1:0] credits_q;
-  reg [2:0]             last_grant_q;
+  reg [WALKS-1:0]       request_q;
+  reg [WALKS-1:0]       after_grant_q;
+  reg [WALKS-1:0]       grant_q;
+  reg [WALKS-1:0]       requests;
+  reg [WALKS-1:0]       later_requests;
   reg [WALKS-1:0]       grant;
   reg                   grant_found;
-  reg [2:0]             grant_index;
-  reg [7:0]             grant_node;
-  reg [2:0]             grant_sibling;
-  reg [3:0]             grant_pose;
-  reg [2:0]             grant_body;
+  reg [WALKS-1:0]       after_grant;
 
-  reg [WALKS-1:0]       later;
-  reg [WALKS-1:0]       later_requests;
+  wire [WALKS-1:0] walk_requesting;
 
   // The lowest requesting walk after the last grant wins, else the lowest of all
   always @* begin : arbiter
     integer index;
-    for (index = 0; index < WALKS; index = index + 1)
-      later[index] = index > last_grant_q;
-    later_requests = walk_issuing & later;
+    requests       = request_q & ~grant_q;
+    later_requests = requests & after_grant_q;
     if (|later_requests)
       grant = later_requests & (~later_requests + {{WALKS-1{1'b0}}, 1'b1});
     else
-      grant = walk_issuing & (~walk_issuing + {{WALKS-1{1'b0}}, 1'b1});
-    grant_found = |walk_issuing;
+      grant = requests & (~requests + {{WALKS-1{1'b0}}, 1'b1});
+    grant_found = |requests;
     if (!(go && credits_q != 0)) begin
       grant       = {WALKS{1'b0}};
       grant_found = 1'b0;
     end
+    after_grant[0] = 1'b0;
+    for (index = 1; index < WALKS; index = index + 1)
+      after_grant[index] = after_grant[index-1] || grant[index-1];
+  end
+
+  wire issuing_now = |grant_q;
+
+  // Granted walk
+  reg [2:0] grant_index;
+  reg [7:0] grant_node;
+  reg [2:0] grant_sibling;
+  reg [3:0] grant_pose;
+  reg [2:0] grant_body;
+
+  always @* begin : grant_select
+    integer index;
     grant_index   = 3'd0;
     grant_node    = 8'd0;
     grant_sibling = 3'd0;
     grant_pose    = 4'd0;
     grant_body    = 3'd0;
     for (index = 0; index < WALKS; index = index + 1) begin
-      if (grant[index]) begin
-        grant_index   = index[2:0];
-        grant_node    = walk_node[index*8 +: 8];
-        grant_sibling = walk_sibling[index*3 +: 3];
-        grant_pose    = walk_pose[index*4 +: 4];
-        grant_body    = walk_body[index*3 +: 3];
-      end
+      grant_index   = grant_index | ({3{grant_q[index]}} & index[2:0]);
+      grant_node    = grant_node | ({8{grant_q[index]}} & walk_node[index*8 +: 8]);
+      grant_sibling = grant_sibling | ({3{grant_q[index]}} & walk_sibling[index*3 +: 3]);
+      grant_pose    = grant_pose | ({4{grant_q[index]}} & walk_pose[index*4 +: 4]);
+      grant_body    = grant_body | ({3{grant_q[index]}} & walk_body[index*3 +: 3]);
     end
   end
 
@@ -207,7 +221,7 @@ module cdu_traverse #(
   wire overrun_now = running_q && !start_q && cycles_q >= budget;
   wire all_quiet   = &walk_quiet;
   wire all_idle    = &walk_idle;
-  wire end_now     = running_q && checked_q && all_quiet && !grant_found && step_closed &&
+  wire end_now     = running_q && checked_q && all_quiet && !grant_found && !issuing_now && step_closed &&
                      (stopping || discard_now || (pairs_done && all_idle));
 
   // Walk slots
@@ -340,7 +354,7 @@ module cdu_traverse #(
           node_q    <= 8'd0;
           sibling_q <= 3'd0;
           last_q    <= 3'd0;
-        end else if (grant[slot]) begin
+        end else if (grant_q[slot]) begin
           node_q    <= node_q + 8'd1;
           sibling_q <= sibling_q + 3'd1;
           if (sibling_q == last_q)
@@ -365,7 +379,7 @@ module cdu_traverse #(
         if (!rst_n)
           pending_q <= 4'd0;
         else
-          pending_q <= pending_q + {3'd0, grant[slot]} - hits;
+          pending_q <= pending_q + {3'd0, grant_q[slot]} - hits;
       end
 
       always @(posedge clk or negedge rst_n) begin
@@ -380,7 +394,7 @@ module cdu_traverse #(
       end
 
       assign walk_active[slot]          = active_q;
-      assign walk_issuing[slot]         = active_q && issuing_q;
+      assign walk_requesting[slot]      = active_q && issuing_q && !(grant_q[slot] && sibling_q == last_q);
       assign walk_idle[slot]            = !active_q || (group_done && !any_mask);
       assign walk_quiet[slot]           = pending_q == 4'd0;
       assign walk_depth[slot]           = depth_hit;
@@ -487,15 +501,27 @@ module cdu_traverse #(
       issue_tag_q        <= 13'd0;
       issue_node_q       <= 8'd0;
       issue_xform_addr_q <= 8'd0;
-      last_grant_q       <= 3'd0;
     end else begin
-      issue_valid_q <= grant_found;
-      if (grant_found) begin
+      issue_valid_q <= issuing_now;
+      if (issuing_now) begin
         issue_tag_q        <= {grant_index, grant_sibling, grant_pose, grant_body};
         issue_node_q       <= grant_node;
         issue_xform_addr_q <= {step_bank, grant_pose, grant_body};
-        last_grant_q       <= grant_index;
       end
+    end
+  end
+
+  // Grant register
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q     <= {WALKS{1'b0}};
+      grant_q       <= {WALKS{1'b0}};
+      after_grant_q <= {{WALKS-1{1'b1}}, 1'b0};
+    end else begin
+      request_q <= walk_requesting;
+      grant_q   <= grant;
+      if (grant_found)
+        after_grant_q <= after_grant;
     end
   end
 

@@ -1,8 +1,9 @@
 // Transform unit and sphere queue. An issue's tag is delayed four cycles to
 // meet its tree word and transform rows, the world centre is formed in two
-// stages (nine products, then one rounded sum per axis) and the finished
-// sphere is written into the queue. The queue head is handed to the
-// lowest-numbered idle lane, and every hand-over returns one issue credit.
+// stages (nine products, then one rounded and saturated sum per axis) and
+// the finished sphere is registered once more before it is written into the
+// queue. The queue head is handed to the lowest-numbered idle lane, and every
+// hand-over returns one issue credit.
 module cdu_xform #(
   parameter LANES       = 2,
   parameter QUEUE_DEPTH = 8
@@ -159,6 +160,20 @@ module cdu_xform #(
 
   wire [73:0] new_sphere = {prod_node[21:11], prod_node[10], prod_tag, prod_node[9:0], wz, wy, wx};
 
+  // Finished sphere
+  reg        push;
+  reg [73:0] push_sphere;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+      push_sphere <= 74'd0;
+    end else begin
+      push <= prod_valid;
+      push_sphere <= new_sphere;
+    end
+  end
+
   // Sphere queue
   // The traversal holds one credit per entry, so a push never finds the
   // queue full and the transform stages never stall.
@@ -179,8 +194,8 @@ module cdu_xform #(
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
           data <= 74'd0;
-        else if (prod_valid && write_ptr == i)
-          data <= new_sphere;
+        else if (push && write_ptr == i)
+          data <= push_sphere;
       end
 
       assign entry[i] = data;
@@ -203,13 +218,13 @@ module cdu_xform #(
       sphere_q <= 74'd0;
       sphere_pop_q <= 1'b0;
     end else begin
-      if (prod_valid)
+      if (push)
         write_ptr <= (write_ptr == QUEUE_DEPTH - 1) ? 0 : write_ptr + 1'b1;
       if (hand)
         read_ptr <= (read_ptr == QUEUE_DEPTH - 1) ? 0 : read_ptr + 1'b1;
-      if (prod_valid & ~hand)
+      if (push & ~hand)
         fill <= fill + 1'b1;
-      else if (hand & ~prod_valid)
+      else if (hand & ~push)
         fill <= fill - 1'b1;
       lane_load_q <= hand ? pick : {LANES{1'b0}};
       sphere_q <= entry[read_ptr];

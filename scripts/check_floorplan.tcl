@@ -282,10 +282,10 @@ set scan_flops {}
 set problems {}
 set tied 0
 foreach inst [$block getInsts] {
-  set sce [$inst findITerm SCE]
-  if {$sce eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
+  set sce [$inst findITerm SCE]
   lappend scan_flops $inst
   set enable_net [$sce getNet]
   if {$enable_net eq "NULL"} {

@@ -58,6 +58,11 @@ APB_ALIVE_TRIES = 8
 # The specification's minimum length for every reset
 MIN_RESET_NS = 150.0
 
+# The slot reuse step ends in 549 cycles while all eight walk slots are reused, and in 627 with one
+# slot lost for the step. The budget sits between the two, and it must be measured again whenever the
+# traversal or lane latency changes.
+SLOT_REUSE_BUDGET = 585
+
 # The TAP leaves reset two TCK edges after trst_n rises
 TAP_RESET_EDGES = 2
 
@@ -301,8 +306,9 @@ def slot_tree(rng, path, centre=(300, 0, 0)):
             if sum((point[a] - target[a]) ** 2 for a in range(3)) > 40 ** 2:
                 return point
 
-    # Groups of levels 1 to 7 at 1, 9, .., 49, and the single leaves under the extra siblings from 57.
-    # Every extra first child is above every group, so two ranges ORed together never give the path's.
+    # Groups of levels 1 to 7 go at 1, 9, .., 49 and the single leaves under the extra siblings from 57.
+    # A pick of both siblings ORs their two ranges, and with the leaves above every group the result is
+    # never the path's own group.
     nodes = [node(centre, 300, first=1, count=8, leaf=0)]
     for level in range(1, 8):
         group = 1 + 8 * (level - 1)
@@ -757,7 +763,32 @@ def margins_case():
     case.step(case.random_poses(2))
     prog.wait_results()
     prog.read(FAULT, 0x00, 0x08)
+    slot_reuse(case)
     return case
+
+
+def slot_reuse(case, budget=SLOT_REUSE_BUDGET):
+    """128 root-only walks against one capsule, under a budget that only eight reused slots meet."""
+    prog = case.prog
+    prog.label("slot reuse")
+    case.enable(False)
+    case.load_trees([root_tree((0, 0, 0), 50)] * 8)
+    case.enable()
+    case.set_budget(budget)
+    prog.stalls(pose=0, caps=0, res=0)
+    prog.res_ready("low")
+    case.frame([((0, 0, 3000), (0, 0, 3000), 0)], settle=150)
+    case.step(case.random_poses(1))
+
+    # The first result waits at the port until all sixteen poses are through forward kinematics, so the
+    # step starts with every pair ready and its time depends on the walk slots alone.
+    case.step(case.random_poses(16))
+    prog.wait_pose_count(prog.poses)
+    case.idle(600)
+    prog.res_ready("random")
+    prog.wait_results()
+    prog.read(FAULT, 0x00, 0x08)
+    case.set_budget(133000)
 
 
 
@@ -1029,6 +1060,7 @@ def slot_steps(case, bodies, targets):
     case.frame([((0, 0, 3000), (0, 0, 3000), 0)], settle=150)
     case.step(poses[:1])
     for body in bodies:
+        prog.poll(STATUS, 0, 1)
         case.set_body_enable(1 << body)
         for slot in range(8):
             point = case.world_point(poses[slot], body, targets[body])
