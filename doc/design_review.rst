@@ -26,8 +26,9 @@ fixed.
      - Eight depth-first walks with their own stacks of at most eight levels,
        sharing only the issue port, which the sphere queue's credits gate. A
        deeper tree is a configuration fault.
-     - Formal proof of deadlock freedom in formal/; bench runs with full-depth
-       trees, every node near, and the peak step.
+     - Deadlock freedom proved in formal/ at 3 walks, 3 levels and queue
+       depth 2 (full size not proved); bench geometry run (eight-level trees,
+       all eight walk slots busy, depth fault) and workload run.
    * - DR-2
      - Frames stream back to back, so bank B is half written at every step
        boundary and every step takes bank A again with stale clear.
@@ -35,7 +36,7 @@ fixed.
      - Mailbox hand-over: a complete frame is never overwritten before a step
        takes it. Stale means the same frame as the step before. No frame since
        reset gives stop and fault.
-     - Bench run with frames faster and slower than steps and a step with no
+     - Bench frames run: frames faster and slower than steps, a step with no
        frame since reset.
    * - DR-3
      - Software raises stop to 200 mm and slow to 300 mm, stop first. Between
@@ -44,7 +45,8 @@ fixed.
      - high
      - Margins, budget and body enables are copied at step start. A write that
        makes stop larger than slow ends with PSLVERR and changes nothing.
-     - Bench run with margins written mid-step and the refused write.
+     - Bench margins run (writes mid-step, refused write); apb run for every
+       PSLVERR case.
    * - DR-4
      - A reset after capsule 19 of 40 makes the rest a valid 21-capsule frame;
        a 17-pose step becomes two results.
@@ -52,40 +54,41 @@ fixed.
      - First and last flags; the ingress drops words until a first flag after a
        reset or framing error; a step or frame without its last flag by pose 16
        or capsule 128 is discarded with the fault bit.
-     - Bench reset and framing runs (17 poses, 129 capsules, missing first
-       flag).
+     - Bench flow run (17 poses, 129 capsules, missing first flag) and resets
+       run (each reset alone in mid-step and mid-frame at 150 ns).
    * - DR-5
      - Result N waits with res_ready low while a light step N+1 finishes, so
        its stop cannot be registered within five cycles.
      - medium
      - Traversal of step N+1 starts only after result N is taken, so the
        result register is free whenever a step ends.
-     - Assertion in cdu_reduce and its proof with res_ready unconstrained;
-       bench run with res_ready held low across a step end.
+     - Assertion in cdu_reduce, proved by k-induction in formal/ with
+       res_ready unconstrained; bench flow run with res_ready held low across
+       a step end.
    * - DR-6
      - A centre 239.71 mm from the capsule axis rounds to 240.4 mm, and stop
        is missed against a 240 mm threshold.
      - medium
      - The worst-case arithmetic error is derived, rounded up to whole
        millimetres, added to both thresholds and subtracted from the clearance.
-     - Model self-test against exact geometry; bench cases on rounding
-       boundaries.
+     - Model self-test against exact geometry (fails with the allowance set
+       to 0); bench geometry run on rounding boundaries.
    * - DR-7
      - With the squared length in the capsule record only 9 bits remain for the
        reciprocal, and a 2 m capsule's closest point is up to 62 mm off.
      - medium
      - The record holds a floating reciprocal with a 24-bit mantissa, and the
        lane forms the closest point from the clamped parameter.
-     - Model accuracy test over long, short and degenerate capsules; bench
-       cases from it.
+     - Model self-test over long, short and degenerate capsules; bench
+       geometry run.
    * - DR-8
      - Four capsule banks side by side need 2,811 um on a 2,800 um edge and
        wall off the south pins.
      - high
      - Capsule banks as a 2 x 2 block with one pin channel, the west part of
        the south edge free of macros, and a 2.8 x 1.75 mm first estimate.
-     - First placement run and the floorplan check (pin sides, keep-out,
-       utilization over the L).
+     - Placement runs in runs/ and the floorplan check (pin sides, keep-out,
+       utilization over the L, macro orientation).
    * - DR-9
      - A limit of 133,000 cycles passes a build that idles half the time, and
        32,768 fails every correct build.
@@ -100,8 +103,8 @@ fixed.
      - BIST runs in groups whose macro power stays at or below the peak
        step's, sized from the kit's Liberty energies; the power window is the
        peak step's traversal.
-     - The bench's BIST run (cycle count against the grouping) and the power
-       run with its window on the peak step.
+     - Bench tap run (BIST on all 15 macros, 38,439 cycles for 15 passes).
+       The power run with its window on the peak step is not run yet.
    * - DR-11
      - Macro input hold of 0.85 to 1.05 ns at slow needs delay cells on up to
        2,300 macro inputs with a balanced tree.
@@ -109,7 +112,7 @@ fixed.
      - The macros' clock pins are fed about 0.7 ns ahead of the register
        sinks.
      - Routed hold at slow and fast in func and bist, and the hold-buffer count
-       in the run record.
+       in the run record. Not run yet: the clock tree is not built.
    * - DR-12
      - The cell ceiling of 66,000 lets a netlist of up to 99,000 cells pass.
      - low
@@ -125,8 +128,8 @@ fixed.
      - Between steps a new frame is written into the bank that holds the
        older frame. A frame older than the frame age limit at step start marks
        the result stale.
-     - Bench run with a frame left unused during a pause, then overtaken, and
-       a frame that ages past the limit.
+     - Bench frames run: a frame left unused during a pause, then overtaken,
+       and a frame that ages past the limit.
    * - DR-14
      - A discarded step reported at once can fill the result register ahead of
        a stop; reported in the next result, it gives step N's result step
@@ -135,19 +138,20 @@ fixed.
      - A discarded step is queued in order as an empty step that returns its
        own stop-and-fault result once the previous result is taken. A
        discarded frame sets the fault bit of the next step to start.
-     - Bench framing runs checking result order and parity.
+     - Bench flow run, checking result order and parity.
    * - DR-15
      - With one walk per body, a step in which one body visits 121 spheres per
        pose needs about 49,900 cycles against 35,768.
      - high
      - Any free walk slot takes any pending (pose, body), so several poses of
        one body are walked together.
-     - The workload run includes the uneven case.
+     - The workload run includes the uneven case (uneven_step_cycles 65,998
+       at LANES = 1).
    * - DR-16
      - Scan shift and at-speed capture can enable all 15 macros every cycle,
        far above the grid's signed-off current.
      - medium
      - The SRAM wrappers hold the macro enables inactive in scan test mode, in
        shift and capture. BIST still reaches the macros.
-     - Four-state and scan simulations with scan mode set; equivalence in
-       functional mode.
+     - Wrapper unit bench (tests/unit/test, tb_sram) with scan mode set. The
+       top-level scan simulation is not written yet.

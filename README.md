@@ -27,9 +27,9 @@ timing at placement; both are open below. Routing, GDS and the whole
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Bench runs | every run ends in BENCH PASS | 12 of 12 pass | `make bench` (signoff `--only lock,design,bench,goals`), LANES = 1 | met |
-| Peak step | at most 68,536 cycles | 65,947 cycles | workload run of the same | met |
-| Mutants | 26 of 30, 14 of 20 control | see `tb/pending` | `make ci-function` | open |
-| Stop bound | stop out within 5 cycles of the last pair result | proved (k-induction, depth 24) | `make formal` | met in the proof |
+| Peak step | at most 68,536 cycles | 65,967 cycles (uneven step 65,998) | workload run of the same | met |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20; the seven survivors are listed in `tb/pending` | `make ci-function` | open |
+| Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make formal` | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state) | met |
 | Planned size | about 33,000 placed instances | 149,348 (LANES = 2, before the FK rework) | runs/place_first.rst | open |
