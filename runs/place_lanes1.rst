@@ -1,0 +1,57 @@
+Placement with LANES = 1 after the first path fixes
+===================================================
+
+This run took the RTL of commit 0c22477 (LANES = 1, the shared-multiplier
+forward kinematics and the path splits in the lane, transform unit, FK and
+traversal) through ``make place`` on the 3,340 x 2,090 um L. Timing is at the
+slow corner in func mode, with scan flops, clock gates, 5% derates, 225 ps of
+setup uncertainty, placement parasitics and ideal clocks.
+
+Synthesis gave 180,026 cells, of which 93,338 are the buffers that ABC inserts
+and the floorplan stage removes, so 86,688 cells remain with 13,863 flops
+(``build/tayra_cdu/synth_stat.txt``). Scan replacement turned 13,788 of them
+into scan flops and left the TAP's 75 flops plain. Global placement then read::
+
+   [INFO GPL-0006] Number of instances:             90174
+   [INFO GPL-0019] Utilization:                    50.019 %
+
+and the floorplan check on the placed database (``make check-placed``) read::
+
+   PASS utilization over the L 55.7% (cells 1713659 um2, macros 1410052 um2, core 5607158 um2)
+
+=============================  =====================  =====================
+Figure                         First placement        This run, after
+                               (LANES = 2)            global placement
+=============================  =====================  =====================
+WNS, ns                        -2.957                 -0.946
+TNS, ns                        -1,536.9               -249.3
+Instances                      148,270                about 89,500
+Outline, um                    3,720 x 2,330          3,340 x 2,090
+=============================  =====================  =====================
+
+The violating endpoints by unit, from ``find_timing_paths`` on
+``3_1_place.odb`` with the flow's own settings:
+
+=================  ==========  ========  ==========================================================
+Unit               Endpoints   WNS, ns   Worst path
+=================  ==========  ========  ==========================================================
+``cdu_xform``      187         -0.946    ``u_tree_store.data_q`` to the ``p12`` products: the
+                                         multiplier takes the tree word straight from the store's
+                                         output register across the die
+``cdu_lane``       335         -0.930    ``s6_t16`` to ``s7_ox``: t16 x d in one stage
+``cdu_traverse``   637         -0.615    ``scan_en`` to the walk entries' SCE pins
+other units        430         -0.299    ``scan_en`` to SCE pins
+=================  ==========  ========  ==========================================================
+
+The ``scan_en`` paths are an artifact of this stage. The flow frees the case
+analysis on ``scan_en`` so that repair builds its buffer tree, and the port's
+budget (half the period) plus that tree then miss at 7.5 ns. In func mode the
+sign-off SDC holds ``scan_en`` at 0, and in shift mode the period is 20 ns. The
+two real paths need one more register each in the RTL: the tree word and the
+transform rows at the transform unit's input, and a split of t16 x d in the
+lane. The first adds one cycle to every walk round trip, so the bench's
+slot-reuse budget has to be measured again with it.
+
+Not checked in this record: timing repair and global route of this database
+(they were still running when it was written), hold, the other modes and the
+fast corner.

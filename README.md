@@ -20,9 +20,19 @@ and the review findings with their tests are in `doc/design_review.rst`.
 
 The design is **not signed off**. The RTL of every unit, the reference model,
 the top-level testbench, the constraints and the flow through placement are in
-place. The netlist is far larger than the planned 33,000 instances and misses
-timing at placement; both are open below. Routing, GDS and the whole
-`signoff run` are not done yet.
+place, with LANES = 1. The netlist is about 2.7 times the planned 33,000
+instances (the traversal's walk stacks, the lane's thirteen multipliers and
+the transform unit are the largest parts, see runs/lanes.rst), and setup
+misses at placement by 0.95 ns on two paths that need one more register each
+(runs/place_lanes1.rst). Clock tree, routing, GDS and the whole `signoff run`
+are not done yet.
+
+Known weaknesses: the deadlock proof covers a reduced traversal only; the
+bench's slot-reuse step runs against a cycle budget measured on the present
+latencies, so it must be measured again after any latency change in the lane,
+transform unit or traversal; the cdu_regs read mux and the cdu_caps_in length
+stage were not shortened; the CI flow takes about half an hour, over the
+20-minute aim, because of the design's size.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,8 +42,9 @@ timing at placement; both are open below. Routing, GDS and the whole
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make formal` | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state) | met |
-| Planned size | about 33,000 placed instances | 149,348 (LANES = 2, before the FK rework) | runs/place_first.rst | open |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -2.899 ns (LANES = 2, before the FK rework) | runs/place_first.rst | open |
+| Planned size | about 33,000 placed instances | about 89,500 after global placement (LANES = 1) | runs/place_lanes1.rst, commit 0c22477 | open |
+| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.946 ns after global placement, before timing repair | runs/place_lanes1.rst, commit 0c22477 | open |
+| Utilization over the L | 53% | 55.7% at placement on a 3,340 x 2,090 um box | `make check-placed`, same run | the outline is not fixed |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | lengths within one flop, overlap at most 10% | not stitched yet | | open |
