@@ -117,12 +117,13 @@ module cdu_lane (
   reg         s13_valid;
   reg         s14_valid;
   reg         s15_valid;
+  reg         s16_valid;
   reg         verdict_valid_q;
 
   wire pipe_enable = pair_in | s1_valid | s2_valid | s3_valid | s4_valid |
                      s5_valid | s6_valid | s7_valid | s8_valid | s9_valid |
                      s10_valid | s11_valid | s12_valid | s13_valid | s14_valid |
-                     s15_valid | verdict_valid_q;
+                     s15_valid | s16_valid | verdict_valid_q;
   wire pipe_clk;
 
   cdu_clock_gate u_pipe_gate (
@@ -201,32 +202,30 @@ module cdu_lane (
   reg         [11:0] s6_reach;
   reg         [32:0] s6_tag;
 
-  reg  signed [30:0] s7_ox, s7_oy, s7_oz;
+  reg  signed [22:0] s7_ox_low, s7_oy_low, s7_oz_low;
+  reg  signed [21:0] s7_ox_high, s7_oy_high, s7_oz_high;
   reg  signed [13:0] s7_vx, s7_vy, s7_vz;
   reg         [11:0] s7_reach;
   reg         [32:0] s7_tag;
 
-  reg  signed [15:0] s8_ex, s8_ey, s8_ez;
-  reg         [12:0] s8_slow_reach;
-  reg         [12:0] s8_stop_reach;
+  reg  signed [30:0] s8_ox, s8_oy, s8_oz;
+  reg  signed [13:0] s8_vx, s8_vy, s8_vz;
   reg         [11:0] s8_reach;
   reg         [32:0] s8_tag;
 
-  reg         [27:0] s9_sx, s9_sy, s9_sz;
-  reg         [25:0] s9_slow_limit;
-  reg         [25:0] s9_stop_limit;
+  reg  signed [15:0] s9_ex, s9_ey, s9_ez;
+  reg         [12:0] s9_slow_reach;
+  reg         [12:0] s9_stop_reach;
   reg         [11:0] s9_reach;
   reg         [32:0] s9_tag;
 
-  reg         [29:0] s10_d2;
-  reg                s10_near;
-  reg                s10_stop;
+  reg         [27:0] s10_sx, s10_sy, s10_sz;
+  reg         [25:0] s10_slow_limit;
+  reg         [25:0] s10_stop_limit;
   reg         [11:0] s10_reach;
   reg         [32:0] s10_tag;
 
   reg         [29:0] s11_d2;
-  reg         [16:0] s11_rem;
-  reg         [14:0] s11_root;
   reg                s11_near;
   reg                s11_stop;
   reg         [11:0] s11_reach;
@@ -256,11 +255,19 @@ module cdu_lane (
   reg         [11:0] s14_reach;
   reg         [32:0] s14_tag;
 
+  reg         [29:0] s15_d2;
+  reg         [16:0] s15_rem;
   reg         [14:0] s15_root;
   reg                s15_near;
   reg                s15_stop;
   reg         [11:0] s15_reach;
   reg         [32:0] s15_tag;
+
+  reg         [14:0] s16_root;
+  reg                s16_near;
+  reg                s16_stop;
+  reg         [11:0] s16_reach;
+  reg         [32:0] s16_tag;
 
   reg                acc_open;
   reg  signed [12:0] acc_clear;
@@ -294,31 +301,43 @@ module cdu_lane (
   wire [51:0] t_full = s5_scaled >> shift;
   wire [16:0] t16    = (t_full > 52'd65536) ? 17'd65536 : t_full[16:0];
 
-  // Closest point offset
-  wire signed [17:0] t16_signed = {1'b0, s6_t16};
-  wire signed [31:0] ox = t16_signed * s6_dx;
-  wire signed [31:0] oy = t16_signed * s6_dy;
-  wire signed [31:0] oz = t16_signed * s6_dz;
+  // Closest point offset, by halves of t16
+  // t16 x d is split at bit 9 to keep one multiplier per stage. The low
+  // product stays below 2^22 and the high half is at most 128, so both fit
+  // their registers and the sum equals the full product exactly.
+  wire signed [9:0]  t16_low  = {1'b0, s6_t16[8:0]};
+  wire signed [8:0]  t16_high = {1'b0, s6_t16[16:9]};
+  wire signed [22:0] ox_low   = t16_low * s6_dx;
+  wire signed [22:0] oy_low   = t16_low * s6_dy;
+  wire signed [22:0] oz_low   = t16_low * s6_dz;
+  wire signed [21:0] ox_high  = t16_high * s6_dx;
+  wire signed [21:0] oy_high  = t16_high * s6_dy;
+  wire signed [21:0] oz_high  = t16_high * s6_dz;
+
+  // Halves summed
+  wire signed [30:0] ox = {s7_ox_high, 9'd0} + {{8{s7_ox_low[22]}}, s7_ox_low};
+  wire signed [30:0] oy = {s7_oy_high, 9'd0} + {{8{s7_oy_low[22]}}, s7_oy_low};
+  wire signed [30:0] oz = {s7_oz_high, 9'd0} + {{8{s7_oz_low[22]}}, s7_oz_low};
 
   // Error vector and threshold reach
-  wire signed [30:0] ox_round = s7_ox + 31'sd32768;
-  wire signed [30:0] oy_round = s7_oy + 31'sd32768;
-  wire signed [30:0] oz_round = s7_oz + 31'sd32768;
-  wire signed [15:0] ex = {{2{s7_vx[13]}}, s7_vx} - {ox_round[30], ox_round[30:16]};
-  wire signed [15:0] ey = {{2{s7_vy[13]}}, s7_vy} - {oy_round[30], oy_round[30:16]};
-  wire signed [15:0] ez = {{2{s7_vz[13]}}, s7_vz} - {oz_round[30], oz_round[30:16]};
-  wire        [12:0] slow_reach = {1'b0, s7_reach} + {3'b000, slow_margin};
-  wire        [12:0] stop_reach = {1'b0, s7_reach} + {3'b000, stop_margin};
+  wire signed [30:0] ox_round = s8_ox + 31'sd32768;
+  wire signed [30:0] oy_round = s8_oy + 31'sd32768;
+  wire signed [30:0] oz_round = s8_oz + 31'sd32768;
+  wire signed [15:0] ex = {{2{s8_vx[13]}}, s8_vx} - {ox_round[30], ox_round[30:16]};
+  wire signed [15:0] ey = {{2{s8_vy[13]}}, s8_vy} - {oy_round[30], oy_round[30:16]};
+  wire signed [15:0] ez = {{2{s8_vz[13]}}, s8_vz} - {oz_round[30], oz_round[30:16]};
+  wire        [12:0] slow_reach = {1'b0, s8_reach} + {3'b000, slow_margin};
+  wire        [12:0] stop_reach = {1'b0, s8_reach} + {3'b000, stop_margin};
 
   // Squares and threshold squares
-  wire signed [31:0] sx = s8_ex * s8_ex;
-  wire signed [31:0] sy = s8_ey * s8_ey;
-  wire signed [31:0] sz = s8_ez * s8_ez;
-  wire        [25:0] slow_limit = s8_slow_reach * s8_slow_reach;
-  wire        [25:0] stop_limit = s8_stop_reach * s8_stop_reach;
+  wire signed [31:0] sx = s9_ex * s9_ex;
+  wire signed [31:0] sy = s9_ey * s9_ey;
+  wire signed [31:0] sz = s9_ez * s9_ez;
+  wire        [25:0] slow_limit = s9_slow_reach * s9_slow_reach;
+  wire        [25:0] stop_limit = s9_stop_reach * s9_stop_reach;
 
   // Squared distance and compares
-  wire [29:0] d2 = {2'b00, s9_sx} + {2'b00, s9_sy} + {2'b00, s9_sz};
+  wire [29:0] d2 = {2'b00, s10_sx} + {2'b00, s10_sy} + {2'b00, s10_sz};
 
   // Integer square root
   // One root bit per step, three steps per stage. The partial remainder never
@@ -332,18 +351,18 @@ module cdu_lane (
   genvar s;
   generate
     for (s = 0; s < 15; s = s + 1) begin : g_root
-      wire [16:0] rem_in  = (s == 3)  ? s11_rem :
-                            (s == 6)  ? s12_rem :
-                            (s == 9)  ? s13_rem :
-                            (s == 12) ? s14_rem : root_rem[s];
-      wire [14:0] bits_in = (s == 3)  ? s11_root :
-                            (s == 6)  ? s12_root :
-                            (s == 9)  ? s13_root :
-                            (s == 12) ? s14_root : root_bits[s];
-      wire [29:0] source  = (s < 3)  ? s10_d2 :
-                            (s < 6)  ? s11_d2 :
-                            (s < 9)  ? s12_d2 :
-                            (s < 12) ? s13_d2 : s14_d2;
+      wire [16:0] rem_in  = (s == 3)  ? s12_rem :
+                            (s == 6)  ? s13_rem :
+                            (s == 9)  ? s14_rem :
+                            (s == 12) ? s15_rem : root_rem[s];
+      wire [14:0] bits_in = (s == 3)  ? s12_root :
+                            (s == 6)  ? s13_root :
+                            (s == 9)  ? s14_root :
+                            (s == 12) ? s15_root : root_bits[s];
+      wire [29:0] source  = (s < 3)  ? s11_d2 :
+                            (s < 6)  ? s12_d2 :
+                            (s < 9)  ? s13_d2 :
+                            (s < 12) ? s14_d2 : s15_d2;
       wire [18:0] partial = {rem_in, source[2 * (14 - s) + 1], source[2 * (14 - s)]};
       wire [16:0] trial   = {bits_in, 2'b01};
       wire        fits    = partial[s + 2:0] >= trial[s + 2:0];
@@ -357,18 +376,18 @@ module cdu_lane (
 
   // Clearance
   // The reach is below 4096, so only the upper saturation can apply.
-  wire signed [15:0] clear_diff = {1'b0, s15_root} - {4'b0000, s15_reach};
+  wire signed [15:0] clear_diff = {1'b0, s16_root} - {4'b0000, s16_reach};
   wire signed [12:0] clear = (clear_diff > 16'sd4095) ? 13'sd4095 : clear_diff[12:0];
 
   // Per-sphere minimum, lower capsule index on a tie
-  wire [6:0] pair_index = s15_tag[31:25];
+  wire [6:0] pair_index = s16_tag[31:25];
   wire       take_pair  = ~acc_open | (clear < acc_clear) |
                           ((clear == acc_clear) & (pair_index < acc_index));
 
   wire signed [12:0] best_clear = take_pair ? clear : acc_clear;
   wire        [6:0]  best_index = take_pair ? pair_index : acc_index;
-  wire               best_near  = s15_near | (acc_open & acc_near);
-  wire               best_stop  = s15_stop | (acc_open & acc_stop);
+  wire               best_near  = s16_near | (acc_open & acc_near);
+  wire               best_stop  = s16_stop | (acc_open & acc_stop);
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,9 +472,12 @@ module cdu_lane (
       s6_tag <= 33'd0;
 
       s7_valid <= 1'b0;
-      s7_ox <= 31'sd0;
-      s7_oy <= 31'sd0;
-      s7_oz <= 31'sd0;
+      s7_ox_low <= 23'sd0;
+      s7_oy_low <= 23'sd0;
+      s7_oz_low <= 23'sd0;
+      s7_ox_high <= 22'sd0;
+      s7_oy_high <= 22'sd0;
+      s7_oz_high <= 22'sd0;
       s7_vx <= 14'sd0;
       s7_vy <= 14'sd0;
       s7_vz <= 14'sd0;
@@ -463,34 +485,35 @@ module cdu_lane (
       s7_tag <= 33'd0;
 
       s8_valid <= 1'b0;
-      s8_ex <= 16'sd0;
-      s8_ey <= 16'sd0;
-      s8_ez <= 16'sd0;
-      s8_slow_reach <= 13'd0;
-      s8_stop_reach <= 13'd0;
+      s8_ox <= 31'sd0;
+      s8_oy <= 31'sd0;
+      s8_oz <= 31'sd0;
+      s8_vx <= 14'sd0;
+      s8_vy <= 14'sd0;
+      s8_vz <= 14'sd0;
       s8_reach <= 12'd0;
       s8_tag <= 33'd0;
 
       s9_valid <= 1'b0;
-      s9_sx <= 28'd0;
-      s9_sy <= 28'd0;
-      s9_sz <= 28'd0;
-      s9_slow_limit <= 26'd0;
-      s9_stop_limit <= 26'd0;
+      s9_ex <= 16'sd0;
+      s9_ey <= 16'sd0;
+      s9_ez <= 16'sd0;
+      s9_slow_reach <= 13'd0;
+      s9_stop_reach <= 13'd0;
       s9_reach <= 12'd0;
       s9_tag <= 33'd0;
 
       s10_valid <= 1'b0;
-      s10_d2 <= 30'd0;
-      s10_near <= 1'b0;
-      s10_stop <= 1'b0;
+      s10_sx <= 28'd0;
+      s10_sy <= 28'd0;
+      s10_sz <= 28'd0;
+      s10_slow_limit <= 26'd0;
+      s10_stop_limit <= 26'd0;
       s10_reach <= 12'd0;
       s10_tag <= 33'd0;
 
       s11_valid <= 1'b0;
       s11_d2 <= 30'd0;
-      s11_rem <= 17'd0;
-      s11_root <= 15'd0;
       s11_near <= 1'b0;
       s11_stop <= 1'b0;
       s11_reach <= 12'd0;
@@ -524,11 +547,20 @@ module cdu_lane (
       s14_tag <= 33'd0;
 
       s15_valid <= 1'b0;
+      s15_d2 <= 30'd0;
+      s15_rem <= 17'd0;
       s15_root <= 15'd0;
       s15_near <= 1'b0;
       s15_stop <= 1'b0;
       s15_reach <= 12'd0;
       s15_tag <= 33'd0;
+
+      s16_valid <= 1'b0;
+      s16_root <= 15'd0;
+      s16_near <= 1'b0;
+      s16_stop <= 1'b0;
+      s16_reach <= 12'd0;
+      s16_tag <= 33'd0;
 
       acc_open <= 1'b0;
       acc_clear <= 13'sd0;
@@ -624,104 +656,118 @@ module cdu_lane (
       s6_reach <= s5_reach;
       s6_tag <= s5_tag;
 
-      // Closest point
+      // Closest point halves
       s7_valid <= s6_valid;
-      s7_ox <= ox[30:0];
-      s7_oy <= oy[30:0];
-      s7_oz <= oz[30:0];
+      s7_ox_low <= ox_low;
+      s7_oy_low <= oy_low;
+      s7_oz_low <= oz_low;
+      s7_ox_high <= ox_high;
+      s7_oy_high <= oy_high;
+      s7_oz_high <= oz_high;
       s7_vx <= s6_vx;
       s7_vy <= s6_vy;
       s7_vz <= s6_vz;
       s7_reach <= s6_reach;
       s7_tag <= s6_tag;
 
-      // Error vector
+      // Closest point
       s8_valid <= s7_valid;
-      s8_ex <= ex;
-      s8_ey <= ey;
-      s8_ez <= ez;
-      s8_slow_reach <= slow_reach;
-      s8_stop_reach <= stop_reach;
+      s8_ox <= ox;
+      s8_oy <= oy;
+      s8_oz <= oz;
+      s8_vx <= s7_vx;
+      s8_vy <= s7_vy;
+      s8_vz <= s7_vz;
       s8_reach <= s7_reach;
       s8_tag <= s7_tag;
 
-      // Squares
+      // Error vector
       s9_valid <= s8_valid;
-      s9_sx <= sx[27:0];
-      s9_sy <= sy[27:0];
-      s9_sz <= sz[27:0];
-      s9_slow_limit <= slow_limit;
-      s9_stop_limit <= stop_limit;
+      s9_ex <= ex;
+      s9_ey <= ey;
+      s9_ez <= ez;
+      s9_slow_reach <= slow_reach;
+      s9_stop_reach <= stop_reach;
       s9_reach <= s8_reach;
       s9_tag <= s8_tag;
 
-      // Distance and flags
+      // Squares
       s10_valid <= s9_valid;
-      s10_d2 <= d2;
-      s10_near <= {4'd0, s9_slow_limit} >= d2;
-      s10_stop <= {4'd0, s9_stop_limit} >= d2;
+      s10_sx <= sx[27:0];
+      s10_sy <= sy[27:0];
+      s10_sz <= sz[27:0];
+      s10_slow_limit <= slow_limit;
+      s10_stop_limit <= stop_limit;
       s10_reach <= s9_reach;
       s10_tag <= s9_tag;
 
-      // Root bits 14 to 12
+      // Distance and flags
       s11_valid <= s10_valid;
-      s11_d2 <= s10_d2;
-      s11_rem <= root_rem[3];
-      s11_root <= root_bits[3];
-      s11_near <= s10_near;
-      s11_stop <= s10_stop;
+      s11_d2 <= d2;
+      s11_near <= {4'd0, s10_slow_limit} >= d2;
+      s11_stop <= {4'd0, s10_stop_limit} >= d2;
       s11_reach <= s10_reach;
       s11_tag <= s10_tag;
 
-      // Root bits 11 to 9
+      // Root bits 14 to 12
       s12_valid <= s11_valid;
       s12_d2 <= s11_d2;
-      s12_rem <= root_rem[6];
-      s12_root <= root_bits[6];
+      s12_rem <= root_rem[3];
+      s12_root <= root_bits[3];
       s12_near <= s11_near;
       s12_stop <= s11_stop;
       s12_reach <= s11_reach;
       s12_tag <= s11_tag;
 
-      // Root bits 8 to 6
+      // Root bits 11 to 9
       s13_valid <= s12_valid;
       s13_d2 <= s12_d2;
-      s13_rem <= root_rem[9];
-      s13_root <= root_bits[9];
+      s13_rem <= root_rem[6];
+      s13_root <= root_bits[6];
       s13_near <= s12_near;
       s13_stop <= s12_stop;
       s13_reach <= s12_reach;
       s13_tag <= s12_tag;
 
-      // Root bits 5 to 3
+      // Root bits 8 to 6
       s14_valid <= s13_valid;
       s14_d2 <= s13_d2;
-      s14_rem <= root_rem[12];
-      s14_root <= root_bits[12];
+      s14_rem <= root_rem[9];
+      s14_root <= root_bits[9];
       s14_near <= s13_near;
       s14_stop <= s13_stop;
       s14_reach <= s13_reach;
       s14_tag <= s13_tag;
 
-      // Root bits 2 to 0
+      // Root bits 5 to 3
       s15_valid <= s14_valid;
-      s15_root <= root_bits[15];
+      s15_d2 <= s14_d2;
+      s15_rem <= root_rem[12];
+      s15_root <= root_bits[12];
       s15_near <= s14_near;
       s15_stop <= s14_stop;
       s15_reach <= s14_reach;
       s15_tag <= s14_tag;
 
+      // Root bits 2 to 0
+      s16_valid <= s15_valid;
+      s16_root <= root_bits[15];
+      s16_near <= s15_near;
+      s16_stop <= s15_stop;
+      s16_reach <= s15_reach;
+      s16_tag <= s15_tag;
+
       // Accumulate and emit
-      verdict_valid_q <= s15_valid & s15_tag[32];
-      if (s15_valid) begin
-        acc_open <= ~s15_tag[32];
+      verdict_valid_q <= s16_valid & s16_tag[32];
+      if (s16_valid) begin
+        acc_open <= ~s16_tag[32];
         acc_clear <= best_clear;
         acc_index <= best_index;
         acc_near <= best_near;
         acc_stop <= best_stop;
       end
-      if (s15_valid & s15_tag[32])
-        verdict_q <= {s15_tag[24:0], best_near, best_stop, best_index, best_clear};
+      if (s16_valid & s16_tag[32])
+        verdict_q <= {s16_tag[24:0], best_near, best_stop, best_index, best_clear};
     end
   end
 

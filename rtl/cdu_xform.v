@@ -1,5 +1,6 @@
-// Transform unit and sphere queue. An issue's tag is delayed four cycles to
-// meet its tree word and transform rows, the world centre is formed in two
+// Transform unit and sphere queue. The tree word and transform rows are
+// registered at the input, and an issue's tag is delayed five cycles to meet
+// them there. The world centre is formed in two
 // stages (nine products, then one rounded and saturated sum per axis) and
 // the finished sphere is registered once more before it is written into the
 // queue. The queue head is handed to the lowest-numbered idle lane, and every
@@ -41,15 +42,17 @@ module cdu_xform #(
   localparam PTR_BITS   = bits_for(QUEUE_DEPTH - 1);
   localparam COUNT_BITS = bits_for(QUEUE_DEPTH);
 
-  // Tag delay to the store read latency
+  // Tag delay
   reg        issue_valid_d1;
   reg        issue_valid_d2;
   reg        issue_valid_d3;
   reg        issue_valid_d4;
+  reg        issue_valid_d5;
   reg [12:0] issue_tag_d1;
   reg [12:0] issue_tag_d2;
   reg [12:0] issue_tag_d3;
   reg [12:0] issue_tag_d4;
+  reg [12:0] issue_tag_d5;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,36 +60,62 @@ module cdu_xform #(
       issue_valid_d2 <= 1'b0;
       issue_valid_d3 <= 1'b0;
       issue_valid_d4 <= 1'b0;
+      issue_valid_d5 <= 1'b0;
       issue_tag_d1 <= 13'd0;
       issue_tag_d2 <= 13'd0;
       issue_tag_d3 <= 13'd0;
       issue_tag_d4 <= 13'd0;
+      issue_tag_d5 <= 13'd0;
     end else begin
       issue_valid_d1 <= issue_valid;
       issue_valid_d2 <= issue_valid_d1;
       issue_valid_d3 <= issue_valid_d2;
       issue_valid_d4 <= issue_valid_d3;
+      issue_valid_d5 <= issue_valid_d4;
       issue_tag_d1 <= issue_tag;
       issue_tag_d2 <= issue_tag_d1;
       issue_tag_d3 <= issue_tag_d2;
       issue_tag_d4 <= issue_tag_d3;
+      issue_tag_d5 <= issue_tag_d4;
+    end
+  end
+
+  // Input registers
+  // The store and the transform rows sit far from the multipliers, so the
+  // operands are taken into flops placed beside them first.
+  reg [60:0] tree_word_q;
+  reg [63:0] row0_q;
+  reg [63:0] row1_q;
+  reg [63:0] row2_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_word_q <= 61'd0;
+      row0_q <= 64'd0;
+      row1_q <= 64'd0;
+      row2_q <= 64'd0;
+    end else begin
+      tree_word_q <= tree_word[60:0];
+      row0_q <= row0;
+      row1_q <= row1;
+      row2_q <= row2;
     end
   end
 
   // Rotation products
-  wire signed [12:0] cx = tree_word[12:0];
-  wire signed [12:0] cy = tree_word[25:13];
-  wire signed [12:0] cz = tree_word[38:26];
+  wire signed [12:0] cx = tree_word_q[12:0];
+  wire signed [12:0] cy = tree_word_q[25:13];
+  wire signed [12:0] cz = tree_word_q[38:26];
 
-  wire signed [15:0] r00 = row0[15:0];
-  wire signed [15:0] r01 = row0[31:16];
-  wire signed [15:0] r02 = row0[47:32];
-  wire signed [15:0] r10 = row1[15:0];
-  wire signed [15:0] r11 = row1[31:16];
-  wire signed [15:0] r12 = row1[47:32];
-  wire signed [15:0] r20 = row2[15:0];
-  wire signed [15:0] r21 = row2[31:16];
-  wire signed [15:0] r22 = row2[47:32];
+  wire signed [15:0] r00 = row0_q[15:0];
+  wire signed [15:0] r01 = row0_q[31:16];
+  wire signed [15:0] r02 = row0_q[47:32];
+  wire signed [15:0] r10 = row1_q[15:0];
+  wire signed [15:0] r11 = row1_q[31:16];
+  wire signed [15:0] r12 = row1_q[47:32];
+  wire signed [15:0] r20 = row2_q[15:0];
+  wire signed [15:0] r21 = row2_q[31:16];
+  wire signed [15:0] r22 = row2_q[47:32];
 
   reg                prod_valid;
   reg         [12:0] prod_tag;
@@ -114,10 +143,10 @@ module cdu_xform #(
       t1 <= 16'sd0;
       t2 <= 16'sd0;
     end else begin
-      prod_valid <= issue_valid_d4;
-      prod_tag <= issue_tag_d4;
+      prod_valid <= issue_valid_d5;
+      prod_tag <= issue_tag_d5;
       // radius, leaf, first child and child count minus one
-      prod_node <= {tree_word[59:57], tree_word[56:49], tree_word[60], tree_word[48:39]};
+      prod_node <= {tree_word_q[59:57], tree_word_q[56:49], tree_word_q[60], tree_word_q[48:39]};
       p00 <= r00 * cx;
       p01 <= r01 * cy;
       p02 <= r02 * cz;
@@ -127,9 +156,9 @@ module cdu_xform #(
       p20 <= r20 * cx;
       p21 <= r21 * cy;
       p22 <= r22 * cz;
-      t0 <= row0[63:48];
-      t1 <= row1[63:48];
-      t2 <= row2[63:48];
+      t0 <= row0_q[63:48];
+      t1 <= row1_q[63:48];
+      t2 <= row2_q[63:48];
     end
   end
 

@@ -19,15 +19,31 @@ and the floorplan check on the placed database (``make check-placed``) read::
 
    PASS utilization over the L 55.7% (cells 1713659 um2, macros 1410052 um2, core 5607158 um2)
 
-=============================  =====================  =====================
-Figure                         First placement        This run, after
-                               (LANES = 2)            global placement
-=============================  =====================  =====================
-WNS, ns                        -2.957                 -0.946
-TNS, ns                        -1,536.9               -249.3
-Instances                      148,270                about 89,500
-Outline, um                    3,720 x 2,330          3,340 x 2,090
-=============================  =====================  =====================
+=====================  ===============  ===============  ===============
+Figure                 First placement  This run, after  This run, after
+                       (LANES = 2)      global placement timing repair
+=====================  ===============  ===============  ===============
+WNS, ns                -2.899           -0.946           -0.033
+TNS, ns                -1,428.4         -249.3           -0.033
+Instances              149,348          about 89,500     106,520
+Outline, um            3,720 x 2,330    3,340 x 2,090    3,340 x 2,090
+=====================  ===============  ===============  ===============
+
+Timing repair (``flow/repair.tcl``, 130 s) needed only 12 buffers and 215
+upsized cells to bring the slow-corner setup to -0.033 ns, inside the target
+of -0.375 ns (about 5% of the period)::
+
+   [INFO RSZ-0040] Inserted 12 buffers.
+   [INFO RSZ-0051] Resized 215 instances: 215 up, 0 up match, 0 down, 0 VT
+   worst slack max -0.033
+   tns max -0.033
+
+The one endpoint left is ``u_tree_store.data_q[34]`` to ``u_xform.p12[27]``.
+Of the 106,520 instances in ``3_place.odb``, 17,852 are buffers (port
+buffers, the ``scan_en`` tree, design repair and the buffers that synthesis
+left on direct connections) and 1,742 are tie cells holding the scan data
+pins until the chains are stitched. Hold (-0.761 ns) is not meaningful before
+the clock tree.
 
 The violating endpoints by unit, from ``find_timing_paths`` on
 ``3_1_place.odb`` with the flow's own settings:
@@ -52,6 +68,6 @@ transform rows at the transform unit's input, and a split of t16 x d in the
 lane. The first adds one cycle to every walk round trip, so the bench's
 slot-reuse budget has to be measured again with it.
 
-Not checked in this record: timing repair and global route of this database
-(they were still running when it was written), hold, the other modes and the
-fast corner.
+Not checked in this record: global route of this database (still running
+when it was written), hold after a clock tree, the other modes and the fast
+corner.

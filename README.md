@@ -20,10 +20,10 @@ and the review findings with their tests are in `doc/design_review.rst`.
 
 The design is **not signed off**. The RTL of every unit, the reference model,
 the top-level testbench, the constraints and the flow through placement are in
-place, with LANES = 1. The netlist is about 2.7 times the planned 33,000
-instances (the traversal's walk stacks, the lane's thirteen multipliers and
-the transform unit are the largest parts, see runs/lanes.rst), and setup
-misses at placement by 0.95 ns on two paths that need one more register each
+place, with LANES = 1. The placed netlist is about 3.2 times the planned
+33,000 instances (the traversal's walk stacks, the lane's thirteen multipliers
+and the transform unit are the largest parts, see runs/lanes.rst). Setup at
+the slow corner in func mode is -0.033 ns after timing repair at placement
 (runs/place_lanes1.rst). Clock tree, routing, GDS and the whole `signoff run`
 are not done yet.
 
@@ -42,8 +42,8 @@ stage were not shortened; the CI flow takes about half an hour, over the
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make formal` | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state) | met |
-| Planned size | about 33,000 placed instances | about 89,500 after global placement (LANES = 1) | runs/place_lanes1.rst, commit 0c22477 | open |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.946 ns after global placement, before timing repair | runs/place_lanes1.rst, commit 0c22477 | open |
+| Planned size | about 33,000 placed instances | 106,520 after timing repair (LANES = 1) | runs/place_lanes1.rst, commit 0c22477 | open |
+| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.033 ns after timing repair (-0.946 ns before it) | runs/place_lanes1.rst, commit 0c22477 | met at placement |
 | Utilization over the L | 53% | 55.7% at placement on a 3,340 x 2,090 um box | `make check-placed`, same run | the outline is not fixed |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
