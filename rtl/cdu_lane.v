@@ -302,9 +302,9 @@ module cdu_lane (
   wire [16:0] t16    = (t_full > 52'd65536) ? 17'd65536 : t_full[16:0];
 
   // Closest point offset, by halves of t16
-  // t16 x d is split at bit 9 to keep one multiplier per stage. The low
-  // product stays below 2^22 and the high half is at most 128, so both fit
-  // their registers and the sum equals the full product exactly.
+  // The full 17 x 14 product missed the cycle at the slow corner, so t16 is
+  // split at bit 9. The low product stays below 2^22 and the high half is at
+  // most 128, so both fit their registers and the sum is exact.
   wire signed [9:0]  t16_low  = {1'b0, s6_t16[8:0]};
   wire signed [8:0]  t16_high = {1'b0, s6_t16[16:9]};
   wire signed [22:0] ox_low   = t16_low * s6_dx;

@@ -1,8 +1,8 @@
 // Transform unit and sphere queue. The tree word and transform rows are
-// registered at the input, and an issue's tag is delayed five cycles to meet
-// them there. The world centre is formed in two
-// stages (nine products, then one rounded and saturated sum per axis) and
-// the finished sphere is registered once more before it is written into the
+// registered on arrival, and an issue's tag is delayed five cycles to meet
+// them at the multipliers. The world centre is formed in two stages (nine
+// products, then one rounded and saturated sum per axis) and the finished
+// sphere is registered once more before it is written into the
 // queue. The queue head is handed to the lowest-numbered idle lane, and every
 // hand-over returns one issue credit.
 module cdu_xform #(

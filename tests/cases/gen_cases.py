@@ -58,10 +58,10 @@ APB_ALIVE_TRIES = 8
 # The specification's minimum length for every reset
 MIN_RESET_NS = 150.0
 
-# The slot reuse step ends in 549 cycles while all eight walk slots are reused, and in 627 with one
+# The slot reuse step ends in 581 cycles while all eight walk slots are reused, and in 665 with one
 # slot lost for the step. The budget sits between the two, and it must be measured again whenever the
-# traversal or lane latency changes.
-SLOT_REUSE_BUDGET = 585
+# traversal, transform or lane latency changes.
+SLOT_REUSE_BUDGET = 623
 
 # The TAP leaves reset two TCK edges after trst_n rises
 TAP_RESET_EDGES = 2
