@@ -427,20 +427,24 @@ Part                                                   Cycles
 =====================================================  =========
 Ingress and FK of the first pose, until all eight      about 390
 transforms are written (one shared multiplier)
-Fill, from the first issue to the first lane load      about 10
+Fill, from the first issue to the first lane load      about 12
 (store read 4, transform unit, sphere queue)
-Tail, the last walk descending alone through up to     about 370
-7 levels at one round trip (about 20 + n) each
+Tail, the last walk descending alone through up to     about 430
+7 levels at one round trip (about 30 + n) each
 Drain, last verdict to the result handshake            about 6
 =====================================================  =========
 
-That leaves about 2,200 cycles, 7% of the two-lane figure, for bubbles in the
+That leaves about 2,100 cycles for bubbles in the
 middle of the step, when every walk waits for verdicts at once and the sphere
 queue runs dry. We expect few, because eight walks feed lanes that hold each
 sphere for 32 cycles. FK is not a limit after the first pose. It needs about
 380 cycles per pose on its one multiply-accumulate, against 2,048 cycles of pair
 tests per pose at the peak with two lanes, and a transform-store read takes
 only one cycle in 16 then.
+
+With LANES = 1 the testbench's workload run measures 65,969 cycles for the peak
+step, so everything but the pair tests takes 433 cycles. The tail and the first
+pose's FK overlap the pair tests of other walks more than the table assumes.
 
 Clocks and resets
 -----------------

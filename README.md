@@ -37,7 +37,7 @@ stage were not shortened; the CI flow takes about half an hour, over the
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Bench runs | every run ends in BENCH PASS | 12 of 12 pass | `make bench` (signoff `--only lock,design,bench,goals`), LANES = 1 | met |
-| Peak step | at most 68,536 cycles | 65,967 cycles (uneven step 65,998) | workload run of the same | met |
+| Peak step | at most 68,536 cycles | 65,969 cycles (uneven step 66,002) | workload run of the same | met |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20; the seven survivors are listed in `tb/pending` | `make ci-function` | open |
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make formal` | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
