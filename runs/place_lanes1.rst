@@ -68,6 +68,27 @@ transform rows at the transform unit's input, and a split of t16 x d in the
 lane. The first adds one cycle to every walk round trip, so the bench's
 slot-reuse budget has to be measured again with it.
 
-Not checked in this record: global route of this database (still running
-when it was written), hold after a clock tree, the other modes and the fast
-corner.
+Global route
+------------
+
+``flow/groute.tcl`` on ``3_place.odb`` took 37 minutes and ended with
+congestion::
+
+   Metal2          360860        193487           53.62%             1 /  5 / 4532
+   Metal3          668867        388313           58.06%            13 /  1 / 3939
+   Metal4          885629        181640           20.51%             1 / 14 / 9816
+   Metal5         1129587        270295           23.93%            12 /  1 / 1723
+   Total          3044943       1033735           33.95%            27 / 21 / 20010
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Average use is only 34%, so the 20,010 overflow comes from local spots, many
+of them reported with a capacity of 0, which points at the macro edges and
+their pin channels rather than at the cell area. On the routed guides the
+slow-corner setup reads -12.2 ns (TNS -813 ns), led by ``u_fk.row`` to
+``u_fk.mul_a``: the multiplier's operand select over the 1,536-bit link
+parameter bus, whose wires from ``cdu_regs`` detour around the congestion.
+That select needs a register at its output, and the congestion map must be
+read against the macro placement before the next route. Both are open.
+
+Not checked in this record: hold after a clock tree, the other modes and the
+fast corner.

@@ -5,3 +5,4 @@ full_rtl_placed,place_first.rst,placement and repair,2,3720x2330,-2.899,-1428.4,
 full_rtl_groute,place_first.rst,global route (with congestion),2,3720x2330,-8.210,-2732.6,,14861,,3.626,149348
 lanes1_placed,place_lanes1.rst,global placement and repair_design,1,3340x2090,-0.946,-249.3,,,,3.124,89500
 lanes1_repaired,place_lanes1.rst,placement and timing repair,1,3340x2090,-0.033,-0.033,,,,3.125,106520
+lanes1_groute,place_lanes1.rst,global route (overflow left),1,3340x2090,-12.197,-813.5,,20010,,3.125,106520
