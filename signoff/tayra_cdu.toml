@@ -24,6 +24,28 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Scan
+# Chains are stitched after placement, so the synthesized netlist has scan
+# flops with SCD tied low and scan_out driven low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by placement after synthesis, and scan_en is low in operation"
+
+# Power
+# The window is the peak step, from its first pose handshake to its result
+# handshake. The sources stand for the chip grid's five taps per rail, on the
+# TopMetal2 straps of the west arm's top and middle, the inside corner, and
+# the south arm's centre and east end.
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+sources.VDD = [["TopMetal2", 500.0, 1958.04], ["TopMetal2", 1500.0, 1580.04], ["TopMetal2", 1000.0, 597.24], ["TopMetal2", 2800.0, 975.24], ["TopMetal2", 2800.0, 143.64]]
+sources.VSS = [["TopMetal2", 500.0, 1995.84], ["TopMetal2", 1500.0, 1542.24], ["TopMetal2", 1000.0, 559.44], ["TopMetal2", 2800.0, 1013.04], ["TopMetal2", 2800.0, 105.84]]
+
 [files]
 synth = "build/tayra_cdu/1_synth.v"
 odb = "build/tayra_cdu/6_final.odb"

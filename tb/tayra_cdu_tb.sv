@@ -34,6 +34,8 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_PRINT        = 8'h1b;
   localparam logic [7:0] OP_APB_READ2    = 8'h1c;
   localparam logic [7:0] OP_TAP_CLOCKS   = 8'h1d;
+  localparam logic [7:0] OP_CLK_HOLD     = 8'h1e;
+  localparam logic [7:0] OP_LATENCY      = 8'h1f;
 
   localparam int PROGRAM_WORDS = 16384;
   localparam int DEFAULT_WAIT = 400000;
@@ -47,16 +49,26 @@ module tayra_cdu_tb;
   logic clk;
   logic pclk;
   logic tck;
+  logic clk_hold;
+  logic clk_stopped;
 
+  // clk stops low while clk_hold is set, so a reset can be applied with no clk edge inside it.
   initial begin
     clk_period = 7.5;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 7.5;
     clk_half = clk_period / 2.0;
     clk = 1'b0;
+    clk_hold = 1'b0;
+    clk_stopped = 1'b0;
     forever begin
       #(clk_half);
       clk = ~clk;
+      if (!clk && clk_hold) begin
+        clk_stopped = 1'b1;
+        wait (!clk_hold);
+        clk_stopped = 1'b0;
+      end
     end
   end
 
@@ -201,8 +213,10 @@ module tayra_cdu_tb;
   logic         withdraw;
   longint       pose_count;
   longint       figure_start[16];
+  longint       last_pose_cycle;
 
   initial begin
+    last_pose_cycle = 0;
     pose_valid = 1'b0;
     pose_data = '0;
     pose_mark = '0;
@@ -217,6 +231,7 @@ module tayra_cdu_tb;
     taken = pose_valid && pose_ready;
     if (taken) begin
       pose_count = pose_count + 1;
+      last_pose_cycle = cycle;
       if (pose_mark != 0)
         figure_start[pose_mark] = cycle;
       if (pose_mark == 1)
@@ -327,6 +342,23 @@ module tayra_cdu_tb;
       2: res_ready <= 1'b1;
       default: res_ready <= ($urandom_range(99) >= res_gap);
     endcase
+  end
+
+  // Result latency, from the last pose handshake to the first cycle of res_valid
+  logic   res_valid_before;
+  longint res_rise_cycle;
+  longint latency;
+
+  initial begin
+    res_valid_before = 1'b0;
+    res_rise_cycle = 0;
+    latency = 0;
+  end
+
+  always @(posedge clk) begin
+    if (res_valid && !res_valid_before)
+      res_rise_cycle = cycle;
+    res_valid_before = res_valid;
   end
 
   function automatic string describe(input logic [31:0] diff, input logic [31:0] mask);
@@ -797,6 +829,32 @@ module tayra_cdu_tb;
         OP_RANDOM: begin
           ignore_results = 1'b1;
           random_traffic(arg);
+        end
+
+        // Mode 1 stops clk at once. Mode 2 stops it after the edge that lies a[7:0] cycles before
+        // the result of the step now running would appear, counted with the latency measured last.
+        OP_CLK_HOLD: begin
+          if (arg[1:0] == 2'd0) begin
+            clk_hold = 1'b0;
+            wait (!clk_stopped);
+          end else begin
+            if (arg[1:0] == 2'd2) begin
+              start = last_pose_cycle + latency - a[7:0];
+              if (cycle > start)
+                fail($sformatf("clk hold point %0d already passed", start));
+              while (cycle < start)
+                @(posedge clk);
+            end
+            clk_hold = 1'b1;
+            wait (clk_stopped);
+          end
+        end
+
+        OP_LATENCY: begin
+          latency = res_rise_cycle - last_pose_cycle;
+          if (latency <= 0)
+            fail($sformatf("no result after the last pose (latency %0d)", latency));
+          $display("[%0d] result latency %0d cycles", cycle, latency);
         end
 
         OP_PRINT:

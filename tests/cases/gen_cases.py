@@ -17,7 +17,8 @@ OP = dict(END=0x00, POSE=0x01, CAPS=0x02, EXPECT=0x03, WAIT_RESULTS=0x04, WAIT_P
           IDLE=0x07, APB_WRITE=0x08, APB_READ=0x09, APB_POLL=0x0A, RESET=0x0B, RESET_WAIT=0x0C,
           TAP_RESET=0x0D, TAP_IR=0x0E, TAP_DR=0x0F, TAP_POLL=0x10, RES_READY=0x11, STALLS=0x12,
           LABEL=0x13, WATCHDOG=0x14, FLUSH=0x15, WAIT_POSE_N=0x16, WAIT_CAPS_N=0x17, RANDOM=0x18,
-          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B, APB_READ2=0x1C, TAP_CLOCKS=0x1D)
+          WAIT_CLK_N=0x19, PCLK_IDLE=0x1A, PRINT=0x1B, APB_READ2=0x1C, TAP_CLOCKS=0x1D, CLK_HOLD=0x1E,
+          LATENCY=0x1F)
 
 # Registers
 ID = 0x000
@@ -169,6 +170,19 @@ class Program:
 
     def tap_poll(self, length, expect, mask, tries=200, value=0):
         self.op("TAP_POLL", arg=length | (tries << 8), a=value, b=(mask << 64) | (expect & mask))
+
+    def clk_hold(self, before_result=None):
+        """Stops clk low at once, or after the edge that lies before_result cycles ahead of the result."""
+        if before_result is None:
+            self.op("CLK_HOLD", arg=1)
+        else:
+            self.op("CLK_HOLD", arg=2, a=before_result)
+
+    def clk_release(self):
+        self.op("CLK_HOLD", arg=0)
+
+    def latency(self):
+        self.op("LATENCY")
 
     def random_traffic(self, cycles):
         self.op("RANDOM", arg=cycles)
@@ -1217,7 +1231,7 @@ def restore(case, base):
 
 
 def resets_case():
-    case = Case("resets", "Each reset alone and together in mid-traffic, first access after each, random start", seed=81)
+    case = Case("resets", "Each reset alone and together in mid-traffic, with clk held, first access after each, random start", seed=81)
     prog = case.prog
     rng = case.rng
     case.start(1200000)
@@ -1355,6 +1369,9 @@ def resets_case():
     case.step(case.random_poses(2))
     prog.wait_results()
 
+    held_resets(case)
+    held_start(case)
+
     prog.label("random start")
     prog.random_traffic(3000)
     prog.flush(poses=True, capsules=True, withdraw=True)
@@ -1373,6 +1390,77 @@ def resets_case():
     case.step(case.random_poses(4))
     prog.wait_results()
     return case
+
+
+def held_reset(case, scan):
+    """rst_n with clk stopped. Through the synchronizer the domain still sees two clk edges in reset, so
+    we also reset in scan mode, where rst_n reaches the flops directly and no edge falls inside it."""
+    prog = case.prog
+    if scan:
+        prog.tap_ir(IR_LENGTH, IR_SCAN_MODE)
+    prog.reset(RST)
+    prog.clk_release()
+    case.idle(16)
+    if scan:
+        prog.tap_reset()
+    case.seq.run([("reset",)])
+    case.core_reset_state()
+    case.apb_alive()
+
+
+def held_resets(case):
+    """A one-sphere step, whose only verdict lies a fixed time before its result. Each attempt measures
+    that time on one step and stops clk a few cycles before the result of the next, which covers every
+    cycle from the verdict leaving its lane to the result register."""
+    prog = case.prog
+    prog.label("clk held")
+    case.enable(False)
+    case.load_tree(0, root_tree((150, 0, 400), 60))
+    prog.stalls(pose=0, caps=0, res=0)
+    capsule = ((300, 0, 0), (300, 0, 800), 40)
+    poses = [[0] * 7]
+    attempts = [(False, 4)] + [(True, before) for before in range(1, 8)]
+    for index in range(len(attempts) + 1):
+        case.set_body_enable(0x01)
+        case.enable()
+        case.frame([capsule], settle=150)
+        case.step(poses)
+        prog.wait_results()
+        if index == len(attempts):
+            break
+        scan, before = attempts[index]
+        prog.latency()
+        case.step(poses, expect=False)
+        prog.wait_poses()
+        prog.clk_hold(before_result=before)
+        held_reset(case, scan)
+    prog.stalls(pose=10, caps=10, res=10)
+
+
+def held_start(case):
+    """A start word loaded while clk stands in BIST mode, then a reset in scan mode and Test-Logic-Reset,
+    which clears BIST_CTRL. BIST mode after that must start no run, so tree bank T0 keeps its words."""
+    prog = case.prog
+    prog.label("start held")
+    case.enable(False)
+    prog.tap_reset()
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    case.idle(20)
+    prog.clk_hold()
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, bist_word(), 0x0000, 0xFFFF)
+    held_reset(case, scan=True)
+    words = [case.rng.getrandbits(64) for _ in range(4)]
+    case.load_tree(0, words)
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    case.idle(3000)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, 0xFFFFFFFF)
+    prog.tap_reset()
+    prog.write(TREE_ADDR, 0)
+    for word in words:
+        prog.read(TREE_DATA_LO, word & MASK32)
+        prog.read(TREE_DATA_HI, word >> 32)
 
 
 def crossing_case():
