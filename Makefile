@@ -6,9 +6,10 @@ BOX_WIDTH ?= 3340
 BOX_HEIGHT ?= 2090
 OUT ?= build/$(DESIGN)
 REPAIR_PASSES ?= 500
+ROUTE_THREADS ?= 8
 
 export FLOW_OUT := $(OUT)
-export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES
+export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES ROUTE_THREADS
 export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -16,7 +17,7 @@ OPENROAD := openroad -no_init -exit
 SETUP := flow/setup.tcl flow/rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 
-.PHONY: synth floorplan global-place place groute check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: synth floorplan global-place place stitch cts groute route final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
 
 FORCE:
 
@@ -24,7 +25,12 @@ synth: $(OUT)/1_synth.stamp
 floorplan: $(OUT)/2_3_pdn.stamp
 global-place: $(OUT)/3_1_place.stamp
 place: $(OUT)/3_place.stamp
-groute: $(OUT)/4_groute.stamp
+stitch: $(OUT)/3_3_stitch.stamp
+cts: $(OUT)/4_1_cts.stamp
+groute: $(OUT)/4_2_groute.stamp
+route: $(OUT)/5_route.stamp
+final: $(OUT)/6_final.stamp
+gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
 # repair and global route take over an hour at this size and run in the full
 # flow only.
@@ -66,8 +72,98 @@ $(OUT)/3_1_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place
 $(OUT)/3_place.stamp: FORCE $(OUT)/3_1_place.stamp $(OUT)/3_1_place.odb flow/repair.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/repair.tcl,PASSES=$(REPAIR_PASSES))
 
-$(OUT)/4_groute.stamp: FORCE $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/groute.tcl $(SETUP) $(SDC)
-	$(call run_stage,$(OPENROAD) flow/groute.tcl)
+$(OUT)/3_3_stitch.stamp: FORCE $(OUT)/3_place.stamp $(OUT)/3_place.odb flow/stitch.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/stitch.tcl)
+
+$(OUT)/4_1_cts.stamp: FORCE $(OUT)/3_3_stitch.stamp $(OUT)/3_3_stitch.odb flow/cts.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,PASSES=$(REPAIR_PASSES))
+
+$(OUT)/4_2_groute.stamp: FORCE $(OUT)/4_1_cts.stamp $(OUT)/4_1_cts.odb flow/groute.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/groute.tcl,PASSES=$(REPAIR_PASSES))
+
+# Detailed routing runs on more threads than the other stages; its result
+# repeats exactly at the same count, so the count is part of the stamp.
+$(OUT)/5_route.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb flow/route.tcl $(SETUP)
+	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
+
+$(OUT)/6_final.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/final.tcl $(SETUP)
+	$(call run_stage,$(OPENROAD) flow/final.tcl)
+
+$(OUT)/6_gds.stamp: FORCE $(OUT)/6_final.stamp $(OUT)/6_final.def flow/gds.py
+	$(call run_stage,klayout -b -r flow/gds.py -rd def_file=$(OUT)/6_final.def -rd gds_file=$(OUT)/6_final.gds -rd top=$(DESIGN))
+
+# Floorplan and scan targets on the final layout
+check-final: $(OUT)/6_final.stamp
+	CHECK_DB=$(OUT)/6_final.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_final.log; exit $$status
+
+# Clock skew and insertion delay, one corner a session
+clock-report: $(OUT)/6_final.stamp
+	for corner in slow fast; do \
+	  CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(OUT)/reports/clock_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(OUT)/logs/clock_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/clock_$$corner.log; exit 1; }; \
+	  cat $(OUT)/reports/clock_$$corner.txt; \
+	done
+
+# Full sign-off from a clean checkout: every stage to GDS and the hand-off
+# views, the signoff command, and the project's own checks. Every part runs
+# even when an earlier one fails, and the summary lists each with its status.
+SIGNOFF_PARTS := signoff-run check-final check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+.PHONY: signoff signoff-run check-final clock-report
+signoff-run: $(OUT)/6_gds.stamp
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff
+
+signoff: handoff
+	@rm -f build/signoff-summary.txt; status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part > build/signoff-$$part.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s  build/signoff-$$part.log" | tee -a build/signoff-summary.txt; \
+	done; \
+	tail -1 build/signoff-signoff-run.log | tee -a build/signoff-summary.txt; \
+	exit $$status
+
+# Scan chains
+.PHONY: check-chains check-chains-bad scan-shift scan-shift-bad
+
+# Chains against their description
+check-chains: $(OUT)/3_3_stitch.stamp
+	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains.csv \
+	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/check_chains.log; exit $$status
+
+# The same check on a description with two neighbours of chain 0 swapped, which must fail
+check-chains-bad: $(OUT)/3_3_stitch.stamp
+	awk -F, -v OFS=, '$$1 == 0 && $$2 == 10 { held = $$0; next } $$1 == 0 && $$2 == 11 { split(held, row, ","); print $$1, 10, $$3, $$4, $$5, $$6, $$7; print row[1], 11, row[3], row[4], row[5], row[6], row[7]; next } { print }' \
+	  $(OUT)/scan_chains.csv > $(OUT)/scan_chains_swapped.csv
+	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains_swapped.csv \
+	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains_bad.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_chains)' $(OUT)/logs/check_chains_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-chains-bad: the swapped description passed"; exit 1; fi; \
+	  grep -q '^FAIL description against the netlist' $(OUT)/logs/check_chains_bad.log
+
+# Scan shift through every chain of the final netlist
+SHIFT_NETLIST ?= $(OUT)/6_final.v
+scan-shift: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
+	sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains.csv build/scan-shift
+
+# The bench told that chain 3 is one flop short must fail
+scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
+	awk -F, '!dropped && $$1 == 3 && $$4 !~ /^sg13g2_dll/ { dropped = 1; next } { print }' \
+	  $(OUT)/scan_chains.csv > $(OUT)/scan_chains_short.csv
+	if sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains_short.csv build/scan-shift-bad; then \
+	  echo "scan-shift-bad: a chain described one flop short passed"; exit 1; fi
+	grep -q '^chain 3: .*FAIL' build/scan-shift-bad/scan_shift.log
+
+# Hand-off views: abstract, netlist, SPEF, SDC and one Liberty model per
+# corner, each corner in a session of its own, beside the GDS
+handoff: $(OUT)/6_gds.stamp
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(OUT)/logs/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(OUT)/6_final.gds $(OUT)/handoff/tayra_cdu.gds
+	ls $(OUT)/handoff
 
 # Databases come with their stamps
 $(OUT)/1_synth.v: $(OUT)/1_synth.stamp ;
@@ -76,11 +172,17 @@ $(OUT)/2_2_scan.odb: $(OUT)/2_2_scan.stamp ;
 $(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.stamp ;
 $(OUT)/3_1_place.odb: $(OUT)/3_1_place.stamp ;
 $(OUT)/3_place.odb: $(OUT)/3_place.stamp ;
+$(OUT)/3_3_stitch.odb: $(OUT)/3_3_stitch.stamp ;
+$(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.stamp ;
+$(OUT)/4_2_groute.odb: $(OUT)/4_2_groute.stamp ;
+$(OUT)/5_route.odb: $(OUT)/5_route.stamp ;
+$(OUT)/6_final.def: $(OUT)/6_final.stamp ;
+$(OUT)/6_final.v: $(OUT)/6_final.stamp ;
+$(OUT)/scan_chains.csv: $(OUT)/3_3_stitch.stamp ;
 
-# Floorplan and scan targets on the routed guides. Chains are stitched in a
-# later stage, so the check is told to expect none yet.
-check-floorplan: $(OUT)/4_groute.stamp
-	CHECK_DB=$(OUT)/4_groute.odb UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched \
+# Floorplan and scan targets on the routed guides, with chains stitched
+check-floorplan: $(OUT)/4_2_groute.stamp
+	CHECK_DB=$(OUT)/4_2_groute.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
 
@@ -98,14 +200,14 @@ early: $(OUT)/3_place.stamp
 clean:
 	rm -rf $(OUT) build/signoff-early
 
-# Function checks: lock, design, bench, goals and mutants through signoff
+# Function checks: lock, design, bench, goals, mutants and coverage through signoff
 # (items listed in tb/pending stay open and do not fail the run).
 .PHONY: bench formal xprop unit ci ci-function
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals -j 4 --out build/signoff-bench
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,mutants -j 6 --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,mutants,coverage -j 6 --out build/signoff-ci
 
 formal:
 	$(MAKE) -C formal all

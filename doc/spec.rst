@@ -584,3 +584,28 @@ ring. Its south arm is 0.96 mm high, enough for the 2 x 2 capsule block
 (1.446 x 0.314 mm with a 40 um channel) on the south edge and for T4 to T7
 (475 um stacked) under the notch. This is the first estimate. The outline is
 fixed at RTL freeze from the measured cell area.
+
+No routing layer below Metal5 crosses a macro, and Metal5 runs east-west, so
+a pin channel between two facing macro rows can only be left at its ends. A
+channel holds about 300 wires of its two macros (read data, write data,
+address, controls and the BIST collar's own pins), and they must all run along
+the channel to a mouth that leads north or south. We therefore keep a vertical
+corridor on both sides of every macro column and make each pin channel 100 um
+wide:
+
+==========================================  =========
+Corridor or channel                         Width, um
+==========================================  =========
+West edge to the X0 to X2 column            100
+Between the X and T columns                 100
+Pin channels (both arms)                    100
+Between the capsule block's columns         100
+Between the capsule block and T4 to T7      150
+T4 to T7 to the east edge                   100
+==========================================  =========
+
+With the first plan's 30 to 60 um gaps and the X column against the west
+edge, global routing left an overflow of 13,253, nearly all of it vertical
+demand over the macros where the capacity is zero. With these widths the same
+netlist routed with an overflow of 161 after ten congestion iterations (see
+the run records).

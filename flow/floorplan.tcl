@@ -69,9 +69,14 @@ set two_height [expr {[[$db findMaster $two_port] getHeight] / 1000.0}]
 
 # Macro pins lie on the bottom edge in R0 and on the top edge in MX. Facing
 # rows share one pin channel; rows that meet back to back keep a small gap.
-set channel 80.0
+# No layer below Metal5 crosses a macro and Metal5 runs east-west, so a pin
+# channel is left only at its ends. Every macro column therefore keeps a
+# corridor on both sides, and each channel is wide enough for both rows'
+# wires to run along it to those corridors.
+set channel 100.0
 set back_gap 3.78
-set column_gap 30.0
+set column_gap 100.0
+set west_corridor 100.0
 set row_pitch 3.78
 set site_width 0.48
 set core_box [[ord::get_db_block] getCoreArea]
@@ -89,8 +94,8 @@ proc place_on_rows {name x y orientation} {
 
 # West arm: X0 to X2 in the west column, T0 to T3 in the east column, rows
 # paired from the top down.
-set west_x $core_x
-set east_x [expr {$core_x + $one_width + $column_gap}]
+set west_x [expr {$core_x + $west_corridor}]
+set east_x [expr {$west_x + $one_width + $column_gap}]
 set row1 [expr {$core_top - $one_height}]
 set row2 [expr {$row1 - $channel - $one_height}]
 set row3 [expr {$row2 - $back_gap - $one_height}]
@@ -106,8 +111,10 @@ place_on_rows [lindex $tree_banks 1] $east_x $row2 MX
 place_on_rows [lindex $tree_banks 2] $east_x $row3 R0
 place_on_rows [lindex $tree_banks 3] $east_x $row4 MX
 
-# South arm, east edge under the notch: T4 to T7 stacked from the south edge up
-set stack_x [expr {$core_right - $one_width - 1.0}]
+# South arm, east end under the notch: T4 to T7 stacked from the south edge
+# up, with a corridor between the stack and the east edge
+set east_corridor 100.0
+set stack_x [expr {$core_right - $one_width - $east_corridor}]
 set stack1 $core_y
 set stack2 [expr {$stack1 + $one_height + $channel}]
 set stack3 [expr {$stack2 + $one_height + $back_gap}]
@@ -122,8 +129,8 @@ place_on_rows [lindex $tree_banks 7] $stack_x $stack4 R0
 
 # South edge: C0 to C3 as a 2 x 2 block west of the stack, both rows facing
 # one channel. The gap between its columns lets the channel reach north.
-set stack_gap 60.0
-set caps_column_gap 40.0
+set stack_gap 150.0
+set caps_column_gap 100.0
 set caps_east [expr {$stack_x - $stack_gap}]
 set caps_west [expr {$caps_east - 2 * $two_width - $caps_column_gap}]
 set caps_mid [expr {$caps_west + $two_width + $caps_column_gap}]

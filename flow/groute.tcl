@@ -1,9 +1,16 @@
-# Global routing of the placed tayra_cdu, for congestion and wire timing
+# Global routing of tayra_cdu after the clock tree, timing repair on the
+# routed guides and antenna repair
 
-read_db $::env(FLOW_OUT)/3_place.odb
+read_db $::env(FLOW_OUT)/4_1_cts.odb
 source flow/setup.tcl
 source flow/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# Every sign-off mode holds scan_en by case analysis, so its own transitions
+# are never timed there. The flow frees it for the shift paths' hold only.
+set_false_path -setup -from [get_ports scan_en]
 set reports $out/reports
 
 # Layer adjustments
@@ -14,16 +21,47 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -allow_congestion -congestion_iterations 50 \
-  -congestion_report_file $reports/4_groute_congestion.rpt -verbose
+tee -quiet -variable route_messages {global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/4_2_groute_congestion.rpt -verbose}
+puts $route_messages
+set overflow -1
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow
+if {$overflow < 0} {
+  error "global route printed no usage table"
+}
+puts "global route overflow: $overflow"
 
-# Timing on global routes
+# Repair on the routed guides
+# Setup reads worse here than once extracted, so repair keeps a small margin
+# and leaves the rest to the ECO stage.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $reports/4_groute_slack.txt
-report_tns -digits 3 >> $reports/4_groute_slack.txt
-report_worst_slack -min -digits 3 >> $reports/4_groute_slack.txt
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 3 > $reports/4_groute_paths.txt
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/4_2_groute_repair_congestion.rpt
+
+  # Antennas
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+# Reports
+report_worst_slack -max -digits 3 > $reports/4_2_groute_slack.txt
+report_tns -digits 3 >> $reports/4_2_groute_slack.txt
+report_worst_slack -min -digits 3 >> $reports/4_2_groute_slack.txt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 3 > $reports/4_2_groute_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/4_2_groute_hold_paths.txt
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_tns -digits 3
 
-write_db $out/4_groute.odb
+write_db $out/4_2_groute.odb
+write_guides $out/4_2_groute.guide
+if {$overflow > 0} {
+  error "global route left an overflow of $overflow"
+}

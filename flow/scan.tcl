@@ -3,9 +3,13 @@
 read_db $::env(FLOW_OUT)/2_1_floorplan.odb
 source flow/setup.tcl
 
-# Every flop outside the TAP becomes a mux-D scan flop. The TAP runs on tck
-# and selects the test modes, so it stays out of the chains.
-set tap_flops [get_cells -filter "ref_name =~ sg13g2_df*" u_tap.*]
+# Every flop outside the tck domain becomes a mux-D scan flop. The TAP and its
+# reset synchronizer run on tck and select the test modes, so they stay out of
+# the chains. A scan flop there would shift the TAP's own reset during a scan
+# test.
+set tap_flops [concat \
+  [get_cells -filter "ref_name =~ sg13g2_df*" u_tap.*] \
+  [get_cells -filter "ref_name =~ sg13g2_df*" u_tck_reset.*]]
 if {[llength $tap_flops] > 0} {
   set_dont_touch $tap_flops
 }
@@ -31,7 +35,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCD] connect $tie_net
   incr scan_flops
 }
-puts "scan flops: $scan_flops, plain flops left in u_tap: [llength $tap_flops]"
+puts "scan flops: $scan_flops, plain flops left in the tck domain: [llength $tap_flops]"
 
 # Tie cells
 # Each tie net is split into groups of eight loads in name order, so a tie

@@ -6,3 +6,6 @@ full_rtl_groute,place_first.rst,global route (with congestion),2,3720x2330,-8.21
 lanes1_placed,place_lanes1.rst,global placement and repair_design,1,3340x2090,-0.946,-249.3,,,,3.124,89500
 lanes1_repaired,place_lanes1.rst,placement and timing repair,1,3340x2090,-0.033,-0.033,,,,3.125,106520
 lanes1_groute,place_lanes1.rst,global route (overflow left),1,3340x2090,-12.197,-813.5,,20010,,3.125,106520
+closed_channels_groute10,floorplan_corridors.rst,global route (10 iterations),1,3340x2090,-3.500,-335.9,,13253,,,106500
+corridors_placed,floorplan_corridors.rst,placement and timing repair,1,3340x2090,-0.572,-2.374,,,,3.166,107465
+corridors_groute10,floorplan_corridors.rst,global route (10 iterations),1,3340x2090,-2.214,-241.2,,161,,3.166,107465

@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by placement after synthesis, and scan_en is low in operation"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a chain passes between the clk and pclk trees, clocked by the launching flop's clock"
+
 # Power
 # The window is the peak step, from its first pose handshake to its result
 # handshake. The sources stand for the chip grid's five taps per rail, on the

@@ -1,0 +1,249 @@
+# Clock trees of tayra_cdu, early macro clocks and repair after the tree
+
+read_db $::env(FLOW_OUT)/3_3_stitch.odb
+source flow/setup.tcl
+source flow/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# Every sign-off mode holds scan_en by case analysis, so its own transitions
+# are never timed there. The flow frees it for the shift paths' hold only.
+set_false_path -setup -from [get_ports scan_en]
+set reports $out/reports
+set block [ord::get_db_block]
+
+# Macro clock pins
+# The macros' inputs need up to 1.05 ns of hold at slow, so their clock pins
+# are taken off the register tree here and joined to an earlier point of it
+# once it is built. Each macro gets its own buffer beside its clock pins.
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins $iterm
+    }
+  }
+  set name [$inst getName]
+  regsub -all {[.\[\]]} $name _ base
+  set net [odb::dbNet_create $block clk_macro_$base]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_macro_buf_$base]
+  [$buffer findITerm X] connect $net
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x_sum / [llength $clock_pins]}]
+  set y [expr {$y_sum / [llength $clock_pins]}]
+  # Pins face the channel: R0 macros have them on the bottom edge, MX on the top.
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {$y + 6000}]
+  } else {
+    set y [expr {$y - 6000}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $x $y]
+}
+puts "macro clock buffers: [llength $macro_buffers]"
+detailed_placement
+
+# Register trees
+# The kit's fanout limit of eight binds the tree too, so leaf clusters hold
+# eight sinks at most.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree points
+# Every clock buffer output on the clk tree is a candidate, with its slow
+# arrival and its free fanout.
+set sink_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    lappend sink_arrivals $arrival
+  }
+}
+set sink_mean [expr {[tcl::mathop::+ {*}$sink_arrivals] / [llength $sink_arrivals]}]
+puts [format "clk register sinks: %d, mean slow arrival %.3f ns" [llength $sink_arrivals] $sink_mean]
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin_name "[$inst getName]/X"
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  set clocks [get_property [get_pins $pin_name] clocks]
+  if {[lsearch -exact [get_property $clocks full_name] clk] < 0} {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set location [$inst getLocation]
+  lappend candidates [list $net $arrival $loads [lindex $location 0] [lindex $location 1]]
+}
+puts "clk tree buffers: [llength $candidates]"
+
+# Early taps
+# A macro's clock should arrive 0.7 ns before the registers' mean. The wire
+# from the tap to the macro's buffer is counted at 0.25 ns per mm and the
+# buffer itself at 0.15 ns, which the report below then measures.
+set macro_lead 0.7
+set wire_delay_per_um 0.00025
+set buffer_delay 0.15
+set target [expr {$sink_mean - $macro_lead}]
+foreach entry $macro_buffers {
+  lassign $entry buffer x y
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival loads cx cy
+    if {$loads >= 7} {
+      continue
+    }
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+    set estimate [expr {$arrival + $distance * $wire_delay_per_um + $buffer_delay}]
+    set cost [expr {abs($estimate - $target) + 0.0002 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree point with a free load for [$buffer getName]"
+  }
+  set net [lindex $best 0]
+  [$buffer findITerm A] connect $net
+  set index [lsearch -exact -index 0 $candidates $net]
+  lset candidates $index 2 [expr {[lindex $best 2] + 1}]
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Macro clock report
+set macro_report [open $reports/4_1_cts_macro_clocks.txt w]
+puts $macro_report [format "register sinks: mean slow arrival %.3f ns, macro target %.3f ns" $sink_mean $target]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]]} {
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      puts $macro_report [format "%-48s %.3f ns, lead %.3f ns" $pin_name $arrival [expr {$sink_mean - $arrival}]]
+    }
+  }
+}
+close $macro_report
+
+# Port budgets after the tree
+# The SDC counts port delays from the registers' mean arrival, so it is read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# Every sign-off mode holds scan_en by case analysis, so its own transitions
+# are never timed there. The flow frees it for the shift paths' hold only.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair after the tree
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+
+# Rebuffer chains
+# Setup repair can string dozens of single buffers along a side path, which
+# then fails itself. Chains of four or more are removed and the paths are
+# repaired again without new buffers.
+proc rebuffer_neighbour {inst side} {
+  if {$side eq "up"} {
+    set net [[$inst findITerm A] getNet]
+  } else {
+    set net [[$inst findITerm X] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && ($side eq "up") == [$iterm isOutputSignal]} {
+      lappend found $other
+    }
+  }
+  if {[llength $found] == 1 && [string match rebuffer* [[lindex $found 0] getName]]} {
+    return [lindex $found 0]
+  }
+  return ""
+}
+
+set chain_members {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set length 1
+  foreach side {up down} {
+    set next [rebuffer_neighbour $inst $side]
+    while {$next ne "" && $length < 4} {
+      incr length
+      set next [rebuffer_neighbour $next $side]
+    }
+  }
+  if {$length >= 4} {
+    lappend chain_members [$inst getName]
+  }
+}
+puts "chained rebuffer cells: [llength $chain_members]"
+if {[llength $chain_members] > 0} {
+  remove_buffers {*}$chain_members
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70 -skip_buffering
+}
+
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
+detailed_placement
+global_connect
+
+# Legality and supplies
+check_placement -verbose
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew > $reports/4_1_cts_skew.txt
+report_worst_slack -max -digits 3 > $reports/4_1_cts_slack.txt
+report_tns -digits 3 >> $reports/4_1_cts_slack.txt
+report_worst_slack -min -digits 3 >> $reports/4_1_cts_slack.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/4_1_cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/4_1_cts_hold_paths.txt
+puts "instances: [llength [$block getInsts]]"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $out/4_1_cts.odb

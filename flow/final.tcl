@@ -1,0 +1,11 @@
+# Final database, DEF and netlist of tayra_cdu
+
+read_db $::env(FLOW_OUT)/5_route.odb
+source flow/setup.tcl
+set reports $out/reports
+
+# Netlist
+# Fill cells have no function, so the simulation netlist leaves them out.
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v
+write_def $out/6_final.def
+write_db $out/6_final.odb

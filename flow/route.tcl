@@ -1,0 +1,24 @@
+# Detailed routing of tayra_cdu on Metal1 to Metal5, after fill
+
+read_db $::env(FLOW_OUT)/4_2_groute.odb
+source flow/setup.tcl
+source flow/rc.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set reports $out/reports
+
+# Fill
+# The kit's fill cells carry no decap, and placed before routing they stay
+# clean against the wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed route
+# Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 belong to the grid.
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter 64 -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Antennas
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+write_db $out/5_route.odb
