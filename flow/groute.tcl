@@ -11,7 +11,21 @@ unset_case_analysis [get_ports scan_en]
 # Every sign-off mode holds scan_en by case analysis, so its own transitions
 # are never timed there. The flow frees it for the shift paths' hold only.
 set_false_path -setup -from [get_ports scan_en]
+# The TAP's mode registers are held by case analysis in every mode, which
+# leaves their nets to the whole design unbuffered. They are freed here so
+# that repair_design buffers them.
+foreach register {scan_mode_q bist_mode_q} {
+  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
+}
 set reports $out/reports
+
+# Tie cells
+# One tie cell beside each load keeps constant nets short, since the tie
+# cells placed with the netlist can sit far from the macro pins they hold.
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+detailed_placement
+global_connect
 
 # Layer adjustments
 # Metal2 is crowded by cell pins and Metal5 crosses the macros, so the lower
@@ -44,7 +58,7 @@ if {$overflow == 0} {
   global_route -end_incremental -congestion_report_file $reports/4_2_groute_repair_congestion.rpt
 
   # Antennas
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing
