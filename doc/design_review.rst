@@ -6,7 +6,7 @@ concrete cases through it and recomputing its budgets. Each finding below has
 its failing case, its severity, the fix that is now in the specification or the
 reason for none, and the test or run that covers it. DR-13 to DR-16 came from a
 second reading of the plan and the requirements, once the first findings were
-fixed.
+fixed, and DR-17 from the first global route of the full netlist.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,15 @@ fixed.
        shift and capture. BIST still reaches the macros.
      - Wrapper unit bench (tests/unit/test, tb_sram) with scan mode set. The
        top-level scan simulation is not written yet.
+   * - DR-17
+     - A pin channel between two facing macro rows, closed at one end by the
+       core edge and at the other by a 30 to 60 um gap, must carry about 300
+       wires to a mouth. No layer below Metal5 crosses a macro and Metal5
+       runs east-west, so global routing left an overflow of 13,253, nearly
+       all vertical demand over macros.
+     - high
+     - A corridor of 100 to 150 um on both sides of every macro column and
+       100 um pin channels (specification, floorplan section).
+     - Short global route on the new placement (overflow 161 after ten
+       iterations, runs/floorplan_corridors.rst) and the full global route
+       before detailed routing.

@@ -442,8 +442,8 @@ sphere for 32 cycles. FK is not a limit after the first pose. It needs about
 tests per pose at the peak with two lanes, and a transform-store read takes
 only one cycle in 16 then.
 
-With LANES = 1 the testbench's workload run measures 65,969 cycles for the peak
-step, so everything but the pair tests takes 433 cycles. The tail and the first
+With LANES = 1 the testbench's workload run measures 65,970 cycles for the peak
+step, so everything but the pair tests takes 434 cycles. The tail and the first
 pose's FK overlap the pair tests of other walks more than the table assumes.
 
 Clocks and resets

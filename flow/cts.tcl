@@ -61,7 +61,7 @@ detailed_placement
 # eight sinks at most.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers 300 -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

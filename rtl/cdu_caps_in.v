@@ -1,8 +1,9 @@
 // Capsule ingress: turns each capsule word into its 128-bit capsule record.
-// One word is in work at a time. We form d = p1 - p0, square its axes by
-// shift and add, normalize L2 by single-bit shifts and divide (2^53 - 1) by it
-// one quotient bit per cycle, all on one set of registers. A capsule takes at
-// most about 75 cycles, and caps_ready is high only while no word is in work.
+// One word is in work at a time, held in the port register that took it. We
+// form d = p1 - p0, square its axes by shift and add, normalize L2 by
+// single-bit shifts and divide (2^53 - 1) by it one quotient bit per cycle, all
+// on one set of registers. A capsule takes at most about 75 cycles, and
+// caps_ready is high only while no word is in work.
 module cdu_caps_in (
   input  wire         clk,
   input  wire         rst_n,
@@ -34,6 +35,7 @@ module cdu_caps_in (
   reg         first_q;
   reg         last_q;
   reg  [38:0] p0;
+  reg  [38:0] p1;
   reg  [9:0]  radius;
   reg  [13:0] seg_x;
   reg  [13:0] seg_y;
@@ -47,6 +49,36 @@ module cdu_caps_in (
   reg         degenerate;
 
   wire take = caps_valid & ready_q;
+
+  // Port register
+  // The word is taken straight from the port while ready is high and held
+  // while the capsule is in work, so no logic sits on the input budget. The
+  // record fields p0 and radius and the flags are read from it until the
+  // record is handed on.
+  wire port_clk;
+
+  cdu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= 1'b0;
+      last_q  <= 1'b0;
+      p0      <= 39'd0;
+      p1      <= 39'd0;
+      radius  <= 10'd0;
+    end else begin
+      first_q <= caps_data[127];
+      last_q  <= caps_data[126];
+      p0      <= caps_data[38:0];
+      p1      <= caps_data[77:39];
+      radius  <= caps_data[87:78];
+    end
+  end
 
   // Magnitude of the axis being squared
   reg  [13:0] seg;
@@ -68,10 +100,6 @@ module cdu_caps_in (
       count   <= 5'd0;
       ready_q <= 1'b0;
       valid_q <= 1'b0;
-      first_q <= 1'b0;
-      last_q  <= 1'b0;
-      p0      <= 39'd0;
-      radius  <= 10'd0;
       seg_x   <= 14'd0;
       seg_y   <= 14'd0;
       seg_z   <= 14'd0;
@@ -83,21 +111,14 @@ module cdu_caps_in (
           ready_q <= 1'b1;
           if (take) begin
             ready_q <= 1'b0;
-            p0      <= caps_data[38:0];
-            seg_x   <= {caps_data[51], caps_data[51:39]};
-            seg_y   <= {caps_data[64], caps_data[64:52]};
-            seg_z   <= {caps_data[77], caps_data[77:65]};
-            radius  <= caps_data[87:78];
-            last_q  <= caps_data[126];
-            first_q <= caps_data[127];
             state   <= ST_DIFF;
           end
         end
 
         ST_DIFF: begin
-          seg_x   <= seg_x - {p0[12], p0[12:0]};
-          seg_y   <= seg_y - {p0[25], p0[25:13]};
-          seg_z   <= seg_z - {p0[38], p0[38:26]};
+          seg_x   <= {p1[12], p1[12:0]} - {p0[12], p0[12:0]};
+          seg_y   <= {p1[25], p1[25:13]} - {p0[25], p0[25:13]};
+          seg_z   <= {p1[38], p1[38:26]} - {p0[38], p0[38:26]};
           axis    <= 2'd0;
           count   <= 5'd0;
           length2 <= 28'd0;

@@ -219,15 +219,17 @@ module cdu_lane (
   reg         [11:0] s9_reach;
   reg         [32:0] s9_tag;
 
-  reg         [27:0] s10_sx, s10_sy, s10_sz;
-  reg         [25:0] s10_slow_limit;
-  reg         [25:0] s10_stop_limit;
+  reg         [13:0] s10_x_high, s10_y_high, s10_z_high;
+  reg  signed [15:0] s10_x_cross, s10_y_cross, s10_z_cross;
+  reg         [15:0] s10_x_low, s10_y_low, s10_z_low;
+  reg         [12:0] s10_slow_reach;
+  reg         [12:0] s10_stop_reach;
   reg         [11:0] s10_reach;
   reg         [32:0] s10_tag;
 
   reg         [29:0] s11_d2;
-  reg                s11_near;
-  reg                s11_stop;
+  reg         [25:0] s11_slow_limit;
+  reg         [25:0] s11_stop_limit;
   reg         [11:0] s11_reach;
   reg         [32:0] s11_tag;
 
@@ -329,15 +331,35 @@ module cdu_lane (
   wire        [12:0] slow_reach = {1'b0, s8_reach} + {3'b000, slow_margin};
   wire        [12:0] stop_reach = {1'b0, s8_reach} + {3'b000, stop_margin};
 
-  // Squares and threshold squares
-  wire signed [31:0] sx = s9_ex * s9_ex;
-  wire signed [31:0] sy = s9_ey * s9_ey;
-  wire signed [31:0] sz = s9_ez * s9_ez;
-  wire        [25:0] slow_limit = s9_slow_reach * s9_slow_reach;
-  wire        [25:0] stop_limit = s9_stop_reach * s9_stop_reach;
+  // Square terms by bytes
+  // A whole 16 x 16 square missed the cycle at the slow corner, so each error
+  // is split into a signed high byte h and an unsigned low byte l, and
+  // e^2 = h^2 2^16 + h l 2^9 + l^2 is summed in the next stage. Every error is
+  // below 2^14 in magnitude, so h^2 fits 14 bits and h l fits 16.
+  wire signed [7:0]  ex_high = s9_ex[15:8];
+  wire signed [7:0]  ey_high = s9_ey[15:8];
+  wire signed [7:0]  ez_high = s9_ez[15:8];
+  wire signed [8:0]  ex_low  = {1'b0, s9_ex[7:0]};
+  wire signed [8:0]  ey_low  = {1'b0, s9_ey[7:0]};
+  wire signed [8:0]  ez_low  = {1'b0, s9_ez[7:0]};
+  wire signed [15:0] x_high  = ex_high * ex_high;
+  wire signed [15:0] y_high  = ey_high * ey_high;
+  wire signed [15:0] z_high  = ez_high * ez_high;
+  wire signed [15:0] x_cross = ex_high * ex_low;
+  wire signed [15:0] y_cross = ey_high * ey_low;
+  wire signed [15:0] z_cross = ez_high * ez_low;
+  wire        [15:0] x_low   = s9_ex[7:0] * s9_ex[7:0];
+  wire        [15:0] y_low   = s9_ey[7:0] * s9_ey[7:0];
+  wire        [15:0] z_low   = s9_ez[7:0] * s9_ez[7:0];
 
-  // Squared distance and compares
-  wire [29:0] d2 = {2'b00, s10_sx} + {2'b00, s10_sy} + {2'b00, s10_sz};
+  // Squared distance and threshold squares
+  // Synthesis merges the nine terms into one adder tree.
+  wire [29:0] sx = {s10_x_high, 16'd0} + {{5{s10_x_cross[15]}}, s10_x_cross, 9'd0} + {14'd0, s10_x_low};
+  wire [29:0] sy = {s10_y_high, 16'd0} + {{5{s10_y_cross[15]}}, s10_y_cross, 9'd0} + {14'd0, s10_y_low};
+  wire [29:0] sz = {s10_z_high, 16'd0} + {{5{s10_z_cross[15]}}, s10_z_cross, 9'd0} + {14'd0, s10_z_low};
+  wire [29:0] d2 = sx + sy + sz;
+  wire [25:0] slow_limit = s10_slow_reach * s10_slow_reach;
+  wire [25:0] stop_limit = s10_stop_reach * s10_stop_reach;
 
   // Integer square root
   // One root bit per step, three steps per stage. The partial remainder never
@@ -504,18 +526,24 @@ module cdu_lane (
       s9_tag <= 33'd0;
 
       s10_valid <= 1'b0;
-      s10_sx <= 28'd0;
-      s10_sy <= 28'd0;
-      s10_sz <= 28'd0;
-      s10_slow_limit <= 26'd0;
-      s10_stop_limit <= 26'd0;
+      s10_x_high <= 14'd0;
+      s10_y_high <= 14'd0;
+      s10_z_high <= 14'd0;
+      s10_x_cross <= 16'sd0;
+      s10_y_cross <= 16'sd0;
+      s10_z_cross <= 16'sd0;
+      s10_x_low <= 16'd0;
+      s10_y_low <= 16'd0;
+      s10_z_low <= 16'd0;
+      s10_slow_reach <= 13'd0;
+      s10_stop_reach <= 13'd0;
       s10_reach <= 12'd0;
       s10_tag <= 33'd0;
 
       s11_valid <= 1'b0;
       s11_d2 <= 30'd0;
-      s11_near <= 1'b0;
-      s11_stop <= 1'b0;
+      s11_slow_limit <= 26'd0;
+      s11_stop_limit <= 26'd0;
       s11_reach <= 12'd0;
       s11_tag <= 33'd0;
 
@@ -691,31 +719,37 @@ module cdu_lane (
       s9_reach <= s8_reach;
       s9_tag <= s8_tag;
 
-      // Squares
+      // Square terms
       s10_valid <= s9_valid;
-      s10_sx <= sx[27:0];
-      s10_sy <= sy[27:0];
-      s10_sz <= sz[27:0];
-      s10_slow_limit <= slow_limit;
-      s10_stop_limit <= stop_limit;
+      s10_x_high <= x_high[13:0];
+      s10_y_high <= y_high[13:0];
+      s10_z_high <= z_high[13:0];
+      s10_x_cross <= x_cross;
+      s10_y_cross <= y_cross;
+      s10_z_cross <= z_cross;
+      s10_x_low <= x_low;
+      s10_y_low <= y_low;
+      s10_z_low <= z_low;
+      s10_slow_reach <= s9_slow_reach;
+      s10_stop_reach <= s9_stop_reach;
       s10_reach <= s9_reach;
       s10_tag <= s9_tag;
 
-      // Distance and flags
+      // Distance and limits
       s11_valid <= s10_valid;
       s11_d2 <= d2;
-      s11_near <= {4'd0, s10_slow_limit} >= d2;
-      s11_stop <= {4'd0, s10_stop_limit} >= d2;
+      s11_slow_limit <= slow_limit;
+      s11_stop_limit <= stop_limit;
       s11_reach <= s10_reach;
       s11_tag <= s10_tag;
 
-      // Root bits 14 to 12
+      // Flags and root bits 14 to 12
       s12_valid <= s11_valid;
       s12_d2 <= s11_d2;
       s12_rem <= root_rem[3];
       s12_root <= root_bits[3];
-      s12_near <= s11_near;
-      s12_stop <= s11_stop;
+      s12_near <= {4'd0, s11_slow_limit} >= s11_d2;
+      s12_stop <= {4'd0, s11_stop_limit} >= s11_d2;
       s12_reach <= s11_reach;
       s12_tag <= s11_tag;
 

@@ -1,7 +1,8 @@
 // Pose ingress: frames the pose words into steps and hands them on as items.
-// Framing is decided as each word is accepted, and every kept word is queued in a
-// two-entry skid buffer together with the END items it implies (a discard before it,
-// an END after it). The head entry is the item register, and it shows the END before,
+// The port word and valid are registered as they arrive, and framing is decided
+// from that register one cycle later. Every kept word is queued in a two-entry
+// skid buffer together with the END items it implies (a discard before it, an END
+// after it). The head entry is the item register, and it shows the END before,
 // the pose and the END after in turn, one per handshake.
 module cdu_pose_in (
   input  wire         clk,
@@ -25,16 +26,35 @@ module cdu_pose_in (
   localparam [1:0] SHOW_POSE   = 2'd1;
   localparam [1:0] SHOW_AFTER  = 2'd2;
 
+  // Port register
+  // Valid, data and the ready that went with them are taken straight from the
+  // port, so no decode sits on the input budget.
+  reg         ready_q;
+  reg         port_valid;
+  reg         port_ready;
+  reg [127:0] port_data;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+      port_data  <= 128'd0;
+    end else begin
+      port_valid <= pose_valid;
+      port_ready <= ready_q;
+      port_data  <= pose_data;
+    end
+  end
+
   // Framing
-  reg       ready_q;
   reg       open;
   reg [3:0] count;
   reg       errored;
   reg       error_q;
 
-  wire accept = pose_valid & ready_q;
-  wire first  = pose_data[127];
-  wire last   = pose_data[126];
+  wire accept = port_valid & port_ready;
+  wire first  = port_data[127];
+  wire last   = port_data[126];
 
   wire       drop         = ~first & ~open;
   wire       push         = accept & ~drop;
@@ -97,12 +117,13 @@ module cdu_pose_in (
   wire from_port  = main_free & ~skid_valid & push;
   wire to_skid    = push & ~from_port;
   wire skid_next  = to_skid | (skid_valid & ~from_skid);
+  wire main_next  = from_skid | from_port | (main_valid & ~main_free);
 
   wire         load_before        = from_skid ? skid_before : in_before;
   wire         load_after         = from_skid ? skid_after : in_after;
   wire         load_after_discard = from_skid ? skid_after_discard : in_discard;
   wire [3:0]   load_pose          = from_skid ? skid_pose : in_pose;
-  wire [125:0] load_angles        = from_skid ? skid_angles : pose_data[125:0];
+  wire [125:0] load_angles        = from_skid ? skid_angles : port_data[125:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,19 +172,23 @@ module cdu_pose_in (
         skid_after         <= in_after;
         skid_after_discard <= in_discard;
         skid_pose          <= in_pose;
-        skid_angles        <= pose_data[125:0];
+        skid_angles        <= port_data[125:0];
       end
     end
   end
 
   // Port ready
   // The ready flop resets low and rises on the first clock after reset, so no
-  // word is taken while the ingress is held in reset.
+  // word is taken while the ingress is held in reset. A word taken at the port
+  // is pushed one cycle later, from the port register, so the ready for the
+  // next cycle is set before it is known whether a word is on its way. Ready
+  // therefore stays high for a second cycle only when the main register will
+  // be empty, which leaves room for both words that may be in flight.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~skid_next;
+      ready_q <= ~skid_next & (~ready_q | ~main_next);
     end
   end
 

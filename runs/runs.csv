@@ -9,3 +9,6 @@ lanes1_groute,place_lanes1.rst,global route (overflow left),1,3340x2090,-12.197,
 closed_channels_groute10,floorplan_corridors.rst,global route (10 iterations),1,3340x2090,-3.500,-335.9,,13253,,,106500
 corridors_placed,floorplan_corridors.rst,placement and timing repair,1,3340x2090,-0.572,-2.374,,,,3.166,107465
 corridors_groute10,floorplan_corridors.rst,global route (10 iterations),1,3340x2090,-2.214,-241.2,,161,,3.166,107465
+cts_first,cts_first.rst,clock tree and repair,1,3340x2090,-0.379,-18.836,0.048,,,,110669
+v2_placed,rtl_timing_v2.rst,placement and timing repair,1,3340x2090,0.050,0.000,,,,3.140,103736
+v2_cts,rtl_timing_v2.rst,clock tree and repair,1,3340x2090,-0.091,-0.101,0.050,,,,106892
