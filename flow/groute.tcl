@@ -35,15 +35,18 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-tee -quiet -variable route_messages {global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $reports/4_2_groute_congestion.rpt -verbose}
-puts $route_messages
-set overflow -1
-regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow
-if {$overflow < 0} {
-  error "global route printed no usage table"
+set congestion_report $reports/4_2_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+
+# The congestion report lists one entry for every gcell left over capacity.
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report_file [open $congestion_report]
+  set overflow [regexp -all {violation type:} [read $report_file]]
+  close $report_file
 }
-puts "global route overflow: $overflow"
+puts "global route: $overflow congested gcells"
 
 # Repair on the routed guides
 # Setup reads worse here than once extracted, so repair keeps a small margin
@@ -77,5 +80,5 @@ report_tns -digits 3
 write_db $out/4_2_groute.odb
 write_guides $out/4_2_groute.guide
 if {$overflow > 0} {
-  error "global route left an overflow of $overflow"
+  error "global route left $overflow congested gcells"
 }
