@@ -15,8 +15,8 @@ check_placement -verbose
 
 # Detailed route
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 belong to the grid.
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -droute_end_iter 64 -output_drc $reports/5_route_drc.rpt -verbose 1
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+detailed_route -droute_end_iter 64 -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # Antennas
 check_antennas -report_file $reports/5_route_antenna.rpt

@@ -1,0 +1,30 @@
+First global route after the clock tree
+=======================================
+
+``flow/groute.tcl`` on the clock-tree database of commit 71b309e (the RTL
+before the lane and port changes, tree buffers every 150 um). The stage first
+places a tie cell beside every load (143 tie-low and 1,952 tie-high cells),
+then routes with the layer adjustments of the placement probe and 30
+congestion iterations. The router ran its 30 iterations, dropped the
+non-default rule of one lane clock net, and ran 30 more, in 42 minutes::
+
+   Metal2          361480        186206           51.51%             1 /  1 / 79
+   Metal3          668911        382122           57.13%             3 /  1 / 152
+   Metal4          884672        182954           20.68%             0 /  2 / 81
+   Metal5         1129454        297555           26.35%             4 /  0 / 108
+   Total          3044517       1048837           34.45%             8 /  4 / 420
+
+The 386 congested gcells sit in two places at the height of the west arm's
+lower pin channel (y 1,400 to 1,700 um): the corridor between the X and T
+columns (x 900 to 1,100 um) and the channel's east mouth (x 1,600 to
+1,800 um). Most of them have a capacity of 0 in one direction. The stage
+therefore skipped timing and antenna repair and stopped after writing its
+database, as written. On the routed guides setup reads -10.4 ns and hold
+-1.2 ns at slow, led by lane paths through cells with 2 to 4 ns of wire delay
+and a clk launch latency of 5.8 ns against 3.6 ns at capture, which points at
+long detours around those two spots rather than at logic.
+
+Next: widen that corridor or move T3's row so that its channel does not end
+in the column gap, and judge it with the ten-iteration probe before the tree.
+A detailed route of this database was started to measure the router's time
+and its violations at this size; its result is not part of this record.

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Placed macros on the L outline](runs/tayra_cdu_placed.png)
+![Placed cells and macros on the L outline](runs/tayra_cdu_placed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -19,35 +19,47 @@ and the review findings with their tests are in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL of every unit, the reference model,
-the top-level testbench, the constraints and the flow through placement are in
-place, with LANES = 1. The placed netlist is about 3.2 times the planned
-33,000 instances (the traversal's walk stacks, the lane's thirteen multipliers
-and the transform unit are the largest parts, see runs/lanes.rst). Setup at
-the slow corner in func mode is -0.033 ns after timing repair at placement
-(runs/place_lanes1.rst). Clock tree, routing, GDS and the whole `signoff run`
-are not done yet.
+the top-level testbench, the constraints and the flow through the clock tree
+have run at full size with LANES = 1, and the flow has stages written through
+detailed routing, GDS and the hand-off views. Global routing after the clock
+tree is the furthest stage run to its end so far, and it left an overflow of
+420, so detailed routing, the GDS and the whole `signoff run` have not been
+run on a finished route. The RTL is not frozen and the outline is not fixed
+yet. Open items stand in `signoff/pending`. The design is flat, so flat timing is signoff's own and no
+partition views are needed.
+
+The placed netlist is about 3.2 times the planned 33,000 instances (the
+traversal's walk stacks, the lane's multipliers and the transform unit are the
+largest parts, see runs/lanes.rst). The synthesized netlist still passes
+signoff's size check against the specification's ceiling.
 
 Known weaknesses: the deadlock proof covers a reduced traversal only; the
 bench's slot-reuse step runs against a cycle budget measured on the present
 latencies, so it must be measured again after any latency change in the lane,
-transform unit or traversal; the cdu_regs read mux and the cdu_caps_in length
-stage were not shortened; the CI flow takes about half an hour, over the
-20-minute aim, because of the design's size.
+transform unit or traversal; the cdu_regs read mux was not shortened; the CI
+flow takes about half an hour, over the 20-minute aim, because of the
+design's size; the clock tree's skew at slow is about 0.59 ns on the
+development tree (runs/cts_first.rst) and the macro clock lead is 0.23 to
+0.42 ns at fast, so hold repair buffers the macro inputs.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench runs | every run ends in BENCH PASS | 12 of 12 pass | `make bench` (signoff `--only lock,design,bench,goals`), LANES = 1 | met |
-| Peak step | at most 68,536 cycles | 65,969 cycles (uneven step 66,002) | workload run of the same | met |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20; the seven survivors are listed in `tb/pending` | `make ci-function` | open |
-| Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make formal` | met in the proof |
+| Bench runs | every run ends in BENCH PASS | 12 of 12 pass | signoff `--only lock,design,bench,goals`, commit e5d00ea | met |
+| Peak step | at most 68,536 cycles | 65,970 cycles (uneven step 66,003) | workload run of the same | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | signoff `--only mutants`, commit e5d00ea (runs/rtl_timing_v2.rst) | met |
+| Coverage | 90% of lines and branches | 98.98% lines, 97.87% branches | signoff `--only coverage`, commit 135aa3b | met, now in CI |
+| Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make -C formal bound`, commit e5d00ea | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
-| Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state) | met |
-| Planned size | about 33,000 placed instances | 106,520 after timing repair (LANES = 1) | runs/place_lanes1.rst, commit 0c22477 | open |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.033 ns after timing repair (-0.946 ns before it) | runs/place_lanes1.rst, commit 0c22477 | met at placement |
-| Utilization over the L | 53% | 55.7% at placement on a 3,340 x 2,090 um box | `make check-placed`, same run | the outline is not fixed |
+| Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
+| Planned size | about 33,000 placed instances | 103,736 after placement, 106,892 after the clock tree | runs/rtl_timing_v2.rst, commit e5d00ea | open |
+| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | +0.050 ns after timing repair | runs/rtl_timing_v2.rst | met |
+| Setup at slow, func, after the tree | no negative slack | -0.091 ns, TNS -0.101 ns (placement parasitics) | runs/rtl_timing_v2.rst | open |
+| Global route | no overflow | 420 after the clock tree (386 gcells at the west arm's lower pin channel); 161 before the tree after ten iterations | runs/groute_first.rst and runs/floorplan_corridors.rst, commit 71b309e | open |
+| Utilization over the L | 53% | about 56% at placement on a 3,340 x 2,090 um box | `make check-placed` | the outline is not fixed |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
-| Chains | lengths within one flop, overlap at most 10% | not stitched yet | | open |
+| Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
+| Scan shift | a pattern flushed through every chain | all 8 chains pass on the stitched netlist | `make scan-shift SHIFT_NETLIST=...` (Icarus) on the same | met before routing, not run on the final netlist |
 | BIST | March C- passes on all 15 macros, final netlist | passes on RTL in the bench's tap run | `make bench` | open on the final netlist |
 | DRC and LVS | clean | not run | | open |
 
@@ -62,7 +74,7 @@ under `$PDK_ROOT`.
 
 `make ci` is the test command, and `.ci/run` calls it. It runs, side by side:
 
-- `signoff run signoff/tayra_cdu.toml --only lock,design,bench,goals,mutants`;
+- `signoff run signoff/tayra_cdu.toml --only lock,design,bench,goals,mutants,coverage`;
 - the formal proofs (`make formal`), the four-state reset simulation
   (`make xprop`) and the unit benches (`make unit`);
 - the flow through global placement and global route (`make ci-flow`), which
@@ -71,6 +83,16 @@ under `$PDK_ROOT`.
   placed database and the floorplan check (`scripts/check_floorplan.tcl`).
 
 Results of long runs go under `build/`, which can be a link to a cache folder.
+
+`make signoff` builds every stage from a clean checkout to GDS and the
+hand-off views (`make handoff`: abstract LEF, netlist, SPEF, SDC and a
+Liberty model per corner, each corner in a session of its own), runs
+`signoff run` whole, and runs the project's own checks: the floorplan check
+on the final layout, the chain check and its failing case, the scan shift
+simulation and its failing case, the clock skew and insertion report, the
+four-state simulation and the formal proofs. It writes
+`build/signoff-summary.txt`. It takes several hours and has not been run to
+its end yet.
 
 ## Layout of the repository
 
@@ -83,8 +105,8 @@ Results of long runs go under `build/`, which can be a link to a cache folder.
 | `tests/unit/` | unit benches of each module group |
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
-| `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, global route |
-| `scripts/` | the floorplan and scan check |
+| `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, final database, GDS, hand-off views |
+| `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
 | `doc/` | specification, interface specification, design review |
