@@ -111,8 +111,10 @@ fixed, and DR-17 from the first global route of the full netlist.
      - medium
      - The macros' clock pins are fed about 0.7 ns ahead of the register
        sinks.
-     - Routed hold at slow and fast in func and bist, and the hold-buffer count
-       in the run record. Not run yet: the clock tree is not built.
+     - Clock tree stage: each macro's clock is tapped from the register tree
+       ahead of the mean, with a lead of 0.42 to 0.63 ns at slow and 937 hold
+       buffers after repair (runs/rtl_timing_v2.rst). Routed hold at slow and
+       fast in func and bist is not run yet.
    * - DR-12
      - The cell ceiling of 66,000 lets a netlist of up to 99,000 cells pass.
      - low
