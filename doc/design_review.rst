@@ -164,8 +164,9 @@ fixed, and DR-17 from the first global route of the full netlist.
        runs east-west, so global routing left an overflow of 13,253, nearly
        all vertical demand over macros.
      - high
-     - A corridor of 100 to 150 um on both sides of every macro column and
-       100 um pin channels (specification, floorplan section).
-     - Short global route on the new placement (overflow 161 after ten
-       iterations, runs/floorplan_corridors.rst) and the full global route
-       before detailed routing.
+     - A corridor of 100 to 150 um on both sides of every macro column, and
+       pin channels and column gaps of 140 um (specification, floorplan
+       section).
+     - Short global route of the placed netlist (overflow 395 at 100 um and 14
+       at 140 um after ten iterations, runs/floorplan_corridors.rst) and the
+       full global route before detailed routing.

@@ -590,22 +590,23 @@ a pin channel between two facing macro rows can only be left at its ends. A
 channel holds about 300 wires of its two macros (read data, write data,
 address, controls and the BIST collar's own pins), and they must all run along
 the channel to a mouth that leads north or south. We therefore keep a vertical
-corridor on both sides of every macro column and make each pin channel 100 um
+corridor on both sides of every macro column and make each pin channel 140 um
 wide:
 
 ==========================================  =========
 Corridor or channel                         Width, um
 ==========================================  =========
 West edge to the X0 to X2 column            100
-Between the X and T columns                 100
-Pin channels (both arms)                    100
-Between the capsule block's columns         100
+Between the X and T columns                 140
+Pin channels (both arms)                    140
+Between the capsule block's columns         140
 Between the capsule block and T4 to T7      150
 T4 to T7 to the east edge                   100
 ==========================================  =========
 
 With the first plan's 30 to 60 um gaps and the X column against the west
-edge, global routing left an overflow of 13,253, nearly all of it vertical
-demand over the macros where the capacity is zero. With these widths the same
-netlist routed with an overflow of 161 after ten congestion iterations (see
-the run records).
+edge, a short global route (ten congestion iterations) of the placed netlist
+left an overflow of 13,253, nearly all of it vertical demand over the macros
+where the capacity is zero. Corridors and channels of 100 um brought it to
+395, still gathered at the mouths of the west arm's lower channel, and
+140 um channels and column gaps to 14 (see the run records).

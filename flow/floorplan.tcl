@@ -73,9 +73,9 @@ set two_height [expr {[[$db findMaster $two_port] getHeight] / 1000.0}]
 # channel is left only at its ends. Every macro column therefore keeps a
 # corridor on both sides, and each channel is wide enough for both rows'
 # wires to run along it to those corridors.
-set channel 100.0
+set channel 140.0
 set back_gap 3.78
-set column_gap 100.0
+set column_gap 140.0
 set west_corridor 100.0
 set row_pitch 3.78
 set site_width 0.48
@@ -130,7 +130,7 @@ place_on_rows [lindex $tree_banks 7] $stack_x $stack4 R0
 # South edge: C0 to C3 as a 2 x 2 block west of the stack, both rows facing
 # one channel. The gap between its columns lets the channel reach north.
 set stack_gap 150.0
-set caps_column_gap 100.0
+set caps_column_gap 140.0
 set caps_east [expr {$stack_x - $stack_gap}]
 set caps_west [expr {$caps_east - 2 * $two_width - $caps_column_gap}]
 set caps_mid [expr {$caps_west + $two_width + $caps_column_gap}]

@@ -50,3 +50,26 @@ threads. The new worst path is a lane multiplier stage (``s9_ey`` to
 ``s10_sy``) that timing repair after the clock tree works on. The layout
 picture ``tayra_cdu_placed.png`` shows the new placement. Not checked here:
 the full global route with 30 iterations, which runs after the clock tree.
+
+Wider channels
+--------------
+
+The first global route after the clock tree (``groute_first.rst``) left its
+overflow at the mouths of the west arm's lower channel (T2 facing T3) and in
+the column gap beside it. We widened the pin channels and the gaps between
+macro columns (X and T, and the capsule block's two columns) from 100 to
+140 um and ran the same ten-iteration probe on the global placement of the
+present RTL (commit e5d00ea), before timing repair, at both widths:
+
+=====================  ==============  ==============
+Figure                 100 um          140 um
+=====================  ==============  ==============
+Overflow (10 iter.)    395             14
+Metal2 / 3 / 4 / 5     (not kept)      1 / 5 / 3 / 5
+Placed WNS after repair +0.050 ns      -0.057 ns
+Instances after repair 103,736         105,554
+=====================  ==============  ==============
+
+The west arm's lowest macro row now ends at y 1,321 um, 172 um above the
+notch's level, and the capsule block's west edge at x 750 um, clear of the
+south edge pins.

@@ -48,6 +48,16 @@ Instances after the tree        110,669          106,892
 CTS stage time                  24 min           13 min
 ==============================  ===============  ===============
 
+``scripts/clock_report.tcl`` on the same database (placement parasitics, one
+corner a session) reads the clk registers' late arrival as 2.976 to 3.785 ns
+at slow (mean 3.314, skew 0.809 ns; 0.529 ns among gated and 0.672 ns among
+ungated registers) and 1.668 to 2.378 ns at fast (skew 0.710 ns). The
+earliest are lane registers behind their clock gate, the latest the
+transform store's row registers. pclk and tck skew are 0.026 and 0.070 ns at
+slow. The longer buffer distance thus shortened the tree by 0.9 ns but
+widened the skew from 0.59 ns on the first tree, which the next tree must
+balance.
+
 All figures are on placement parasitics. The two endpoints left are in
 ``cdu_caps_in`` (``p0`` to ``seg_y``, -0.091 ns, and ``seg_z``, -0.009 ns),
 where the p1 - p0 subtraction now starts from the port register. The macro

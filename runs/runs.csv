@@ -12,4 +12,7 @@ corridors_groute10,floorplan_corridors.rst,global route (10 iterations),1,3340x2
 cts_first,cts_first.rst,clock tree and repair,1,3340x2090,-0.379,-18.836,0.048,,,,110669
 v2_placed,rtl_timing_v2.rst,placement and timing repair,1,3340x2090,0.050,0.000,,,,3.140,103736
 v2_cts,rtl_timing_v2.rst,clock tree and repair,1,3340x2090,-0.091,-0.101,0.050,,,,106892
-groute_first,groute_first.rst,global route after the tree (overflow left),1,3340x2090,-10.373,-53911.3,-1.205,420,,,112580
+groute_first,groute_first.rst,global route after the tree (overflow left),1,3340x2090,-10.373,-53911.3,-1.205,420,,,
+channels100_groute10,floorplan_corridors.rst,global route of global placement (10 iterations),1,3340x2090,,,,395,,,
+channels140_groute10,floorplan_corridors.rst,global route of global placement (10 iterations),1,3340x2090,,,,14,,,
+channels140_placed,floorplan_corridors.rst,placement and timing repair,1,3340x2090,-0.057,-0.057,,,,,105554
