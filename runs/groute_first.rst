@@ -24,7 +24,10 @@ database, as written. On the routed guides setup reads -10.4 ns and hold
 and a clk launch latency of 5.8 ns against 3.6 ns at capture, which points at
 long detours around those two spots rather than at logic.
 
-Next: widen that corridor or move T3's row so that its channel does not end
-in the column gap, and judge it with the ten-iteration probe before the tree.
+The same stage on the clock-tree database of the present RTL (commit e5d00ea,
+still with 100 um channels, 52 minutes) ended worse, with an overflow of
+1,205 in 1,139 gcells and -7.9 ns setup and -1.5 ns hold on the guides.
+Both runs point at the channel widths, which the floorplan record's probe
+then settled at 140 um.
 A detailed route of this database was started to measure the router's time
 and its violations at this size; its result is not part of this record.

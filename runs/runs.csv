@@ -16,3 +16,4 @@ groute_first,groute_first.rst,global route after the tree (overflow left),1,3340
 channels100_groute10,floorplan_corridors.rst,global route of global placement (10 iterations),1,3340x2090,,,,395,,,
 channels140_groute10,floorplan_corridors.rst,global route of global placement (10 iterations),1,3340x2090,,,,14,,,
 channels140_placed,floorplan_corridors.rst,placement and timing repair,1,3340x2090,-0.057,-0.057,,,,,105554
+v2_groute,groute_first.rst,global route after the tree (overflow left),1,3340x2090,-7.890,-89782.7,-1.505,1205,,,
