@@ -73,3 +73,9 @@ Instances after repair 103,736         105,554
 The west arm's lowest macro row now ends at y 1,321 um, 172 um above the
 notch's level, and the capsule block's west edge at x 750 um, clear of the
 south edge pins.
+
+The clock tree stage on this placement (``flow/cts.tcl``, four threads,
+14 minutes) ends with setup met at slow in func mode on placement
+parasitics: WNS +0.036 ns, TNS 0, hold WNS +0.047 ns, 583 hold buffers,
+36 chained rebuffer cells removed, 108,545 instances, mean clk arrival
+3.257 ns and macro clock leads of 0.41 to 0.77 ns.
