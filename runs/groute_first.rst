@@ -31,3 +31,34 @@ Both runs point at the channel widths, which the floorplan record's probe
 then settled at 140 um.
 A detailed route of this database was started to measure the router's time
 and its violations at this size; its result is not part of this record.
+
+Route with 140 um channels
+--------------------------
+
+``flow/groute.tcl`` on the clock-tree database of the 140 um floorplan
+(commit 5aecabe, setup +0.036 ns after the tree) routed without overflow
+in 12.6 minutes::
+
+   Metal2          361241        188940           52.30%             0 /  0 /  0
+   Metal3          668549        368506           55.12%             0 /  0 /  0
+   Metal4          886665        178293           20.11%             0 /  0 /  0
+   Metal5         1127268        302704           26.85%             0 /  0 /  0
+   Total          3043723       1038443           34.12%             0 /  0 /  0
+
+The stage then went on to repair on the guides (276 buffers for capacitance
+first) and antenna repair. It had not ended when this record was written,
+so timing on the guides, the antenna count and detailed routing of this
+database are not known yet.
+
+Detailed route of the first database
+------------------------------------
+
+To learn the router's time and behaviour at this size, ``flow/route.tcl``
+ran on the first database above (old RTL, overflow 420 left) at eight
+threads, outside make. Fill took 215,273 cells. The violations fell from
+33,424 after the first pass (14 minutes) to 5,015, 4,261, 170 and then 69
+after the fifth pass (about 55 minutes in all), and stayed near 67 through
+the 25th pass, as 66 shorts and 3 spacing violations on Metal4. The run
+had not ended when this record was written. Total wire is 7.54 m with
+856,529 vias; Metal1 carries 13.9 mm. Where the Metal4 shorts lie was not
+read yet.

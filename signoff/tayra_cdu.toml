@@ -38,6 +38,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a chain passes between the clk and pclk trees, clocked by the launching flop's clock"
 
+[[allow]]
+what = "unread_input"
+names = ["caps_data[88]", "caps_data[89]", "caps_data[90]", "caps_data[91]", "caps_data[92]", "caps_data[93]", "caps_data[94]", "caps_data[95]", "caps_data[96]", "caps_data[97]", "caps_data[98]", "caps_data[99]", "caps_data[100]", "caps_data[101]", "caps_data[102]", "caps_data[103]", "caps_data[104]", "caps_data[105]", "caps_data[106]", "caps_data[107]", "caps_data[108]", "caps_data[109]", "caps_data[110]", "caps_data[111]", "caps_data[112]", "caps_data[113]", "caps_data[114]", "caps_data[115]", "caps_data[116]", "caps_data[117]", "caps_data[118]", "caps_data[119]", "caps_data[120]", "caps_data[121]", "caps_data[122]", "caps_data[123]", "caps_data[124]", "caps_data[125]"]
+reason = "bits 125:88 of the capsule word are zero by the specification's capsule word format and are not read"
+
 # Power
 # The window is the peak step, from its first pose handshake to its result
 # handshake. The sources stand for the chip grid's five taps per rail, on the

@@ -19,13 +19,14 @@ and the review findings with their tests are in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL of every unit, the reference model,
-the top-level testbench, the constraints and the flow through the clock tree
-have run at full size with LANES = 1, and the flow has stages written through
-detailed routing, GDS and the hand-off views. Global routing after the clock
-tree is the furthest stage run to its end so far, and it left an overflow of
-420, so detailed routing, the GDS and the whole `signoff run` have not been
-run on a finished route. The RTL is not frozen and the outline is not fixed
-yet. Open items stand in `signoff/pending`. The design is flat, so flat timing is signoff's own and no
+the top-level testbench, the constraints and the flow through global routing
+after the clock tree have run at full size with LANES = 1. With 140 um macro
+pin channels the present RTL meets setup and hold after the clock tree on
+placement parasitics and routes globally without overflow. Detailed routing,
+the GDS, the hand-off views and the whole `signoff run` are written as stages
+but have not run to their end on a database of the present RTL, so the RTL is
+not frozen and the outline is not fixed yet. Open items stand in
+`signoff/pending`. The design is flat, so flat timing is signoff's own and no
 partition views are needed.
 
 The placed netlist is about 3.2 times the planned 33,000 instances (the
@@ -39,8 +40,9 @@ latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; the CI
 flow takes about half an hour, over the 20-minute aim, because of the
 design's size; the clock tree's skew at slow is about 0.59 ns on the
-development tree (runs/cts_first.rst) and the macro clock lead is 0.23 to
-0.42 ns at fast, so hold repair buffers the macro inputs.
+development tree (runs/cts_first.rst) and 0.81 ns with buffers every 300 um
+(runs/rtl_timing_v2.rst), and the macro clock lead is under 0.45 ns at fast,
+so hold repair buffers the macro inputs.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,11 +53,12 @@ development tree (runs/cts_first.rst) and the macro clock lead is 0.23 to
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make -C formal bound`, commit e5d00ea | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
-| Planned size | about 33,000 placed instances | 103,736 after placement, 106,892 after the clock tree | runs/rtl_timing_v2.rst, commit e5d00ea | open |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | +0.050 ns after timing repair | runs/rtl_timing_v2.rst | met |
-| Setup at slow, func, after the tree | no negative slack | -0.091 ns, TNS -0.101 ns (placement parasitics) | runs/rtl_timing_v2.rst | open |
-| Global route | no overflow | 420 after the clock tree (386 gcells at the west arm's lower pin channel); 161 before the tree after ten iterations | runs/groute_first.rst and runs/floorplan_corridors.rst, commit 71b309e | open |
+| Planned size | about 33,000 placed instances | 105,554 after placement, 108,545 after the clock tree | runs/floorplan_corridors.rst, commit 5aecabe | open |
+| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.057 ns after timing repair | runs/floorplan_corridors.rst, commit 5aecabe | met |
+| Setup at slow, func, after the tree | no negative slack | +0.036 ns, TNS 0, hold +0.047 ns, 583 hold buffers (placement parasitics) | runs/floorplan_corridors.rst, commit 5aecabe | met before routing |
+| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um) | runs/groute_first.rst, commit 5aecabe | met |
 | Utilization over the L | 53% | about 56% at placement on a 3,340 x 2,090 um box | `make check-placed` | the outline is not fixed |
+| Detailed route | no violation | on the first database (old RTL, 420 overflow left): 69 after five passes, 67 after 25 (Metal4 shorts), not ended | runs/groute_first.rst | open |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
