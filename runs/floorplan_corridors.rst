@@ -48,7 +48,8 @@ Instances              about 107,000     107,465
 Both placements ran ``flow/place.tcl`` and ``flow/repair.tcl`` at four
 threads. The new worst path is a lane multiplier stage (``s9_ey`` to
 ``s10_sy``) that timing repair after the clock tree works on. The layout
-picture ``tayra_cdu_placed.png`` shows the new placement. Not checked here:
+picture ``tayra_cdu_placed.png`` now shows the 140 um floorplan after the
+clock tree (below). Not checked here:
 the full global route with 30 iterations, which runs after the clock tree.
 
 Wider channels

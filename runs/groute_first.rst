@@ -45,10 +45,14 @@ in 12.6 minutes::
    Metal5         1127268        302704           26.85%             0 /  0 /  0
    Total          3043723       1038443           34.12%             0 /  0 /  0
 
-The stage then went on to repair on the guides (276 buffers for capacitance
-first) and antenna repair. It had not ended when this record was written,
-so timing on the guides, the antenna count and detailed routing of this
-database are not known yet.
+The stage then went on to repair on the guides. repair_design added 276
+buffers for capacitance, and setup repair started from -3.524 ns, TNS
+-27,917 ns over 15,023 endpoints, led by the transform store's X0 write-data
+registers. That is far more than the 0.6 ns by which guides usually read
+worse than the tree, so long guides between the forward-kinematics unit and
+the west arm's X column are the next thing to read. The repair had not ended
+when this record was written, so the repaired timing, the antenna count and
+detailed routing of this database are not known yet.
 
 Detailed route of the first database
 ------------------------------------
@@ -58,7 +62,8 @@ ran on the first database above (old RTL, overflow 420 left) at eight
 threads, outside make. Fill took 215,273 cells. The violations fell from
 33,424 after the first pass (14 minutes) to 5,015, 4,261, 170 and then 69
 after the fifth pass (about 55 minutes in all), and stayed near 67 through
-the 25th pass, as 66 shorts and 3 spacing violations on Metal4. The run
-had not ended when this record was written. Total wire is 7.54 m with
+the 24th pass, as 66 shorts and 3 spacing violations on Metal4. The 25th
+pass, with higher rip-up costs, ended at 190. The run had not ended when
+this record was written. Total wire is 7.54 m with
 856,529 vias; Metal1 carries 13.9 mm. Where the Metal4 shorts lie was not
 read yet.

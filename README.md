@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Placed cells and macros on the L outline](runs/tayra_cdu_placed.png)
+![Cells, macros and clock tree on the L outline, 140 um pin channels](runs/tayra_cdu_placed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -37,9 +37,9 @@ signoff's size check against the specification's ceiling.
 Known weaknesses: the deadlock proof covers a reduced traversal only; the
 bench's slot-reuse step runs against a cycle budget measured on the present
 latencies, so it must be measured again after any latency change in the lane,
-transform unit or traversal; the cdu_regs read mux was not shortened; the CI
-flow takes about half an hour, over the 20-minute aim, because of the
-design's size; the clock tree's skew at slow is about 0.59 ns on the
+transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
+took about 36 minutes in a fresh clone, over the 20-minute aim, because
+placement of the full design alone takes about 20; the clock tree's skew at slow is about 0.59 ns on the
 development tree (runs/cts_first.rst) and 0.81 ns with buffers every 300 um
 (runs/rtl_timing_v2.rst), and the macro clock lead is under 0.45 ns at fast,
 so hold repair buffers the macro inputs.
@@ -56,9 +56,9 @@ so hold repair buffers the macro inputs.
 | Planned size | about 33,000 placed instances | 105,554 after placement, 108,545 after the clock tree | runs/floorplan_corridors.rst, commit 5aecabe | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.057 ns after timing repair | runs/floorplan_corridors.rst, commit 5aecabe | met |
 | Setup at slow, func, after the tree | no negative slack | +0.036 ns, TNS 0, hold +0.047 ns, 583 hold buffers (placement parasitics) | runs/floorplan_corridors.rst, commit 5aecabe | met before routing |
-| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um) | runs/groute_first.rst, commit 5aecabe | met |
+| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um); setup on the guides -3.524 ns before repair | runs/groute_first.rst, commit 5aecabe | overflow met, timing open |
 | Utilization over the L | 53% | about 56% at placement on a 3,340 x 2,090 um box | `make check-placed` | the outline is not fixed |
-| Detailed route | no violation | on the first database (old RTL, 420 overflow left): 69 after five passes, 67 after 25 (Metal4 shorts), not ended | runs/groute_first.rst | open |
+| Detailed route | no violation | on the first database (old RTL, 420 overflow left): 69 after five passes, about 67 Metal4 shorts through pass 24, 190 after pass 25, not ended | runs/groute_first.rst | open |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
