@@ -201,7 +201,7 @@ clean:
 	rm -rf $(OUT) build/signoff-early
 
 # Function checks: lock, design, bench, goals, mutants and coverage through signoff
-# (items listed in tb/pending stay open and do not fail the run).
+# (items listed in signoff/pending stay open and do not fail the run).
 .PHONY: bench formal xprop unit ci ci-function
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals -j 4 --out build/signoff-bench

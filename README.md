@@ -103,7 +103,7 @@ its end yet.
 |---|---|
 | `rtl/` | hand-written Verilog, one module per file, top level `tayra_cdu.v` |
 | `model/` | bit-exact reference model (`python3 model/tayra_model.py --selftest`) |
-| `tb/` | top-level testbench, four-state reset simulation, pending list |
+| `tb/` | top-level testbench, four-state reset simulation, scan shift testbench |
 | `tests/cases/` | bench programs and their generator, `gen_cases.py` |
 | `tests/unit/` | unit benches of each module group |
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
