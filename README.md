@@ -49,7 +49,7 @@ so hold repair buffers the macro inputs.
 | Bench runs | every run ends in BENCH PASS | 12 of 12 pass | signoff `--only lock,design,bench,goals`, commit e5d00ea | met |
 | Peak step | at most 68,536 cycles | 65,970 cycles (uneven step 66,003) | workload run of the same | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | signoff `--only mutants`, commit e5d00ea (runs/rtl_timing_v2.rst) | met |
-| Coverage | 90% of lines and branches | 98.98% lines, 97.87% branches | signoff `--only coverage`, commit 135aa3b | met, now in CI |
+| Coverage | 90% of lines and branches | 98.99% lines, 97.88% branches | signoff `--only coverage`, commit 15db06d | met, now in CI |
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make -C formal bound`, commit e5d00ea | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
