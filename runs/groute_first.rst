@@ -50,9 +50,13 @@ buffers for capacitance, and setup repair started from -3.524 ns, TNS
 -27,917 ns over 15,023 endpoints, led by the transform store's X0 write-data
 registers. That is far more than the 0.6 ns by which guides usually read
 worse than the tree, so long guides between the forward-kinematics unit and
-the west arm's X column are the next thing to read. The repair had not ended
-when this record was written, so the repaired timing, the antenna count and
-detailed routing of this database are not known yet.
+the west arm's X column are the next thing to read. Setup repair
+ended at -1.333 ns, TNS -2,164.6 ns over 7,086 endpoints, led by the
+transform unit's product registers (``u_xform.p02``), with 1,509 cells
+resized and 54 buffers added. Hold repair then found 729 endpoints, worst
+-1.218 ns at the FK row registers' scan inputs. It had not ended when this
+record was written, so the hold result, the antenna count and detailed
+routing of this database are not known yet.
 
 Detailed route of the first database
 ------------------------------------

@@ -18,5 +18,5 @@ channels140_groute10,floorplan_corridors.rst,global route of global placement (1
 channels140_placed,floorplan_corridors.rst,placement and timing repair,1,3340x2090,-0.057,-0.057,,,,,105554
 v2_groute,groute_first.rst,global route after the tree (overflow left),1,3340x2090,-7.890,-89782.7,-1.505,1205,,,
 channels140_cts,floorplan_corridors.rst,clock tree and repair,1,3340x2090,0.036,0.000,0.047,,,,108545
-channels140_groute,groute_first.rst,global route after the tree (before repair),1,3340x2090,-3.524,-27917.3,,0,,,
+channels140_groute,groute_first.rst,global route after the tree and setup repair,1,3340x2090,-1.333,-2164.6,-1.218,0,,,
 old_rtl_droute,groute_first.rst,detailed route (not ended),1,3340x2090,,,,420,190,,

@@ -56,7 +56,7 @@ so hold repair buffers the macro inputs.
 | Planned size | about 33,000 placed instances | 105,554 after placement, 108,545 after the clock tree | runs/floorplan_corridors.rst, commit 5aecabe | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.057 ns after timing repair | runs/floorplan_corridors.rst, commit 5aecabe | met |
 | Setup at slow, func, after the tree | no negative slack | +0.036 ns, TNS 0, hold +0.047 ns, 583 hold buffers (placement parasitics) | runs/floorplan_corridors.rst, commit 5aecabe | met before routing |
-| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um); setup on the guides -3.524 ns before repair | runs/groute_first.rst, commit 5aecabe | overflow met, timing open |
+| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um); setup on the guides -1.333 ns after repair (-3.524 ns before) | runs/groute_first.rst, commit 5aecabe | overflow met, timing open |
 | Utilization over the L | 53% | about 56% at placement on a 3,340 x 2,090 um box | `make check-placed` | the outline is not fixed |
 | Detailed route | no violation | on the first database (old RTL, 420 overflow left): 69 after five passes, about 67 Metal4 shorts through pass 24, 190 after pass 25, not ended | runs/groute_first.rst | open |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
