@@ -6,7 +6,8 @@ concrete cases through it and recomputing its budgets. Each finding below has
 its failing case, its severity, the fix that is now in the specification or the
 reason for none, and the test or run that covers it. DR-13 to DR-16 came from a
 second reading of the plan and the requirements, once the first findings were
-fixed, and DR-17 from the first global route of the full netlist.
+fixed, DR-17 from the first global route of the full netlist, and DR-18 from
+the routed guides of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,15 @@ fixed, and DR-17 from the first global route of the full netlist.
      - Short global route of the placed netlist (overflow 395 at 100 um and 14
        at 140 um after ten iterations, runs/floorplan_corridors.rst) and the
        full global route before detailed routing.
+   * - DR-18
+     - Global placement filled the pin channels with logic, for example
+       forward-kinematics row registers and the clock gates of the X column.
+       Their nets to the logic beyond the macro rows detour through the
+       corridors: on the routed guides a 450 um net needed about 4.5 mm of
+       guides, the clock reached those registers 2.4 ns late, and setup read
+       -5.86 ns and hold -1.51 ns before repair.
+     - high
+     - A soft placement blockage over every pin channel (specification,
+       floorplan section), and clock nets on Metal4 and Metal5.
+     - Global route after the clock tree with the blockages, against the
+       guides of the first full pass (runs/groute_channels.rst).

@@ -610,3 +610,13 @@ left an overflow of 13,253, nearly all of it vertical demand over the macros
 where the capacity is zero. Corridors and channels of 100 um brought it to
 395, still gathered at the mouths of the west arm's lower channel, and
 140 um channels and column gaps to 14 (see the run records).
+
+The channels themselves hold no logic. A cell placed in a channel reaches
+the logic beyond its two macro rows only through the corridors, so on the
+routed guides of the first full pass nets from the west arm's upper channel
+to the logic below the macros ran up to ten times their placed length, and
+the clock reached the registers there over 2 ns after those outside. Each
+channel therefore carries a soft placement blockage over its macros' width:
+global placement leaves it empty, and legalization may still put repair
+and hold buffers there, beside the macro pins. Clock nets route on Metal4
+and Metal5, whose resistance is a quarter of Metal2's.

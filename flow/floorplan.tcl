@@ -144,6 +144,38 @@ foreach name [concat $tree_banks $xform_rows $caps_banks] {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+# Pin channels
+# A channel between two facing macro rows opens only at its ends, so a cell
+# placed in it reaches the logic beyond the rows only by a detour through
+# the corridors. On the routed guides of the first full pass such nets were
+# up to ten times their placed length, and the clock reached the registers
+# there over 2 ns late. Each channel therefore takes a soft blockage over
+# the macros' width: global placement leaves it empty, and legalization may
+# still put repair and hold buffers there, beside the macro pins.
+proc block_channel {lower upper} {
+  set block [ord::get_db_block]
+  set lower_box [[$block findInst $lower] getBBox]
+  set upper_box [[$block findInst $upper] getBBox]
+  set x_min [expr {max([$lower_box xMin], [$upper_box xMin])}]
+  set x_max [expr {min([$lower_box xMax], [$upper_box xMax])}]
+  set y_min [$lower_box yMax]
+  set y_max [$upper_box yMin]
+  if {$x_max <= $x_min || $y_max <= $y_min} {
+    error "$lower and $upper do not face each other across a channel"
+  }
+  set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+  $blockage setSoft
+  puts [format "channel blockage %s to %s: %.2f %.2f %.2f %.2f um" $lower $upper \
+    [expr {$x_min / 1000.0}] [expr {$y_min / 1000.0}] [expr {$x_max / 1000.0}] [expr {$y_max / 1000.0}]]
+}
+block_channel [lindex $xform_rows 1] [lindex $xform_rows 0]
+block_channel [lindex $tree_banks 1] [lindex $tree_banks 0]
+block_channel [lindex $tree_banks 3] [lindex $tree_banks 2]
+block_channel [lindex $tree_banks 4] [lindex $tree_banks 5]
+block_channel [lindex $tree_banks 6] [lindex $tree_banks 7]
+block_channel [lindex $caps_banks 0] [lindex $caps_banks 2]
+block_channel [lindex $caps_banks 1] [lindex $caps_banks 3]
+
 # Rows under the macros
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 

@@ -49,13 +49,19 @@ if {[file exists $congestion_report]} {
 puts "global route: $overflow congested gcells"
 
 # Repair on the routed guides
-# Setup reads worse here than once extracted, so repair keeps a small margin
-# and leaves the rest to the ECO stage.
+# Setup reads worse here than once extracted, so repair keeps a small margin.
+# Each move here reroutes its nets, so only the worst fifth of the failing
+# endpoints is worked on. The routed guides are saved first, so that repair
+# can be tried again without routing again.
+write_db $out/4_2_groute_guides.odb
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 if {$overflow == 0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+  repair_timing -setup -setup_margin 0.02 -repair_tns 20 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/4_2_groute_repair_congestion.rpt

@@ -31,10 +31,14 @@ read_spef $views/tayra_cdu_$corner.spef
 # Functional constraints after the tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-write_timing_model -library_name tayra_cdu_$corner $views/tayra_cdu_$corner.lib
-
 if {$corner eq "slow"} {
   write_sdc $views/tayra_cdu_func.sdc
   write_abstract_lef -bloat_occupied_layers $views/tayra_cdu.lef
   write_verilog $views/tayra_cdu.v
 }
+
+# The model's arcs would otherwise carry the driving cells of the SDC,
+# the clock ports' too, which the chip's own drivers replace.
+set_drive 0 [all_inputs]
+write_timing_model -library_name tayra_cdu_$corner $views/tayra_cdu_$corner.lib
+

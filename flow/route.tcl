@@ -16,7 +16,11 @@ check_placement -verbose
 # Detailed route
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 belong to the grid.
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-detailed_route -droute_end_iter 64 -output_drc $reports/5_route_drc.rpt -verbose 1
+# A report after every pass shows where violations stay while the router runs.
+# On the first full pass the router was down to about 70 violations after
+# five passes and then held them for twenty more at two to three minutes a
+# pass, so it stops after 20 passes and what is left is reported.
+detailed_route -droute_end_iter 20 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Antennas
 check_antennas -report_file $reports/5_route_antenna.rpt

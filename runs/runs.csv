@@ -20,3 +20,7 @@ v2_groute,groute_first.rst,global route after the tree (overflow left),1,3340x20
 channels140_cts,floorplan_corridors.rst,clock tree and repair,1,3340x2090,0.036,0.000,0.047,,,,108545
 channels140_groute,groute_first.rst,global route after the tree and setup repair,1,3340x2090,-1.333,-2164.6,-1.218,0,,,
 old_rtl_droute,groute_first.rst,detailed route (not ended),1,3340x2090,,,,420,190,,
+probe_clock_m2,groute_channels.rst,global route after the tree before repair,1,3340x2090,-5.856,,-1.509,0,,,
+probe_clock_m45,groute_channels.rst,global route after the tree before repair (clock on Metal4-Metal5),1,3340x2090,-2.598,,-0.930,0,,,
+blocked_place,groute_channels.rst,placement and repair,1,3340x2090,-0.616,-8.986,,,,,104845
+blocked_cts,groute_channels.rst,clock tree and repair,1,3340x2090,-0.702,-33.643,0.050,,,,106783

@@ -1,0 +1,67 @@
+Global route with empty pin channels
+====================================
+
+Cause
+-----
+
+Two probes (``openroad`` sessions outside make, four threads) read the
+clock-tree database of the first full pass (RTL of commit a33bfe5, 140 um
+floorplan, setup +0.036 ns and hold +0.047 ns on placement parasitics),
+placed the tie cells as ``flow/groute.tcl`` does, routed globally with 30
+congestion iterations and reported timing before any repair. They differed
+only in the clock nets' layers. Both ended without overflow in 14 minutes::
+
+   clock layers      setup WNS   hold WNS   latest clk arrival   earliest
+   Metal2-Metal5     -5.856 ns   -1.509 ns  5.339 ns             2.917 ns
+   Metal4-Metal5     -2.598 ns   -0.930 ns  4.088 ns             2.384 ns
+
+The worst paths were a forward-kinematics clock gate's enable, a tree
+bank's BIST compare and the transform unit's products. Each ran through
+nets of 0.2 to 0.47 pF that connect cells in the west arm's upper pin
+channel (y 1,820 to 1,958 um) with cells below the macro rows (y 1,420 to
+1,560 um). Their placed length is short and their guides are not::
+
+   net                                  pins  bounding box  sum of guide boxes
+   u_xform.r11[14] (row1_q[30] Q)          9  541 um        4,702 um
+   u_fk.g_row[2].g_reg[3].load             2  450 um        4,543 um
+   _157667_ (tree bank 1 compare)          2  287 um        1,987 um
+
+The sum counts every guide box once, vias and overlaps included, so it
+overstates the wire; the ratio still shows the detour. Global placement had
+put forward-kinematics row registers, their clock gates and BIST collar
+logic into the channels, and a channel opens only at its ends, so every
+such net and the clock to those registers runs out through a corridor and
+back. That is design-review finding DR-18.
+
+Fix
+---
+
+``flow/floorplan.tcl`` puts a soft placement blockage over each of the
+seven pin channels, over the width of its two macros (corridors and column
+gaps stay open), and ``flow/rc.tcl`` routes clock nets on Metal4 and Metal5
+with their mean resistance and capacitance as the clock wire estimate. The
+rest of the flow is unchanged. After global placement the channels held
+only the few cells that legalization moved there, and setup read -1.764 ns
+before repair (-0.936 ns on the first full pass, same stage), led by the
+reset tree's recovery paths, which repair buffers.
+
+Placement and tree
+------------------
+
+``make groute`` from synthesis (unchanged netlist) at four threads. Global
+placement took 29 minutes. Timing repair ended at -0.616 ns (report -0.743 ns,
+TNS -8.99 ns, 104,845 instances), led by the register file's read mux
+(``u_regs.cap_addr`` to ``u_regs.rdata_q``) and a lane path through a chain of
+40 ``rebuffer`` cells, against -0.057 ns on the first full pass: with the
+channels empty the same cells sit about 12% closer together. Stitching made
+8 chains of 1,811 or 1,812 flops (14,493 scan flops, two lockup latches).
+
+The tree stage took 52 minutes. clk's 14,400 register sinks arrive at a mean
+of 2.562 ns at slow (3.257 ns on the first full pass, clock wires then
+estimated as Metal2 and Metal3), with 2,816 tree buffers; each macro clock
+leads that mean by 0.597 to 0.805 ns. Setup repair after the tree went from
+-1.544 to -0.612 ns; 303 chained ``rebuffer`` cells were removed and the
+paths repaired again without buffers; hold repair added 606 buffers. The
+stage ended at setup -0.702 ns (TNS -33.6 ns), hold +0.050 ns and 106,783
+instances, led by the traversal's walk slots (``u_traverse.g_walk[7].mask_q``
+to ``g_walk[3]``'s node and sibling registers) and the register read mux.
