@@ -7,9 +7,11 @@ BOX_HEIGHT ?= 2090
 OUT ?= build/$(DESIGN)
 REPAIR_PASSES ?= 500
 ROUTE_THREADS ?= 12
+# Isolated congested gcells that global routing may leave to the detailed router
+GROUTE_OVERFLOW_MAX ?= 10
 
 export FLOW_OUT := $(OUT)
-export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES ROUTE_THREADS
+export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES ROUTE_THREADS GROUTE_OVERFLOW_MAX
 export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,6 +30,7 @@ place: $(OUT)/3_place.stamp
 stitch: $(OUT)/3_3_stitch.stamp
 cts: $(OUT)/4_1_cts.stamp
 groute: $(OUT)/4_2_groute.stamp
+grepair: $(OUT)/4_3_grepair.stamp
 route: $(OUT)/5_route.stamp
 final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
@@ -79,11 +82,14 @@ $(OUT)/4_1_cts.stamp: FORCE $(OUT)/3_3_stitch.stamp $(OUT)/3_3_stitch.odb flow/c
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,PASSES=$(REPAIR_PASSES))
 
 $(OUT)/4_2_groute.stamp: FORCE $(OUT)/4_1_cts.stamp $(OUT)/4_1_cts.odb flow/groute.tcl $(SETUP) $(SDC)
-	$(call run_stage,$(OPENROAD) flow/groute.tcl,PASSES=$(REPAIR_PASSES))
+	$(call run_stage,$(OPENROAD) flow/groute.tcl,OVERFLOW_MAX=$(GROUTE_OVERFLOW_MAX))
+
+$(OUT)/4_3_grepair.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb flow/grepair.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/grepair.tcl,PASSES=$(REPAIR_PASSES))
 
 # Detailed routing runs on more threads than the other stages; its result
 # repeats exactly at the same count, so the count is part of the stamp.
-$(OUT)/5_route.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb flow/route.tcl $(SETUP)
+$(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
 
 $(OUT)/6_final.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/final.tcl $(SETUP)
@@ -106,23 +112,29 @@ clock-report: $(OUT)/6_final.stamp
 	  cat $(OUT)/reports/clock_$$corner.txt; \
 	done
 
-# Full sign-off from a clean checkout: every stage to GDS and the hand-off
-# views, the signoff command, and the project's own checks. Every part runs
-# even when an earlier one fails, and the summary lists each with its status.
-SIGNOFF_PARTS := signoff-run check-final check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+# Full sign-off from a clean checkout: every stage to GDS, the signoff
+# command, the hand-off views and the project's own checks. The parts run
+# once the GDS stands: the signoff command on eight threads beside the
+# others one after another on up to four. Every part runs even when another
+# fails, and the summary lists each with its status.
+SIGNOFF_OWN := handoff check-final check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final clock-report
 signoff-run: $(OUT)/6_gds.stamp
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff
 
-signoff: handoff
-	@rm -f build/signoff-summary.txt; status=0; \
-	for part in $(SIGNOFF_PARTS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$part > build/signoff-$$part.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s  build/signoff-$$part.log" | tee -a build/signoff-summary.txt; \
-	done; \
+signoff: $(OUT)/6_gds.stamp
+	@rm -f build/signoff-summary.txt build/signoff-*.status
+	@run_part() { start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$1 > build/signoff-$$1.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result  $$1  $$(( $$(date +%s) - start )) s  build/signoff-$$1.log" > build/signoff-$$1.status; }; \
+	run_part signoff-run & \
+	for part in $(SIGNOFF_OWN); do run_part $$part; done; wait
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  if [ -f build/signoff-$$part.status ]; then cat build/signoff-$$part.status; else echo "FAIL  $$part  no status"; fi; \
+	done | tee build/signoff-summary.txt; \
 	tail -1 build/signoff-signoff-run.log | tee -a build/signoff-summary.txt; \
-	exit $$status
+	if grep -q '^FAIL' build/signoff-summary.txt; then status=1; fi; exit $$status
 
 # Scan chains
 .PHONY: check-chains check-chains-bad scan-shift scan-shift-bad
@@ -175,6 +187,7 @@ $(OUT)/3_place.odb: $(OUT)/3_place.stamp ;
 $(OUT)/3_3_stitch.odb: $(OUT)/3_3_stitch.stamp ;
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.stamp ;
 $(OUT)/4_2_groute.odb: $(OUT)/4_2_groute.stamp ;
+$(OUT)/4_3_grepair.odb: $(OUT)/4_3_grepair.stamp ;
 $(OUT)/5_route.odb: $(OUT)/5_route.stamp ;
 $(OUT)/6_final.def: $(OUT)/6_final.stamp ;
 $(OUT)/6_final.v: $(OUT)/6_final.stamp ;

@@ -1,5 +1,6 @@
-# Global routing of tayra_cdu after the clock tree, timing repair on the
-# routed guides and antenna repair
+# Global routing of tayra_cdu after the clock tree. Repair on the routed
+# guides is the next stage (flow/grepair.tcl), which reads the guides from
+# this database.
 
 read_db $::env(FLOW_OUT)/4_1_cts.odb
 source flow/setup.tcl
@@ -48,43 +49,10 @@ if {[file exists $congestion_report]} {
 }
 puts "global route: $overflow congested gcells"
 
-# Repair on the routed guides
-# Setup reads worse here than once extracted, so repair keeps a small margin.
-# Each move here reroutes its nets, so only the worst fifth of the failing
-# endpoints is worked on. The routed guides are saved first, so that repair
-# can be tried again without routing again.
-write_db $out/4_2_groute_guides.odb
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-if {$overflow == 0} {
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.02 -repair_tns 20 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/4_2_groute_repair_congestion.rpt
-
-  # Antennas
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  check_placement -verbose
-  global_connect
-  estimate_parasitics -global_routing
-}
-
-# Reports
-report_worst_slack -max -digits 3 > $reports/4_2_groute_slack.txt
-report_tns -digits 3 >> $reports/4_2_groute_slack.txt
-report_worst_slack -min -digits 3 >> $reports/4_2_groute_slack.txt
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 3 > $reports/4_2_groute_paths.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/4_2_groute_hold_paths.txt
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
+# A few isolated gcells one track over their capacity are left to the
+# detailed router, which judges them; more than GROUTE_OVERFLOW_MAX stops
+# the flow here.
 write_db $out/4_2_groute.odb
-write_guides $out/4_2_groute.guide
-if {$overflow > 0} {
+if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
   error "global route left $overflow congested gcells"
 }

@@ -1,6 +1,6 @@
 # Detailed routing of tayra_cdu on Metal1 to Metal5, after fill
 
-read_db $::env(FLOW_OUT)/4_2_groute.odb
+read_db $::env(FLOW_OUT)/4_3_grepair.odb
 source flow/setup.tcl
 source flow/rc.tcl
 set_thread_count $::env(ROUTE_THREADS)

@@ -65,3 +65,35 @@ paths repaired again without buffers; hold repair added 606 buffers. The
 stage ended at setup -0.702 ns (TNS -33.6 ns), hold +0.050 ns and 106,783
 instances, led by the traversal's walk slots (``u_traverse.g_walk[7].mask_q``
 to ``g_walk[3]``'s node and sibling registers) and the register read mux.
+
+Global route
+------------
+
+``flow/groute.tcl`` at four threads routed in 15.6 minutes and left 5
+congested gcells, each one track over (one each on Metal2, Metal3 and
+Metal5, two on Metal4)::
+
+   Metal2          361241        181982           50.38%             0 /  1 /  1
+   Metal3          668549        396388           59.29%             1 /  0 /  1
+   Metal4          886665        188801           21.29%             0 /  1 /  2
+   Metal5         1127268        278684           24.72%             1 /  0 /  1
+   Total          3043723       1045855           34.36%             2 /  2 /  5
+
+Three sit at the west edge at y 1,591 to 1,613 um, where the X column's
+wires leave the west corridor, one beside T6 at the east edge and one at the
+T column's east side. The flow now lets up to ten such gcells pass to the
+detailed router, which judges them (``GROUTE_OVERFLOW_MAX``), and repair on
+the guides became a stage of its own (``flow/grepair.tcl``) that reads the
+guides from the database, so repair can be run again without routing again.
+A session that read the database back gave the same slack as the routing
+session (-8.351 ns, hold -0.390 ns).
+
+Before repair, with the TAP's mode registers freed from case analysis so
+that repair buffers their nets, the worst setup paths start at
+``u_tap.scan_mode_q`` (-8.351 ns, unbuffered) and ``rst_n`` (recovery,
+-3.910 ns); the worst clk path is the transform unit's product
+(``u_xform.row0_q[38]`` to ``p02``, -2.997 ns, with 1.9 ns on the register's
+own overloaded output), and hold is -0.390 ns at the X column's write data.
+The clk figure is no better than the second probe's -2.598 ns on the first
+full pass: the empty channels took the detours out of the forward-kinematics
+and BIST nets, but the transform unit's products remain.

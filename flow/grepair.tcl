@@ -1,0 +1,64 @@
+# Timing, design and antenna repair of tayra_cdu on the routed guides of
+# flow/groute.tcl, which the database holds
+
+read_db $::env(FLOW_OUT)/4_2_groute.odb
+source flow/setup.tcl
+source flow/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# Every sign-off mode holds scan_en by case analysis, so its own transitions
+# are never timed there. The flow frees it for the shift paths' hold only.
+set_false_path -setup -from [get_ports scan_en]
+# The TAP's mode registers are held by case analysis in every mode, which
+# leaves their nets to the whole design unbuffered. They are freed here so
+# that repair_design buffers them.
+foreach register {scan_mode_q bist_mode_q} {
+  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
+}
+set reports $out/reports
+
+# Repair on the routed guides
+# Setup reads worse here than once extracted, so repair keeps a small margin.
+# Each move here reroutes its nets, so only the worst fifth of the failing
+# endpoints is worked on.
+# The incremental reroute keeps the global route's layer adjustments.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+# With their nets buffered, the mode registers are held again as in every
+# sign-off mode, so that timing repair does not work on the scan reset
+# bypass, which only test modes use.
+foreach register {scan_mode_q bist_mode_q} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
+}
+repair_timing -setup -setup_margin 0.02 -repair_tns 20 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_3_grepair_congestion.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# Reports
+report_worst_slack -max -digits 3 > $reports/4_3_grepair_slack.txt
+report_tns -digits 3 >> $reports/4_3_grepair_slack.txt
+report_worst_slack -min -digits 3 >> $reports/4_3_grepair_slack.txt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 3 > $reports/4_3_grepair_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/4_3_grepair_hold_paths.txt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $out/4_3_grepair.odb
