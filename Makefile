@@ -85,7 +85,7 @@ $(OUT)/4_2_groute.stamp: FORCE $(OUT)/4_1_cts.stamp $(OUT)/4_1_cts.odb flow/grou
 	$(call run_stage,$(OPENROAD) flow/groute.tcl,OVERFLOW_MAX=$(GROUTE_OVERFLOW_MAX))
 
 $(OUT)/4_3_grepair.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb flow/grepair.tcl $(SETUP) $(SDC)
-	$(call run_stage,$(OPENROAD) flow/grepair.tcl,PASSES=$(REPAIR_PASSES))
+	$(call run_stage,$(OPENROAD) flow/grepair.tcl,OVERFLOW_MAX=$(GROUTE_OVERFLOW_MAX))
 
 # Detailed routing runs on more threads than the other stages; its result
 # repeats exactly at the same count, so the count is part of the stamp.

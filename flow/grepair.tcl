@@ -1,5 +1,5 @@
-# Timing, design and antenna repair of tayra_cdu on the routed guides of
-# flow/groute.tcl, which the database holds
+# Design, hold and antenna repair of tayra_cdu on the routed guides of
+# flow/groute.tcl, which the database holds, and global route again
 
 read_db $::env(FLOW_OUT)/4_2_groute.odb
 source flow/setup.tcl
@@ -20,19 +20,18 @@ foreach register {scan_mode_q bist_mode_q} {
 set reports $out/reports
 
 # Repair on the routed guides
-# Setup reads worse here than once extracted, so repair keeps a small margin.
-# Each move here reroutes its nets, so only the worst fifth of the failing
-# endpoints is worked on.
-# The incremental reroute keeps the global route's layer adjustments.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Estimates come from the guides that the database holds. An incremental
+# reroute on guides read back from the database stopped setup repair twice
+# at the same gcell with an edge usage wrapped below zero (GRT-0228), with
+# and without the tree's non-default rules, so this stage repairs on the
+# guides of the nets it leaves alone and on placement estimates for the nets
+# it changes, and then routes every net again. Setup repair is left out: it
+# took over half an hour a round at this size, so setup misses on the
+# extracted layout are listed instead.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # With their nets buffered, the mode registers are held again as in every
 # sign-off mode, so that timing repair does not work on the scan reset
@@ -40,10 +39,29 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach register {scan_mode_q bist_mode_q} {
   set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 20 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/4_3_grepair_congestion.rpt
+global_connect
+
+# Global route again, with the first route's layer adjustments
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set congestion_report $reports/4_3_grepair_congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report_file [open $congestion_report]
+  set overflow [regexp -all {violation type:} [read $report_file]]
+  close $report_file
+}
+puts "global route after repair: $overflow congested gcells"
+if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
+  write_db $out/4_3_grepair_failed.odb
+  error "global route after repair left $overflow congested gcells"
+}
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

@@ -97,3 +97,21 @@ own overloaded output), and hold is -0.390 ns at the X column's write data.
 The clk figure is no better than the second probe's -2.598 ns on the first
 full pass: the empty channels took the detours out of the forward-kinematics
 and BIST nets, but the transform unit's products remain.
+
+Repair on the guides
+--------------------
+
+Repair with an incremental reroute on the guides read back from the
+database stopped twice in setup repair, at the same gcell (51, 211), with
+``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed ...
+usage=65535``: an edge usage wrapped below zero. The second attempt had
+taken the tree's non-default rules off its 281 clock nets first, so those
+rules are not the cause. In both, repair_design had run and setup repair
+started from -1.401 ns (TNS -451 ns, 627 endpoints on the worst fifth), led
+by the traversal's walk slots, once the TAP's mode registers were held by
+case analysis again.
+
+``flow/grepair.tcl`` therefore repairs design rules and hold on the guides
+without an incremental reroute, routes every net again, and repairs
+antennas. Setup repair is left out of it: each round took over half an
+hour at this size, and setup misses are judged on the extracted layout.
