@@ -13,6 +13,35 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Congested guides
+# Global routing leaves up to GROUTE_OVERFLOW_MAX gcells one track over
+# (flow/groute.tcl) and then flags every guide of each net through them as
+# congested, which the detailed router refuses (DRT-0352). Those guides are
+# written again unflagged, so that the detailed router routes them and its
+# violation count judges the spots; the count is reported here.
+set congested_guides 0
+set congested_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set flagged {}
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      lappend flagged $guide
+    }
+  }
+  if {[llength $flagged] == 0} {
+    continue
+  }
+  incr congested_nets
+  foreach guide $flagged {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+    incr congested_guides
+  }
+}
+puts "guides flagged congested and written again: $congested_guides on $congested_nets nets"
+
 # Detailed route
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 belong to the grid.
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
