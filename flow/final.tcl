@@ -4,6 +4,15 @@ read_db $::env(FLOW_OUT)/5_route.odb
 source flow/setup.tcl
 set reports $out/reports
 
+# Routing obstructions
+# The notch's obstructions only steer the routers, and no layout or
+# sign-off view should carry them.
+set obstructions [[ord::get_db_block] getObstructions]
+puts "routing obstructions removed: [llength $obstructions]"
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # Netlist
 # Fill cells have no function, so the simulation netlist leaves them out.
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v

@@ -43,6 +43,21 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
 detailed_placement
 global_connect
 
+# Notch
+# The global router's grid is the die's bounding box, so it took the notch
+# as free space: 417 guides of the first route lay in it. Routing
+# obstructions over the notch on every routing layer keep wires out of it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set box_width [$die xMax]
+set box_height [$die yMax]
+set notch_x [expr {round(0.60 * $box_width)}]
+set notch_y [expr {round(0.55 * $box_height)}]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $notch_x $notch_y $box_width $box_height
+}
+
 # Global route again, with the first route's layer adjustments
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -67,10 +82,23 @@ if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+write_db $out/4_3_grepair.odb
 
 # Reports
-report_worst_slack -max -digits 3 > $reports/4_3_grepair_slack.txt
+# After antenna repair the session may no longer offer its routes to the
+# parasitic estimate (EST-0005, seen once); the reports then say that they
+# use placement estimates.
+set parasitics "global routing"
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "estimate from global routing failed: $message"
+  estimate_parasitics -placement
+  set parasitics "placement (global routing estimate failed)"
+}
+puts "report parasitics: $parasitics"
+set slack_report [open $reports/4_3_grepair_slack.txt w]
+puts $slack_report "parasitics: $parasitics"
+close $slack_report
+report_worst_slack -max -digits 3 >> $reports/4_3_grepair_slack.txt
 report_tns -digits 3 >> $reports/4_3_grepair_slack.txt
 report_worst_slack -min -digits 3 >> $reports/4_3_grepair_slack.txt
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 3 > $reports/4_3_grepair_paths.txt
@@ -78,5 +106,3 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-write_db $out/4_3_grepair.odb

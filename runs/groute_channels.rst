@@ -115,3 +115,22 @@ case analysis again.
 without an incremental reroute, routes every net again, and repairs
 antennas. Setup repair is left out of it: each round took over half an
 hour at this size, and setup misses are judged on the extracted layout.
+
+The first stage of that kind ended without its database: after antenna
+repair the session refused the estimate from global routing (EST-0005), so
+the stage now writes its database before its reports and reports on
+placement estimates when that happens. Its second run added 282 buffers and
+resized 15 cells for 189 slew and 91 capacitance misses, found 222 hold
+endpoints (worst -0.390 ns) and added only 3 hold buffers (RSZ-0064, worst
+-0.172 ns left at forward-kinematics scan inputs), and routed again with 6
+congested gcells. The detailed router then refused the database at once
+(``[ERROR DRT-0352] Input route guides are congested``): global routing had
+flagged all 25,907 guides of the 1,316 nets through those gcells.
+``flow/route.tcl`` now writes those guides again unflagged and reports their
+count, so that the router's own violations judge the spots.
+
+The floorplan check on that database failed its notch keep-out: 417 route
+guides lay in the notch, since the global router's grid is the die's
+bounding box. The repair stage now puts routing obstructions over the notch
+on every routing layer before it routes again, and ``flow/final.tcl`` takes
+them out of the final database, DEF and GDS.
