@@ -19,6 +19,23 @@ foreach register {scan_mode_q bist_mode_q} {
 }
 set reports $out/reports
 
+# Notch
+# The global router's grid is the die's bounding box, so it took the notch
+# as free space: 417 guides of the first route lay in it. Routing
+# obstructions over the notch on every routing layer keep wires out of it.
+# They must stand before the first estimate from the guides below, which
+# builds the router's grid: created after it, they changed nothing.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set box_width [$die xMax]
+set box_height [$die yMax]
+set notch_x [expr {round(0.60 * $box_width)}]
+set notch_y [expr {round(0.55 * $box_height)}]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $notch_x $notch_y $box_width $box_height
+}
+
 # Repair on the routed guides
 # Estimates come from the guides that the database holds. An incremental
 # reroute on guides read back from the database stopped setup repair twice
@@ -42,21 +59,6 @@ foreach register {scan_mode_q bist_mode_q} {
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
 detailed_placement
 global_connect
-
-# Notch
-# The global router's grid is the die's bounding box, so it took the notch
-# as free space: 417 guides of the first route lay in it. Routing
-# obstructions over the notch on every routing layer keep wires out of it.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set box_width [$die xMax]
-set box_height [$die yMax]
-set notch_x [expr {round(0.60 * $box_width)}]
-set notch_y [expr {round(0.55 * $box_height)}]
-foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  odb::dbObstruction_create $block $layer $notch_x $notch_y $box_width $box_height
-}
 
 # Global route again, with the first route's layer adjustments
 set_global_routing_layer_adjustment Metal2 0.65

@@ -134,3 +134,27 @@ guides lay in the notch, since the global router's grid is the die's
 bounding box. The repair stage now puts routing obstructions over the notch
 on every routing layer before it routes again, and ``flow/final.tcl`` takes
 them out of the final database, DEF and GDS.
+
+The repair stage of commit f83dcae put the obstructions in after its first
+estimate from the guides, which had already built the router's grid, so its
+second route was the same as before (6 congested gcells, the same usage on
+every layer) and the floorplan check on its database still failed the notch
+keep-out. The stage now creates them before that estimate; that version has
+not run yet. The detailed route below therefore runs on a database with
+wires in the notch, and its layout fails the requirement that nothing of
+ours enters the notch.
+
+Detailed route (not ended)
+--------------------------
+
+``flow/route.tcl`` at twelve threads on the repair stage's database of
+commit f83dcae: fill, the 25,907 flagged guides written again unflagged,
+pin access in 4.3 minutes, then::
+
+   pass   violations   minutes
+   0      30,299       about 12
+   1       4,854       9.8
+   2       3,673       8.8
+
+The run had not ended when this record was written, so the GDS, the final
+netlist and the whole sign-off run of this database are not known.

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Cells, macros and clock tree on the L outline, 140 um pin channels](runs/tayra_cdu_placed.png)
+![Cells, macros and clock tree on the L outline after the tree, pin channels empty (commit 8fb0ebb)](runs/tayra_cdu_placed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -19,15 +19,16 @@ and the review findings with their tests are in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL of every unit, the reference model,
-the top-level testbench, the constraints and the flow through global routing
-after the clock tree have run at full size with LANES = 1. With 140 um macro
-pin channels the present RTL meets setup and hold after the clock tree on
-placement parasitics and routes globally without overflow. Detailed routing,
-the GDS, the hand-off views and the whole `signoff run` are written as stages
-but have not run to their end on a database of the present RTL, so the RTL is
-not frozen and the outline is not fixed yet. Open items stand in
-`signoff/pending`. The design is flat, so flat timing is signoff's own and no
-partition views are needed.
+the top-level testbench, the constraints and the flow to GDS have run at full
+size with LANES = 1. The present floorplan keeps the macro pin channels empty
+of logic and routes clock nets on Metal4 and Metal5 (design-review finding
+DR-18, runs/groute_channels.rst). Setup misses by about 0.7 ns after the
+clock tree on placement parasitics, led by the traversal's walk slots, the
+register file's read mux and the transform unit's products, so timing is not
+met. Detailed routing of this floorplan was stopped after its third pass,
+so the GDS, the hand-off views and the whole `signoff run` have not run on
+it, and the RTL is not frozen. Open items stand in `signoff/pending`. The design is flat, so flat
+timing is signoff's own and no partition views are needed.
 
 The placed netlist is about 3.2 times the planned 33,000 instances (the
 traversal's walk stacks, the lane's multipliers and the transform unit are the
@@ -39,10 +40,14 @@ bench's slot-reuse step runs against a cycle budget measured on the present
 latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
 took about 36 minutes in a fresh clone, over the 20-minute aim, because
-placement of the full design alone takes about 20; the clock tree's skew at slow is about 0.59 ns on the
-development tree (runs/cts_first.rst) and 0.81 ns with buffers every 300 um
-(runs/rtl_timing_v2.rst), and the macro clock lead is under 0.45 ns at fast,
-so hold repair buffers the macro inputs.
+placement of the full design alone takes about 20 (29 minutes on the present
+floorplan); clk's skew at slow was 0.81 ns on the first full pass's tree
+(runs/rtl_timing_v2.rst); an incremental reroute on guides read back from a
+database stopped with GRT-0228, so repair on the guides does no setup repair
+and routes every net again (runs/groute_channels.rst); global routing leaves
+a few gcells one track over, which the detailed router is given; the
+settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
+`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -53,12 +58,12 @@ so hold repair buffers the macro inputs.
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make -C formal bound`, commit e5d00ea | met in the proof |
 | Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
-| Planned size | about 33,000 placed instances | 105,554 after placement, 108,545 after the clock tree | runs/floorplan_corridors.rst, commit 5aecabe | open |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.057 ns after timing repair | runs/floorplan_corridors.rst, commit 5aecabe | met |
-| Setup at slow, func, after the tree | no negative slack | +0.036 ns, TNS 0, hold +0.047 ns, 583 hold buffers (placement parasitics) | runs/floorplan_corridors.rst, commit 5aecabe | met before routing |
-| Global route | no overflow | 0 after the clock tree with 140 um channels (420 and 1,205 at 100 um); setup on the guides -1.333 ns after repair (-3.524 ns before) | runs/groute_first.rst, commit 5aecabe | overflow met, timing open |
-| Utilization over the L | 53% | about 56% at placement on a 3,340 x 2,090 um box | `make check-placed` | the outline is not fixed |
-| Detailed route | no violation | on the first database (old RTL, 420 overflow left): 69 after five passes, about 67 Metal4 shorts through pass 24, 190 after pass 25, not ended | runs/groute_first.rst | open |
+| Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
+| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
+| Setup at slow, func, after the tree | no negative slack | -0.702 ns, TNS -33.6 ns, hold +0.050 ns, 606 hold buffers (placement parasitics) | runs/groute_channels.rst, commit 8fb0ebb | open |
+| Global route | no overflow | 5 gcells one track over after the tree, 6 after repair; the detailed router is given them | runs/groute_channels.rst, commits 3a6cc9b to f83dcae | open |
+| Utilization over the L | 53% | 59.2% after repair on the guides (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | scripts/check_floorplan.tcl on the repair stage's database, commit 3a6cc9b | the outline is not fixed |
+| Detailed route | no violation | 30,299, 4,854 and 3,673 violations after passes 0 to 2 on the empty-channel floorplan, stopped before its end; that database has wires in the notch | runs/groute_channels.rst, commit f83dcae | open |
 | Setup and hold, every mode, routed | no negative slack | not run | | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
@@ -87,15 +92,19 @@ under `$PDK_ROOT`.
 
 Results of long runs go under `build/`, which can be a link to a cache folder.
 
-`make signoff` builds every stage from a clean checkout to GDS and the
-hand-off views (`make handoff`: abstract LEF, netlist, SPEF, SDC and a
-Liberty model per corner, each corner in a session of its own), runs
-`signoff run` whole, and runs the project's own checks: the floorplan check
+`make signoff` builds every stage from a clean checkout to GDS, then runs
+`signoff run` whole on eight threads beside the project's own parts one
+after another: the hand-off views (`make handoff`: abstract LEF, netlist,
+SPEF, SDC and a Liberty model per corner, each corner in a session of its
+own, the model without the SDC's driving cells), and the project's checks: the floorplan check
 on the final layout, the chain check and its failing case, the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours and has not been run to
-its end yet.
+its end yet. The stages after the tree are `4_2_groute` (global route),
+`4_3_grepair` (design, hold and antenna repair on the guides, then global
+route again), `5_route` (fill and detailed route on twelve threads),
+`6_final` and `6_gds`.
 
 ## Layout of the repository
 
