@@ -28,7 +28,10 @@ foreach inst [$block getInsts] {
     }
   }
   set name [$inst getName]
-  regsub -all {[.\[\]]} $name _ base
+  # The database keeps a bus index escaped (g_bank\[1\]), and a backslash
+  # left in a new name broke the SPEF that signoff extracts, so backslashes
+  # go too.
+  regsub -all {[\\.\[\]]} $name _ base
   set net [odb::dbNet_create $block clk_macro_$base]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_macro_buf_$base]
   [$buffer findITerm X] connect $net

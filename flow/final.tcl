@@ -7,11 +7,16 @@ set reports $out/reports
 # Routing obstructions
 # The notch's obstructions only steer the routers, and no layout or
 # sign-off view should carry them.
-set obstructions [[ord::get_db_block] getObstructions]
-puts "routing obstructions removed: [llength $obstructions]"
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+# Obstructions that the tools reserve for themselves stay (ODB-1111).
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {![$obstruction isSystemReserved]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
 }
+puts "routing obstructions removed: $removed"
+
 
 # Netlist
 # Fill cells have no function, so the simulation netlist leaves them out.

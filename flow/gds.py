@@ -43,10 +43,16 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
-# Every placed cell must have its layout, and nothing may hang loose
+# Every cell that the DEF places must have its layout, and nothing may hang
+# loose. Cells deeper down come from the kit's own layouts, and the SRAM
+# layouts hold some empty edge and corner cells of their bit arrays.
 errors = 0
+placed = set()
+top_cell = result.cell(top)
+for index in top_cell.each_child_cell():
+    placed.add(index)
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.cell_index() in placed and cell.is_empty():
         print("ERROR: cell %s has no layout" % cell.name)
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

@@ -144,8 +144,8 @@ not run yet. The detailed route below therefore runs on a database with
 wires in the notch, and its layout fails the requirement that nothing of
 ours enters the notch.
 
-Detailed route (not ended)
---------------------------
+Detailed route and first sign-off
+---------------------------------
 
 ``flow/route.tcl`` at twelve threads on the repair stage's database of
 commit f83dcae: fill, the 25,907 flagged guides written again unflagged,
@@ -155,6 +155,35 @@ pin access in 4.3 minutes, then::
    0      30,299       about 12
    1       4,854       9.8
    2       3,673       8.8
+   3          33       4.0
+   4           0       0.0
 
-The run had not ended when this record was written, so the GDS, the final
-netlist and the whole sign-off run of this database are not known.
+Detailed routing ended with no violation in 34.3 minutes (7.3 GB).
+``check_antennas`` then found 32 nets and 37 pins over the rule. The final
+stage first stopped on obstructions that the tools reserve (ODB-1111) and
+now leaves those; the GDS stage first stopped on eight empty edge and corner
+cells inside the SRAM layouts and now checks only the cells that the DEF
+places. The GDS has 344 cells.
+
+The floorplan check on the final database stopped with a Tcl error where it
+reads a wire's bounding box (``dbWire getBBox`` returns a type that Tcl
+cannot use), so the notch keep-out of the routed wires is not judged; the
+guides in the notch stand.
+
+``signoff run signoff/tayra_cdu.toml -j 10`` on that database was stopped
+before its end. Of the checks that had ended::
+
+   PASS  lock, design, bench (17 of 17), placement, size, structure,
+         grid, macros, coverage, mutants
+   FAIL  antenna      32 nets, worst ratio 540 against 200 on Metal3
+   FAIL  crossings    14 of 18: chains 6 and 7 end on pclk flops
+                      (u_apb.settle[1], u_apb.addr_q) into scan_out[6] and
+                      scan_out[7], which are timed against clk
+   ERROR parasitics, slack, clocks, electrical, sdc, constrained,
+         exceptions, corners: the extracted SPEF stops at line 61,278
+         (STA-1670) on a net that flow/cts.tcl named
+         clk_macro_u_tree_store_g_bank\_7\__u_sram_u_macro
+
+The backslash comes from the database's escaped bus index; flow/cts.tcl now
+drops it. drc, lvs, gatesim, power, ir, equiv and rtl had not ended. Each
+miss stands in signoff/pending.

@@ -25,4 +25,4 @@ probe_clock_m45,groute_channels.rst,global route after the tree before repair (c
 blocked_place,groute_channels.rst,placement and repair,1,3340x2090,-0.616,-8.986,,,,,104845
 blocked_cts,groute_channels.rst,clock tree and repair,1,3340x2090,-0.702,-33.643,0.050,,,,106783
 blocked_grepair,groute_channels.rst,design and hold repair on the guides and global route again,1,3340x2090,-0.702,-36.250,0.050,6,,,109023
-blocked_droute,groute_channels.rst,detailed route (stopped after pass 2),1,3340x2090,,,,6,3673,,
+blocked_droute,groute_channels.rst,detailed route,1,3340x2090,,,,6,0,,

@@ -25,9 +25,10 @@ of logic and routes clock nets on Metal4 and Metal5 (design-review finding
 DR-18, runs/groute_channels.rst). Setup misses by about 0.7 ns after the
 clock tree on placement parasitics, led by the traversal's walk slots, the
 register file's read mux and the transform unit's products, so timing is not
-met. Detailed routing of this floorplan was stopped after its third pass,
-so the GDS, the hand-off views and the whole `signoff run` have not run on
-it, and the RTL is not frozen. Open items stand in `signoff/pending`. The design is flat, so flat
+met. This floorplan routed in detail with no violation and streamed to GDS;
+the whole `signoff run` on it was stopped before its end, with antennas,
+two chain ends and the extracted parasitics failing among the checks that
+had ended, so the RTL is not frozen. Open items stand in `signoff/pending`. The design is flat, so flat
 timing is signoff's own and no partition views are needed.
 
 The placed netlist is about 3.2 times the planned 33,000 instances (the
@@ -63,13 +64,13 @@ settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
 | Setup at slow, func, after the tree | no negative slack | -0.702 ns, TNS -33.6 ns, hold +0.050 ns, 606 hold buffers (placement parasitics) | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Global route | no overflow | 5 gcells one track over after the tree, 6 after repair; the detailed router is given them | runs/groute_channels.rst, commits 3a6cc9b to f83dcae | open |
 | Utilization over the L | 53% | 59.2% after repair on the guides (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | scripts/check_floorplan.tcl on the repair stage's database, commit 3a6cc9b | the outline is not fixed |
-| Detailed route | no violation | 30,299, 4,854 and 3,673 violations after passes 0 to 2 on the empty-channel floorplan, stopped before its end; that database has wires in the notch | runs/groute_channels.rst, commit f83dcae | open |
-| Setup and hold, every mode, routed | no negative slack | not run | | open |
+| Detailed route | no violation | 0 after 5 passes in 34 minutes; 32 antenna nets; guides in the notch | runs/groute_channels.rst, commit f83dcae | routing met, antennas and notch open |
+| Setup and hold, every mode, routed | no negative slack | not judged: signoff's extracted SPEF stops on a clock net name with a backslash | runs/groute_channels.rst, commit f83dcae | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the stitched netlist | `make scan-shift SHIFT_NETLIST=...` (Icarus) on the same | met before routing, not run on the final netlist |
 | BIST | March C- passes on all 15 macros, final netlist | passes on RTL in the bench's tap run | `make bench` | open on the final netlist |
-| DRC and LVS | clean | not run | | open |
+| DRC and LVS | clean | GDS streamed (344 cells); the signoff run was stopped before drc and lvs ended | runs/groute_channels.rst, commit f83dcae | open |
 
 ## Tools
 
