@@ -81,6 +81,31 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 set sink_mean [expr {[tcl::mathop::+ {*}$sink_arrivals] / [llength $sink_arrivals]}]
 puts [format "clk register sinks: %d, mean slow arrival %.3f ns" [llength $sink_arrivals] $sink_mean]
 
+# Only the free clk tree may feed a macro: a tree buffer behind a clock gate
+# also carries clock clk, and the first pass hung three capsule banks on the
+# transform lane's gated clock (signoff's equiv and gatesim failed on them).
+# The free tree is every net reached from the clk port through buffers alone.
+set free_nets [dict create]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $free_nets [$net getName]]} {
+    continue
+  }
+  dict set free_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+}
+puts "free clk tree nets: [dict size $free_nets]"
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -89,7 +114,7 @@ foreach inst [$block getInsts] {
   }
   set output [$inst findITerm X]
   set net [$output getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || ![dict exists $free_nets [$net getName]]} {
     continue
   }
   set pin_name "[$inst getName]/X"
@@ -106,6 +131,9 @@ foreach inst [$block getInsts] {
   lappend candidates [list $net $arrival $loads [lindex $location 0] [lindex $location 1]]
 }
 puts "clk tree buffers: [llength $candidates]"
+if {[llength $candidates] < [llength $macro_buffers]} {
+  error "only [llength $candidates] free clk tree buffers for [llength $macro_buffers] macro clock buffers"
+}
 
 # Early taps
 # A macro's clock should arrive 0.7 ns before the registers' mean. The wire
