@@ -133,33 +133,30 @@ proc clear_run_end {run} {
 }
 
 # Chain order
-# The pclk flops of a region form one run at the start or the end of the
-# chain, whichever adds less wire, so a chain changes clock at most once.
+# The pclk flops of a region form one run at the start of the chain, so a
+# chain changes clock at most once and always ends on a clk flop: scan_out is
+# timed against clk, and a chain that ended on a pclk flop made its output a
+# pclk-to-clk crossing (signoff's crossings failed on chains 6 and 7 of the
+# first pass). The run is walked in whichever direction adds less wire.
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set region [lindex $regions $chain]
   set scan_in [list scan_in {*}[center [$block findBTerm "scan_in\[$chain\]"]]]
-  set scan_out [list scan_out {*}[center [$block findBTerm "scan_out\[$chain\]"]]]
   set core_run [serpentine [lsearch -all -inline -index 3 $region clk]]
   set apb_run [serpentine [lsearch -all -inline -index 3 $region pclk]]
-  if {[llength $apb_run] == 0 || [llength $core_run] == 0} {
-    set runs [list [concat $core_run $apb_run]]
+  if {[llength $core_run] == 0} {
+    error "chain $chain holds only pclk flops and cannot end on a clk flop"
+  }
+  if {[llength $apb_run] == 0} {
+    set runs [list $core_run]
   } else {
-    set best ""
     set core_first [lindex $core_run 0]
-    set core_last [lindex $core_run end]
+    set best ""
     foreach run [list $apb_run [lreverse $apb_run]] {
-      set before [expr {[distance $scan_in [lindex $run 0]] + [distance [lindex $run end] $core_first] \
-        - [distance $scan_in $core_first]}]
-      set after [expr {[distance $core_last [lindex $run 0]] + [distance [lindex $run end] $scan_out] \
-        - [distance $core_last $scan_out]}]
-      if {$best eq "" || $before < $best} {
-        set best $before
+      set added [expr {[distance $scan_in [lindex $run 0]] + [distance [lindex $run end] $core_first]}]
+      if {$best eq "" || $added < $best} {
+        set best $added
         set runs [list $run $core_run]
-      }
-      if {$after < $best} {
-        set best $after
-        set runs [list $core_run $run]
       }
     }
   }
