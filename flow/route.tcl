@@ -52,6 +52,25 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 detailed_route -droute_end_iter 20 -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Antennas
+# Repair on the guides (flow/grepair.tcl) left 32 nets over the ratio after
+# detailed routing on the first pass. The router's own wires are checked now;
+# while nets break the rule, diodes go in beside their gates and the router
+# runs again. The fill is taken out for the diodes and placed again.
+set antenna_nets [check_antennas -report_file $reports/5_route_antenna_first.rpt]
+puts "antenna nets after detailed route: $antenna_nets"
+set antenna_rounds 0
+while {$antenna_nets > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -droute_end_iter 20 -output_drc $reports/5_route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/5_route_antenna.rpt]
+  puts "antenna nets after repair round $antenna_rounds: $antenna_nets"
+}
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 write_db $out/5_route.odb
