@@ -104,6 +104,17 @@ check-final: $(OUT)/6_final.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_final.log; exit $$status
 
+# The same check on the final database with one Metal3 wire laid into the
+# notch (scripts/notch_bad.tcl), which must fail on that wire
+check-final-bad: $(OUT)/6_final.stamp
+	CHECK_DB=$(OUT)/6_final.odb BAD_DB=$(OUT)/notch_bad.odb \
+	  $(OPENROAD) scripts/notch_bad.tcl > $(OUT)/logs/notch_bad.log 2>&1 || { tail -20 $(OUT)/logs/notch_bad.log; exit 1; }
+	CHECK_DB=$(OUT)/notch_bad.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final_bad.log 2>&1; \
+	  status=$$?; rm -f $(OUT)/notch_bad.odb; grep -E '^(FAIL|check_floorplan)' $(OUT)/logs/check_final_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-final-bad: a wire in the notch passed"; exit 1; fi; \
+	  grep -q '^  notch_probe wire on Metal3' $(OUT)/logs/check_final_bad.log
+
 # Clock skew and insertion delay, one corner a session
 clock-report: $(OUT)/6_final.stamp
 	for corner in slow fast; do \
@@ -117,9 +128,9 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
-.PHONY: signoff signoff-run check-final clock-report
+.PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff
 

@@ -132,11 +132,25 @@ foreach net [$block getNets] {
       lappend problems "[$net getName] route guide on [[$guide getLayer] getName]"
     }
   }
+  # A routed wire is read point by point: its bounding box is not offered
+  # to Tcl. Its segments run along one axis, so one that enters the notch,
+  # the box's northeast corner, has an end point inside it.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "" && [in_notch $box]} {
-      lappend problems "[$net getName] wire"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {$x > $notch_x && $y > $notch_y} {
+          lappend problems "[$net getName] wire on [[$decoder getLayer] getName] at ([um $x], [um $y])"
+          break
+        }
+      }
     }
   }
 }
