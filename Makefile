@@ -113,7 +113,7 @@ check-final-bad: $(OUT)/6_final.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final_bad.log 2>&1; \
 	  status=$$?; rm -f $(OUT)/notch_bad.odb; grep -E '^(FAIL|check_floorplan)' $(OUT)/logs/check_final_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-final-bad: a wire in the notch passed"; exit 1; fi; \
-	  grep -q '^  notch_probe wire on Metal3' $(OUT)/logs/check_final_bad.log
+	  grep -A1 '^FAIL notch keep-out on every layer: rows' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe wire on Metal3'
 
 # Clock skew and insertion delay, one corner a session
 clock-report: $(OUT)/6_final.stamp

@@ -26,3 +26,6 @@ blocked_place,groute_channels.rst,placement and repair,1,3340x2090,-0.616,-8.986
 blocked_cts,groute_channels.rst,clock tree and repair,1,3340x2090,-0.702,-33.643,0.050,,,,106783
 blocked_grepair,groute_channels.rst,design and hold repair on the guides and global route again,1,3340x2090,-0.702,-36.250,0.050,6,,,109023
 blocked_droute,groute_channels.rst,detailed route,1,3340x2090,,,,6,0,,
+rebuild_cts,route_rebuild.rst,clock tree and repair,1,3340x2090,-0.763,-35.478,0.050,,,,106762
+rebuild_grepair,route_rebuild.rst,design and hold repair on the guides and global route again,1,3340x2090,-0.889,-36.416,0.051,7,,,
+rebuild_droute,route_rebuild.rst,detailed route with two antenna repair rounds,1,3340x2090,,,,7,0,,

@@ -100,6 +100,7 @@ proc in_notch {box} {
   return [expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y}]
 }
 set problems {}
+set guide_problems {}
 foreach row [$block getRows] {
   if {[in_notch [$row getBBox]]} {
     lappend problems "row [$row getName]"
@@ -129,7 +130,7 @@ foreach net [$block getNets] {
   }
   foreach guide [$net getGuides] {
     if {[in_notch [$guide getBox]]} {
-      lappend problems "[$net getName] route guide on [[$guide getLayer] getName]"
+      lappend guide_problems "[$net getName] route guide on [[$guide getLayer] getName]"
     }
   }
   # A routed wire is read point by point: its bounding box is not offered
@@ -154,7 +155,10 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict "notch keep-out on every layer" $problems
+verdict "notch keep-out on every layer: rows, cells, pins, grid shapes and wires" $problems
+# Guides are kept apart, so that a wire in the notch is never hidden behind
+# the first twenty guides of a long list.
+verdict "notch keep-out on every layer: route guides" $guide_problems
 
 # Pin sides
 proc pin_box {name} {

@@ -1,0 +1,97 @@
+Rebuild from the stitched placement: macro clocks, chain ends, notch, antennas
+===============================================================================
+
+What was run
+------------
+
+``make gds`` at four threads (twelve for detailed routing), RTL unchanged
+since commit a33bfe5 (LANES = 1), from the cached placement of the present
+floorplan. The stages from ``3_3_stitch`` on ran again because of four
+changes, each asked for by a check of the stopped signoff run on the first
+routed database (runs/groute_channels.rst):
+
+- ``flow/cts.tcl``: the macro clock buffers hang only on the free clk tree.
+  signoff's ``equiv`` had found the twelve clock pins of capsule banks 1 to
+  3 different from the netlist, and ``gatesim`` on the final netlist failed
+  10 of 12 bench runs (capsule results and BIST of the capsule banks) while
+  the same runs passed on the synthesized netlist. The final netlist showed
+  why: the three banks' clock buffers took their input from
+  ``clknet_0_g_lane[0].u_lane.pipe_clk``, a tree buffer behind the
+  transform lane's clock gate, which also carries clock clk and so passed
+  the old candidate filter. The tap search now walks from the clk port
+  through buffers only (1,761 nets, 1,696 candidate buffers).
+- ``flow/stitch.tcl``: each chain starts with its pclk run and ends on a clk
+  flop; chains 6 and 7 had ended on u_apb flops into scan_out, which
+  signoff's ``crossings`` failed.
+- ``flow/grepair.tcl`` (committed before, first run here): the notch
+  obstructions stand before the first estimate, which builds the router's
+  grid.
+- ``flow/route.tcl``: antenna repair after detailed routing.
+
+Figures
+-------
+
+Stitching (``logs/3_3_stitch.log``): 14,493 scan flops (14,400 clk, 93 pclk),
+two lockup latches, every chain's last element a clk flop
+(``scan_chains.csv``).
+
+Clock tree (``reports/4_1_cts_slack.txt``, 32 minutes)::
+
+   setup -0.763 ns, TNS -35.5 ns, hold +0.050 ns; 603 hold buffers,
+   106,762 instances; clk register sinks 14,400, mean slow arrival
+   2.561 ns; macro clock pins 1.79 to 1.90 ns (leads 0.66 to 0.77 ns)
+
+The worst setup endpoint in the flow's report is scan_in[7] into
+u_apb.addr_q[0] (-0.763 ns), the first flop of chain 7: the flow frees
+scan_en for shift hold repair, so scan_in paths are timed here against
+func budgets; signoff's modes hold scan_en. The functional worst is
+unchanged from the first pass: u_traverse.g_walk[7].mask_q[8] into the
+walk slot 3 registers (-0.729 ns) and u_regs.cap_addr[6] into
+u_regs.rdata_q (-0.632 ns).
+
+Global route (``logs/4_2_groute.log``, 7.5 minutes): no congested gcell
+(5 on the first pass). Its slack report (-8.35 ns, TNS -48,172 ns) is led by
+rst_n through the scan reset bypass into recovery checks: the stage frees
+the TAP mode registers for buffering, so the bypass is timed there. That
+report is not a functional figure.
+
+Repair on the guides (``reports/4_3_grepair_slack.txt``, 20.6 minutes): 265
+buffers for 172 slew, 80 capacitance and 1 fanout violations, hold repair on
+145 endpoints (RSZ-0064: not all within the 0.03 ns margin), global route
+again with 7 congested gcells (limit 10), 333 + 7 diodes and 193 jumpers
+from antenna repair on the guides. The estimate from the guides failed after
+antenna repair (EST-0005), so the stage's report uses placement parasitics::
+
+   setup -0.889 ns, TNS -36.4 ns, hold +0.051 ns
+
+Detailed route (``logs/5_route.log``, 69 minutes at twelve threads): 24,500
+guides on 1,201 nets written again unflagged, then::
+
+   first route      30,827 -> 4,742 -> 3,709 -> 48 -> 2 -> 2 -> 0
+   check_antennas   30 nets, 38 pins
+   repair round 1   596 -> 66 -> 42 -> 0;  3 antenna nets left
+   repair round 2    46 -> 2 -> 1 -> 0;    0 antenna nets
+
+``6_final`` took 9 s and ``6_gds`` 21 s; the GDS has 344 cells. The layout
+picture ``runs/tayra_cdu_routed.png`` is drawn from that final database by
+``scripts/layout_picture.tcl``.
+
+The floorplan check now reads routed wires point by point. On the first
+pass's final database (commit f83dcae) it failed the notch keep-out with
+417 entries (the twenty it prints are route guides); with a Metal3 wire laid into the notch by
+``scripts/notch_bad.tcl``, it names that wire (``make check-final-bad``).
+
+Probe: extracted timing of the first pass
+-----------------------------------------
+
+OpenRCX with the kit's rules on the first pass's routed database (macro
+clock names cleaned in the session): setup -8.27 ns, TNS -785 ns, hold
+-0.36 ns. The worst nets ran far from their pins: a 55 um connection near
+x = 1,950 um had wire from x = 870 to 1,999 um (0.46 pF on an a221oi_1),
+consistent with guides through the notch, which the detailed router then
+had to leave around the obstructions. A trial ``repair_timing`` on that
+SPEF (sizing and pin swaps; every buffering move failed with RSZ-0075)
+reached -5.97 ns, and ``global_route -end_incremental`` then stopped on
+unplaced cells (DPL-0036). That database is superseded; the probe says only
+that a post-route setup ECO needs legalisation and its own buffering
+estimates, which is not written yet.

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Cells, macros and clock tree on the L outline after the tree, pin channels empty (commit 8fb0ebb)](runs/tayra_cdu_placed.png)
+![Routed layout on the L outline, notch empty (commit e5506cf, runs/route_rebuild.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -22,14 +22,24 @@ The design is **not signed off**. The RTL of every unit, the reference model,
 the top-level testbench, the constraints and the flow to GDS have run at full
 size with LANES = 1. The present floorplan keeps the macro pin channels empty
 of logic and routes clock nets on Metal4 and Metal5 (design-review finding
-DR-18, runs/groute_channels.rst). Setup misses by about 0.7 ns after the
-clock tree on placement parasitics, led by the traversal's walk slots, the
-register file's read mux and the transform unit's products, so timing is not
-met. This floorplan routed in detail with no violation and streamed to GDS;
-the whole `signoff run` on it was stopped before its end, with antennas,
-two chain ends and the extracted parasitics failing among the checks that
-had ended, so the RTL is not frozen. Open items stand in `signoff/pending`. The design is flat, so flat
-timing is signoff's own and no partition views are needed.
+DR-18, runs/groute_channels.rst). The rebuild from the stitched placement
+(runs/route_rebuild.rst) routed with no violation and no antenna violation
+and streamed to GDS, and `make signoff` was started on it; its results so
+far are in that record and in the table below. Setup misses by about 0.76 ns
+after the clock tree on placement parasitics, led by the traversal's walk
+slots and the register file's read mux, so timing is not met. Open items
+stand in `signoff/pending`. The design is flat, so flat timing is signoff's
+own and no partition views are needed.
+
+**RTL freeze.** The RTL is frozen at commit a33bfe5 (LANES = 1): the runs of
+this pass asked for flow changes only. From the routed database
+(`make check-final`, runs/route_rebuild.rst) the cells take 1.910 mm2 and the
+macros 1.410 mm2; at 53% utilization that needs 6.264 mm2 of L, which at the
+present aspect ratio, with the notch at 40% of the width and 45% of the
+height, is a bounding box of about 3,494 x 2,186 um (notch 1,398 x 984 um).
+Later RTL changes need a reason from a report, a review finding or a failing
+test; the setup misses above are such reports if timing cannot be closed by
+placement and repair.
 
 The placed netlist is about 3.2 times the planned 33,000 instances (the
 traversal's walk stacks, the lane's multipliers and the transform unit are the
@@ -48,7 +58,13 @@ database stopped with GRT-0228, so repair on the guides does no setup repair
 and routes every net again (runs/groute_channels.rst); global routing leaves
 a few gcells one track over, which the detailed router is given; the
 settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
-`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each.
+`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each; the final
+database holds 385 route guides in the notch (no wire, cell or shape), which
+the floorplan check fails; the global-route stage's slack report times
+rst_n through the scan reset bypass, since that stage frees the TAP mode
+registers, so it is no functional figure; no setup repair or ECO runs after
+detailed routing (a probe on the first pass's database is in
+runs/route_rebuild.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -61,16 +77,17 @@ settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
 | Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
-| Setup at slow, func, after the tree | no negative slack | -0.702 ns, TNS -33.6 ns, hold +0.050 ns, 606 hold buffers (placement parasitics) | runs/groute_channels.rst, commit 8fb0ebb | open |
-| Global route | no overflow | 5 gcells one track over after the tree, 6 after repair; the detailed router is given them | runs/groute_channels.rst, commits 3a6cc9b to f83dcae | open |
-| Utilization over the L | 53% | 59.2% after repair on the guides (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | scripts/check_floorplan.tcl on the repair stage's database, commit 3a6cc9b | the outline is not fixed |
-| Detailed route | no violation | 0 after 5 passes in 34 minutes; 32 antenna nets; guides in the notch | runs/groute_channels.rst, commit f83dcae | routing met, antennas and notch open |
-| Setup and hold, every mode, routed | no negative slack | not judged: signoff's extracted SPEF stops on a clock net name with a backslash | runs/groute_channels.rst, commit f83dcae | open |
+| Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
+| Global route | no overflow | 0 congested gcells after the tree, 7 after repair on the guides; the detailed router is given them | runs/route_rebuild.rst, flow of commit e5506cf | open |
+| Utilization over the L | 53% | 59.2% on the final database (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final`, runs/route_rebuild.rst | the outline is not fixed; RTL freeze figures above |
+| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; 385 route guides in the notch, no wire | runs/route_rebuild.rst, flow of commit e5506cf | routing met, notch guides open |
+| Setup and hold, every mode, routed | no negative slack | the whole signoff run on the rebuilt database had not judged timing at this commit | runs/route_rebuild.rst | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
-| Chains | 8 chains within one flop, overlap at most 10% | 1,781 or 1,782 flops, worst overlap 3.2%, two lockup latches | `make check-chains` on the stitched placement of commit 135aa3b | met before routing |
+| Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the stitched netlist | `make scan-shift SHIFT_NETLIST=...` (Icarus) on the same | met before routing, not run on the final netlist |
 | BIST | March C- passes on all 15 macros, final netlist | passes on RTL in the bench's tap run | `make bench` | open on the final netlist |
-| DRC and LVS | clean | GDS streamed (344 cells); the signoff run was stopped before drc and lvs ended | runs/groute_channels.rst, commit f83dcae | open |
+| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 19 and antenna 1 of 2, the misses being only the pending rows that no longer fail (removed) | `make signoff` on the rebuilt database | met |
+| DRC and LVS | clean | GDS streamed (344 cells); drc and lvs had not ended at this commit | runs/route_rebuild.rst | open |
 
 ## Tools
 
