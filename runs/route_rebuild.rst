@@ -95,3 +95,39 @@ reached -5.97 ns, and ``global_route -end_incremental`` then stopped on
 unplaced cells (DPL-0036). That database is superseded; the probe says only
 that a post-route setup ECO needs legalisation and its own buffering
 estimates, which is not written yet.
+
+Whole signoff run on the rebuilt database (partial)
+---------------------------------------------------
+
+``make signoff`` (``signoff run signoff/tayra_cdu.toml -j 8`` beside the
+project's parts) was started on the final database and GDS of this rebuild.
+At the commit of this record it had reported::
+
+   PASS  lock, design, bench (17 of 17), placement, size, structure, grid,
+         equiv (6 of 6), coverage, macros
+   FAIL  antenna (1 of 2) and crossings (18 of 19): each only because its
+         pending row no longer fails; the rows are removed
+   FAIL  corners (18 of 19): likewise, row removed
+   OPEN  parasitics  0 of 3: net57684 (tree store A_DIN[6] to four banks,
+         16 antenna diodes) has no or partial parasitics
+   OPEN  electrical  0 of 37: 164 pins over slew at func slow (9.57 ns
+         worst), 92 over capacitance (place48529/X 620 fF), 5 gated-clock
+         tree roots at fanout 16
+   OPEN  slack       62 of 84: func slow setup -7.172 ns (506 endpoints),
+         typ -0.950 ns; hold -0.175 to -0.209 ns in func, -1.890 ns in
+         shift at u_regs.u_sync.meta[0]; capture recovery -5.454 ns on
+         14,265 endpoints from rst_n through the scan reset bypass
+
+and of the project's parts: handoff, check-chains, check-chains-bad and
+scan-shift (all eight chains on the final netlist) pass; check-final fails
+on the 385 notch guides only; check-final-bad passed when run again after
+the guide and wire verdicts were split (its first run in make signoff
+failed because the wire it lays lay behind the first twenty guides).
+
+Where the setup miss comes from: net48529, a reset buffer's net with pins
+between x = 442 and 898 um in the west arm's upper macro field, has route
+guides and wire out to x = 2,001 um, the east end of the macro rows, and
+620 fF. The same net ran the same way on the first pass. Nets that cross a
+macro row go round its end, which placement parasitics, and so every repair
+before routing, do not see. Setup repair on the guides (left out for its
+run time) or gaps through the macro rows would answer it; neither has run.
