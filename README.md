@@ -25,9 +25,9 @@ of logic and routes clock nets on Metal4 and Metal5 (design-review finding
 DR-18, runs/groute_channels.rst). The rebuild from the stitched placement
 (runs/route_rebuild.rst) routed with no violation and no antenna violation
 and streamed to GDS, and `make signoff` was started on it; its results so
-far are in that record and in the table below. Setup misses by about 0.76 ns
-after the clock tree on placement parasitics, led by the traversal's walk
-slots and the register file's read mux, so timing is not met. Open items
+far are in that record and in the table below. Setup misses by 0.76 ns after the clock tree on placement parasitics and by
+7.17 ns on signoff's extracted parasitics, where nets that cross a macro
+row are routed round its end, so timing is not met. Open items
 stand in `signoff/pending`. The design is flat, so flat timing is signoff's
 own and no partition views are needed.
 
@@ -81,7 +81,7 @@ runs/route_rebuild.rst).
 | Global route | no overflow | 0 congested gcells after the tree, 7 after repair on the guides; the detailed router is given them | runs/route_rebuild.rst, flow of commit e5506cf | open |
 | Utilization over the L | 53% | 59.2% on the final database (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final`, runs/route_rebuild.rst | the outline is not fixed; RTL freeze figures above |
 | Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; 385 route guides in the notch, no wire | runs/route_rebuild.rst, flow of commit e5506cf | routing met, notch guides open |
-| Setup and hold, every mode, routed | no negative slack | the whole signoff run on the rebuilt database had not judged timing at this commit | runs/route_rebuild.rst | open |
+| Setup and hold, every mode, routed | no negative slack | func slow setup -7.172 ns (506 endpoints), typ -0.950 ns; func hold -0.209 ns, shift hold -1.890 ns; capture recovery -5.454 ns (signoff slack 62 of 84) | `make signoff` on the rebuilt database, runs/route_rebuild.rst | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the stitched netlist | `make scan-shift SHIFT_NETLIST=...` (Icarus) on the same | met before routing, not run on the final netlist |
