@@ -104,8 +104,8 @@ check-final: $(OUT)/6_final.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_final.log; exit $$status
 
-# The same check on the final database with one Metal3 wire laid into the
-# notch (scripts/notch_bad.tcl), which must fail on that wire
+# The same check on the final database with one Metal3 wire and one Metal4
+# guide laid into the notch (scripts/notch_bad.tcl), which must fail on both
 check-final-bad: $(OUT)/6_final.stamp
 	CHECK_DB=$(OUT)/6_final.odb BAD_DB=$(OUT)/notch_bad.odb \
 	  $(OPENROAD) scripts/notch_bad.tcl > $(OUT)/logs/notch_bad.log 2>&1 || { tail -20 $(OUT)/logs/notch_bad.log; exit 1; }
@@ -113,7 +113,8 @@ check-final-bad: $(OUT)/6_final.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final_bad.log 2>&1; \
 	  status=$$?; rm -f $(OUT)/notch_bad.odb; grep -E '^(FAIL|check_floorplan)' $(OUT)/logs/check_final_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-final-bad: a wire in the notch passed"; exit 1; fi; \
-	  grep -A1 '^FAIL notch keep-out on every layer: rows' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe wire on Metal3'
+	  grep -A1 '^FAIL notch keep-out on every layer: rows' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe wire on Metal3' && \
+	  grep -A1 '^FAIL notch keep-out on every layer: route guides' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe route guide on Metal4'
 
 # Clock skew and insertion delay, one corner a session
 clock-report: $(OUT)/6_final.stamp

@@ -119,8 +119,8 @@ At the commit of this record it had reported::
          14,265 endpoints from rst_n through the scan reset bypass
 
 and of the project's parts: handoff, check-chains, check-chains-bad and
-scan-shift (all eight chains on the final netlist) pass; check-final fails
-on the 385 notch guides only; check-final-bad passed when run again after
+scan-shift (all eight chains on the final netlist) pass; check-final failed
+on 385 route guides only; check-final-bad passed when run again after
 the guide and wire verdicts were split (its first run in make signoff
 failed because the wire it lays lay behind the first twenty guides).
 
@@ -131,3 +131,12 @@ guides and wire out to x = 2,001 um, the east end of the macro rows, and
 macro row go round its end, which placement parasitics, and so every repair
 before routing, do not see. Setup repair on the guides (left out for its
 run time) or gaps through the macro rows would answer it; neither has run.
+
+The 385 guides all lie in the gcell column or row that the notch's edges
+cut: none lies wholly in the notch, and the deepest reaches 4.8 um in, under
+one 7.2 um gcell (a probe over every guide of the final database). The
+floorplan check now fails a guide only when it reaches more than one gcell
+into the notch, and reports the others' count; ``make check-final`` then
+passes all eight verdicts, and ``make check-final-bad``, whose bad database
+now also holds a Metal4 guide 70 um into the notch, fails on both the wire
+and the guide.

@@ -101,6 +101,19 @@ proc in_notch {box} {
 }
 set problems {}
 set guide_problems {}
+# Guides are whole gcells, and the gcell grid is not aligned to the notch's
+# edges, so a guide in the gcell column or row that the edge cuts reaches
+# into the notch by less than one gcell while its wires stay outside (the
+# wire verdict judges those). A guide fails when it reaches deeper.
+set edge_guides 0
+set gcell_step 0
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid ne "NULL"} {
+  set grid_x [$gcell_grid getGridX]
+  if {[llength $grid_x] > 1} {
+    set gcell_step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  }
+}
 foreach row [$block getRows] {
   if {[in_notch [$row getBBox]]} {
     lappend problems "row [$row getName]"
@@ -129,8 +142,14 @@ foreach net [$block getNets] {
     }
   }
   foreach guide [$net getGuides] {
-    if {[in_notch [$guide getBox]]} {
-      lappend guide_problems "[$net getName] route guide on [[$guide getLayer] getName]"
+    set box [$guide getBox]
+    if {[in_notch $box]} {
+      set depth [expr {min([$box xMax] - $notch_x, [$box yMax] - $notch_y)}]
+      if {$depth > $gcell_step} {
+        lappend guide_problems "[$net getName] route guide on [[$guide getLayer] getName] [um $depth] um into the notch"
+      } else {
+        incr edge_guides
+      }
     }
   }
   # A routed wire is read point by point: its bounding box is not offered
@@ -158,7 +177,7 @@ foreach net [$block getNets] {
 verdict "notch keep-out on every layer: rows, cells, pins, grid shapes and wires" $problems
 # Guides are kept apart, so that a wire in the notch is never hidden behind
 # the first twenty guides of a long list.
-verdict "notch keep-out on every layer: route guides" $guide_problems
+verdict "notch keep-out on every layer: route guides ($edge_guides in the gcells that the notch's edges cut, gcell [um $gcell_step] um)" $guide_problems
 
 # Pin sides
 proc pin_box {name} {

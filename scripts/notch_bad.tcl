@@ -1,5 +1,6 @@
 # Bad input for the notch keep-out of scripts/check_floorplan.tcl: the final
-# database with one routed Metal3 wire laid into the notch (openroad -exit)
+# database with one routed Metal3 wire and one Metal4 route guide laid into
+# the notch (openroad -exit)
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -15,4 +16,8 @@ $encoder newPath [[[ord::get_db] getTech] findLayer Metal3] ROUTED
 $encoder addPoint $x $y
 $encoder addPoint [expr {$x + 10 * $dbu}] $y
 $encoder end
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set guide_box [odb::Rect]
+$guide_box init $x $y [expr {$x + 50 * $dbu}] [expr {$y + 50 * $dbu}]
+odb::dbGuide_create $net $metal4 $metal4 $guide_box 0
 write_db $::env(BAD_DB)

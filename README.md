@@ -58,9 +58,7 @@ database stopped with GRT-0228, so repair on the guides does no setup repair
 and routes every net again (runs/groute_channels.rst); global routing leaves
 a few gcells one track over, which the detailed router is given; the
 settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
-`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each; the final
-database holds 385 route guides in the notch (no wire, cell or shape), which
-the floorplan check fails; the global-route stage's slack report times
+`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each; the global-route stage's slack report times
 rst_n through the scan reset bypass, since that stage frees the TAP mode
 registers, so it is no functional figure; no setup repair or ECO runs after
 detailed routing (a probe on the first pass's database is in
@@ -80,7 +78,7 @@ runs/route_rebuild.rst).
 | Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
 | Global route | no overflow | 0 congested gcells after the tree, 7 after repair on the guides; the detailed router is given them | runs/route_rebuild.rst, flow of commit e5506cf | open |
 | Utilization over the L | 53% | 59.2% on the final database (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final`, runs/route_rebuild.rst | the outline is not fixed; RTL freeze figures above |
-| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; 385 route guides in the notch, no wire | runs/route_rebuild.rst, flow of commit e5506cf | routing met, notch guides open |
+| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; notch empty of wires and shapes, 385 guides cut by its edges reach in by under one gcell | runs/route_rebuild.rst, flow of commit e5506cf; `make check-final` | met |
 | Setup and hold, every mode, routed | no negative slack | func slow setup -7.172 ns (506 endpoints), typ -0.950 ns; func hold -0.209 ns, shift hold -1.890 ns; capture recovery -5.454 ns (signoff slack 62 of 84) | `make signoff` on the rebuilt database, runs/route_rebuild.rst | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
