@@ -140,3 +140,20 @@ into the notch, and reports the others' count; ``make check-final`` then
 passes all eight verdicts, and ``make check-final-bad``, whose bad database
 now also holds a Metal4 guide 70 um into the notch, fails on both the wire
 and the guide.
+
+Clock report on the final database (``make clock-report``, in
+``make signoff``; OpenRCX parasitics from detailed routing, one corner a
+session)::
+
+   slow  clk   14,400 sinks, late arrival 1.628 to 2.077 ns (mean 1.803),
+               skew 0.450 ns; ungated 9,563 sinks 0.139 ns, gated 4,837
+               sinks 0.450 ns
+         pclk  95 sinks, 0.371 to 0.372 ns
+         tck   77 sinks, 0.641 to 0.697 ns
+   fast  clk   0.715 to 0.914 ns, skew 0.199 ns
+         pclk  0.163 ns; tck 0.278 to 0.306 ns
+
+The skew of clk comes from the gated branches (the lane's register bank
+behind its clock gates is latest, u_regs link values at 2.077 ns); the
+ungated tree holds 0.139 ns. ``make scan-shift-bad`` (chain 3 described one
+flop short) failed as it must, and ``make xprop`` passed.

@@ -52,8 +52,8 @@ latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
 took about 36 minutes in a fresh clone, over the 20-minute aim, because
 placement of the full design alone takes about 20 (29 minutes on the present
-floorplan); clk's skew at slow was 0.81 ns on the first full pass's tree
-(runs/rtl_timing_v2.rst); an incremental reroute on guides read back from a
+floorplan); clk's skew at slow is 0.450 ns on the rebuilt tree, from its gated
+branches (0.139 ns ungated, runs/route_rebuild.rst); an incremental reroute on guides read back from a
 database stopped with GRT-0228, so repair on the guides does no setup repair
 and routes every net again (runs/groute_channels.rst); global routing leaves
 a few gcells one track over, which the detailed router is given; the
@@ -82,7 +82,7 @@ runs/route_rebuild.rst).
 | Setup and hold, every mode, routed | no negative slack | func slow setup -7.172 ns (506 endpoints), typ -0.950 ns; func hold -0.209 ns, shift hold -1.890 ns; capture recovery -5.454 ns (signoff slack 62 of 84) | `make signoff` on the rebuilt database, runs/route_rebuild.rst | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
-| Scan shift | a pattern flushed through every chain | all 8 chains pass on the stitched netlist | `make scan-shift SHIFT_NETLIST=...` (Icarus) on the same | met before routing, not run on the final netlist |
+| Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
 | BIST | March C- passes on all 15 macros, final netlist | passes on RTL in the bench's tap run | `make bench` | open on the final netlist |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 19 and antenna 1 of 2, the misses being only the pending rows that no longer fail (removed) | `make signoff` on the rebuilt database | met |
 | DRC and LVS | clean | GDS streamed (344 cells); drc and lvs had not ended at this commit | runs/route_rebuild.rst | open |
