@@ -157,3 +157,13 @@ The skew of clk comes from the gated branches (the lane's register bank
 behind its clock gates is latest, u_regs link values at 2.077 ns); the
 ungated tree holds 0.139 ns. ``make scan-shift-bad`` (chain 3 described one
 flop short) failed as it must, and ``make xprop`` passed.
+
+Later in the same run: routing PASS (6 of 6); exceptions, constrained and
+sdc failed only on their pending rows, which are removed; clocks 33 of 44,
+with clk port skew over its limits in every mode (worst 0.795 ns at slow in
+shift and capture, u_xform_store.u_x1.a_din[33] at 3.472 ns against a mean
+of 2.677 ns) and clock slew of 292 ps at typ on five pins. signoff's mean clk
+arrival at slow (2.677 ns) lies 0.87 ns above the project's clock report
+(1.803 ns) on the same database; the cause of that difference is not found,
+so the project's skew figures stand below signoff's and are not a sign-off
+figure. The project's formal proofs passed in the same ``make signoff``.
