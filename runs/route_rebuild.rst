@@ -167,3 +167,11 @@ arrival at slow (2.677 ns) lies 0.87 ns above the project's clock report
 (1.803 ns) on the same database; the cause of that difference is not found,
 so the project's skew figures stand below signoff's and are not a sign-off
 figure. The project's formal proofs passed in the same ``make signoff``.
+
+Still later in the same run: power PASS (5 of 5; activity from the
+workload run without cell delays, so glitch power is left out), lvs PASS
+(11 of 11, the SRAM macros as the kit's black boxes), gatesim PASS (24 of
+24 on the synthesized and final netlists, BIST of all 15 macros in the tap
+run among them), rtl PASS (6 of 6), mutants PASS (2 of 2), ir FAIL (VSS
+1.95% at a clk tree buffer near 1,327 x 1,441 um, VDD 1.62%, against 1.6%).
+drc had not ended at this point.

@@ -81,12 +81,12 @@ runs/route_rebuild.rst).
 | Utilization over the L | 53% | 59.2% on the final database (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final`, runs/route_rebuild.rst | the outline is not fixed; RTL freeze figures above |
 | Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; notch empty of wires and shapes, 385 guides cut by its edges reach in by under one gcell | runs/route_rebuild.rst, flow of commit e5506cf; `make check-final` | met |
 | Setup and hold, every mode, routed | no negative slack | func slow setup -7.172 ns (506 endpoints), typ -0.950 ns; func hold -0.209 ns, shift hold -1.890 ns; capture recovery -5.454 ns (signoff slack 62 of 84) | `make signoff` on the rebuilt database, runs/route_rebuild.rst | open |
-| Static IR drop | 1.6% per rail at the peak step's power | not run | | open |
+| Static IR drop | 1.6% per rail at the peak step's power | VSS 1.95%, VDD 1.62% (power check passes) | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | open |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
-| BIST | March C- passes on all 15 macros, final netlist | passes on RTL in the bench's tap run | `make bench` | open on the final netlist |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 19 and antenna 1 of 2, the misses being only the pending rows that no longer fail (removed) | `make signoff` on the rebuilt database | met |
-| DRC and LVS | clean | GDS streamed (344 cells); drc and lvs had not ended at this commit | runs/route_rebuild.rst | open |
+| DRC and LVS | clean | LVS 11 of 11 pass (macros as black boxes); drc had not ended at this commit | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | LVS met, DRC open |
 
 ## Tools
 
