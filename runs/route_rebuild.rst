@@ -175,3 +175,18 @@ workload run without cell delays, so glitch power is left out), lvs PASS
 run among them), rtl PASS (6 of 6), mutants PASS (2 of 2), ir FAIL (VSS
 1.95% at a clk tree buffer near 1,327 x 1,441 um, VDD 1.62%, against 1.6%).
 drc had not ended at this point.
+
+Probe: setup repair on the guides of this rebuild
+-------------------------------------------------
+
+A scratch session (not a stage) read ``4_2_groute.odb``, set the notch
+obstructions as the repair stage does, held the TAP mode registers and
+estimated from the guides: setup -2.128 ns, TNS -243.5 ns. repair_design
+(79 s, 252 buffers) took it to -1.066 ns; ``repair_timing -setup`` with
+a 0.05 ns margin then ran 2,525 s (42 minutes, four threads) and ended at
+-0.560 ns, TNS -65.1 ns, 340 endpoints, worst u_traverse.g_walk[2].last_q[1]
+(1,432 resized, 1,051 buffers, 17 removed, 1,243 pin swaps). The guides of
+the first global route show neither the -7.17 ns of signoff's SPEF nor the
+detour of net48529, which appears with the repair stage's second route; so
+repair on these guides alone would not have met signoff's figure, and the
+detours need their own fix.
