@@ -187,6 +187,11 @@ a 0.05 ns margin then ran 2,525 s (42 minutes, four threads) and ended at
 -0.560 ns, TNS -65.1 ns, 340 endpoints, worst u_traverse.g_walk[2].last_q[1]
 (1,432 resized, 1,051 buffers, 17 removed, 1,243 pin swaps). The guides of
 the first global route show neither the -7.17 ns of signoff's SPEF nor the
-detour of net48529, which appears with the repair stage's second route; so
-repair on these guides alone would not have met signoff's figure, and the
-detours need their own fix.
+detour of net48529, which appears with the repair stage's second route:
+its guides span x = 439 to 1,015 um (51 guides) in ``4_2_groute.odb`` and
+x = 439 to 2,002 um (100 guides) in ``4_3_grepair.odb``. The first route
+crossed the upper macro field through the corridor near x = 1,000 um; the
+second, with 7 congested gcells, went round the east end of the macro rows
+beside the notch. So repair on the first guides alone would not have met
+signoff's figure: the corridors through the macro field need capacity, or
+repair must run on the second route's guides.
