@@ -195,3 +195,27 @@ second, with 7 congested gcells, went round the east end of the macro rows
 beside the notch. So repair on the first guides alone would not have met
 signoff's figure: the corridors through the macro field need capacity, or
 repair must run on the second route's guides.
+
+Clock report corrected
+----------------------
+
+The clock report extracted parasitics with OpenRCX but never read them into
+the timer, which takes extracted parasitics only from a SPEF, so every net
+carried its pin load alone (17.3 fF on a net into one sg13g2_buf_16, where
+signoff's path shows 119 to 154 fF). The report now writes and reads the
+SPEF. Run again on this database at slow (``scripts/clock_report.tcl``,
+``CLOCK_DB`` a copy of ``6_final.odb``)::
+
+   slow  clk   14,400 sinks, late arrival 2.357 to 3.499 ns (mean 2.743),
+               skew 1.143 ns; gated 4,837 sinks 0.869 ns, ungated 9,563
+               sinks 0.932 ns
+         pclk  95 sinks, 0.426 to 0.451 ns
+         macro clock pins lead the register mean by 0.411 to 0.981 ns
+
+The latest sink, u_xform_store.u_x1.a_din[33] at 3.499 ns behind 16
+buffers, is signoff's latest port register (3.472 ns), and the mean lies
+66 ps above signoff's port register mean, so the two now agree. The
+earliest sinks are lane registers behind a clock gate and 12 buffers. The
+figures of the earlier section above are superseded: the tree's skew at
+slow is 1.14 ns, and its depth from 12 to 16 buffers is the tree builder's,
+which is open.

@@ -73,6 +73,12 @@ foreach net [$block getNets] {
 if {$wired_nets > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  # The timer reads extracted parasitics only from a SPEF. Without the round
+  # trip every net had its pin load alone, and the arrivals came out 0.87 ns
+  # under signoff's.
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from detailed routing ($wired_nets nets)"
 } elseif {$guided_nets > 0} {
   estimate_parasitics -global_routing

@@ -52,9 +52,11 @@ latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
 took about 36 minutes in a fresh clone, over the 20-minute aim, because
 placement of the full design alone takes about 20 (29 minutes on the present
-floorplan); clk's skew at slow is 0.450 ns on the rebuilt tree by the project's clock
-report, from its gated branches (0.139 ns ungated), whose mean arrival lies
-0.87 ns below signoff's for a cause not found (runs/route_rebuild.rst); an incremental reroute on guides read back from a
+floorplan); clk's skew at slow is 1.143 ns on the tree of the rebuilt database by the
+project's clock report (mean arrival 2.743 ns, latest 3.499 ns at
+u_xform_store.u_x1.a_din[33] behind 16 buffers, earliest 2.357 ns at lane
+registers behind a clock gate and 12 buffers), so the tree builder's
+balancing is open (runs/route_rebuild.rst, corrected section); an incremental reroute on guides read back from a
 database stopped with GRT-0228, so repair on the guides does no setup repair
 and routes every net again (runs/groute_channels.rst); global routing leaves
 a few gcells one track over, which the detailed router is given; the
