@@ -1,5 +1,4 @@
-# Design, hold and antenna repair of tayra_cdu on the routed guides of
-# flow/groute.tcl, which the database holds, and global route again
+# Design, setup, hold and antenna repair of tayra_cdu on global-route parasitics
 
 read_db $::env(FLOW_OUT)/4_2_groute.odb
 source flow/setup.tcl
@@ -19,66 +18,71 @@ foreach register {scan_mode_q bist_mode_q} {
 }
 set reports $out/reports
 
-# Notch
-# The global router's grid is the die's bounding box, so it took the notch
-# as free space: 417 guides of the first route lay in it. Routing
-# obstructions over the notch on every routing layer keep wires out of it.
-# They must stand before the first estimate from the guides below, which
-# builds the router's grid: created after it, they changed nothing.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set box_width [$die xMax]
-set box_height [$die yMax]
-set notch_x [expr {round(0.60 * $box_width)}]
-set notch_y [expr {round(0.55 * $box_height)}]
-foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  odb::dbObstruction_create $block $layer $notch_x $notch_y $box_width $box_height
+# Global route
+# Incremental routing needs the router's own state, which a database read
+# back does not carry (setup repair on stored guides stopped twice with
+# GRT-0228), so the route of flow/groute.tcl is made again here. It repeats
+# exactly on the same placement, obstructions and thread count.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -congestion_iterations 30 -verbose
+
+# Repair on the guides
+# Every net that repair leaves alone keeps its guides, and only the nets it
+# changes are routed again. A full second route after repair sent nets that
+# cross a macro row round its east end (net48529 went from guides over
+# x = 439 to 1,015 um to 439 to 2,002 um), which signoff then read as
+# -7.17 ns of setup. Repair runs outside the incremental window, since hold
+# repair inside it legalized the whole block after every two buffers.
+proc reroute_changed_nets {name} {
+  global reports
+  set congestion_report $reports/4_3_grepair_congestion_$name.rpt
+  file delete -force $congestion_report
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set report_file [open $congestion_report]
+    set overflow [regexp -all {violation type:} [read $report_file]]
+    close $report_file
+  }
+  puts "global route after $name repair: $overflow congested gcells"
+  if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
+    write_db $::env(FLOW_OUT)/4_3_grepair_failed.odb
+    error "global route after $name repair left $overflow congested gcells"
+  }
 }
 
-# Repair on the routed guides
-# Estimates come from the guides that the database holds. An incremental
-# reroute on guides read back from the database stopped setup repair twice
-# at the same gcell with an edge usage wrapped below zero (GRT-0228), with
-# and without the tree's non-default rules, so this stage repairs on the
-# guides of the nets it leaves alone and on placement estimates for the nets
-# it changes, and then routes every net again. Setup repair is left out: it
-# took over half an hour a round at this size, so setup misses on the
-# extracted layout are listed instead.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 repair_design -slew_margin 10 -cap_margin 10
-# With their nets buffered, the mode registers are held again as in every
-# sign-off mode, so that timing repair does not work on the scan reset
-# bypass, which only test modes use.
+reroute_changed_nets design
+
+# Setup repair runs with the mode registers free, so that it also sees the
+# scan reset bypass from rst_n, whose recovery the capture mode times.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Hold repair holds the mode registers again as every sign-off mode does,
+# since hold on the bypass would only add delay to the reset paths.
 foreach register {scan_mode_q bist_mode_q} {
   set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
 }
+# In shift mode clk and pclk come from one tester clock, so the pclk to clk
+# crossings get a hold check there that func.sdc leaves out. Hold repair
+# sees them too.
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -max_utilization 70
-detailed_placement
 global_connect
-
-# Global route again, with the first route's layer adjustments
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set congestion_report $reports/4_3_grepair_congestion.rpt
-file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report_file [open $congestion_report]
-  set overflow [regexp -all {violation type:} [read $report_file]]
-  close $report_file
-}
-puts "global route after repair: $overflow congested gcells"
-if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
-  write_db $out/4_3_grepair_failed.odb
-  error "global route after repair left $overflow congested gcells"
-}
+reroute_changed_nets timing
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

@@ -1,6 +1,4 @@
-# Global routing of tayra_cdu after the clock tree. Repair on the routed
-# guides is the next stage (flow/grepair.tcl), which reads the guides from
-# this database.
+# Global routing of tayra_cdu after the clock tree
 
 read_db $::env(FLOW_OUT)/4_1_cts.odb
 source flow/setup.tcl
@@ -19,6 +17,27 @@ foreach register {scan_mode_q bist_mode_q} {
   unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
 }
 set reports $out/reports
+
+# Macro halo
+# The floorplan's 2 um row halo left the standard cells' NWell 1.57 to
+# 1.76 um from the macros' own NWell, under the kit's 1.8 um between NWells
+# of different nets (DRC NW.b1). Rows are cut again 4 um clear of every
+# macro, and detailed placement below moves the cells that stood there.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+
+# Notch
+# The global router's grid is the die's bounding box, so it takes the notch
+# as free space unless every routing layer is obstructed there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set box_width [$die xMax]
+set box_height [$die yMax]
+set notch_x [expr {round(0.60 * $box_width)}]
+set notch_y [expr {round(0.55 * $box_height)}]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $notch_x $notch_y $box_width $box_height
+}
 
 # Tie cells
 # One tie cell beside each load keeps constant nets short, since the tie

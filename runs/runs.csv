@@ -29,3 +29,6 @@ blocked_droute,groute_channels.rst,detailed route,1,3340x2090,,,,6,0,,
 rebuild_cts,route_rebuild.rst,clock tree and repair,1,3340x2090,-0.763,-35.478,0.050,,,,106762
 rebuild_grepair,route_rebuild.rst,design and hold repair on the guides and global route again,1,3340x2090,-0.889,-36.416,0.051,7,,,
 rebuild_droute,route_rebuild.rst,detailed route with two antenna repair rounds,1,3340x2090,,,,7,0,,
+incremental_groute,grepair_incremental.rst,global route with rows cut 4 um clear of the macros and the notch obstructed,1,3340x2090,,,,2,,,
+incremental_grepair,grepair_incremental.rst,design setup and hold repair on the guides with incremental reroute,1,3340x2090,-0.686,-492.150,-0.243,0,,,
+incremental_droute,grepair_incremental.rst,detailed route with two antenna repair rounds,1,3340x2090,,,,0,0,,

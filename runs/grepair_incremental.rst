@@ -1,0 +1,97 @@
+Repair on the guides with incremental routing
+=============================================
+
+The rebuild of runs/route_rebuild.rst missed setup by 7.17 ns on signoff's
+extracted parasitics, and its DRC failed NW.b1 338 times. Both came from the
+stages between the clock tree and detailed routing, so this run starts again
+from the tree database (``4_1_cts.odb``, flow of commit e5506cf, RTL of
+a33bfe5) with three changes to ``flow/groute.tcl`` and ``flow/grepair.tcl``.
+
+Causes
+------
+
+**Full second route.** The repair stage repaired on the stored guides and
+then routed every net again. That second route left nets that cross a macro
+row round its east end: net48529 (pins at x = 442 to 898 um) had guides over
+x = 439 to 1,015 um in the first route and 439 to 2,002 um in the second,
+and 620 fF in signoff's SPEF. No repair ever saw those detours. We now
+repair on the stage's own global route and let the router route again only
+the nets that repair changed, as the stock flow does: repair, then
+``global_route -start_incremental``, ``detailed_placement`` and
+``global_route -end_incremental``. Since the router's state does not survive
+a database, the stage routes once more on the groute stage's placement
+before repairing (17 minutes, same result). Setup repair on the guides is
+now part of the stage.
+
+**Rows beside the macros.** DRC on the rebuilt database
+(``signoff run --only drc``, 8,004 s at four jobs) failed only NW.b1
+(1.8 um between NWells of different nets), 338 times: at the capsule banks'
+west edges, above tree bank 7, and above transform bank 1 and tree bank 1.
+The floorplan cut rows with a 2 um halo, and the cells' NWell overhangs their
+boundary by up to 0.30 um at the sides and 0.39 um at the supply edge, while
+the macros' NWell reaches 0.225 um past their pin edge, which left 1.565 to
+1.79 um. signoff's DRC sees the macros as black boxes, so the two NWells do
+not share a net there. The groute stage now cuts the rows again 4 um clear
+of every macro before it legalizes (1,058 rows became 1,077, 1.5% of the
+sites, largest move 39.2 um). A halo of 2.4 um in x and 2.5 um in y would
+be enough and belongs in ``flow/floorplan.tcl``; it moves there at the next
+rebuild from the floorplan, because it changes every stage.
+
+**Crossings in shift mode.** In shift mode clk and pclk come from one
+tester clock, so signoff timed the pclk to clk crossings for hold (-1.89 ns
+at u_regs.u_sync.meta[0] from u_apb.req_q at slow, -0.91 ns at fast, where the clk tree is 1.1 ns
+later than pclk's). func.sdc leaves them out. Hold repair now runs with
+those hold exceptions removed.
+
+The notch obstructions moved from the repair stage to the groute stage, so
+the first route also keeps out of the notch.
+
+Results
+-------
+
+``make grepair`` at four threads (groute stage 1,040 s, repair stage
+5,847 s). Slack on the guides at slow, the TAP mode registers free during
+setup repair, so that rst_n through the scan reset bypass is timed::
+
+   global route            2 congested gcells (limit 10), 17 minutes
+   on the guides           setup -7.674 ns, hold -0.326 ns
+   after repair_design     270 buffers, 16 resized; 0 congested gcells
+   after setup repair      -2.689 ns (13,854 endpoints, most on the
+                           reset bypass) to -0.686 ns, TNS -492.1 ns,
+                           2,729 endpoints; 70 buffers, 1,429 resized
+   hold repair             263 endpoints, -1.826 ns to -0.243 ns at
+                           u_regs.u_sync.meta[0] (RSZ-0064), 5 buffers
+   incremental route       0 congested gcells
+   antennas                365 nets, 178 jumpers and 301 diodes, 0 left
+
+The stage's own report ends on placement parasitics (-0.889 ns setup,
+-0.167 ns hold), because after antenna repair the session no longer offers
+its routes to the estimate (EST-0005).
+
+net48529's guides now span x = 439 to 929 um. Over the whole database 223
+signal nets still have guides that reach more than 200 um beyond the box of
+their pins (worst 1,147 um, net46147), all from the first route round the
+macro rows and the notch. Repair saw those, since it ran on the guides.
+
+A first try with hold repair inside the incremental window was stopped: it
+legalized the whole block after every two hold buffers (five placements in
+25 minutes). Its setup repair ended at -0.683 ns, which the stage above
+repeats within 3 ps.
+
+Clock tree
+----------
+
+A probe on the tree database (placement parasitics, not a stage) traced the
+clk skew of 1.14 ns at slow (1.143 ns on the routed database by the
+corrected clock report). The tree builder treats the 120 clock gates as
+macro sinks with a shallow tree of their own, and the 9,563 ungated
+registers get a second tree twice as deep behind three balancing buffers.
+The flow's macro clock taps then land on the two first-level nets of the
+register tree (10 of 15), which makes those nets span 2.3 and 2.7 mm and
+puts 0.165 ns on every ungated register. ``-balance_levels`` is ignored in
+this build (CTS-0132), and ``-delay_buffer_derate 0.5`` changed nothing.
+Moving the ten taps onto the clock-gate tree, in memory only, took skew
+from 0.516 to 0.337 ns. That change to ``flow/cts.tcl`` has not run as a
+stage. The three gated roots with fanout 16 (cur_clk, pend_clk, port_clk)
+come from the tree builder merging levels, and no option in this build caps
+their fanout.
