@@ -95,3 +95,47 @@ from 0.516 to 0.337 ns. That change to ``flow/cts.tcl`` has not run as a
 stage. The three gated roots with fanout 16 (cur_clk, pend_clk, port_clk)
 come from the tree builder merging levels, and no option in this build caps
 their fanout.
+
+Detailed route
+--------------
+
+``make gds`` (detailed route at 12 threads, 4,884 s in all) took the
+repaired database from 31,054 violations to 0 in seven passes (31,054,
+4,712, 3,920, 82, 3, 3, 0). 25 nets then broke antenna rules. The first
+repair round left one (its route went 496, 27, 14, 0) and the second none
+(14, 1, 1, 0). The GDS has 345 cells.
+
+.. image:: tayra_cdu_routed.png
+
+Sign-off on this database
+-------------------------
+
+``make signoff`` (``signoff run signoff/tayra_cdu.toml -j 8`` beside the
+project's parts) on this database. The project's parts passed: handoff,
+check-final (utilization 59.4%, cells 1,920,163 um2), check-final-bad,
+check-chains and its bad case. signoff, as far as it had reported::
+
+   PASS  lock, design, bench (17 of 17), size, structure, antenna (1 of 1),
+         placement, equiv (6 of 6), crossings (18 of 18), grid, coverage,
+         macros (11 of 11), corners (18 of 18)
+   FAIL  parasitics   3 of 4, only its pending row, which is removed
+   OPEN  slack        71 of 84 (was 62)
+   OPEN  electrical   0 of 37
+
+============================  ==================  ==================
+slack at slow unless named    rebuilt database    this database
+============================  ==================  ==================
+func setup                    -7.172 ns, 506      -2.134 ns, 256
+func hold (fast)              -0.209 ns           -0.101 ns, 11
+shift hold                    -1.890 ns           -0.348 ns, 1
+capture recovery              -5.454 ns, 14,265   -1.343 ns, 10,830
+max capacitance               620 fF              459 fF
+============================  ==================  ==================
+
+The worst setup path now runs from u_traverse.issue_valid_q into
+u_tree_store.g_bank[0].u_sram.a_men through _234822_/Y, a nor2_1 with one
+load and 420 fF of routed wire, at 5.34 ns of slew. Repair on the guides
+had ended at -0.686 ns, so a few nets still take far more wire in detailed
+routing than their guides promised, and a repair round on the extracted
+layout is the next step. The capture-mode recovery through the scan reset
+bypass improved but still misses on most of the reset's endpoints.

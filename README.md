@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Routed layout on the L outline, notch empty (commit e5506cf, runs/route_rebuild.rst)](runs/tayra_cdu_routed.png)
+![Routed layout on the L outline, notch empty (runs/grepair_incremental.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -22,21 +22,23 @@ The design is **not signed off**. The RTL of every unit, the reference model,
 the top-level testbench, the constraints and the flow to GDS have run at full
 size with LANES = 1. The present floorplan keeps the macro pin channels empty
 of logic and routes clock nets on Metal4 and Metal5 (design-review finding
-DR-18, runs/groute_channels.rst). The rebuild from the stitched placement
-(runs/route_rebuild.rst) routed with no violation and no antenna violation
-and streamed to GDS, and `make signoff` was started on it; its results so
-far are in that record and in the table below. Setup misses by 0.76 ns after the clock tree on placement parasitics and by
-7.17 ns on signoff's extracted parasitics, where nets that cross a macro
-row are routed round its end, so timing is not met. Open items
-stand in `signoff/pending`. The design is flat, so flat timing is signoff's
-own and no partition views are needed.
+DR-18, runs/groute_channels.rst). The repair stage now repairs setup, hold
+and design rules on its own global route and reroutes only the nets it
+changed (runs/grepair_incremental.rst). That database routed with no
+violation and no antenna violation and streamed to GDS, and `make signoff`
+was started on it; its results so far are in that record and in the table
+below. Setup misses by 2.13 ns at slow on signoff's extracted parasitics
+(256 endpoints, was 7.17 ns on 506), so timing is not met. Open items stand
+in `signoff/pending`. The design is flat, so flat timing is signoff's own
+and no partition views are needed.
 
 **RTL freeze.** The RTL is frozen at commit a33bfe5 (LANES = 1): the runs of
-this pass asked for flow changes only. From the routed database
-(`make check-final`, runs/route_rebuild.rst) the cells take 1.910 mm2 and the
-macros 1.410 mm2; at 53% utilization that needs 6.264 mm2 of L, which at the
+this pass asked for flow changes only. From the routed database of the
+incremental repair (`make check-final` in `make signoff`,
+runs/grepair_incremental.rst) the cells take 1.920 mm2 and the macros
+1.410 mm2; at 53% utilization that needs 6.283 mm2 of L, which at the
 present aspect ratio, with the notch at 40% of the width and 45% of the
-height, is a bounding box of about 3,494 x 2,186 um (notch 1,398 x 984 um).
+height, is a bounding box of about 3,499 x 2,190 um (notch 1,400 x 985 um).
 Later RTL changes need a reason from a report, a review finding or a failing
 test; the setup misses above are such reports if timing cannot be closed by
 placement and repair.
@@ -57,15 +59,21 @@ project's clock report (mean arrival 2.743 ns, latest 3.499 ns at
 u_xform_store.u_x1.a_din[33] behind 16 buffers, earliest 2.357 ns at lane
 registers behind a clock gate and 12 buffers), so the tree builder's
 balancing is open (runs/route_rebuild.rst, corrected section); an incremental reroute on guides read back from a
-database stopped with GRT-0228, so repair on the guides does no setup repair
-and routes every net again (runs/groute_channels.rst); global routing leaves
-a few gcells one track over, which the detailed router is given; the
+database stopped with GRT-0228, so the repair stage routes once more before
+it repairs (17 minutes); the groute stage cuts the rows again 4 um clear of
+the macros for DRC NW.b1, which belongs in the floorplan (2.4 um in x and
+2.5 um in y would do) and moves there at the next rebuild from the
+floorplan; hold repair left u_regs.u_sync.meta[0] at -0.243 ns on the guides
+(RSZ-0064); global routing leaves a few gcells one track over, which the
+detailed router is given; the
 settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
 `flow/grepair.tcl` and `flow/cts.tcl` are repeated in each; the global-route stage's slack report times
 rst_n through the scan reset bypass, since that stage frees the TAP mode
-registers, so it is no functional figure; no setup repair or ECO runs after
-detailed routing (a probe on the first pass's database is in
-runs/route_rebuild.rst).
+registers, so it is no functional figure; no repair or ECO runs after
+detailed routing, and a few nets carry far more routed wire than their
+guides (420 fF on _234822_/Y); the clock tree's macro taps load the register
+tree's first level, and moving them, tried in memory only, took skew at
+placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -79,16 +87,16 @@ runs/route_rebuild.rst).
 | Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
-| Global route | no overflow | 0 congested gcells after the tree, 7 after repair on the guides; the detailed router is given them | runs/route_rebuild.rst, flow of commit e5506cf | open |
-| Utilization over the L | 53% | 59.2% on the final database (cells 1.910 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final`, runs/route_rebuild.rst | the outline is not fixed; RTL freeze figures above |
-| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 69 minutes; notch empty of wires and shapes, 385 guides cut by its edges reach in by under one gcell | runs/route_rebuild.rst, flow of commit e5506cf; `make check-final` | met |
-| Setup and hold, every mode, routed | no negative slack | func slow setup -7.172 ns (506 endpoints), typ -0.950 ns; func hold -0.209 ns, shift hold -1.890 ns; capture recovery -5.454 ns (signoff slack 62 of 84) | `make signoff` on the rebuilt database, runs/route_rebuild.rst | open |
+| Global route | no overflow | 2 congested gcells after the tree with the notch obstructed, 0 after each repair's incremental reroute | runs/grepair_incremental.rst, commit 1c3c45e | open (the detailed router is given the two) |
+| Utilization over the L | 53% | 59.4% on the final database (cells 1.920 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff`, runs/grepair_incremental.rst | the outline is not fixed; RTL freeze figures above |
+| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 81 minutes; notch empty of wires and shapes, 365 guides cut by its edges reach in by under one gcell | runs/grepair_incremental.rst, commit 1c3c45e; `make check-final` | met |
+| Setup and hold, every mode, routed | no negative slack | slow setup -2.134 ns (256 endpoints) in func, bist and capture; func hold -0.101 ns, shift hold -0.348 ns; capture recovery -1.343 ns (signoff slack 71 of 84; was -7.172, -0.209, -1.890 and -5.454 ns) | `make signoff` on the database of runs/grepair_incremental.rst | open |
 | Static IR drop | 1.6% per rail at the peak step's power | VSS 1.95%, VDD 1.62% (power check passes) | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | open |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
 | BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
-| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 19 and antenna 1 of 2, the misses being only the pending rows that no longer fail (removed) | `make signoff` on the rebuilt database | met |
-| DRC and LVS | clean | LVS 11 of 11 pass (macros as black boxes); drc had not ended at this commit | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | LVS met, DRC open |
+| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 4 (the miss being only its pending row, now removed) | `make signoff` on the database of runs/grepair_incremental.rst | met |
+| DRC and LVS | clean | on the rebuilt database DRC failed NW.b1 only (338 markers, rows 1.57 to 1.79 um from the macros' NWell), fixed by cutting the rows 4 um clear; LVS 11 of 11 there (macros as black boxes); neither had ended on the database of the incremental repair at this commit | `signoff run --only drc` on the rebuilt database (runs/grepair_incremental.rst); `make signoff` | open |
 
 ## Tools
 
