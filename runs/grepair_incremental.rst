@@ -113,11 +113,12 @@ Sign-off on this database
 ``make signoff`` (``signoff run signoff/tayra_cdu.toml -j 8`` beside the
 project's parts) on this database. The project's parts passed: handoff,
 check-final (utilization 59.4%, cells 1,920,163 um2), check-final-bad,
-check-chains and its bad case. signoff, as far as it had reported::
+check-chains and its bad case, scan-shift (all 8 chains on the final
+netlist) and its bad case, xprop. signoff, as far as it had reported::
 
    PASS  lock, design, bench (17 of 17), size, structure, antenna (1 of 1),
          placement, equiv (6 of 6), crossings (18 of 18), grid, coverage,
-         macros (11 of 11), corners (18 of 18)
+         macros (11 of 11), corners (18 of 18), routing (6 of 6)
    FAIL  parasitics   3 of 4, only its pending row, which is removed
    OPEN  slack        71 of 84 (was 62)
    OPEN  electrical   0 of 37
@@ -134,8 +135,14 @@ max capacitance               620 fF              459 fF
 
 The worst setup path now runs from u_traverse.issue_valid_q into
 u_tree_store.g_bank[0].u_sram.a_men through _234822_/Y, a nor2_1 with one
-load and 420 fF of routed wire, at 5.34 ns of slew. Repair on the guides
-had ended at -0.686 ns, so a few nets still take far more wire in detailed
-routing than their guides promised, and a repair round on the extracted
-layout is the next step. The capture-mode recovery through the scan reset
+load and 420 fF of routed wire, at 5.34 ns of slew. Its driver sits at
+(1,733, 1,074) um and its load at (1,839, 1,430) um, across the row of
+tree banks, and the net's guides in ``4_3_grepair.odb`` already run west to
+x = 885 um, the corridor between the transform store and tree store columns.
+Repair on the guides had ended at -0.686 ns, and no repair follows the last
+incremental reroute, so nets that the reroute sent round a macro row are
+never repaired. place54229 (459 fF, guides over x = 2,289 to 3,261 um for
+pins within x = 2,990 to 3,241 um) is the same case in the south arm. A
+design repair round after the last reroute, or on the extracted layout, is
+the next step, and the corridors through the macro rows remain the cause. The capture-mode recovery through the scan reset
 bypass improved but still misses on most of the reset's endpoints.
