@@ -118,10 +118,15 @@ netlist) and its bad case, xprop. signoff, as far as it had reported::
 
    PASS  lock, design, bench (17 of 17), size, structure, antenna (1 of 1),
          placement, equiv (6 of 6), crossings (18 of 18), grid, coverage,
-         macros (11 of 11), corners (18 of 18), routing (6 of 6)
+         macros (11 of 11), corners (18 of 18), routing (6 of 6),
+         exceptions, constrained (33 of 33), sdc (40 of 40), power (5 of 5),
+         lvs (11 of 11, the SRAM macros as the kit's black boxes)
    FAIL  parasitics   3 of 4, only its pending row, which is removed
    OPEN  slack        71 of 84 (was 62)
    OPEN  electrical   0 of 37
+   OPEN  clocks       39 of 44 (was 33): clk port skew 0.595 ns in capture
+                      at slow on 32 registers, clock slew 299 ps at typ on
+                      5 pins
 
 ============================  ==================  ==================
 slack at slow unless named    rebuilt database    this database
