@@ -120,7 +120,11 @@ netlist) and its bad case, xprop. signoff, as far as it had reported::
          placement, equiv (6 of 6), crossings (18 of 18), grid, coverage,
          macros (11 of 11), corners (18 of 18), routing (6 of 6),
          exceptions, constrained (33 of 33), sdc (40 of 40), power (5 of 5),
-         lvs (11 of 11, the SRAM macros as the kit's black boxes)
+         lvs (11 of 11, the SRAM macros as the kit's black boxes), rtl
+         (6 of 6), gatesim (24 of 24, BIST of all 15 macros on the final
+         netlist among them)
+   FAIL  ir           only its pending row, which is removed: static drop
+                      VDD 1.53% (18.4 mV), VSS 1.40% (16.8 mV), under 1.6%
    FAIL  parasitics   3 of 4, only its pending row, which is removed
    OPEN  slack        71 of 84 (was 62)
    OPEN  electrical   0 of 37
@@ -151,3 +155,5 @@ pins within x = 2,990 to 3,241 um) is the same case in the south arm. A
 design repair round after the last reroute, or on the extracted layout, is
 the next step, and the corridors through the macro rows remain the cause. The capture-mode recovery through the scan reset
 bypass improved but still misses on most of the reset's endpoints.
+
+drc and mutants had not ended at the last commit of this record.

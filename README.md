@@ -91,10 +91,10 @@ placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 | Utilization over the L | 53% | 59.4% on the final database (cells 1.920 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff`, runs/grepair_incremental.rst | the outline is not fixed; RTL freeze figures above |
 | Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 81 minutes; notch empty of wires and shapes, 365 guides cut by its edges reach in by under one gcell | runs/grepair_incremental.rst, commit 1c3c45e; `make check-final` | met |
 | Setup and hold, every mode, routed | no negative slack | slow setup -2.134 ns (256 endpoints) in func, bist and capture; func hold -0.101 ns, shift hold -0.348 ns; capture recovery -1.343 ns (signoff slack 71 of 84; was -7.172, -0.209, -1.890 and -5.454 ns) | `make signoff` on the database of runs/grepair_incremental.rst | open |
-| Static IR drop | 1.6% per rail at the peak step's power | VSS 1.95%, VDD 1.62% (power check passes) | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | open |
+| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.53% (18.4 mV), VSS 1.40% (16.8 mV); was 1.62% and 1.95% on the rebuilt database | `make signoff` on the database of runs/grepair_incremental.rst | met |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the database of runs/grepair_incremental.rst | met |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 4 (the miss being only its pending row, now removed) | `make signoff` on the database of runs/grepair_incremental.rst | met |
 | DRC and LVS | clean | LVS 11 of 11 pass (macros as black boxes); on the rebuilt database DRC failed NW.b1 only (338 markers, rows 1.57 to 1.79 um from the macros' NWell), fixed here by cutting the rows 4 um clear; DRC had not ended on this database at this commit | `make signoff` on the database of runs/grepair_incremental.rst; `signoff run --only drc` on the rebuilt database | LVS met, DRC open |
 
