@@ -156,4 +156,9 @@ design repair round after the last reroute, or on the extracted layout, is
 the next step, and the corridors through the macro rows remain the cause. The capture-mode recovery through the scan reset
 bypass improved but still misses on most of the reset's endpoints.
 
-drc and mutants had not ended at the last commit of this record.
+mutants then passed (2 of 2). drc had not ended at the last commit of this
+record. Its wells part had: the kit deck's raw report holds 516 NW.b1
+markers, all inside the outlines of tree banks 5 and 6 (their array NWell
+strips facing each other across 2.18 um, which signoff's black boxes keep),
+and none outside a macro, against 338 outside on the rebuilt database. The
+drc verdict itself was not yet given.
