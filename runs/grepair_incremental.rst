@@ -156,9 +156,12 @@ design repair round after the last reroute, or on the extracted layout, is
 the next step, and the corridors through the macro rows remain the cause. The capture-mode recovery through the scan reset
 bypass improved but still misses on most of the reset's endpoints.
 
-mutants then passed (2 of 2). drc had not ended at the last commit of this
-record. Its wells part had: the kit deck's raw report holds 516 NW.b1
-markers, all inside the outlines of tree banks 5 and 6 (their array NWell
-strips facing each other across 2.18 um, which signoff's black boxes keep),
-and none outside a macro, against 338 outside on the rebuilt database. The
-drc verdict itself was not yet given.
+mutants then passed (2 of 2), and drc passed (3 of 3, 8,382 s; the SRAM
+macros as the kit's black boxes, density not checked by signoff). Its wells
+part left 516 NW.b1 markers in the raw report, all inside the outlines of
+tree banks 5 and 6, where their array NWell strips face each other across
+2.18 um, and none outside a macro (338 outside on the rebuilt database).
+The run ended ``SIGNOFF FAIL``: 24 checks passed; ir and parasitics failed
+only on their pending rows (removed in this record's commits); slack,
+clocks and electrical are open; and the record check failed because
+``runs/signoff.csv`` has no row, which needs a run with ``--record``.

@@ -26,8 +26,9 @@ DR-18, runs/groute_channels.rst). The repair stage now repairs setup, hold
 and design rules on its own global route and reroutes only the nets it
 changed (runs/grepair_incremental.rst). That database routed with no
 violation and no antenna violation and streamed to GDS, and `make signoff`
-was started on it; its results so far are in that record and in the table
-below. Setup misses by 2.13 ns at slow on signoff's extracted parasitics
+ran whole on it (24 checks pass, slack, clocks and electrical open, and the
+run record, `signoff run --record`, not yet written); its results are in
+that record and in the table below. Setup misses by 2.13 ns at slow on signoff's extracted parasitics
 (256 endpoints, was 7.17 ns on 506), so timing is not met. Open items stand
 in `signoff/pending`. The design is flat, so flat timing is signoff's own
 and no partition views are needed.
@@ -96,7 +97,7 @@ placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
 | BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the database of runs/grepair_incremental.rst | met |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 4 (the miss being only its pending row, now removed) | `make signoff` on the database of runs/grepair_incremental.rst | met |
-| DRC and LVS | clean | LVS 11 of 11 pass (macros as black boxes); on the rebuilt database DRC failed NW.b1 only (338 markers, rows 1.57 to 1.79 um from the macros' NWell), fixed here by cutting the rows 4 um clear, and the wells part of this database's DRC left no NW.b1 marker outside a macro; the DRC verdict had not been given at this commit | `make signoff` on the database of runs/grepair_incremental.rst; `signoff run --only drc` on the rebuilt database | LVS met, DRC open |
+| DRC and LVS | clean | drc 3 of 3 pass (macros as black boxes, density not checked by signoff), lvs 11 of 11 pass; the rebuilt database before had failed NW.b1 338 times, fixed by cutting the rows 4 um clear of the macros | `make signoff` on the database of runs/grepair_incremental.rst | met |
 
 ## Tools
 
