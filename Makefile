@@ -7,6 +7,9 @@ BOX_HEIGHT ?= 2090
 OUT ?= build/$(DESIGN)
 REPAIR_PASSES ?= 500
 ROUTE_THREADS ?= 12
+# Extra arguments of the signoff run in make signoff, such as --record to
+# write this run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 # Isolated congested gcells that global routing may leave to the detailed router
 GROUTE_OVERFLOW_MAX ?= 10
 
@@ -19,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 SETUP := flow/setup.tcl flow/rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 
-.PHONY: synth floorplan global-place place stitch cts groute route final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: synth floorplan global-place place stitch cts groute route extract eco final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
 
 FORCE:
 
@@ -32,6 +35,8 @@ cts: $(OUT)/4_1_cts.stamp
 groute: $(OUT)/4_2_groute.stamp
 grepair: $(OUT)/4_3_grepair.stamp
 route: $(OUT)/5_route.stamp
+extract: $(OUT)/5_1_extract.stamp
+eco: $(OUT)/5_2_eco.stamp
 final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
@@ -92,7 +97,15 @@ $(OUT)/4_3_grepair.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb fl
 $(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
 
-$(OUT)/6_final.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/final.tcl $(SETUP)
+# Parasitics of the routed layout, one SPEF a corner (no database written)
+$(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/extract.tcl
+	$(call run_stage,$(OPENROAD) flow/extract.tcl)
+
+# Repair on the extracted parasitics, and detailed routing of what changed
+$(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/droute.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
+
+$(OUT)/6_final.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/final.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_gds.stamp: FORCE $(OUT)/6_final.stamp $(OUT)/6_final.def flow/gds.py
@@ -133,7 +146,7 @@ SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff
+	signoff run signoff/$(DESIGN).toml -j 8 -D flow_out=$(OUT) $(SIGNOFF_ARGS) --out build/signoff
 
 signoff: $(OUT)/6_gds.stamp
 	@rm -f build/signoff-summary.txt build/signoff-*.status
@@ -201,6 +214,9 @@ $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.stamp ;
 $(OUT)/4_2_groute.odb: $(OUT)/4_2_groute.stamp ;
 $(OUT)/4_3_grepair.odb: $(OUT)/4_3_grepair.stamp ;
 $(OUT)/5_route.odb: $(OUT)/5_route.stamp ;
+$(OUT)/5_1_extract_slow.spef: $(OUT)/5_1_extract.stamp ;
+$(OUT)/5_1_extract_fast.spef: $(OUT)/5_1_extract.stamp ;
+$(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp ;
 $(OUT)/6_final.def: $(OUT)/6_final.stamp ;
 $(OUT)/6_final.v: $(OUT)/6_final.stamp ;
 $(OUT)/scan_chains.csv: $(OUT)/3_3_stitch.stamp ;

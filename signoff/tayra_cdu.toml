@@ -1,6 +1,10 @@
 include = "signoff/tayra_cdu.limits.toml"
 design = "design.json"
 
+# The flow's output folder; another database is judged with -D flow_out=DIR.
+[vars]
+flow_out = "build/tayra_cdu"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -57,9 +61,9 @@ sources.VDD = [["TopMetal2", 500.0, 1958.04], ["TopMetal2", 1500.0, 1580.04], ["
 sources.VSS = [["TopMetal2", 500.0, 1995.84], ["TopMetal2", 1500.0, 1542.24], ["TopMetal2", 1000.0, 559.44], ["TopMetal2", 2800.0, 1013.04], ["TopMetal2", 2800.0, 105.84]]
 
 [files]
-synth = "build/tayra_cdu/1_synth.v"
-odb = "build/tayra_cdu/6_final.odb"
-gds = "build/tayra_cdu/6_final.gds"
+synth = "$flow_out/1_synth.v"
+odb = "$flow_out/6_final.odb"
+gds = "$flow_out/6_final.gds"
 
 # Resets
 # The reset bypass in cdu_reset_sync hands rst_n and presetn straight to the
