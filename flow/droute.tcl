@@ -36,6 +36,49 @@ proc unflag_congested_guides {} {
   puts "guides flagged congested and written again: $congested_guides on $congested_nets nets"
 }
 
+# Detailed route with pins the router cannot reach
+# After an engineering change the router can stop with DRT-1231 (a pin
+# without an access point) on a net the change did not touch, beside a new
+# or moved cell; the second run of flow/eco.tcl stopped so at
+# u_apb.wdata_q[8]/SCD. The router's messages go to a file as well, every
+# net on the named instances loses its wires, and the router runs again, up
+# to four times. Any other error stops the stage.
+proc detailed_route_retrying {name args} {
+  global reports
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $reports/${name}_droute_$attempt.log
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error "detailed route stopped: $message"
+    }
+    set input [open $log r]
+    set text [read $input]
+    close $input
+    set unwired 0
+    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr unwired
+        }
+      }
+    }
+    puts "detailed route attempt $attempt stopped on DRT-1231; wires taken off $unwired nets"
+    if {$unwired == 0} {
+      error "detailed route stopped on DRT-1231 with no wire left to take off"
+    }
+  }
+  error "detailed route stopped on DRT-1231 four times"
+}
+
 # Detailed route, then antenna repair
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 belong to the
 # grid. While nets break the antenna rule, diodes go in beside their gates
@@ -44,7 +87,7 @@ proc unflag_congested_guides {} {
 proc route_with_antenna_repair {name} {
   global fill_cells reports
   set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-  detailed_route -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+  detailed_route_retrying $name -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $reports/${name}_antenna_first.rpt]
   puts "antenna nets after detailed route: $antenna_nets"
   set antenna_rounds 0
@@ -56,7 +99,7 @@ proc route_with_antenna_repair {name} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    detailed_route -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+    detailed_route_retrying ${name}_antenna_$antenna_rounds -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/${name}_antenna.rpt]
     puts "antenna nets after repair round $antenna_rounds: $antenna_nets"
   }

@@ -82,6 +82,33 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 report_state design
 
+# Hold buffers ahead of the scan reset bypass
+# Hold repair before routing put a delay cell between rst_n and its input
+# buffer, for the removal check at the core reset synchronizer, whose
+# registers share that buffer with the bypass mux. In capture mode the
+# bypass carries rst_n to every register, and that delay cell (0.77 ns at
+# slow) stood in each of the 10,830 recovery misses there. Delay cells
+# driven straight by a reset port are taken out here; hold repair below,
+# with the mode registers held as in operation, puts delay where the
+# synchronizers need it.
+set reset_delays {}
+foreach port {rst_n presetn trst_n} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      lappend reset_delays [$inst getName]
+    }
+  }
+}
+puts "delay cells on reset ports: [llength $reset_delays] ([join $reset_delays {, }])"
+if {[llength $reset_delays] > 0} {
+  # remove_buffers with no name strips every buffer, the clock tree too,
+  # so it runs only with names.
+  remove_buffers {*}$reset_delays
+}
+report_state reset
+
 # Nets that repair could not buffer
 # On extracted parasitics the resizer resizes but cannot rebuild a net's
 # buffering (RSZ-0075, makeBufferedNet failed, on every long net of the
@@ -132,6 +159,9 @@ proc eco_buffer {net loads x y} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $inner
+  # Setup repair sees these nets with the parasitics of the whole old wire
+  # on the driver's side, so it would take the buffer for delay alone.
+  $buffer setDoNotTouch 1
 }
 proc buffer_violators {} {
   set macro_groups [dict create]
@@ -195,6 +225,51 @@ report_state buffered
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
 report_state setup
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} > $reports/5_2_eco_paths_setup.txt
+
+# Weak drivers of long wires on failing paths
+# For the same reason setup repair only resizes: on the first runs of this
+# stage the worst clk path (-0.887 ns, traversal walk 7 to walk 2) had three
+# one- and two-drive gates each driving 44 to 87 fF of routed wire at 0.56
+# to 1.03 ns a stage. On every path that still fails, a gate other than a
+# buffer that takes over 0.35 ns driving over 25 fF gets a buffer beside
+# it, which then drives the wire.
+proc weak_drivers {} {
+  global reports
+  set file $reports/5_2_eco_paths_weak.txt
+  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0 -digits 3 -fields {slew cap fanout} > $file
+  set input [open $file r]
+  set pins {}
+  foreach line [split [read $input] \n] {
+    # fanout cap slew delay time edge pin (cell)
+    if {[regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> cap delay pin cell]} {
+      if {$cap > 0.025 && $delay > 0.35 && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $input
+  return [lsort -unique $pins]
+}
+set weak 0
+foreach name [weak_drivers] {
+  set iterm [violator_iterm $name]
+  if {$iterm eq "NULL"} {
+    error "weak driver $name not found in the database"
+  }
+  set net [$iterm getNet]
+  if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
+    }
+  }
+  eco_buffer $net $loads {*}[iterm_location $iterm]
+  incr weak
+}
+puts "buffers beside weak drivers of long wires: $weak"
 
 # Clock tree roots over the fanout limit
 # The tree builder leaves the root buffer of five gated or port clocks with
