@@ -428,6 +428,67 @@ proc trim_late_branches {threshold} {
 }
 trim_late_branches 0.5
 
+# Clock pins over the slew bar
+# Sign-off holds register clock pins to 150 ps of slew at typical. On the
+# database of the incremental repair five pins were over it (worst 299 ps at
+# u_fk.g_row[2].g_reg[2].data[0]/CLK, whose leaf net runs about 750 um
+# west to it), and the same five are the only register clock pins over
+# 0.2 ns at slow on the extracted layout (project probe; the next is
+# 0.166 ns). On each clock net with a register pin over 0.15 ns at slow,
+# a buffer beside the worst pin takes it and every pin within 50 um of it,
+# so the long wire ends at one buffer input.
+proc buffer_far_clock_sinks {threshold} {
+  set worst [dict create]
+  foreach clock {clk pclk tck} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set name [[$iterm getNet] getName]
+      if {![dict exists $worst $name] || [lindex [dict get $worst $name] 1] < $slew} {
+        dict set worst $name [list $iterm $slew]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name entry} $worst {
+    lassign $entry far slew
+    set net [$far getNet]
+    lassign [iterm_location $far] far_x far_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $far_x) + abs($y - $far_y) <= 50000} {
+        lappend loads $iterm
+      }
+    }
+    incr count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_sink_buffer_$count]
+    $buffer setLocation $far_x $far_y
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block clock_sink_net_$count]
+    $inner setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    puts [format "clock net %s: %.3f ns at slow, %d pins onto a buffer beside them" $name $slew [llength $loads]]
+  }
+  puts "clock sink buffers: $count"
+}
+buffer_far_clock_sinks 0.15
+
 # Scan ports
 # Stitching joined scan_in and scan_out straight to the chains' end
 # registers, and sign-off wants a buffer between every port and its logic.
@@ -492,6 +553,16 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
 report_state hold
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/5_2_eco_hold_paths_after.txt
+
+# The hand-placed buffers were kept from repair by a do-not-touch mark,
+# which global_connect also honours (ODB-0383, their supply pins left open
+# on the third run of this stage); repair is over, so the mark comes off.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
 
 # Legalize, then take the wires off every changed net
 detailed_placement

@@ -71,15 +71,21 @@ foreach net [$block getNets] {
   }
 }
 if {$wired_nets > 0} {
+  source flow/spef.tcl
+  set_kit_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   # The timer reads extracted parasitics only from a SPEF. Without the round
   # trip every net had its pin load alone, and the arrivals came out 0.87 ns
   # under signoff's.
   set spef [file rootname $::env(CLOCK_REPORT)].spef
-  write_spef $spef
+  write_spef $spef.raw
+  # Wire capacitance at this corner as sign-off scales it (flow/spef.tcl)
+  set scale [dict get $spef_capacitance_scale $corner]
+  scaled_spef $spef.raw $spef $scale
+  file delete $spef.raw
   read_spef $spef
-  set parasitics "extracted from detailed routing ($wired_nets nets)"
+  set parasitics "extracted from detailed routing ($wired_nets nets, capacitance x $scale)"
 } elseif {$guided_nets > 0} {
   estimate_parasitics -global_routing
   set parasitics "estimated from global routing ($guided_nets nets)"
