@@ -99,6 +99,10 @@ proc route_with_antenna_repair {name} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    # The diodes' nets are routed again globally, and guides through a
+    # crowded gcell come back flagged (DRT-0352 stopped the fifth run of
+    # flow/eco.tcl here).
+    unflag_congested_guides
     detailed_route_retrying ${name}_antenna_$antenna_rounds -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $reports/${name}_antenna.rpt]
     puts "antenna nets after repair round $antenna_rounds: $antenna_nets"

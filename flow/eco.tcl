@@ -595,11 +595,11 @@ if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
   error "global route after the repair left $overflow congested gcells"
 }
 
-# Antennas on the new guides, before the fill, as in flow/grepair.tcl: on
-# the first run of this stage 21 nets broke the rule after detailed routing
-# and each repair round there cost a detailed route of about ten minutes.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antennas are repaired after detailed routing only. Diodes placed on the
+# guides here, as flow/grepair.tcl does, also joined nets that keep their
+# wires; the router then found pins it could not reach beside them
+# (DRT-1231, eight to nine pins each time) on the two runs that had this
+# step, and on neither of the runs without it.
 
 # Fill and route
 filler_placement $fill_cells

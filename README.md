@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Routed layout on the L outline, notch empty (runs/grepair_incremental.rst)](runs/tayra_cdu_routed.png)
+![Routed layout on the L outline after the repair on the routed layout, notch empty (runs/eco_routed.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -22,16 +22,24 @@ The design is **not signed off**. The RTL of every unit, the reference model,
 the top-level testbench, the constraints and the flow to GDS have run at full
 size with LANES = 1. The present floorplan keeps the macro pin channels empty
 of logic and routes clock nets on Metal4 and Metal5 (design-review finding
-DR-18, runs/groute_channels.rst). The repair stage now repairs setup, hold
-and design rules on its own global route and reroutes only the nets it
-changed (runs/grepair_incremental.rst). That database routed with no
-violation and no antenna violation and streamed to GDS, and `make signoff`
-ran whole on it (24 checks pass, slack, clocks and electrical open, and the
-run record, `signoff run --record`, not yet written); its results are in
-that record and in the table below. Setup misses by 2.13 ns at slow on signoff's extracted parasitics
-(256 endpoints, was 7.17 ns on 506), so timing is not met. Open items stand
-in `signoff/pending`. The design is flat, so flat timing is signoff's own
-and no partition views are needed.
+DR-18, runs/groute_channels.rst). The repair stage before detailed routing
+repairs setup, hold and design rules on its own global route and reroutes
+only the nets it changed (runs/grepair_incremental.rst). That database routed
+with no violation and no antenna violation and streamed to GDS, and
+`make signoff` ran whole on it: 24 checks pass, slack, clocks and electrical
+are open, and the run record (`signoff run --record`) is not yet written.
+Setup missed by 2.13 ns at slow on signoff's extracted parasitics.
+
+Two stages now follow detailed routing (runs/eco_routed.rst):
+`5_1_extract` writes the routed layout's parasitics with the wire
+capacitance scaled as signoff scales it (1.12 at slow, 0.88 at fast), and
+`5_2_eco` repairs on them and routes again only the nets whose pins changed.
+Its sixth run (4,855 s) routed the changed nets from 14,815 violations to
+0 with no antenna violation after two rounds, and the GDS streamed; signoff
+had not yet judged that database when this was written, so the figures in
+the table below remain those of the incremental repair.
+Open items stand in `signoff/pending`. The design is flat, so flat timing
+is signoff's own and no partition views are needed.
 
 **RTL freeze.** The RTL is frozen at commit a33bfe5 (LANES = 1): the runs of
 this pass asked for flow changes only. From the routed database of the
@@ -55,24 +63,34 @@ latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
 took about 36 minutes in a fresh clone, over the 20-minute aim, because
 placement of the full design alone takes about 20 (29 minutes on the present
-floorplan); clk's skew at slow is 1.143 ns on the tree of the rebuilt database by the
+floorplan); the flow's parasitic estimates (`flow/rc.tcl`) carry no corner
+scale, so every stage before the repair on the routed layout sees 12% less
+wire capacitance at slow than signoff (runs/eco_routed.rst), which moves into
+`flow/rc.tcl` at the next rebuild from the floorplan; on extracted
+parasitics the resizer cannot buffer a net (RSZ-0075), so the routed-layout
+repair buffers long nets by hand by fixed rules, and its own slack figures
+leave new nets without parasitics (EST-0027); the router's retry after a
+pin without an access point (DRT-1231) in `flow/droute.tcl` was seen to
+climb to 244,578 violations once, on a run that also placed diodes before
+routing; clk's skew at slow is 1.143 ns on the tree of the rebuilt database by the
 project's clock report (mean arrival 2.743 ns, latest 3.499 ns at
 u_xform_store.u_x1.a_din[33] behind 16 buffers, earliest 2.357 ns at lane
 registers behind a clock gate and 12 buffers), so the tree builder's
-balancing is open (runs/route_rebuild.rst, corrected section); an incremental reroute on guides read back from a
+balancing is open and the routed-layout repair moves one late branch by hand
+(runs/route_rebuild.rst, corrected section, and runs/eco_routed.rst); an incremental reroute on guides read back from a
 database stopped with GRT-0228, so the repair stage routes once more before
 it repairs (17 minutes); the groute stage cuts the rows again 4 um clear of
 the macros for DRC NW.b1, which belongs in the floorplan (2.4 um in x and
 2.5 um in y would do) and moves there at the next rebuild from the
-floorplan; hold repair left u_regs.u_sync.meta[0] at -0.243 ns on the guides
-(RSZ-0064); global routing leaves a few gcells one track over, which the
+floorplan; global routing leaves a few gcells one track over, which the
 detailed router is given; the
 settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
-`flow/grepair.tcl` and `flow/cts.tcl` are repeated in each; the global-route stage's slack report times
+`flow/grepair.tcl`, `flow/eco.tcl` and `flow/cts.tcl` are repeated in each,
+as are the congested-guide and antenna steps of `flow/route.tcl` and
+`flow/droute.tcl` and the SPEF scaling of `flow/extract.tcl` and
+`flow/spef.tcl` until those stage scripts next change; the global-route stage's slack report times
 rst_n through the scan reset bypass, since that stage frees the TAP mode
-registers, so it is no functional figure; no repair or ECO runs after
-detailed routing, and a few nets carry far more routed wire than their
-guides (420 fF on _234822_/Y); the clock tree's macro taps load the register
+registers, so it is no functional figure; the clock tree's macro taps load the register
 tree's first level, and moving them, tried in memory only, took skew at
 placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 
@@ -128,11 +146,19 @@ own, the model without the SDC's driving cells), and the project's checks: the f
 on the final layout, the chain check and its failing case, the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
-`build/signoff-summary.txt`. It takes several hours and has not been run to
-its end yet. The stages after the tree are `4_2_groute` (global route),
-`4_3_grepair` (design, hold and antenna repair on the guides, then global
-route again), `5_route` (fill and detailed route on twelve threads),
-`6_final` and `6_gds`.
+`build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
+run's figures to `runs/signoff.csv`, which signoff's record check compares
+later runs with; no such run has been made yet. A fresh clone of commit 9ce8045 with an empty build folder ran
+`make signoff` from synthesis through the repair stage before detailed
+routing, and its stamps and its database there (`4_3_grepair.odb`) are
+byte for byte those of the working build; it was stopped in its detailed
+route, so it has not reached GDS or the signoff run (runs/eco_routed.rst). The stages after the tree are `4_2_groute` (global route),
+`4_3_grepair` (design, setup, hold and antenna repair on the guides with
+incremental reroutes), `5_route` (fill and detailed route on twelve
+threads), `5_1_extract` (parasitics of the routed layout, one SPEF a corner),
+`5_2_eco` (repair on them, then detailed routing of what changed), `6_final`
+and `6_gds`. signoff's configuration takes the flow's folder as a variable:
+`signoff run signoff/tayra_cdu.toml -D flow_out=DIR` judges another build.
 
 ## Layout of the repository
 
@@ -145,7 +171,7 @@ route again), `5_route` (fill and detailed route on twelve threads),
 | `tests/unit/` | unit benches of each module group |
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
-| `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, final database, GDS, hand-off views |
+| `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, extraction and repair on the routed layout, final database, GDS, hand-off views |
 | `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
