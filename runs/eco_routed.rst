@@ -123,9 +123,25 @@ first round and 0 after the second; no DRT-1231 came. ``make gds`` then
 wrote the final database and the GDS (12 s and 24 s), and the layout
 picture (``runs/tayra_cdu_routed.png``) is of that database.
 
-``signoff run --only slack,clocks,electrical`` on it was started at the
-time of this record and had not ended; its figures, and the whole signoff
-run with ``--record``, belong to the next record.
+``signoff run --only slack,clocks,electrical -j 14`` on it (``build/signoff-eco``):
+
+- slack 76 of 84 (71 before the stage). Setup at slow -3.882 ns in func,
+  bist and capture on 138 endpoints (was -2.134 ns on 256), worst
+  u_fk.row[0] to u_fk.mul_a[0]; that path has not been read yet. Hold at
+  fast -0.065 ns on 3 endpoints (was -0.101 ns on 11); the shift-mode miss
+  at u_regs.u_sync.meta[0] and the typical misses are gone. Recovery in
+  capture -1.362 ns on 10,739 endpoints, unchanged: the stage took the
+  delay cell off rst_n, and its own hold repair put one back at the same
+  place (``hold63188``, 0.772 ns), ahead of the bypass mux.
+- electrical 13 of 37 (0 before): fanout and port buffers pass; slow slew
+  50 pins (was 100), worst tree banks 4 and 5 A_DIN[38] at 5.2 ns;
+  capacitance 9 pins (was 62), worst wire63145/X 589.9 fF.
+- clocks had not ended when this record was written.
+
+The stage helped design rules and hold and made setup worse; the next
+round reads the u_fk path, keeps the reset delay behind the bypass (hold
+repair must not put it back on the shared input), and covers the nets that
+the buffering rules missed.
 
 Reproduction from a clean checkout
 ----------------------------------
@@ -143,7 +159,8 @@ GDS or the signoff run.
 Not done
 --------
 
-- No signoff run has judged the repaired layout yet.
+- No whole signoff run has judged the repaired layout; drc, lvs, gatesim,
+  ir and the record were not run on it.
 - The flow's estimates before routing still lack the corner scale.
 - The comment in ``flow/eco.tcl`` on the diodes says "the two runs that had
   this step": three runs had it, and the two that reached detailed routing

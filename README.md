@@ -35,9 +35,11 @@ Two stages now follow detailed routing (runs/eco_routed.rst):
 capacitance scaled as signoff scales it (1.12 at slow, 0.88 at fast), and
 `5_2_eco` repairs on them and routes again only the nets whose pins changed.
 Its sixth run (4,855 s) routed the changed nets from 14,815 violations to
-0 with no antenna violation after two rounds, and the GDS streamed; signoff
-had not yet judged that database when this was written, so the figures in
-the table below remain those of the incremental repair.
+0 with no antenna violation after two rounds, and the GDS streamed. On it signoff's
+slack passes 76 of 84 items and electrical 13 of 37 (71 and 0 before), but
+setup at slow is worse, -3.882 ns, and capture recovery is unchanged at
+-1.362 ns (`signoff run --only slack,clocks,electrical`, runs/eco_routed.rst);
+the table below keeps the figures of the incremental repair's whole run.
 Open items stand in `signoff/pending`. The design is flat, so flat timing
 is signoff's own and no partition views are needed.
 
