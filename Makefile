@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 SETUP := flow/setup.tcl flow/rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 
-.PHONY: synth floorplan global-place place stitch cts groute route extract eco final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
 
 FORCE:
 
@@ -37,6 +37,8 @@ grepair: $(OUT)/4_3_grepair.stamp
 route: $(OUT)/5_route.stamp
 extract: $(OUT)/5_1_extract.stamp
 eco: $(OUT)/5_2_eco.stamp
+extract-eco: $(OUT)/5_3_extract.stamp
+eco-close: $(OUT)/5_4_eco.stamp
 final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
@@ -105,7 +107,14 @@ $(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/ext
 $(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
 
-$(OUT)/6_final.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/final.tcl $(SETUP)
+# Parasitics of the repaired layout, and the closing repair round on them
+$(OUT)/5_3_extract.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/extract_eco.tcl flow/spef.tcl
+	$(call run_stage,EXTRACT_IN=5_2_eco EXTRACT_OUT=5_3_extract $(OPENROAD) flow/extract_eco.tcl)
+
+$(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5_3_extract_slow.spef $(OUT)/5_3_extract_fast.spef flow/eco_close.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
+	$(call run_stage,ECO_IN=5_2_eco ECO_SPEF=5_3_extract ECO_OUT=5_4_eco $(OPENROAD) flow/eco_close.tcl,THREADS=$(ROUTE_THREADS) PASSES=$(REPAIR_PASSES))
+
+$(OUT)/6_final.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/final.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_gds.stamp: FORCE $(OUT)/6_final.stamp $(OUT)/6_final.def flow/gds.py

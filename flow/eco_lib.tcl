@@ -1,0 +1,164 @@
+# Procedures of the closing repair round on the routed layout
+# (flow/eco_close.tcl). flow/eco.tcl holds its own copies of net_signatures,
+# violator_iterm, iterm_location, driver_iterm and limit_violators, and
+# moves to this file at its next change, since an edit there runs its stage
+# again.
+
+# Pins and places
+# A net keeps its wires only when none of its pins changed: same instances,
+# same pins, same masters, same places.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port [$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Every net whose signature changed loses its wires. Returns the number of
+# changed nets and of nets that lost wires.
+proc unwire_changed_nets {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  set unwired 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    incr changed
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  list $changed $unwired
+}
+
+# A pin named as the timer prints it, found in the database
+proc violator_iterm {name} {
+  set slash [string last / $name]
+  set inst_name [string map {"[" "\\[" "]" "\\]"} [string range $name 0 [expr {$slash - 1}]]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  $inst findITerm [string range $name [expr {$slash + 1}] end]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc bterm_location {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Pins over the slew or capacitance limit at any corner, as the timer
+# prints them
+proc limit_violators {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set input [open $file r]
+  set pins {}
+  foreach line [split [read $input] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $input
+  return [lsort -unique $pins]
+}
+
+proc is_diode {inst} {
+  expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}
+}
+
+# Buffers and inverters of the kit: function and drive, or {} for any other
+# cell
+proc buffer_kind {inst} {
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> function drive]} {
+    return [list $function $drive]
+  }
+  return {}
+}
+
+# A location kept inside the core, 10 um from its edge
+proc core_point {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  list [expr {int(min(max($x, [$core xMin] + 10000), [$core xMax] - 10000))}] \
+    [expr {int(min(max($y, [$core yMin] + 10000), [$core yMax] - 10000))}]
+}
+
+# A new buffer at a place, on a new net that takes the given loads; its
+# input joins the old net. Detailed placement legalizes it later.
+# Antenna diodes of the old net within 15 um of a moved load move with it,
+# since antenna repair placed them beside the gate they protect. Diodes are
+# moved and never destroyed: on the first run of flow/eco_close.tcl, which
+# destroyed the diodes of every net it changed while the incremental global
+# route was open, antenna repair after detailed routing crashed in
+# dbInst::getBBox (signal 11).
+proc new_buffer {master_name prefix net loads x y} {
+  global eco_buffer_count
+  set block [ord::get_db_block]
+  incr eco_buffer_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$eco_buffer_count]
+  $buffer setLocation {*}[core_point $x $y]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${prefix}_net_$eco_buffer_count]
+  set points {}
+  foreach iterm $loads {
+    lappend points [iterm_location $iterm]
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  foreach iterm [$net getITerms] {
+    if {![is_diode [$iterm getInst]]} {
+      continue
+    }
+    lassign [iterm_location $iterm] dx dy
+    foreach point $points {
+      lassign $point lx ly
+      if {abs($dx - $lx) + abs($dy - $ly) <= 15000} {
+        $iterm disconnect
+        $iterm connect $inner
+        break
+      }
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  return $buffer
+}
+
+# Signal loads of a net, diodes left out
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
