@@ -33,3 +33,4 @@ incremental_groute,grepair_incremental.rst,global route with rows cut 4 um clear
 incremental_grepair,grepair_incremental.rst,design setup and hold repair on the guides with incremental reroute,1,3340x2090,-0.686,-492.150,-0.243,0,,,
 incremental_droute,grepair_incremental.rst,detailed route with two antenna repair rounds,1,3340x2090,,,,0,0,,
 eco_repair,eco_routed.rst,repair on extracted parasitics and detailed route of the changed nets (estimates leave new nets without parasitics),1,3340x2090,-0.976,-93.838,0.050,0,0,,
+eco_close,eco_close.rst,closing repair round on the routed layout and detailed route of the changed nets; figures from signoff on its database,1,3340x2090,-0.270,-0.538,0.024,0,0,,

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Routed layout on the L outline after the repair on the routed layout, notch empty (runs/eco_routed.rst)](runs/tayra_cdu_routed.png)
+![Routed layout on the L outline after the closing repair round, notch empty (runs/eco_close.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
@@ -24,35 +24,42 @@ size with LANES = 1. The present floorplan keeps the macro pin channels empty
 of logic and routes clock nets on Metal4 and Metal5 (design-review finding
 DR-18, runs/groute_channels.rst). The repair stage before detailed routing
 repairs setup, hold and design rules on its own global route and reroutes
-only the nets it changed (runs/grepair_incremental.rst). That database routed
-with no violation and no antenna violation and streamed to GDS, and
-`make signoff` ran whole on it: 24 checks pass, slack, clocks and electrical
-are open, and the run record (`signoff run --record`) is not yet written.
-Setup missed by 2.13 ns at slow on signoff's extracted parasitics.
+only the nets it changed (runs/grepair_incremental.rst). Two repair rounds
+on the extracted routed layout follow detailed routing (below). On the final
+database `make signoff SIGNOFF_ARGS=--record` ran whole at commit cf7661e:
+`SIGNOFF OPEN`, 27 checks pass and two are open, slack (81 of 84 items) and
+electrical (33 of 37), both listed in `signoff/pending`; drc (3 of 3, in
+8,518 s), lvs, gatesim (24 of 24, BIST on all 15 macros), clocks, ir, power
+and the other checks pass, and the project's own parts all pass
+(runs/eco_close.rst, whole run).
 
-Two stages now follow detailed routing (runs/eco_routed.rst):
-`5_1_extract` writes the routed layout's parasitics with the wire
-capacitance scaled as signoff scales it (1.12 at slow, 0.88 at fast), and
-`5_2_eco` repairs on them and routes again only the nets whose pins changed.
-Its sixth run (4,855 s) routed the changed nets from 14,815 violations to
-0 with no antenna violation after two rounds, and the GDS streamed. On it signoff's
-slack passes 76 of 84 items and electrical 13 of 37 (71 and 0 before), but
-setup at slow is worse, -3.882 ns, and capture recovery is unchanged at
--1.362 ns (`signoff run --only slack,clocks,electrical`, runs/eco_routed.rst);
-the table below keeps the figures of the incremental repair's whole run.
+Four stages now follow detailed routing. `5_1_extract` writes the routed
+layout's parasitics with the wire capacitance scaled as signoff scales it
+(1.12 at slow, 0.88 at fast), and `5_2_eco` repairs on them and routes again
+only the nets whose pins changed (runs/eco_routed.rst). `5_3_extract` and
+`5_4_eco` do the same once more on that result with rules taken from the
+paths and nets that signoff named there (runs/eco_close.rst): the reset
+synchronizer's delay behind the scan reset bypass, a stronger bypass reset
+tree, buffers for nets over a limit, for weak drivers and long stages on
+failing paths and for late clock branches, then setup and hold repair. On
+the database of `5_4_eco` signoff's slack passes 81 of 84 items, electrical
+33 of 37 and clocks all of its own (`signoff run --only
+slack,electrical,clocks`, runs/eco_close.rst): setup misses only on the two
+scan_in paths to their chains' first registers (-0.270 ns), hold passes in
+every mode (+0.024 ns at fast), capture recovery passes, and three pins are
+over their capacitance limit.
 Open items stand in `signoff/pending`. The design is flat, so flat timing
 is signoff's own and no partition views are needed.
 
 **RTL freeze.** The RTL is frozen at commit a33bfe5 (LANES = 1): the runs of
-this pass asked for flow changes only. From the routed database of the
-incremental repair (`make check-final` in `make signoff`,
-runs/grepair_incremental.rst) the cells take 1.920 mm2 and the macros
-1.410 mm2; at 53% utilization that needs 6.283 mm2 of L, which at the
-present aspect ratio, with the notch at 40% of the width and 45% of the
-height, is a bounding box of about 3,499 x 2,190 um (notch 1,400 x 985 um).
-Later RTL changes need a reason from a report, a review finding or a failing
-test; the setup misses above are such reports if timing cannot be closed by
-placement and repair.
+this pass asked for flow changes only. From the final database of the
+closing repair round (`make check-final` in `make signoff`,
+runs/eco_close.rst) the cells take 1.944 mm2 and the macros 1.410 mm2; at
+53% utilization that needs 6.328 mm2 of L, which at the present aspect
+ratio, with the notch at 40% of the width and 45% of the height, is a
+bounding box of about 3,512 x 2,197 um (notch 1,405 x 989 um). The block
+now takes 59.8% of its 3,340 x 2,090 um L. Later RTL changes need a reason
+from a report, a review finding or a failing test.
 
 The placed netlist is about 3.2 times the planned 33,000 instances (the
 traversal's walk stacks, the lane's multipliers and the transform unit are the
@@ -70,16 +77,29 @@ scale, so every stage before the repair on the routed layout sees 12% less
 wire capacitance at slow than signoff (runs/eco_routed.rst), which moves into
 `flow/rc.tcl` at the next rebuild from the floorplan; on extracted
 parasitics the resizer cannot buffer a net (RSZ-0075), so the routed-layout
-repair buffers long nets by hand by fixed rules, and its own slack figures
-leave new nets without parasitics (EST-0027); the router's retry after a
+repair rounds buffer long nets by hand by fixed rules, and their own slack
+figures leave new nets without parasitics (EST-0027) and keep a buffered
+net's whole old wire on its driver's side; in the closing round
+`report_worst_slack` printed -29.176 ns after the reset edits while every
+path group's worst path stood at -3.993 ns, which was not explained
+(runs/eco_close.rst); the scan_in budget is taken against clk, while chains 6
+and 7 begin with pclk registers, the APB unit's, so scan_in[6] and
+scan_in[7] miss setup by 0.270 ns on some 2 mm of wire to them; taking
+those two ports' budget against pclk met setup and hold in a probe
+(runs/eco_close.rst) and waits for the next rebuild, since it changes the
+constraints of every stage; `constraints/interfaces.sdc` and
+`constraints/clocks.sdc` are not among any stage's inputs in the Makefile,
+so a change there reruns no stage until they join at that rebuild; the router's retry after a
 pin without an access point (DRT-1231) in `flow/droute.tcl` was seen to
 climb to 244,578 violations once, on a run that also placed diodes before
-routing; clk's skew at slow is 1.143 ns on the tree of the rebuilt database by the
-project's clock report (mean arrival 2.743 ns, latest 3.499 ns at
-u_xform_store.u_x1.a_din[33] behind 16 buffers, earliest 2.357 ns at lane
-registers behind a clock gate and 12 buffers), so the tree builder's
-balancing is open and the routed-layout repair moves one late branch by hand
-(runs/route_rebuild.rst, corrected section, and runs/eco_routed.rst); an incremental reroute on guides read back from a
+routing; clk's skew at slow is 0.845 ns on the final database of the closing round by the
+project's clock report (mean arrival 2.851 ns, latest 3.272 ns at the
+traversal's walk 6 registers behind 16 buffers, earliest 2.427 ns at lane
+registers behind a clock gate and 12 buffers; 1.143 ns on the rebuilt
+database), so the tree builder's balancing is open and the repair rounds on
+the routed layout move and buffer late branches by hand
+(runs/route_rebuild.rst, corrected section, runs/eco_routed.rst and
+runs/eco_close.rst); an incremental reroute on guides read back from a
 database stopped with GRT-0228, so the repair stage routes once more before
 it repairs (17 minutes); the groute stage cuts the rows again 4 um clear of
 the macros for DRC NW.b1, which belongs in the floorplan (2.4 um in x and
@@ -87,10 +107,13 @@ the macros for DRC NW.b1, which belongs in the floorplan (2.4 um in x and
 floorplan; global routing leaves a few gcells one track over, which the
 detailed router is given; the
 settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
-`flow/grepair.tcl`, `flow/eco.tcl` and `flow/cts.tcl` are repeated in each,
-as are the congested-guide and antenna steps of `flow/route.tcl` and
-`flow/droute.tcl` and the SPEF scaling of `flow/extract.tcl` and
-`flow/spef.tcl` until those stage scripts next change; the global-route stage's slack report times
+`flow/grepair.tcl`, `flow/eco.tcl`, `flow/eco_close.tcl` and `flow/cts.tcl`
+are repeated in each, as are the congested-guide and antenna steps of
+`flow/route.tcl` and `flow/droute.tcl`, the SPEF scaling of
+`flow/extract.tcl` and `flow/spef.tcl`, and the net signature, violator and
+state report procedures of `flow/eco.tcl` and `flow/eco_lib.tcl` or
+`flow/eco_close.tcl`, until those stage scripts next change (an edit reruns
+their stage); the global-route stage's slack report times
 rst_n through the scan reset bypass, since that stage frees the TAP mode
 registers, so it is no functional figure; the clock tree's macro taps load the register
 tree's first level, and moving them, tried in memory only, took skew at
@@ -109,15 +132,17 @@ placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
 | Global route | no overflow | 2 congested gcells after the tree with the notch obstructed, 0 after each repair's incremental reroute | runs/grepair_incremental.rst, commit 1c3c45e | open (the detailed router is given the two) |
-| Utilization over the L | 53% | 59.4% on the final database (cells 1.920 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff`, runs/grepair_incremental.rst | the outline is not fixed; RTL freeze figures above |
-| Detailed route | no violation | 0 violations and 0 antenna nets after two antenna repair rounds, 81 minutes; notch empty of wires and shapes, 365 guides cut by its edges reach in by under one gcell | runs/grepair_incremental.rst, commit 1c3c45e; `make check-final` | met |
-| Setup and hold, every mode, routed | no negative slack | slow setup -2.134 ns (256 endpoints) in func, bist and capture; func hold -0.101 ns, shift hold -0.348 ns; capture recovery -1.343 ns (signoff slack 71 of 84; was -7.172, -0.209, -1.890 and -5.454 ns) | `make signoff` on the database of runs/grepair_incremental.rst | open |
-| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.53% (18.4 mV), VSS 1.40% (16.8 mV); was 1.62% and 1.95% on the rebuilt database | `make signoff` on the database of runs/grepair_incremental.rst | met |
+| Utilization over the L | 53% | 59.8% on the final database (cells 1.944 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | the outline is not fixed; RTL freeze figures above |
+| Detailed route | no violation | 0 violations and 0 antenna nets after each repair round on the routed layout (closing round: 5,602 violations after the first pass, 0 after the fifth; antennas 14, 1, 0); notch empty of wires and shapes, 353 guides cut by its edges reach in by under one gcell; signoff routing 6 of 6 | runs/eco_close.rst; `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| Setup and hold, every mode, routed | no negative slack | slow setup -0.270 ns on 2 endpoints in func, bist and capture, both scan_in[6] and scan_in[7] to their chains' first (pclk) registers; every other setup and recovery path meets; hold +0.024 ns at fast, the worst of every mode (signoff slack 81 of 84; was -2.134 ns setup, -0.101 and -0.348 ns hold, -1.343 ns capture recovery before the repair rounds) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (scan_in budget, signoff/pending) |
+| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.538% (18.5 mV), VSS 1.402% (16.8 mV) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
-| Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff` on the rebuilt database (runs/route_rebuild.rst) | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | `make signoff` on the database of runs/grepair_incremental.rst | met |
-| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 4 (the miss being only its pending row, now removed) | `make signoff` on the database of runs/grepair_incremental.rst | met |
-| DRC and LVS | clean | drc 3 of 3 pass (macros as black boxes, density not checked by signoff), lvs 11 of 11 pass; the rebuilt database before had failed NW.b1 338 times, fixed by cutting the rows 4 um clear of the macros | `make signoff` on the database of runs/grepair_incremental.rst | met |
+| Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 3 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| DRC and LVS | clean | drc 3 of 3 in 8,518 s (macros as black boxes, density not checked by signoff), lvs 11 of 11 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | slew 90.2 ps, port skew at most 0.406 ns, clk mean arrival 2.688 ns at slow; clk skew 0.845 ns at slow by the project's clock report | signoff clocks 44 of 44 and `make clock-report` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | slew and fanout pass; capacitance over on 3 pins at slow (608.5 fF against 600, two macro outputs at 71.0 and 67.8 fF against 64) | signoff electrical 33 of 37 in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (signoff/pending) |
 
 ## Tools
 
@@ -149,17 +174,23 @@ on the final layout, the chain check and its failing case, the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
-run's figures to `runs/signoff.csv`, which signoff's record check compares
-later runs with; no such run has been made yet. A fresh clone of commit 9ce8045 with an empty build folder ran
-`make signoff` from synthesis through the repair stage before detailed
-routing, and its stamps and its database there (`4_3_grepair.odb`) are
-byte for byte those of the working build; it was stopped in its detailed
-route, so it has not reached GDS or the signoff run (runs/eco_routed.rst). The stages after the tree are `4_2_groute` (global route),
+run's figures to `runs/signoff.csv` (signoff's own record, committed as it
+wrote it), which signoff's record check compares later runs with; the
+present file is from the whole run at commit cf7661e. A fresh clone of
+commit 9ce8045 with an empty build folder ran `make signoff` from synthesis
+through the repair stage before detailed routing, with stamps and
+`4_3_grepair.odb` byte for byte those of the working build
+(runs/eco_routed.rst); pulled to cf7661e, the same clone's `make gds` went
+on with detailed routing, whose `5_route.odb` is again byte for byte the
+working build's, and its first extraction (equal but for the SPEF's date
+line); the rest of that run had not ended when this was written, so no
+clean checkout has yet reached GDS and the signoff run in one go. The stages after the tree are `4_2_groute` (global route),
 `4_3_grepair` (design, setup, hold and antenna repair on the guides with
 incremental reroutes), `5_route` (fill and detailed route on twelve
 threads), `5_1_extract` (parasitics of the routed layout, one SPEF a corner),
-`5_2_eco` (repair on them, then detailed routing of what changed), `6_final`
-and `6_gds`. signoff's configuration takes the flow's folder as a variable:
+`5_2_eco` (repair on them, then detailed routing of what changed),
+`5_3_extract` and `5_4_eco` (the closing round of the same on that result),
+`6_final` and `6_gds`. signoff's configuration takes the flow's folder as a variable:
 `signoff run signoff/tayra_cdu.toml -D flow_out=DIR` judges another build.
 
 ## Layout of the repository
