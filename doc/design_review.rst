@@ -27,9 +27,10 @@ the routed guides of the first full pass.
      - Eight depth-first walks with their own stacks of at most eight levels,
        sharing only the issue port, which the sphere queue's credits gate. A
        deeper tree is a configuration fault.
-     - Deadlock freedom proved in formal/ at 3 walks, 3 levels and queue
-       depth 2 (full size not proved); bench geometry run (eight-level trees,
-       all eight walk slots busy, depth fault) and workload run.
+     - Deadlock freedom proved in formal/ at the built sizes (8 walks,
+       8 levels, queue depth 8) and at 3 walks, 3 levels and queue depth 2;
+       bench geometry run (eight-level trees, all eight walk slots busy,
+       depth fault) and workload run.
    * - DR-2
      - Frames stream back to back, so bank B is half written at every step
        boundary and every step takes bank A again with stale clear.

@@ -1,17 +1,18 @@
 // Proof harness: traversal, reduction and result register against free neighbours
 module traverse_formal #(
-  parameter LANES          = 2,
-  parameter QUEUE_DEPTH    = 8,
-  parameter WALKS          = 8,
-  parameter LEVELS         = 8,
-  parameter MAX_POSES      = 16,
-  parameter BODY_MASK      = 8'hff,
-  parameter COUNT_MASK     = 3'd7,
-  parameter LIVE           = 1,
-  parameter CLOSE_LIMIT    = 6,
-  parameter POP_LIMIT      = 3,
-  parameter LANE_LIMIT     = 4,
-  parameter PROGRESS_LIMIT = 20
+  parameter LANES           = 2,
+  parameter QUEUE_DEPTH     = 8,
+  parameter WALKS           = 8,
+  parameter LEVELS          = 8,
+  parameter MAX_POSES       = 16,
+  parameter BODY_MASK       = 8'hff,
+  parameter COUNT_MASK      = 3'd7,
+  parameter LIVE            = 1,
+  parameter CLOSE_LIMIT     = 6,
+  parameter POP_LIMIT       = 3,
+  parameter LANE_LIMIT      = 4,
+  parameter PROGRESS_LIMIT  = 20,
+  parameter PROGRESS_BOUNDS = 0
 ) (
   input wire clk
 );
@@ -356,10 +357,16 @@ module traverse_formal #(
       queue_count = queue_count + {3'd0, queued[i]};
   end
 
+  wire [WALKS-1:0] walks_issuing;
+  wire [WALKS-1:0] groups_done;
+
   genvar walk;
   generate
     for (walk = 0; walk < WALKS; walk = walk + 1) begin : g_check
       reg [4:0] in_flight;
+
+      assign walks_issuing[walk] = u_traverse.g_walk[walk].active_q && u_traverse.g_walk[walk].issuing_q;
+      assign groups_done[walk]   = u_traverse.g_walk[walk].group_done;
 
       always @* begin : count_flight
         integer i;
@@ -395,6 +402,81 @@ module traverse_formal #(
       end
     end
   endgenerate
+
+  // Quiet cycles against the work in hand
+  // We bound the quiet count by the age of what is in flight (walk stage, queue wait, lane
+  // age), so that induction closes within two cycles at the built sizes. Only the live_full
+  // task turns these checks on.
+  reg [5:0] lanes_taken;
+  reg       lane_fresh;
+
+  always @* begin : count_lanes
+    integer i;
+    lanes_taken = 6'd0;
+    lane_fresh  = 1'b0;
+    for (i = 0; i < LANES; i = i + 1) begin
+      lanes_taken = lanes_taken + {5'd0, lane_busy[i]};
+      lane_fresh  = lane_fresh || (lane_busy[i] && lane_age[i*4 +: 4] == 4'd0);
+    end
+  end
+
+  wire drained = !issue_valid && !sphere_pop && !(|queued) && !(|lane_busy) && !(|lane_valid) && !(|vt_valid);
+
+  always @(posedge clk) begin : progress_bounds
+    integer i;
+    if (rst_n && PROGRESS_BOUNDS) begin
+      for (i = 0; i < LANES; i = i + 1)
+        assert (!lane_busy[i] || lane_age[i*4 +: 4] < LANE_LIMIT);
+      if (sphere_pop)
+        assert (lane_fresh);
+      if (|vt_valid)
+        assert (verdict_age == 3'd1);
+      if (end_valid || res_load)
+        assert (u_traverse.result_pending_q);
+
+      // Normal end right after the last verdict
+      if (u_traverse.end_now && !u_traverse.stopping && !u_traverse.discard_now && step_verdicts)
+        assert (verdict_age <= 3'd2);
+      if (end_valid && !(end_overrun || end_discard || end_noframe || end_depth) && step_verdicts)
+        assert (verdict_age <= 3'd3);
+
+      // Step start
+      if (step_start)
+        assert (quiet_cycles == 6'd0 && !u_traverse.stopping);
+      if (busy && !u_traverse.checked_q)
+        assert (quiet_cycles <= 6'd1);
+      if (busy && !closed)
+        assert (quiet_cycles <= {1'b0, close_age});
+
+      // Walk stages
+      // A walk waits between groups for one cycle only, and only after a verdict.
+      if (busy && (|groups_done))
+        assert (quiet_cycles == 6'd0);
+      if (busy && u_traverse.checked_q && closed && drained) begin
+        if (|u_traverse.grant_q)
+          assert (quiet_cycles <= CLOSE_LIMIT + 5);
+        else if (|(u_traverse.request_q & walks_issuing))
+          assert (quiet_cycles <= CLOSE_LIMIT + 4);
+        else if (|walks_issuing)
+          assert (quiet_cycles <= CLOSE_LIMIT + 3);
+        else
+          assert (quiet_cycles <= CLOSE_LIMIT + 2);
+      end
+
+      // Queue and lanes
+      if (|vt_valid)
+        assert (quiet_cycles <= LANE_LIMIT + 1 + POP_LIMIT * LANES);
+      else if (|lane_valid)
+        assert (quiet_cycles <= LANE_LIMIT + POP_LIMIT * LANES);
+      else begin
+        if ((|queued) && lane_room)
+          assert (quiet_cycles <= pop_wait + POP_LIMIT * lanes_taken);
+        for (i = 0; i < LANES; i = i + 1)
+          if (lane_busy[i])
+            assert (quiet_cycles <= lane_age[i*4 +: 4] + POP_LIMIT * lanes_taken);
+      end
+    end
+  end
 
   always @(posedge clk) begin : consistent
     integer i;

@@ -66,7 +66,7 @@ traversal's walk stacks, the lane's multipliers and the transform unit are the
 largest parts, see runs/lanes.rst). The synthesized netlist still passes
 signoff's size check against the specification's ceiling.
 
-Known weaknesses: the deadlock proof covers a reduced traversal only; the
+Known weaknesses: the
 bench's slot-reuse step runs against a cycle budget measured on the present
 latencies, so it must be measured again after any latency change in the lane,
 transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
@@ -126,7 +126,7 @@ placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | signoff `--only mutants`, commit e5d00ea (runs/rtl_timing_v2.rst) | met |
 | Coverage | 90% of lines and branches | 98.99% lines, 97.88% branches | signoff `--only coverage`, commit 15db06d | met, now in CI |
 | Stop bound | stop out within 5 cycles of the last pair result | proved by k-induction, res_ready unconstrained | `make -C formal bound`, commit e5d00ea | met in the proof |
-| Traversal deadlock freedom | every started step ends | proved at 3 walks, 3 levels, queue depth 2 | `make formal` | met at reduced size only |
+| Traversal deadlock freedom | every started step ends | proved at the built sizes (8 walks, 8 levels, queue depth 8) with the harness's progress bounds, in 9.7 minutes, and at 3 walks, 3 levels, queue depth 2 without them | `make formal` (task `live_full`), RTL of a33bfe5 | met |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
 | Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
