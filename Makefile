@@ -19,8 +19,9 @@ export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit
-SETUP := flow/setup.tcl flow/rc.tcl
-SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
+SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
+SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
+  constraints/clocks.sdc constraints/interfaces.sdc
 
 .PHONY: synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
 
@@ -100,16 +101,16 @@ $(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow
 	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the routed layout, one SPEF a corner (no database written)
-$(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/extract.tcl
-	$(call run_stage,$(OPENROAD) flow/extract.tcl)
+$(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/extract.tcl flow/spef.tcl
+	$(call run_stage,EXTRACT_IN=5_route EXTRACT_OUT=5_1_extract $(OPENROAD) flow/extract.tcl)
 
 # Repair on the extracted parasitics, and detailed routing of what changed
 $(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the repaired layout, and the closing repair round on them
-$(OUT)/5_3_extract.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/extract_eco.tcl flow/spef.tcl
-	$(call run_stage,EXTRACT_IN=5_2_eco EXTRACT_OUT=5_3_extract $(OPENROAD) flow/extract_eco.tcl)
+$(OUT)/5_3_extract.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/extract.tcl flow/spef.tcl
+	$(call run_stage,EXTRACT_IN=5_2_eco EXTRACT_OUT=5_3_extract $(OPENROAD) flow/extract.tcl)
 
 $(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5_3_extract_slow.spef $(OUT)/5_3_extract_fast.spef flow/eco_close.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,ECO_IN=5_2_eco ECO_SPEF=5_3_extract ECO_OUT=5_4_eco $(OPENROAD) flow/eco_close.tcl,THREADS=$(ROUTE_THREADS) PASSES=$(REPAIR_PASSES))

@@ -3,12 +3,8 @@
 read_db $::env(FLOW_OUT)/3_3_stitch.odb
 source flow/setup.tcl
 source flow/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-# Every sign-off mode holds scan_en by case analysis, so its own transitions
-# are never timed there. The flow frees it for the shift paths' hold only.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 set reports $out/reports
 set block [ord::get_db_block]
 
@@ -64,7 +60,7 @@ detailed_placement
 # eight sinks at most.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers 300 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -81,40 +77,78 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 set sink_mean [expr {[tcl::mathop::+ {*}$sink_arrivals] / [llength $sink_arrivals]}]
 puts [format "clk register sinks: %d, mean slow arrival %.3f ns" [llength $sink_arrivals] $sink_mean]
 
+# Every net reached from a net through clock buffers alone
+proc buffer_tree_nets {root} {
+  set nets [dict create]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Only the free clk tree may feed a macro: a tree buffer behind a clock gate
 # also carries clock clk, and the first pass hung three capsule banks on the
 # transform lane's gated clock (signoff's equiv and gatesim failed on them).
 # The free tree is every net reached from the clk port through buffers alone.
-set free_nets [dict create]
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $free_nets [$net getName]]} {
-    continue
-  }
-  dict set free_nets [$net getName] 1
+set free_nets [buffer_tree_nets [[$block findBTerm clk] getNet]]
+puts "free clk tree nets: [dict size $free_nets]"
+
+# The tree builder gives the 120 clock gates a shallow tree of their own and
+# the ungated registers a second tree behind clkbuf_regs_0_clk. A tap on that
+# register tree, or on the trunk that leads to its root, delays every ungated
+# register: on the first full pass ten taps sat on its two first-level nets
+# and put 0.165 ns on all of them. Taps therefore go on the clock-gate tree,
+# ahead of any gate; in memory on that pass's tree this took the placed clk
+# skew from 0.516 to 0.337 ns (runs/grepair_incremental.rst, Clock tree).
+set register_root [$block findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} {
+  error "the register tree's root clkbuf_regs_0_clk is missing"
+}
+set register_nets [buffer_tree_nets [[$register_root findITerm X] getNet]]
+# The trunk: from the root's input back through single-input buffers to the
+# clk port's net.
+set net [[$register_root findITerm A] getNet]
+set trunk_steps 0
+while {[llength [$net getBTerms]] == 0} {
+  dict set register_nets [$net getName] 1
+  set driver ""
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set next [[$inst findITerm X] getNet]
-      if {$next ne "NULL"} {
-        lappend queue $next
-      }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [incr trunk_steps] > 100} {
+    error "the trunk of clkbuf_regs_0_clk does not lead back to the clk port through buffers"
+  }
+  set net [[$driver findITerm A] getNet]
 }
-puts "free clk tree nets: [dict size $free_nets]"
+dict set register_nets [$net getName] 1
+puts "register tree and trunk nets: [dict size $register_nets]"
 
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master] || ![string match clkbuf* [$inst getName]]} {
+  if {![string match sg13g2_buf_* $master] || ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     continue
   }
   set output [$inst findITerm X]
   set net [$output getNet]
-  if {$net eq "NULL" || ![dict exists $free_nets [$net getName]]} {
+  if {$net eq "NULL" || ![dict exists $free_nets [$net getName]] || [dict exists $register_nets [$net getName]]} {
     continue
   }
   set pin_name "[$inst getName]/X"
@@ -194,10 +228,7 @@ close $macro_report
 # again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-# Every sign-off mode holds scan_en by case analysis, so its own transitions
-# are never timed there. The flow frees it for the shift paths' hold only.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 
 # Repair after the tree

@@ -14,19 +14,10 @@ read_db $::env(FLOW_OUT)/5_route.odb
 source flow/setup.tcl
 source flow/rc.tcl
 source flow/droute.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-# Every sign-off mode holds scan_en by case analysis, so its own transitions
-# are never timed there. The flow frees it for the shift paths' hold only.
-set_false_path -setup -from [get_ports scan_en]
-# The TAP's mode registers are freed for design and setup repair, so that
-# the scan reset bypass from rst_n, whose recovery the capture mode times,
-# is repaired too (as in flow/grepair.tcl).
-foreach register {scan_mode_q bist_mode_q} {
-  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+free_scan_enable
+set_tap_mode_registers free
 set reports $out/reports
 set block [ord::get_db_block]
 
@@ -543,11 +534,9 @@ foreach bterm [$block getBTerms] {
 puts "ports buffered: [llength $buffered_ports] ([join $buffered_ports {, }])"
 
 # Hold
-# Hold repair holds the mode registers again, as every sign-off mode does,
-# and sees the pclk to clk crossings that shift mode times (flow/grepair.tcl).
-foreach register {scan_mode_q bist_mode_q} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+# Hold repair sees the pclk to clk crossings that shift mode times
+# (flow/grepair.tcl).
+set_tap_mode_registers held
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
@@ -597,9 +586,10 @@ if {$overflow > $::env(GROUTE_OVERFLOW_MAX)} {
 
 # Antennas are repaired after detailed routing only. Diodes placed on the
 # guides here, as flow/grepair.tcl does, also joined nets that keep their
-# wires; the router then found pins it could not reach beside them
-# (DRT-1231, eight to nine pins each time) on the two runs that had this
-# step, and on neither of the runs without it.
+# wires. Three runs of this stage had that step; the two of them that reached
+# detailed routing stopped there on pins the router could not reach beside
+# the diodes (DRT-1231, eight to nine pins each time), and no run without it
+# did (runs/eco_routed.rst).
 
 # Fill and route
 filler_placement $fill_cells

@@ -7,7 +7,7 @@
 # made or routed again, and capture-mode recovery -1.362 ns because its hold
 # repair put the delay cell back on rst_n ahead of the scan reset bypass
 # (runs/eco_routed.rst). This round reads that database with its own
-# extracted parasitics (flow/extract_eco.tcl) and makes rule-based edits,
+# extracted parasitics (flow/extract.tcl) and makes rule-based edits,
 # each one at a place taken from the layout:
 #   1. the core reset synchronizer's delay behind the bypass split;
 #   2. stronger buffers in the bypass's reset tree on failing paths;
@@ -32,19 +32,18 @@ set reports $out/reports
 set block [ord::get_db_block]
 set eco_buffer_count 0
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-# scan_en is freed for the shift paths' hold only, and the TAP's mode
-# registers for design and setup repair, as in flow/eco.tcl.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-foreach register {scan_mode_q bist_mode_q} {
-  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+free_scan_enable
+set_tap_mode_registers free
 read_spef -corner slow $out/$::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $out/$::env(ECO_SPEF)_fast.spef
 
+# report_worst_slack also takes the arrival at a pin with no timing check as
+# negative slack: in the first run it printed -29.176 ns for an antenna diode
+# on the bypass reset tree, reached from the TAP's scan_mode register, a path
+# that report_checks calls unconstrained. The paths reports give each path
+# group's worst.
 proc report_state {name} {
   global reports stage
   set file $reports/${stage}_$name.txt
@@ -541,11 +540,9 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes $::env(REPAIR
 report_state setup
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout input_pin} > $reports/${stage}_paths_setup.txt
 
-# Hold repair holds the mode registers as every sign-off mode does, and
-# sees the pclk to clk crossings that shift mode times (flow/grepair.tcl).
-foreach register {scan_mode_q bist_mode_q} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+# Hold repair sees the pclk to clk crossings that shift mode times
+# (flow/grepair.tcl).
+set_tap_mode_registers held
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_dont_touch [get_nets [lmap net $held_nets {string map {"[" "\\[" "]" "\\]"} [$net getName]}]]

@@ -3,19 +3,10 @@
 read_db $::env(FLOW_OUT)/4_2_groute.odb
 source flow/setup.tcl
 source flow/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-# Every sign-off mode holds scan_en by case analysis, so its own transitions
-# are never timed there. The flow frees it for the shift paths' hold only.
-set_false_path -setup -from [get_ports scan_en]
-# The TAP's mode registers are held by case analysis in every mode, which
-# leaves their nets to the whole design unbuffered. They are freed here so
-# that repair_design buffers them.
-foreach register {scan_mode_q bist_mode_q} {
-  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+free_scan_enable
+set_tap_mode_registers free
 set reports $out/reports
 
 # Global route
@@ -63,18 +54,13 @@ report_tns -digits 3
 repair_design -slew_margin 10 -cap_margin 10
 reroute_changed_nets design
 
-# Setup repair runs with the mode registers free, so that it also sees the
-# scan reset bypass from rst_n, whose recovery the capture mode times.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# Hold repair holds the mode registers again as every sign-off mode does,
-# since hold on the bypass would only add delay to the reset paths.
-foreach register {scan_mode_q bist_mode_q} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+# Hold
+set_tap_mode_registers held
 # In shift mode clk and pclk come from one tester clock, so the pclk to clk
 # crossings get a hold check there that func.sdc leaves out. Hold repair
 # sees them too.

@@ -3,27 +3,11 @@
 read_db $::env(FLOW_OUT)/4_1_cts.odb
 source flow/setup.tcl
 source flow/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-# Every sign-off mode holds scan_en by case analysis, so its own transitions
-# are never timed there. The flow frees it for the shift paths' hold only.
-set_false_path -setup -from [get_ports scan_en]
-# The TAP's mode registers are held by case analysis in every mode, which
-# leaves their nets to the whole design unbuffered. They are freed here so
-# that repair_design buffers them.
-foreach register {scan_mode_q bist_mode_q} {
-  unset_case_analysis [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
-}
+free_scan_enable
+set_tap_mode_registers free
 set reports $out/reports
-
-# Macro halo
-# The floorplan's 2 um row halo left the standard cells' NWell 1.57 to
-# 1.76 um from the macros' own NWell, under the kit's 1.8 um between NWells
-# of different nets (DRC NW.b1). Rows are cut again 4 um clear of every
-# macro, and detailed placement below moves the cells that stood there.
-cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 # Notch
 # The global router's grid is the die's bounding box, so it takes the notch

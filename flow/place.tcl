@@ -3,7 +3,6 @@
 read_db $::env(FLOW_OUT)/2_3_pdn.odb
 source flow/setup.tcl
 source flow/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set reports $out/reports
 file mkdir $reports
 
@@ -22,10 +21,7 @@ if {[string trim $setup_messages] ne ""} {
 }
 
 # Scan enable
-# Case analysis holds scan_en at 0 in func, and repair skips a constant net,
-# which left its 15,662 loads on one unbuffered net. The flow frees it so that
-# repair_design builds its tree and shift paths are timed.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # Port buffers
 buffer_ports -inputs -outputs

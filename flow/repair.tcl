@@ -3,9 +3,8 @@
 read_db $::env(FLOW_OUT)/3_1_place.odb
 source flow/setup.tcl
 source flow/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set reports $out/reports
 
 # Timing repair

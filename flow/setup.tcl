@@ -16,6 +16,39 @@ foreach macro $macros {
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
+# Cells kept from repair
+# The floorplan stage reads its netlist after this file, and repair runs only
+# in the stages that read a database.
+if {[sta::network_is_linked]} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+}
+
+# Test controls
+# Every sign-off mode holds scan_en at 0 by case analysis, and repair skips a
+# constant net, which left its 15,662 loads unbuffered. The flow frees it so
+# that repair builds its tree and shift paths get hold repair; its own
+# transitions are never timed in a sign-off mode, so its setup is not timed.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# The TAP's mode registers are held by case analysis in every mode, which
+# leaves their nets unbuffered and the scan reset bypass from rst_n, whose
+# recovery capture mode times, unrepaired. Design and setup repair free them;
+# hold repair holds them again, since hold on the bypass would only add delay
+# to the reset paths.
+proc set_tap_mode_registers {state} {
+  foreach register {scan_mode_q bist_mode_q} {
+    set pins [get_pins -of_objects [get_cells u_tap.$register*] -filter "direction == output"]
+    if {$state eq "free"} {
+      unset_case_analysis $pins
+    } else {
+      set_case_analysis 0 $pins
+    }
+  }
+}
+
 # Supply pins
 # check_power_grid sees only pins that are on a supply net, so an instance
 # whose supply pin was never connected is caught here.

@@ -1,11 +1,11 @@
-# Extraction settings of the project's clock report (scripts/clock_report.tcl)
-# flow/extract.tcl holds the same steps and moves to this file at its next
-# change, since an edit there runs the repair stage again.
+# Extraction settings shared by the extraction stages (flow/extract.tcl),
+# the parasitic estimates of every stage (flow/rc.tcl) and the project's
+# clock report (scripts/clock_report.tcl)
 
 # Cut resistances
-# The database carries the flow's via estimates (2 ohm a cut, flow/rc.tcl);
-# the extraction takes the kit's technology LEF (sg13g2_tech.lef), in ohms a
-# cut.
+# The extraction takes the kit's technology LEF (sg13g2_tech.lef), in ohms a
+# cut. Databases written before the flow's estimates took the corner scale
+# carry a tenth of these, so they are set here before every extraction.
 proc set_kit_cut_resistances {} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -139,6 +139,7 @@ proc clear_run_end {run} {
 # pclk-to-clk crossing (signoff's crossings failed on chains 6 and 7 of the
 # first pass). The run is walked in whichever direction adds less wire.
 set orders {}
+set apb_first_chains {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set region [lindex $regions $chain]
   set scan_in [list scan_in {*}[center [$block findBTerm "scan_in\[$chain\]"]]]
@@ -161,6 +162,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   lappend orders [lmap run $runs {clear_run_end $run}]
+  if {[llength $apb_run] > 0} {
+    lappend apb_first_chains $chain
+  }
+}
+
+# The port budgets (constraints/interfaces.sdc, Core reset and scan) count
+# scan_in[6] and scan_in[7] from pclk and the other scan inputs from clk, so
+# exactly those two chains may start with a pclk run.
+if {$apb_first_chains ne {6 7}} {
+  error "chains starting with pclk flops are {$apb_first_chains}, the scan_in budgets assume {6 7}"
 }
 
 # Stitching
@@ -239,9 +250,8 @@ puts "lockup latches: $latches, tie cells removed: $removed_ties"
 # Every SCD is one more load on the previous Q, which takes flops already at
 # the fanout limit of eight over it, and the scan pins sit at the south-west
 # corner, up to 3.7 mm from the far chains.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
