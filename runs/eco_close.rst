@@ -116,7 +116,15 @@ After steps 1 and 2 ``report_worst_slack -max`` printed -29.176 ns, while
 edits, showed -3.993 ns at worst (u_fk.mul_a[0]); the figure went away with
 the resizer's first pass, which reports one buffer removed. The database
 afterwards lacks only ``hold63188`` of the first round's cells (fill and
-diodes aside). The figure was not explained.
+diodes aside). A later probe that replayed steps 1 and 2 on the same
+database found the vertex behind it (``sta::worst_slack_vertex``):
+``ANTENNA_370/A``, an antenna diode's input on the bypass reset tree, which
+has no timing check. Its arrival is 29.176 ns, on a path from the TAP's
+scan_mode register (tck, falling edge) through the bypass mux and five
+buffers, which ``report_checks`` calls unconstrained, while
+``report_worst_slack`` reports its arrival as negative slack. So
+the figure is no timing miss; ``flow/eco_close.tcl`` says so beside its
+state report.
 
 ``make gds`` wrote the final database and the GDS (11 s and 25 s); the
 layout picture ``runs/tayra_cdu_routed.png`` is of that database.

@@ -34,3 +34,6 @@ incremental_grepair,grepair_incremental.rst,design setup and hold repair on the 
 incremental_droute,grepair_incremental.rst,detailed route with two antenna repair rounds,1,3340x2090,,,,0,0,,
 eco_repair,eco_routed.rst,repair on extracted parasitics and detailed route of the changed nets (estimates leave new nets without parasitics),1,3340x2090,-0.976,-93.838,0.050,0,0,,
 eco_close,eco_close.rst,closing repair round on the routed layout and detailed route of the changed nets; figures from signoff on its database,1,3340x2090,-0.270,-0.538,0.024,0,0,,
+rebuild_halo_2_6,rebuild_scaled.rst,global route after the tree (11 congested gcells; stopped at the stage's limit of 10); figures from the tree stage,1,3340x2090,-1.450,-27.885,0.046,11,,,111664
+fresh_clone_signoff,rebuild_scaled.rst,make signoff from a fresh clone at c5c0fa6 to its end (SIGNOFF OPEN; signoff figures),1,3340x2090,-0.270,-0.538,0.024,0,0,1.944,
+rebuild_halo_4,rebuild_scaled.rst,design setup and hold repair on the guides with incremental reroute (routing not started),1,3340x2090,-3.208,-339.024,-0.165,0,,,111615

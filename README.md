@@ -31,7 +31,23 @@ database `make signoff SIGNOFF_ARGS=--record` ran whole at commit cf7661e:
 electrical (33 of 37), both listed in `signoff/pending`; drc (3 of 3, in
 8,518 s), lvs, gatesim (24 of 24, BIST on all 15 macros), clocks, ir, power
 and the other checks pass, and the project's own parts all pass
-(runs/eco_close.rst, whole run).
+(runs/eco_close.rst, whole run). A fresh clone with an empty build folder
+has since run every stage from synthesis to GDS and the signoff run in its
+own build folder: synthesis to the first extraction at commits 9ce8045 and
+cf7661e, whose stage inputs c5c0fa6 leaves unchanged, and the rest in one
+`make signoff` at c5c0fa6, with the same verdict and the same setup figures
+(runs/rebuild_scaled.rst, Fresh clone).
+
+The flow at the present commit is ahead of that database, and its rebuild
+has run to the repair stage before detailed routing only
+(runs/rebuild_scaled.rst). There global routing leaves no congested gcell,
+but setup on the guides stands at -3.208 ns (the flow of commit cf7661e
+read -0.686 ns there) on a transform-unit path whose gates were placed
+apart, so detailed routing has not started. In that flow scan_in[6] and scan_in[7] are budgeted against
+pclk, the clock of their chains' first registers; every stage's estimates
+carry signoff's corner scale and the kit's cut resistances; the macro clock
+taps hang on the clock-gate tree; the floorplan keeps rows 4 um clear of the
+macros; and the constraint files are inputs of every stage that reads them.
 
 Four stages now follow detailed routing. `5_1_extract` writes the routed
 layout's parasitics with the wire capacitance scaled as signoff scales it
@@ -66,58 +82,49 @@ traversal's walk stacks, the lane's multipliers and the transform unit are the
 largest parts, see runs/lanes.rst). The synthesized netlist still passes
 signoff's size check against the specification's ceiling.
 
-Known weaknesses: the
-bench's slot-reuse step runs against a cycle budget measured on the present
-latencies, so it must be measured again after any latency change in the lane,
-transform unit or traversal; the cdu_regs read mux was not shortened; `make ci`
-took about 36 minutes in a fresh clone, over the 20-minute aim, because
-placement of the full design alone takes about 20 (29 minutes on the present
-floorplan); the flow's parasitic estimates (`flow/rc.tcl`) carry no corner
-scale, so every stage before the repair on the routed layout sees 12% less
-wire capacitance at slow than signoff (runs/eco_routed.rst), which moves into
-`flow/rc.tcl` at the next rebuild from the floorplan; on extracted
-parasitics the resizer cannot buffer a net (RSZ-0075), so the routed-layout
-repair rounds buffer long nets by hand by fixed rules, and their own slack
-figures leave new nets without parasitics (EST-0027) and keep a buffered
-net's whole old wire on its driver's side; in the closing round
-`report_worst_slack` printed -29.176 ns after the reset edits while every
-path group's worst path stood at -3.993 ns, which was not explained
-(runs/eco_close.rst); the scan_in budget is taken against clk, while chains 6
-and 7 begin with pclk registers, the APB unit's, so scan_in[6] and
-scan_in[7] miss setup by 0.270 ns on some 2 mm of wire to them; taking
-those two ports' budget against pclk met setup and hold in a probe
-(runs/eco_close.rst) and waits for the next rebuild, since it changes the
-constraints of every stage; `constraints/interfaces.sdc` and
-`constraints/clocks.sdc` are not among any stage's inputs in the Makefile,
-so a change there reruns no stage until they join at that rebuild; the router's retry after a
-pin without an access point (DRT-1231) in `flow/droute.tcl` was seen to
-climb to 244,578 violations once, on a run that also placed diodes before
-routing; clk's skew at slow is 0.845 ns on the final database of the closing round by the
-project's clock report (mean arrival 2.851 ns, latest 3.272 ns at the
-traversal's walk 6 registers behind 16 buffers, earliest 2.427 ns at lane
-registers behind a clock gate and 12 buffers; 1.143 ns on the rebuilt
-database), so the tree builder's balancing is open and the repair rounds on
-the routed layout move and buffer late branches by hand
-(runs/route_rebuild.rst, corrected section, runs/eco_routed.rst and
-runs/eco_close.rst); an incremental reroute on guides read back from a
-database stopped with GRT-0228, so the repair stage routes once more before
-it repairs (17 minutes); the groute stage cuts the rows again 4 um clear of
-the macros for DRC NW.b1, which belongs in the floorplan (2.4 um in x and
-2.5 um in y would do) and moves there at the next rebuild from the
-floorplan; global routing leaves a few gcells one track over, which the
-detailed router is given; the
-settings that read the TAP mode registers and scan_en in `flow/groute.tcl`,
-`flow/grepair.tcl`, `flow/eco.tcl`, `flow/eco_close.tcl` and `flow/cts.tcl`
-are repeated in each, as are the congested-guide and antenna steps of
-`flow/route.tcl` and `flow/droute.tcl`, the SPEF scaling of
-`flow/extract.tcl` and `flow/spef.tcl`, and the net signature, violator and
-state report procedures of `flow/eco.tcl` and `flow/eco_lib.tcl` or
-`flow/eco_close.tcl`, until those stage scripts next change (an edit reruns
-their stage); the global-route stage's slack report times
-rst_n through the scan reset bypass, since that stage frees the TAP mode
-registers, so it is no functional figure; the clock tree's macro taps load the register
-tree's first level, and moving them, tried in memory only, took skew at
-placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
+Known weaknesses:
+
+- The bench's slot-reuse step runs against a cycle budget measured on the
+  present latencies, so it must be measured again after any latency change
+  in the lane, transform unit or traversal.
+- The cdu_regs read mux was not shortened.
+- `make ci` took about 36 minutes in a fresh clone, over the 20-minute aim,
+  because placement of the full design alone takes about 27 minutes. The
+  formal proofs, now about 20 minutes with `live_full` (`make formal`,
+  commit 4a70585), run beside it.
+- On extracted parasitics the resizer cannot buffer a net (RSZ-0075), so the
+  repair rounds on the routed layout buffer long nets by hand by fixed
+  rules. Their own slack figures leave new nets without parasitics
+  (EST-0027) and keep a buffered net's whole old wire on its driver's side.
+- The closing round is not repeatable byte for byte. A fresh clone's
+  `5_4_eco` started from a `5_2_eco.odb` equal to the working build's and
+  SPEFs equal but for their date line, and its detailed routing differed
+  from the track assignment on (runs/rebuild_scaled.rst, Fresh clone).
+- The router's retry after a pin without an access point (DRT-1231) in
+  `flow/droute.tcl` was seen to climb to 244,578 violations once, on a run
+  that also placed diodes before routing.
+- clk's skew at slow is 0.845 ns on the final database of the closing round
+  by the project's clock report (1.143 ns on the database before the repair
+  rounds), so the tree builder's balancing is open and the repair rounds on
+  the routed layout move and buffer late branches by hand. The macro taps
+  on the clock-gate tree gave 0.502 and 0.620 ns after the tree in the two
+  rebuild attempts, against 0.559 ns for the earlier tree under the same
+  estimates (runs/rebuild_scaled.rst).
+- An incremental reroute on guides read back from a database stopped with
+  GRT-0228, so the repair stage routes once more before it repairs
+  (17 minutes).
+- Global routing leaves a few gcells one track over, which the detailed
+  router is given (at most ten).
+- The congested-guide and antenna steps of `flow/route.tcl` and
+  `flow/droute.tcl`, and the net signature, violator and state report
+  procedures of `flow/eco.tcl` and `flow/eco_lib.tcl`, are still written
+  twice.
+- The global-route stage's slack report times rst_n through the scan reset
+  bypass, since that stage frees the TAP mode registers, so it is no
+  functional figure.
+- `report_worst_slack` in the repair rounds counts the arrival at a pin
+  with no check (an antenna diode on the bypass reset tree) as negative
+  slack; the -29.176 ns of the closing round was that (runs/eco_close.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -131,7 +138,7 @@ placement from 0.516 to 0.337 ns (runs/grepair_incremental.rst).
 | Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
-| Global route | no overflow | 2 congested gcells after the tree with the notch obstructed, 0 after each repair's incremental reroute | runs/grepair_incremental.rst, commit 1c3c45e | open (the detailed router is given the two) |
+| Global route | no overflow | 0 congested gcells after the tree with rows 4 um clear of the macros from the floorplan on (11 with 2.6 um; 2 in the flow of commit 1c3c45e, which cut the rows after placement) | `make grepair` in the rebuild (runs/rebuild_scaled.rst) | met in the rebuild |
 | Utilization over the L | 53% | 59.8% on the final database (cells 1.944 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | the outline is not fixed; RTL freeze figures above |
 | Detailed route | no violation | 0 violations and 0 antenna nets after each repair round on the routed layout (closing round: 5,602 violations after the first pass, 0 after the fifth; antennas 14, 1, 0); notch empty of wires and shapes, 353 guides cut by its edges reach in by under one gcell; signoff routing 6 of 6 | runs/eco_close.rst; `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Setup and hold, every mode, routed | no negative slack | slow setup -0.270 ns on 2 endpoints in func, bist and capture, both scan_in[6] and scan_in[7] to their chains' first (pclk) registers; every other setup and recovery path meets; hold +0.024 ns at fast, the worst of every mode (signoff slack 81 of 84; was -2.134 ns setup, -0.101 and -0.348 ns hold, -1.343 ns capture recovery before the repair rounds) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (scan_in budget, signoff/pending) |
@@ -176,20 +183,18 @@ four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
 run's figures to `runs/signoff.csv` (signoff's own record, committed as it
 wrote it), which signoff's record check compares later runs with; the
-present file is from the whole run at commit cf7661e. A fresh clone of
-commit 9ce8045 with an empty build folder ran `make signoff` from synthesis
-through the repair stage before detailed routing, with stamps and
-`4_3_grepair.odb` byte for byte those of the working build
-(runs/eco_routed.rst); pulled to cf7661e, the same clone's `make gds` went
-on with detailed routing, whose `5_route.odb` is again byte for byte the
-working build's, and its first extraction (equal but for the SPEF's date
-line); the rest of that run had not ended when this was written, so no
-clean checkout has yet reached GDS and the signoff run in one go. The stages after the tree are `4_2_groute` (global route),
+present file is from the whole run at commit cf7661e. A fresh clone, made
+at commit 9ce8045 with an empty build folder and brought to c5c0fa6 with
+`git pull`, ran `make signoff` there to its end: every stage ran in that
+clone's own build folder, and the stamps, which hash the stages' inputs,
+are what let the later commits go on from the stages that they left
+unchanged (runs/rebuild_scaled.rst, Fresh clone). The stages after the tree are `4_2_groute` (global route),
 `4_3_grepair` (design, setup, hold and antenna repair on the guides with
 incremental reroutes), `5_route` (fill and detailed route on twelve
 threads), `5_1_extract` (parasitics of the routed layout, one SPEF a corner),
 `5_2_eco` (repair on them, then detailed routing of what changed),
-`5_3_extract` and `5_4_eco` (the closing round of the same on that result),
+`5_3_extract` and `5_4_eco` (the closing round of the same on that result;
+both extraction stages run `flow/extract.tcl`),
 `6_final` and `6_gds`. signoff's configuration takes the flow's folder as a variable:
 `signoff run signoff/tayra_cdu.toml -D flow_out=DIR` judges another build.
 
