@@ -176,17 +176,8 @@ block_channel [lindex $tree_banks 6] [lindex $tree_banks 7]
 block_channel [lindex $caps_banks 0] [lindex $caps_banks 2]
 block_channel [lindex $caps_banks 1] [lindex $caps_banks 3]
 
-# Rows under and beside the macros
-# The cells' NWell overhangs their boundary by up to 0.30 um at the sides and
-# 0.39 um at the supply edge, and the macros' NWell reaches 0.225 um past
-# their edge. sign-off's DRC sees the macros as black boxes, so the two
-# NWells count as different nets, 1.8 um apart at least (NW.b1). A 2 um halo
-# left 1.565 to 1.79 um (338 markers, runs/grepair_incremental.rst), and 2.4 um
-# in x and 2.5 um in y would meet the rule. With 2.6 um, cells filled the
-# gcell row under the pin edges of X2 and T2 and global routing left 11
-# gcells congested there (runs/rebuild_scaled.rst), so rows keep 4 um clear,
-# as the global-route stage used to cut them.
-cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+# Rows under the macros
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # Pins
 # Every pin is placed by script, in bus order, on its layer's track grid.

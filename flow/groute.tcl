@@ -9,6 +9,15 @@ free_scan_enable
 set_tap_mode_registers free
 set reports $out/reports
 
+# Macro halo
+# Rows are cut 4 um clear of the macros here, after the tree: the cells'
+# NWell then keeps the kit's 1.8 um from the macros' own (NW.b1), and the
+# gcell row under the macros' pin edges stays free for pin access. Cut so
+# in the floorplan, the rows took sites from the west arm's channels and
+# placement spread transform logic across the T column
+# (runs/rebuild_scaled.rst).
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+
 # Notch
 # The global router's grid is the die's bounding box, so it takes the notch
 # as free space unless every routing layer is obstructed there.

@@ -32,10 +32,10 @@ Changes
   the register tree behind ``clkbuf_regs_0_clk`` and its trunk, so the
   macros hang on the clock-gate tree ahead of any gate. The tool's ignored
   ``-balance_levels`` (CTS-0132) is gone.
-- **Rows beside the macros.** The floorplan cuts the rows 4 um clear of
-  every macro, which the global-route stage used to do after placement
-  (DRC NW.b1, runs/grepair_incremental.rst). The global-route stage no
-  longer cuts them.
+- **Rows beside the macros.** The second attempt below cut the rows 4 um
+  clear of every macro in the floorplan, which the global-route stage used
+  to do after the tree (DRC NW.b1, runs/grepair_incremental.rst). The third
+  attempt went back to the earlier order.
 - **One extraction script.** ``flow/extract.tcl`` serves both extraction
   stages, and the cut resistances and the scale live in ``flow/spef.tcl``.
 - **Shared flow settings.** The repair cells kept out of use, the freeing
@@ -153,9 +153,30 @@ about 2,500 cells in both this and the cf7661e placement, so its use is not
 new; which logic lands there is. One suspect is the site area that the 4 um
 cut takes from the west arm's channels before placement, where the earlier
 flow placed with a 2 um cut and cut again to 4 um only after the tree.
-A probe outside the repository runs this flow with that earlier order (2 um
-in the floorplan, 4 um in the global-route stage) to settle it; it had not
-reached the tree when this was written.
+
+Third attempt: rows cut after the tree
+--------------------------------------
+
+The third attempt runs the flow of the second with the earlier order: the
+floorplan cuts rows 2 um clear of the macros, and the global-route stage
+cuts them again 4 um clear after the tree (``make grepair`` in a copy of
+the checkout, four threads). Up to stitching it read:
+
+============================  =================  =================
+Figure                        second attempt     third attempt
+============================  =================  =================
+Placement, setup (TNS)        -4.857 (-330.0)    -3.498 (-336.4)
+Repair after placement (TNS)  -4.540 (-147.0)    -1.229 (-14.8)
+Stitching                     chains 6 and 7     chains 6 and 7
+                              start with pclk    start with pclk
+============================  =================  =================
+
+The worst path after placement repair is now inside the lane
+(``g_lane[0].u_lane.s4_part1[31]``), and the flow of commit cf7661e read
+-0.743 ns (TNS -8.99 ns) at the same point with the old estimates. So the
+flow goes back to cutting the rows after the tree, with the reason in
+``flow/groute.tcl``. The third attempt's tree stage was still running when
+this was written; its global route, repair and routing are next.
 
 Fresh clone
 -----------

@@ -38,16 +38,18 @@ cf7661e, whose stage inputs c5c0fa6 leaves unchanged, and the rest in one
 `make signoff` at c5c0fa6, with the same verdict and the same setup figures
 (runs/rebuild_scaled.rst, Fresh clone).
 
-The flow at the present commit is ahead of that database, and its rebuild
-has run to the repair stage before detailed routing only
-(runs/rebuild_scaled.rst). There global routing leaves no congested gcell,
-but setup on the guides stands at -3.208 ns (the flow of commit cf7661e
-read -0.686 ns there) on a transform-unit path whose gates were placed
-apart, so detailed routing has not started. In that flow scan_in[6] and scan_in[7] are budgeted against
-pclk, the clock of their chains' first registers; every stage's estimates
-carry signoff's corner scale and the kit's cut resistances; the macro clock
-taps hang on the clock-gate tree; the floorplan keeps rows 4 um clear of the
-macros; and the constraint files are inputs of every stage that reads them.
+The flow at the present commit is ahead of that database, and no rebuild
+with it has reached detailed routing yet (runs/rebuild_scaled.rst). In it scan_in[6] and scan_in[7] are budgeted
+against pclk, the clock of their chains' first registers; every stage's
+estimates carry signoff's corner scale and the kit's cut resistances; the
+macro clock taps hang on the clock-gate tree; and the constraint files are
+inputs of every stage that reads them. An attempt that cut the rows 4 um
+clear of the macros in the floorplan left no congested gcell, but setup on
+the guides stood at -3.208 ns (the flow of commit cf7661e read -0.686 ns
+there) on a transform-unit path whose gates were placed apart. Cutting them
+after the tree again, as before, took the repair after placement from
+-4.540 to -1.229 ns; that attempt had reached the clock tree when this was
+written, and detailed routing has not started on either.
 
 Four stages now follow detailed routing. `5_1_extract` writes the routed
 layout's parasitics with the wire capacitance scaled as signoff scales it
@@ -138,7 +140,7 @@ Known weaknesses:
 | Planned size | about 33,000 placed instances | 104,845 after placement, 106,783 after the clock tree | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
 | Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
-| Global route | no overflow | 0 congested gcells after the tree with rows 4 um clear of the macros from the floorplan on (11 with 2.6 um; 2 in the flow of commit 1c3c45e, which cut the rows after placement) | `make grepair` in the rebuild (runs/rebuild_scaled.rst) | met in the rebuild |
+| Global route | no overflow | 2 congested gcells after the tree in the flow of commit 1c3c45e, which cuts the rows 4 um clear after the tree as the present flow does; 0 with rows 4 um clear from the floorplan, 11 with 2.6 um | runs/grepair_incremental.rst; `make grepair` in the rebuild, commit 9f1c69a (runs/rebuild_scaled.rst) | open (the detailed router is given the two) |
 | Utilization over the L | 53% | 59.8% on the final database (cells 1.944 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | the outline is not fixed; RTL freeze figures above |
 | Detailed route | no violation | 0 violations and 0 antenna nets after each repair round on the routed layout (closing round: 5,602 violations after the first pass, 0 after the fifth; antennas 14, 1, 0); notch empty of wires and shapes, 353 guides cut by its edges reach in by under one gcell; signoff routing 6 of 6 | runs/eco_close.rst; `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Setup and hold, every mode, routed | no negative slack | slow setup -0.270 ns on 2 endpoints in func, bist and capture, both scan_in[6] and scan_in[7] to their chains' first (pclk) registers; every other setup and recovery path meets; hold +0.024 ns at fast, the worst of every mode (signoff slack 81 of 84; was -2.134 ns setup, -0.101 and -0.348 ns hold, -1.343 ns capture recovery before the repair rounds) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (scan_in budget, signoff/pending) |
