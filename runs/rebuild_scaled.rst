@@ -169,14 +169,19 @@ Placement, setup (TNS)        -4.857 (-330.0)    -3.498 (-336.4)
 Repair after placement (TNS)  -4.540 (-147.0)    -1.229 (-14.8)
 Stitching                     chains 6 and 7     chains 6 and 7
                               start with pclk    start with pclk
+After the tree, setup (TNS)   -3.133 (-66.8)     -1.206 (-14.1)
+After the tree, hold          +0.050             +0.049
+Global route                  0 gcells           3 gcells
 ============================  =================  =================
 
 The worst path after placement repair is now inside the lane
 (``g_lane[0].u_lane.s4_part1[31]``), and the flow of commit cf7661e read
 -0.743 ns (TNS -8.99 ns) at the same point with the old estimates. So the
 flow goes back to cutting the rows after the tree, with the reason in
-``flow/groute.tcl``. The third attempt's tree stage was still running when
-this was written; its global route, repair and routing are next.
+``flow/groute.tcl``. The third attempt's repair on the guides was running when
+this was written (its global-route stage ran with the same cut and a
+comment line fewer than ``flow/groute.tcl`` now has); that repair and
+detailed routing are next.
 
 Fresh clone
 -----------

@@ -37,4 +37,4 @@ eco_close,eco_close.rst,closing repair round on the routed layout and detailed r
 rebuild_halo_2_6,rebuild_scaled.rst,global route after the tree (11 congested gcells; stopped at the stage's limit of 10); figures from the tree stage,1,3340x2090,-1.450,-27.885,0.046,11,,,111664
 fresh_clone_signoff,rebuild_scaled.rst,make signoff from a fresh clone at c5c0fa6 to its end (SIGNOFF OPEN; signoff figures),1,3340x2090,-0.270,-0.538,0.024,0,0,1.944,
 rebuild_halo_4,rebuild_scaled.rst,design setup and hold repair on the guides with incremental reroute (routing not started),1,3340x2090,-3.208,-339.024,-0.165,0,,,111615
-rebuild_recut_after_tree,rebuild_scaled.rst,stitching (tree stage running at the time of the record); figures from the repair after placement,1,3340x2090,-1.229,-14.802,-0.729,,,,
+rebuild_recut_after_tree,rebuild_scaled.rst,global route after the tree (repair on the guides running at the time of the record); figures from the tree stage,1,3340x2090,-1.206,-14.098,0.049,3,,,109179

@@ -48,8 +48,10 @@ clear of the macros in the floorplan left no congested gcell, but setup on
 the guides stood at -3.208 ns (the flow of commit cf7661e read -0.686 ns
 there) on a transform-unit path whose gates were placed apart. Cutting them
 after the tree again, as before, took the repair after placement from
--4.540 to -1.229 ns; that attempt had reached the clock tree when this was
-written, and detailed routing has not started on either.
+-4.540 to -1.229 ns and setup after the tree from -3.133 to -1.206 ns,
+with 3 congested gcells after global routing; that attempt was in its
+repair on the guides when this was written, and detailed routing has not
+started on either.
 
 Four stages now follow detailed routing. `5_1_extract` writes the routed
 layout's parasitics with the wire capacitance scaled as signoff scales it
