@@ -296,6 +296,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Reports
+hold_func_mode
 estimate_parasitics -placement
 report_clock_skew > $reports/4_1_cts_skew.txt
 report_worst_slack -max -digits 3 > $reports/4_1_cts_slack.txt

@@ -77,6 +77,7 @@ global_connect
 write_db $out/4_3_grepair.odb
 
 # Reports
+hold_func_mode
 # After antenna repair the session may no longer offer its routes to the
 # parasitic estimate (EST-0005, seen once); the reports then say that they
 # use placement estimates.

@@ -22,6 +22,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Reports
+hold_func_mode
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $reports/3_2_repair_slack.txt
 report_tns -digits 3 >> $reports/3_2_repair_slack.txt

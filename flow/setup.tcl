@@ -49,6 +49,17 @@ proc set_tap_mode_registers {state} {
   }
 }
 
+# Functional case for reports
+# A stage's figures are read as sign-off's func mode reads them: scan_en and
+# the TAP mode registers held at 0, and no hold check between clk and pclk.
+# Without it the scan reset bypass from rst_n shows up as a functional path.
+proc hold_func_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_tap_mode_registers held
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
+
 # Supply pins
 # check_power_grid sees only pins that are on a supply net, so an instance
 # whose supply pin was never connected is caught here.
