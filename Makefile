@@ -23,7 +23,7 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
   constraints/clocks.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: power-taps synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
 
 FORCE:
 
@@ -230,6 +230,18 @@ $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp ;
 $(OUT)/6_final.def: $(OUT)/6_final.stamp ;
 $(OUT)/6_final.v: $(OUT)/6_final.stamp ;
 $(OUT)/scan_chains.csv: $(OUT)/3_3_stitch.stamp ;
+
+# Chip-grid taps: the [power] sources of the sign-off configuration are
+# rewritten from the grid that the floorplan built
+power-taps: $(OUT)/2_3_pdn.stamp
+	TAPS_DB=$(OUT)/2_3_pdn.odb $(OPENROAD) scripts/power_taps.tcl > $(OUT)/logs/power_taps.log 2>&1 \
+	  || { tail -5 $(OUT)/logs/power_taps.log; exit 1; }
+	grep -q '^sources.VDD = ' $(OUT)/logs/power_taps.log && grep -q '^sources.VSS = ' $(OUT)/logs/power_taps.log
+	for net in VDD VSS; do \
+	  line=$$(grep "^sources.$$net = " $(OUT)/logs/power_taps.log); \
+	  sed -i "s|^sources.$$net = .*|$$line|" signoff/$(DESIGN).toml; \
+	done
+	grep '^sources' signoff/$(DESIGN).toml
 
 # Floorplan and scan targets on the routed guides, with chains stitched
 check-floorplan: $(OUT)/4_2_groute.stamp

@@ -50,15 +50,16 @@ reason = "bits 125:88 of the capsule word are zero by the specification's capsul
 # Power
 # The window is the peak step, from its first pose handshake to its result
 # handshake. The sources stand for the chip grid's five taps per rail, on the
-# TopMetal2 straps of the west arm's top and middle, the inside corner, and
-# the south arm's centre and east end.
+# TopMetal2 straps of the west arm's top and middle, the south arm's west
+# half and its east end. The two sources lines are written by make power-taps
+# (scripts/power_taps.tcl) from the floorplan's grid.
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 500.0, 1958.04], ["TopMetal2", 1500.0, 1580.04], ["TopMetal2", 1000.0, 597.24], ["TopMetal2", 2800.0, 975.24], ["TopMetal2", 2800.0, 143.64]]
-sources.VSS = [["TopMetal2", 500.0, 1995.84], ["TopMetal2", 1500.0, 1542.24], ["TopMetal2", 1000.0, 559.44], ["TopMetal2", 2800.0, 1013.04], ["TopMetal2", 2800.0, 105.84]]
+sources.VDD = [["TopMetal2", 527.0, 2033.64], ["TopMetal2", 1580.0, 1655.64], ["TopMetal2", 1054.0, 672.84], ["TopMetal2", 2950.0, 1050.84], ["TopMetal2", 2950.0, 143.64]]
+sources.VSS = [["TopMetal2", 527.0, 2071.44], ["TopMetal2", 1580.0, 1693.44], ["TopMetal2", 1054.0, 635.04], ["TopMetal2", 2950.0, 1013.04], ["TopMetal2", 2950.0, 181.44]]
 
 [files]
 synth = "$flow_out/1_synth.v"
