@@ -121,9 +121,10 @@ $(OUT)/6_final.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/final.t
 $(OUT)/6_gds.stamp: FORCE $(OUT)/6_final.stamp $(OUT)/6_final.def flow/gds.py
 	$(call run_stage,klayout -b -r flow/gds.py -rd def_file=$(OUT)/6_final.def -rd gds_file=$(OUT)/6_final.gds -rd top=$(DESIGN))
 
-# Floorplan and scan targets on the final layout
+# Floorplan and scan targets on the final layout, with the specification's
+# utilization of 53% +/- 2 points over the L
 check-final: $(OUT)/6_final.stamp
-	CHECK_DB=$(OUT)/6_final.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
+	CHECK_DB=$(OUT)/6_final.odb UTIL_MIN=51 UTIL_MAX=55 CHAINS=stitched \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_final.log; exit $$status
 
@@ -132,7 +133,7 @@ check-final: $(OUT)/6_final.stamp
 check-final-bad: $(OUT)/6_final.stamp
 	CHECK_DB=$(OUT)/6_final.odb BAD_DB=$(OUT)/notch_bad.odb \
 	  $(OPENROAD) scripts/notch_bad.tcl > $(OUT)/logs/notch_bad.log 2>&1 || { tail -20 $(OUT)/logs/notch_bad.log; exit 1; }
-	CHECK_DB=$(OUT)/notch_bad.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
+	CHECK_DB=$(OUT)/notch_bad.odb UTIL_MIN=51 UTIL_MAX=55 CHAINS=stitched \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_final_bad.log 2>&1; \
 	  status=$$?; rm -f $(OUT)/notch_bad.odb; grep -E '^(FAIL|check_floorplan)' $(OUT)/logs/check_final_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-final-bad: a wire in the notch passed"; exit 1; fi; \
@@ -243,14 +244,17 @@ power-taps: $(OUT)/2_3_pdn.stamp
 	done
 	grep '^sources' signoff/$(DESIGN).toml
 
-# Floorplan and scan targets on the routed guides, with chains stitched
+# Floorplan and scan targets on the routed guides, with chains stitched.
+# Before the tree and the repairs the cells are about 10% smaller than on
+# the final layout (1.761 against 1.944 mm2 on the last full pass), so the
+# earlier checks allow utilization from 48%.
 check-floorplan: $(OUT)/4_2_groute.stamp
-	CHECK_DB=$(OUT)/4_2_groute.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
+	CHECK_DB=$(OUT)/4_2_groute.odb UTIL_MIN=48 UTIL_MAX=55 CHAINS=stitched \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
 
 check-placed: $(OUT)/3_1_place.stamp
-	CHECK_DB=$(OUT)/3_1_place.odb UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched \
+	CHECK_DB=$(OUT)/3_1_place.odb UTIL_MIN=48 UTIL_MAX=55 CHAINS=unstitched \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_placed.log; exit $$status
 

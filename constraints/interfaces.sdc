@@ -26,15 +26,15 @@ set_output_delay {*}$core_outside -max $core_half [get_ports {pose_ready caps_re
 
 # Core reset and scan
 # A scan input is budgeted against the clock of its chain's first register.
-# Stitching puts each chain's pclk run first, and only chains 6 and 7 hold
-# pclk registers (the APB unit's), so scan_in[6] and scan_in[7] are counted
-# from pclk and the others from clk; the stitching stage stops if its chains
-# start otherwise. Counted from clk, those two ports left about 0.43 ns at
-# the slow corner for 2 mm of wire to the APB unit.
-set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay {*}$core_outside -max $core_half [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay {*}$apb_outside -max $core_half [get_ports {scan_in[6] scan_in[7]}]
+# Stitching puts each chain's pclk run first, and on this floorplan only
+# chain 7 holds pclk registers (all 93 of the APB unit's), so scan_in[7] is
+# counted from pclk and the others from clk; the stitching stage stops if its
+# chains start otherwise. Counted from clk, such a port left about 0.43 ns at
+# the slow corner for 2 mm of wire to the APB unit on the first outline.
+set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max $core_half [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max $core_half [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max $core_half [get_ports {scan_out[*]}]
 

@@ -75,7 +75,6 @@ set two_height [expr {[[$db findMaster $two_port] getHeight] / 1000.0}]
 # wires to run along it to those corridors.
 set channel 140.0
 set back_gap 3.78
-set column_gap 140.0
 set west_corridor 100.0
 set row_pitch 3.78
 set site_width 0.48
@@ -94,8 +93,17 @@ proc place_on_rows {name x y orientation} {
 
 # West arm: X0 to X2 in the west column, T0 to T3 in the east column, rows
 # paired from the top down.
+# The pocket between the T column and the notch holds the result unit
+# beside its pins; the rest of the arm's width goes to the corridor between
+# the columns, which carries the tree and transform buses south.
+set pocket 175.0
 set west_x [expr {$core_x + $west_corridor}]
+set column_gap [expr {$notch_x - $margin - $pocket - $west_x - 2 * $one_width}]
+if {$column_gap < 140.0} {
+  error "west arm too narrow for two macro columns"
+}
 set east_x [expr {$west_x + $one_width + $column_gap}]
+puts [format "west arm: column gap %.1f um, pocket %.1f um" $column_gap $pocket]
 set row1 [expr {$core_top - $one_height}]
 set row2 [expr {$row1 - $channel - $one_height}]
 set row3 [expr {$row2 - $back_gap - $one_height}]

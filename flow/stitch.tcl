@@ -168,10 +168,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # The port budgets (constraints/interfaces.sdc, Core reset and scan) count
-# scan_in[6] and scan_in[7] from pclk and the other scan inputs from clk, so
-# exactly those two chains may start with a pclk run.
-if {$apb_first_chains ne {6 7}} {
-  error "chains starting with pclk flops are {$apb_first_chains}, the scan_in budgets assume {6 7}"
+# scan_in[7] from pclk and the other scan inputs from clk, so exactly that
+# chain may start with a pclk run.
+if {$apb_first_chains ne {7}} {
+  error "chains starting with pclk flops are {$apb_first_chains}, the scan_in budgets assume {7}"
 }
 
 # Stitching

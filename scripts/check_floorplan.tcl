@@ -66,12 +66,10 @@ if {[llength $points] != 6} {
 verdict "outline is the L ([um $box_width] x [um $box_height] um, notch from ([um $notch_x], [um $notch_y]))" $problems
 
 # Utilization over the L
-# Cells and macros over the core polygon, which excludes the notch.
+# Cells and macros over the die's L, the area from which the specification
+# sized the outline at 53%.
+set l_area [expr {double($box_width) * $box_height - double($box_width - $notch_x) * ($box_height - $notch_y)}]
 set core [$block getCoreArea]
-set margin_x [$core xMin]
-set margin_y [$core yMin]
-set core_area [expr {double([$core dx]) * [$core dy] \
-  - double([$core xMax] - ($notch_x - $margin_x)) * ([$core yMax] - ($notch_y - $margin_y))}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -83,15 +81,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 set low $::env(UTIL_MIN)
 set high $::env(UTIL_MAX)
 set problems {}
 if {$utilization < $low || $utilization > $high} {
   lappend problems [format "%.1f%% is outside %s%% to %s%%" $utilization $low $high]
 }
-verdict [format "utilization over the L %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]] $problems
+verdict [format "utilization over the L %.1f%% (cells %.0f um2, macros %.0f um2, L %.0f um2)" \
+  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}]] $problems
 
 # Notch keep-out
 # No row, cell, pin, grid shape, route guide or wire may enter the notch.
