@@ -585,6 +585,27 @@ ring. Its south arm is 0.96 mm high, enough for the 2 x 2 capsule block
 (475 um stacked) under the notch. This is the first estimate. The outline is
 fixed at RTL freeze from the measured cell area.
 
+At RTL freeze (one lane) the final layout of the first outline held
+1.944 mm2 of cells beside the 1.410 mm2 of macros. At 53% that needs
+3.354 / 0.53 = 6.328 mm2 of L, so the box is 6.328 / 0.82 = 7.717 mm2. We keep
+the first outline's aspect ratio, which gives the fixed outline:
+
+==================================  ==================
+Figure                              Value
+==================================  ==================
+Box                                 3,512 x 2,197 um
+Box area                            7.716 mm2
+Notch (from x 2,107.2, y 1,208.35)  1,404.8 x 988.65 um
+L area                              6.327 mm2
+West arm width                      2,107.2 um
+South arm height                    1,208.35 um
+==================================  ==================
+
+The floorplan check holds the final layout to 53% +/- 2 points over the L.
+Before the clock tree and the repairs the cells are about 10% smaller (1.761
+against 1.944 mm2), so the checks on the placed and globally routed design
+accept 48% to 55%.
+
 No routing layer below Metal5 crosses a macro, and Metal5 runs east-west, so
 a pin channel between two facing macro rows can only be left at its ends. A
 channel holds about 300 wires of its two macros (read data, write data,
@@ -597,12 +618,22 @@ wide:
 Corridor or channel                         Width, um
 ==========================================  =========
 West edge to the X0 to X2 column            100
-Between the X and T columns                 140
+Between the X and T columns                 243.2
+T column to the notch (pocket)              175
 Pin channels (both arms)                    140
 Between the capsule block's columns         140
 Between the capsule block and T4 to T7      150
 T4 to T7 to the east edge                   100
 ==========================================  =========
+
+The west arm's width beyond the corridor, the two columns and the pocket
+goes to the corridor between the columns. On the first outline that
+corridor was 140 um, and global routing congested under the X2 and T2 pin
+edges, where the tree and transform buses turn south. The pocket keeps the
+175 um of the first outline and holds the result unit beside its pins on the
+notch's inner edge. With the same corridor of 140 um and a pocket of 278 um
+on the fixed outline, placement repair read -0.255 ns, against +0.047 ns with
+this split (runs/outline_fixed.rst).
 
 With the first plan's 30 to 60 um gaps and the X column against the west
 edge, a short global route (ten congestion iterations) of the placed netlist
