@@ -65,8 +65,19 @@ else \
 fi
 endef
 
+SYNTH_ENV := RTL_FILES="$(RTL)" FLOW_DIR=flow ABC_PERIOD_PS=7500
+
 $(OUT)/1_synth.stamp: FORCE $(RTL) flow/synth.tcl flow/abc.script
-	$(call run_stage,env SYNTH_OUT=$(OUT) RTL_FILES="$(RTL)" FLOW_DIR=flow ABC_PERIOD_PS=7500 yosys -c flow/synth.tcl,LANES=$(LANES))
+	$(call run_stage,env SYNTH_OUT=$(OUT) $(SYNTH_ENV) yosys -c flow/synth.tcl,LANES=$(LANES))
+
+# Cells and area of each unit, from the same synthesis with the units kept
+# as modules; the flat netlist of the flow is not touched
+.PHONY: synth-units
+synth-units: $(RTL) flow/synth.tcl flow/synth_units.tcl flow/abc.script
+	@mkdir -p $(OUT)/units $(OUT)/logs
+	env SYNTH_OUT=$(OUT)/units UNITS_REPORT=$(OUT)/synth_units.txt $(SYNTH_ENV) \
+	  yosys -c flow/synth_units.tcl > $(OUT)/logs/synth_units.log 2>&1 || { tail -20 $(OUT)/logs/synth_units.log; exit 1; }
+	cat $(OUT)/synth_units.txt
 
 $(OUT)/2_1_floorplan.stamp: FORCE $(OUT)/1_synth.stamp $(OUT)/1_synth.v flow/floorplan.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,BOX=$(BOX_WIDTH)x$(BOX_HEIGHT))
