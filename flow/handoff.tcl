@@ -35,6 +35,75 @@ if {$corner eq "slow"} {
   write_sdc $views/tayra_cdu_func.sdc
   write_abstract_lef -bloat_occupied_layers $views/tayra_cdu.lef
   write_verilog $views/tayra_cdu.v
+
+  # L-shaped abstract
+  # The abstract obstructs every occupied layer over the whole bounding box,
+  # the notch too, where the chip places the lockstep cores. Each of those
+  # obstructions is cut to the two rectangles of the L, and the outline goes
+  # on the OVERLAP layer.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set box_width [expr {[$die xMax] / double($dbu)}]
+  set box_height [expr {[$die yMax] / double($dbu)}]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set corners {}
+  set inner {}
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set x [expr {[$point getX] / double($dbu)}]
+    set y [expr {[$point getY] / double($dbu)}]
+    lappend corners [list $x $y]
+    if {$x > 0 && $x < $box_width && $y > 0 && $y < $box_height} {
+      lappend inner [list $x $y]
+    }
+  }
+  if {[$die xMin] != 0 || [$die yMin] != 0 || [llength $inner] != 1} {
+    error "die is not an L from the origin with one notch corner: $corners"
+  }
+  lassign [lindex $inner 0] notch_x notch_y
+  if {[lsearch $corners [list $notch_x $box_height]] < 0 || [lsearch $corners [list $box_width $notch_y]] < 0} {
+    error "notch is not at the northeast corner: $corners"
+  }
+
+  set handle [open $views/tayra_cdu.lef]
+  set lef_lines [split [read $handle] \n]
+  close $handle
+  set outline [format {POLYGON 0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f ;} \
+    $box_width $box_width $notch_y $notch_x $notch_y $notch_x $box_height $box_height]
+  set cut_lines {}
+  set cuts 0
+  set in_obstructions 0
+  foreach line $lef_lines {
+    if {[regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;$} $line -> indent x_max y_max] &&
+        $x_max == $box_width && $y_max == $box_height} {
+      lappend cut_lines [format {%sRECT 0 0 %.3f %.3f ;} $indent $box_width $notch_y]
+      lappend cut_lines [format {%sRECT 0 %.3f %.3f %.3f ;} $indent $notch_y $notch_x $box_height]
+      incr cuts
+      continue
+    }
+    if {$in_obstructions && [regexp {RECT\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s*;} $line -> x_max y_max] &&
+        $x_max > $notch_x && $y_max > $notch_y} {
+      error "obstruction reaches into the notch: $line"
+    }
+    lappend cut_lines $line
+    switch [string trim $line] {
+      OBS {
+        set in_obstructions 1
+        lappend cut_lines "    LAYER OVERLAP ;" "     $outline"
+      }
+      END {
+        set in_obstructions 0
+      }
+    }
+  }
+  if {$cuts == 0 || [llength [lsearch -all $cut_lines "    LAYER OVERLAP ;"]] != 1} {
+    error "abstract has no whole-box obstruction to cut, or not one OBS section"
+  }
+  set handle [open $views/tayra_cdu.lef w]
+  puts -nonewline $handle [join $cut_lines \n]
+  close $handle
+  puts "abstract: $cuts obstructions cut to the L, notch from ($notch_x, $notch_y) um"
 }
 
 # The model's arcs would otherwise carry the driving cells of the SDC,
