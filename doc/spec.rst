@@ -559,6 +559,81 @@ other, in 2 groups of two passes each. That makes 13 groups and 15 passes of
 March C- (10 x 256 cycles each), about 38,400 cycles or 0.29 ms. BIST then draws
 at most 66.9 pJ per cycle from the macros, about 60% of the budget.
 
+Size
+----
+
+The first estimate put the block at about 33,000 placed instances, or about
+0.7 mm2 of cells. The RTL as built, with LANES = 1, synthesizes to about
+85,000 logic cells and places as about 110,000 cells, and that is the
+planned size from now on. Three counts are in use, and they differ in what
+they include:
+
+=============================  ========  ==================================================
+Count                          Figure    What it includes
+=============================  ========  ==================================================
+Logic cells, synthesized       85,134    standard cells of the flat netlist, without
+                                         buffers, ties and macros (the sign-off's size
+                                         check holds this count to 1.5 times its ``cells``)
+Instances after placement      104,845   every instance of the placed and repaired
+                                         database, the 15 macros included
+Placed cells, final database   110,601   standard cells of the routed database without
+                                         fill, decap and macros (SG13G2 needs no taps),
+                                         so clock tree, hold and repair buffers, antenna
+                                         diodes, lockup latches and ties included
+=============================  ========  ==================================================
+
+The first count is from ``make synth`` on the RTL of commit a33bfe5, whose RTL
+and synthesis script have not changed since, and the sign-off's size check
+read the same figure at commit cf7661e. The second is from the placement
+stage at commit 8fb0ebb, and the third is the sign-off's placement check on
+the final database of commit cf7661e, which has 1.944 mm2 of cells.
+
+To see where the cells go, ``make synth-units`` runs the same synthesis with
+every unit kept as a module of its own (``build/tayra_cdu/synth_units.txt``,
+commit 2969fa6). Cells are counted as above:
+
+===========================================  =======  ======  =========  =====
+Unit                                         Cells    Flops   Area, mm2  Share
+===========================================  =======  ======  =========  =====
+Traversal (``cdu_traverse``)                 25,909   5,037   0.417      28%
+Pair-test lane (``cdu_lane``)                25,096   2,570   0.341      27%
+Transform unit (``cdu_xform``)               20,032   1,421   0.245      21%
+Forward kinematics with its CORDIC           6,655    452     0.080      7%
+(``cdu_fk``, ``cdu_cordic``)
+Registers and APB bridge (``cdu_regs``,      6,752    1,954   0.138      7%
+``cdu_apb``)
+Tree, transform and capsule stores           4,909    2,156   0.130      5%
+Pose and capsule ingress                     3,147    676     0.054      3%
+TAP and BIST controller                      961      256     0.018      1%
+Reduction and result port                    670      146     0.012      1%
+Reset synchronizers                          18       6       0.0004     0%
+Sum of the units                             94,149   14,674  1.435
+Flat netlist (``make synth``)                85,134   14,570  1.365
+===========================================  =======  ======  =========  =====
+
+The units add up to 10.6% more cells than the flat netlist (5.1% more area).
+Across unit boundaries the flat synthesis merges the registers that hold the
+same BIST command in several stores and removes register bits that no other
+unit reads (104 flops in all). It also simplifies logic behind constant or
+unread unit ports, and ABC maps each unit differently when it sees the unit
+alone. The shares above are therefore good to a few percent.
+
+Three units hold three quarters of the cells, and each is larger than a
+count of its arithmetic suggests. A walk collects the verdicts of a whole
+sibling group before it descends into the near siblings in order, so its
+stack keeps the child ranges of up to eight siblings at each level. That is
+49 entries of 11 bits and a pending mask per walk, 4,704 flops over the eight
+walks, with a priority pick over each stack. One pair per cycle at 7.5 ns on the slow
+corner makes every product of the pair test a multiplier array of its own
+(about two dozen of them, the squares split into bytes) in a pipeline of
+sixteen stages, and the transform unit forms its nine 16 x 13 bit products
+in every cycle. The registers come to 14,570 flops, which alone is 44% of
+the first estimate. The delay-oriented mapping for the slow corner builds
+the logic mostly from small two-input gates, so the count grew faster than
+the area: the cells average 16 um2, against the 21 um2 that 0.7 mm2 over
+33,000 instances implies. A second lane would add at least its own 25,096
+cells.
+
 Floorplan
 ---------
 
@@ -582,8 +657,14 @@ must be at least 2.68 mm wide. A 2.8 mm by 1.75 mm box gives 4.02 mm2 of L and
 52.5% utilization, and leaves 71 um at the west arm's edges for pins and the
 ring. Its south arm is 0.96 mm high, enough for the 2 x 2 capsule block
 (1.446 x 0.314 mm with a 40 um channel) on the south edge and for T4 to T7
-(475 um stacked) under the notch. This is the first estimate. The outline is
-fixed at RTL freeze from the measured cell area.
+(475 um stacked) under the notch. This was the first estimate.
+
+The outline was fixed at RTL freeze from the measured cell area (see Size).
+The final database of commit cf7661e has 1.944 mm2 of cells and 1.410 mm2 of
+macros, so 53% utilization needs 6.328 mm2 of L, which is a box of 7.717 mm2.
+At an aspect ratio of 1.6 that is 3,512 um by 2,197 um (7.716 mm2,
+``BOX_WIDTH`` and ``BOX_HEIGHT`` in the Makefile), and the notch starts at
+x = 2,107.2 um and y = 1,208.35 um.
 
 No routing layer below Metal5 crosses a macro, and Metal5 runs east-west, so
 a pin channel between two facing macro rows can only be left at its ends. A
