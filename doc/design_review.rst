@@ -122,7 +122,9 @@ the routed guides of the first full pass.
      - low
      - None: the ceiling is twice the estimate because synthesis settings move
        the count by half. The lane count is chosen from the placed count.
-     - Cell counts at first synthesis and placement in runs/.
+     - Cell counts at first synthesis and placement in runs/. The measured
+       size, about 2.6 times the estimate, replaced it in the specification
+       (Size, with ``make synth-units``), and the ceiling is now 200,000.
    * - DR-13
      - A step takes frame 1 from bank 0, frame 2 completes in bank 1, and the
        planner pauses for 500 ms. Sensor fusion cannot deliver anything newer
