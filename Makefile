@@ -254,6 +254,13 @@ power-taps: $(OUT)/2_3_pdn.stamp
 	done
 	grep '^sources' signoff/$(DESIGN).toml
 
+# Signal pins by edge of the floorplan, for the integration notes
+.PHONY: pin-edges
+pin-edges: $(OUT)/2_3_pdn.stamp
+	PINS_DB=$(OUT)/2_3_pdn.odb $(OPENROAD) scripts/pin_edges.tcl > $(OUT)/logs/pin_edges.log 2>&1 \
+	  || { tail -5 $(OUT)/logs/pin_edges.log; exit 1; }
+	sed -n '/^box /,$$p' $(OUT)/logs/pin_edges.log
+
 # Floorplan and scan targets on the routed guides, with chains stitched
 check-floorplan: $(OUT)/4_2_groute.stamp
 	CHECK_DB=$(OUT)/4_2_groute.odb UTIL_MIN=48 UTIL_MAX=62 CHAINS=stitched \
