@@ -22,11 +22,18 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_lib($corner).lib
 }
 
-# Parasitics from the kit's extraction rules
+# Parasitics as the extraction stages write them
+# The kit's cut resistances and rules, with the wire capacitance at the
+# corner's scale, so that the model times the wires that sign-off judges.
+source flow/spef.tcl
+set_kit_cut_resistances
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/tayra_cdu_$corner.spef
-read_spef $views/tayra_cdu_$corner.spef
+set spef $views/tayra_cdu_$corner.spef
+write_spef $spef.extracted
+scaled_spef $spef.extracted $spef [dict get $spef_capacitance_scale $corner]
+file delete $spef.extracted
+read_spef $spef
 
 # Functional constraints after the tree
 set ::clock_tree_built 1
@@ -41,30 +48,8 @@ if {$corner eq "slow"} {
   # the notch too, where the chip places the lockstep cores. Each of those
   # obstructions is cut to the two rectangles of the L, and the outline goes
   # on the OVERLAP layer.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set box_width [expr {[$die xMax] / double($dbu)}]
-  set box_height [expr {[$die yMax] / double($dbu)}]
-  set points [[$block getDieAreaPolygon] getPoints]
-  set corners {}
-  set inner {}
-  for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    set x [expr {[$point getX] / double($dbu)}]
-    set y [expr {[$point getY] / double($dbu)}]
-    lappend corners [list $x $y]
-    if {$x > 0 && $x < $box_width && $y > 0 && $y < $box_height} {
-      lappend inner [list $x $y]
-    }
-  }
-  if {[$die xMin] != 0 || [$die yMin] != 0 || [llength $inner] != 1} {
-    error "die is not an L from the origin with one notch corner: $corners"
-  }
-  lassign [lindex $inner 0] notch_x notch_y
-  if {[lsearch $corners [list $notch_x $box_height]] < 0 || [lsearch $corners [list $box_width $notch_y]] < 0} {
-    error "notch is not at the northeast corner: $corners"
-  }
+  source flow/outline.tcl
+  lassign [l_outline] box_width box_height notch_x notch_y
 
   set handle [open $views/tayra_cdu.lef]
   set lef_lines [split [read $handle] \n]

@@ -1,27 +1,10 @@
 # Signal pins of tayra_cdu by edge: one line per port or bus
 
 read_db $::env(PINS_DB)
+source flow/outline.tcl
+lassign [l_outline] box_width box_height notch_x notch_y
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set box_width [expr {[$die xMax] / double($dbu)}]
-set box_height [expr {[$die yMax] / double($dbu)}]
-
-# Notch corner, the one corner of the L inside its box
-set points [[$block getDieAreaPolygon] getPoints]
-set notch {}
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  set x [expr {[$point getX] / double($dbu)}]
-  set y [expr {[$point getY] / double($dbu)}]
-  if {$x > 0 && $x < $box_width && $y > 0 && $y < $box_height} {
-    set notch [list $x $y]
-  }
-}
-if {$notch eq ""} {
-  error "die has no notch corner"
-}
-lassign $notch notch_x notch_y
 
 # Pins grouped by bus
 # A pin belongs to the edge that its centre lies within 1 um of.
