@@ -1,0 +1,349 @@
+Tayra-CDU integration notes
+===========================
+
+Tayra-CDU is delivered as one hard block, ``tayra_cdu``, in IHP SG13G2. It is
+an L that wraps the south and west sides of the lockstep safety cores, which
+sit in its northeast notch. Poses come in on the west edge. Capsules, the core
+clock and reset, JTAG and scan use the south edge, and the result port and the
+APB slave, with pclk and presetn, face the cores across the notch's two inner
+edges. The block has its own power grid up to TopMetal2, which the chip grid
+feeds at five points per rail.
+
+What the block does at its ports, its registers and its test access port is
+given in the Tayra-CDU interface specification, and its function, clocking and
+resets in the Tayra-CDU specification.
+
+``make handoff`` writes the views into ``build/tayra_cdu/handoff/`` from the
+final database:
+
+============================  ===============================================
+File                          Contents
+============================  ===============================================
+``tayra_cdu.gds``             layout
+``tayra_cdu.lef``             abstract: outline, pins and obstructions
+``tayra_cdu.v``               final netlist, with scan chains and BIST
+``tayra_cdu_slow.lib``        timing model, slow corner, functional mode
+``tayra_cdu_fast.lib``        timing model, fast corner, functional mode
+``tayra_cdu_slow.spef``       parasitics of the routed block, slow corner
+``tayra_cdu_fast.spef``       parasitics of the routed block, fast corner
+``tayra_cdu_func.sdc``        functional constraints as the block was timed
+============================  ===============================================
+
+The chain description is written by the stitching stage as
+``build/tayra_cdu/scan_chains.csv``, and the TAP instructions are listed in the
+interface specification.
+
+Outline and abstract
+--------------------
+
+The bounding box is 3,512 um by 2,197 um with its origin at the southwest
+corner. The notch takes the northeast corner from x = 2,107.2 um and
+y = 1,208.35 um, which is 60% and 55% of the box, so it measures 1,404.8 um by
+988.65 um and the L covers 6.327 mm2. Edges are named here for the block in
+R0.
+
+The abstract is a ``CLASS BLOCK`` macro whose ``SIZE`` is the bounding box.
+Because a LEF macro has no L-shaped size, the outline is given as a polygon on
+the ``OVERLAP`` layer, and every obstruction covers the L only, as two
+rectangles on each layer from GatPoly to TopMetal2. The notch is therefore
+free on every layer. A placer that reads only ``SIZE`` sees the whole box, so
+it must take the footprint from ``OVERLAP`` before it can put the cores into
+the notch.
+
+Over the L the block obstructs every routing layer up to TopMetal2, since its
+own signals use Metal1 to Metal5 and its grid Metal5, TopMetal1 and TopMetal2.
+No chip wire can cross the block.
+
+Pins
+----
+
+Every signal pin is a 0.42 um wide shape that reaches 1 um into the die from
+its edge, on Metal3 on the vertical edges and on Metal2 on the horizontal ones.
+Buses are in bit order, bit 0 nearest the start of the row (the south end on a
+vertical edge, the west end on a horizontal one). The positions below are pin
+centres along the edge, in um from the origin, as ``make pin-edges`` reads them
+from the floorplan database of the fixed outline (flow of commit 5ff0f70). The
+floorplan script places every pin from the box size, so they hold for the final
+database too, and the abstract has the exact shapes.
+
+The west edge is x = 0 and the south edge y = 0. The notch's west edge is
+x = 2,107.2 um and its south edge y = 1,208.35 um.
+
+===========  ===================  ======  ====  =======================  ======
+Edge         Ports                Layer   Pins  Along the edge           Pitch
+===========  ===================  ======  ====  =======================  ======
+West         pose_data[127:0]     Metal3  128   y 29.82 to 1,149.96      8.82
+West         pose_ready,          Metal3  2     y 1,158.78 and 1,167.60
+             pose_valid
+South        clk, rst_n, tck,     Metal2  8     x 20.16 to 40.32         2.88
+             tms, tdi, tdo,
+             trst_n, scan_en
+South        scan_in[7:0]         Metal2  8     x 43.20 to 63.36         2.88
+South        scan_out[7:0]        Metal2  8     x 66.24 to 86.40         2.88
+South        caps_data[127:0]     Metal2  128   x 89.28 to 455.04        2.88
+South        caps_ready,          Metal2  2     x 457.92 and 460.80
+             caps_valid
+Notch west   res_data[31:0]       Metal3  32    y 1,238.16 to 1,342.32   3.36
+Notch west   res_ready,           Metal3  2     y 1,345.68 and 1,349.04
+             res_valid
+Notch south  pclk, presetn        Metal2  2     x 2,137.44 and 2,140.80  3.36
+Notch south  apb_paddr[11:0],     Metal2  79    x 2,144.16 to 2,412.96   3.36
+             apb_penable,
+             apb_prdata[31:0],
+             apb_pready,
+             apb_psel,
+             apb_pslverr,
+             apb_pwdata[31:0],
+             apb_pwrite
+===========  ===================  ======  ====  =======================  ======
+
+The APB pins follow in the order of that list. East of x = 460.80 um the
+south edge has no pins. The pins on the notch's edges face the cores, so their
+wires stay inside the notch.
+
+Power
+-----
+
+The block's grid has Metal1 rails, TopMetal1 straps north-south and
+TopMetal2 straps east-west, each 4 um wide at a pitch of 75.6 um, with
+Metal5 and TopMetal1 over the macros' Metal4 supply pins. The TopMetal2
+straps run over the whole L, VDD and VSS alternating 37.8 um apart, and they
+are the block's supply pins in the abstract (29 for each net).
+
+The chip grid feeds each rail at five points on those TopMetal2 straps. The
+points are fixed as fractions of the box and then moved to the centre line of
+the nearest strap of their net (``scripts/power_taps.tcl``), which places them
+where the block draws its current:
+
+=====  ===================================  ===================
+Tap    Region                               Fraction of the box
+=====  ===================================  ===================
+1      west arm, top (transform rows)       0.15, 0.94
+2      west arm, middle (tree banks T0-T3)  0.45, 0.76
+3      south arm, west half                 0.30, 0.29
+4      south arm, east end, upper           0.84, 0.47
+5      south arm, east end, lower (T4-T7)   0.84, 0.07
+=====  ===================================  ===================
+
+The exact points are the ``[power]`` sources of the sign-off configuration
+(``signoff/tayra_cdu.toml``), which ``make power-taps`` writes from the
+floorplan's grid. The chip must connect to the same points, on the straps of
+the right net.
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+peak step's power. Static drop is linear in current, so the block is held to
+1.6% at the peak step's own power, which is 19.2 mV at 1.20 V. The sign-off
+measures that drop from the five taps, with the taps held ideal at the supply.
+Drops add across the hierarchy, so the whole 2% belongs to the block and the
+chip grid must hold the taps at the supply. Any drop in the chip grid up to
+the taps comes on top of the block's and has to fit into the chip's own
+share.
+
+============================================  ================================
+Figure                                        Value
+============================================  ================================
+Peak step power, typical corner, func         *pending: final database*
+Static drop, VDD and VSS                      *pending: final database*
+Current per rail                              *pending: final database*
+============================================  ================================
+
+These figures will exist only once the fixed outline has been routed and
+signed off. For scale, the final database of the earlier 3,340 by 2,090 um
+outline (commit cf7661e) read 170.8 mW at the peak step, about 142 mA per
+rail, with drops of 1.538% on VDD and 1.402% on VSS from taps at the same
+fractions of its box.
+
+BIST tests the macros in groups whose macro power stays at or below the peak
+step's, so the same budget covers it. Scan shift power has not been analysed.
+
+Clocks
+------
+
+======  ============  =======================  ==================================
+Clock   Port          Period                   Relation
+======  ============  =======================  ==================================
+clk     clk, south    7.5 ns, 20 ns in shift   asynchronous to tck, and to pclk
+                                               except in shift
+pclk    pclk, notch   20 ns                    in phase with clk in shift,
+        south                                  otherwise asynchronous
+tck     tck, south    50 ns                    asynchronous to both
+======  ============  =======================  ==================================
+
+In function, capture and BIST the three clocks are asynchronous. Every path
+between them ends in a synchronizer or carries data held until one has passed
+its strobe, and the constraints bound each such path by 7.5 ns with no hold
+check. The register crossing also needs the pclk period to lie between one and
+five clk periods. In scan shift clk runs at 50 MHz and must come from the same
+source as pclk, in phase with it, because the chains pass between the two
+trees through lockup latches and the shift constraints time those paths as
+synchronous.
+
+The block was timed with 225 ps of setup and 50 ps of hold uncertainty on
+every clock and 5% derates on cells and nets. The chip's jitter at the clock
+pins must fit into that uncertainty. Each clock's insertion delay is in the
+timing models:
+
+==============================================  ================================
+Figure                                          Value
+==============================================  ================================
+clk mean arrival at the registers, slow / fast  *pending: final database*
+pclk mean arrival, slow / fast                  *pending: final database*
+tck mean arrival, slow / fast                   *pending: final database*
+==============================================  ================================
+
+On the earlier outline's final database the slow figures were 2.69 ns for
+clk, 0.38 ns for pclk and 0.80 ns for tck. Inside the block the macros' clock
+pins are fed about 0.7 ns ahead of the clk registers, which the chip does not
+see.
+
+Resets
+------
+
+``rst_n`` (clk), ``presetn`` (pclk) and ``trst_n`` (tck) are active low. Each
+is asserted asynchronously and released through two synchronizer stages on
+its own clock, so a domain leaves reset on the second edge of its clock after
+the pin rises, and in function the pin may rise at any time against the
+clock. In scan test the resets bypass their synchronizers, and the release is
+then timed against clk and pclk with the budgets under "Timing model and
+constraints". Each reset acts alone, as the specification's table shows, so no
+order is required between them.
+
+Every reset must be held low for at least 150 ns while all three clocks run,
+which is 20 clk, 7.5 pclk and 3 tck cycles (specification, "Clocks and
+resets"). The length covers the handshakes
+between the domains, which must return to idle before the reset ends, so it
+does not hold with a clock stopped. At power-up the chip should assert all
+three, start the clocks, and release them after at least 150 ns.
+
+After ``rst_n`` rises, pose_ready, caps_ready and res_valid stay low for two
+clk edges, and the ingresses then drop words until the next first flag. A
+register access is answered again about 200 ns after ``rst_n`` rises. After
+``trst_n`` rises the TAP stays in Test-Logic-Reset for two rising edges of
+``tck``.
+
+``trst_n`` also clears the TAP's mode register, which selects scan and BIST
+mode. The chip should therefore assert it with the other resets at power-up
+and keep it low, or ``tms`` high, whenever the JTAG port is not in use, so
+that no test mode can be entered in operation. ``scan_en`` must be held low in
+operation, and every scan input driven.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 on its own ports (``tck``, ``tms``, ``tdi``,
+``tdo``, ``trst_n``), with a 3-bit instruction register, BYPASS, IDCODE and
+the private instructions SCAN_MODE, BIST_MODE, BIST_CTRL and BIST_STATUS. The
+codes and registers are in the interface specification, "Test access port".
+The TAP has no boundary-scan register and is on no scan chain. Its IDCODE
+carries manufacturer 0, a constant in ``cdu_tap`` (``IDCODE_VALUE``), so
+putting in the vendor's JEDEC code is an RTL change that must be agreed before
+the final build or made as an ECO.
+
+Scan test uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, which
+hold every flop of the clk and pclk domains. On the stitched database of
+commit cf7661e the chains held 1,811 or 1,812 flops each (14,493 in all), and
+chains 6 and 7, which begin with the APB unit's pclk registers, one lockup
+latch each. The
+chain description lists every scan cell with its chain, position, instance,
+cell, clock and placed location, so a failing chain position maps to a place
+on the die. The tester runs a test as follows:
+
+1. Load SCAN_MODE through the TAP. The core and APB resets then come straight
+   from ``rst_n`` and ``presetn``, and every SRAM wrapper holds its macro's
+   enables low.
+2. Shift with ``scan_en`` high at 50 MHz, clk and pclk in phase.
+3. Capture with ``scan_en`` low, with clk pulses at 7.5 ns for at-speed
+   capture.
+
+Macro contents are undefined after scan test. Memory BIST runs through the TAP
+(BIST_MODE, BIST_CTRL, BIST_STATUS) with clk at 133 MHz, ``rst_n`` released and
+the unit disabled, and takes 38,439 clk cycles, about 289 us. The interface
+specification gives the sequence and the expected status words.
+
+Timing model and constraints
+----------------------------
+
+Each model is written from the routed block in functional mode, with the
+functional constraints, propagated clocks and the parasitics of its corner.
+Parasitics are extracted with the kit's rules and cut resistances and the wire
+capacitance scaled as the sign-off scales it.
+
+=======================  =======================  ==========================  =================
+Model                    Standard cells           SRAM macros                 Wire capacitance
+=======================  =======================  ==========================  =================
+``tayra_cdu_slow.lib``   slow, 1.08 V, 125 C      slow, 1.08 V, 125 C         1.12 times
+``tayra_cdu_fast.lib``   fast, 1.32 V, -40 C      fast, 1.32 V, -55 C         0.88 times
+=======================  =======================  ==========================  =================
+
+There is no typical model, and no model of the test modes. Scan shift,
+capture and BIST are timed inside the block, in the sign-off of each mode, with
+the port budgets below, so the chip must meet those budgets in test as well.
+The models carry no input drive, so the chip's own drivers apply, and their
+arcs count from the clock ports, so they include the insertion delay.
+
+The constraints drive every input with ``sg13g2_buf_4`` and load every output
+with 10 fF. A port delay is counted from the mean arrival of its clock at the
+block's registers, not from the clock port: each delay is set against the
+register clock pin nearest that mean. A budget is thus the time that the chip
+may take outside the block, measured from the edge as the block's registers
+see it. A chip flop that launches a pose word must therefore have its data at
+the pin within 3.4 ns of that edge, and a chip tree that balances its own
+flops to the block's registers gives it the full budget. All minimum delays
+are zero.
+
+==============================================================  =====  ====================================
+Ports                                                           Clock  Outside the block, maximum
+==============================================================  =====  ====================================
+pose_valid, pose_data                                           clk    3.4 ns in (half the period in shift)
+caps_valid, caps_data                                           clk    3.75 ns in (half the period in
+                                                                       shift)
+res_ready                                                       clk    half the period in
+res_valid, res_data                                             clk    3.0 ns out (half the period in
+                                                                       shift)
+pose_ready, caps_ready                                          clk    half the period out
+rst_n, scan_en, scan_in[5:0]                                    clk    half the period in
+scan_in[7:6]                                                    pclk   half the core period in
+scan_out[7:0]                                                   clk    half the period out
+apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
+apb_prdata, apb_pready, apb_pslverr                             pclk   10 ns out
+presetn                                                         pclk   10 ns in
+tms, tdi                                                        tck    20 ns in (40% of the period)
+tdo                                                             tck    20 ns out
+trst_n                                                          tck    25 ns in
+==============================================================  =====  ====================================
+
+Half the period is 3.75 ns in function, capture and BIST and 10 ns in shift.
+``scan_in[6]`` and ``scan_in[7]`` are counted from pclk because their chains
+begin with pclk registers. Apart from the clk period and the clk and pclk
+relation in shift, the modes differ only in the case analysis on ``scan_en``
+and the TAP's scan and BIST mode registers (``u_tap.scan_mode_q``,
+``u_tap.bist_mode_q``).
+
+The figures below exist only on the final database of the fixed outline and
+will be read from its models:
+
+======================================================  ===========================
+Figure                                                  Value
+======================================================  ===========================
+Setup and hold of pose_data and caps_data, slow / fast  *pending: final database*
+clk to res_data, slow / fast                            *pending: final database*
+pclk to apb_prdata, slow / fast                         *pending: final database*
+Setup and hold of the APB inputs, slow / fast           *pending: final database*
+tck to tdo, slow / fast                                 *pending: final database*
+======================================================  ===========================
+
+Keep-outs
+---------
+
+Nothing of the block lies in the notch on any layer: no row, cell, pin, grid
+shape or wire. The project's floorplan check holds the final layout to that
+(``make check-final``), and it is seen to fail with one wire and one guide
+laid into the notch (``make check-final-bad``). The abstract obstructs the L
+only.
+
+The core rows and the Metal1 rails stay 10 um inside every edge of the die.
+The block's TopMetal2 straps come closer to the notch. The straps of the west
+arm end 2.0 um short of the notch's west edge, and the top strap of the south
+arm lies 4.3 um below its south edge. Shapes of the cores on TopMetal2 beside
+those edges must keep the kit's TopMetal2 spacing to them, which is 2.0 um
+and more beside wide metal.

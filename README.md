@@ -13,8 +13,10 @@ TAP and memory BIST, on an L-shaped outline around the safety cores.
 ![Routed layout on the L outline after the closing repair round, notch empty (runs/eco_close.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
-reset, test, floorplan), the ports and registers are in `doc/interface.rst`,
-and the review findings with their tests are in `doc/design_review.rst`.
+reset, test, floorplan, size), the ports and registers are in
+`doc/interface.rst`, the review findings with their tests are in
+`doc/design_review.rst`, and what the chip team needs to place, power, clock,
+test and time the block is in `doc/integration.rst`.
 
 ## Status
 
@@ -180,9 +182,10 @@ Results of long runs go under `build/`, which can be a link to a cache folder.
 
 `make signoff` builds every stage from a clean checkout to GDS, then runs
 `signoff run` whole on eight threads beside the project's own parts one
-after another: the hand-off views (`make handoff`: abstract LEF, netlist,
-SPEF, SDC and a Liberty model per corner, each corner in a session of its
-own, the model without the SDC's driving cells), and the project's checks: the floorplan check
+after another: the hand-off views (`make handoff`: abstract LEF cut to the L, netlist,
+SDC, and a SPEF and a Liberty model per corner at signoff's capacitance
+scale, each corner in a session of its own, the model without the SDC's
+driving cells), and the project's checks: the floorplan check
 on the final layout, the chain check and its failing case, the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
@@ -219,4 +222,4 @@ both extraction stages run `flow/extract.tcl`),
 | `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes |
