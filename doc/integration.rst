@@ -62,9 +62,10 @@ its edge, on Metal3 on the vertical edges and on Metal2 on the horizontal ones.
 Buses are in bit order, bit 0 nearest the start of the row (the south end on a
 vertical edge, the west end on a horizontal one). The positions below are pin
 centres along the edge, in um from the origin, as ``make pin-edges`` reads them
-from the floorplan database of the fixed outline (flow of commit 5ff0f70). The
-floorplan script places every pin from the box size, so they hold for the final
-database too, and the abstract has the exact shapes.
+from the floorplan database of the fixed outline (floorplan script of commit
+4ab4640, unchanged since). That script places every pin from the box size, so
+the positions hold for the final database too, and the abstract has the exact
+shapes.
 
 The west edge is x = 0 and the south edge y = 0. The notch's west edge is
 x = 2,107.2 um and its south edge y = 1,208.35 um.
