@@ -592,24 +592,22 @@ To see where the cells go, ``make synth-units`` runs the same synthesis with
 every unit kept as a module of its own (``build/tayra_cdu/synth_units.txt``,
 commit 2969fa6). Cells are counted as above:
 
-===========================================  =======  ======  =========  =====
-Unit                                         Cells    Flops   Area, mm2  Share
-===========================================  =======  ======  =========  =====
-Traversal (``cdu_traverse``)                 25,909   5,037   0.417      28%
-Pair-test lane (``cdu_lane``)                25,096   2,570   0.341      27%
-Transform unit (``cdu_xform``)               20,032   1,421   0.245      21%
-Forward kinematics with its CORDIC           6,655    452     0.080      7%
-(``cdu_fk``, ``cdu_cordic``)
-Registers and APB bridge (``cdu_regs``,      6,752    1,954   0.138      7%
-``cdu_apb``)
-Tree, transform and capsule stores           4,909    2,156   0.130      5%
-Pose and capsule ingress                     3,147    676     0.054      3%
-TAP and BIST controller                      961      256     0.018      1%
-Reduction and result port                    670      146     0.012      1%
-Reset synchronizers                          18       6       0.0004     0%
-Sum of the units                             94,149   14,674  1.435
-Flat netlist (``make synth``)                85,134   14,570  1.365
-===========================================  =======  ======  =========  =====
+====================================================  =======  ======  =========  =====
+Unit                                                  Cells    Flops   Area, mm2  Share
+====================================================  =======  ======  =========  =====
+Traversal (``cdu_traverse``)                          25,909   5,037   0.417      28%
+Pair-test lane (``cdu_lane``)                         25,096   2,570   0.341      27%
+Transform unit (``cdu_xform``)                        20,032   1,421   0.245      21%
+Forward kinematics (``cdu_fk`` with ``cdu_cordic``)   6,655    452     0.080      7%
+Registers and APB bridge (``cdu_regs``, ``cdu_apb``)  6,752    1,954   0.138      7%
+Tree, transform and capsule stores                    4,909    2,156   0.130      5%
+Pose and capsule ingress                              3,147    676     0.054      3%
+TAP and BIST controller                               961      256     0.018      1%
+Reduction and result port                             670      146     0.012      1%
+Reset synchronizers                                   18       6       0.0004     0%
+Sum of the units                                      94,149   14,674  1.435
+Flat netlist (``make synth``)                         85,134   14,570  1.365
+====================================================  =======  ======  =========  =====
 
 The units add up to 10.6% more cells than the flat netlist (5.1% more area).
 Across unit boundaries the flat synthesis merges the registers that hold the
