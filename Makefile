@@ -97,7 +97,7 @@ $(OUT)/4_3_grepair.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb fl
 
 # Detailed routing runs on more threads than the other stages; its result
 # repeats exactly at the same count, so the count is part of the stamp.
-$(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl $(SETUP)
+$(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl flow/droute.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the routed layout, one SPEF a corner (no database written)
@@ -105,7 +105,7 @@ $(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/ext
 	$(call run_stage,EXTRACT_IN=5_route EXTRACT_OUT=5_1_extract $(OPENROAD) flow/extract.tcl)
 
 # Repair on the extracted parasitics, and detailed routing of what changed
-$(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/droute.tcl $(SETUP) $(SDC)
+$(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the repaired layout, and the closing repair round on them

@@ -1,7 +1,6 @@
-# Detailed routing with antenna repair, shared by the repair stage on the
-# routed database (flow/eco.tcl). flow/route.tcl holds the same steps inline
-# and moves to these procedures at its next change, since an edit there runs
-# detailed routing again.
+# Detailed routing with antenna repair, for the first detailed route
+# (flow/route.tcl) and the repair rounds on the routed layout (flow/eco.tcl,
+# flow/eco_close.tcl)
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -84,10 +83,18 @@ proc detailed_route_retrying {name args} {
 # grid. While nets break the antenna rule, diodes go in beside their gates
 # and the router runs again, up to three rounds; the fill is taken out for
 # the diodes and placed again. Returns the nets still over the rule.
-proc route_with_antenna_repair {name} {
+# The repair rounds (retrying 1) route through detailed_route_retrying and
+# unflag the diodes' guides before each new route. The first detailed route
+# (retrying 0) calls the router as it always has, with a violation report
+# after every pass of its first run, and neither retries nor unflags.
+proc route_with_antenna_repair {name {retrying 1}} {
   global fill_cells reports
   set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-  detailed_route_retrying $name -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+  if {$retrying} {
+    detailed_route_retrying $name -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+  } else {
+    detailed_route -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 1 -verbose 1
+  }
   set antenna_nets [check_antennas -report_file $reports/${name}_antenna_first.rpt]
   puts "antenna nets after detailed route: $antenna_nets"
   set antenna_rounds 0
@@ -99,11 +106,15 @@ proc route_with_antenna_repair {name} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    # The diodes' nets are routed again globally, and guides through a
-    # crowded gcell come back flagged (DRT-0352 stopped the fifth run of
-    # flow/eco.tcl here).
-    unflag_congested_guides
-    detailed_route_retrying ${name}_antenna_$antenna_rounds -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+    if {$retrying} {
+      # The diodes' nets are routed again globally, and guides through a
+      # crowded gcell come back flagged (DRT-0352 stopped the fifth run of
+      # flow/eco.tcl here).
+      unflag_congested_guides
+      detailed_route_retrying ${name}_antenna_$antenna_rounds -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+    } else {
+      detailed_route -droute_end_iter 20 -output_drc $reports/${name}_drc.rpt -verbose 1
+    }
     set antenna_nets [check_antennas -report_file $reports/${name}_antenna.rpt]
     puts "antenna nets after repair round $antenna_rounds: $antenna_nets"
   }

@@ -14,55 +14,23 @@ read_db $::env(FLOW_OUT)/5_route.odb
 source flow/setup.tcl
 source flow/rc.tcl
 source flow/droute.tcl
+source flow/eco_lib.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 free_scan_enable
 set_tap_mode_registers free
+set stage 5_2_eco
 set reports $out/reports
 set block [ord::get_db_block]
 
 read_spef -corner slow $out/5_1_extract_slow.spef
 read_spef -corner fast $out/5_1_extract_fast.spef
 
-proc report_state {name} {
-  global reports
-  set file $reports/5_2_eco_$name.txt
-  report_worst_slack -max -digits 3 > $file
-  report_tns -digits 3 >> $file
-  report_worst_slack -min -digits 3 >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  set summary [open $file r]
-  set lines [split [read $summary] \n]
-  close $summary
-  puts "--- $name"
-  puts [join [lrange $lines 0 2] \n]
-}
 report_state before
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} > $reports/5_2_eco_paths_before.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/5_2_eco_hold_paths_before.txt
 
 # Pins and places before the change
-# A net keeps its wires only when none of its pins changed: same instances,
-# same pins, same masters, same places.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins "port [$bterm getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 remove_fillers
 set before [net_signatures]
 global_route -start_incremental
@@ -82,22 +50,7 @@ report_state design
 # driven straight by a reset port are taken out here; hold repair below,
 # with the mode registers held as in operation, puts delay where the
 # synchronizers need it.
-set reset_delays {}
-foreach port {rst_n presetn trst_n} {
-  set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      lappend reset_delays [$inst getName]
-    }
-  }
-}
-puts "delay cells on reset ports: [llength $reset_delays] ([join $reset_delays {, }])"
-if {[llength $reset_delays] > 0} {
-  # remove_buffers with no name strips every buffer, the clock tree too,
-  # so it runs only with names.
-  remove_buffers {*}$reset_delays
-}
+remove_reset_port_delays
 report_state reset
 
 # Nets that repair could not buffer
@@ -108,33 +61,6 @@ report_state reset
 # reaches, where a macro input is over its slew limit, and otherwise beside
 # the driver, taking all the net's loads, so that the buffer drives the long
 # wire.
-proc limit_violators {} {
-  global reports
-  set file $reports/5_2_eco_violators.txt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set input [open $file r]
-  set pins {}
-  foreach line [split [read $input] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  close $input
-  return [lsort -unique $pins]
-}
-proc violator_iterm {name} {
-  set slash [string last / $name]
-  set inst_name [string map {"[" "\\[" "]" "\\]"} [string range $name 0 [expr {$slash - 1}]]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  $inst findITerm [string range $name [expr {$slash + 1}] end]
-}
-proc iterm_location {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set eco_buffers 0
 proc eco_buffer {net loads x y} {
   global eco_buffers
@@ -155,9 +81,10 @@ proc eco_buffer {net loads x y} {
   $buffer setDoNotTouch 1
 }
 proc buffer_violators {} {
+  global reports
   set macro_groups [dict create]
   set driver_nets [dict create]
-  foreach name [limit_violators] {
+  foreach name [limit_violators $reports/5_2_eco_violators.txt] {
     set iterm [violator_iterm $name]
     if {$iterm eq "NULL"} {
       error "violator $name not found in the database"
@@ -334,14 +261,6 @@ puts "clock roots split: $split_roots"
 # their clock path; where its other loads are not late, the late leaves
 # move up one level instead. A move that would take a net over the fanout
 # limit of eight is left out.
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 proc clock_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -556,20 +475,7 @@ global_connect
 # Legalize, then take the wires off every changed net
 detailed_placement
 check_placement -verbose
-set after [net_signatures]
-set unwired 0
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  incr changed
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
+lassign [unwire_changed_nets $before] changed unwired
 puts "nets changed by the repair: $changed, wires taken off: $unwired"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_2_eco_congestion.rpt
 set overflow 0

@@ -39,24 +39,6 @@ set_tap_mode_registers free
 read_spef -corner slow $out/$::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $out/$::env(ECO_SPEF)_fast.spef
 
-# report_worst_slack also takes the arrival at a pin with no timing check as
-# negative slack: in the first run it printed -29.176 ns for an antenna diode
-# on the bypass reset tree, reached from the TAP's scan_mode register, a path
-# that report_checks calls unconstrained. The paths reports give each path
-# group's worst.
-proc report_state {name} {
-  global reports stage
-  set file $reports/${stage}_$name.txt
-  report_worst_slack -max -digits 3 > $file
-  report_tns -digits 3 >> $file
-  report_worst_slack -min -digits 3 >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  set summary [open $file r]
-  set lines [split [read $summary] \n]
-  close $summary
-  puts "--- $name"
-  puts [join [lrange $lines 0 2] \n]
-}
 report_state before
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout input_pin} > $reports/${stage}_paths_before.txt
 
@@ -99,20 +81,7 @@ proc swap_master {inst master_name} {
 # delay cell that a reset port drives is taken out, one delay cell goes
 # between the input buffer and the synchronizer's two registers, and the
 # nets ahead of the split are kept from hold repair.
-set reset_delays {}
-foreach port {rst_n presetn trst_n} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      lappend reset_delays [$inst getName]
-    }
-  }
-}
-puts "delay cells on reset ports: [llength $reset_delays] ([join $reset_delays {, }])"
-if {[llength $reset_delays] > 0} {
-  # remove_buffers with no name strips every buffer, the clock tree too.
-  remove_buffers {*}$reset_delays
-}
+remove_reset_port_delays
 set rst_net [[$block findBTerm rst_n] getNet]
 set input_buffer NULL
 foreach iterm [net_loads $rst_net] {

@@ -1,8 +1,45 @@
-# Procedures of the closing repair round on the routed layout
-# (flow/eco_close.tcl). flow/eco.tcl holds its own copies of net_signatures,
-# violator_iterm, iterm_location, driver_iterm and limit_violators, and
-# moves to this file at its next change, since an edit there runs its stage
-# again.
+# Procedures of the repair rounds on the routed layout (flow/eco.tcl and
+# flow/eco_close.tcl)
+
+# Timing and limits at one step, into the stage's reports
+# report_worst_slack also takes the arrival at a pin with no timing check as
+# negative slack: in the first run of flow/eco_close.tcl it printed
+# -29.176 ns for an antenna diode on the bypass reset tree, reached from the
+# TAP's scan_mode register, a path that report_checks calls unconstrained.
+# The paths reports give each path group's worst.
+proc report_state {name} {
+  global reports stage
+  set file $reports/${stage}_$name.txt
+  report_worst_slack -max -digits 3 > $file
+  report_tns -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set summary [open $file r]
+  set lines [split [read $summary] \n]
+  close $summary
+  puts "--- $name"
+  puts [join [lrange $lines 0 2] \n]
+}
+
+# Delay cells that a reset port drives, taken out
+# remove_buffers with no name strips every buffer, the clock tree too, so it
+# runs only with names.
+proc remove_reset_port_delays {} {
+  set block [ord::get_db_block]
+  set reset_delays {}
+  foreach port {rst_n presetn trst_n} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        lappend reset_delays [$inst getName]
+      }
+    }
+  }
+  puts "delay cells on reset ports: [llength $reset_delays] ([join $reset_delays {, }])"
+  if {[llength $reset_delays] > 0} {
+    remove_buffers {*}$reset_delays
+  }
+}
 
 # Pins and places
 # A net keeps its wires only when none of its pins changed: same instances,

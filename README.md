@@ -119,10 +119,11 @@ Known weaknesses:
   (17 minutes).
 - Global routing leaves a few gcells one track over, which the detailed
   router is given (at most ten).
-- The congested-guide and antenna steps of `flow/route.tcl` and
-  `flow/droute.tcl`, and the net signature, violator and state report
-  procedures of `flow/eco.tcl` and `flow/eco_lib.tcl`, are still written
-  twice.
+- The first detailed route (`flow/route.tcl`) neither retries after
+  DRT-1231 nor unflags the guides of its antenna diodes' nets before routing
+  them again, as the repair rounds on the routed layout do. It keeps its
+  earlier steps, so that the procedures it now shares with them
+  (`flow/droute.tcl`) leave its result as it was.
 - The global-route stage's slack report times rst_n through the scan reset
   bypass, since that stage frees the TAP mode registers, so it is no
   functional figure.
