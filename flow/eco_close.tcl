@@ -516,6 +516,10 @@ unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_dont_touch [get_nets [lmap net $held_nets {string map {"[" "\\[" "]" "\\]"} [$net getName]}]]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
+
+# Reports
+# Read in functional mode from here on; no later step is timing-driven.
+hold_func_mode
 report_state hold
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/${stage}_hold_paths_after.txt
 unset_dont_touch [get_nets [lmap net $held_nets {string map {"[" "\\[" "]" "\\]"} [$net getName]}]]
