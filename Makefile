@@ -152,7 +152,8 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad check-chains-final check-chains-final-bad \
+  scan-shift scan-shift-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp
@@ -172,23 +173,50 @@ signoff: $(OUT)/6_gds.stamp
 	if grep -q '^FAIL' build/signoff-summary.txt; then status=1; fi; exit $$status
 
 # Scan chains
-.PHONY: check-chains check-chains-bad scan-shift scan-shift-bad
+.PHONY: check-chains check-chains-bad check-chains-final check-chains-final-bad scan-shift scan-shift-bad
 
-# Chains against their description
+# Chain check of a database against a description, which must pass:
+# database, description, log name, location tolerance in um
+define chains_pass
+CHECK_DB=$(1) CHAIN_CSV=$(2) CHAIN_TOLERANCE_UM=$(4) $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/$(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/$(3).log; exit $$status
+endef
+
+# The same on a bad description, which must fail on the named part
+define chains_fail
+CHECK_DB=$(1) CHAIN_CSV=$(2) CHAIN_TOLERANCE_UM=$(4) $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/$(3).log 2>&1; \
+  status=$$?; grep -E '^(FAIL|  |check_chains)' $(OUT)/logs/$(3).log; \
+  if [ $$status -eq 0 ]; then echo "$@: $(2) passed"; exit 1; fi; \
+  grep -q '^FAIL $(5)' $(OUT)/logs/$(3).log
+endef
+
+# Chains after stitching against stitching's description
 check-chains: $(OUT)/3_3_stitch.stamp
-	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/check_chains.log; exit $$status
+	$(call chains_pass,$(OUT)/3_3_stitch.odb,$(OUT)/scan_chains.csv,check_chains,20)
 
-# The same check on a description with two neighbours of chain 0 swapped, which must fail
+# The same with two neighbours of chain 0 swapped in the description
 check-chains-bad: $(OUT)/3_3_stitch.stamp
 	awk -F, -v OFS=, '$$1 == 0 && $$2 == 10 { held = $$0; next } $$1 == 0 && $$2 == 11 { split(held, row, ","); print $$1, 10, $$3, $$4, $$5, $$6, $$7; print row[1], 11, row[3], row[4], row[5], row[6], row[7]; next } { print }' \
 	  $(OUT)/scan_chains.csv > $(OUT)/scan_chains_swapped.csv
-	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains_swapped.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains_bad.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|check_chains)' $(OUT)/logs/check_chains_bad.log; \
-	  if [ $$status -eq 0 ]; then echo "check-chains-bad: the swapped description passed"; exit 1; fi; \
-	  grep -q '^FAIL description against the netlist' $(OUT)/logs/check_chains_bad.log
+	$(call chains_fail,$(OUT)/3_3_stitch.odb,$(OUT)/scan_chains_swapped.csv,check_chains_bad,20,description against the netlist)
+
+# Chain description of the final layout, traced from its scan ports. Repair
+# after stitching resizes and moves scan flops, so this one, not stitching's,
+# is handed off.
+$(OUT)/6_final_chains.csv: $(OUT)/6_final.stamp scripts/chain_description.tcl scripts/chains.tcl
+	CHAIN_DB=$(OUT)/6_final.odb CHAIN_CSV=$@ $(OPENROAD) scripts/chain_description.tcl > $(OUT)/logs/chain_description.log 2>&1 \
+	  || { tail -20 $(OUT)/logs/chain_description.log; exit 1; }
+
+# Final chains against that description; it comes from the same database,
+# so its places are held to their rounding.
+check-chains-final: $(OUT)/6_final_chains.csv
+	$(call chains_pass,$(OUT)/6_final.odb,$(OUT)/6_final_chains.csv,check_chains_final,0.02)
+
+# The same with one cell of chain 3 described 1 um east of its place
+check-chains-final-bad: $(OUT)/6_final_chains.csv
+	awk -F, -v OFS=, '$$1 == 3 && $$2 == 10 { $$6 = sprintf("%.2f", $$6 + 1) } { print }' \
+	  $(OUT)/6_final_chains.csv > $(OUT)/6_final_chains_moved.csv
+	$(call chains_fail,$(OUT)/6_final.odb,$(OUT)/6_final_chains_moved.csv,check_chains_final_bad,0.02,rows against the database)
 
 # Scan shift through every chain of the final netlist
 SHIFT_NETLIST ?= $(OUT)/6_final.v

@@ -1,6 +1,7 @@
 # Scan chains of tayra_cdu against their description (openroad -exit, CHECK_DB and CHAIN_CSV)
 
 read_db $::env(CHECK_DB)
+source scripts/chains.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
@@ -22,99 +23,6 @@ proc verdict {name problems} {
     }
     incr failed
   }
-}
-
-# Driver of a net, as {port BTERM}, {pin ITERM} or {none}
-proc driver_of {net} {
-  if {$net eq "NULL"} {
-    return none
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return none
-}
-
-# Source of a scan data pin
-# Buffers, delay cells and inverter pairs that repair adds later are passed
-# through.
-proc scan_source {net} {
-  set inversions 0
-  while {1} {
-    set driver [driver_of $net]
-    if {[lindex $driver 0] ne "pin"} {
-      break
-    }
-    set inst [[lindex $driver 1] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match sg13g2_inv_* $master]} {
-      set net [[$inst findITerm A] getNet]
-      incr inversions
-    } else {
-      break
-    }
-  }
-  if {$inversions % 2} {
-    return [list inverted]
-  }
-  return $driver
-}
-
-proc source_name {source} {
-  lassign $source kind object
-  switch $kind {
-    port { return [$object getName] }
-    pin { return "[[$object getInst] getName]/[[$object getMTerm] getName]" }
-    inverted { return "an odd number of inverters" }
-    default { return "nothing" }
-  }
-}
-
-# Clock root of a net, through clock gates and buffers
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set upstream "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_*lgcp_* $master]} {
-        set upstream [[$inst findITerm CLK] getNet]
-      } elseif {[string match sg13g2_buf_* $master]} {
-        set upstream [[$inst findITerm A] getNet]
-      }
-    }
-    set net $upstream
-  }
-  return "none""
-}
-
-set roots [dict create]
-proc clock_of {inst pin} {
-  global roots
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    return "none"
-  }
-  set name [$net getName]
-  if {![dict exists $roots $name]} {
-    dict set roots $name [clock_root $net]
-  }
-  return [dict get $roots $name]
 }
 
 # Description
@@ -165,7 +73,16 @@ verdict "chain description ([expr {$line_number - 1}] rows)" $problems
 
 # Rows against the database
 # Cells legalized after the tree and hold repair move by a few um, which does
-# not matter for locating a defect, so a row may be 20 um off.
+# not matter for locating a defect, so a row from stitching may be 20 um off.
+# A description written from the database it is checked against is held to
+# its rounding (CHAIN_TOLERANCE_UM).
+set tolerance 20.0
+if {[info exists ::env(CHAIN_TOLERANCE_UM)]} {
+  set tolerance $::env(CHAIN_TOLERANCE_UM)
+  if {![string is double -strict $tolerance]} {
+    error "CHAIN_TOLERANCE_UM must be a number in um, not '$tolerance'"
+  }
+}
 set problems {}
 set drift 0.0
 foreach names $elements {
@@ -192,13 +109,13 @@ foreach names $elements {
     set box [$inst getBBox]
     set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
     set drift [expr {max($drift, $offset)}]
-    if {$offset > 20.0} {
-      lappend problems [format "%s is placed %.1f um from its row" $name $offset]
+    if {$offset > $tolerance} {
+      lappend problems [format "%s is placed %.2f um from its row" $name $offset]
     }
   }
 }
 puts [format "  largest location difference %.2f um" $drift]
-verdict "rows against the database" $problems
+verdict "rows against the database, within $tolerance um" $problems
 
 # Connectivity
 # Every element's data pin (SCD of a flop, D of a latch) is driven by the

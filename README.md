@@ -148,7 +148,7 @@ Known weaknesses:
 | Detailed route | no violation | 0 violations and 0 antenna nets after each repair round on the routed layout (closing round: 5,602 violations after the first pass, 0 after the fifth; antennas 14, 1, 0); notch empty of wires and shapes, 353 guides cut by its edges reach in by under one gcell; signoff routing 6 of 6 | runs/eco_close.rst; `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Setup and hold, every mode, routed | no negative slack | slow setup -0.270 ns on 2 endpoints in func, bist and capture, both scan_in[6] and scan_in[7] to their chains' first (pclk) registers; every other setup and recovery path meets; hold +0.024 ns at fast, the worst of every mode (signoff slack 81 of 84; was -2.134 ns setup, -0.101 and -0.348 ns hold, -1.343 ns capture recovery before the repair rounds) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (scan_in budget, signoff/pending) |
 | Static IR drop | 1.6% per rail at the peak step's power | VDD 1.538% (18.5 mV), VSS 1.402% (16.8 mV) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
+| Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes after stitching; on the final layout the description traced from it passes (lengths 1,811 to 1,812 flops, worst overlap 3.1%), while stitching's description fails there (103 flops resized, 2 more than 20 um away) | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf; `make check-chains-final` and its failing case on the final database of commit cf7661e | met |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 3 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
@@ -182,7 +182,9 @@ Results of long runs go under `build/`, which can be a link to a cache folder.
 after another: the hand-off views (`make handoff`: abstract LEF, netlist,
 SPEF, SDC and a Liberty model per corner, each corner in a session of its
 own, the model without the SDC's driving cells), and the project's checks: the floorplan check
-on the final layout, the chain check and its failing case, the scan shift
+on the final layout, the chain check and its failing case after stitching
+and on the final layout (with the chain description traced from it,
+`build/tayra_cdu/6_final_chains.csv`), the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
@@ -215,7 +217,7 @@ both extraction stages run `flow/extract.tcl`),
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, extraction and repair on the routed layout, final database, GDS, hand-off views |
-| `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
+| `scripts/` | floorplan check, chain check and chain description, scan shift simulation, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
 | `doc/` | specification, interface specification, design review |
