@@ -23,7 +23,7 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
   constraints/clocks.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
 
 FORCE:
 
@@ -44,8 +44,11 @@ final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
 # repair and global route take over an hour at this size and run in the full
-# flow only.
-ci-flow: synth floorplan global-place check-placed early-placed
+# flow only. Its placement is place.tcl without the timing-driven and
+# routability passes (flow/place_ci.tcl), in a folder of its own.
+CI_OUT := $(OUT)/ci
+global-place-ci: $(OUT)/3_1_place_ci.stamp
+ci-flow: synth floorplan global-place-ci check-placed-ci early-placed-ci goals-ci
 
 # Stage runner
 # A stage runs again only when the content of its inputs or its settings
@@ -79,6 +82,10 @@ $(OUT)/2_3_pdn.stamp: FORCE $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.t
 
 $(OUT)/3_1_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/place.tcl)
+
+$(OUT)/3_1_place_ci.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place_ci.tcl flow/place.tcl $(SETUP) $(SDC)
+	@mkdir -p $(CI_OUT) && ln -sf ../2_3_pdn.odb $(CI_OUT)/2_3_pdn.odb
+	$(call run_stage,CI_OUT=$(CI_OUT) $(OPENROAD) flow/place_ci.tcl)
 
 $(OUT)/3_place.stamp: FORCE $(OUT)/3_1_place.stamp $(OUT)/3_1_place.odb flow/repair.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/repair.tcl,PASSES=$(REPAIR_PASSES))
@@ -265,28 +272,45 @@ check-floorplan: $(OUT)/4_2_groute.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
 
+# Floorplan and scan targets after placement: database, log name
+define check_placed
+CHECK_DB=$(1) UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/$(2).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/$(2).log; exit $$status
+endef
+
 check-placed: $(OUT)/3_1_place.stamp
-	CHECK_DB=$(OUT)/3_1_place.odb UTIL_MIN=48 UTIL_MAX=58 CHAINS=unstitched \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_placed.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_placed.log; exit $$status
+	$(call check_placed,$(OUT)/3_1_place.odb,check_placed)
+
+check-placed-ci: $(OUT)/3_1_place_ci.stamp
+	$(call check_placed,$(CI_OUT)/3_1_place.odb,check_placed_ci)
 
 early-placed: $(OUT)/3_1_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_1_place.odb --out build/signoff-early
+
+early-placed-ci: $(OUT)/3_1_place_ci.stamp
+	signoff run signoff/$(DESIGN).toml --early $(CI_OUT)/3_1_place.odb --out build/signoff-early-ci
+
+# The goals need the bench's figures and the die area, which signoff's
+# placement check measures, here on CI's placed database.
+goals-ci: $(OUT)/3_1_place_ci.stamp
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,placement,goals -D flow_out=$(CI_OUT) -D layout=3_1_place \
+	  -j 4 --out build/signoff-goals-ci
 
 early: $(OUT)/3_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/signoff-early
 
 clean:
-	rm -rf $(OUT) build/signoff-early
+	rm -rf $(OUT) build/signoff-early build/signoff-early-ci build/signoff-goals-ci
 
-# Function checks: lock, design, bench, goals, mutants and coverage through signoff
-# (items listed in signoff/pending stay open and do not fail the run).
+# Function checks through signoff (items listed in signoff/pending stay open
+# and do not fail the run). The goals include the die area, which only a
+# layout gives, so CI judges them with the bench in goals-ci.
 .PHONY: bench formal xprop unit ci ci-function
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals -j 4 --out build/signoff-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff-bench
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,mutants,coverage -j 6 --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,mutants,coverage -j 6 --out build/signoff-ci
 
 formal:
 	$(MAKE) -C formal all
@@ -303,9 +327,12 @@ unit:
 	bash tests/unit/traverse/run.sh
 
 # The README's test command. The three parts are independent and run side by
-# side under make -j3.
+# side, the flow first, since it takes longest. Eight jobs leave room for the
+# three formal tasks, and later for the three checks of the placed design, at
+# once; with signoff's six cores and the placement's four that fills the
+# machine's 15.
 ci:
-	$(MAKE) -j3 ci-function ci-proofs ci-flow
+	$(MAKE) -j8 ci-flow ci-function ci-proofs
 
 .PHONY: ci-proofs
 ci-proofs: formal xprop unit

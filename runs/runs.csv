@@ -38,3 +38,5 @@ rebuild_halo_2_6,rebuild_scaled.rst,global route after the tree (11 congested gc
 fresh_clone_signoff,rebuild_scaled.rst,make signoff from a fresh clone at c5c0fa6 to its end (SIGNOFF OPEN; signoff figures),1,3340x2090,-0.270,-0.538,0.024,0,0,1.944,
 rebuild_halo_4,rebuild_scaled.rst,design setup and hold repair on the guides with incremental reroute (routing not started),1,3340x2090,-3.208,-339.024,-0.165,0,,,111615
 rebuild_recut_after_tree,rebuild_scaled.rst,global route after the tree (repair on the guides running at the time of the record); figures from the tree stage,1,3340x2090,-1.206,-14.098,0.049,3,,,109179
+ci_place_no_routability,ci_time.rst,global and detailed placement with design repair without the routability passes (probe at 3 threads),1,3512x2197,-0.788,-89.672,,,,1.769,
+ci_place_plain,ci_time.rst,global and detailed placement with design repair without the timing-driven and routability passes (CI's placement; probe at 3 threads),1,3512x2197,-11.514,-13295.302,,,,1.719,

@@ -2,8 +2,11 @@ include = "signoff/tayra_cdu.limits.toml"
 design = "design.json"
 
 # The flow's output folder; another database is judged with -D flow_out=DIR.
+# The layout checks read LAYOUT.odb there, so that CI can give its placed
+# database (-D layout=3_1_place) for the die area that the goals need.
 [vars]
 flow_out = "build/tayra_cdu"
+layout = "6_final"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -62,7 +65,7 @@ sources.VSS = [["TopMetal2", 500.0, 1995.84], ["TopMetal2", 1500.0, 1542.24], ["
 
 [files]
 synth = "$flow_out/1_synth.v"
-odb = "$flow_out/6_final.odb"
+odb = "$flow_out/$layout.odb"
 gds = "$flow_out/6_final.gds"
 
 # Resets

@@ -92,10 +92,12 @@ Known weaknesses:
   present latencies, so it must be measured again after any latency change
   in the lane, transform unit or traversal.
 - The cdu_regs read mux was not shortened.
-- `make ci` took about 36 minutes in a fresh clone, over the 20-minute aim,
-  because placement of the full design alone takes about 27 minutes. The
-  formal proofs, now about 20 minutes with `live_full` (`make formal`,
-  commit 4a70585), run beside it.
+- `make ci` took about 36 minutes in a fresh clone, over the 20-minute aim.
+  With CI's own placement and the parts rearranged it should take about
+  20 minutes, an estimate from its parts timed one at a time, since `make
+  ci` was not run whole after the change (runs/ci_time.rst). Most of the
+  placement's time, in CI as in the flow, goes to design repair of about
+  1,700 nets over the fanout limit.
 - On extracted parasitics the resizer cannot buffer a net (RSZ-0075), so the
   repair rounds on the routed layout buffer long nets by hand by fixed
   rules. Their own slack figures leave new nets without parasitics
@@ -165,15 +167,25 @@ under `$PDK_ROOT`.
 
 ## Test command
 
-`make ci` is the test command, and `.ci/run` calls it. It runs, side by side:
+`make ci` is the test command, and `.ci/run` calls it. It runs, side by side
+on up to eight jobs:
 
-- `signoff run signoff/tayra_cdu.toml --only lock,design,bench,goals,mutants,coverage`;
-- the formal proofs (`make formal`), the four-state reset simulation
-  (`make xprop`) and the unit benches (`make unit`);
-- the flow through global placement and global route (`make ci-flow`), which
-  fails on an unconstrained endpoint, a constraint that matches nothing, an
-  illegal macro or an unconnected supply, then `signoff run --early` on the
-  placed database and the floorplan check (`scripts/check_floorplan.tcl`).
+- the flow through global and detailed placement with design repair
+  (`make ci-flow`), which fails on an unconstrained endpoint, a constraint
+  that matches nothing, an illegal macro or an unconnected supply, then
+  `signoff run --early` on the placed database, the floorplan check
+  (`scripts/check_floorplan.tcl`) and `signoff run --only
+  lock,design,bench,placement,goals` on it, whose placement check gives the
+  die area for the goals;
+- `signoff run signoff/tayra_cdu.toml --only lock,design,mutants,coverage`;
+- the formal proofs (`make formal`, its three tasks at once), the four-state
+  reset simulation (`make xprop`) and the unit benches (`make unit`).
+
+CI places the design with `flow/place_ci.tcl`, which runs `flow/place.tcl`
+without the timing-driven and routability passes of global placement, into
+`build/tayra_cdu/ci`. Its database is not the flow's, and its timing figures
+mean nothing; every check of `place.tcl` runs on it. `make check-placed
+early-placed` judge the flow's own placement.
 
 Results of long runs go under `build/`, which can be a link to a cache folder.
 
