@@ -5,9 +5,9 @@ CI time
 aim. It runs three independent parts: the function checks through signoff,
 the proofs (formal, four-state reset simulation, unit benches) and the flow
 through placement with the checks of the placed design. We timed each part
-on its own at commit 4ab4640 (the 3,512 x 2,197 um outline), on the shared
-machine with at most three cores of our own, while two flow runs of the same
-outline were placing beside us.
+on its own at commit 4ab4640 (the 3,512 x 2,197 um outline), with at most
+three cores of our own, while two flow runs of the same outline were placing
+on the same machine.
 
 Where the time went
 -------------------
