@@ -23,7 +23,7 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
   constraints/clocks.sdc constraints/interfaces.sdc
 
-.PHONY: power-taps synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow clean FORCE
+.PHONY: power-taps synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
 
 FORCE:
 
@@ -44,8 +44,11 @@ final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
 # repair and global route take over an hour at this size and run in the full
-# flow only.
-ci-flow: synth floorplan global-place check-placed early-placed
+# flow only. Its placement is place.tcl without the timing-driven and
+# routability passes (flow/place_ci.tcl), in a folder of its own.
+CI_OUT := $(OUT)/ci
+global-place-ci: $(OUT)/3_1_place_ci.stamp
+ci-flow: synth floorplan global-place-ci check-placed-ci early-placed-ci goals-ci
 
 # Stage runner
 # A stage runs again only when the content of its inputs or its settings
@@ -91,6 +94,10 @@ $(OUT)/2_3_pdn.stamp: FORCE $(OUT)/2_2_scan.stamp $(OUT)/2_2_scan.odb flow/pdn.t
 $(OUT)/3_1_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/place.tcl)
 
+$(OUT)/3_1_place_ci.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place_ci.tcl flow/place.tcl $(SETUP) $(SDC)
+	@mkdir -p $(CI_OUT) && ln -sf ../2_3_pdn.odb $(CI_OUT)/2_3_pdn.odb
+	$(call run_stage,CI_OUT=$(CI_OUT) $(OPENROAD) flow/place_ci.tcl)
+
 $(OUT)/3_place.stamp: FORCE $(OUT)/3_1_place.stamp $(OUT)/3_1_place.odb flow/repair.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/repair.tcl,PASSES=$(REPAIR_PASSES))
 
@@ -108,7 +115,7 @@ $(OUT)/4_3_grepair.stamp: FORCE $(OUT)/4_2_groute.stamp $(OUT)/4_2_groute.odb fl
 
 # Detailed routing runs on more threads than the other stages; its result
 # repeats exactly at the same count, so the count is part of the stamp.
-$(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl $(SETUP)
+$(OUT)/5_route.stamp: FORCE $(OUT)/4_3_grepair.stamp $(OUT)/4_3_grepair.odb flow/route.tcl flow/droute.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/route.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the routed layout, one SPEF a corner (no database written)
@@ -116,7 +123,7 @@ $(OUT)/5_1_extract.stamp: FORCE $(OUT)/5_route.stamp $(OUT)/5_route.odb flow/ext
 	$(call run_stage,EXTRACT_IN=5_route EXTRACT_OUT=5_1_extract $(OPENROAD) flow/extract.tcl)
 
 # Repair on the extracted parasitics, and detailed routing of what changed
-$(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/droute.tcl $(SETUP) $(SDC)
+$(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5_1_extract_slow.spef $(OUT)/5_1_extract_fast.spef flow/eco.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
 
 # Parasitics of the repaired layout, and the closing repair round on them
@@ -164,7 +171,8 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad check-chains-final check-chains-final-bad \
+  scan-shift scan-shift-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp
@@ -184,23 +192,50 @@ signoff: $(OUT)/6_gds.stamp
 	if grep -q '^FAIL' build/signoff-summary.txt; then status=1; fi; exit $$status
 
 # Scan chains
-.PHONY: check-chains check-chains-bad scan-shift scan-shift-bad
+.PHONY: check-chains check-chains-bad check-chains-final check-chains-final-bad scan-shift scan-shift-bad
 
-# Chains against their description
+# Chain check of a database against a description, which must pass:
+# database, description, log name, location tolerance in um
+define chains_pass
+CHECK_DB=$(1) CHAIN_CSV=$(2) CHAIN_TOLERANCE_UM=$(4) $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/$(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/$(3).log; exit $$status
+endef
+
+# The same on a bad description, which must fail on the named part
+define chains_fail
+CHECK_DB=$(1) CHAIN_CSV=$(2) CHAIN_TOLERANCE_UM=$(4) $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/$(3).log 2>&1; \
+  status=$$?; grep -E '^(FAIL|  |check_chains)' $(OUT)/logs/$(3).log; \
+  if [ $$status -eq 0 ]; then echo "$@: $(2) passed"; exit 1; fi; \
+  grep -q '^FAIL $(5)' $(OUT)/logs/$(3).log
+endef
+
+# Chains after stitching against stitching's description
 check-chains: $(OUT)/3_3_stitch.stamp
-	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/check_chains.log; exit $$status
+	$(call chains_pass,$(OUT)/3_3_stitch.odb,$(OUT)/scan_chains.csv,check_chains,20)
 
-# The same check on a description with two neighbours of chain 0 swapped, which must fail
+# The same with two neighbours of chain 0 swapped in the description
 check-chains-bad: $(OUT)/3_3_stitch.stamp
 	awk -F, -v OFS=, '$$1 == 0 && $$2 == 10 { held = $$0; next } $$1 == 0 && $$2 == 11 { split(held, row, ","); print $$1, 10, $$3, $$4, $$5, $$6, $$7; print row[1], 11, row[3], row[4], row[5], row[6], row[7]; next } { print }' \
 	  $(OUT)/scan_chains.csv > $(OUT)/scan_chains_swapped.csv
-	CHECK_DB=$(OUT)/3_3_stitch.odb CHAIN_CSV=$(OUT)/scan_chains_swapped.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/check_chains_bad.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|check_chains)' $(OUT)/logs/check_chains_bad.log; \
-	  if [ $$status -eq 0 ]; then echo "check-chains-bad: the swapped description passed"; exit 1; fi; \
-	  grep -q '^FAIL description against the netlist' $(OUT)/logs/check_chains_bad.log
+	$(call chains_fail,$(OUT)/3_3_stitch.odb,$(OUT)/scan_chains_swapped.csv,check_chains_bad,20,description against the netlist)
+
+# Chain description of the final layout, traced from its scan ports. Repair
+# after stitching resizes and moves scan flops, so this one, not stitching's,
+# is handed off.
+$(OUT)/6_final_chains.csv: $(OUT)/6_final.stamp scripts/chain_description.tcl scripts/chains.tcl
+	CHAIN_DB=$(OUT)/6_final.odb CHAIN_CSV=$@ $(OPENROAD) scripts/chain_description.tcl > $(OUT)/logs/chain_description.log 2>&1 \
+	  || { tail -20 $(OUT)/logs/chain_description.log; exit 1; }
+
+# Final chains against that description; it comes from the same database,
+# so its places are held to their rounding.
+check-chains-final: $(OUT)/6_final_chains.csv
+	$(call chains_pass,$(OUT)/6_final.odb,$(OUT)/6_final_chains.csv,check_chains_final,0.02)
+
+# The same with one cell of chain 3 described 1 um east of its place
+check-chains-final-bad: $(OUT)/6_final_chains.csv
+	awk -F, -v OFS=, '$$1 == 3 && $$2 == 10 { $$6 = sprintf("%.2f", $$6 + 1) } { print }' \
+	  $(OUT)/6_final_chains.csv > $(OUT)/6_final_chains_moved.csv
+	$(call chains_fail,$(OUT)/6_final.odb,$(OUT)/6_final_chains_moved.csv,check_chains_final_bad,0.02,rows against the database)
 
 # Scan shift through every chain of the final netlist
 SHIFT_NETLIST ?= $(OUT)/6_final.v
@@ -271,31 +306,45 @@ check-floorplan: $(OUT)/4_2_groute.stamp
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_floorplan.log; exit $$status
 
+# Floorplan and scan targets after placement: database, log name
+define check_placed
+CHECK_DB=$(1) UTIL_MIN=48 UTIL_MAX=55 CHAINS=unstitched $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/$(2).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/$(2).log; exit $$status
+endef
+
 check-placed: $(OUT)/3_1_place.stamp
-	CHECK_DB=$(OUT)/3_1_place.odb UTIL_MIN=48 UTIL_MAX=55 CHAINS=unstitched \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_placed.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_floorplan)' $(OUT)/logs/check_placed.log; exit $$status
+	$(call check_placed,$(OUT)/3_1_place.odb,check_placed)
+
+check-placed-ci: $(OUT)/3_1_place_ci.stamp
+	$(call check_placed,$(CI_OUT)/3_1_place.odb,check_placed_ci)
 
 early-placed: $(OUT)/3_1_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_1_place.odb --out build/signoff-early
+
+early-placed-ci: $(OUT)/3_1_place_ci.stamp
+	signoff run signoff/$(DESIGN).toml --early $(CI_OUT)/3_1_place.odb --out build/signoff-early-ci
+
+# The goals need the bench's figures and the die area, which signoff's
+# placement check measures, here on CI's placed database.
+goals-ci: $(OUT)/3_1_place_ci.stamp
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,placement,goals -D flow_out=$(CI_OUT) -D layout=3_1_place \
+	  -j 4 --out build/signoff-goals-ci
 
 early: $(OUT)/3_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb --out build/signoff-early
 
 clean:
-	rm -rf $(OUT) build/signoff-early
+	rm -rf $(OUT) build/signoff-early build/signoff-early-ci build/signoff-goals-ci
 
-# Function checks: lock, design, bench, mutants and coverage through signoff
-# (items listed in signoff/pending stay open and do not fail the run).
-# The goals are judged in make signoff only: the die-area goal takes its
-# figure from the placement check of the final layout, which CI does not
-# build, so in CI it could only fail.
+# Function checks through signoff (items listed in signoff/pending stay open
+# and do not fail the run). The goals include the die area, which only a
+# layout gives, so CI judges them with the bench in goals-ci.
 .PHONY: bench formal xprop unit ci ci-function
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff-bench
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,mutants,coverage -j 6 --out build/signoff-ci
 
 formal:
 	$(MAKE) -C formal all
@@ -312,9 +361,12 @@ unit:
 	bash tests/unit/traverse/run.sh
 
 # The README's test command. The three parts are independent and run side by
-# side under make -j3.
+# side, the flow first, since it takes longest. Eight jobs leave room for the
+# three formal tasks, and later for the three checks of the placed design, at
+# once; with signoff's six cores and the placement's four that fills the
+# machine's 15.
 ci:
-	$(MAKE) -j3 ci-function ci-proofs ci-flow
+	$(MAKE) -j8 ci-flow ci-function ci-proofs
 
 .PHONY: ci-proofs
 ci-proofs: formal xprop unit
