@@ -1559,6 +1559,15 @@ def tap_case():
     prog.read(STOP_MARGIN, 77)
     prog.read(BODY_ENABLE, 0x5A)
 
+    # BIST mode without a start word selects the bypass register and starts no run.
+    prog.label("bist_mode code")
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE, 0b001, 0b111)
+    prog.tap_dr(8, 0x3C, 0x78, 0xFF)
+    prog.idle(1500)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, 0xFFFFFFFF)
+    prog.tap_reset()
+
     # A start word without BIST mode must not touch the macros.
     prog.label("start, no mode")
     words = [case.rng.getrandbits(61) for _ in range(4)]
