@@ -203,14 +203,105 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 	  echo "scan-shift-bad: a chain described one flop short passed"; exit 1; fi
 	grep -q '^chain 3: .*FAIL' build/scan-shift-bad/scan_shift.log
 
-# Hand-off views: abstract, netlist, SPEF, SDC and one Liberty model per
-# corner, each corner in a session of its own, beside the GDS
+# Hand-off views
+# The layout views come first (abstract, chain description, one SPEF a
+# corner), then each mode's constraints and each corner's timing model, every
+# one in an OpenROAD session of its own, then the checks of what was written.
+HANDOFF := $(OUT)/handoff
+HANDOFF_MODES := func shift capture bist
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_CHECKS := handoff-chain-check handoff-sdc-check handoff-sdc-check-bad handoff-tap-check \
+  handoff-tap-check-bad handoff-check handoff-check-bad
+.PHONY: handoff $(HANDOFF_CHECKS)
+
+define handoff_session
+$(2) $(OPENROAD) $(1) > $(OUT)/logs/$(3).log 2>&1 || { tail -20 $(OUT)/logs/$(3).log; exit 1; }
+endef
+
 handoff: $(OUT)/6_gds.stamp
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(OUT)/logs/handoff_$$corner.log 2>&1 || exit 1; \
+	@mkdir -p $(HANDOFF) $(OUT)/logs $(OUT)/reports
+	$(call handoff_session,flow/handoff.tcl,,handoff_layout)
+	cp $(OUT)/6_final.v $(HANDOFF)/tayra_cdu.v
+	cp $(OUT)/6_final.gds $(HANDOFF)/tayra_cdu.gds
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,flow/handoff_sdc.tcl,VIEW_MODE=$$mode,handoff_sdc_$$mode); \
 	done
-	cp $(OUT)/6_final.gds $(OUT)/handoff/tayra_cdu.gds
-	ls $(OUT)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,flow/handoff_model.tcl,VIEW_CORNER=$$corner,handoff_model_$$corner); \
+	done
+	python3 scripts/tap_list.py write $(HANDOFF)/tayra_cdu_tap.txt
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)
+	ls $(HANDOFF)
+
+# The chain description against the final database, by the chain check
+handoff-chain-check:
+	@mkdir -p $(OUT)/logs
+	CHECK_DB=$(OUT)/6_final.odb CHAIN_CSV=$(HANDOFF)/tayra_cdu_chains.csv \
+	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/handoff_chains.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/handoff_chains.log; exit $$status
+
+# Each SDC in a fresh sta with the kit's Liberty and the netlist alone, which
+# fails on any warning or error
+define read_sdc
+SDC_FILE=$(1) VIEWS=$(HANDOFF) sta -no_init -no_splash -exit scripts/read_sdc.tcl > $(OUT)/logs/$(2).log 2>&1; status=$$?; \
+if [ $$status -ne 0 ] || grep -qiE 'warning|error' $(OUT)/logs/$(2).log || ! grep -q '^read_sdc: ' $(OUT)/logs/$(2).log; then \
+  echo "FAIL $(1)"; { grep -iE 'warning|error' $(OUT)/logs/$(2).log || tail -5 $(OUT)/logs/$(2).log; } | head -5; false; else echo "PASS $$(grep '^read_sdc: ' $(OUT)/logs/$(2).log)"; fi
+endef
+
+handoff-sdc-check:
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call read_sdc,$(HANDOFF)/tayra_cdu_$$mode.sdc,read_sdc_$$mode) || exit 1; \
+	done
+
+# The func SDC with one register misnamed must fail
+handoff-sdc-check-bad:
+	@sed 's/u_tap\.scan_mode_q/u_tap.scan_mode_missing/' $(HANDOFF)/tayra_cdu_func.sdc > $(OUT)/tayra_cdu_func_misnamed.sdc
+	@if $(call read_sdc,$(OUT)/tayra_cdu_func_misnamed.sdc,read_sdc_bad); then \
+	  echo "handoff-sdc-check-bad: an SDC naming a missing pin passed"; exit 1; fi
+	grep -q "pin 'u_tap.scan_mode_missing" $(OUT)/logs/read_sdc_bad.log
+
+# The TAP instruction list against the interface specification, the bench
+# generator and the bench's tap run
+handoff-tap-check:
+	python3 scripts/tap_list.py check tests/cases/tap.hex
+
+# The tap run without its BIST_STATUS loads must fail
+handoff-tap-check-bad:
+	@mkdir -p $(OUT)/logs
+	grep -v '^0e0000030\{31\}5' tests/cases/tap.hex > $(OUT)/tap_no_status.hex
+	@if python3 scripts/tap_list.py check $(OUT)/tap_no_status.hex > $(OUT)/logs/tap_list_bad.log; then \
+	  echo "handoff-tap-check-bad: a tap run without BIST_STATUS passed"; exit 1; fi
+	grep '^FAIL' $(OUT)/logs/tap_list_bad.log
+	grep -q '^FAIL tap_no_status.hex does not load 101' $(OUT)/logs/tap_list_bad.log
+
+# Port timing of a corner's model, read with the abstract under a small top
+# level, against flat timing of the netlist with the corner's SPEF, under one
+# SDC (scripts/model_check.tcl); the abstract and model must read without a
+# warning
+define model_check
+rm -f $(OUT)/logs/model_check_$(3).log $(OUT)/logs/model_check_$(3)_model.log $(OUT)/reports/model_check_$(3).txt; \
+CHECK_CORNER=$(1) MODEL_LIB=$(HANDOFF)/tayra_cdu_$(2).lib VIEWS=$(HANDOFF) FIGURES=$(OUT)/reports/model_check_$(3).txt; \
+export CHECK_CORNER MODEL_LIB VIEWS FIGURES; \
+CHECK_SIDE=model $(OPENROAD) scripts/model_check.tcl > $(OUT)/logs/model_check_$(3)_model.log 2>&1 \
+  && ! grep -iE 'warning|error' $(OUT)/logs/model_check_$(3)_model.log \
+  || { tail -20 $(OUT)/logs/model_check_$(3)_model.log; false; } && \
+CHECK_SIDE=flat sta -no_init -no_splash -exit scripts/model_check.tcl > $(OUT)/logs/model_check_$(3).log 2>&1; status=$$?; \
+sed -n '/^interface/,$$p' $(OUT)/logs/model_check_$(3).log; \
+grep -q '^model_check: PASS' $(OUT)/logs/model_check_$(3).log && [ $$status -eq 0 ]
+endef
+
+handoff-check:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call model_check,$${corner},$${corner},$${corner}) || exit 1; \
+	done
+
+# The slow check given the fast model must fail
+handoff-check-bad:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@if $(call model_check,slow,fast,fast_as_slow); then \
+	  echo "handoff-check-bad: the fast model passed as the slow one"; exit 1; fi
+	grep -q '^model_check: FAIL, [0-9]* figures differ' $(OUT)/logs/model_check_fast_as_slow.log
 
 # Databases come with their stamps
 $(OUT)/1_synth.v: $(OUT)/1_synth.stamp ;
