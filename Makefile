@@ -210,8 +210,8 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 HANDOFF := $(OUT)/handoff
 HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_CHECKS := handoff-chain-check handoff-sdc-check handoff-sdc-check-bad handoff-tap-check \
-  handoff-tap-check-bad handoff-check handoff-check-bad
+HANDOFF_CHECKS := handoff-chain-check handoff-chain-check-bad handoff-sdc-check handoff-sdc-check-bad \
+  handoff-tap-check handoff-tap-check-bad handoff-check handoff-check-bad
 .PHONY: handoff $(HANDOFF_CHECKS)
 
 define handoff_session
@@ -239,6 +239,16 @@ handoff-chain-check:
 	CHECK_DB=$(OUT)/6_final.odb CHAIN_CSV=$(HANDOFF)/tayra_cdu_chains.csv \
 	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/handoff_chains.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/handoff_chains.log; exit $$status
+
+# The description without the first element of chain 3 must fail
+handoff-chain-check-bad:
+	@mkdir -p $(OUT)/logs
+	awk -F, '!dropped && $$1 == 3 { dropped = 1; next } { print }' $(HANDOFF)/tayra_cdu_chains.csv > $(OUT)/chains_short.csv
+	@CHECK_DB=$(OUT)/6_final.odb CHAIN_CSV=$(OUT)/chains_short.csv \
+	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/handoff_chains_bad.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_chains)' $(OUT)/logs/handoff_chains_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "handoff-chain-check-bad: a chain without its first element passed"; exit 1; fi; \
+	  grep -q '^FAIL description against the netlist' $(OUT)/logs/handoff_chains_bad.log
 
 # Each SDC in a fresh sta with the kit's Liberty and the netlist alone, which
 # fails on any warning or error

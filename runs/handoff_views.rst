@@ -1,0 +1,110 @@
+Hand-off views
+==============
+
+``make handoff`` now writes every view that chip integration takes
+(doc/integration.rst) and checks them. The final database of the new outline
+did not exist yet, so the views were made and checked on the final database
+of the previous outline, made at commit cf7661e (3,340 x 2,090 um box, the
+database of the closing repair round, runs/eco_close.rst). Its files and
+stamps were copied into this build folder and the target was run as::
+
+   make handoff OUT=build/tayra_cdu -o build/tayra_cdu/6_gds.stamp -o build/tayra_cdu/6_final.stamp
+
+It ran to its end in 1,166 s: the layout views in 103 s, each mode's SDC in
+about 2.8 minutes (three corners with their SPEF in one session), each
+corner's model in about one minute, and the checks in 3.5 minutes.
+
+What changed
+------------
+
+The previous script wrote an abstract, the netlist, a func SDC and a model
+and SPEF for slow and fast. On the same database:
+
+- Its SPEF had neither the corner scale nor the kit's cut resistances
+  (``*C_UNIT 1 PF`` at fast as at slow). The new SPEF of every corner equals
+  signoff's parasitics of that corner but for the date line.
+- Its abstract covered the whole bounding box on every layer, the notch
+  included, and gave VDD and VSS every TopMetal2 strap. The new one covers
+  the L, gives the L on ``OVERLAP``, and offers the supplies only at the five
+  taps per rail of signoff's ``[power]`` table.
+- Its model was written after ``set_drive 0`` on top of the SDC's driving
+  cells. Timed by the new check at slow it missed flat timing on all 44
+  figures, by up to 0.236 ns (apb_psel setup). The parts of that error due to
+  the parasitics and to the driving cells were not separated.
+
+The first model check timed the flat side under the same top level as the
+model, with the SPEF read into the instance (``read_spef -path u_cdu``).
+It failed on 34 figures, with clk's figures about 0.09 ns apart: under a
+top level, sta left the SPEF's port nets without parasitics, so ``clk (in)``
+drove 0.01 pF instead of the 0.16 pF of the block's clock input net. The
+flat side now links ``tayra_cdu`` itself under the same SDC.
+
+Model check
+-----------
+
+``make handoff-check``, 28 ports, 44 compared figures a corner (input setup
+and hold requirements, late clock-to-output), tolerance 20 ps:
+
+=======  ========================  ==================================  ============================
+Corner   Largest difference        Where                               Early clock-to-output, model
+                                                                       later than flat by at most
+=======  ========================  ==================================  ============================
+slow     8 ps                      scan_out[7] late (0.35 pF of wire)  86 ps (scan_out[0])
+fast     9 ps                      scan_out[7] late                    56 ps (scan_out[0])
+typical  8 ps                      scan_out[7] late                    67 ps (scan_out[0])
+=======  ========================  ==================================  ============================
+
+Every input figure agreed within 1 ps. Some lines of the slow check::
+
+   capsules  caps_data[87]   setup     -1.703    -1.703    -0.000
+   capsules  caps_ready      late       3.443     3.443    -0.001
+   APB       apb_prdata[31]  late       0.931     0.931    -0.000
+   JTAG      tdo             late       1.466     1.466    -0.000
+   scan      scan_out[7]     late       4.140     4.147    -0.008
+   model_check: PASS, every figure within 0.020 ns (slow corner, model tayra_cdu_slow.lib)
+
+``make handoff-check-bad`` (the fast model read as the slow one) failed on
+all 44 figures, by 44 ps at the least (tms hold) and 2.517 ns at the most
+(scan_out[0])::
+
+   model_check: FAIL, 44 figures differ by more than 0.020 ns or have no path (slow corner, model tayra_cdu_fast.lib)
+
+The slow model has 281 setup and hold arc pairs (every input but the clocks,
+scan_en and the 38 unread capsule bits), 78 clock-to-output arcs, and clock
+tree insertion of 1.483 to 2.902 ns at clk, 0.248 to 0.315 ns at pclk and
+0.601 to 0.726 ns at tck (earliest to latest, over both edges).
+
+Other checks
+------------
+
+- ``handoff-sdc-check``: the four SDC files read in a fresh ``sta`` with the
+  kit's slow Liberty and the netlist without a warning (3 clocks each).
+  ``handoff-sdc-check-bad``: ``Warning 363: ... pin
+  'u_tap.scan_mode_missing$_DFFE_NN0P_/Q' not found``, so it failed as it
+  must. The SDCs' reference pins differ from signoff's: for clk the written
+  func file names ``u_fk.g_row[0].g_reg[3].data[15]`` (nearest the mean at
+  all three corners), where signoff named a different register at each
+  corner.
+- ``handoff-chain-check``: the chain description traced on the final
+  netlist passed the project's chain check on the final database, 8 of 8
+  (14,495 rows, 14,493 flops and 2 lockup latches, lengths 1,811 and 1,812,
+  worst box overlap 3.1%). The order equals that of the stitching
+  description, but 248 of its cells have moved since, by up to 70.4 um (two
+  by more than the chain check's 20 um), and 103 were resized.
+- ``handoff-tap-check``: the list from rtl/cdu_tap.v matched the interface
+  specification's table and the generator. The tap run loaded BIST_MODE
+  without a compared scan, so ``tests/cases/gen_cases.py`` now checks the
+  bypass register and a zero BIST_STATUS under BIST_MODE, and then every
+  code passed. ``handoff-tap-check-bad`` failed on the run without its
+  BIST_STATUS loads, as it must.
+- The new tap run passed on the bench binary of the cf7661e signoff run
+  (136,529 cycles, ``BENCH PASS``) before ``make bench``.
+
+Not run
+-------
+
+The views of the new outline's database, ``make signoff`` and its other
+parts. The abstract was read by OpenROAD alone, and the GDS is copied
+unchanged, with no check of its own here. No netlist with supply pins is
+written. The SDC files were read with the slow Liberty only, and the models
+hold the func mode only (doc/integration.rst).

@@ -178,9 +178,10 @@ Results of long runs go under `build/`, which can be a link to a cache folder.
 
 `make signoff` builds every stage from a clean checkout to GDS, then runs
 `signoff run` whole on eight threads beside the project's own parts one
-after another: the hand-off views (`make handoff`: abstract LEF, netlist,
-SPEF, SDC and a Liberty model per corner, each corner in a session of its
-own, the model without the SDC's driving cells), and the project's checks: the floorplan check
+after another: the hand-off views (`make handoff`: GDS, netlist, abstract LEF
+with the supply taps, SPEF and a Liberty model per corner, an SDC per mode,
+the chain description and the TAP instruction list, then their checks;
+`doc/integration.rst`), and the project's checks: the floorplan check
 on the final layout, the chain check and its failing case, the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
@@ -217,4 +218,4 @@ both extraction stages run `flow/extract.tcl`),
 | `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes |
