@@ -89,10 +89,10 @@ The model has three limits that integration must allow for:
   with the netlist, the SPEF and the mode's SDC.
 - The early clock-to-output is not modelled. The tool writes only the late
   arrival, so the model's early figure is the lesser of its rising and falling
-  late delays, which is later than the true early arrival (on the stand-in
-  database by up to 86 ps at slow, on ``scan_out[0]``). Hold at the chip's
-  registers behind the block's outputs must be timed flat or given that
-  margin.
+  late delays, which is later than the true early arrival (by up to 86 ps at
+  slow, on ``scan_out[0]`` of the final database of commit cf7661e,
+  runs/handoff_views.rst). Hold at the chip's registers behind the block's
+  outputs must be timed flat or given that margin.
 - The checks at the inputs are single values, taken with an ideal input
   transition at the pin.
 
@@ -107,9 +107,10 @@ model's checks come from the same timing graph, so the inputs agree to the
 picosecond. Its output arcs lump the port's wire onto the driver's own load
 table, where flat timing sees the routed RC. On the final database of commit
 cf7661e that moved ``scan_out[7]`` (0.35 pF of wire) by 9 ps, the largest
-difference of the three corners (runs/handoff_views.rst). A model of the wrong corner misses by far more:
-``make handoff-check-bad`` reads the fast model as the slow one and must fail,
-and its smallest difference was 44 ps.
+difference of the three corners (runs/handoff_views.rst). A model of the
+wrong corner misses by far more: ``make handoff-check-bad`` reads the fast
+model as the slow one and must fail, and there its smallest difference was
+44 ps.
 
 Constraints
 -----------
@@ -157,7 +158,8 @@ added, so order, cells and places are those of the routed layout. Placement
 repair after stitching moved some cells by up to 70 um and resized others, so
 the description that stitching writes is not the one to hand off.
 ``make handoff-chain-check`` holds it to the project's chain check on the
-final database.
+final database, and ``make handoff-chain-check-bad`` gives that check the
+description without the first element of chain 3, which must fail.
 
 TAP instruction list
 --------------------

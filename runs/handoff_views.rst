@@ -91,14 +91,24 @@ Other checks
   worst box overlap 3.1%). The order equals that of the stitching
   description, but 248 of its cells have moved since, by up to 70.4 um (two
   by more than the chain check's 20 um), and 103 were resized.
+  ``handoff-chain-check-bad`` (the description without the first element of
+  chain 3) failed on 4 of the 8 parts, as it must. It was added after the
+  whole run above and was run alone.
 - ``handoff-tap-check``: the list from rtl/cdu_tap.v matched the interface
   specification's table and the generator. The tap run loaded BIST_MODE
   without a compared scan, so ``tests/cases/gen_cases.py`` now checks the
   bypass register and a zero BIST_STATUS under BIST_MODE, and then every
   code passed. ``handoff-tap-check-bad`` failed on the run without its
   BIST_STATUS loads, as it must.
-- The new tap run passed on the bench binary of the cf7661e signoff run
-  (136,529 cycles, ``BENCH PASS``) before ``make bench``.
+- The bench (``signoff run signoff/tayra_cdu.toml --only
+  lock,design,bench,goals -j 3 --out build/signoff-bench``, the command of
+  ``make bench`` on three processes, at commit 7c03bc3): lock 2 of 2, design
+  14 of 14 and bench 17 of 17 passed, all 12 runs ``BENCH PASS``, the tap
+  run in 136,529 cycles with its new ``bist_mode code`` section. The verdict
+  was ``SIGNOFF FAIL`` on goals (1 of 2): the die-area goal that the outline
+  commit added has no figure in a run without the layout checks
+  (``this run measured no figure die_area_um2``), which is so for every
+  ``make bench`` from that commit on.
 
 Not run
 -------
