@@ -116,18 +116,19 @@ Constraints
 -----------
 
 The committed SDC of each mode counts the port budgets from the mean clock
-arrival at the registers, through a helper of the sign-off command that is
-not part of the hand-off. The hand-off SDC is that file read on the final
-database with all three corners and written out again as plain SDC, so every
-input and output delay names the register clock pin that the helper chose
-(``-reference_pin``). That register is the one nearest the mean arrival at all
+arrival at the registers, through the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), which are not part of the hand-off. The hand-off
+SDC is that file read on the final database with all three corners and
+written out again as plain SDC, so every input and output delay names the
+register clock pin that those procedures chose (``-reference_pin``). That
+register is the one nearest the mean arrival at all
 three corners at once, while sign-off chooses one at each corner, so the
 budgets of the written file can differ from sign-off's by the spread between
 those registers' clock arrivals.
 
 ``make handoff-sdc-check`` reads each mode's file in a fresh ``sta`` with the
 kit's slow Liberty and the hand-off netlist alone and fails on any warning or
-error, and on a file that sources anything or calls the helper.
+error, and on a file that sources anything or calls those procedures.
 ``make handoff-sdc-check-bad`` reads the func file with one register misnamed
 and must fail.
 

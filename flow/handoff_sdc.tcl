@@ -1,9 +1,9 @@
 # Constraints of one mode (VIEW_MODE) for the hand-off, written out as plain SDC
 #
 # The committed SDC counts the port budgets from the registers' mean clock
-# arrival through signoff's helper. Written out here, its delays name the
-# register pin that the helper chose, so the file reads in any timer with
-# the Liberty and the netlist alone.
+# arrival through signoff's SDC procedures. Written out here, its delays name
+# the register pin that they chose, so the file reads in any timer with the
+# Liberty and the netlist alone.
 
 source flow/handoff_corners.tcl
 set out $::env(FLOW_OUT)

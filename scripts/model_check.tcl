@@ -11,9 +11,9 @@
 # with flat timing but where the model simplifies. Its output arcs put the
 # port's wire on the driver's own load table as one lumped capacitance,
 # while flat timing sees the routed RC with the 10 fF load behind it. On the
-# stand-in database inputs agreed within 1 ps and outputs within 9 ps, the
-# most on scan_out[7] with 0.35 pF of wire, and the slow check read with the
-# fast model missed by 44 ps at the least. The model carries only the late
+# final database of commit cf7661e inputs agreed within 1 ps and outputs
+# within 9 ps, the most on scan_out[7] with 0.35 pF of wire, and the slow
+# check read with the fast model missed by 44 ps at the least. The model carries only the late
 # clock-to-output (its early figure is the lesser of its rising and falling
 # late delays), so the early one is listed but not compared.
 

@@ -6,7 +6,7 @@ set text [read $input]
 close $input
 foreach pattern {{(^|\n)\s*source\s} {/opt/signoff} {at_mean_arrival}} {
   if {[regexp $pattern $text]} {
-    puts "Error: $sdc calls on a helper ('$pattern')"
+    puts "Error: $sdc sources a file or calls signoff's SDC procedures ('$pattern')"
     exit 1
   }
 }
