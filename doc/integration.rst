@@ -54,6 +54,15 @@ Over the L the block obstructs every routing layer up to TopMetal2, since its
 own signals use Metal1 to Metal5 and its grid Metal5, TopMetal1 and TopMetal2.
 No chip wire can cross the block.
 
+The block's grid carries VDD and VSS on TopMetal2 straps that run east-west
+over the whole L, but the abstract gives each rail only at the chip grid's
+five taps, as a square of the strap's width (4 x 4 um) centred on the tap. The
+static IR drop was signed off with the supply entering at exactly those
+points, so the chip grid must connect there and nowhere else. The taps are the
+power sources of the sign-off configuration (the ``[power]`` table of
+``signoff/tayra_cdu.toml``), and the abstract reads them from that table, so
+a moved tap moves in both.
+
 Pins
 ----
 
@@ -261,26 +270,141 @@ Macro contents are undefined after scan test. Memory BIST runs through the TAP
 the unit disabled, and takes 38,439 clk cycles, about 289 us. The interface
 specification gives the sequence and the expected status words.
 
-Timing model and constraints
-----------------------------
+Corners
+-------
 
-Each model is written from the routed block in functional mode, with the
-functional constraints, propagated clocks and the parasitics of its corner.
-Parasitics are extracted with the kit's rules and cut resistances and the wire
-capacitance scaled as the sign-off scales it.
+=======  ===============  ==================================  ===============  ===========
+Corner   Supply, temp     Cell views                          SRAM views       Wire scale
+=======  ===============  ==================================  ===============  ===========
+slow     1.08 V, 125 C    ``sg13g2_stdcell_slow_1p08V_125C``  slow_1p08V_125C  1.12
+fast     1.32 V, -40 C    ``sg13g2_stdcell_fast_1p32V_m40C``  fast_1p32V_m55C  0.88
+typical  1.20 V, 25 C     ``sg13g2_stdcell_typ_1p20V_25C``    typ_1p20V_25C    1
+=======  ===============  ==================================  ===============  ===========
 
-=======================  =======================  ==========================  =================
-Model                    Standard cells           SRAM macros                 Wire capacitance
-=======================  =======================  ==========================  =================
-``tayra_cdu_slow.lib``   slow, 1.08 V, 125 C      slow, 1.08 V, 125 C         1.12 times
-``tayra_cdu_fast.lib``   fast, 1.32 V, -40 C      fast, 1.32 V, -55 C         0.88 times
-=======================  =======================  ==========================  =================
+The wire scale multiplies the extracted wire capacitance, as sign-off does at
+its corners. The kit has no SRAM view at -40 C, so the fast corner times the
+macros at -55 C. All three SPEF files come from one extraction with the kit's
+rules and cut resistances and differ only in their capacitance unit.
 
-There is no typical model, and no model of the test modes. Scan shift,
-capture and BIST are timed inside the block, in the sign-off of each mode, with
-the port budgets below, so the chip must meet those budgets in test as well.
-The models carry no input drive, so the chip's own drivers apply, and their
-arcs count from the clock ports, so they include the insertion delay.
+Timing models
+-------------
+
+Each model is written by OpenROAD's ``write_timing_model`` from the final
+database with the corner's SPEF and the func constraints, in a session of its
+own. With several corners loaded, every model would take the slow corner's
+clock-to-output. It holds:
+
+- a setup and a hold check from every input that reaches a register to its
+  clock, as the worst over all registers behind the port;
+- a clock-to-output arc from each clock to every registered output, as a table
+  of the output load;
+- the clock tree's insertion delay (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) at ``clk``, ``pclk`` and ``tck``, for balancing the
+  chip's tree against the block's registers.
+
+The constraints are read without their ``set_driving_cell`` lines, on the
+clock ports and on the data inputs alike. ``write_timing_model`` counts an
+input's driving cell into every arc from that port (for a clock port, into
+every arc of the model), and the chip's own drivers are timed again at the
+model's pins. The tool also leaves out the port delays, output loads and the
+5% OCV derates, so the model is the corner's nominal timing and the chip's own
+derates apply to it.
+
+The model has three limits that integration must allow for:
+
+- It is the functional mode only (``scan_en`` at 0, the TAP's SCAN_MODE and
+  BIST_MODE clear). Scan shift, capture and BIST at the chip level are timed
+  with the netlist, the SPEF and the mode's SDC.
+- The early clock-to-output is not modelled. The tool writes only the late
+  arrival, so the model's early figure is the lesser of its rising and falling
+  late delays, which is later than the true early arrival (by up to 86 ps at
+  slow, on ``scan_out[0]`` of the final database of commit cf7661e,
+  runs/handoff_views.rst). Hold at the chip's registers behind the block's
+  outputs must be timed flat or given that margin.
+- The checks at the inputs are single values, taken with an ideal input
+  transition at the pin.
+
+``make handoff-check`` times each model against flat timing of the same
+layout. The model and the abstract are read in a fresh OpenROAD session as the
+only instance of a small top level, and the hand-off netlist with the corner's
+SPEF in ``sta``, both under one port-level SDC (ideal clocks at the pins,
+input and output delays of 0, 10 fF loads, ``scan_en`` at 0). For 28
+representative ports of every interface it compares the input setup and hold
+requirements and the late clock-to-output. They must agree within 20 ps. The
+model's checks come from the same timing graph, so the inputs agree to the
+picosecond. Its output arcs lump the port's wire onto the driver's own load
+table, where flat timing sees the routed RC. On the final database of commit
+cf7661e that moved ``scan_out[7]`` (0.35 pF of wire) by 9 ps, the largest
+difference of the three corners (runs/handoff_views.rst). A model of the
+wrong corner misses by far more: ``make handoff-check-bad`` reads the fast
+model as the slow one and must fail, and there its smallest difference was
+44 ps.
+
+Constraints
+-----------
+
+The committed SDC of each mode counts the port budgets from the mean clock
+arrival at the registers, through the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), which are not part of the hand-off. The hand-off
+SDC is that file read on the final database with all three corners and
+written out again as plain SDC, so every input and output delay names the
+register clock pin that those procedures chose (``-reference_pin``). That
+register is the one nearest the mean arrival at all
+three corners at once, while sign-off chooses one at each corner, so the
+budgets of the written file can differ from sign-off's by the spread between
+those registers' clock arrivals.
+
+``make handoff-sdc-check`` reads each mode's file in a fresh ``sta`` with the
+kit's slow Liberty and the hand-off netlist alone and fails on any warning or
+error, and on a file that sources anything or calls those procedures.
+``make handoff-sdc-check-bad`` reads the func file with one register misnamed
+and must fail.
+
+Scan chain description
+----------------------
+
+``tayra_cdu_chains.csv`` lists every element of the eight chains in shift
+order, from ``scan_in`` to ``scan_out``:
+
+=========  =============================================================
+Column     Meaning
+=========  =============================================================
+chain      chain number, 0 to 7, as the scan_in and scan_out bits
+position   place in the chain, 0 next to scan_in
+instance   instance name as the DEF spells it (a backslash before each
+           bracket); the netlist has it as an escaped identifier
+cell       cell of the instance
+clock      clock port whose tree clocks it, clk or pclk
+x_um       x of the cell's centre in um, from the block's origin
+y_um       y of the cell's centre in um
+=========  =============================================================
+
+Lockup latches (``sg13g2_dllrq_1``, named ``scan_lockup_N``) stand in their
+place in the chain. They add no shift cycle, so a chain's length in shift
+cycles is its count of flops. The description is traced on the final
+netlist from each ``scan_out`` port back through the buffers that repair
+added, so order, cells and places are those of the routed layout. Placement
+repair after stitching moved some cells by up to 70 um and resized others, so
+the description that stitching writes is not the one to hand off.
+``make handoff-chain-check`` holds it to the project's chain check on the
+final database, and ``make handoff-chain-check-bad`` gives that check the
+description without the first element of chain 3, which must fail.
+
+TAP instruction list
+--------------------
+
+``tayra_cdu_tap.txt`` is written by ``scripts/tap_list.py`` from
+``rtl/cdu_tap.v``: the instruction codes, their data registers and lengths,
+the IDCODE and how the test modes and the BIST read-back are selected. The
+meaning of each register is in the interface specification (Test access
+port). ``make handoff-tap-check`` holds the list to the interface
+specification's table and to the bench generator's codes, and checks that the
+top-level testbench's tap run loads every code and then compares a scan of
+at least its register's length. ``make handoff-tap-check-bad`` gives it the
+tap run without its BIST_STATUS loads, which must fail.
+
+Port budgets
+------------
 
 The constraints drive every input with ``sg13g2_buf_4`` and load every output
 with 10 fF. A port delay is counted from the mean arrival of its clock at the
@@ -302,8 +426,8 @@ res_ready                                                       clk    half the 
 res_valid, res_data                                             clk    3.0 ns out (half the period in
                                                                        shift)
 pose_ready, caps_ready                                          clk    half the period out
-rst_n, scan_en, scan_in[5:0]                                    clk    half the period in
-scan_in[7:6]                                                    pclk   half the core period in
+rst_n, scan_en, scan_in[6:0]                                    clk    half the period in
+scan_in[7]                                                      pclk   half the core period in
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
 apb_prdata, apb_pready, apb_pslverr                             pclk   10 ns out
@@ -314,8 +438,8 @@ trst_n                                                          tck    25 ns in
 ==============================================================  =====  ====================================
 
 Half the period is 3.75 ns in function, capture and BIST and 10 ns in shift.
-``scan_in[6]`` and ``scan_in[7]`` are counted from pclk because their chains
-begin with pclk registers. Apart from the clk period and the clk and pclk
+``scan_in[7]`` is counted from pclk because its chain begins with the APB
+unit's pclk registers. Apart from the clk period and the clk and pclk
 relation in shift, the modes differ only in the case analysis on ``scan_en``
 and the TAP's scan and BIST mode registers (``u_tap.scan_mode_q``,
 ``u_tap.bist_mode_q``).

@@ -195,13 +195,13 @@ Results of long runs go under `build/`, which can be a link to a cache folder.
 
 `make signoff` builds every stage from a clean checkout to GDS, then runs
 `signoff run` whole on eight threads beside the project's own parts one
-after another: the hand-off views (`make handoff`: abstract LEF cut to the L, netlist,
-SDC, and a SPEF and a Liberty model per corner at signoff's capacitance
-scale, each corner in a session of its own, the model without the SDC's
-driving cells), and the project's checks: the floorplan check
-on the final layout, the chain check and its failing case after stitching
-and on the final layout (with the chain description traced from it,
-`build/tayra_cdu/6_final_chains.csv`), the scan shift
+after another: the hand-off views (`make handoff`: GDS, netlist, abstract LEF
+of the L with the supply taps, SPEF and a Liberty model per corner at
+signoff's capacitance scale, an SDC per mode, the chain description and the
+TAP instruction list, then their checks; `doc/integration.rst`), and the
+project's checks: the floorplan check on the final layout, the chain check
+and its failing case after stitching and on the final layout (with the chain
+description traced from it, `build/tayra_cdu/6_final_chains.csv`), the scan shift
 simulation and its failing case, the clock skew and insertion report, the
 four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
