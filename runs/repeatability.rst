@@ -1,0 +1,44 @@
+Repeatability of the closing repair round
+=========================================
+
+A fresh clone's ``5_4_eco`` started from a ``5_2_eco.odb`` byte for byte the
+working build's, and from SPEFs that differed only in their date line, yet
+wrote a different database (runs/rebuild_scaled.rst, Fresh clone). To tell a
+changed input from the tool, we ran the same stage a third time on the
+working build's own inputs of commit cf7661e.
+
+The run used a worktree of commit c5c0fa6, whose ``flow/`` and
+``constraints/`` equal those of cf7661e, and copies of the working build's
+``5_2_eco.odb``, ``5_3_extract_slow.spef`` and ``5_3_extract_fast.spef``. It
+ran ``flow/eco_close.tcl`` directly with the Makefile's settings
+(``ROUTE_THREADS=12``, ``REPAIR_PASSES=500``, ``ECO_IN=5_2_eco``,
+``ECO_SPEF=5_3_extract``, ``ECO_OUT=5_4_eco``), at nice 15 beside other runs.
+
+==========================  ================================  =====================
+Run                         ``5_4_eco.odb`` (md5)             DRT-0186 vertical wires
+==========================  ================================  =====================
+Working build (cf7661e)     740cbce120cfb836aecdd568399a729c  72,730
+Fresh clone (c5c0fa6)       bc2f4780377a844a008a95916fe86f09  72,740
+Third run (this record)     a5ee0541e3d1f4888fcb3c1c35962d55  72,759
+==========================  ================================  =====================
+
+With times and dates taken out, the three logs agree line for line through
+the repair steps, the incremental global route and the legalization, and
+part at the detailed router's first step, track assignment::
+
+   [INFO DRT-0186] Done with 72730 vertical wires in 10 frboxes and 71304 horizontal wires in 6 frboxes.
+   [INFO DRT-0186] Done with 72759 vertical wires in 10 frboxes and 71143 horizontal wires in 6 frboxes.
+
+So the difference arises inside the detailed router, on the same database,
+guides and thread count, and not in a changed input. The first repair round
+(``5_2_eco``), which also routes only its changed nets, and the full detailed
+route (``5_route``) each repeated byte for byte in the fresh clone, so this is
+seen only in the closing round. We have not found what in that round's router
+input makes the track assignment vary, and a run at one thread, which would
+tell whether thread order is the cause, was not made. The three routed results all ended with 0 violations and 0
+antenna nets, and signoff read the same setup figures on the working build
+and the fresh clone (runs/eco_close.rst, runs/rebuild_scaled.rst), but the
+capacitance at slow differed (3 pins over against 2). The figures of a
+clean-checkout run can therefore differ from the working build's in the
+detailed wiring of the closing round, and the record check of
+runs/signoff.csv needs margin for that.
