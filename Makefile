@@ -171,7 +171,7 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad check-chains-final check-chains-final-bad \
+SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad \
   scan-shift scan-shift-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
@@ -257,7 +257,7 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 HANDOFF := $(OUT)/handoff
 HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_CHECKS := handoff-chain-check handoff-chain-check-bad handoff-sdc-check handoff-sdc-check-bad \
+HANDOFF_CHECKS := check-chains-final check-chains-final-bad handoff-sdc-check handoff-sdc-check-bad \
   handoff-tap-check handoff-tap-check-bad handoff-check handoff-check-bad
 .PHONY: handoff $(HANDOFF_CHECKS)
 
@@ -265,9 +265,10 @@ define handoff_session
 $(2) $(OPENROAD) $(1) > $(OUT)/logs/$(3).log 2>&1 || { tail -20 $(OUT)/logs/$(3).log; exit 1; }
 endef
 
-handoff: $(OUT)/6_gds.stamp
+handoff: $(OUT)/6_gds.stamp $(OUT)/6_final_chains.csv
 	@mkdir -p $(HANDOFF) $(OUT)/logs $(OUT)/reports
 	$(call handoff_session,flow/handoff.tcl,,handoff_layout)
+	cp $(OUT)/6_final_chains.csv $(HANDOFF)/tayra_cdu_chains.csv
 	cp $(OUT)/6_final.v $(HANDOFF)/tayra_cdu.v
 	cp $(OUT)/6_final.gds $(HANDOFF)/tayra_cdu.gds
 	for mode in $(HANDOFF_MODES); do \
@@ -279,23 +280,6 @@ handoff: $(OUT)/6_gds.stamp
 	python3 scripts/tap_list.py write $(HANDOFF)/tayra_cdu_tap.txt
 	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)
 	ls $(HANDOFF)
-
-# The chain description against the final database, by the chain check
-handoff-chain-check:
-	@mkdir -p $(OUT)/logs
-	CHECK_DB=$(OUT)/6_final.odb CHAIN_CSV=$(HANDOFF)/tayra_cdu_chains.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/handoff_chains.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |check_chains)' $(OUT)/logs/handoff_chains.log; exit $$status
-
-# The description without the first element of chain 3 must fail
-handoff-chain-check-bad:
-	@mkdir -p $(OUT)/logs
-	awk -F, '!dropped && $$1 == 3 { dropped = 1; next } { print }' $(HANDOFF)/tayra_cdu_chains.csv > $(OUT)/chains_short.csv
-	@CHECK_DB=$(OUT)/6_final.odb CHAIN_CSV=$(OUT)/chains_short.csv \
-	  $(OPENROAD) scripts/check_chains.tcl > $(OUT)/logs/handoff_chains_bad.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|check_chains)' $(OUT)/logs/handoff_chains_bad.log; \
-	  if [ $$status -eq 0 ]; then echo "handoff-chain-check-bad: a chain without its first element passed"; exit 1; fi; \
-	  grep -q '^FAIL description against the netlist' $(OUT)/logs/handoff_chains_bad.log
 
 # Each SDC in a fresh sta with the kit's Liberty and the netlist alone, which
 # fails on any warning or error

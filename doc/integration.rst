@@ -386,9 +386,10 @@ netlist from each ``scan_out`` port back through the buffers that repair
 added, so order, cells and places are those of the routed layout. Placement
 repair after stitching moved some cells by up to 70 um and resized others, so
 the description that stitching writes is not the one to hand off.
-``make handoff-chain-check`` holds it to the project's chain check on the
-final database, and ``make handoff-chain-check-bad`` gives that check the
-description without the first element of chain 3, which must fail.
+``make check-chains-final`` holds it to the project's chain check on the
+final database, with places to 0.02 um, and ``make check-chains-final-bad``
+gives that check the description with one flop moved by 1 um, which must
+fail.
 
 TAP instruction list
 --------------------

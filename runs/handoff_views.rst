@@ -118,3 +118,10 @@ parts. The abstract was read by OpenROAD alone, and the GDS is copied
 unchanged, with no check of its own here. No netlist with supply pins is
 written. The SDC files were read with the slow Liberty only, and the models
 hold the func mode only (doc/integration.rst).
+
+Since this run the hand-off takes its chain description from
+``scripts/chain_description.tcl`` (``build/tayra_cdu/6_final_chains.csv``),
+which traces the chains the same way, and ``handoff-chain-check`` and its
+failing case gave way to ``check-chains-final`` and
+``check-chains-final-bad``. Those were run on a copy of the same database
+when they were written, not within ``make handoff``.
