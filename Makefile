@@ -158,10 +158,12 @@ check-final-bad: $(OUT)/6_final.stamp
 	  grep -A1 '^FAIL notch keep-out on every layer: rows' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe wire on Metal3' && \
 	  grep -A1 '^FAIL notch keep-out on every layer: route guides' $(OUT)/logs/check_final_bad.log | grep -q '^  notch_probe route guide on Metal4'
 
-# Clock skew and insertion delay, one corner a session
+# Clock skew and insertion delay, one corner a session; the slow corner is
+# held to the specification's skew budget (Clock tree)
 clock-report: $(OUT)/6_final.stamp
 	for corner in slow fast; do \
-	  CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(OUT)/reports/clock_$$corner.txt \
+	  budget=""; if [ $$corner = slow ]; then budget="CLOCK_SKEW_MAX_NS=0.5 CLOCK_MACRO_LEAD_MIN_NS=0.3 CLOCK_MACRO_LEAD_MAX_NS=1.0"; fi; \
+	  env $$budget CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(OUT)/reports/clock_$$corner.txt \
 	    $(OPENROAD) scripts/clock_report.tcl > $(OUT)/logs/clock_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/clock_$$corner.log; exit 1; }; \
 	  cat $(OUT)/reports/clock_$$corner.txt; \
 	done

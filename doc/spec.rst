@@ -725,3 +725,36 @@ channel therefore carries a soft placement blockage over its macros' width:
 global placement leaves it empty, and legalization may still put repair
 and hold buffers there, beside the macro pins. Clock nets route on Metal4
 and Metal5, whose resistance is a quarter of Metal2's.
+
+Clock tree
+----------
+
+The clk tree feeds 14,400 registers, 120 clock gates and the 15 macros. The
+tree builder gives the registers that no gate controls (9,563) one tree and
+the gates another, each gate with its own subtree below it. We hold clk to
+a skew budget at the slow corner:
+
+============================================  ==========================
+Figure, late arrival at slow                  Budget
+============================================  ==========================
+Earliest to latest clk register               0.5 ns
+Mean of each gate's registers                 within 0.1 ns of the free
+                                              registers' mean
+Macro clock pins ahead of the register mean   0.3 to 1.0 ns
+============================================  ==========================
+
+The 0.5 ns is 6.7% of the period. Skew between two branches costs a path
+that crosses them the same time as logic does, and the placed paths of the
+lane's multiplier stages keep less than that once the tree is built. The
+free tree alone spreads by about 0.3 ns on the placed design, so each gated
+branch must sit near the free mean for the whole to fit. The macros are
+tapped earlier on purpose (design review DR-11): their inputs need 0.85 to
+1.05 ns of hold at slow, and the lead saves hold buffers on every macro
+input.
+
+The clock stage builds the tree and then moves each gate whose registers'
+mean is more than 0.1 ns off the free registers' mean to a tree point that
+much earlier or later, directly or through a buffer beside the gate. Every
+move is timed at once and undone unless the gates below both tree points
+come nearer the free mean. ``make clock-report`` holds the final layout to
+the first and last rows of the table.

@@ -1,0 +1,93 @@
+Floorplan on the fixed outline
+==============================
+
+The outline is fixed at 3,512 x 2,197 um, the box that 53% utilization gives
+from the RTL freeze figures (specification, Floorplan). The netlist is the
+same synthesis as before (RTL of a33bfe5, 85,134 logic cells). This record
+covers the first runs on that outline, from the floorplan to global routing,
+and the changes they led to.
+
+Changes to the flow
+-------------------
+
+- **Outline.** ``BOX_WIDTH`` and ``BOX_HEIGHT`` are 3,512 and 2,197 um. The
+  floorplan script derives every macro position, corridor and pin row from
+  the core's edges and the notch, so only the west arm's split changed (below).
+- **Macro outputs.** The repair after placement puts a four-drive buffer
+  beside each macro output that drives more than one load, or one load more
+  than 20 um away (920 on this placement). On the first outline two macro
+  outputs ended over their 64 fF limit after the repair rounds on the routed
+  layout, where the resizer cannot buffer.
+- **Reports in functional mode.** Every stage reads its closing figures with
+  scan_en and the TAP mode registers held and no clk-pclk hold check, as
+  signoff's func mode does. Before, the global-route and repair stages
+  reported rst_n through the scan reset bypass as a setup figure.
+- **scan_in budgets.** On this placement only chain 7 starts with pclk flops
+  (all 93 of the APB unit's), so ``scan_in[7]`` alone is counted from pclk.
+  The first run stopped at stitching on the guard that the previous commit
+  added (chains {5 7} and {7} against the budgets' {6 7}), as it should.
+- **Chip-grid taps.** ``make power-taps`` writes the five taps per rail from
+  the floorplan's grid into signoff's ``[power]`` table
+  (``scripts/power_taps.tcl``).
+- **Floorplan check.** Utilization is taken over the die's L, the area the
+  specification sizes, and the final layout is held to 51% to 55%.
+
+West arm split
+--------------
+
+The fixed outline's west arm is 103 um wider than before. Two placements of
+the same netlist, at four threads, differed only in where that width went:
+
+==============================  =================  =================
+Figure                          A: pocket          B: column corridor
+==============================  =================  =================
+X to T column corridor          140 um             243.2 um
+Pocket east of the T column     278 um             175 um
+Placement, setup (TNS)          -0.930 (-47.8)     -0.656 (-31.5)
+Repair after placement (TNS)    -0.255 (-0.334)    +0.047 (0)
+Macro output buffers            944                920
+Instances after repair          107,816            106,203
+==============================  =================  =================
+
+A's worst paths after placement ran from ``u_regs.cap_addr`` to
+``u_regs.rdata_q`` and in the FK multiplier, B's in the lane's first
+multiplier stage. On the first outline the global route had congested
+under the X2 and T2 pin edges, in that corridor, so B's split is the
+floorplan now. Both ran with scan_in[6] and scan_in[7] budgeted from pclk;
+B was then placed again with the scan_in[7] budget and came out with the same
+figures (placement -0.656 ns, repair +0.047 ns).
+
+Clock tree and global route
+---------------------------
+
+The first tree on B (flow of commit bacbc9e, with a first version of the gated
+branch balance) read, on placement estimates at slow::
+
+   after the tree   setup +0.038 ns (TNS 0), hold +0.047 ns
+   global route     0 congested gcells, Metal2 46.5%, Metal3 48.8%,
+                    Metal4 17.0%, Metal5 18.5% of the adjusted capacity
+
+Its repair on the guides (a separate copy of the build, ``make grepair``,
+1,036 s) then read::
+
+   on the guides, TAP mode registers free   setup -5.481 ns, hold -0.289 ns
+   design repair                            180 buffers in 182 nets
+   setup repair                             -0.778 ns (TNS -674.6 ns with
+                                            the bypass's recovery paths)
+   hold repair                              320 buffers
+   end of stage, functional mode            setup -0.806 ns (TNS -124.7 ns),
+                                            hold -0.033 ns, 0 congested
+                                            gcells, 293 diodes
+
+The worst paths on the guides are the lane's first multiplier stage
+(``s1_dx`` to ``s2_px``), the FK multiplier and the transform unit's
+products, where setup repair stopped. The stage's estimate lost 0.84 ns
+between placement parasitics and the guides, so the tree stage now repairs
+to 0.4 ns of setup margin, while it is cheap.
+
+The first gated branch balance moved 86 gates onto leaf points of the
+clock-gate tree by estimate alone. Points that took four to six gates came
+out 0.3 ns later than estimated, and the branch means went from -0.025 to
++0.394 ns of the free registers' mean to -0.037 to +0.353 ns. The balance
+now times each move and keeps it only if it helps (``flow/cts.tcl``, Late
+gated branches).

@@ -1,0 +1,67 @@
+Known weaknesses
+================
+
+These are the weaknesses known at the latest commit, found by runs, probes
+and reading. Each names the run or document that shows it.
+
+- The bench's slot-reuse step runs against a cycle budget measured on the
+  present latencies, so it must be measured again after any latency change
+  in the lane, transform unit or traversal.
+- The cdu_regs read mux was not shortened.
+- ``make ci`` took about 36 minutes in a fresh clone, over the 20-minute aim.
+  With CI's own placement and the parts rearranged it should take about
+  20 minutes, an estimate from its parts timed one at a time, since ``make
+  ci`` was not run whole after the change (runs/ci_time.rst). Most of the
+  placement's time, in CI as in the flow, goes to design repair of about
+  1,700 nets over the fanout limit.
+- On extracted parasitics the resizer cannot buffer a net (RSZ-0075), so the
+  repair rounds on the routed layout buffer long nets by hand by fixed
+  rules. Their own slack figures leave new nets without parasitics
+  (EST-0027) and keep a buffered net's whole old wire on its driver's side.
+- The router's retry after a pin without an access point (DRT-1231) in
+  ``flow/droute.tcl`` was seen to climb to 244,578 violations once, on a run
+  that also placed diodes before routing.
+- An incremental reroute on guides read back from a database stopped with
+  GRT-0228, so the repair stage routes once more before it repairs
+  (17 minutes).
+- Global routing leaves a few gcells one track over, which the detailed
+  router is given (at most ten).
+- The first detailed route (``flow/route.tcl``) neither retries after
+  DRT-1231 nor unflags the guides of its antenna diodes' nets before routing
+  them again, as the repair rounds on the routed layout do. It keeps its
+  earlier steps, so that the procedures it now shares with them
+  (``flow/droute.tcl``) leave its result as it was.
+- ``report_worst_slack`` in the repair rounds counts the arrival at a pin
+  with no check (an antenna diode on the bypass reset tree) as negative
+  slack; the -29.176 ns of the closing round was that (runs/eco_close.rst).
+- The closing repair round (``5_4_eco``) is not repeatable byte for byte:
+  three runs from the same inputs at twelve threads gave three databases,
+  which part at the detailed router's track assignment
+  (runs/repeatability.rst). The cause inside the router is not found.
+- clk's skew at slow was 0.845 ns on the first outline's final database
+  (project clock report, commit cf7661e), where the repair rounds moved and
+  buffered late branches by hand. The clock stage now balances the gated
+  branches against the free registers by timed moves
+  (runs/outline_fixed.rst); that balance times every move with a full
+  parasitic estimate and takes most of the stage's run time.
+- The scan_in budgets follow the placement: only the chain that starts with
+  the APB unit's pclk run has its scan input counted from pclk, and
+  stitching stops if the chains start otherwise, so a placement change can
+  stop the flow at stitching until ``constraints/interfaces.sdc`` follows.
+- CI places the design with ``flow/place_ci.tcl``, which leaves out the
+  timing-driven and routability passes, so CI's placed database is not the
+  flow's (runs/ci_time.rst).
+- The hand-off timing models carry only the late clock-to-output, and
+  their early figure is up to 86 ps later than flat timing at slow, which is
+  optimistic for hold at the chip's registers behind the block's outputs
+  (runs/handoff_views.rst).
+- signoff feeds the grid at five points inside the L on TopMetal2, the
+  kit's top metal, and the abstract obstructs TopMetal2 over the whole L
+  but for the tap squares. No chip wire on TopMetal2 can then reach an
+  interior tap, so how the chip grid feeds them is open
+  (doc/integration.rst, Power).
+- The IDCODE manufacturer field is a parameter of ``rtl/cdu_tap.v``, so a
+  vendor's JEDEC code needs an RTL change.
+- The locked limits' comment gives the corrected planned size as about
+  100,000 logic cells, while signoff's own count of the synthesized netlist
+  is 85,134 (specification, Size).
