@@ -20,122 +20,15 @@ test and time the block is in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL of every unit, the reference model,
-the top-level testbench, the constraints and the flow to GDS have run at full
-size with LANES = 1. The present floorplan keeps the macro pin channels empty
-of logic and routes clock nets on Metal4 and Metal5 (design-review finding
-DR-18, runs/groute_channels.rst). The repair stage before detailed routing
-repairs setup, hold and design rules on its own global route and reroutes
-only the nets it changed (runs/grepair_incremental.rst). Two repair rounds
-on the extracted routed layout follow detailed routing (below). On the final
-database `make signoff SIGNOFF_ARGS=--record` ran whole at commit cf7661e:
-`SIGNOFF OPEN`, 27 checks pass and two are open, slack (81 of 84 items) and
-electrical (33 of 37), both listed in `signoff/pending`; drc (3 of 3, in
-8,518 s), lvs, gatesim (24 of 24, BIST on all 15 macros), clocks, ir, power
-and the other checks pass, and the project's own parts all pass
-(runs/eco_close.rst, whole run). A fresh clone with an empty build folder
-has since run every stage from synthesis to GDS and the signoff run in its
-own build folder: synthesis to the first extraction at commits 9ce8045 and
-cf7661e, whose stage inputs c5c0fa6 leaves unchanged, and the rest in one
-`make signoff` at c5c0fa6, with the same verdict and the same setup figures
-(runs/rebuild_scaled.rst, Fresh clone).
-
-The flow at the present commit is ahead of that database, and no rebuild
-with it has reached detailed routing yet (runs/rebuild_scaled.rst). In it scan_in[6] and scan_in[7] are budgeted
-against pclk, the clock of their chains' first registers; every stage's
-estimates carry signoff's corner scale and the kit's cut resistances; the
-macro clock taps hang on the clock-gate tree; and the constraint files are
-inputs of every stage that reads them. An attempt that cut the rows 4 um
-clear of the macros in the floorplan left no congested gcell, but setup on
-the guides stood at -3.208 ns (the flow of commit cf7661e read -0.686 ns
-there) on a transform-unit path whose gates were placed apart. Cutting them
-after the tree again, as before, took the repair after placement from
--4.540 to -1.229 ns and setup after the tree from -3.133 to -1.206 ns,
-with 3 congested gcells after global routing; that attempt was in its
-repair on the guides when this was written, and detailed routing has not
-started on either.
-
-Four stages now follow detailed routing. `5_1_extract` writes the routed
-layout's parasitics with the wire capacitance scaled as signoff scales it
-(1.12 at slow, 0.88 at fast), and `5_2_eco` repairs on them and routes again
-only the nets whose pins changed (runs/eco_routed.rst). `5_3_extract` and
-`5_4_eco` do the same once more on that result with rules taken from the
-paths and nets that signoff named there (runs/eco_close.rst): the reset
-synchronizer's delay behind the scan reset bypass, a stronger bypass reset
-tree, buffers for nets over a limit, for weak drivers and long stages on
-failing paths and for late clock branches, then setup and hold repair. On
-the database of `5_4_eco` signoff's slack passes 81 of 84 items, electrical
-33 of 37 and clocks all of its own (`signoff run --only
-slack,electrical,clocks`, runs/eco_close.rst): setup misses only on the two
-scan_in paths to their chains' first registers (-0.270 ns), hold passes in
-every mode (+0.024 ns at fast), capture recovery passes, and three pins are
-over their capacitance limit.
-Open items stand in `signoff/pending`. The design is flat, so flat timing
-is signoff's own and no partition views are needed.
-
-**RTL freeze.** The RTL is frozen at commit a33bfe5 (LANES = 1): the runs of
-this pass asked for flow changes only. From the final database of the
-closing repair round (`make check-final` in `make signoff`,
-runs/eco_close.rst) the cells take 1.944 mm2 and the macros 1.410 mm2; at
-53% utilization that needs 6.328 mm2 of L, which at the present aspect
-ratio, with the notch at 40% of the width and 45% of the height, is a
-bounding box of about 3,512 x 2,197 um (notch 1,405 x 989 um). The block
-now takes 59.8% of its 3,340 x 2,090 um L. Later RTL changes need a reason
-from a report, a review finding or a failing test.
-
-The block is about three times the first estimate of 33,000 placed
-instances. The specification now plans the measured size (85,134 logic cells
-synthesized, 110,601 placed cells on the final database) and breaks it down
-by unit from `make synth-units`: the traversal's walk stacks, the lane's
-multipliers and the transform unit hold three quarters of the cells
-(specification, Size).
-
-Known weaknesses:
-
-- The bench's slot-reuse step runs against a cycle budget measured on the
-  present latencies, so it must be measured again after any latency change
-  in the lane, transform unit or traversal.
-- The cdu_regs read mux was not shortened.
-- `make ci` took about 36 minutes in a fresh clone, over the 20-minute aim.
-  With CI's own placement and the parts rearranged it should take about
-  20 minutes, an estimate from its parts timed one at a time, since `make
-  ci` was not run whole after the change (runs/ci_time.rst). Most of the
-  placement's time, in CI as in the flow, goes to design repair of about
-  1,700 nets over the fanout limit.
-- On extracted parasitics the resizer cannot buffer a net (RSZ-0075), so the
-  repair rounds on the routed layout buffer long nets by hand by fixed
-  rules. Their own slack figures leave new nets without parasitics
-  (EST-0027) and keep a buffered net's whole old wire on its driver's side.
-- The closing round is not repeatable byte for byte. A fresh clone's
-  `5_4_eco` started from a `5_2_eco.odb` equal to the working build's and
-  SPEFs equal but for their date line, and its detailed routing differed
-  from the track assignment on (runs/rebuild_scaled.rst, Fresh clone).
-- The router's retry after a pin without an access point (DRT-1231) in
-  `flow/droute.tcl` was seen to climb to 244,578 violations once, on a run
-  that also placed diodes before routing.
-- clk's skew at slow is 0.845 ns on the final database of the closing round
-  by the project's clock report (1.143 ns on the database before the repair
-  rounds), so the tree builder's balancing is open and the repair rounds on
-  the routed layout move and buffer late branches by hand. The macro taps
-  on the clock-gate tree gave 0.502 and 0.620 ns after the tree in the two
-  rebuild attempts, against 0.559 ns for the earlier tree under the same
-  estimates (runs/rebuild_scaled.rst).
-- An incremental reroute on guides read back from a database stopped with
-  GRT-0228, so the repair stage routes once more before it repairs
-  (17 minutes).
-- Global routing leaves a few gcells one track over, which the detailed
-  router is given (at most ten).
-- The first detailed route (`flow/route.tcl`) neither retries after
-  DRT-1231 nor unflags the guides of its antenna diodes' nets before routing
-  them again, as the repair rounds on the routed layout do. It keeps its
-  earlier steps, so that the procedures it now shares with them
-  (`flow/droute.tcl`) leave its result as it was.
-- The global-route stage's slack report times rst_n through the scan reset
-  bypass, since that stage frees the TAP mode registers, so it is no
-  functional figure.
-- `report_worst_slack` in the repair rounds counts the arrival at a pin
-  with no check (an antenna diode on the bypass reset tree) as negative
-  slack; the -29.176 ns of the closing round was that (runs/eco_close.rst).
+The design is **not signed off**. The RTL is frozen at commit a33bfe5
+(LANES = 1) and the outline is fixed at 3,512 x 2,197 um. On that outline
+the flow has run from the floorplan through global routing; detailed
+routing, the repair rounds on the routed layout and a whole signoff run are
+the next work (runs/outline_fixed.rst). The last whole `make signoff` ran on
+the first outline of 3,340 x 2,090 um at commit cf7661e and gave
+`SIGNOFF OPEN` with slack and electrical open (runs/first_outline.rst).
+Open items stand in `signoff/pending`, and the known weaknesses in
+runs/weaknesses.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -147,20 +40,19 @@ Known weaknesses:
 | Traversal deadlock freedom | every started step ends | proved at the built sizes (8 walks, 8 levels, queue depth 8) with the harness's progress bounds, in 9.7 minutes, and at 3 walks, 3 levels, queue depth 2 without them | `make formal` (task `live_full`), RTL of a33bfe5 | met |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
 | Planned size | about 85,000 logic cells and 110,000 placed cells (first estimate 33,000 placed instances) | 85,134 logic cells synthesized (buffers, ties and macros aside); 110,601 placed cells on the final database (fill and macros aside); 94,149 summed over the units synthesized apart | `make synth` (RTL of a33bfe5); signoff placement at commit cf7661e; `make synth-units` at commit 2969fa6 | met; the specification carries the measured size (Size) |
-| Setup at slow, func, placed | WNS no worse than -0.375 ns at placement | -0.616 ns after timing repair (-0.057 ns with logic in the channels, commit 5aecabe) | runs/groute_channels.rst, commit 8fb0ebb | open |
-| Setup at slow, func, after the tree | no negative slack | -0.763 ns, TNS -35.5 ns, hold +0.050 ns, 603 hold buffers (placement parasitics) | runs/route_rebuild.rst, flow of commit e5506cf | open |
-| Global route | no overflow | 2 congested gcells after the tree in the flow of commit 1c3c45e, which cuts the rows 4 um clear after the tree as the present flow does; 0 with rows 4 um clear from the floorplan, 11 with 2.6 um | runs/grepair_incremental.rst; `make grepair` in the rebuild, commit 9f1c69a (runs/rebuild_scaled.rst) | open (the detailed router is given the two) |
-| Utilization over the L | 53% | 59.8% on the final database (cells 1.944 mm2, macros 1.410 mm2) on a 3,340 x 2,090 um box | `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | the outline is not fixed; RTL freeze figures above |
-| Detailed route | no violation | 0 violations and 0 antenna nets after each repair round on the routed layout (closing round: 5,602 violations after the first pass, 0 after the fifth; antennas 14, 1, 0); notch empty of wires and shapes, 353 guides cut by its edges reach in by under one gcell; signoff routing 6 of 6 | runs/eco_close.rst; `make check-final` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Setup and hold, every mode, routed | no negative slack | slow setup -0.270 ns on 2 endpoints in func, bist and capture, both scan_in[6] and scan_in[7] to their chains' first (pclk) registers; every other setup and recovery path meets; hold +0.024 ns at fast, the worst of every mode (signoff slack 81 of 84; was -2.134 ns setup, -0.101 and -0.348 ns hold, -1.343 ns capture recovery before the repair rounds) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (scan_in budget, signoff/pending) |
-| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.538% (18.5 mV), VSS 1.402% (16.8 mV) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes after stitching; on the final layout the description traced from it passes (lengths 1,811 to 1,812 flops, worst overlap 3.1%), while stitching's description fails there (103 flops resized, 2 more than 20 um away) | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf; `make check-chains-final` and its failing case on the final database of commit cf7661e | met |
-| Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 3 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| DRC and LVS | clean | drc 3 of 3 in 8,518 s (macros as black boxes, density not checked by signoff), lvs 11 of 11 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | slew 90.2 ps, port skew at most 0.406 ns, clk mean arrival 2.688 ns at slow; clk skew 0.845 ns at slow by the project's clock report | signoff clocks 44 of 44 and `make clock-report` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | slew and fanout pass; capacitance over on 3 pins at slow (608.5 fF against 600, two macro outputs at 71.0 and 67.8 fF against 64) | signoff electrical 33 of 37 in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | open (signoff/pending) |
+| Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | `make floorplan`, commit 4ab4640 (runs/outline_fixed.rst) | met in the floorplan; signoff has not judged it on a final layout |
+| Utilization over the L | 53% +/- 2 points on the final layout | 50.1% after global placement (cells 1.761 mm2, macros 1.410 mm2); first outline 59.8% on its final layout | `make check-placed` figure on the fixed outline, commit db999ba; `make check-final` at commit cf7661e | open (no final layout on the fixed outline yet) |
+| Setup at slow, func, placed | within about 5% of the period after placement | +0.047 ns (TNS 0) after the repair after placement | `make place`, commit db999ba (runs/outline_fixed.rst) | met |
+| Setup at slow, func, after the tree | no negative slack | CTS_FIGURE | CTS_RUN | CTS_STATE |
+| Global route | no overflow | GROUTE_FIGURE | GROUTE_RUN | GROUTE_STATE |
+| Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
+| clk skew | the specification's budget (Clock tree) | SKEW_FIGURE | SKEW_RUN | SKEW_STATE |
+| Setup and hold, every mode, routed | no negative slack | not routed on the fixed outline; first outline: setup -0.270 ns on 2 scan_in paths, hold +0.024 ns at fast | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/first_outline.rst) | open |
+| Static IR drop | 1.6% per rail at the peak step's power | not run on the fixed outline; first outline VDD 1.538%, VSS 1.402% | same | open |
+| DRC, LVS, antennas, routing | clean, notch empty | not run on the fixed outline; first outline drc 3 of 3, lvs 11 of 11, antenna 1 of 1, routing 6 of 6 | same | open |
+| Slew, capacitance, fanout | within limits | not run on the fixed outline; first outline 3 pins over their capacitance limit | same | open |
+| Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
+| Scan shift and BIST, final netlist | every chain shifts; March C- passes on all 15 macros | first outline: all 8 chains, gatesim 24 of 24 | `make scan-shift`, signoff gatesim at commit cf7661e | open on the fixed outline |
 
 ## Tools
 
