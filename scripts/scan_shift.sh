@@ -1,5 +1,9 @@
 #!/bin/sh
-# Scan shift on a gate-level netlist in Icarus. Usage: scripts/scan_shift.sh NETLIST CHAIN_CSV [OUT], from the project's root.
+# Scan shift and capture on a gate-level netlist in Icarus.
+# Usage: scripts/scan_shift.sh NETLIST CHAIN_CSV [OUT], from the project's root.
+# With SCAN_FAULTS=FILE.vh (from scripts/scan_faults.tcl) and SCAN_CAPTURE set
+# to a fault-free run's OUT/capture.txt, each fault is simulated on its own
+# instead, and their tester lines go to OUT/tester.txt.
 set -e
 
 netlist=$1
@@ -35,8 +39,19 @@ lengths=$(awk -F, 'NR > 1 && $4 !~ /^sg13g2_dll/ { count[$1]++ }
   END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, count[chain] }' "$csv")
 echo "scan_shift: $lengths"
 
+faults=""
+if [ -n "$SCAN_FAULTS" ]; then
+  if [ ! -f "$SCAN_FAULTS" ] || [ ! -f "$SCAN_CAPTURE" ]; then
+    echo "scan_shift: fault list '$SCAN_FAULTS' or fault-free capture '$SCAN_CAPTURE' not found"
+    echo "SCAN SHIFT FAIL"
+    exit 1
+  fi
+  faults=$(sed -n 's/^localparam FAULT_COUNT = \([0-9]*\);/\1/p' "$SCAN_FAULTS")
+  cp "$SCAN_FAULTS" "$out/scan_faults.vh"
+fi
+
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL -o "$out/scan_shift.vvp" -s scan_shift_tb \
+iverilog -g2012 -DFUNCTIONAL ${faults:+-DFAULTS} -I "$out" -o "$out/scan_shift.vvp" -s scan_shift_tb \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -l "$out/sg13g2_stdcell_q_delay.v" -l "$cells/sg13g2_udp.v" \
@@ -48,7 +63,37 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/scan_shift.vvp" -s scan_shift_tb \
 echo "scan_shift: compiled in $(( $(date +%s) - start )) s"
 
 start=$(date +%s)
-vvp -n "$out/scan_shift.vvp" +seed=${SEED:-1} $lengths > "$out/scan_shift.log" 2>&1 || true
-grep -E '^(chain|ERROR|SCAN SHIFT|[0-9]+ shift cycles)' "$out/scan_shift.log" || true
-echo "scan_shift: simulated in $(( $(date +%s) - start )) s"
-grep -q '^SCAN SHIFT PASS' "$out/scan_shift.log"
+if [ -z "$faults" ]; then
+  vvp -n "$out/scan_shift.vvp" +seed=${SEED:-1} $lengths +capture_dump="$out/capture.txt" > "$out/scan_shift.log" 2>&1 || true
+  grep -E '^(chain|ERROR|SCAN SHIFT|[0-9]+ shift cycles)' "$out/scan_shift.log" || true
+  echo "scan_shift: simulated in $(( $(date +%s) - start )) s"
+  grep -q '^SCAN SHIFT PASS' "$out/scan_shift.log"
+  exit
+fi
+
+# Faults
+# One die per fault, three at a time. A run that does not reach its end
+# fails the script; whether its tester lines locate the fault is judged later.
+fault=1
+while [ "$fault" -le "$faults" ]; do
+  nice -n 10 vvp -n "$out/scan_shift.vvp" +seed=${SEED:-1} $lengths +fault=$fault \
+    +capture_expect="$SCAN_CAPTURE" > "$out/fault_$fault.log" 2>&1 &
+  if [ $((fault % 3)) -eq 0 ]; then
+    wait
+  fi
+  fault=$((fault + 1))
+done
+wait
+echo "scan_shift: $faults faults simulated in $(( $(date +%s) - start )) s"
+: > "$out/tester.txt"
+fault=1
+status=0
+while [ "$fault" -le "$faults" ]; do
+  log="$out/fault_$fault.log"
+  echo "die fault$fault" >> "$out/tester.txt"
+  sed -n 's/^TESTER //p' "$log" >> "$out/tester.txt"
+  echo "fault $fault: $(grep -c '^TESTER ' "$log") tester lines, $(grep -E '^SCAN SHIFT' "$log" || echo 'no end')"
+  grep -q '^SCAN SHIFT' "$log" || status=1
+  fault=$((fault + 1))
+done
+exit $status
