@@ -152,7 +152,8 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad clock-report xprop formal
+SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad \
+  bist-tap bist-tap-bad locate-test locate-test-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp
@@ -202,6 +203,87 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 	if sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains_short.csv build/scan-shift-bad; then \
 	  echo "scan-shift-bad: a chain described one flop short passed"; exit 1; fi
 	grep -q '^chain 3: .*FAIL' build/scan-shift-bad/scan_shift.log
+
+# Memory BIST through the TAP on the final netlist, in Verilator: a clean run
+# and runs with the expected data inverted at MACRO:PORT:ADDRESS (a port B
+# injection at a single-port macro never matches, so that run passes)
+BIST_CASES ?= clean 0:0:0 6:0:167 10:0:19 13:1:90 2:1:44
+bist-tap: $(SHIFT_NETLIST)
+	sh scripts/bist_tap.sh $(SHIFT_NETLIST) build/bist-tap $(BIST_CASES)
+
+# The same on a copy of the netlist in which bit 0 of T3's BIST address pins
+# takes bit 1's net, so that words alias, which must fail with T3 in the map
+bist-tap-bad: $(SHIFT_NETLIST)
+	mkdir -p build/bist-tap-bad
+	perl -0pe 's/(u_tree_store\.g_bank\[3\]\.u_sram\.u_macro .*?\.A_BIST_ADDR\(\{(?:[^,]+,\s*){6}([^,\s]+),\s*)[^}\s]+\}/$$1$$2}/s' \
+	  $(SHIFT_NETLIST) > build/bist-tap-bad/aliased.v
+	! cmp -s $(SHIFT_NETLIST) build/bist-tap-bad/aliased.v
+	if sh scripts/bist_tap.sh build/bist-tap-bad/aliased.v build/bist-tap-bad clean; then \
+	  echo "bist-tap-bad: BIST passed with T3's address bits 0 and 1 joined"; exit 1; fi
+	status=$$(sed -n 's/^bist //p' build/bist-tap-bad/tester.txt); test $$(( (0x$$status >> 5) & 1 )) -eq 1
+
+# The same, kept for the defect localization test until its inputs change
+build/bist-tap/tester.txt: $(SHIFT_NETLIST) tb/bist_tap_tb.sv scripts/bist_tap.sh
+	sh scripts/bist_tap.sh $(SHIFT_NETLIST) build/bist-tap $(BIST_CASES) || { rm -f $@; exit 1; }
+
+build/scan-shift/capture.txt: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv tb/scan_shift_tb.sv scripts/scan_shift.sh
+	sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains.csv build/scan-shift || { rm -f $@; exit 1; }
+
+# Defect localization
+# The chain description is the hand-off's once it is built, and the stitching
+# stage's before.
+LOCATE_DB ?= $(OUT)/6_final.odb
+LOCATE_CHAINS ?= $(firstword $(wildcard $(OUT)/handoff/tayra_cdu_chains.csv) $(OUT)/scan_chains.csv)
+LOCATE_BOUND ?= 0.1
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LOCATE_ENV = LOCATE_DB=$(LOCATE_DB) LOCATE_CHAINS=$(LOCATE_CHAINS) LOCATE_SRAM_ROWS=build/locate/sram_rows.txt
+CHECK_ENV = CHECK_DB=$(LOCATE_DB) CHECK_FAULTS=build/locate/faults.txt CHECK_BIST=build/bist-tap/cases.txt \
+  CHECK_SRAM_ROWS=build/locate/sram_rows.txt CHECK_BOUND=$(LOCATE_BOUND)
+.PHONY: bist-tap bist-tap-bad locate locate-test locate-test-bad
+
+build/locate/sram_rows.txt: scripts/sram_rows.py
+	mkdir -p build/locate
+	$(PYTHON_EXE) scripts/sram_rows.py $@ $(SRAM_MASTERS)
+
+# A test engineer's run on one file of tester results: make locate RESULTS=FILE
+locate: $(LOCATE_DB) build/locate/sram_rows.txt
+	$(LOCATE_ENV) LOCATE_RESULTS=$(RESULTS) LOCATE_REPORT=build/locate/report.txt \
+	  $(OPENROAD) scripts/locate_defect.tcl > build/locate/locate.log 2>&1; \
+	  status=$$?; grep -v -E '^(OpenROAD|Features|This program|Components)' build/locate/locate.log; exit $$status
+
+# Simulated dies: one a fault of tests/cases/locate_faults.txt in the scan
+# simulation, one a BIST case, then their tester lines located and checked
+# against the injected faults
+locate-test: $(LOCATE_DB) build/locate/sram_rows.txt build/scan-shift/capture.txt build/bist-tap/tester.txt
+	FAULT_DB=$(LOCATE_DB) FAULT_CHAINS=$(LOCATE_CHAINS) FAULT_LIST=tests/cases/locate_faults.txt \
+	  FAULT_CAPTURE=build/scan-shift/capture.txt FAULT_OUT=build/locate/faults \
+	  $(OPENROAD) scripts/scan_faults.tcl > build/locate/faults.log 2>&1 || { tail -20 build/locate/faults.log; exit 1; }
+	grep '^fault' build/locate/faults.log
+	SCAN_FAULTS=build/locate/faults.vh SCAN_CAPTURE=build/scan-shift/capture.txt \
+	  sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(LOCATE_CHAINS) build/locate/shift
+	cat build/locate/shift/tester.txt build/bist-tap/tester.txt > build/locate/tester.txt
+	$(LOCATE_ENV) LOCATE_RESULTS=build/locate/tester.txt LOCATE_REPORT=build/locate/report.txt \
+	  $(OPENROAD) scripts/locate_defect.tcl > build/locate/locate.log 2>&1 || { tail -20 build/locate/locate.log; exit 1; }
+	grep -E '^(die|AREA)' build/locate/report.txt
+	$(CHECK_ENV) CHECK_REPORT=build/locate/report.txt \
+	  $(OPENROAD) scripts/locate_check.tcl > build/locate/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |[0-9]+ passed)' build/locate/check.log; exit $$status
+
+# The tester lines of locate-test with the second die's chain break moved 150
+# shifts along, which the check must fail
+locate-test-bad: $(LOCATE_DB) build/locate/sram_rows.txt
+	@test -f build/locate/tester.txt && test -f build/locate/faults.txt && test -f build/bist-tap/cases.txt || \
+	  { echo "locate-test-bad: no tester lines of a locate-test run in build/locate"; exit 1; }
+	awk '$$1 == "die" { die = $$2 } die == "fault2" && $$1 == "chain" && $$5 == "first" { $$6 += 150 } { print }' \
+	  build/locate/tester.txt > build/locate/tester_bad.txt
+	! cmp -s build/locate/tester.txt build/locate/tester_bad.txt
+	$(LOCATE_ENV) LOCATE_RESULTS=build/locate/tester_bad.txt LOCATE_REPORT=build/locate/report_bad.txt \
+	  $(OPENROAD) scripts/locate_defect.tcl > build/locate/locate_bad.log 2>&1 || { tail -20 build/locate/locate_bad.log; exit 1; }
+	$(CHECK_ENV) CHECK_REPORT=build/locate/report_bad.txt \
+	  $(OPENROAD) scripts/locate_check.tcl > build/locate/check_bad.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|  |[0-9]+ passed)' build/locate/check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "locate-test-bad: a break located 150 shifts away passed"; exit 1; fi; \
+	  grep -q '^FAIL fault 2: chain' build/locate/check_bad.log
 
 # Hand-off views: abstract, netlist, SPEF, SDC and one Liberty model per
 # corner, each corner in a session of its own, beside the GDS

@@ -527,3 +527,62 @@ wrapper port A only writes and port B only reads. A read and a write of the
 same address in the same cycle return undefined data, and the capsule store
 never issues them. The byte masks are tied high and A_DLY and B_DLY are tied
 to 1.
+
+Scan tests and tester results
+-----------------------------
+
+Scan test runs with SCAN_MODE loaded, ``scan_en`` driven by the tester and
+``clk`` and ``pclk`` pulsed together at 50 MHz. In scan mode ``rst_n`` and
+``presetn`` reach every scan flop directly, and every scan flop resets to 0,
+so both tests below start from a known state. A reset here means ``rst_n``
+and ``presetn`` low for at least 50 ns and then high again.
+
+Shift n is the bit on ``scan_out`` after n shift clocks, shift 0 being the
+bit before the first clock. In a chain of L flops, shift n shows what flop
+L-1-n held when the unload began, where flop 0 is the one next to
+``scan_in``. Lockup latches take no shift.
+
+=============  ==========================================================
+Test           Sequence and expected unload
+=============  ==========================================================
+Chain          Reset, then ``scan_en`` high and L + P shifts while a
+               pattern of P bits goes in. A good chain reads 0 for shifts
+               0 to L-1 and pattern bit n-L at shift n after that.
+Capture        Reset, one clock with ``scan_en`` low, then ``scan_en``
+               high and L shifts with ``scan_in`` low. The expected
+               unload is that of the final netlist in simulation
+               (``make scan-shift`` writes it to
+               ``build/scan-shift/capture.txt``). Bits marked x, the
+               flops behind the macros' outputs, are not compared.
+=============  ==========================================================
+
+A chain whose output never changes after its first wrong bit reads stuck
+at that value. A chain stuck at 1 shows its break in the chain test, at the
+first 1 before the pattern arrives. A chain stuck at 0 does not, since every
+flop holds 0 after the reset, but the capture test shows it at the first
+flop past the break that captured a 1. The two tests give one line per
+failure, in the format that ``scripts/locate_defect.tcl`` reads:
+
+==================================  ==============================================
+Line                                Meaning
+==================================  ==============================================
+``die NAME``                        the lines that follow belong to die NAME
+``chain C stuck V first N good M``  chain C reads stuck at V, N is its first
+                                    failing shift, and M the last shift before N
+                                    that read correctly with an expected bit other
+                                    than V (-1 if none; ``good M`` may be left out
+                                    when M is N-1)
+``chain C stuck V``                 chain C reads stuck at V, the shift unknown
+``capture C N``                     shift N of chain C failed in the capture test
+                                    on a die whose chains all pass
+``bist STATUS``                     BIST_STATUS in hex, as read once done is 1
+==================================  ==============================================
+
+Words are separated by spaces, and a ``#`` starts a comment. For example, a
+die whose chain 2 breaks after flop 600 reads, with L = 1,811:
+
+::
+
+   die W07-X12-Y03
+   chain 2 stuck 1 first 1210
+   bist 00000003

@@ -559,6 +559,68 @@ other, in 2 groups of two passes each. That makes 13 groups and 15 passes of
 March C- (10 x 256 cycles each), about 38,400 cycles or 0.29 ms. BIST then draws
 at most 66.9 pJ per cycle from the macros, about 60% of the budget.
 
+Defect localization
+~~~~~~~~~~~~~~~~~~~
+
+A die that fails on the tester names a chain, some scan cells or a macro
+address. ``scripts/locate_defect.tcl`` turns that into a small area of the
+final layout for failure analysis, in the way of "Defect Localization Using
+Physical Design and Electrical Test Information", Section 3 (Computer-Aided
+Fault to Defect Mapping). The test result gives suspect cells and nets, and
+the routed database gives their places and layers. The script reads the
+final database, the chain description and the tester lines defined in the
+interface specification ("Scan tests and tester results"). For each failure
+it lists the cells, the wire segments layer by layer and the box around them
+with its share of the die, in one ``AREA`` line. ``make locate RESULTS=FILE``
+runs it.
+
+A chain break after flop k shows first at shift L-1-k. Its suspects are
+flops k and k+1, any buffer, delay cell or lockup latch between them, and the
+routed segments that join each driver to the next scan pin. The whole nets
+are listed as well, because a short to a supply anywhere on them holds the
+chain in the same way. A break stuck at 1 is located to one flop pair by the
+chain test. A break stuck at 0 is located only between the nearest flops on
+either side of it that capture a 1 in the capture test, and on the present
+netlist there are 0 to 5 such flops per chain. A chain stuck at 0 is
+therefore usually searched along its length, as the same paper does for its
+scan chain nodes (Section 4.1), and the report names the flop at which to
+probe first.
+
+For a memory failure, BIST_STATUS names the first failing macro, port and
+address, and the fail map the other failing macros. The kit's schematic of
+both macro types sends A_ADDR[7:2] to the row decoder and A_ADDR[1:0] to the
+column decoder, and gives each data bit four bit-line pairs. So the 256 words
+lie four to a word line on 64 word lines, which makes a 4:1 column mux,
+although the datasheet gives 2. ``scripts/sram_rows.py`` reads the height of
+each word line from the labels of the word-line drivers in the kit's GDS. On
+the single-port macro the row decoder's output labels confirm that output k
+drives row k; the two-port decoder has no labels, and we take the same order
+there. The collar compares whole words, so the failing bit is unknown. The
+word's cells lie one in each bit's group of four columns, all along the row,
+and the located area is the word line's band across both halves of the
+array, 784 x 1.13 um or 703 x 1.29 um. The report also names the column
+within each group (A_ADDR[1:0]). The layout does not give the decoders'
+logic, which we did not trace, nor which of the word's cells failed.
+
+For failing captures the script intersects the fan-in cones of the failing
+flops' data pins, back to flops, latches, macros and ports, which is the
+paper's backconing procedure (Section 3.3). The area is the placed cells
+of the common cone. It narrows only as more flops fail, and the one capture
+pattern of the interface specification often fails a single flop, whose
+whole cone can spread over several percent of the die.
+
+Neighbouring flops on a chain lie one step of the serpentine apart, 18 to
+32 um on average (the stitching report's wire over its flop count), so a
+break between them should be located to two 17 um flops and a few tens of um
+of wire, a few hundred um2. We require a chain break stuck at 1 and a
+memory word line to be located within 0.1% of the die (6,330 um2 on the
+6.33 mm2 L of the frozen outline, an 80 um square), which leaves room for
+hops five times the average. On the final database of the previous outline,
+14,418 of the 14,501 places where a chain can break meet this, and the rest
+are the 16 hops between a scan port and its chain and 67 long hops inside
+the chains, where the serpentine passes a macro or reaches a flop placed
+away from its column (runs/defect_localization.rst).
+
 Floorplan
 ---------
 

@@ -2,7 +2,8 @@
 # Memory BIST through the TAP on a gate-level netlist in Verilator.
 # Usage: scripts/bist_tap.sh NETLIST OUT CASE..., from the project's root.
 # A case is clean, or MACRO:PORT:ADDRESS for a run with the expected data
-# inverted there. Case n's tester line goes to OUT/tester.txt as die bistn.
+# inverted there. Case n's tester line goes to OUT/tester.txt as die bistn,
+# and the case itself to line n of OUT/cases.txt.
 set -e
 
 netlist=$1
@@ -51,7 +52,7 @@ fi
 # Build
 start=$(date +%s)
 nice -n 10 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -DFUNCTIONAL --top-module bist_tap_tb --Mdir "$out/obj" -o bist_tap -j 3 \
+  -DFUNCTIONAL -Itb --top-module bist_tap_tb --Mdir "$out/obj" -o bist_tap -j 3 \
   --output-groups 3 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -90,11 +91,13 @@ echo "bist_tap: $# cases simulated in $(( $(date +%s) - start )) s"
 # Results
 failed=0
 : > "$out/tester.txt"
+: > "$out/cases.txt"
 index=0
 for case in "$@"; do
   log="$out/case_$index.log"
   echo "case $case: $(grep -E '^BIST_CTRL' "$log" || echo 'no status read')"
   echo "die bist$index" >> "$out/tester.txt"
+  echo "$case" >> "$out/cases.txt"
   sed -n 's/^TESTER //p' "$log" >> "$out/tester.txt"
   grep -q '^BIST TAP PASS' "$log" || failed=$((failed + 1))
   index=$((index + 1))

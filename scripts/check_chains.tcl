@@ -4,25 +4,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
-set passed 0
-set failed 0
-
-proc verdict {name problems} {
-  global passed failed
-  if {[llength $problems] == 0} {
-    puts "PASS $name"
-    incr passed
-  } else {
-    puts "FAIL $name"
-    foreach problem [lrange $problems 0 19] {
-      puts "  $problem"
-    }
-    if {[llength $problems] > 20} {
-      puts "  ... [expr {[llength $problems] - 20}] more"
-    }
-    incr failed
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Driver of a net, as {port BTERM}, {pin ITERM} or {none}
 proc driver_of {net} {

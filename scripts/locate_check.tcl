@@ -8,22 +8,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bound $::env(CHECK_BOUND)
-set passed 0
-set failed 0
-
-proc verdict {name problems} {
-  global passed failed
-  if {[llength $problems] == 0} {
-    puts "PASS $name"
-    incr passed
-  } else {
-    puts "FAIL $name"
-    foreach problem $problems {
-      puts "  $problem"
-    }
-    incr failed
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc plain {name} {
   return [string map {\\ {}} $name]

@@ -51,7 +51,7 @@ if [ -n "$SCAN_FAULTS" ]; then
 fi
 
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL ${faults:+-DFAULTS} -I "$out" -o "$out/scan_shift.vvp" -s scan_shift_tb \
+iverilog -g2012 -DFUNCTIONAL ${faults:+-DFAULTS} -I "$out" -I tb -o "$out/scan_shift.vvp" -s scan_shift_tb \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -l "$out/sg13g2_stdcell_q_delay.v" -l "$cells/sg13g2_udp.v" \

@@ -182,8 +182,10 @@ after another: the hand-off views (`make handoff`: abstract LEF, netlist,
 SPEF, SDC and a Liberty model per corner, each corner in a session of its
 own, the model without the SDC's driving cells), and the project's checks: the floorplan check
 on the final layout, the chain check and its failing case, the scan shift
-simulation and its failing case, the clock skew and insertion report, the
-four-state simulation and the formal proofs. It writes
+simulation and its failing case, memory BIST through the TAP on the final
+netlist (`make bist-tap`), the defect localization test and its failing case
+(`make locate-test`, `make locate-test-bad`), the clock skew and insertion
+report, the four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
 run's figures to `runs/signoff.csv` (signoff's own record, committed as it
 wrote it), which signoff's record check compares later runs with; the
@@ -208,13 +210,13 @@ both extraction stages run `flow/extract.tcl`),
 |---|---|
 | `rtl/` | hand-written Verilog, one module per file, top level `tayra_cdu.v` |
 | `model/` | bit-exact reference model (`python3 model/tayra_model.py --selftest`) |
-| `tb/` | top-level testbench, four-state reset simulation, scan shift testbench |
+| `tb/` | top-level testbench, four-state reset simulation, scan shift and capture testbench, BIST testbench through the TAP |
 | `tests/cases/` | bench programs and their generator, `gen_cases.py` |
 | `tests/unit/` | unit benches of each module group |
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, extraction and repair on the routed layout, final database, GDS, hand-off views |
-| `scripts/` | floorplan check, chain check, scan shift simulation, clock report, layout picture |
+| `scripts/` | floorplan check, chain check, scan shift and BIST simulations, defect localization, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
 | `doc/` | specification, interface specification, design review |
