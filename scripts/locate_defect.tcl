@@ -82,9 +82,8 @@ proc area_line {label box} {
 }
 
 # Wires
-# A routed wire is read point by point, and each layer's points are boxed
-# and widened by half the layer's width. An unrouted net is boxed by its
-# pins.
+# A net's box on each layer holds its centre-line segments widened by half
+# the layer's width. An unrouted net is boxed by its pins.
 proc net_layers {net} {
   set layers [dict create]
   foreach segment [lindex [net_segments $net] 0] {

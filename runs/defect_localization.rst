@@ -1,0 +1,156 @@
+Defect localization and BIST through the TAP on the final netlist
+=================================================================
+
+The final database of the frozen outline does not exist yet, so every
+figure here comes from the last complete one, the final database of commit
+cf7661e on the previous outline (3,340 x 2,090 um, an L of 5.72 mm2):
+``6_final.odb``, ``6_final.v`` and ``scan_chains.csv``, copied into the
+build folder and made with ``make -o build/tayra_cdu/6_final.stamp -o
+build/tayra_cdu/3_3_stitch.stamp`` so that no stage ran again. The scripts
+and targets are those of commit 912a4a1 and this record's commit. The
+chain description is ``scan_chains.csv``, since the hand-off's
+``tayra_cdu_chains.csv`` has not been built on any database yet.
+
+Scan shift and capture
+----------------------
+
+``make scan-shift`` now clears every scan flop with a reset in scan mode
+before it shifts, compares from the first shift on, and then runs the
+capture test of the interface specification and writes its unload to
+``build/scan-shift/capture.txt``. All eight chains pass, 1,939 or 1,940
+bits each, in 288 to 316 s of Icarus (``make scan-shift-bad`` still fails on
+chain 3 described one flop short)::
+
+   chain 0: length 1811, 1939 of 1939 bits out as expected, PASS
+   ...
+   chain 7: length 1812, 1940 of 1940 bits out as expected, PASS
+   SCAN SHIFT PASS
+
+After a reset and one capture clock, few flops hold a 1. Per chain, from 0
+to 7: 1, 5, 4, 0, 1, 0, 3 and 1, with 4 to 318 bits unknown (the flops
+behind the macros' outputs). This is what limits a chain stuck at 0, below.
+
+BIST through the TAP
+--------------------
+
+``make bist-tap`` builds ``tb/bist_tap_tb.sv`` with the final netlist in
+Verilator and runs six cases, three at a time. The testbench drives only
+JTAG, the clocks and the resets, as a tester would:
+
+========  ===========  ===========  ===========  ==============================
+Case      BIST_CTRL    BIST_STATUS  Expected     Meaning
+========  ===========  ===========  ===========  ==============================
+clean     0x0001       0x00000003   0x00000003   all 15 macros pass March C-
+0:0:0     0x0003       0x00000005   0x00000005   T0, port A, address 0
+6:0:167   0x539B       0x29CC0101   0x29CC0101   T6, port A, address 167
+10:0:19   0x09AB       0x04D41001   0x04D41001   X2, port A, address 19
+13:1:90   0x2D77       0x16BA8001   0x16BA8001   C2, port B, address 90
+2:1:44    0x164B       0x00000003   0x00000003   port B of T2 never matches
+========  ===========  ===========  ===========  ==============================
+
+Every run reads done 306.4 us after start. The model builds in 191 to
+201 s and each case simulates in under a second, so the target takes about
+3.5 minutes. ``make bist-tap-bad`` runs the clean case on a copy of the
+netlist in which bit 0 of T3's BIST address pins takes bit 1's net. It
+fails as it must, with 0x00460021 (T3, port A, address 1).
+
+The first builds did not run. With the kit's models as they are, Verilator
+ignores the specify blocks, which alone drive the models' ``delayed_``
+copies of the inputs, so no flop was clocked, and the first run showed
+nothing in 32 minutes. Once a run-time copy assigned each copy from its pin,
+the flops worked, but the model simulated under 10 us in three minutes, and
+Icarus under 10 us in five (a whole run is 306 us). ``perf`` showed the time
+spread over the evaluation of the UDP-based logic. The copy now instantiates
+two-state equivalents of the four UDPs that the netlist's cells use
+(``tb/sg13g2_udp_verilator.v``: the flop with reset, the two latches and
+the mux), which took a run from over an hour to under a second. These
+equivalents model no unknown state, so this run cannot show an X
+reaching a collar.
+
+Localization test
+-----------------
+
+``make locate-test`` injects six faults of ``tests/cases/locate_faults.txt``
+into the scan simulation, one die each (``scripts/scan_faults.tcl`` names
+the net on the database and writes the testbench's force), takes the BIST
+dies above, runs ``scripts/locate_defect.tcl`` on all their tester lines
+and holds each located area to its fault (``scripts/locate_check.tcl``).
+The bound is the specification's 0.1% of the die. The simulated tester
+lines match the flop positions exactly: a break after flop k of a chain of
+L showed first at shift L-1-k in every case.
+
+=====  =============================  ======================  =========  ========  =========  =========
+Die    Fault                          Tester line             Area, um2  Die, %    Contained  In bound
+=====  =============================  ======================  =========  ========  =========  =========
+1      chain 0 after flop 5, at 1     first 1805              279.4      0.0049    yes        yes
+2      chain 2 after flop 600, at 1   first 1210              166.9      0.0029    yes        yes
+3      chain 5 after flop 1200, at 1  first 611               341.1      0.0060    yes        yes
+4      chain 7 after flop 1810, at 1  first 1                 450.0      0.0079    yes        yes
+5      chain 1 after flop 900, at 0   first 924 good 516      94,044     1.6430    yes        not held
+6      D net of a chain 4 flop, at 0  capture 4 1693          401,084    7.0069    yes        not held
+bist1  T0 address 0                   bist 00000005           889.6      0.0155    yes        yes
+bist2  T6 address 167                 bist 29cc0101           889.6      0.0155    yes        yes
+bist3  X2 address 19                  bist 04d41001           889.6      0.0155    yes        yes
+bist4  C2 port B address 90           bist 16ba8001           909.5      0.0159    yes        yes
+=====  =============================  ======================  =========  ========  =========  =========
+
+The check passed 12 of 12 (the two clean BIST dies read "every macro
+passed"), and the six fault simulations took 9 to 10 minutes, three at a
+time. The whole sequence ``make scan-shift scan-shift-bad bist-tap
+bist-tap-bad locate-test locate-test-bad`` took 28 minutes. For example::
+
+   AREA fault2/chain2 153.12 1519.56 197.28 1523.34 166.9 um2 0.0029% of the die
+   AREA bist4/bist_macro13 749.36 369.61 1452.19 370.91 909.5 um2 0.0159% of the die
+   PASS fault 2: chain 2 stuck at 1 after flop 600 (u_fk.sum[14]): 166.9 um2, 0.0029% of the die
+
+``make locate-test-bad`` moves die 2's first failing shift from 1210 to
+1360. The located area then lies some 550 um away, and the check fails on
+exactly that die::
+
+   FAIL fault 2: chain 2 stuck at 1 after flop 600 (u_fk.sum[14])
+     a pin of u_fk.sum[14] at (169.175, 1520.32, 169.69, 1522.75) lies outside the located area (70.08, 952.56, 117.70, 986.58)
+   11 passed, 1 failed
+
+Die 5 reads stuck at 0. The chain test cannot place it, since every flop
+holds 0 after the reset, and the capture test brackets it only between the
+two nearest flops that captured a 1, shifts 516 and 924, which leaves 408
+candidate flop pairs. The report names flop 1,090 as the first probe of a
+search along the chain. Die 6 fails a single flop, whose fan-in cone of 37
+cells spans 675 x 593 um, so one capture pattern cannot narrow it further.
+
+Every place a chain can break
+-----------------------------
+
+To see how far the four test positions stand for the rest, the script was
+run once on a file with a stuck-at-1 line for every shift of every chain,
+14,501 lines, in 36 s. The located areas have a median of 0.0036% of the
+die and a 99th percentile of 0.045%. 83 places are over the 0.1% bound
+and 26 over 1%. 16 of them are the hops between a scan port and its chain,
+up to 51% for the wire from chain 7's last flop to ``scan_out[7]`` on the
+south edge. The other 67 are long hops inside the chains, where the
+serpentine passes a macro or reaches a flop placed away from its column
+(chain 6 goes 600 um north to an X0 input flop and back between its flops
+804 and 806, 3.7% and 11.8%).
+
+Before the script followed the routed wire between the two scan pins, it
+boxed the whole nets on the path, and 1,610 places were over 0.1% (median
+0.011%), because a flop's output net also runs to its logic loads. The
+whole nets are still listed in the report as a second box, since a short
+to a supply anywhere on them holds the chain too.
+
+Not run
+-------
+
+- Nothing ran on the final database of the frozen outline, which does not
+  exist yet, nor with the hand-off's chain description.
+- The script was not run on silicon results. The memory row order of the
+  two-port macro rests on the one-port decoder's labels, and the decoders'
+  logic was not traced.
+- No bridge partners are extracted. The paper's critical-area extraction
+  between neighbouring nets (its Section 3.1) is not part of the script,
+  which reports the suspect nets and their layers only.
+- A capture test with more than one pattern, which would narrow both the
+  stuck-at-0 breaks and the capture cones, was not written.
+- The stuck-at-1 breaks were injected on four flop output nets with no
+  buffer between the two flops; paths through a buffer or the lockup latch
+  were exercised only in the sweep, not in simulation.

@@ -149,7 +149,8 @@ Known weaknesses:
 | Static IR drop | 1.6% per rail at the peak step's power | VDD 1.538% (18.5 mV), VSS 1.402% (16.8 mV) | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Chains | 8 chains within one flop, overlap at most 10% | every chain ends on a clk flop, two lockup latches; check passes | `make check-chains` and its failing case in `make signoff`, flow of commit e5506cf | met before routing |
 | Scan shift | a pattern flushed through every chain | all 8 chains pass on the final netlist; the bench told of a chain one flop short fails | `make scan-shift` and `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them; through the TAP alone, the clean run reads 0x00000003 and four injected failures read back their macro, port and address, while T3 with two address bits joined fails | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst); `make bist-tap` and `make bist-tap-bad` on the same final netlist (runs/defect_localization.rst) | met |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | four simulated breaks located to 0.0029 to 0.0079% and four failing words to 0.0155 to 0.0159%, each area containing its fault; a break stuck at 0 (1.64%) and a capture fault (7.0%) are contained but not held to the bound | `make locate-test` and `make locate-test-bad` on the final database of commit cf7661e (runs/defect_localization.rst) | met |
 | Equivalence, crossings, antennas | pass | equiv 6 of 6, crossings 18 of 18, antenna 1 of 1, parasitics 3 of 3 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | DRC and LVS | clean | drc 3 of 3 in 8,518 s (macros as black boxes, density not checked by signoff), lvs 11 of 11 | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
 | Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | slew 90.2 ps, port skew at most 0.406 ns, clk mean arrival 2.688 ns at slow; clk skew 0.845 ns at slow by the project's clock report | signoff clocks 44 of 44 and `make clock-report` in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst) | met |
