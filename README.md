@@ -53,6 +53,8 @@ runs/weaknesses.rst.
 | Slew, capacitance, fanout | within limits | not run on the fixed outline; first outline 3 pins over their capacitance limit | same | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
 | Scan shift and BIST, final netlist | every chain shifts; March C- passes on all 15 macros | first outline: all 8 chains, gatesim 24 of 24 | `make scan-shift`, signoff gatesim at commit cf7661e | open on the fixed outline |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them; through the TAP alone, the clean run reads 0x00000003 and four injected failures read back their macro, port and address, while T3 with two address bits joined fails | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst); `make bist-tap` and `make bist-tap-bad` on the same final netlist (runs/defect_localization.rst) | met |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | four simulated breaks located to 0.0029 to 0.0079% and four failing words to 0.0155 to 0.0159%, each area containing its fault; a break stuck at 0 (1.64%) and a capture fault (7.0%) are contained but not held to the bound | `make locate-test` and `make locate-test-bad` on the final database of commit cf7661e (runs/defect_localization.rst) | met |
 
 ## Tools
 
@@ -94,8 +96,10 @@ TAP instruction list, then their checks; `doc/integration.rst`), and the
 project's checks: the floorplan check on the final layout, the chain check
 and its failing case after stitching and on the final layout (with the chain
 description traced from it, `build/tayra_cdu/6_final_chains.csv`), the scan shift
-simulation and its failing case, the clock skew and insertion report, the
-four-state simulation and the formal proofs. It writes
+simulation and its failing case, memory BIST through the TAP on the final
+netlist (`make bist-tap`), the defect localization test and its failing case
+(`make locate-test`, `make locate-test-bad`), the clock skew and insertion
+report, the four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
 run's figures to `runs/signoff.csv` (signoff's own record, committed as it
 wrote it), which signoff's record check compares later runs with; the
@@ -120,13 +124,13 @@ both extraction stages run `flow/extract.tcl`),
 |---|---|
 | `rtl/` | hand-written Verilog, one module per file, top level `tayra_cdu.v` |
 | `model/` | bit-exact reference model (`python3 model/tayra_model.py --selftest`) |
-| `tb/` | top-level testbench, four-state reset simulation, scan shift testbench |
+| `tb/` | top-level testbench, four-state reset simulation, scan shift and capture testbench, BIST testbench through the TAP |
 | `tests/cases/` | bench programs and their generator, `gen_cases.py` |
 | `tests/unit/` | unit benches of each module group |
 | `formal/` | SymbiYosys proofs of the stop bound and deadlock freedom |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, scan, grid, placement, repair, stitching, clock tree, global and detailed route, extraction and repair on the routed layout, final database, GDS, hand-off views |
-| `scripts/` | floorplan check, chain check and chain description, scan shift simulation, clock report, layout picture |
+| `scripts/` | floorplan check, chain check and chain description, scan shift and BIST simulations, defect localization, clock report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table (`runs.csv`), run records and the layout picture |
 | `doc/` | specification, interface specification, design review, integration notes |
