@@ -275,6 +275,14 @@ handoff: $(OUT)/6_gds.stamp $(OUT)/6_final_chains.csv
 	cp $(OUT)/6_final.gds $(HANDOFF)/tayra_cdu.gds
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,flow/handoff_sdc.tcl,VIEW_MODE=$$mode,handoff_sdc_$$mode); \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,flow/handoff_model.tcl,VIEW_CORNER=$$corner,handoff_model_$$corner); \
+	done
+	python3 scripts/tap_list.py write $(HANDOFF)/tayra_cdu_tap.txt
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)
+	ls $(HANDOFF)
+
 # Memory BIST through the TAP on the final netlist, in Verilator: a clean run
 # and runs with the expected data inverted at MACRO:PORT:ADDRESS (a port B
 # injection at a single-port macro never matches, so that run passes)
@@ -356,18 +364,6 @@ locate-test-bad: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt
 	  if [ $$status -eq 0 ]; then echo "locate-test-bad: a break located 150 shifts away passed"; exit 1; fi; \
 	  grep -q '^FAIL fault 2: chain' build/locate/check_bad.log
 
-# Hand-off views: abstract, netlist, SPEF, SDC and one Liberty model per
-# corner, each corner in a session of its own, beside the GDS
-handoff: $(OUT)/6_gds.stamp
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(OUT)/logs/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_session,flow/handoff_model.tcl,VIEW_CORNER=$$corner,handoff_model_$$corner); \
-	done
-	python3 scripts/tap_list.py write $(HANDOFF)/tayra_cdu_tap.txt
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)
-	ls $(HANDOFF)
 
 # Each SDC in a fresh sta with the kit's Liberty and the netlist alone, which
 # fails on any warning or error
