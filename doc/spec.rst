@@ -815,8 +815,9 @@ tapped earlier on purpose (design review DR-11): their inputs need 0.85 to
 input.
 
 The clock stage builds the tree and then moves each gate whose registers'
-mean is more than 0.1 ns off the free registers' mean to a tree point that
-much earlier or later, directly or through a buffer beside the gate. Every
-move is timed at once and undone unless the gates below both tree points
-come nearer the free mean. ``make clock-report`` holds the final layout to
-the first and last rows of the table.
+mean is more than 0.1 ns off the free registers' mean to a point of the
+clock-gate tree that much earlier or later, in one round by estimate. On the
+fixed outline's tree that took the branch means from -0.025 to +0.394 ns of
+the free mean to -0.037 to +0.353 ns, so the budget's second row is not met
+after the tree (runs/outline_fixed.rst). ``make clock-report`` holds the
+final layout to the first and last rows of the table.

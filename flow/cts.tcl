@@ -229,13 +229,12 @@ close $macro_report
 # (2,411 registers) was 0.33 ns behind the free registers' mean, and 26
 # register-file gates 0.2 to 0.3 ns. A gate whose registers' mean is more
 # than 0.1 ns off the free mean is moved to a point of the clock-gate tree
-# that much earlier or later, directly or through a buffer beside the gate
-# as the macros' taps are. The estimate is rough, and a point that takes a
-# gate slows whatever else it drives (on the fixed outline's first tree,
-# leaf points that took four to six gates came out 0.3 ns late), so each
-# move is timed at once and undone unless it brings the gates below both
-# points nearer the free mean (lags_within). A point takes one moved gate at
-# most.
+# that much earlier or later. Its wire is counted at 0.1 ns per mm, since
+# it drives the gate's clock pin alone (0.25 ns per mm overshot the lane
+# gate by 0.23 ns in a trial). One round of moves is made: in that trial a
+# second round, on the 4 gates still more than 0.1 ns off, moved the others
+# through the loads it added, from 0.185 to 0.258 ns between the earliest and
+# the latest branch.
 proc register_clock_pins {net} {
   set pins {}
   foreach name [dict keys [buffer_tree_nets $net]] {
@@ -264,171 +263,67 @@ proc mean_arrival {pin_names} {
 }
 
 set free_pins [register_clock_pins [[$block findBTerm clk] getNet]]
-set gates {}
-set gate_pins [dict create]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [dict exists $free_nets [[[$inst findITerm CLK] getNet] getName]]} {
-    set pins [register_clock_pins [[$inst findITerm GCLK] getNet]]
-    if {[llength $pins] > 0} {
-      lappend gates $inst
-      dict set gate_pins [$inst getName] $pins
-    }
-  }
-}
-
-proc gates_below {net} {
-  global gates
-  set nets [buffer_tree_nets $net]
-  set below {}
-  foreach gate $gates {
-    if {[dict exists $nets [[[$gate findITerm CLK] getNet] getName]]} {
-      lappend below [$gate getName]
-    }
-  }
-  return $below
-}
-
-proc branch_lags {names free_mean} {
-  global gate_pins
-  set lags [dict create]
-  foreach name $names {
-    dict set lags $name [expr {[mean_arrival [dict get $gate_pins $name]] - $free_mean}]
-  }
-  return $lags
-}
-
-# A move is kept when the registers of the gates below either point come
-# nearer the free mean on the whole (each gate weighted by its register
-# count), its own gate by at least 0.03 ns, and no gate there ends more than
-# 0.15 ns off unless it already was.
-proc lags_within {old new moved_name window} {
-  global gate_pins
-  if {abs([dict get $new $moved_name]) > abs([dict get $old $moved_name]) - 0.03} {
-    return 0
-  }
-  set old_sum 0.0
-  set new_sum 0.0
-  dict for {name lag} $new {
-    set count [llength [dict get $gate_pins $name]]
-    set old_sum [expr {$old_sum + $count * abs([dict get $old $name])}]
-    set new_sum [expr {$new_sum + $count * abs($lag)}]
-    if {$name ne $moved_name && abs($lag) > max(abs([dict get $old $name]), 1.5 * $window)} {
-      return 0
-    }
-  }
-  return [expr {$new_sum < $old_sum}]
-}
-
-set gate_lag 0.1
-set gate_wire_delay_per_um 0.0001
-set taken_points [dict create]
-foreach entry $macro_buffers {
-  dict set taken_points [[[lindex $entry 0] findITerm A] getNet] 1
-}
-set gate_report [open $reports/4_1_cts_gate_clocks.txt w]
 set free_mean [mean_arrival $free_pins]
 if {$free_mean eq ""} {
   error "no free clk register found for the gated branch balance"
 }
-set gate_names [lmap gate $gates {$gate getName}]
-set lags [branch_lags $gate_names $free_mean]
-dict for {name lag} $lags {
-  puts $gate_report [format "before %-50s lag %+.3f" $name $lag]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [dict exists $free_nets [[[$inst findITerm CLK] getNet] getName]]} {
+    lappend gates $inst
+  }
 }
-set order [lsort -real -decreasing -index 1 [lmap {name lag} $lags {list $name [expr {abs($lag)}]}]]
+set gate_lag 0.1
+set gate_wire_delay_per_um 0.0001
+set gate_report [open $reports/4_1_cts_gate_clocks.txt w]
+puts $gate_report [format "free clk registers: %d, mean slow arrival %.3f ns" [llength $free_pins] $free_mean]
 set moved 0
-set undone 0
-foreach entry $order {
-  set gate_name [lindex $entry 0]
-  set lag [dict get $lags $gate_name]
-  if {abs($lag) <= $gate_lag} {
-    continue
-  }
-  set gate [$block findInst $gate_name]
-  set clock_pin [$gate findITerm CLK]
-  set old_net [$clock_pin getNet]
-  if {$undone} {
-    estimate_parasitics -placement
-    set undone 0
-  }
-  set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
-  set target [expr {$gate_arrival - $lag}]
-  set location [$gate getLocation]
-  set best ""
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival loads cx cy
-    if {$loads >= 7 || $net eq $old_net || [dict exists $taken_points $net]} {
+foreach round {moves final} {
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set branch_mean [mean_arrival [register_clock_pins [[$gate findITerm GCLK] getNet]]]
+    if {$branch_mean eq ""} {
       continue
     }
-    set distance [expr {(abs($cx - [lindex $location 0]) + abs($cy - [lindex $location 1])) / 1000.0}]
-    foreach buffered {0 1} {
-      if {$buffered} {
-        set estimate [expr {$arrival + $distance * $wire_delay_per_um + $buffer_delay}]
-      } else {
-        set estimate [expr {$arrival + $distance * $gate_wire_delay_per_um}]
+    set lag [expr {$branch_mean - $free_mean}]
+    set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    puts $gate_report [format "%-6s %-50s branch %.3f lag %+.3f gate CLK %.3f" $round $gate_name $branch_mean $lag $gate_arrival]
+    if {$round eq "final" || abs($lag) <= $gate_lag} {
+      continue
+    }
+    set target [expr {$gate_arrival - $lag}]
+    set location [$gate getLocation]
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival loads cx cy
+      if {$loads >= 7 || $net eq [[$gate findITerm CLK] getNet]} {
+        continue
       }
+      set distance [expr {(abs($cx - [lindex $location 0]) + abs($cy - [lindex $location 1])) / 1000.0}]
+      set estimate [expr {$arrival + $distance * $gate_wire_delay_per_um}]
       set cost [expr {abs($estimate - $target) + 0.0002 * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $candidate
         set best_estimate $estimate
-        set best_buffered $buffered
       }
     }
-  }
-  if {$best eq "" || abs($best_estimate - $target) > abs($lag) - 0.05} {
-    puts $gate_report [format "kept   %-50s lag %+.3f, no point nearer" $gate_name $lag]
-    continue
-  }
-  set net [lindex $best 0]
-  $clock_pin disconnect
-  set buffer ""
-  if {$best_buffered} {
-    regsub -all {[\\.\[\]]} $gate_name _ base
-    set gate_net [odb::dbNet_create $block clk_gate_$base]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_gate_buf_$base]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $gate_net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    $clock_pin connect $gate_net
-  } else {
+    if {$best eq ""} {
+      continue
+    }
+    set net [lindex $best 0]
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
     $clock_pin connect $net
-  }
-  estimate_parasitics -placement
-  set affected [lsort -unique [concat [list $gate_name] [gates_below $net] [gates_below $old_net]]]
-  set new_lags [branch_lags $affected $free_mean]
-  set via [expr {$best_buffered ? " through a buffer" : ""}]
-  if {[lags_within $lags $new_lags $gate_name $gate_lag]} {
-    set lags [dict merge $lags $new_lags]
-    dict set taken_points $net 1
     set index [lsearch -exact -index 0 $candidates $net]
     lset candidates $index 2 [expr {[lindex $best 2] + 1}]
+    puts $gate_report [format "  moved to %s (arrival %.3f ns, estimate %.3f ns for %.3f)" [$net getName] [lindex $best 1] $best_estimate $target]
     incr moved
-    puts $gate_report [format "moved  %-50s lag %+.3f to %+.3f, on %s%s" $gate_name $lag [dict get $new_lags $gate_name] [$net getName] $via]
-  } else {
-    $clock_pin disconnect
-    $clock_pin connect $old_net
-    if {$buffer ne ""} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $gate_net
-    }
-    set undone 1
-    puts $gate_report [format "undone %-50s lag %+.3f, would be %+.3f on %s%s" $gate_name $lag [dict get $new_lags $gate_name] [$net getName] $via]
   }
+  estimate_parasitics -placement
 }
-detailed_placement
-global_connect
-estimate_parasitics -placement
-set free_mean [mean_arrival $free_pins]
-set lags [branch_lags $gate_names $free_mean]
-dict for {name lag} $lags {
-  puts $gate_report [format "after  %-50s lag %+.3f" $name $lag]
-}
-set lag_values [lsort -real [dict values $lags]]
-puts $gate_report [format "gated branch means from %+.3f to %+.3f ns of the free mean" [lindex $lag_values 0] [lindex $lag_values end]]
-puts "gated branches moved: $moved, branch means from [format %+.3f [lindex $lag_values 0]] to [format %+.3f [lindex $lag_values end]] ns of the free mean"
+puts "gated branches moved: $moved"
 close $gate_report
 
 # Port budgets after the tree
@@ -440,14 +335,8 @@ free_scan_enable
 estimate_parasitics -placement
 
 # Repair after the tree
-# Setup reads about 0.8 ns worse on the global route's guides than on
-# placement estimates: on the fixed outline's first tree +0.038 ns here became
-# -0.806 ns after the repair on the guides, which stopped there on the lane's
-# and transform unit's multiplier paths. So the paths are repaired here, while
-# it is cheap, to 0.4 ns of margin.
-set setup_margin 0.4
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
 
 # Rebuffer chains
 # Setup repair can string dozens of single buffers along a side path, which
@@ -496,7 +385,7 @@ puts "chained rebuffer cells: [llength $chain_members]"
 if {[llength $chain_members] > 0} {
   remove_buffers {*}$chain_members
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70 -skip_buffering
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70 -skip_buffering
 }
 
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70

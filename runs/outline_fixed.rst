@@ -81,13 +81,58 @@ Its repair on the guides (a separate copy of the build, ``make grepair``,
 
 The worst paths on the guides are the lane's first multiplier stage
 (``s1_dx`` to ``s2_px``), the FK multiplier and the transform unit's
-products, where setup repair stopped. The stage's estimate lost 0.84 ns
-between placement parasitics and the guides, so the tree stage now repairs
-to 0.4 ns of setup margin, while it is cheap.
+products, where setup repair stopped.
 
-The first gated branch balance moved 86 gates onto leaf points of the
-clock-gate tree by estimate alone. Points that took four to six gates came
-out 0.3 ns later than estimated, and the branch means went from -0.025 to
-+0.394 ns of the free registers' mean to -0.037 to +0.353 ns. The balance
-now times each move and keeps it only if it helps (``flow/cts.tcl``, Late
-gated branches).
+Detailed route and extraction
+-----------------------------
+
+The same copy then ran ``make route`` at eight threads (5,524 s) and
+``make extract`` (73 s). Detailed routing converged to 0 violations, and
+antenna repair to 0 nets after its second round::
+
+   [INFO DRT-0199]   Number of violations = 481.    (first pass)
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 30.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna nets after repair round 2: 0
+
+On the extracted parasitics of both corners (``5_1_extract_slow.spef`` and
+``_fast.spef``, the functional constraints with the TAP mode registers held,
+a short OpenSTA session on ``5_route.odb``)::
+
+   worst slack max 0.065
+   tns max 0.000
+   worst slack min -0.118
+
+So the guides' -0.806 ns was pessimistic by about 0.87 ns, as the kit's
+notes lead one to expect, and the routed layout meets setup in functional
+mode before any repair round. Hold misses by 0.118 ns, which the repair
+rounds on the routed layout take up. The other modes were not timed on it.
+
+A trial that was undone
+-----------------------
+
+Before the routed figure was known, two changes to the clock stage were
+tried on the same placement (the flow of commit 368da97): repair after the
+tree to 0.4 ns of setup margin, to make up for the guides' loss, and a
+branch balance that timed every move and undid those that moved other
+gates away from the free mean. The stage ran for about 100 minutes, 90 of
+them in the balance, which moved 13 of 87 gates and left the branch means
+at -0.026 to +0.386 ns (against -0.037 to +0.353 ns for the one-round
+balance), and repair after the tree reached +0.084 ns (TNS 0) with 482
+cells resized and 298 buffers added. The routed figure above showed the
+margin not to be needed, and the balance gained nothing for its time, so
+both were taken out again and the flow's clock stage is that of commit
+bacbc9e. The gated branches stay up to 0.35 ns behind the free registers
+after the tree, which the specification's budget does not allow; the
+balance needs another method (for example cloning the late gates or
+building their subtrees with the register tree), which is open.
+
+Main line
+---------
+
+The copy's build, whose stage inputs through ``4_3_grepair`` are those of
+the present flow, is the main build now. Its ``5_route`` runs again at the
+Makefile's twelve threads, since ``flow/route.tcl`` now shares its
+procedures with ``flow/droute.tcl``.
