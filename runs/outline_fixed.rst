@@ -105,6 +105,16 @@ a short OpenSTA session on ``5_route.odb``)::
    tns max 0.000
    worst slack min -0.118
 
+The project's clock report on the same routed layout (``scripts/clock_report.tcl``
+at slow, with the specification's budget)::
+
+   late all      14400  min 2.385  max 2.981  mean 2.640  skew 0.596 ns
+   late gated     4837  min 2.385  max 2.981  mean 2.636  skew 0.596 ns
+   late ungated   9563  min 2.417  max 2.950  mean 2.642  skew 0.533 ns
+   FAIL clk late skew 0.596 ns, limit 0.500 ns
+   PASS macro lead 0.309 ns at u_caps_store.g_bank[2].u_sram.u_macro/B_CLK, minimum 0.300 ns
+   PASS macro lead 0.956 ns at u_tree_store.g_bank[0].u_sram.u_macro/A_CLK, maximum 1.000 ns
+
 So the guides' -0.806 ns was pessimistic by about 0.87 ns, as the kit's
 notes lead one to expect, and the routed layout meets setup in functional
 mode before any repair round. Hold misses by 0.118 ns, which the repair

@@ -40,3 +40,7 @@ rebuild_halo_4,rebuild_scaled.rst,design setup and hold repair on the guides wit
 rebuild_recut_after_tree,rebuild_scaled.rst,global route after the tree (repair on the guides running at the time of the record); figures from the tree stage,1,3340x2090,-1.206,-14.098,0.049,3,,,109179
 ci_place_no_routability,ci_time.rst,global and detailed placement with design repair without the routability passes (probe at 3 threads),1,3512x2197,-0.788,-89.672,,,,1.769,
 ci_place_plain,ci_time.rst,global and detailed placement with design repair without the timing-driven and routability passes (CI's placement; probe at 3 threads),1,3512x2197,-11.514,-13295.302,,,,1.719,
+outline_pocket_278,outline_fixed.rst,repair after placement (stopped at stitching on the scan_in guard; variant not kept),1,3512x2197,-0.255,-0.334,,,,,107816
+outline_corridor_243,outline_fixed.rst,detailed route at eight threads and extraction (flow of bacbc9e); figures from OpenSTA on the extracted routed layout,1,3512x2197,0.065,0.000,-0.118,0,0,,
+cts_margin_timed_balance,outline_fixed.rst,clock tree stage repair (stopped; trial undone),1,3512x2197,0.084,0.000,,,,,
+repeat_eco_close,repeatability.rst,closing repair round on the cf7661e inputs (third run),1,3340x2090,,,,,0,,

@@ -38,12 +38,13 @@ and reading. Each names the run or document that shows it.
   three runs from the same inputs at twelve threads gave three databases,
   which part at the detailed router's track assignment
   (runs/repeatability.rst). The cause inside the router is not found.
-- clk's skew at slow was 0.845 ns on the first outline's final database
-  (project clock report, commit cf7661e), where the repair rounds moved and
-  buffered late branches by hand. The clock stage now balances the gated
-  branches against the free registers by timed moves
-  (runs/outline_fixed.rst); that balance times every move with a full
-  parasitic estimate and takes most of the stage's run time.
+- clk's skew at slow is 0.596 ns on the fixed outline's routed layout
+  before the repair rounds, over the specification's budget of 0.5 ns, and
+  was 0.845 ns on the first outline's final layout, where the repair rounds
+  moved and buffered late branches by hand. The clock stage balances the
+  gated branches in one round by estimate, which left them up to 0.35 ns
+  behind the free registers after the tree; a timed balance was tried and
+  gained nothing for 90 minutes of run time (runs/outline_fixed.rst).
 - The scan_in budgets follow the placement: only the chain that starts with
   the APB unit's pclk run has its scan input counted from pclk, and
   stitching stops if the chains start otherwise, so a placement change can

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Routed layout on the L outline after the closing repair round, notch empty (runs/eco_close.rst)](runs/tayra_cdu_routed.png)
+![Routed layout on the fixed outline before the repair rounds, notch empty (runs/outline_fixed.rst)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan, size), the ports and registers are in
@@ -22,9 +22,13 @@ test and time the block is in `doc/integration.rst`.
 
 The design is **not signed off**. The RTL is frozen at commit a33bfe5
 (LANES = 1) and the outline is fixed at 3,512 x 2,197 um. On that outline
-the flow has run from the floorplan through global routing; detailed
-routing, the repair rounds on the routed layout and a whole signoff run are
-the next work (runs/outline_fixed.rst). The last whole `make signoff` ran on
+the flow of commit bacbc9e has run from the floorplan through detailed
+routing at eight routing threads, and the main build now routes the same
+database again at the flow's twelve (runs/outline_fixed.rst). The routed
+layout meets setup in func mode before any repair round (+0.065 ns at
+slow on extracted parasitics) and misses hold by 0.118 ns. The repair rounds
+on the routed layout, the other modes and a whole signoff run are the next
+work. The last whole `make signoff` ran on
 the first outline of 3,340 x 2,090 um at commit cf7661e and gave
 `SIGNOFF OPEN` with slack and electrical open (runs/first_outline.rst).
 Open items stand in `signoff/pending`, and the known weaknesses in
@@ -43,18 +47,20 @@ runs/weaknesses.rst.
 | Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | `make floorplan`, commit 4ab4640 (runs/outline_fixed.rst) | met in the floorplan; signoff has not judged it on a final layout |
 | Utilization over the L | 53% +/- 2 points on the final layout | 50.1% after global placement (cells 1.761 mm2, macros 1.410 mm2); first outline 59.8% on its final layout | `make check-placed` figure on the fixed outline, commit db999ba; `make check-final` at commit cf7661e | open (no final layout on the fixed outline yet) |
 | Setup at slow, func, placed | within about 5% of the period after placement | +0.047 ns (TNS 0) after the repair after placement | `make place`, commit db999ba (runs/outline_fixed.rst) | met |
-| Setup at slow, func, after the tree | no negative slack | CTS_FIGURE | CTS_RUN | CTS_STATE |
-| Global route | no overflow | GROUTE_FIGURE | GROUTE_RUN | GROUTE_STATE |
+| Setup at slow, func, after the tree | no negative slack | +0.038 ns (TNS 0), hold +0.047 ns, on placement estimates | `make cts`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
+| Global route | no overflow | 0 congested gcells after the tree, and after each repair on the guides | `make groute` and `make grepair`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
-| clk skew | the specification's budget (Clock tree) | SKEW_FIGURE | SKEW_RUN | SKEW_STATE |
+| Setup and hold, func, routed before the repair rounds | no negative slack | setup +0.065 ns (TNS 0), hold -0.118 ns, extracted parasitics at slow and fast | OpenSTA on `5_route.odb` with its `5_1_extract` SPEFs, flow of commit bacbc9e at eight routing threads (runs/outline_fixed.rst) | setup met; hold open for the repair rounds |
+| Detailed route | no violation | 0 violations, 0 antenna nets after the second antenna round | `make route` at eight threads, flow of commit bacbc9e (runs/outline_fixed.rst) | met before the repair rounds |
+| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.596 ns on the routed layout before the repair rounds (gated mean 2.636 ns, ungated 2.642 ns), macro leads 0.309 to 0.956 ns; first outline 0.845 ns on its final layout | `scripts/clock_report.tcl` at slow on the routed layout of the flow of commit bacbc9e (runs/outline_fixed.rst); `make clock-report` at commit cf7661e | open |
 | Setup and hold, every mode, routed | no negative slack | not routed on the fixed outline; first outline: setup -0.270 ns on 2 scan_in paths, hold +0.024 ns at fast | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/first_outline.rst) | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run on the fixed outline; first outline VDD 1.538%, VSS 1.402% | same | open |
 | DRC, LVS, antennas, routing | clean, notch empty | not run on the fixed outline; first outline drc 3 of 3, lvs 11 of 11, antenna 1 of 1, routing 6 of 6 | same | open |
 | Slew, capacitance, fanout | within limits | not run on the fixed outline; first outline 3 pins over their capacitance limit | same | open |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
-| Scan shift and BIST, final netlist | every chain shifts; March C- passes on all 15 macros | first outline: all 8 chains, gatesim 24 of 24 | `make scan-shift`, signoff gatesim at commit cf7661e | open on the fixed outline |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them; through the TAP alone, the clean run reads 0x00000003 and four injected failures read back their macro, port and address, while T3 with two address bits joined fails | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst); `make bist-tap` and `make bist-tap-bad` on the same final netlist (runs/defect_localization.rst) | met |
-| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | four simulated breaks located to 0.0029 to 0.0079% and four failing words to 0.0155 to 0.0159%, each area containing its fault; a break stuck at 0 (1.64%) and a capture fault (7.0%) are contained but not held to the bound | `make locate-test` and `make locate-test-bad` on the final database of commit cf7661e (runs/defect_localization.rst) | met |
+| Scan shift, final netlist | every chain shifts | first outline: all 8 chains | `make scan-shift` at commit cf7661e | open on the fixed outline |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them; through the TAP alone, the clean run reads 0x00000003 and four injected failures read back their macro, port and address, while T3 with two address bits joined fails | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst); `make bist-tap` and `make bist-tap-bad` on the same final netlist (runs/defect_localization.rst) | met on the first outline's final layout; not run on the fixed outline |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | four simulated breaks located to 0.0029 to 0.0079% and four failing words to 0.0155 to 0.0159%, each area containing its fault; a break stuck at 0 (1.64%) and a capture fault (7.0%) are contained but not held to the bound | `make locate-test` and `make locate-test-bad` on the final database of commit cf7661e (runs/defect_localization.rst) | met on the first outline's final layout; not run on the fixed outline |
 
 ## Tools
 
