@@ -106,17 +106,22 @@ the routed guides of the first full pass.
        step's, sized from the kit's Liberty energies; the power window is the
        peak step's traversal.
      - Bench tap run (BIST on all 15 macros, 38,439 cycles for 15 passes).
-       The power run with its window on the peak step is not run yet.
+       signoff's power check takes its window on the peak step (170.8 mW in
+       the run at commit cf7661e). The power of a BIST run itself has not been
+       measured.
    * - DR-11
      - Macro input hold of 0.85 to 1.05 ns at slow needs delay cells on up to
        2,300 macro inputs with a balanced tree.
      - medium
      - The macros' clock pins are fed about 0.7 ns ahead of the register
        sinks.
-     - Clock tree stage: each macro's clock is tapped from the register tree
-       ahead of the mean, with a lead of 0.42 to 0.63 ns at slow and 937 hold
-       buffers after repair (runs/rtl_timing_v2.rst). Routed hold at slow and
-       fast in func and bist is not run yet.
+     - Clock tree stage: each macro's clock is tapped from the clock-gate
+       tree ahead of the register mean. On the fixed outline's routed layout
+       the leads are 0.309 to 0.956 ns at slow, within the specification's
+       0.3 to 1.0 ns (runs/outline_fixed.rst). Routed hold passed in every
+       mode in the signoff run on the first outline (+0.024 ns at fast,
+       commit cf7661e); on the fixed outline func hold reads -0.118 ns before
+       the repair rounds on the routed layout.
    * - DR-12
      - The cell ceiling of 66,000 lets a netlist of up to 99,000 cells pass.
      - low

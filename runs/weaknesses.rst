@@ -66,3 +66,6 @@ and reading. Each names the run or document that shows it.
 - The locked limits' comment gives the corrected planned size as about
   100,000 logic cells, while signoff's own count of the synthesized netlist
   is 85,134 (specification, Size).
+- ``flow/stitch.tcl`` keeps its own copy of the clock-root procedure that
+  ``scripts/chains.tcl`` now shares with the chain checks, since stitching
+  is a stage input and changing it reruns every stage after placement.
