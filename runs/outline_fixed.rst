@@ -120,6 +120,38 @@ notes lead one to expect, and the routed layout meets setup in functional
 mode before any repair round. Hold misses by 0.118 ns, which the repair
 rounds on the routed layout take up. The other modes were not timed on it.
 
+signoff's own timing and electrical checks ran on the same routed layout
+(``signoff run --only slack,electrical,clocks -j 3 -D layout=5_route`` on a
+folder holding that ``5_route.odb`` and ``1_synth.v``; its own extraction).
+The worst slack of each mode and corner, from its path reports:
+
+=======  ===============  ===============  ==============  ==============
+Mode     Setup, slow      Setup, fast      Hold, slow      Hold, fast
+=======  ===============  ===============  ==============  ==============
+func     +0.206 ns        +2.692 ns        -0.080 ns       -0.029 ns
+shift    +4.007 ns        +4.503 ns        +0.203 ns       +0.040 ns
+capture  -0.947 ns        +1.693 ns        +0.203 ns       +0.040 ns
+bist     +0.206 ns        +2.692 ns        -0.080 ns       -0.029 ns
+=======  ===============  ===============  ==============  ==============
+
+::
+
+   OPEN  slack        79 of 84 items passed
+         fail hold/func/slow: -0.080 ns, u_caps_store.g_bank[2].u_sram.a_din[24] to the macro's A_DIN[24]; 3 of 31347 endpoints
+         fail recovery/capture/slow: -0.947 ns, rst_n to g_lane[0].u_lane.s2_m[16]/RESET_B; 7765 of 14570 endpoints
+   OPEN  electrical   4 of 37 items passed
+         slew at slow: 26 pins, worst the tree banks' A_REN at 0.808 ns (limit 0.595)
+         capacitance at slow: 6 pins, worst u_tree_store.g_bank[6].u_sram.dout_q[36]/Q at 399.6 fF (limit 300)
+         fanout: 4 pins, clkbuf_0_g_lane[0].u_lane.pend_clk/X and clkbuf_0_pclk/X at 16 (limit 8)
+
+Setup passes in every mode but capture, whose miss is the recovery of the
+scan reset bypass from rst_n, and the hold misses are a handful of macro
+inputs. Every one of these is a class that the repair rounds on the routed
+layout fix by rule on the first outline (runs/eco_routed.rst,
+runs/eco_close.rst): the synchronizer's delay behind the bypass and a
+stronger bypass tree, the roots with fanout 16 split, buffers on nets over a
+limit, then hold repair. No macro output is over its capacitance limit.
+
 A trial that was undone
 -----------------------
 

@@ -25,8 +25,9 @@ The design is **not signed off**. The RTL is frozen at commit a33bfe5
 the flow of commit bacbc9e has run from the floorplan through detailed
 routing at eight routing threads, and the main build now routes the same
 database again at the flow's twelve (runs/outline_fixed.rst). The routed
-layout meets setup in func mode before any repair round (+0.065 ns at
-slow on extracted parasitics) and misses hold by 0.118 ns. The repair rounds
+layout meets setup in every mode before any repair round, capture's
+recovery through the scan reset bypass aside (signoff: func +0.206 ns at
+slow), and misses hold by 0.080 ns on three macro inputs. The repair rounds
 on the routed layout, the other modes and a whole signoff run are the next
 work. The last whole `make signoff` ran on
 the first outline of 3,340 x 2,090 um at commit cf7661e and gave
@@ -50,7 +51,7 @@ runs/weaknesses.rst.
 | Setup at slow, func, after the tree | no negative slack | +0.038 ns (TNS 0), hold +0.047 ns, on placement estimates | `make cts`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Global route | no overflow | 0 congested gcells after the tree, and after each repair on the guides | `make groute` and `make grepair`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
-| Setup and hold, func, routed before the repair rounds | no negative slack | setup +0.065 ns (TNS 0), hold -0.118 ns, extracted parasitics at slow and fast | OpenSTA on `5_route.odb` with its `5_1_extract` SPEFs, flow of commit bacbc9e at eight routing threads (runs/outline_fixed.rst) | setup met; hold open for the repair rounds |
+| Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: setup at slow +0.206 ns in func and bist, +4.007 ns in shift; capture misses only recovery through the scan reset bypass (-0.947 ns); hold -0.080 ns at slow on 3 macro inputs in func and bist; electrical 4 of 37 (slew on macro inputs, 6 register outputs over capacitance, 4 clock roots at fanout 16) | `signoff run --only slack,electrical,clocks -D layout=5_route` on the routed layout of the flow of commit bacbc9e at eight routing threads (runs/outline_fixed.rst) | open for the repair rounds |
 | Detailed route | no violation | 0 violations, 0 antenna nets after the second antenna round | `make route` at eight threads, flow of commit bacbc9e (runs/outline_fixed.rst) | met before the repair rounds |
 | clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.596 ns on the routed layout before the repair rounds (gated mean 2.636 ns, ungated 2.642 ns), macro leads 0.309 to 0.956 ns; first outline 0.845 ns on its final layout | `scripts/clock_report.tcl` at slow on the routed layout of the flow of commit bacbc9e (runs/outline_fixed.rst); `make clock-report` at commit cf7661e | open |
 | Setup and hold, every mode, routed | no negative slack | not routed on the fixed outline; first outline: setup -0.270 ns on 2 scan_in paths, hold +0.024 ns at fast | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/first_outline.rst) | open |
