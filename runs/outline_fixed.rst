@@ -143,6 +143,8 @@ bist     +0.206 ns        +2.692 ns        -0.080 ns       -0.029 ns
          slew at slow: 26 pins, worst the tree banks' A_REN at 0.808 ns (limit 0.595)
          capacitance at slow: 6 pins, worst u_tree_store.g_bank[6].u_sram.dout_q[36]/Q at 399.6 fF (limit 300)
          fanout: 4 pins, clkbuf_0_g_lane[0].u_lane.pend_clk/X and clkbuf_0_pclk/X at 16 (limit 8)
+   FAIL  clocks       40 of 44 items passed, 2459 s
+         fail slew/func/typ: 341.26 ps (at most 150), u_tree_store.g_bank[5].u_sram.dout_q[31]/CLK; 3 of 14571 pins over
 
 Setup passes in every mode but capture, whose miss is the recovery of the
 scan reset bypass from rst_n, and the hold misses are a handful of macro
@@ -150,7 +152,7 @@ inputs. Every one of these is a class that the repair rounds on the routed
 layout fix by rule on the first outline (runs/eco_routed.rst,
 runs/eco_close.rst): the synchronizer's delay behind the bypass and a
 stronger bypass tree, the roots with fanout 16 split, buffers on nets over a
-limit, then hold repair. No macro output is over its capacitance limit.
+limit and on slow clock branches, then hold repair. No macro output is over its capacitance limit.
 
 A trial that was undone
 -----------------------
