@@ -53,6 +53,7 @@ runs/weaknesses.rst.
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
 | Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: setup at slow +0.206 ns in func and bist, +4.007 ns in shift; capture misses only recovery through the scan reset bypass (-0.947 ns); hold -0.080 ns at slow on 3 macro inputs in func and bist; electrical 4 of 37 (slew on macro inputs, 6 register outputs over capacitance, 4 clock roots at fanout 16) | `signoff run --only slack,electrical,clocks -D layout=5_route` on the routed layout of the flow of commit bacbc9e at eight routing threads (runs/outline_fixed.rst) | open for the repair rounds |
 | Detailed route | no violation | 0 violations, 0 antenna nets after the second antenna round | `make route` at eight threads, flow of commit bacbc9e (runs/outline_fixed.rst) | met before the repair rounds |
+| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | signoff clocks 40 of 44 before the repair rounds: slew 341.3 ps at typical on 3 register clock pins of one tree bank, port skew passes; first outline 44 of 44 on its final layout | `signoff run --only clocks -D layout=5_route`, flow of commit bacbc9e (runs/outline_fixed.rst); `make signoff` at commit cf7661e | open |
 | clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.596 ns on the routed layout before the repair rounds (gated mean 2.636 ns, ungated 2.642 ns), macro leads 0.309 to 0.956 ns; first outline 0.845 ns on its final layout | `scripts/clock_report.tcl` at slow on the routed layout of the flow of commit bacbc9e (runs/outline_fixed.rst); `make clock-report` at commit cf7661e | open |
 | Setup and hold, every mode, routed | no negative slack | not routed on the fixed outline; first outline: setup -0.270 ns on 2 scan_in paths, hold +0.024 ns at fast | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/first_outline.rst) | open |
 | Static IR drop | 1.6% per rail at the peak step's power | not run on the fixed outline; first outline VDD 1.538%, VSS 1.402% | same | open |
