@@ -177,6 +177,11 @@ Main line
 ---------
 
 The copy's build, whose stage inputs through ``4_3_grepair`` are those of
-the present flow, is the main build now. Its ``5_route`` runs again at the
-Makefile's twelve threads, since ``flow/route.tcl`` now shares its
-procedures with ``flow/droute.tcl``.
+the present flow, is the main build now. Its ``5_route`` ran again at the
+Makefile's twelve threads (4,026 s), since ``flow/route.tcl`` now shares its
+procedures with ``flow/droute.tcl``, and wrote a ``5_route.odb`` byte for
+byte the eight-thread run's (md5 64ee8591b0698775754028d8effd6ce5 both). So
+the merge of those procedures left the routing stage's result as it was,
+and the full detailed route here does not depend on the thread count;
+``make extract`` then found its inputs unchanged. Every routed figure above
+therefore holds for the main build's ``5_route.odb``.

@@ -42,3 +42,10 @@ capacitance at slow differed (3 pins over against 2). The figures of a
 clean-checkout run can therefore differ from the working build's in the
 detailed wiring of the closing round, and the record check of
 runs/signoff.csv needs margin for that.
+
+On the fixed outline the full detailed route (``5_route``) ran at eight
+threads with the flow of commit bacbc9e and at twelve with the present
+``flow/route.tcl``, whose procedures now come from ``flow/droute.tcl``, and
+both wrote the same ``5_route.odb`` byte for byte (runs/outline_fixed.rst,
+Main line). The variation above is thus particular to the closing round's
+partial routing.

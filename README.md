@@ -23,8 +23,9 @@ test and time the block is in `doc/integration.rst`.
 The design is **not signed off**. The RTL is frozen at commit a33bfe5
 (LANES = 1) and the outline is fixed at 3,512 x 2,197 um. On that outline
 the flow of commit bacbc9e has run from the floorplan through detailed
-routing at eight routing threads, and the main build now routes the same
-database again at the flow's twelve (runs/outline_fixed.rst). The routed
+routing at eight routing threads, and the present flow routed the same
+database again at its twelve into a byte-identical layout
+(runs/outline_fixed.rst). The routed
 layout meets setup in every mode before any repair round, capture's
 recovery through the scan reset bypass aside (signoff: func +0.206 ns at
 slow), and misses hold by 0.080 ns on three macro inputs. The repair rounds
