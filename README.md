@@ -29,8 +29,7 @@ database again at its twelve into a byte-identical layout
 layout meets setup in every mode before any repair round, capture's
 recovery through the scan reset bypass aside (signoff: func +0.206 ns at
 slow), and misses hold by 0.080 ns on three macro inputs. The repair rounds
-on the routed layout, the other modes and a whole signoff run are the next
-work. The last whole `make signoff` ran on
+on the routed layout and a whole signoff run are the next work. The last whole `make signoff` ran on
 the first outline of 3,340 x 2,090 um at commit cf7661e and gave
 `SIGNOFF OPEN` with slack and electrical open (runs/first_outline.rst).
 Open items stand in `signoff/pending`, and the known weaknesses in
