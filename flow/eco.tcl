@@ -140,7 +140,10 @@ proc buffer_violators {} {
 }
 buffer_violators
 report_state buffered
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70
+# No buffer removal: removing a buffer merges two routed nets, and on the
+# fixed outline's routed layout that merge stopped with GRT-0703 (see
+# remove_reset_port_delays in flow/eco_lib.tcl).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -max_utilization 70 -skip_buffer_removal
 report_state setup
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} > $reports/5_2_eco_paths_setup.txt
 

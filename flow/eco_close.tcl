@@ -13,7 +13,8 @@
 #   2. stronger buffers in the bypass's reset tree on failing paths;
 #   3. a buffer for each net still over a slew or capacitance limit;
 #   4. stronger or extra buffers on failing setup paths;
-#   5. buffers on late clock branches and slow register clock pins;
+#   5. clk branches moved within their tree to meet the skew budget, and
+#      buffers on late clock branches and slow register clock pins;
 #   6. setup repair by the resizer, then hold repair.
 # Cells that the round does not add or resize stay where they are, and only
 # nets whose pins changed are routed again.
@@ -388,6 +389,12 @@ puts "long stages on failing paths: $long_count, repeaters $repeaters"
 report_state failing
 
 # 5. Clock branches
+# First, clk skew: branches at either end of the registers' spread move to
+# another point of their own tree (flow/clock_skew.tcl). The two rules below
+# leave the nets that it changed alone, since the timer has no extracted
+# wire for them.
+source flow/clock_skew.tcl
+
 # On the first round's database signoff found capture-mode port skew of
 # 0.647 ns at slow (limit 0.5): the transform store's 32 latest registers
 # sit behind clkbuf_leaf_519_clk_regs, whose input lies 0.70 ns of wire
@@ -464,6 +471,9 @@ foreach net [$block getNets] {
 }
 set far_buffers 0
 foreach net $clock_nets {
+  if {[dict exists $skew_touched [$net getName]]} {
+    continue
+  }
   set driver [driver_iterm $net]
   set start [pin_property $driver arrival_max_rise]
   set far {}
@@ -485,6 +495,9 @@ foreach net $clock_nets {
 puts "late clock branches: $far_buffers buffers halfway"
 set slew_buffers 0
 foreach net $clock_nets {
+  if {[dict exists $skew_touched [$net getName]]} {
+    continue
+  }
   set slow_pins {}
   foreach iterm [net_loads $net] {
     if {[[[$iterm getInst] getMaster] isBlock] || [lindex [buffer_kind [$iterm getInst]] 0] ne ""} {

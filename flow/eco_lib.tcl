@@ -22,8 +22,12 @@ proc report_state {name} {
 }
 
 # Delay cells that a reset port drives, taken out
-# remove_buffers with no name strips every buffer, the clock tree too, so it
-# runs only with names.
+# Each one's loads join the port's net, and the cell and its output net go.
+# The resizer's remove_buffers did this on the first outline, but on the
+# fixed outline's routed layout, with the incremental global route open, it
+# stopped with GRT-0703 (no routing segment at the pin position) while
+# merging the two nets' routes. Done in the database, the port's net is
+# marked changed and routed again at the end of the incremental route.
 proc remove_reset_port_delays {} {
   set block [ord::get_db_block]
   set reset_delays {}
@@ -36,8 +40,24 @@ proc remove_reset_port_delays {} {
     }
   }
   puts "delay cells on reset ports: [llength $reset_delays] ([join $reset_delays {, }])"
-  if {[llength $reset_delays] > 0} {
-    remove_buffers {*}$reset_delays
+  foreach name $reset_delays {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]] > 0} {
+      error "delay cell $name drives a port"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {[$output getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output getWire]
+    }
+    odb::dbNet_destroy $output
   }
 }
 
