@@ -20,11 +20,27 @@
 # tree's structure stays the builder's, and a register never changes clock
 # gate.
 #
+# Register clock pins over 0.15 ns of slew at slow hang on a long upper
+# net of the tree (on the first round's result, two tree-bank registers
+# 600 um from their driver, 332 ps at typical). Each moves to a point of its
+# own tree beside it. The buffer that flow/eco_close.tcl puts beside such a
+# pin instead added its input wire to that long net and made the leaves on
+# it 0.12 ns later (first trial of this step, below).
+#
 # A branch's new arrival is estimated as the new point's driver arrival plus
 # 0.1 ns per mm of the straight distance to the moved pin (a sixteen-drive
 # tree buffer driving one more pin; flow/cts.tcl measured the same rate for a
-# gate's clock pin). Only points within 400 um are taken, so that an error
-# in that rate moves the result by a few tens of ps at most.
+# gate's clock pin). Registers and tree nodes take points within 250 um,
+# so that an error in that rate moves the result by a few tens of ps at
+# most; macro buffers, whose window is 0.7 ns wide, take points within
+# 1,000 um.
+#
+# First trial (commit c48f299, on the first round's result): 27 moves took
+# the spread from 0.587 to 0.714 ns. Two of its moves worked against each
+# other: a register moved 342 um onto a point below a late branch that was
+# itself moved 0.13 ns earlier, and it landed at 2.308 ns, 0.25 ns before
+# its estimate. A point below a moved branch is therefore no candidate, and
+# a branch is not moved when a chosen point lies below it.
 #
 # Figures: the window and targets below, in ns from the registers' mean.
 set skew_late_over 0.20
@@ -32,10 +48,14 @@ set skew_early_under 0.14
 set skew_target_late 0.08
 set skew_target_early -0.08
 set skew_macro_lead_low 0.40
-set skew_macro_lead_high 0.90
-set skew_macro_lead_target 0.65
+set skew_macro_lead_high 0.95
+set skew_macro_lead_target_low 0.60
+set skew_macro_lead_target_high 0.80
 set skew_rate_per_um 0.0001
-set skew_reach_um 400
+set skew_reach_um 250
+set skew_macro_reach_um 1000
+set skew_slow_reach_um 150
+set skew_slow_slew 0.15
 set skew_max_fanout 8
 
 proc skew_pin_name {iterm} {
@@ -162,6 +182,19 @@ foreach sink $skew_sinks {
   }
 }
 
+# Tree nodes above a macro's clock buffer: moving one would move the
+# macro's lead too. The first trial moved a delay buffer of the free tree
+# 0.24 ns earlier, and tree bank 0, whose buffer hangs below it, went from a
+# lead of 0.970 to 1.218 ns, over the window. Such nodes are not moved.
+set skew_above_macro [dict create]
+foreach inst [$skew_block getInsts] {
+  if {[string match clk_macro_buf_* [$inst getName]]} {
+    foreach node [skew_ancestors [[$inst findITerm A] getNet]] {
+      dict set skew_above_macro [$node getName] 1
+    }
+  }
+}
+
 # Candidate points: every net of the clk trees with its root, driver
 # arrival, driver place and free fanout (diodes count as loads)
 set skew_points {}
@@ -195,9 +228,19 @@ puts "clk tree points with a free load: [llength $skew_points]"
 # then moved).
 set skew_touched [dict create]
 set skew_moves {}
-proc skew_move {pin node wanted label} {
-  global skew_points skew_touched skew_moves skew_rate_per_um skew_reach_um skew_max_fanout
+set skew_moved_nodes [dict create]
+set skew_chosen_above {}
+proc skew_move {pin node wanted label reach {tolerance 0.1}} {
+  global skew_points skew_touched skew_moves skew_rate_per_um skew_max_fanout skew_moved_nodes skew_chosen_above
   set net [$pin getNet]
+  if {$node ne ""} {
+    foreach above $skew_chosen_above {
+      if {[lsearch -exact $above [$node getName]] >= 0} {
+        puts [format "  %-8s %-60s left: a chosen point lies below it" $label [skew_pin_name $pin]]
+        return 0
+      }
+    }
+  }
   set root [skew_root $net]
   set here [skew_location $pin]
   set now [skew_arrival $pin]
@@ -215,10 +258,21 @@ proc skew_move {pin node wanted label} {
       continue
     }
     set distance [skew_distance $place $here]
-    if {$distance > $skew_reach_um * 1000} {
+    if {$distance > $reach * 1000} {
       continue
     }
-    if {$node ne "" && [lsearch -exact [lmap inst [skew_ancestors $candidate] {$inst getName}] [$node getName]] >= 0} {
+    set above [lmap inst [skew_ancestors $candidate] {$inst getName}]
+    if {$node ne "" && [lsearch -exact $above [$node getName]] >= 0} {
+      continue
+    }
+    set below_moved 0
+    foreach name $above {
+      if {[dict exists $skew_moved_nodes $name]} {
+        set below_moved 1
+        break
+      }
+    }
+    if {$below_moved} {
       continue
     }
     set estimate [expr {$arrival + $distance / 1000.0 * $skew_rate_per_um}]
@@ -229,13 +283,17 @@ proc skew_move {pin node wanted label} {
       set best_index $index
     }
   }
-  if {$best eq "" || abs([lindex $best 1] - $wanted) > 0.1} {
-    puts [format "  %-8s %-60s %.3f ns, wanted %.3f ns: no point within %d um" $label [skew_pin_name $pin] $now $wanted $skew_reach_um]
+  if {$best eq "" || abs([lindex $best 1] - $wanted) > $tolerance} {
+    puts [format "  %-8s %-60s %.3f ns, wanted %.3f ns: no point within %d um" $label [skew_pin_name $pin] $now $wanted $reach]
     return 0
   }
   lassign $best candidate estimate distance
   dict set skew_touched [$net getName] 1
   dict set skew_touched [$candidate getName] 1
+  if {$node ne ""} {
+    dict set skew_moved_nodes [$node getName] 1
+  }
+  lappend skew_chosen_above [lmap inst [skew_ancestors $candidate] {$inst getName}]
   lset skew_points $best_index 4 [expr {[lindex $skew_points $best_index 4] + 1}]
   puts [format "  %-8s %-60s %.3f -> %.3f ns (wanted %.3f), from %s to %s, %.0f um" $label [skew_pin_name $pin] \
     $now $estimate $wanted [$net getName] [$candidate getName] [expr {$distance / 1000.0}]]
@@ -261,7 +319,7 @@ foreach sink [lsort -real -decreasing -index 1 $skew_sinks] {
   set chosen ""
   foreach inst [skew_ancestors [$iterm getNet]] {
     set name [$inst getName]
-    if {$skew_low($name) <= $skew_mean + $skew_target_late} {
+    if {$skew_low($name) <= $skew_mean + $skew_target_late || [dict exists $skew_above_macro $name]} {
       break
     }
     set input [[skew_input $inst] getNet]
@@ -276,7 +334,7 @@ foreach sink [lsort -real -decreasing -index 1 $skew_sinks] {
   dict set skew_done [$chosen getName] 1
   set shift [expr {$skew_high([$chosen getName]) - ($skew_mean + $skew_target_late)}]
   set pin [skew_input $chosen]
-  incr skew_count [skew_move $pin $chosen [expr {[skew_arrival $pin] - $shift}] late]
+  incr skew_count [skew_move $pin $chosen [expr {[skew_arrival $pin] - $shift}] late $skew_reach_um]
 }
 
 # Early registers: each one over the window's early edge moves alone to a
@@ -286,11 +344,31 @@ foreach sink [lsort -real -increasing -index 1 $skew_sinks] {
   if {$arrival >= $skew_early_limit} {
     break
   }
-  incr skew_count [skew_move $iterm "" [expr {$skew_mean + $skew_target_early}] early]
+  incr skew_count [skew_move $iterm "" [expr {$skew_mean + $skew_target_early}] early $skew_reach_um]
+}
+
+# Slow register clock pins: each moves alone to a point beside it, as near
+# the mean as the points there allow; a point up to 0.1 ns past the late
+# edge of the window is taken, since such a pin lies at the late end of its
+# long net already.
+foreach sink $skew_sinks {
+  lassign $sink iterm arrival
+  set pin [get_pins [string map {"[" "\\[" "]" "\\]"} [skew_pin_name $iterm]]]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $skew_slow_slew || [dict exists $skew_touched [[$iterm getNet] getName]]} {
+    continue
+  }
+  incr skew_count [skew_move $iterm "" $skew_mean slow $skew_slow_reach_um [expr {$skew_late_over + 0.1}]]
 }
 
 # Macro clock buffers: each macro's lead over the registers' mean is held
-# within the window, by moving its buffer's input.
+# within the window, by moving its buffer's input. A macro too far ahead
+# with no point to move to gets a delay cell ahead of its buffer instead
+# (sg13g2_dlygate4sd2_1, 0.30 to 0.41 ns at slow for a light load in the
+# kit's tables): on the first round's result tree bank 0 led by 1.218 ns,
+# and no point of the free tree within 1,000 um came within 0.1 ns of its
+# wanted arrival.
+set skew_delays {}
 foreach inst [$skew_block getInsts] {
   if {![string match clk_macro_buf_* [$inst getName]]} {
     continue
@@ -311,12 +389,27 @@ foreach inst [$skew_block getInsts] {
     continue
   }
   set pin [$inst findITerm A]
-  set shift [expr {$skew_macro_lead_target - $lead}]
-  incr skew_count [skew_move $pin $inst [expr {[skew_arrival $pin] - $shift}] macro]
+  set target [expr {$lead < $skew_macro_lead_low ? $skew_macro_lead_target_low : $skew_macro_lead_target_high}]
+  set shift [expr {$target - $lead}]
+  set moved [skew_move $pin $inst [expr {[skew_arrival $pin] - $shift}] macro $skew_macro_reach_um]
+  if {!$moved && $lead > $skew_macro_lead_high} {
+    puts [format "  %-8s %-60s lead %.3f ns: a delay cell ahead of it" delay [skew_pin_name $pin] $lead]
+    dict set skew_touched [[$pin getNet] getName] 1
+    lappend skew_delays $inst
+    set moved 1
+  }
+  incr skew_count $moved
 }
 foreach move $skew_moves {
   lassign $move pin candidate
   $pin disconnect
   $pin connect $candidate
+}
+foreach inst $skew_delays {
+  set pin [$inst findITerm A]
+  set delay [new_buffer sg13g2_dlygate4sd2_1 clock_skew_delay [$pin getNet] [list $pin] {*}[$inst getLocation]]
+  set net [[$delay findITerm X] getNet]
+  $net setSigType CLOCK
+  dict set skew_touched [$net getName] 1
 }
 puts "clk branches moved: $skew_count"

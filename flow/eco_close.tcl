@@ -528,7 +528,12 @@ set_tap_mode_registers held
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_dont_touch [get_nets [lmap net $held_nets {string map {"[" "\\[" "]" "\\]"} [$net getName]}]]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -max_utilization 70
+# The margin is 0.1 ns: with 0.05 ns, signoff found hold misses of 0.015 ns
+# at fast and 0.001 ns at slow on the first trial of the skew step, at a
+# register behind a moved branch and at a macro input. A net that this
+# round changed has no extracted wire, so the timer reads its pins' clock
+# arrivals without the new wire's delay.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20 -max_utilization 70
 
 # Reports
 # Read in functional mode from here on; no later step is timing-driven.
