@@ -34,7 +34,11 @@ set_output_delay {*}$core_outside -max $core_half [get_ports {pose_ready caps_re
 set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max $core_half [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -max $core_half [get_ports {scan_in[7]}]
+# Half pclk's period, as for every port of its clock that the specification
+# gives no budget of its own. Counted from pclk at clk's half period
+# (3.75 ns), the port failed signoff's sdc check in func, capture and bist
+# on the fixed outline's final layout (commit 6407447).
+set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max $core_half [get_ports {scan_out[*]}]
 

@@ -428,7 +428,7 @@ res_valid, res_data                                             clk    3.0 ns ou
                                                                        shift)
 pose_ready, caps_ready                                          clk    half the period out
 rst_n, scan_en, scan_in[6:0]                                    clk    half the period in
-scan_in[7]                                                      pclk   half the core period in
+scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
 apb_prdata, apb_pready, apb_pslverr                             pclk   10 ns out

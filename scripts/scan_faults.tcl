@@ -66,6 +66,15 @@ while {[gets $file line] >= 0} {
     continue
   }
   lassign $line kind chain k value
+  # "logic *" takes the first chain, in chain order, with a flop that
+  # captures a 1 from logic after a reset. Which chains have one follows the
+  # stitching: on the fixed outline chain 4, which the list named before,
+  # captures none.
+  set chains [list $chain]
+  if {$kind eq "logic" && $chain eq "*"} {
+    set chains [lsort -integer [dict keys $capture]]
+    set chain [lindex $chains 0]
+  }
   if {![dict exists $flops $chain]} {
     error "fault '$line' names no described chain"
   }
@@ -85,20 +94,27 @@ while {[gets $file line] >= 0} {
     }
   } elseif {$kind eq "logic"} {
     set net "NULL"
-    set bits [dict get $capture $chain]
-    for {set shift 0} {$shift < $length && $net eq "NULL"} {incr shift} {
-      if {[string index $bits $shift] ne "1"} {
-        continue
+    foreach chain $chains {
+      set chain_flops [dict get $flops $chain]
+      set length [llength $chain_flops]
+      set bits [dict get $capture $chain]
+      for {set shift 0} {$shift < $length && $net eq "NULL"} {incr shift} {
+        if {[string index $bits $shift] ne "1"} {
+          continue
+        }
+        set k [expr {$length - 1 - $shift}]
+        set data [[[lindex $chain_flops $k] findITerm D] getNet]
+        set driver [driver_of $data]
+        if {$driver ne "NULL" && [[$driver getMaster] findMTerm CLK] eq "NULL"} {
+          set net $data
+        }
       }
-      set k [expr {$length - 1 - $shift}]
-      set data [[[lindex $chain_flops $k] findITerm D] getNet]
-      set driver [driver_of $data]
-      if {$driver ne "NULL" && [[$driver getMaster] findMTerm CLK] eq "NULL"} {
-        set net $data
+      if {$net ne "NULL"} {
+        break
       }
     }
     if {$net eq "NULL"} {
-      error "chain $chain has no flop that captures a 1 from logic after a reset"
+      error "chains [join $chains {, }]: no flop that captures a 1 from logic after a reset"
     }
     set value 0
     set load_name [plain [[lindex $chain_flops $k] getName]]
