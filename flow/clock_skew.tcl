@@ -229,9 +229,10 @@ puts "clk tree points with a free load: [llength $skew_points]"
 set skew_touched [dict create]
 set skew_moves {}
 set skew_moved_nodes [dict create]
+set skew_moved_pins [dict create]
 set skew_chosen_above {}
 proc skew_move {pin node wanted label reach {tolerance 0.1}} {
-  global skew_points skew_touched skew_moves skew_rate_per_um skew_max_fanout skew_moved_nodes skew_chosen_above
+  global skew_points skew_touched skew_moves skew_rate_per_um skew_max_fanout skew_moved_nodes skew_chosen_above skew_moved_pins
   set net [$pin getNet]
   if {$node ne ""} {
     foreach above $skew_chosen_above {
@@ -298,6 +299,7 @@ proc skew_move {pin node wanted label reach {tolerance 0.1}} {
   puts [format "  %-8s %-60s %.3f -> %.3f ns (wanted %.3f), from %s to %s, %.0f um" $label [skew_pin_name $pin] \
     $now $estimate $wanted [$net getName] [$candidate getName] [expr {$distance / 1000.0}]]
   lappend skew_moves [list $pin $candidate]
+  dict set skew_moved_pins [skew_pin_name $pin] 1
   return 1
 }
 
@@ -350,12 +352,16 @@ foreach sink [lsort -real -increasing -index 1 $skew_sinks] {
 # Slow register clock pins: each moves alone to a point beside it, as near
 # the mean as the points there allow; a point up to 0.1 ns past the late
 # edge of the window is taken, since such a pin lies at the late end of its
-# long net already.
+# long net already. A pin moves whether or not an earlier move changed its
+# net: on the second trial the step moved one tree-bank register off a
+# 600 um net and then left the other slow pin on it, because that net was
+# marked changed, and flow/eco_close.tcl's slew rule, which skips changed
+# nets, left it too (317 ps at typical, the only clocks miss).
 foreach sink $skew_sinks {
   lassign $sink iterm arrival
   set pin [get_pins [string map {"[" "\\[" "]" "\\]"} [skew_pin_name $iterm]]]
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $skew_slow_slew || [dict exists $skew_touched [[$iterm getNet] getName]]} {
+  if {![string is double -strict $slew] || $slew <= $skew_slow_slew || [dict exists $skew_moved_pins [skew_pin_name $iterm]]} {
     continue
   }
   incr skew_count [skew_move $iterm "" $skew_mean slow $skew_slow_reach_um [expr {$skew_late_over + 0.1}]]
