@@ -1,5 +1,6 @@
 # clk skew on the routed layout: branches moved to another point of their own
-# tree (sourced by flow/eco_close.tcl, after the SPEFs are read)
+# tree (sourced by flow/eco_close.tcl, after the SPEFs are read; uses
+# driver_iterm, iterm_location and new_buffer from flow/eco_lib.tcl)
 #
 # The specification (Clock tree) gives clk a budget of 0.5 ns at slow from
 # the earliest to the latest register clock pin, with the macros' clock pins
@@ -72,14 +73,6 @@ proc skew_arrival {iterm} {
   }
   return $value
 }
-proc skew_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 proc skew_is_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -105,7 +98,7 @@ proc skew_root {net} {
   if {[llength [$net getBTerms]] > 0} {
     set root port:[[lindex [$net getBTerms] 0] getName]
   } else {
-    set driver [skew_driver $net]
+    set driver [driver_iterm $net]
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
       if {[skew_is_gate $inst]} {
@@ -125,7 +118,7 @@ proc skew_ancestors {net} {
     if {[llength [$net getBTerms]] > 0} {
       return $nodes
     }
-    set driver [skew_driver $net]
+    set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
       return $nodes
     }
@@ -143,10 +136,6 @@ proc skew_ancestors {net} {
 }
 proc skew_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-proc skew_location {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Register clock pins of clk and their branches
@@ -206,7 +195,7 @@ foreach net [$skew_block getNets] {
   if {$root eq "" || $root eq "port:tck" || $root eq "port:pclk"} {
     continue
   }
-  set driver [skew_driver $net]
+  set driver [driver_iterm $net]
   if {$driver eq "NULL"} {
     continue
   }
@@ -214,7 +203,7 @@ foreach net [$skew_block getNets] {
   if {$loads >= $skew_max_fanout} {
     continue
   }
-  lappend skew_points [list $net $root [skew_arrival $driver] [skew_location $driver] $loads]
+  lappend skew_points [list $net $root [skew_arrival $driver] [iterm_location $driver] $loads]
 }
 puts "clk tree points with a free load: [llength $skew_points]"
 
@@ -243,7 +232,7 @@ proc skew_move {pin node wanted label reach {tolerance 0.1}} {
     }
   }
   set root [skew_root $net]
-  set here [skew_location $pin]
+  set here [iterm_location $pin]
   set now [skew_arrival $pin]
   set best ""
   set best_cost 1e9
