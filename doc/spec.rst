@@ -819,5 +819,13 @@ mean is more than 0.1 ns off the free registers' mean to a point of the
 clock-gate tree that much earlier or later, in one round by estimate. On the
 fixed outline's tree that took the branch means from -0.025 to +0.394 ns of
 the free mean to -0.037 to +0.353 ns, so the budget's second row is not met
-after the tree (runs/outline_fixed.rst). ``make clock-report`` holds the
-final layout to the first and last rows of the table.
+after the tree (runs/outline_fixed.rst). The closing repair round on the
+routed layout then finishes the balance on extracted parasitics
+(``flow/clock_skew.tcl``). It moves the branches at either end of the
+spread, whole, to another point of their own tree, and moves slow register
+clock pins to a point beside them. A macro buffer goes to a point that puts
+its lead back in the window, or gets a delay cell where no point serves. On
+the fixed outline that took the spread from 0.587 to 0.399 ns, with macro
+leads of 0.556 to 0.919 ns (runs/outline_fixed.rst, Repair rounds).
+``make clock-report`` holds the final layout to the first and last rows of
+the table. The second row is not checked on the final layout.

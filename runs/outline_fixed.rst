@@ -185,3 +185,199 @@ the merge of those procedures left the routing stage's result as it was,
 and the full detailed route here does not depend on the thread count;
 ``make extract`` then found its inputs unchanged. Every routed figure above
 therefore holds for the main build's ``5_route.odb``.
+
+Repair rounds
+-------------
+
+The two repair rounds on the routed layout ran on the main build in this
+order: ``5_2_eco`` (``flow/eco.tcl``), ``5_3_extract`` and ``5_4_eco``
+(``flow/eco_close.tcl``), each on four threads with twelve for detailed
+routing.
+
+**First round, first run.** It stopped two minutes in with GRT-0703 ("No
+segment was found in the routing that connects to the pin position") in
+``remove_buffers``, which took the delay cell ``hold62999`` off rst_n while
+the incremental global route was open. The resizer merges the two routed
+nets there, and on this layout that merge failed. The procedure now moves
+the delay cell's loads onto the port's net and deletes the cell and its
+net in the database, so the port's net is routed again at the end of the
+incremental route. Setup repair in this round no longer removes buffers,
+for the same reason.
+
+**First round** (commit c48f299, 2,209 s): design repair (20 buffers), the
+rst_n delay cell out, 10 buffers beside macro inputs and 5 beside drivers,
+setup repair (30 cells resized), 4 buffers beside far register clock pins
+and 194 hold buffers; 1,441 nets changed, 0 congested gcells, detailed route
+29 → 0 violations, 0 antenna nets. signoff ``--only
+slack,electrical,clocks -D layout=5_2_eco``:
+
+- setup at slow: func and bist +0.341 ns, shift +3.996 ns; capture misses
+  recovery through the scan reset bypass by 1.382 ns on 7,992 endpoints;
+- hold passes, the worst +0.034 ns at fast;
+- electrical passes on every item (its pending row failed as stale);
+- clocks 40 of 44: clock-pin slew 332 ps at typical on two tree-bank
+  register clock pins.
+
+**Closing round, first trial** (commit c48f299, 1,046 s). The round gained
+a clk skew step (``flow/clock_skew.tcl``). On the first round's extracted
+layout the clk registers spread 0.587 ns (2.389 to 2.976 ns, mean
+2.640 ns). Between 1% and 99% of the 14,400 pins they lie within 2.521 to
+2.848 ns, so the spread sits in a few branches at either end:
+
+- late: four register-file gates and two leaves of the free tree;
+- early: single registers that the tree builder hung on an upper net
+  instead of a leaf.
+
+The step moves each such branch, whole, to another point of its own tree,
+the same gate's subtree or the free tree. It chooses the point from the
+arrivals on the extracted layout plus 0.1 ns per mm of new wire. It made 27
+moves. On the result:
+
+- skew rose to 0.714 ns, and tree bank 0's lead to 1.218 ns (limit 1.0);
+- signoff: slack 78 of 84, with hold -0.015 ns at fast and -0.001 ns at
+  slow, one endpoint each; setup at slow +0.326 ns (func) and +0.113 ns
+  (capture, whose recovery now passes);
+- electrical 37 of 37; clocks 44 of 44 (slew 89.9 ps).
+
+``scripts/clock_report.tcl`` named three causes:
+
+1. A register moved 342 um onto a point below a late branch that another
+   move made 0.13 ns earlier, and it landed at 2.308 ns.
+2. A moved delay buffer of the free tree had tree bank 0's macro buffer
+   below it, so the macro moved 0.24 ns earlier with it.
+3. The round's slew rule put a buffer beside two slow tree-bank registers
+   on a 600 um tree net. Their input wires loaded that net, and its leaves
+   came out 0.12 ns later (3.022 ns).
+
+**Closing round, second trial** (commit afd37e1, 1,892 s). Changes to the
+step:
+
+- all moves are planned on the arrivals read before the first one;
+- no point below a moved branch is taken;
+- no node above a macro's clock buffer is moved;
+- reach is 250 um for registers and tree nodes and 1,000 um for macro
+  buffers;
+- a slow register clock pin moves to a point beside it;
+- a macro too far ahead with no point gets a delay cell
+  (``sg13g2_dlygate4sd2_1``) ahead of its buffer;
+- hold repair takes a 0.1 ns margin.
+
+The step made 28 moves and one delay cell. The round changed the nets, routed
+them to 0 violations and repaired 2 antenna nets in one round.
+
+- ``scripts/clock_report.tcl`` at slow: clk skew **0.399 ns** (2.502 to
+  2.901 ns, mean 2.641 ns; gated 0.359 ns, ungated 0.399 ns). Macro leads
+  are 0.556 to 0.919 ns. pclk skew is 0.031 ns and tck 0.117 ns. Every
+  verdict passes.
+- signoff ``--only slack,electrical,clocks -D layout=5_4_eco``:
+  - slack passes every item. Setup at slow: func and bist +0.319 ns,
+    capture +0.105 ns, shift +3.979 ns. Hold: +0.099 ns at fast, +0.254 ns
+    at slow.
+  - Electrical passes every item.
+  - Clocks 40 of 44. Port skew 0.248 ns passes. Clock-pin slew is 317.0 ps
+    at typical on one pin, ``u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK``,
+    in every mode.
+
+  The slack, electrical and clock-report rows left ``signoff/pending``.
+- The slew miss: the step moved the other slow register off that
+  600 um net. It then skipped this pin, because the net was marked
+  changed, and the slew rule also skips changed nets. In the first trial
+  that rule had buffered this pin.
+
+**Third trial** (commit e0e62a5's step, run on a copy of the first
+round's database and SPEFs at four routing threads). The slow-pin rule now
+moves a pin whatever state its net is in. It moved
+``u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK`` 130 um onto a buffered
+register net at an estimated 2.700 ns; 29 moves in all and the delay cell.
+
+- ``scripts/clock_report.tcl`` at slow: clk skew 0.473 ns (2.500 to
+  2.973 ns). The tree-bank leaves below the 600 um net end 0.07 ns later
+  than in the second trial, because the round's slew rule buffered one more
+  pin there. Macro leads are 0.556 to 0.919 ns. Every verdict passes.
+- signoff ``--only slack,electrical,clocks -D layout=5_4_eco`` on that
+  copy: slack 84 of 84 and electrical 37 of 37. Clocks pass every item; the
+  only failure is the pending row, now stale.
+
+This step is the flow's from commit e0e62a5. It has not run through
+``make signoff``: the whole run below is of commit 6407447, which has the
+second trial's step.
+
+Whole run
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+6407447. Its ``build`` linked to the main build, so the stamps found every
+stage through ``6_gds`` up to date, and the parts then ran. The signoff part
+took 6,560 s on eight threads; drc took 6,533 s of it. There is no lock
+folder beside that clone, so signoff's lock check had nothing to compare
+(N/A); CI compares it.
+
+Verdict: ``SIGNOFF FAIL``. 26 checks pass, sdc fails and clocks is open.
+runs/signoff.csv is this run's record (17 figures).
+
+- **Outline and goals.** Die 7,715,864 um2, inside the goal of 7,640,000
+  to 7,795,000. ``make check-final``: utilization over the L 52.8% (cells
+  1,932,505 um2, macros 1,410,052 um2), notch empty on every layer, pins,
+  macros and layers as specified.
+- **slack 84 of 84.**
+  - Setup at slow: capture +0.105 ns, func and bist +0.319 ns, shift
+    +3.979 ns.
+  - Hold: +0.099 ns at fast in every mode, +0.254 ns at slow in func and
+    bist.
+- **electrical** 37 of 37.
+- **clocks** 40 of 44. Port skew 0.248 ns. Clock-pin slew is 317.0 ps at
+  typical on ``u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK`` (the
+  pending row).
+- **sdc** 37 of 40. ``scan_in[7]`` is budgeted at [0, 3.75] ns from pclk in
+  func, capture and bist, where the limits give a port half its clock's
+  period, 10 ns of pclk's 20. When the port moved to pclk (commit 9f1c69a)
+  its budget kept clk's half period. The earlier whole runs counted it from
+  clk, and CI's ``--early`` runs did not flag it. Commit a452e75 sets
+  10 ns; that is an input of every stage from placement on.
+- **The other checks.** ir: VDD 1.415% and VSS 1.380% (limit 1.6%) from
+  the five taps per rail. drc 3 of 3 (862 rules). lvs 11 of 11. antenna,
+  routing 6 of 6, gatesim 24 of 24, equiv, rtl, crossings, power
+  (170.2 mW at typical), mutants, corners, parasitics, grid, macros,
+  placement, structure, size, design, bench and coverage all pass.
+- **Project parts.** All pass but two: ``make handoff`` (the three models
+  within 0.020 ns of flat timing, and the fast model read as slow fails),
+  the floorplan check and its failing case, the chain checks, scan shift
+  on all 8 chains and its failing case, ``make bist-tap`` and its bad case,
+  ``make clock-report`` (clk skew 0.399 ns), ``make xprop`` and
+  ``make formal``.
+- **The two that failed.** ``make locate-test`` and
+  ``make locate-test-bad`` failed before simulating. The fault list's
+  capture case named chain 4, and on this stitching chain 4 captures no 1
+  after a reset. Commit a452e75 lets the case take the first chain that
+  does. Run by hand on the same final database, the test then passes 12 of
+  12:
+  - four breaks stuck at 1 located to 0.0020 to 0.0041% of the die;
+  - four memory words to 0.0141 to 0.0144%;
+  - a break stuck at 0 contained at 2.86% and a capture fault at 3.86%,
+    neither held to the bound;
+  - the bad case fails on its displaced break, as it should.
+
+Rebuild for commit a452e75
+--------------------------
+
+The scan_in[7] budget reaches every stage from placement on, so the flow
+was started again from the main build's floorplan, grid and scan stages
+(their inputs unchanged) in a build of its own, at commit a452e75's inputs:
+
+==============================  ======================  ==================
+Stage                           This rebuild            Main build (bacbc9e)
+==============================  ======================  ==================
+Placement, setup (TNS)          -0.693 ns (-28.8 ns)    -0.656 ns (-31.5 ns)
+Repair after placement          +0.031 ns (TNS 0)       +0.047 ns (TNS 0)
+After the tree, setup / hold    +0.044 / +0.050 ns      +0.038 / +0.047 ns
+Global route                    0 congested gcells      0 congested gcells
+Repair on the guides, setup     -0.926 ns               -0.806 ns
+Repair on the guides, hold      -0.003 ns               -0.033 ns
+==============================  ======================  ==================
+
+The guides' setup figure was about 0.87 ns pessimistic on the main build.
+The repair on the guides took 1,554 s and left 0 congested gcells and 0
+antenna violations on the guides. The rebuild stops there for now. Its
+build folder holds stages through ``4_3_grepair``, whose inputs are those
+of commit ffdf6a2. Detailed routing, the repair rounds with the skew step
+of commit e0e62a5, and a whole run come next.

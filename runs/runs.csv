@@ -44,3 +44,7 @@ outline_pocket_278,outline_fixed.rst,repair after placement (stopped at stitchin
 outline_corridor_243,outline_fixed.rst,detailed route at eight threads and extraction (flow of bacbc9e); figures from OpenSTA on the extracted routed layout,1,3512x2197,0.065,0.000,-0.118,0,0,,
 cts_margin_timed_balance,outline_fixed.rst,clock tree stage repair (stopped; trial undone),1,3512x2197,0.084,0.000,,,,,
 repeat_eco_close,repeatability.rst,closing repair round on the cf7661e inputs (third run),1,3340x2090,,,,,0,,
+fixed_eco_round1,outline_fixed.rst,first repair round on the routed layout (commit c48f299); figures from signoff --only slack -D layout=5_2_eco (capture recovery through the scan bypass),1,3512x2197,-1.382,,0.034,0,0,,
+fixed_eco_close_trial1,outline_fixed.rst,closing repair round with the first skew step (commit c48f299); signoff --only slack -D layout=5_4_eco,1,3512x2197,0.113,0.000,-0.015,0,0,,
+fixed_eco_close_trial2,outline_fixed.rst,closing repair round with the second skew step (commit afd37e1); signoff --only slack -D layout=5_4_eco,1,3512x2197,0.105,0.000,0.099,0,0,,
+rebuild_scan_in7_budget,outline_fixed.rst,repair on the guides (commit a452e75 inputs); figures from the stage's own report on the guides,1,3512x2197,-0.926,,-0.003,0,,,

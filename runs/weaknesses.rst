@@ -38,13 +38,30 @@ and reading. Each names the run or document that shows it.
   three runs from the same inputs at twelve threads gave three databases,
   which part at the detailed router's track assignment
   (runs/repeatability.rst). The cause inside the router is not found.
-- clk's skew at slow is 0.596 ns on the fixed outline's routed layout
-  before the repair rounds, over the specification's budget of 0.5 ns, and
-  was 0.845 ns on the first outline's final layout, where the repair rounds
-  moved and buffered late branches by hand. The clock stage balances the
-  gated branches in one round by estimate, which left them up to 0.35 ns
-  behind the free registers after the tree; a timed balance was tried and
-  gained nothing for 90 minutes of run time (runs/outline_fixed.rst).
+- clk's skew budget is met only after routing: the clock stage leaves the
+  gated branches up to 0.35 ns behind the free registers (0.596 ns of
+  spread on the routed layout), and the closing repair round's skew step
+  moves branches within their trees to reach 0.399 ns
+  (runs/outline_fixed.rst, Repair rounds). The budget asks for the balance
+  in the clock stage. The step estimates each move at 0.1 ns per mm of new
+  wire; its first trial, whose moves interfered, ended at 0.714 ns.
+- One register clock pin, ``u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK``,
+  is over the clock slew bar at typical (317 ps against 150 ps) on the
+  final layout of the whole run (commit 6407447). The skew step of commit
+  e0e62a5 fixes it on the same inputs (third trial), but no whole run has
+  been made with it (runs/outline_fixed.rst, Repair rounds).
+- scan_in[7]'s budget in the SDC was clk's half period counted from pclk
+  until commit a452e75. The whole run's sdc check failed it, but CI's
+  ``--early`` runs had not, so CI does not catch a port budget taken against
+  the wrong clock's period (runs/outline_fixed.rst, Whole run).
+- The localization test's fault list named chains by number, and its
+  capture case broke when the fixed outline's stitching left chain 4 with
+  no flop that captures a 1 after reset. The capture case now takes the
+  first chain that has one, but the four break cases still name their
+  chains and positions.
+- The repair rounds do without the resizer's buffer removal, which stopped
+  the first round on the fixed outline with GRT-0703 while merging routed
+  nets, so buffers that setup repair would have removed stay.
 - The scan_in budgets follow the placement: only the chain that starts with
   the APB unit's pclk run has its scan input counted from pclk, and
   stitching stops if the chains start otherwise, so a placement change can

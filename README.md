@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Routed layout on the fixed outline before the repair rounds, notch empty (runs/outline_fixed.rst)](runs/tayra_cdu_routed.png)
+![Final layout on the fixed outline after the repair rounds, notch empty (runs/outline_fixed.rst, Repair rounds)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan, size), the ports and registers are in
@@ -22,16 +22,22 @@ test and time the block is in `doc/integration.rst`.
 
 The design is **not signed off**. The RTL is frozen at commit a33bfe5
 (LANES = 1) and the outline is fixed at 3,512 x 2,197 um. On that outline
-the flow of commit bacbc9e has run from the floorplan through detailed
-routing at eight routing threads, and the present flow routed the same
-database again at its twelve into a byte-identical layout
-(runs/outline_fixed.rst). The routed
-layout meets setup in every mode before any repair round, capture's
-recovery through the scan reset bypass aside (signoff: func +0.206 ns at
-slow), and misses hold by 0.080 ns on three macro inputs. The repair rounds
-on the routed layout and a whole signoff run are the next work. The last whole `make signoff` ran on
-the first outline of 3,340 x 2,090 um at commit cf7661e and gave
-`SIGNOFF OPEN` with slack and electrical open (runs/first_outline.rst).
+the flow has run through both repair rounds on the routed layout to the
+final database and GDS (commit afd37e1; runs/outline_fixed.rst, Repair
+rounds). signoff on that database, before the whole run, passed slack and
+electrical on every item: setup at slow +0.105 ns (capture) to +0.319 ns
+(func), hold +0.099 ns at fast. clk skew is 0.399 ns against the
+specification's 0.5 ns. One register clock pin is over the slew bar at
+typical (317 ps against 150), which keeps clocks open.
+
+A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 6407447 gave `SIGNOFF FAIL`. 26 checks pass, drc, lvs and ir among
+them. The fail is sdc, on scan_in[7]'s input budget: the SDC counted it from
+pclk at clk's half period, 3.75 ns, where the limits give half pclk's
+period, 10 ns. Clocks stays open on the one pin. runs/signoff.csv is that
+run's record. Commit a452e75 corrects the budget, and e0e62a5 brings the
+pin under the bar on the same inputs. The budget is an input of every stage
+from placement on, so neither has yet been through a whole run.
 Open items stand in `signoff/pending`, and the known weaknesses in
 runs/weaknesses.rst.
 
@@ -45,24 +51,24 @@ runs/weaknesses.rst.
 | Traversal deadlock freedom | every started step ends | proved at the built sizes (8 walks, 8 levels, queue depth 8) with the harness's progress bounds, in 9.7 minutes, and at 3 walks, 3 levels, queue depth 2 without them | `make formal` (task `live_full`), RTL of a33bfe5 | met |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
 | Planned size | about 85,000 logic cells and 110,000 placed cells (first estimate 33,000 placed instances) | 85,134 logic cells synthesized (buffers, ties and macros aside); 110,601 placed cells on the final database (fill and macros aside); 94,149 summed over the units synthesized apart | `make synth` (RTL of a33bfe5); signoff placement at commit cf7661e; `make synth-units` at commit 2969fa6 | met; the specification carries the measured size (Size) |
-| Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | `make floorplan`, commit 4ab4640 (runs/outline_fixed.rst) | met in the floorplan; signoff has not judged it on a final layout |
-| Utilization over the L | 53% +/- 2 points on the final layout | 50.1% after global placement (cells 1.761 mm2, macros 1.410 mm2); first outline 59.8% on its final layout | `make check-placed` figure on the fixed outline, commit db999ba; `make check-final` at commit cf7661e | open (no final layout on the fixed outline yet) |
+| Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | signoff goals in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 (runs/outline_fixed.rst, Whole run) | met |
+| Utilization over the L | 53% +/- 2 points on the final layout | 52.8% (cells 1,932,505 um2, macros 1,410,052 um2, L 6,327,008 um2) | `make check-final` in the same run | met |
 | Setup at slow, func, placed | within about 5% of the period after placement | +0.047 ns (TNS 0) after the repair after placement | `make place`, commit db999ba (runs/outline_fixed.rst) | met |
 | Setup at slow, func, after the tree | no negative slack | +0.038 ns (TNS 0), hold +0.047 ns, on placement estimates | `make cts`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Global route | no overflow | 0 congested gcells after the tree, and after each repair on the guides | `make groute` and `make grepair`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
-| Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: setup at slow +0.206 ns in func and bist, +4.007 ns in shift; capture misses only recovery through the scan reset bypass (-0.947 ns); hold -0.080 ns at slow on 3 macro inputs in func and bist; electrical 4 of 37 (slew on macro inputs, 6 register outputs over capacitance, 4 clock roots at fanout 16) | `signoff run --only slack,electrical,clocks -D layout=5_route` on the routed layout of the flow of commit bacbc9e at eight routing threads (runs/outline_fixed.rst) | open for the repair rounds |
-| Detailed route | no violation | 0 violations, 0 antenna nets after the second antenna round | `make route` at eight threads, flow of commit bacbc9e (runs/outline_fixed.rst) | met before the repair rounds |
-| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | signoff clocks 40 of 44 before the repair rounds: slew 341.3 ps at typical on 3 register clock pins of one tree bank, port skew passes; first outline 44 of 44 on its final layout | `signoff run --only clocks -D layout=5_route`, flow of commit bacbc9e (runs/outline_fixed.rst); `make signoff` at commit cf7661e | open |
-| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.596 ns on the routed layout before the repair rounds (gated mean 2.636 ns, ungated 2.642 ns), macro leads 0.309 to 0.956 ns; first outline 0.845 ns on its final layout | `scripts/clock_report.tcl` at slow on the routed layout of the flow of commit bacbc9e (runs/outline_fixed.rst); `make clock-report` at commit cf7661e | open |
-| Setup and hold, every mode, routed | no negative slack | not routed on the fixed outline; first outline: setup -0.270 ns on 2 scan_in paths, hold +0.024 ns at fast | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/first_outline.rst) | open |
-| Static IR drop | 1.6% per rail at the peak step's power | not run on the fixed outline; first outline VDD 1.538%, VSS 1.402% | same | open |
-| DRC, LVS, antennas, routing | clean, notch empty | not run on the fixed outline; first outline drc 3 of 3, lvs 11 of 11, antenna 1 of 1, routing 6 of 6 | same | open |
-| Slew, capacitance, fanout | within limits | not run on the fixed outline; first outline 3 pins over their capacitance limit | same | open |
+| Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: capture recovery through the scan reset bypass -0.947 ns, hold -0.080 ns on 3 macro inputs | `signoff run --only slack,electrical,clocks -D layout=5_route`, flow of commit bacbc9e (runs/outline_fixed.rst) | history; the repair rounds fixed both |
+| Detailed route | no violation | 0 violations and 0 antenna nets after each repair round; signoff routing 6 of 6, antenna 1 of 1 | `make eco-close`, commit afd37e1; signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 | met |
+| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | clocks 40 of 44: slew 317.0 ps at typical on one pin, `u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK`, in every mode; port skew 0.248 ns passes. With the skew step of commit e0e62a5, on the same inputs: clocks 44 of 44 | signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447; `signoff run --only slack,electrical,clocks` on the third trial (runs/outline_fixed.rst, Repair rounds) | open until a whole run of e0e62a5 or later |
+| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.399 ns (2.502 to 2.901 ns), macro leads 0.556 to 0.919 ns; 0.473 ns with the step of commit e0e62a5 | `make clock-report` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447; `scripts/clock_report.tcl` on the third trial | met |
+| Setup and hold, every mode, routed | no negative slack | slack 84 of 84. Setup at slow: capture +0.105 ns, func and bist +0.319 ns, shift +3.979 ns. Hold: +0.099 ns at fast, +0.254 ns at slow | signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 | met |
+| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.415%, VSS 1.380% from the five taps per rail; power 170.2 mW at typical | same | met |
+| DRC, LVS, antennas, routing | clean, notch empty | drc 3 of 3 (862 rules, 6,533 s), lvs 11 of 11, antenna 1 of 1, routing 6 of 6; notch empty on every layer (`make check-final`) | same | met |
+| Slew, capacitance, fanout | within limits | electrical 37 of 37 | same | met |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
-| Scan shift, final netlist | every chain shifts | first outline: all 8 chains | `make scan-shift` at commit cf7661e | open on the fixed outline |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24 bench runs pass on the final netlist, the tap run's BIST among them; through the TAP alone, the clean run reads 0x00000003 and four injected failures read back their macro, port and address, while T3 with two address bits joined fails | signoff in `make signoff SIGNOFF_ARGS=--record` at commit cf7661e (runs/eco_close.rst); `make bist-tap` and `make bist-tap-bad` on the same final netlist (runs/defect_localization.rst) | met on the first outline's final layout; not run on the fixed outline |
-| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | four simulated breaks located to 0.0029 to 0.0079% and four failing words to 0.0155 to 0.0159%, each area containing its fault; a break stuck at 0 (1.64%) and a capture fault (7.0%) are contained but not held to the bound | `make locate-test` and `make locate-test-bad` on the final database of commit cf7661e (runs/defect_localization.rst) | met on the first outline's final layout; not run on the fixed outline |
+| Scan shift, final netlist | every chain shifts | all 8 chains, 1,811 or 1,812 flops each | `make scan-shift` in the same run | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24, the tap run's BIST among them; `make bist-tap` passes and its bad case fails | signoff and `make bist-tap`, `make bist-tap-bad` in the same run | met |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | breaks at 0.0020 to 0.0041% of the die, memory words at 0.0141 to 0.0144%, each area containing its fault; a break stuck at 0 (2.86%) and a capture fault (3.86%) contained, not held to the bound. In the whole run the test failed: its capture case named chain 4, which captures no 1 on this stitching | `make locate-test` and `make locate-test-bad` with the test of commit a452e75 on the final database of the same run; the whole run at 6407447 (runs/outline_fixed.rst, Whole run) | met with the test of a452e75 |
 
 ## Tools
 
@@ -111,7 +117,9 @@ report, the four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
 run's figures to `runs/signoff.csv` (signoff's own record, committed as it
 wrote it), which signoff's record check compares later runs with; the
-present file is from the whole run at commit cf7661e. A fresh clone, made
+present file is from the whole run of a clean checkout of commit 6407447,
+whose build folder was the main build's, so its stamps found every stage
+through the GDS up to date. A fresh clone, made
 at commit 9ce8045 with an empty build folder and brought to c5c0fa6 with
 `git pull`, ran `make signoff` there to its end: every stage ran in that
 clone's own build folder, and the stamps, which hash the stages' inputs,
