@@ -332,8 +332,16 @@ runs/signoff.csv is this run's record (17 figures).
   func, capture and bist, where the limits give a port half its clock's
   period, 10 ns of pclk's 20. When the port moved to pclk (commit 9f1c69a)
   its budget kept clk's half period. The earlier whole runs counted it from
-  clk, and CI's ``--early`` runs did not flag it. Commit a452e75 sets
+  clk. CI's ``--early`` run judges the placement before stitching, where
+  scan inputs reach no register, and did not flag it. Commit a452e75 sets
   10 ns; that is an input of every stage from placement on.
+
+  ``signoff run --early`` on the stitched placements (``3_3_stitch.odb``)
+  shows both sides:
+
+  - the main build's, with commit 6407447's SDC, fails sdc 37 of 40 on the
+    same three items ("[0, 3.75] ns as written");
+  - the rebuild's, with commit a452e75's SDC, passes 40 of 40.
 - **The other checks.** ir: VDD 1.415% and VSS 1.380% (limit 1.6%) from
   the five taps per rail. drc 3 of 3 (862 rules). lvs 11 of 11. antenna,
   routing 6 of 6, gatesim 24 of 24, equiv, rtl, crossings, power
