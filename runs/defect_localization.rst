@@ -154,3 +154,29 @@ Not run
 - The stuck-at-1 breaks were injected on four flop output nets with no
   buffer between the two flops; paths through a buffer or the lockup latch
   were exercised only in the sweep, not in simulation.
+
+On the fixed outline's final layout
+-----------------------------------
+
+In the whole ``make signoff`` of commit 6407447 (runs/outline_fixed.rst,
+Whole run) the bench parts passed on the fixed outline's final netlist:
+
+- ``make bist-tap`` and ``make bist-tap-bad``;
+- scan shift on all 8 chains, and its failing case.
+
+``make locate-test`` failed before any simulation, and
+``make locate-test-bad`` failed with it. The fault list's capture case
+named chain 4, and on the fixed outline's stitching chain 4 captures no 1
+after a reset. Commit a452e75 lets that case take the first chain that
+does. With it, both ran by hand on the same final database:
+
+- ``make locate-test``: 12 of 12.
+  - Four breaks stuck at 1 located to 0.0020 to 0.0041% of the die.
+  - Four failing memory words to 0.0141 to 0.0144%, each area holding its
+    fault. The specification's bound is 0.1%.
+  - A break stuck at 0 is contained at 2.86% and the capture fault at
+    3.86%. Neither is held to the bound.
+  - The clean BIST case passes, and so does the case with two address bits
+    joined.
+- ``make locate-test-bad`` fails on the break that it displaces, as it
+  should.

@@ -125,3 +125,25 @@ which traces the chains the same way, and ``handoff-chain-check`` and its
 failing case gave way to ``check-chains-final`` and
 ``check-chains-final-bad``. Those were run on a copy of the same database
 when they were written, not within ``make handoff``.
+
+On the fixed outline's final layout
+-----------------------------------
+
+``make handoff`` ran again inside the whole ``make signoff`` of a clean
+checkout of commit 6407447, on the fixed outline's final database
+(runs/outline_fixed.rst, Whole run), and passed in 1,059 s. It built every
+view: GDS, netlist, abstract LEF, SPEF and a Liberty model for slow, fast
+and typical, an SDC per mode, the chain description and the TAP list.
+
+- Chain description: 14,494 rows, 14,493 scan flops in eight chains within
+  one flop of each other, worst box overlap 3.1% (chains 2 and 3), a
+  lockup latch at every clock change. Its failing case fails.
+- The four SDCs read in a fresh sta, three clocks each. The misnamed SDC
+  fails, and so does the TAP program without the status read.
+- The models agree with flat timing within 0.020 ns at each corner: 44
+  figures a corner, the worst 0.008 ns off. The fast model read as slow
+  fails.
+
+The SDCs of that commit carry scan_in[7]'s old budget, which signoff's
+sdc check fails (runs/outline_fixed.rst, Whole run). The views of commit
+a452e75 or later have not been built.
