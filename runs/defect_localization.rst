@@ -176,7 +176,7 @@ does. With it, both ran by hand on the same final database:
     fault. The specification's bound is 0.1%.
   - A break stuck at 0 is contained at 2.86% and the capture fault at
     3.86%. Neither is held to the bound.
-  - The clean BIST case passes, and so does the case with two address bits
-    joined.
+  - The clean BIST case reads every macro passing, and so does the port B
+    injection at single-port macro 2 (2:1:44), which never matches.
 - ``make locate-test-bad`` fails on the break that it displaces, as it
   should.
