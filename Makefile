@@ -23,7 +23,7 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
   constraints/clocks.sdc constraints/interfaces.sdc
 
-.PHONY: power-taps synth floorplan global-place place stitch cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
+.PHONY: power-taps synth floorplan global-place place stitch stitch-ci cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
 
 FORCE:
 
@@ -48,7 +48,10 @@ gds: $(OUT)/6_gds.stamp
 # routability passes (flow/place_ci.tcl), in a folder of its own.
 CI_OUT := $(OUT)/ci
 global-place-ci: $(OUT)/3_1_place_ci.stamp
-ci-flow: synth floorplan global-place-ci check-placed-ci early-placed-ci goals-ci
+# CI stitches its placement too, so that its early constraint run sees the
+# scan inputs reach their chains' first registers and judges their budgets.
+ci-flow: synth floorplan global-place-ci check-placed-ci stitch-ci early-placed-ci goals-ci
+stitch-ci: $(OUT)/3_3_stitch_ci.stamp
 
 # Stage runner
 # A stage runs again only when the content of its inputs or its settings
@@ -97,6 +100,10 @@ $(OUT)/3_1_place.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place
 $(OUT)/3_1_place_ci.stamp: FORCE $(OUT)/2_3_pdn.stamp $(OUT)/2_3_pdn.odb flow/place_ci.tcl flow/place.tcl $(SETUP) $(SDC)
 	@mkdir -p $(CI_OUT) && ln -sf ../2_3_pdn.odb $(CI_OUT)/2_3_pdn.odb
 	$(call run_stage,CI_OUT=$(CI_OUT) $(OPENROAD) flow/place_ci.tcl)
+
+$(OUT)/3_3_stitch_ci.stamp: FORCE $(OUT)/3_1_place_ci.stamp $(CI_OUT)/3_1_place.odb flow/stitch.tcl $(SETUP) $(SDC)
+	@ln -sf 3_1_place.odb $(CI_OUT)/3_place.odb
+	$(call run_stage,FLOW_OUT=$(CI_OUT) $(OPENROAD) flow/stitch.tcl)
 
 $(OUT)/3_place.stamp: FORCE $(OUT)/3_1_place.stamp $(OUT)/3_1_place.odb flow/repair.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/repair.tcl,PASSES=$(REPAIR_PASSES))
@@ -494,8 +501,8 @@ check-placed-ci: $(OUT)/3_1_place_ci.stamp
 early-placed: $(OUT)/3_1_place.stamp
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_1_place.odb --out build/signoff-early
 
-early-placed-ci: $(OUT)/3_1_place_ci.stamp
-	signoff run signoff/$(DESIGN).toml --early $(CI_OUT)/3_1_place.odb --out build/signoff-early-ci
+early-placed-ci: $(OUT)/3_3_stitch_ci.stamp
+	signoff run signoff/$(DESIGN).toml --early $(CI_OUT)/3_3_stitch.odb --out build/signoff-early-ci
 
 # The goals need the bench's figures and the die area, which signoff's
 # placement check measures, here on CI's placed database.

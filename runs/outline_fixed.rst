@@ -389,3 +389,27 @@ antenna violations on the guides. The rebuild stops there for now. Its
 build folder holds stages through ``4_3_grepair``, whose inputs are those
 of commit ffdf6a2. Detailed routing, the repair rounds with the skew step
 of commit e0e62a5, and a whole run come next.
+
+CI on a stitched placement
+--------------------------
+
+CI's ``signoff run --early`` judged CI's placed database before stitching,
+where no scan input reaches a register, so it could not see scan_in[7]'s
+budget. ``make ci-flow`` now stitches CI's placement with
+``flow/stitch.tcl`` (``make stitch-ci``, into ``build/tayra_cdu/ci``) and
+runs ``--early`` on the stitched database. Both runs below used the same
+stitched database: CI's placement of commit a03ff18 (same floorplan and
+netlist as the present flow), stitched by hand with the present
+``flow/stitch.tcl`` in 85 s. Its chains hold 1,811 or 1,812 flops, and only
+chain 7 starts with pclk flops, as the SDC assumes.
+
+==========================================  ===========================
+SDC                                         ``signoff run --early``
+==========================================  ===========================
+Present (commit a452e75 and later)          sdc 40 of 40, SIGNOFF PARTIAL
+scan_in[7] at 3.75 ns (commit a452e75's     sdc 37 of 40, SIGNOFF FAIL:
+parent), in a scratch checkout              input_delay/func, capture,
+                                            bist on scan_in[7]
+==========================================  ===========================
+
+Stitching adds about 85 s to the CI flow's chain.

@@ -51,11 +51,12 @@ and reading. Each names the run or document that shows it.
   e0e62a5 fixes it on the same inputs (third trial), but no whole run has
   been made with it (runs/outline_fixed.rst, Repair rounds).
 - scan_in[7]'s budget in the SDC was clk's half period counted from pclk
-  until commit a452e75, and CI did not catch it. CI's ``signoff run
-  --early`` judges the placed database before stitching, where no scan
-  input reaches a register. On the stitched placement the same run fails
-  it (runs/outline_fixed.rst, Whole run). So CI misses a scan port's
-  budget taken against the wrong clock's period.
+  until commit a452e75, and CI did not catch it: CI's ``signoff run
+  --early`` judged the placed database before stitching, where no scan
+  input reaches a register. CI now stitches its own placement and judges
+  that (``make stitch-ci``); with the old SDC it fails the three items
+  (runs/outline_fixed.rst, CI on a stitched placement). CI's placement is
+  not the flow's, so its stitching can still differ from the flow's.
 - The localization test's fault list named chains by number, and its
   capture case broke when the fixed outline's stitching left chain 4 with
   no flop that captures a 1 after reset. The capture case now takes the

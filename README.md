@@ -85,8 +85,9 @@ on up to eight jobs:
 - the flow through global and detailed placement with design repair
   (`make ci-flow`), which fails on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply, then
-  `signoff run --early` on the placed database, the floorplan check
-  (`scripts/check_floorplan.tcl`) and `signoff run --only
+  scan stitching of that placement and `signoff run --early` on the
+  stitched database (so the scan inputs' budgets are judged), the floorplan
+  check (`scripts/check_floorplan.tcl`) and `signoff run --only
   lock,design,bench,placement,goals` on it, whose placement check gives the
   die area for the goals;
 - `signoff run signoff/tayra_cdu.toml --only lock,design,mutants,coverage`;
