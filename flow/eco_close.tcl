@@ -94,6 +94,44 @@ if {$input_buffer eq "NULL"} {
   error "rst_n reaches no input buffer"
 }
 set split_net [[$input_buffer findITerm X] getNet]
+# Setup repair in the first round can put a plain buffer between the split
+# and one of the synchronizer's registers: on the rebuild of commit a452e75
+# it put rebuffer63243 (one-drive) ahead of u_core_reset.stable alone. A
+# buffer on the split that drives synchronizer pins and nothing else is
+# taken out, and its loads hang on the split again, so that both registers
+# get the one delay cell below.
+foreach iterm [net_loads $split_net] {
+  set inst [$iterm getInst]
+  if {[lindex [buffer_kind $inst] 0] ne "buf"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set loads [net_loads $output]
+  if {[llength $loads] == 0 || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  set only_sync 1
+  foreach load $loads {
+    if {![string match u_core_reset.* [[$load getInst] getName]]} {
+      set only_sync 0
+    }
+  }
+  if {!$only_sync} {
+    continue
+  }
+  puts "buffer [$inst getName] between the rst_n split and [join [lmap load $loads {[$load getInst] getName}] {, }] taken out"
+  foreach other [$output getITerms] {
+    if {[$other getInst] ne $inst} {
+      $other disconnect
+      $other connect $split_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {[$output getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output getWire]
+  }
+  odb::dbNet_destroy $output
+}
 # A delay cell already there (an earlier round of this script) is kept.
 set sync_pins {}
 set sync_delay NULL
