@@ -12,9 +12,11 @@ ROUTE_THREADS ?= 12
 SIGNOFF_ARGS ?=
 # Isolated congested gcells that global routing may leave to the detailed router
 GROUTE_OVERFLOW_MAX ?= 10
+# Hold margin of the hold round on the closing round's extracted layout
+HOLD_MARGIN ?= 0.05
 
 export FLOW_OUT := $(OUT)
-export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES ROUTE_THREADS GROUTE_OVERFLOW_MAX
+export LANES BOX_WIDTH BOX_HEIGHT REPAIR_PASSES ROUTE_THREADS GROUTE_OVERFLOW_MAX HOLD_MARGIN
 export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,7 +25,7 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/spef.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc \
   constraints/clocks.sdc constraints/interfaces.sdc
 
-.PHONY: power-taps synth floorplan global-place place stitch stitch-ci cts groute route extract eco extract-eco eco-close final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
+.PHONY: power-taps synth floorplan global-place place stitch stitch-ci cts groute route extract eco extract-eco eco-close extract-close hold-eco final gds handoff check-floorplan check-placed early early-placed ci-flow global-place-ci check-placed-ci early-placed-ci goals-ci clean FORCE
 
 FORCE:
 
@@ -40,6 +42,8 @@ extract: $(OUT)/5_1_extract.stamp
 eco: $(OUT)/5_2_eco.stamp
 extract-eco: $(OUT)/5_3_extract.stamp
 eco-close: $(OUT)/5_4_eco.stamp
+extract-close: $(OUT)/5_5_extract.stamp
+hold-eco: $(OUT)/5_6_hold.stamp
 final: $(OUT)/6_final.stamp
 gds: $(OUT)/6_gds.stamp
 # CI stops after global and detailed placement with design repair: timing
@@ -140,7 +144,15 @@ $(OUT)/5_3_extract.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/ext
 $(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5_3_extract_slow.spef $(OUT)/5_3_extract_fast.spef flow/eco_close.tcl flow/clock_skew.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,ECO_IN=5_2_eco ECO_SPEF=5_3_extract ECO_OUT=5_4_eco $(OPENROAD) flow/eco_close.tcl,THREADS=$(ROUTE_THREADS) PASSES=$(REPAIR_PASSES))
 
-$(OUT)/6_final.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/final.tcl $(SETUP)
+# Parasitics of the closing round's layout, and a hold round on them, in
+# which every net has its extracted wire
+$(OUT)/5_5_extract.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/extract.tcl flow/spef.tcl
+	$(call run_stage,EXTRACT_IN=5_4_eco EXTRACT_OUT=5_5_extract $(OPENROAD) flow/extract.tcl)
+
+$(OUT)/5_6_hold.stamp: FORCE $(OUT)/5_5_extract.stamp $(OUT)/5_4_eco.odb $(OUT)/5_5_extract_slow.spef $(OUT)/5_5_extract_fast.spef flow/eco_hold.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
+	$(call run_stage,$(OPENROAD) flow/eco_hold.tcl,THREADS=$(ROUTE_THREADS) MARGIN=$(HOLD_MARGIN))
+
+$(OUT)/6_final.stamp: FORCE $(OUT)/5_6_hold.stamp $(OUT)/5_6_hold.odb flow/final.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_gds.stamp: FORCE $(OUT)/6_final.stamp $(OUT)/6_final.def flow/gds.py
@@ -453,6 +465,9 @@ $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp ;
 $(OUT)/5_3_extract_slow.spef: $(OUT)/5_3_extract.stamp ;
 $(OUT)/5_3_extract_fast.spef: $(OUT)/5_3_extract.stamp ;
 $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.stamp ;
+$(OUT)/5_5_extract_slow.spef: $(OUT)/5_5_extract.stamp ;
+$(OUT)/5_5_extract_fast.spef: $(OUT)/5_5_extract.stamp ;
+$(OUT)/5_6_hold.odb: $(OUT)/5_6_hold.stamp ;
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp ;
 $(OUT)/6_final.def: $(OUT)/6_final.stamp ;
 $(OUT)/6_final.v: $(OUT)/6_final.stamp ;

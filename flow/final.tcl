@@ -1,6 +1,6 @@
 # Final database, DEF and netlist of tayra_cdu
 
-read_db $::env(FLOW_OUT)/5_4_eco.odb
+read_db $::env(FLOW_OUT)/5_6_hold.odb
 source flow/setup.tcl
 set reports $out/reports
 

@@ -385,10 +385,51 @@ Repair on the guides, hold      -0.003 ns               -0.033 ns
 
 The guides' setup figure was about 0.87 ns pessimistic on the main build.
 The repair on the guides took 1,554 s and left 0 congested gcells and 0
-antenna violations on the guides. The rebuild stops there for now. Its
-build folder holds stages through ``4_3_grepair``, whose inputs are those
-of commit ffdf6a2. Detailed routing, the repair rounds with the skew step
-of commit e0e62a5, and a whole run come next.
+antenna violations on the guides.
+
+The rebuild then went on to the GDS with the flow of commit f404e7b (the
+stage logs of ``5_route`` to ``6_gds``; the figures are the stages' own
+reports on estimated or extracted parasitics, not signoff's):
+
+- ``5_route``: 4,777 s on twelve threads (CI's flow ran beside it for
+  part of the time). 0 violations; 20 antenna nets after detailed route, 0
+  after the third repair round.
+- ``5_2_eco``: 4,011 s. On the routed layout's parasitics: setup -1.052 ns
+  (TNS -2,788.9 ns, capture-mode recovery through the scan reset bypass
+  among them), hold -0.112 ns, 23 slew, 10 fanout and 20 capacitance
+  violations. Setup repair left -0.305 ns on recovery paths; after the
+  round's reset rules and hold repair (158 buffers): setup +0.041 ns, hold
+  +0.050 ns. 45 diodes; 0 violations and 0 antenna nets after two repair
+  rounds.
+- ``5_4_eco`` first stopped at its guard: ``rst_n input buffer input270
+  drives 1 synchronizer pins, expected 2``. The first round's setup repair
+  had put ``rebuffer63243`` (one-drive) between the rst_n split and
+  ``u_core_reset.stable`` alone. Commit f404e7b takes such a buffer out
+  (one that drives synchronizer pins and nothing else) before the delay
+  cell goes in. The round then ran in 2,272 s:
+
+  ==========================================  ==============================
+  Step                                        Setup / TNS / hold (ns)
+  ==========================================  ==============================
+  Read (5_3_extract parasitics)               -0.395 / -187.7 / +0.002
+  Reset synchronizer and bypass tree          -0.357 / -1.886 / +0.002
+  (706 of 2,403 buffers made eight-drive)
+  Nets over a limit (2), weak drivers (4),    +0.028 / 0 / +0.002
+  long stages (2)
+  clk skew step, late branches, slow pins     -0.021 / -0.042 / -0.009
+  Setup repair                                +0.100 / 0 / -0.009
+  Hold repair                                 +0.102 / 0 / +0.100
+  ==========================================  ==============================
+
+  clk skew before the step: 14,400 register clock pins from 2.313 to 3.076
+  ns, 0.763 ns. The step moved 98 branches, put a delay cell ahead of the
+  clock buffers of tree banks 0 and 1 (leads 0.985 and 1.010 ns), two
+  buffers halfway on late branches and four on register clock pins over
+  0.15 ns of slew. One slow pin, ``u_tree_store.g_bank[4].u_sram.dout_q[32]``,
+  had no tree point within 150 um and was left. 2,090 nets changed, 1,579
+  lost their wires; 0 congested gcells; 0 violations and 0 antenna nets
+  after one antenna round.
+- ``6_final`` 16 s, ``6_gds`` 31 s.
 
 CI on a stitched placement
 --------------------------
@@ -413,3 +454,47 @@ parent), in a scratch checkout              input_delay/func, capture,
 ==========================================  ===========================
 
 Stitching adds about 85 s to the CI flow's chain.
+
+Whole run of commit 3c2e6e8
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+3c2e6e8 (empty pending list), beside the lock folder, with its build
+folder linked to the rebuild's (every stamp through ``6_gds`` matched).
+slack failed 82 of 84 on one hold endpoint at fast, in func and bist:
+
+    fail hold/func/fast_1p32V_m40C: -0.013647 ns (at least 0),
+    u_caps_store.g_bank[3].u_sram.a_din[0]$_DFF_PN0_/Q to
+    u_caps_store.g_bank[3].u_sram.u_macro/A_DIN[0]; 1 of 31347 endpoints miss
+
+The path runs from the register through ``hold60569`` (a delay cell of the
+first round, 0.261 ns) to the macro, whose clock comes through
+``delaybuf_15_clk`` and a 0.328 ns stage of long wire into its clock buffer;
+the macro's hold time is 0.361 ns. The closing round repairs hold with a
+0.1 ns margin, but on parasitics in which the nets that it changed (the
+skew step's among them) have no extracted wire. The next endpoints at fast
+had +0.010 to +0.029 ns (func) and +0.013 to +0.043 ns (shift, capture).
+A release run started beside it at the same commit was stopped once slack
+had failed.
+
+Hold round
+----------
+
+A stage after the closing round, ``5_5_extract`` (``flow/extract.tcl`` on
+``5_4_eco``) and ``5_6_hold`` (``flow/eco_hold.tcl``), repairs hold only,
+with every net's extracted wire, at a margin of 0.05 ns (``HOLD_MARGIN``),
+and with the closing round's hold exceptions. It ran on a copy of the
+rebuild's folder while the whole run read the original:
+
+- Before: setup +0.081 ns, hold -0.042 ns (the same macro input; the
+  flow's figure is 0.03 ns more pessimistic than signoff's there).
+- The first attempt stopped at its own guard: the resizer put delay cells
+  on presetn and trst_n ahead of their input buffers although the nets
+  were marked. Such cells are now taken out again, as the closing round
+  does with rst_n (``remove_reset_port_delays``).
+- 18 cells added, 2 taken out again (``hold64118`` on presetn,
+  ``hold64182`` on trst_n). After: setup +0.081 ns, hold +0.041 ns (the
+  tck reset synchronizer's removal checks, which the presetn and trst_n
+  cells would have padded); the macro inputs +0.051 ns and more.
+- 38 nets changed, 0 congested gcells, 0 violations and 0 antenna nets
+  after detailed routing; 1,189 s.

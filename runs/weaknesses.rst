@@ -89,3 +89,14 @@ and reading. Each names the run or document that shows it.
 - ``flow/stitch.tcl`` keeps its own copy of the clock-root procedure that
   ``scripts/chains.tcl`` now shares with the chain checks, since stitching
   is a stage input and changing it reruns every stage after placement.
+- ``flow/eco_hold.tcl`` repeats the closing round's last steps (legalize
+  the new cells with the rest locked, take off the changed nets' wires,
+  global route, fill, detailed route with antenna repair; about 45 lines of
+  ``flow/eco_close.tcl``, and six of ``flow/eco.tcl``). Sharing them means
+  changing those two scripts, which are stage inputs, and reruns every
+  stage from ``5_2_eco`` on.
+- The hold round takes out any delay cell that the resizer puts on a reset
+  port, as the closing round does on rst_n, so the reset synchronizers'
+  removal checks keep the slack that they had (+0.041 ns in the flow's
+  figure for the tck reset synchronizer, under the round's 0.05 ns
+  margin).

@@ -130,8 +130,9 @@ unchanged (runs/rebuild_scaled.rst, Fresh clone). The stages after the tree are 
 incremental reroutes), `5_route` (fill and detailed route on twelve
 threads), `5_1_extract` (parasitics of the routed layout, one SPEF a corner),
 `5_2_eco` (repair on them, then detailed routing of what changed),
-`5_3_extract` and `5_4_eco` (the closing round of the same on that result;
-both extraction stages run `flow/extract.tcl`),
+`5_3_extract` and `5_4_eco` (the closing round of the same on that result),
+`5_5_extract` and `5_6_hold` (hold repair only, on parasitics in which every
+net has its extracted wire; the extraction stages all run `flow/extract.tcl`),
 `6_final` and `6_gds`. signoff's configuration takes the flow's folder as a variable:
 `signoff run signoff/tayra_cdu.toml -D flow_out=DIR` judges another build.
 
