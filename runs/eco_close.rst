@@ -127,7 +127,7 @@ the figure is no timing miss; ``flow/eco_close.tcl`` says so beside its
 state report.
 
 ``make gds`` wrote the final database and the GDS (11 s and 25 s); the
-layout picture ``runs/tayra_cdu_routed.png`` is of that database.
+layout picture ``runs/tayra_cdu_routed.png`` was of that database. (The file has since been drawn again from later layouts; it now shows the hold round's, runs/outline_fixed.rst, Hold round.)
 
 Sign-off figures
 ----------------

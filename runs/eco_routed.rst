@@ -121,7 +121,7 @@ detailed routing of the 4,786 unwired nets went from 14,815 violations
 after the first pass to 0; 56 nets broke the antenna rule, 1 after the
 first round and 0 after the second; no DRT-1231 came. ``make gds`` then
 wrote the final database and the GDS (12 s and 24 s), and the layout
-picture (``runs/tayra_cdu_routed.png``) is of that database.
+picture (``runs/tayra_cdu_routed.png``) was of that database. (The file has since been drawn again from later layouts; it now shows the hold round's, runs/outline_fixed.rst, Hold round.)
 
 ``signoff run --only slack,clocks,electrical -j 14`` on it (``build/signoff-eco``):
 

@@ -107,6 +107,8 @@ repair round left one (its route went 496, 27, 14, 0) and the second none
 
 .. image:: tayra_cdu_routed.png
 
+The image was of this database when written. (The file has since been drawn again from later layouts; it now shows the hold round's, runs/outline_fixed.rst, Hold round.)
+
 Sign-off on this database
 -------------------------
 

@@ -461,6 +461,14 @@ Whole run of commit 3c2e6e8
 ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
 3c2e6e8 (empty pending list), beside the lock folder, with its build
 folder linked to the rebuild's (every stamp through ``6_gds`` matched).
+It did not run to its end: it was stopped at about 1,700 s together with a
+release run of the same commit, which had been started from the same
+shell and shared its process group, once slack had failed. No record was
+written. Finished before the stop: lock, design, bench (17 of 17), size,
+placement, structure, antenna, grid, equiv, coverage, crossings,
+parasitics, corners (18 of 18) and electrical (37 of 37) passed, and the
+project's hand-off part passed (1,621 s). drc, lvs, ir, power, clocks,
+sdc, routing, macros, rtl, mutants and gatesim had not finished.
 slack failed 82 of 84 on one hold endpoint at fast, in func and bist:
 
     fail hold/func/fast_1p32V_m40C: -0.013647 ns (at least 0),
@@ -474,8 +482,6 @@ the macro's hold time is 0.361 ns. The closing round repairs hold with a
 0.1 ns margin, but on parasitics in which the nets that it changed (the
 skew step's among them) have no extracted wire. The next endpoints at fast
 had +0.010 to +0.029 ns (func) and +0.013 to +0.043 ns (shift, capture).
-A release run started beside it at the same commit was stopped once slack
-had failed.
 
 Hold round
 ----------
@@ -498,3 +504,67 @@ rebuild's folder while the whole run read the original:
   cells would have padded); the macro inputs +0.051 ns and more.
 - 38 nets changed, 0 congested gcells, 0 violations and 0 antenna nets
   after detailed routing; 1,189 s.
+
+``runs/tayra_cdu_routed.png`` is drawn from this round's final layout
+(``scripts/layout_picture.tcl``, 560 px wide).
+
+On the copy's final layout (``make gds``, then ``signoff run --only
+slack,electrical,clocks,routing,antenna,sdc``, 1,710 s, SIGNOFF PARTIAL),
+every item passed:
+
+====================  ==============================================
+Check                 Result
+====================  ==============================================
+slack                 84 of 84. Setup at slow: func, capture and bist
+                      +0.278 ns, shift +3.928 ns; typical least
+                      +1.599 ns (capture). Hold: fast +0.013 ns, typical
+                      +0.078 ns, slow +0.184 ns, in every mode
+clocks                44 of 44; clock-pin slew 108.8 ps; signoff's
+                      clock_skew_ns 0.659, port_skew_ns 0.457
+electrical            37 of 37
+routing               6 of 6
+antenna               1 of 1
+sdc                   40 of 40
+====================  ==============================================
+
+clk skew on that layout
+-----------------------
+
+The project's clock report (``scripts/clock_report.tcl`` at slow, on the
+copy's ``6_final.odb``) fails the specification's budget:
+
+    clock clk
+      late all     14400  min 2.423  max 3.114  mean 2.633  skew 0.691 ns
+      late gated    4837  min 2.423  max 3.114  mean 2.611  skew 0.691 ns
+      late ungated  9563  min 2.482  max 3.013  mean 2.644  skew 0.531 ns
+
+Macro leads are 0.399 to 0.920 ns (budget 0.3 to 1.0). The closing round's
+skew step had started from 0.763 ns (2.313 to 3.076 ns) and moved 98
+branches. Grouped by the clock gate above each register (a session of
+``openroad`` on the same layout, not committed), the two ends are whole
+gated subtrees, which the step, moving single branches within 250 um,
+cannot shift:
+
+- early: the lane's pipeline gate ``g_lane[0].u_lane.u_pipe_gate``, 2,411
+  registers at 2.423 to 2.527 ns (mean 2.468). The gate's own clock pin
+  is at 1.113 ns, near the root.
+- late: FK register gates, 16 registers each, ``u_fk.g_row[1].g_reg[3]``
+  3.110 ns, ``g_row[2].g_reg[3]`` 3.070, ``g_row[2].g_reg[2]`` 3.065,
+  ``g_row[2].g_reg[0]`` 2.988, ``u_a1_gate`` 2.977, whose gates' clock
+  pins are at 2.45 to 2.54 ns; and the pose divider's gate
+  ``u_caps_in.u_divider_gate``, 90 registers at 2.947 to 2.999 ns.
+
+A probe in the same session (edits not written, arrivals re-timed with
+the extracted parasitics of the unchanged nets, new nets at pin load
+only) put a ``sg13g2_dlygate4sd1_1`` ahead of the lane gate's clock pin
+and moved the late gates' clock pins to free-tree nets within 250 um
+whose arrival, plus 0.1 ns per mm, came nearest the wanted one. The lane
+then lies inside the body (its registers no longer among the earliest),
+and six of the seven late gates (all but the pose divider's) found points
+0.19 to 0.43 ns earlier by the estimate; with the estimate held to within
+0.05 ns of the wanted arrival, three of the six FK gates found none. Left are the divider's
+gate (no point within 0.5 ns of its target inside 250 um, 2.943 to
+2.995 ns) and the free tree's early tail (``u_pose_in`` from 2.482 ns,
+``u_caps_store`` from 2.490 ns): about 0.52 ns. The balance of whole
+gated subtrees belongs in the clock stage, as the budget asks, and is
+open.

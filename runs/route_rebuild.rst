@@ -73,8 +73,8 @@ guides on 1,201 nets written again unflagged, then::
    repair round 2    46 -> 2 -> 1 -> 0;    0 antenna nets
 
 ``6_final`` took 9 s and ``6_gds`` 21 s; the GDS has 344 cells. The layout
-picture ``runs/tayra_cdu_routed.png`` is drawn from that final database by
-``scripts/layout_picture.tcl``.
+picture ``runs/tayra_cdu_routed.png`` was drawn from that final database by
+``scripts/layout_picture.tcl``. (The file has since been drawn again from later layouts; it now shows the hold round's, runs/outline_fixed.rst, Hold round.)
 
 The floorplan check now reads routed wires point by point. On the first
 pass's final database (commit f83dcae) it failed the notch keep-out with

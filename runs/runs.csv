@@ -48,3 +48,7 @@ fixed_eco_round1,outline_fixed.rst,first repair round on the routed layout (comm
 fixed_eco_close_trial1,outline_fixed.rst,closing repair round with the first skew step (commit c48f299); signoff --only slack -D layout=5_4_eco,1,3512x2197,0.113,0.000,-0.015,0,0,,
 fixed_eco_close_trial2,outline_fixed.rst,closing repair round with the second skew step (commit afd37e1); signoff --only slack -D layout=5_4_eco,1,3512x2197,0.105,0.000,0.099,0,0,,
 rebuild_scan_in7_budget,outline_fixed.rst,repair on the guides (commit a452e75 inputs); figures from the stage's own report on the guides,1,3512x2197,-0.926,,-0.003,0,,,
+rebuild_eco_round1,outline_fixed.rst,first repair round on the routed rebuild (flow of commit f404e7b); the stage's own figures on estimates after repair,1,3512x2197,0.041,0.000,0.050,0,0,,
+rebuild_eco_close,outline_fixed.rst,closing repair round on the rebuild (commit f404e7b); the stage's own figures on estimates before routing,1,3512x2197,0.102,0.000,0.100,0,0,,
+whole_run_3c2e6e8,outline_fixed.rst,make signoff from a clean checkout of commit 3c2e6e8 (stopped at about 1700 s); signoff slack: one hold miss at fast,1,3512x2197,,,-0.0136,,,,
+hold_round,outline_fixed.rst,hold round on the closing round's extracted layout (commit 28aed1f); signoff --only slack at slow/fast,1,3512x2197,0.278,0.000,0.013,0,0,,

@@ -38,18 +38,18 @@ and reading. Each names the run or document that shows it.
   three runs from the same inputs at twelve threads gave three databases,
   which part at the detailed router's track assignment
   (runs/repeatability.rst). The cause inside the router is not found.
-- clk's skew budget is met only after routing: the clock stage leaves the
-  gated branches up to 0.35 ns behind the free registers (0.596 ns of
-  spread on the routed layout), and the closing repair round's skew step
-  moves branches within their trees to reach 0.399 ns
-  (runs/outline_fixed.rst, Repair rounds). The budget asks for the balance
-  in the clock stage. The step estimates each move at 0.1 ns per mm of new
-  wire; its first trial, whose moves interfered, ended at 0.714 ns.
-- One register clock pin, ``u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK``,
-  is over the clock slew bar at typical (317 ps against 150 ps) on the
-  final layout of the whole run (commit 6407447). The skew step of commit
-  e0e62a5 fixes it on the same inputs (third trial), but no whole run has
-  been made with it (runs/outline_fixed.rst, Repair rounds).
+- clk's skew budget is missed: 0.691 ns at slow against 0.5 ns on the
+  final layout of the flow of commit 28aed1f (runs/outline_fixed.rst, clk
+  skew on that layout). The clock stage leaves whole gated subtrees apart
+  (the lane's pipeline gate, 2,411 registers, about 0.17 ns early; FK
+  register gates and the pose divider's gate up to 0.48 ns late), and the
+  closing round's skew step, which moves single branches within 250 um
+  after routing, reached 0.399 ns on the earlier layout but not on this
+  one. The budget asks for the balance in the clock stage.
+- One register clock pin over the clock slew bar at typical on the whole
+  run of commit 6407447 (317 ps) is fixed by the skew step of commit
+  e0e62a5: clocks passes 44 of 44 on the final layout of commit 28aed1f
+  (108.8 ps), in an ``--only`` run, not yet in a whole run.
 - scan_in[7]'s budget in the SDC was clk's half period counted from pclk
   until commit a452e75, and CI did not catch it: CI's ``signoff run
   --early`` judged the placed database before stitching, where no scan

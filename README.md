@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Final layout on the fixed outline after the repair rounds, notch empty (runs/outline_fixed.rst, Repair rounds)](runs/tayra_cdu_routed.png)
+![Final layout on the fixed outline after the repair rounds and the hold round, flow of commit 28aed1f, notch empty (runs/outline_fixed.rst, Hold round)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan, size), the ports and registers are in
@@ -21,25 +21,29 @@ test and time the block is in `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit a33bfe5
-(LANES = 1) and the outline is fixed at 3,512 x 2,197 um. On that outline
-the flow has run through both repair rounds on the routed layout to the
-final database and GDS (commit afd37e1; runs/outline_fixed.rst, Repair
-rounds). signoff on that database, before the whole run, passed slack and
-electrical on every item: setup at slow +0.105 ns (capture) to +0.319 ns
-(func), hold +0.099 ns at fast. clk skew is 0.399 ns against the
-specification's 0.5 ns. One register clock pin is over the slew bar at
-typical (317 ps against 150), which keeps clocks open.
+(LANES = 1) and the outline is fixed at 3,512 x 2,197 um. The flow was
+run again from placement with the scan_in[7] budget of commit a452e75,
+through both repair rounds on the routed layout and a new hold round
+(`5_6_hold`, commit 28aed1f) to GDS (runs/outline_fixed.rst, Rebuild for
+commit a452e75 and Hold round). signoff on that final layout
+(`--only slack,electrical,clocks,routing,antenna,sdc`) passes every item:
+setup at slow +0.278 ns (func, capture, bist) and +3.928 ns (shift), hold
++0.013 ns at fast, clocks 44 of 44, electrical 37 of 37, sdc 40 of 40.
 
-A whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 6407447 gave `SIGNOFF FAIL`. 26 checks pass, drc, lvs and ir among
-them. The fail is sdc, on scan_in[7]'s input budget: the SDC counted it from
-pclk at clk's half period, 3.75 ns, where the limits give half pclk's
-period, 10 ns. Clocks stays open on the one pin. runs/signoff.csv is that
-run's record. Commit a452e75 corrects the budget, and e0e62a5 brings the
-pin under the bar on the same inputs. The budget is an input of every stage
-from placement on, so neither has yet been through a whole run.
-Open items stand in `signoff/pending`, and the known weaknesses in
-runs/weaknesses.rst.
+The project's clock report fails the specification's clk skew budget on
+that layout: 0.691 ns at slow against 0.5 ns. Its ends are whole gated
+subtrees (the lane's pipeline gate early, FK register gates and the pose
+divider's gate late), which the closing round's skew step cannot shift
+(runs/outline_fixed.rst, clk skew on that layout). This is open in
+`signoff/pending`, and it fails the clock report part of `make signoff`.
+
+The last whole `make signoff SIGNOFF_ARGS=--record` that ran to its end
+was from a clean checkout of commit 6407447 (`SIGNOFF FAIL` on scan_in[7]'s
+old budget and one clock pin's slew, both fixed since); runs/signoff.csv is
+its record, and the drc, lvs, ir and power figures below are from it. A
+whole run of commit 3c2e6e8 failed slack on one hold endpoint (-0.0136 ns,
+which the hold round fixes) and was stopped before its end. The known
+weaknesses are in runs/weaknesses.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,17 +62,17 @@ runs/weaknesses.rst.
 | Global route | no overflow | 0 congested gcells after the tree, and after each repair on the guides | `make groute` and `make grepair`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
 | Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: capture recovery through the scan reset bypass -0.947 ns, hold -0.080 ns on 3 macro inputs | `signoff run --only slack,electrical,clocks -D layout=5_route`, flow of commit bacbc9e (runs/outline_fixed.rst) | history; the repair rounds fixed both |
-| Detailed route | no violation | 0 violations and 0 antenna nets after each repair round; signoff routing 6 of 6, antenna 1 of 1 | `make eco-close`, commit afd37e1; signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 | met |
-| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | clocks 40 of 44: slew 317.0 ps at typical on one pin, `u_tree_store.g_bank[5].u_sram.dout_q[38]/CLK`, in every mode; port skew 0.248 ns passes. With the skew step of commit e0e62a5, on the same inputs: clocks 44 of 44 | signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447; `signoff run --only slack,electrical,clocks` on the third trial (runs/outline_fixed.rst, Repair rounds) | open until a whole run of e0e62a5 or later |
-| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.399 ns (2.502 to 2.901 ns), macro leads 0.556 to 0.919 ns; 0.473 ns with the step of commit e0e62a5 | `make clock-report` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447; `scripts/clock_report.tcl` on the third trial | met |
-| Setup and hold, every mode, routed | no negative slack | slack 84 of 84. Setup at slow: capture +0.105 ns, func and bist +0.319 ns, shift +3.979 ns. Hold: +0.099 ns at fast, +0.254 ns at slow | signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 | met |
-| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.415%, VSS 1.380% from the five taps per rail; power 170.2 mW at typical | same | met |
-| DRC, LVS, antennas, routing | clean, notch empty | drc 3 of 3 (862 rules, 6,533 s), lvs 11 of 11, antenna 1 of 1, routing 6 of 6; notch empty on every layer (`make check-final`) | same | met |
-| Slew, capacitance, fanout | within limits | electrical 37 of 37 | same | met |
+| Detailed route | no violation | 0 violations and 0 antenna nets after detailed routing and after each repair round; signoff routing 6 of 6, antenna 1 of 1 | stage logs of `make gds` and `signoff run --only slack,electrical,clocks,routing,antenna,sdc` on the final layout of the flow of commit 28aed1f (a copy of the rebuild's build; runs/outline_fixed.rst, Hold round) | met |
+| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | clocks 44 of 44: clock-pin slew 108.8 ps, port skew 0.457 ns | `signoff run --only slack,electrical,clocks,routing,antenna,sdc` on the final layout of the flow of commit 28aed1f (a copy of the rebuild's build; runs/outline_fixed.rst, Hold round) | met on that layout; no whole run yet |
+| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.691 ns (2.423 to 3.114 ns), macro leads 0.399 to 0.920 ns. Earlier layout: 0.399 ns | `scripts/clock_report.tcl` at slow on the same final layout; earlier: `make clock-report` in the whole run of commit 6407447 | open (`signoff/pending`) |
+| Setup and hold, every mode, routed | no negative slack | slack 84 of 84. Setup at slow: func, capture and bist +0.278 ns, shift +3.928 ns; typical least +1.599 ns. Hold: +0.013 ns at fast, +0.078 ns at typical, +0.184 ns at slow | `signoff run --only slack,electrical,clocks,routing,antenna,sdc` on the final layout of the flow of commit 28aed1f (a copy of the rebuild's build; runs/outline_fixed.rst, Hold round) | met on that layout; no whole run yet |
+| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.415%, VSS 1.380% from the five taps per rail; power 170.2 mW at typical | signoff in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 (earlier layout) | met on the earlier layout |
+| DRC, LVS, antennas, routing | clean, notch empty | drc 3 of 3 (862 rules, 6,533 s), lvs 11 of 11, antenna 1 of 1, routing 6 of 6; notch empty on every layer (`make check-final`) | same | met on the earlier layout |
+| Slew, capacitance, fanout | within limits | electrical 37 of 37 | `signoff run --only slack,electrical,clocks,routing,antenna,sdc` on the final layout of the flow of commit 28aed1f (a copy of the rebuild's build; runs/outline_fixed.rst, Hold round) | met on that layout |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
-| Scan shift, final netlist | every chain shifts | all 8 chains, 1,811 or 1,812 flops each | `make scan-shift` in the same run | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24, the tap run's BIST among them; `make bist-tap` passes and its bad case fails | signoff and `make bist-tap`, `make bist-tap-bad` in the same run | met |
-| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | breaks at 0.0020 to 0.0041% of the die, memory words at 0.0141 to 0.0144%, each area containing its fault; a break stuck at 0 (2.86%) and a capture fault (3.86%) contained, not held to the bound. In the whole run the test failed: its capture case named chain 4, which captures no 1 on this stitching | `make locate-test` and `make locate-test-bad` with the test of commit a452e75 on the final database of the same run; the whole run at 6407447 (runs/outline_fixed.rst, Whole run) | met with the test of a452e75 |
+| Scan shift, final netlist | every chain shifts | all 8 chains, 1,811 or 1,812 flops each | `make scan-shift` in the whole run of commit 6407447 (earlier layout) | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24, the tap run's BIST among them; `make bist-tap` passes and its bad case fails | signoff and `make bist-tap`, `make bist-tap-bad` in the whole run of commit 6407447 (earlier layout) | met |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | breaks at 0.0020 to 0.0041% of the die, memory words at 0.0141 to 0.0144%, each area containing its fault; a break stuck at 0 (2.86%) and a capture fault (3.86%) contained, not held to the bound. In the whole run the test failed: its capture case named chain 4, which captures no 1 on this stitching | `make locate-test` and `make locate-test-bad` with the test of commit a452e75 on the final database of the whole run of commit 6407447 (earlier layout); the whole run at 6407447 (runs/outline_fixed.rst, Whole run) | met with the test of a452e75 |
 
 ## Tools
 
