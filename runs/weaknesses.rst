@@ -92,9 +92,12 @@ and reading. Each names the run or document that shows it.
 - ``flow/eco_hold.tcl`` repeats the closing round's last steps (legalize
   the new cells with the rest locked, take off the changed nets' wires,
   global route, fill, detailed route with antenna repair; about 45 lines of
-  ``flow/eco_close.tcl``, and six of ``flow/eco.tcl``). Sharing them means
-  changing those two scripts, which are stage inputs, and reruns every
-  stage from ``5_2_eco`` on.
+  ``flow/eco_close.tcl``, and six of ``flow/eco.tcl``), and the closing
+  round's removal of a buffer ahead of the reset synchronizer repeats the
+  shape of ``remove_reset_port_delays`` in ``flow/eco_lib.tcl`` (a cell
+  taken out and its loads joined to its input net). Sharing them means
+  changing those scripts, which are stage inputs, and reruns every stage
+  from ``5_2_eco`` on (``duplicates --change`` lists all three).
 - The hold round takes out any delay cell that the resizer puts on a reset
   port, as the closing round does on rst_n, so the reset synchronizers'
   removal checks keep the slack that they had (+0.041 ns in the flow's
