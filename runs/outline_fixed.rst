@@ -568,3 +568,81 @@ gate (no point within 0.5 ns of its target inside 250 um, 2.943 to
 ``u_caps_store`` from 2.490 ns): about 0.52 ns. The balance of whole
 gated subtrees belongs in the clock stage, as the budget asks, and is
 open.
+
+Whole run of commit 28aed1f
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+28aed1f beside the lock folder, with its build folder linked to the copy
+on which the hold round ran (every stamp through ``6_gds`` matched), and a
+``signoff run --release -j 6`` from a second clean checkout of the same
+commit started ten minutes later on the same build. Two whole runs side by
+side needed more than the machine's 47 GB: at 2,285 s the kernel's OOM
+killer ended the first run's signoff process (11 GB), so its signoff part
+failed without a report and wrote no record. Its orphaned DRC processes
+were then ended by hand. The checks it had finished all passed:
+
+    lock, design, bench 17/17, size, placement, structure, antenna, equiv,
+    coverage, crossings, grid, parasitics, electrical 37/37, slack 84/84,
+    corners 18/18, macros 11/11, exceptions, clocks 44/44, constrained,
+    sdc 40/40
+
+The project's own parts of that run, on the new final layout:
+
+==========================  =====================================================
+Part                        Result
+==========================  =====================================================
+handoff                     pass, 1,609 s; the Liberty models agree with flat
+                            timing within 0.008 ns (slow), 0.009 ns (fast,
+                            typical) over 44 figures; the fast model read as
+                            slow fails on 44 of 44, as it should
+check-final                 pass: utilization over the L 53.1% (cells
+                            1,950,801 um2, macros 1,410,052 um2), notch empty,
+                            14,493 scan flops all stitched; its bad case fails
+check-chains                pass, and its bad case fails
+scan-shift                  pass, 8 chains of 1,811 or 1,812 flops; bad case fails
+bist-tap                    pass (239 s), and its bad case fails
+locate-test                 pass 12 of 12 (786 s): four breaks stuck at 1 to
+                            0.0025 to 0.0056% of the die, four memory words to
+                            0.0141 to 0.0144%, a break stuck at 0 contained at
+                            2.16% and a capture fault at 4.04% (neither held
+                            to the bound); its bad case fails
+clock-report                fail: clk late skew 0.691 ns, limit 0.5 ns (pclk
+                            0.035 ns, tck 0.080 ns pass)
+xprop                       pass
+formal                      not finished when the session's runs ended
+==========================  =====================================================
+
+The release run of the same commit ran to its end (3,762 s): ``SIGNOFF
+FAIL``, 29 checks passed, and only record failed, 18 of 19:
+
+    fail setup_slack_ns: 0.27808, recorded as 0.10455 (within 0.15)
+
+runs/signoff.csv is still the record of the whole run of commit 6407447,
+whose layout had 0.105 ns of setup slack; this layout has 0.278 ns, more
+than 2% of the period away. Every other release bar passed on the new
+final layout:
+
+==============  ================================================================
+Check           Result
+==============  ================================================================
+slack           84 of 84; setup at slow +0.278 ns (func, capture, bist), +3.928
+                ns (shift); hold +0.013 ns (fast), +0.078 (typical), +0.184
+                (slow)
+clocks          44 of 44; clock-pin slew 108.8 ps, port skew 0.457 ns
+electrical      37 of 37
+sdc             40 of 40
+drc             3 of 3: 590 KLayout rules (the release leaves out the extra
+                rules), 3,214 s; 0 shapes missing from the GDS
+lvs             11 of 11, 2,405 s
+ir              VDD 1.401%, VSS 1.370% (at most 1.6%), from the five taps
+power           170.1 mW at typical on the workload
+routing         6 of 6; antenna 1 of 1
+gatesim         24 of 24
+mutants         26 of 30 (86.7%), control 16 of 20 (80%)
+goals           peak step 65,970 cycles; die 7,715,864 um2
+cell area       1,950,801 um2; 111,998 placed cells; wire 7,086,639 um
+==============  ================================================================
+
+The next whole run with ``--record`` writes the new figures; a release run
+after it compares with them.

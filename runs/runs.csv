@@ -52,3 +52,4 @@ rebuild_eco_round1,outline_fixed.rst,first repair round on the routed rebuild (f
 rebuild_eco_close,outline_fixed.rst,closing repair round on the rebuild (commit f404e7b); the stage's own figures on estimates before routing,1,3512x2197,0.102,0.000,0.100,0,0,,
 whole_run_3c2e6e8,outline_fixed.rst,make signoff from a clean checkout of commit 3c2e6e8 (stopped at about 1700 s); signoff slack: one hold miss at fast,1,3512x2197,,,-0.0136,,,,
 hold_round,outline_fixed.rst,hold round on the closing round's extracted layout (commit 28aed1f); signoff --only slack at slow/fast,1,3512x2197,0.278,0.000,0.013,0,0,,
+release_28aed1f,outline_fixed.rst,signoff run --release from a clean checkout of commit 28aed1f (SIGNOFF FAIL on record only: setup slack moved from the recorded 0.105 ns),1,3512x2197,0.278,0.000,0.013,0,0,,111998
