@@ -610,7 +610,7 @@ locate-test                 pass 12 of 12 (786 s): four breaks stuck at 1 to
 clock-report                fail: clk late skew 0.691 ns, limit 0.5 ns (pclk
                             0.035 ns, tck 0.080 ns pass)
 xprop                       pass
-formal                      not finished when the session's runs ended
+formal                      still running when the run was stopped; no result
 ==========================  =====================================================
 
 The release run of the same commit ran to its end (3,762 s): ``SIGNOFF
