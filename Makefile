@@ -453,6 +453,8 @@ $(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.stamp ;
 $(OUT)/2_2_scan.odb: $(OUT)/2_2_scan.stamp ;
 $(OUT)/2_3_pdn.odb: $(OUT)/2_3_pdn.stamp ;
 $(OUT)/3_1_place.odb: $(OUT)/3_1_place.stamp ;
+$(CI_OUT)/3_1_place.odb: $(OUT)/3_1_place_ci.stamp ;
+$(CI_OUT)/3_3_stitch.odb: $(OUT)/3_3_stitch_ci.stamp ;
 $(OUT)/3_place.odb: $(OUT)/3_place.stamp ;
 $(OUT)/3_3_stitch.odb: $(OUT)/3_3_stitch.stamp ;
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.stamp ;
