@@ -149,7 +149,7 @@ $(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5
 $(OUT)/5_5_extract.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/extract.tcl flow/spef.tcl
 	$(call run_stage,EXTRACT_IN=5_4_eco EXTRACT_OUT=5_5_extract $(OPENROAD) flow/extract.tcl)
 
-$(OUT)/5_6_hold.stamp: FORCE $(OUT)/5_5_extract.stamp $(OUT)/5_4_eco.odb $(OUT)/5_5_extract_slow.spef $(OUT)/5_5_extract_fast.spef flow/eco_hold.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
+$(OUT)/5_6_hold.stamp: FORCE $(OUT)/5_5_extract.stamp $(OUT)/5_4_eco.odb $(OUT)/5_5_extract_slow.spef $(OUT)/5_5_extract_fast.spef flow/eco_hold.tcl flow/clock_branches.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco_hold.tcl,THREADS=$(ROUTE_THREADS) MARGIN=$(HOLD_MARGIN))
 
 $(OUT)/6_final.stamp: FORCE $(OUT)/5_6_hold.stamp $(OUT)/5_6_hold.odb flow/final.tcl $(SETUP)

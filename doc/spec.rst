@@ -827,5 +827,19 @@ clock pins to a point beside them. A macro buffer goes to a point that puts
 its lead back in the window, or gets a delay cell where no point serves. On
 the fixed outline that took the spread from 0.587 to 0.399 ns, with macro
 leads of 0.556 to 0.919 ns (runs/outline_fixed.rst, Repair rounds).
+On the rebuild for commit a452e75 the same step left 0.691 ns: its ends were
+whole gated subtrees (the lane's pipeline gate 0.17 ns early, FK register
+gates and the pose divider's gate up to 0.48 ns late), which a move of
+single branches within 250 um could not shift. The hold round
+(``flow/clock_branches.tcl``, ahead of hold repair) therefore balances whole
+branches against a window of -0.11 to +0.31 ns around the registers' mean:
+a late branch moves, at the highest node whose registers lie mostly
+outside the window, to a point of its own tree within 600 um that lands it
+inside by estimate; an early node gets delay cells chosen by timing it
+with each in place; macro leads are checked against the mean that these
+moves give. Points that lead to a macro's buffer, or that have more than
+256 registers below them, are not used. The pose divider's gate and the FK
+a1 gate found no such point and stay at the late end (runs/outline_fixed.rst,
+Branch balance in the hold round).
 ``make clock-report`` holds the final layout to the first and last rows of
 the table. The second row is not checked on the final layout.
