@@ -70,7 +70,9 @@ proc clock_root {net} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_*lgcp_* $master]} {
         set upstream [[$inst findITerm CLK] getNet]
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        # A delay cell stands in the tree ahead of the lane's pipeline gate
+        # since the hold round's branch balance (flow/clock_branches.tcl)
         set upstream [[$inst findITerm A] getNet]
       }
     }
