@@ -646,3 +646,76 @@ cell area       1,950,801 um2; 111,998 placed cells; wire 7,086,639 um
 
 The next whole run with ``--record`` writes the new figures; a release run
 after it compares with them.
+
+Branch balance in the hold round
+--------------------------------
+
+The hold round now balances whole clk branches before it repairs hold
+(``flow/clock_branches.tcl``, sourced by ``flow/eco_hold.tcl``; commit
+4cc3eb3). It reads the same closing-round database and SPEFs as the hold
+round of commit 28aed1f, so everything up to ``5_5_extract`` is that
+rebuild's. Its rules (window of -0.11 to +0.31 ns around the registers'
+mean at slow, moves at the highest node whose registers lie mostly outside,
+points within 600 um, a delay cell timed in place for an early node, macro
+leads against the new mean) are in the script's header; how they came
+about:
+
+- Four dry runs on the closing round's database (the script sourced after
+  the SPEFs, nothing written). The first read distances in um as mm and
+  found no point for any late branch, and split the lane's gate into 18
+  leaf branches because its registers reach 4 ps inside the window; the
+  second took upper nodes of the register tree (2,364 registers behind one
+  delay cell) for single early registers; the third made one decision per
+  highest node and left four of the five FK gates below
+  ``clkbuf_leaf_19_clk`` where they were, and hung a register-file leaf on
+  its one-drive gate's output.
+- Trial 1, routed on a copy of the build: the delay loop reused the round's
+  own variable ``stage``, so its database and reports came out as ``1.odb``
+  and ``1_*`` (the stage's stamp was written all the same; the trial's
+  files were set aside by hand and the stage ran again). The clock report
+  on ``1.odb``: clk skew 0.438 ns, but capsule bank 3's lead 0.294 ns
+  against the minimum of 0.3. The pose divider's delay chain had been hung
+  on ``delaynet_15_clk``, which also feeds the buffers of capsule banks 2
+  and 3, and the mean rose by 0.036 ns with the lane's delay.
+- Trials 2 to 4 were stopped at their decisions, before routing. Trial 2
+  (macro-lead rule added, nets that lead to a macro buffer no points) hung
+  two macro buffers on second- and third-level nets of the register tree
+  730 and 790 um away, and moved a divider leaf and then the whole divider
+  on top of it. Trial 3 (no point with more than 256 registers below it,
+  no option that overlaps a moved one) took the cheapest option first, so
+  one divider leaf took the only point of the divider's own tree. Trial 4
+  (highest option first) put a ``sg13g2_dlygate4sd2_1`` ahead of tree bank
+  2 at a lead of 0.944 ns; with no setup repair in this round, that delay
+  would come off every read path from the bank, so the macro margin became
+  0.02 ns.
+- Trial 5 is commit 4cc3eb3. 21 branches moved and one delay cell
+  (``sg13g2_dlygate4sd1_1`` ahead of the lane's pipeline gate, +0.151 ns by
+  timing it in place); 19 leaves were left, those of the pose divider's gate
+  and of the FK a1 gate, for which no point within the rules landed them
+  inside. Hold repair then added 34 cells (2 on reset ports taken out
+  again), 107 nets changed, 0 congested gcells, 0 route violations, 0
+  antenna nets; 1,227 s at twelve threads. The flow's own figures after the
+  round: setup +0.081 ns and hold +0.041 ns (the changed nets have no
+  extracted wire there).
+
+The project's clock report (``scripts/clock_report.tcl`` at slow on that
+``6_final.odb``) passes:
+
+    clock clk
+      late all     14400  min 2.526  max 2.986  mean 2.669  skew 0.460 ns
+      late gated    4837  min 2.568  max 2.986  mean 2.718  skew 0.418 ns
+      late ungated  9563  min 2.526  max 2.939  mean 2.645  skew 0.412 ns
+    macro leads 0.366 ns (capsule bank 3) to 0.957 ns (tree bank 2)
+    pclk skew 0.035 ns, tck 0.080 ns
+
+The estimate against the measured arrivals (a session of ``openroad`` on
+the same layout, not committed): the lane came 0.075 ns later than timed
+in place (2.649 to 2.754 ns), the moved late branches landed 0.065 ns
+earlier to 0.153 ns later than estimated (one register behind
+``clock_sink_buffer_2``: 2.782 estimated, 2.935 measured), and the single
+early registers within 0.01 ns but for two tree-bank registers (+0.083 ns)
+and one capsule-bank register (+0.040 ns). The late end is the pose
+divider's gate (2.757 to 2.986 ns), which found no point within 600 um
+outside the nets that lead to the capsule banks' buffers; the FK a1 gate
+came to 2.932 ns without a move, once the FK branches beside it left its
+tree net.

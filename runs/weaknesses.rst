@@ -38,14 +38,24 @@ and reading. Each names the run or document that shows it.
   three runs from the same inputs at twelve threads gave three databases,
   which part at the detailed router's track assignment
   (runs/repeatability.rst). The cause inside the router is not found.
-- clk's skew budget is missed: 0.691 ns at slow against 0.5 ns on the
-  final layout of the flow of commit 28aed1f (runs/outline_fixed.rst, clk
-  skew on that layout). The clock stage leaves whole gated subtrees apart
-  (the lane's pipeline gate, 2,411 registers, about 0.17 ns early; FK
-  register gates and the pose divider's gate up to 0.48 ns late), and the
-  closing round's skew step, which moves single branches within 250 um
-  after routing, reached 0.399 ns on the earlier layout but not on this
-  one. The budget asks for the balance in the clock stage.
+- clk's skew budget is met after routing, not in the clock stage. On the
+  rebuild's final layout the tree left 0.691 ns at slow (whole gated
+  subtrees apart: the lane's pipeline gate early, FK register gates and
+  the pose divider's gate late); the hold round's branch balance of commit
+  4cc3eb3 (``flow/clock_branches.tcl``) brings it to 0.460 ns against the
+  0.5 ns budget (runs/outline_fixed.rst, Branch balance in the hold round).
+  The margin is 40 ps. The pose divider's gate and the FK a1 gate found no
+  point within the step's rules and are the late end (2.986 ns); moves are
+  decided by an estimate of 0.1 ns per mm of wire; and the round repairs
+  hold only, so setup after the moves rests on signoff's slack check. The
+  budget asks for the balance in the clock stage, which would need the
+  flow to run again from the tree.
+- ``flow/clock_branches.tcl`` repeats two blocks: its macro-lead loop
+  follows ``flow/clock_skew.tcl``'s, and its search for a point is written
+  twice (branches and macros). Sharing the first with the closing round's
+  step would run every stage from ``5_4_eco`` again; the second was found
+  (``duplicates --change``) after the run that the record is from, and
+  folding it would run the hold round again.
 - One register clock pin over the clock slew bar at typical on the whole
   run of commit 6407447 (317 ps) is fixed by the skew step of commit
   e0e62a5: clocks passes 44 of 44 on the final layout of commit 28aed1f
