@@ -838,8 +838,10 @@ outside the window, to a point of its own tree within 600 um that lands it
 inside by estimate; an early node gets delay cells chosen by timing it
 with each in place; macro leads are checked against the mean that these
 moves give. Points that lead to a macro's buffer, or that have more than
-256 registers below them, are not used. The pose divider's gate and the FK
-a1 gate found no such point and stay at the late end (runs/outline_fixed.rst,
-Branch balance in the hold round).
+256 registers below them, are not used. The pose divider's gate found no
+such point and is the late end. On the final layout this gives 0.460 ns
+(2.526 to 2.986 ns) with macro leads of 0.366 to 0.957 ns, in the whole
+run of commit 85f8fa4 (runs/outline_fixed.rst, Branch balance in the hold
+round).
 ``make clock-report`` holds the final layout to the first and last rows of
 the table. The second row is not checked on the final layout.

@@ -719,3 +719,50 @@ divider's gate (2.757 to 2.986 ns), which found no point within 600 um
 outside the nets that lead to the capsule banks' buffers; the FK a1 gate
 came to 2.932 ns without a move, once the FK branches beside it left its
 tree net.
+
+Whole run of commit 85f8fa4
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+85f8fa4 beside the lock folder, alone on the machine, with its build folder
+linked to the copy on which trial 5 ran (every stamp through ``6_gds``
+matched, so no stage ran). A first start at commit 4cc3eb3 was stopped
+after ``make handoff`` failed in 9 s: the chain description traced each scan
+cell's clock through buffers and gates only, and the delay cell ahead of
+the lane's gate ended the trace (``the clock of
+g_lane[0].u_lane.s1_vz[4] leads to no port``). Commit 85f8fa4 lets it pass
+delay cells. The second start ended after about 2 h 5 min:
+
+    SIGNOFF PASS tayra_cdu: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+==============  ================================================================
+Check           Result
+==============  ================================================================
+slack           84 of 84; setup at slow +0.278 ns (func, capture, bist), +3.927
+                ns (shift); typical least +1.578 ns (capture); hold +0.009 ns
+                (fast), +0.085 (typical), +0.184 (slow), in every mode
+clocks          44 of 44; clock-pin slew 106.9 ps, port skew 0.300 ns
+electrical      37 of 37
+sdc             40 of 40
+drc             3 of 3: 862 KLayout rules with the extra rules, 7,462 s; 0
+                shapes missing from the GDS
+lvs             11 of 11, 2,224 s
+ir              VDD 1.402%, VSS 1.370% (at most 1.6%), from the five taps
+power           170.2 mW at typical on the workload
+routing         6 of 6; antenna 1 of 1
+gatesim         24 of 24
+mutants         26 of 30 (86.7%), control 16 of 20 (80%)
+goals           peak step 65,970 cycles; die 7,715,864 um2
+cell area       1,951,077 um2; 112,015 placed cells; wire 7,089,527 um
+==============  ================================================================
+
+Every project part passed: handoff (1,321 s; the three Liberty models
+within 0.020 ns of flat timing, and the fast model read as slow fails on 44
+figures), check-final (utilization over the L 53.1%), the chain checks
+(14,494 rows traced from the final layout), scan shift and BIST through the
+TAP with their bad cases, locate-test (12 of 12; breaks at 0.0025 to
+0.0056% of the die, memory words at 0.0141 to 0.0144%) and its bad case,
+the clock report (clk skew 0.460 ns, macro leads 0.366 to 0.957 ns), the
+four-state reset simulation and the formal proofs (1,341 s). runs/signoff.csv
+is this run's record.

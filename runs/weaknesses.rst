@@ -56,10 +56,11 @@ and reading. Each names the run or document that shows it.
   step would run every stage from ``5_4_eco`` again; the second was found
   (``duplicates --change``) after the run that the record is from, and
   folding it would run the hold round again.
-- One register clock pin over the clock slew bar at typical on the whole
-  run of commit 6407447 (317 ps) is fixed by the skew step of commit
-  e0e62a5: clocks passes 44 of 44 on the final layout of commit 28aed1f
-  (108.8 ps), in an ``--only`` run, not yet in a whole run.
+- Hold at fast has 9 ps of slack in the whole run of commit 85f8fa4
+  (0.0094 ns, every mode), against 13 ps before the branch balance. The
+  hold round repairs with a 0.05 ns margin, but the nets that the balance
+  changed have no extracted wire there, so its own figure (+0.041 ns) was
+  optimistic.
 - scan_in[7]'s budget in the SDC was clk's half period counted from pclk
   until commit a452e75, and CI did not catch it: CI's ``signoff run
   --early`` judged the placed database before stitching, where no scan

@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Final layout on the fixed outline after the repair rounds and the hold round, flow of commit 28aed1f, notch empty (runs/outline_fixed.rst, Hold round)](runs/tayra_cdu_routed.png)
+![Final layout on the fixed outline after the repair rounds and the hold round with the clk branch balance, flow of commit 85f8fa4, notch empty (runs/outline_fixed.rst, Branch balance in the hold round)](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst` (function, exact arithmetic, clocking,
 reset, test, floorplan, size), the ports and registers are in
@@ -20,33 +20,20 @@ test and time the block is in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit a33bfe5
-(LANES = 1) and the outline is fixed at 3,512 x 2,197 um. The flow was
-run again from placement with the scan_in[7] budget of commit a452e75,
-through both repair rounds on the routed layout and a new hold round
-(`5_6_hold`, commit 28aed1f) to GDS (runs/outline_fixed.rst, Rebuild for
-commit a452e75, Hold round). On that final layout `signoff run --release`
-from a clean checkout of commit 28aed1f passed 29 checks, slack, clocks,
-electrical, sdc, drc, lvs, ir and gatesim among them, and failed only
-record: its setup slack (+0.278 ns) lies more than 2% of the period from
-the one in runs/signoff.csv (+0.105 ns), which is still the record of the
-whole run of commit 6407447 on the earlier layout
-(runs/outline_fixed.rst, Whole run of commit 28aed1f).
-
-The project's clock report fails the specification's clk skew budget on
-that layout: 0.691 ns at slow against 0.5 ns. Its ends are whole gated
-subtrees (the lane's pipeline gate early, FK register gates and the pose
-divider's gate late), which the closing round's skew step cannot shift
-(runs/outline_fixed.rst, clk skew on that layout). This is open in
-`signoff/pending`, and it fails the clock report part of `make signoff`.
-
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-28aed1f did not reach its end: run beside the release run, its signoff
-process was ended by the kernel's out-of-memory killer, after every check
-it had finished had passed. Its own parts passed (hand-off views, floorplan
-and chain checks, scan shift, BIST through the TAP, defect localization,
-four-state reset) but for the clock report. The known weaknesses are in
-runs/weaknesses.rst.
+85f8fa4 ends in **SIGNOFF PASS** (29 checks) and every project part of it
+passes, the clock report among them; runs/signoff.csv is that run's record
+(runs/outline_fixed.rst, Branch balance in the hold round). The RTL is
+frozen at commit a33bfe5 (LANES = 1) and the outline is fixed at 3,512 x
+2,197 um. The layout is the rebuild for commit a452e75 through both repair
+rounds on the routed layout, with the hold round of commit 4cc3eb3, which
+first balances whole clk branches (`flow/clock_branches.tcl`) and then
+repairs hold: clk skew 0.460 ns at slow against the specification's 0.5 ns
+(0.691 ns without the balance). The run's build folder was a copy of the
+rebuild's, whose stamps matched every stage of that commit; the stages
+before the hold round were not run again from a clean checkout in this run.
+Where that run and a `signoff run --release` of the same layout stand is
+in the table below; the known weaknesses are in runs/weaknesses.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,24 +45,24 @@ runs/weaknesses.rst.
 | Traversal deadlock freedom | every started step ends | proved at the built sizes (8 walks, 8 levels, queue depth 8) with the harness's progress bounds, in 9.7 minutes, and at 3 walks, 3 levels, queue depth 2 without them | `make formal` (task `live_full`), RTL of a33bfe5 | met |
 | Reset state | no control output unknown after reset | pass | `make xprop` (Icarus, four-state), commit e5d00ea | met |
 | Planned size | about 85,000 logic cells and 110,000 placed cells (first estimate 33,000 placed instances) | 85,134 logic cells synthesized (buffers, ties and macros aside); 110,601 placed cells on the final database (fill and macros aside); 94,149 summed over the units synthesized apart | `make synth` (RTL of a33bfe5); signoff placement at commit cf7661e; `make synth-units` at commit 2969fa6 | met; the specification carries the measured size (Size) |
-| Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | signoff goals in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6407447 (runs/outline_fixed.rst, Whole run) | met |
-| Utilization over the L | 53% +/- 2 points on the final layout | 53.1% (cells 1,950,801 um2, macros 1,410,052 um2, L 6,327,008 um2) | `make check-final` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record) | met |
+| Outline | 3,512 x 2,197 um from 53% of cells and macros over the L; die area 7,640,000 to 7,795,000 um2 | 3,512 x 2,197 um, 7,715,864 um2, notch from (2,107.2, 1,208.35) um | signoff goals in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (runs/outline_fixed.rst, Branch balance in the hold round) | met |
+| Utilization over the L | 53% +/- 2 points on the final layout | 53.1% (cells 1,951,077 um2, macros 1,410,052 um2, L 6,327,008 um2) | `make check-final` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
 | Setup at slow, func, placed | within about 5% of the period after placement | +0.047 ns (TNS 0) after the repair after placement | `make place`, commit db999ba (runs/outline_fixed.rst) | met |
 | Setup at slow, func, after the tree | no negative slack | +0.038 ns (TNS 0), hold +0.047 ns, on placement estimates | `make cts`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Global route | no overflow | 0 congested gcells after the tree, and after each repair on the guides | `make groute` and `make grepair`, flow of commit bacbc9e (runs/outline_fixed.rst) | met |
 | Setup and hold on the guides | none negative | -0.806 ns setup (TNS -124.7 ns), -0.033 ns hold after the repair on the guides, on the tree of the flow of bacbc9e | `make grepair` in a copy of the build, flow of commit bacbc9e (runs/outline_fixed.rst) | open |
 | Setup and hold, every mode, routed before the repair rounds | no negative slack | signoff slack 79 of 84: capture recovery through the scan reset bypass -0.947 ns, hold -0.080 ns on 3 macro inputs | `signoff run --only slack,electrical,clocks -D layout=5_route`, flow of commit bacbc9e (runs/outline_fixed.rst) | history; the repair rounds fixed both |
-| Detailed route | no violation | 0 violations and 0 antenna nets after detailed routing and after each repair round; signoff routing 6 of 6, antenna 1 of 1 | stage logs of `make gds`; `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f) | met |
-| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | clocks 44 of 44: clock-pin slew 108.8 ps, port skew 0.457 ns | `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f) | met |
-| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.691 ns (2.423 to 3.114 ns), macro leads 0.399 to 0.920 ns. Earlier layout: 0.399 ns | `make clock-report` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record); earlier: the whole run of commit 6407447 | open (`signoff/pending`) |
-| Setup and hold, every mode, routed | no negative slack | slack 84 of 84. Setup at slow: func, capture and bist +0.278 ns, shift +3.928 ns; typical least +1.599 ns. Hold: +0.013 ns at fast, +0.078 ns at typical, +0.184 ns at slow | `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f) | met |
-| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.401%, VSS 1.370% from the five taps per rail; power 170.1 mW at typical | `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f) | met |
-| DRC, LVS, antennas, routing | clean, notch empty | drc 3 of 3 (590 rules of the release deck, 3,214 s; the extra rules last ran on the earlier layout, 862 rules, whole run of commit 6407447), lvs 11 of 11, antenna 1 of 1, routing 6 of 6; notch empty on every layer (`make check-final`) | `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f); `make check-final` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record) | met |
-| Slew, capacitance, fanout | within limits | electrical 37 of 37 | `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f) | met |
+| Detailed route | no violation | 0 violations and 0 antenna nets after detailed routing and after each repair round; signoff routing 6 of 6, antenna 1 of 1 | stage logs of `make gds`; `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| Clock tree | clock-pin slew at most 150 ps at typical; port registers within 0.5 ns of the mean (0.6 ns in shift) | clocks 44 of 44: clock-pin slew 106.9 ps, port skew 0.300 ns | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| clk skew | the specification's budget (Clock tree): 0.5 ns earliest to latest register at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns (2.526 to 2.986 ns), macro leads 0.366 to 0.957 ns; pclk 0.035 ns, tck 0.080 ns. Without the branch balance: 0.691 ns | `make clock-report` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met after routing, not in the clock stage (runs/weaknesses.rst) |
+| Setup and hold, every mode, routed | no negative slack | slack 84 of 84. Setup at slow: func, capture and bist +0.278 ns, shift +3.927 ns; typical least +1.578 ns (capture). Hold: +0.009 ns at fast, +0.085 ns at typical, +0.184 ns at slow, in every mode | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met; hold at fast has 9 ps |
+| Static IR drop | 1.6% per rail at the peak step's power | VDD 1.402%, VSS 1.370% from the five taps per rail; power 170.2 mW at typical | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| DRC, LVS, antennas, routing | clean, notch empty | drc 3 of 3 (862 KLayout rules, the extra rules among them, 7,462 s; 0 shapes missing from the GDS), lvs 11 of 11, antenna 1 of 1, routing 6 of 6; notch empty on every layer (`make check-final`) | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| Slew, capacitance, fanout | within limits | electrical 37 of 37 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
 | Chains | 8 chains within one flop, overlap at most 10% | 1,811 or 1,812 flops per chain, 1 lockup latch, on the fixed outline's stitched placement | stitching stage, commit db999ba | met before routing |
-| Scan shift, final netlist | every chain shifts | all 8 chains, 1,811 or 1,812 flops each; the bad case fails | `make scan-shift`, `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record) | met |
-| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24, the tap run's BIST among them; `make bist-tap` passes and its bad case fails | signoff in `signoff run --release` from a clean checkout of commit 28aed1f (runs/outline_fixed.rst, Whole run of commit 28aed1f); `make bist-tap`, `make bist-tap-bad` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record) | met |
-| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | 12 of 12: breaks at 0.0025 to 0.0056% of the die, memory words at 0.0141 to 0.0144%, each area containing its fault; a break stuck at 0 (2.16%) and a capture fault (4.04%) contained, not held to the bound; the bad case fails | `make locate-test`, `make locate-test-bad` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 28aed1f (same record) | met |
+| Scan shift, final netlist | every chain shifts | all 8 chains, 1,811 to 1,813 cells each; the bad case fails | `make scan-shift`, `make scan-shift-bad` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| BIST | March C- passes on all 15 macros, final netlist | gatesim 24 of 24, the tap run's BIST among them; `make bist-tap` passes and its bad case fails | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
+| Defect localization | a chain break stuck at 1 and a memory word line located within 0.1% of the die | 12 of 12: breaks at 0.0025 to 0.0056% of the die, memory words at 0.0141 to 0.0144%, each area containing its fault; a break stuck at 0 (2.16%) and a capture fault (4.04%) contained, not held to the bound; the bad case fails | `make locate-test`, `make locate-test-bad` in `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 85f8fa4 (same record) | met |
 
 ## Tools
 
@@ -125,9 +112,9 @@ report, the four-state simulation and the formal proofs. It writes
 `build/signoff-summary.txt`. It takes several hours. `make signoff SIGNOFF_ARGS=--record` writes the
 run's figures to `runs/signoff.csv` (signoff's own record, committed as it
 wrote it), which signoff's record check compares later runs with; the
-present file is from the whole run of a clean checkout of commit 6407447,
-whose build folder was the main build's, so its stamps found every stage
-through the GDS up to date. A fresh clone, made
+present file is from the whole run of a clean checkout of commit 85f8fa4,
+whose build folder was a copy of the rebuild's with the new hold round, so
+its stamps found every stage through the GDS up to date. A fresh clone, made
 at commit 9ce8045 with an empty build folder and brought to c5c0fa6 with
 `git pull`, ran `make signoff` there to its end: every stage ran in that
 clone's own build folder, and the stamps, which hash the stages' inputs,
@@ -138,8 +125,9 @@ incremental reroutes), `5_route` (fill and detailed route on twelve
 threads), `5_1_extract` (parasitics of the routed layout, one SPEF a corner),
 `5_2_eco` (repair on them, then detailed routing of what changed),
 `5_3_extract` and `5_4_eco` (the closing round of the same on that result),
-`5_5_extract` and `5_6_hold` (hold repair only, on parasitics in which every
-net has its extracted wire; the extraction stages all run `flow/extract.tcl`),
+`5_5_extract` and `5_6_hold` (the clk branch balance, then hold repair
+only, on parasitics in which every net has its extracted wire; the
+extraction stages all run `flow/extract.tcl`),
 `6_final` and `6_gds`. signoff's configuration takes the flow's folder as a variable:
 `signoff run signoff/tayra_cdu.toml -D flow_out=DIR` judges another build.
 
