@@ -152,16 +152,15 @@ share.
 ============================================  ================================
 Figure                                        Value
 ============================================  ================================
-Peak step power, typical corner, func         *pending: final database*
-Static drop, VDD and VSS                      *pending: final database*
-Current per rail                              *pending: final database*
+Peak step power, typical corner, func         170.2 mW
+Static drop, VDD and VSS                      1.402% (16.8 mV), 1.370% (16.4 mV)
+Current per rail                              about 142 mA (170.2 mW at 1.20 V)
 ============================================  ================================
 
-These figures will exist only once the fixed outline has been routed and
-signed off. For scale, the final database of the earlier 3,340 by 2,090 um
-outline (commit cf7661e) read 170.8 mW at the peak step, about 142 mA per
-rail, with drops of 1.538% on VDD and 1.402% on VSS from taps at the same
-fractions of its box.
+These are the figures of the whole signoff run of commit 85f8fa4 on the
+final layout (runs/outline_fixed.rst, Whole run of commit 85f8fa4). The
+worst drop on both rails lies at a clock buffer of the capsule input unit
+near the south edge, about (304, 46) um.
 
 BIST tests the macros in groups whose macro power stays at or below the peak
 step's, so the same budget covers it. Scan shift power has not been analysed.
@@ -196,15 +195,16 @@ timing models:
 ==============================================  ================================
 Figure                                          Value
 ==============================================  ================================
-clk mean arrival at the registers, slow / fast  *pending: final database*
-pclk mean arrival, slow / fast                  *pending: final database*
-tck mean arrival, slow / fast                   *pending: final database*
+clk mean arrival at the registers, slow / fast  2.515 ns / 1.133 ns
+pclk mean arrival, slow / fast                  0.391 ns / 0.181 ns
+tck mean arrival, slow / fast                   0.859 ns / 0.374 ns
 ==============================================  ================================
 
-On the earlier outline's final database the slow figures were 2.69 ns for
-clk, 0.38 ns for pclk and 0.80 ns for tck. Inside the block the macros' clock
-pins are fed about 0.7 ns ahead of the clk registers, which the chip does not
-see.
+These are signoff's clock figures in the whole run of commit 85f8fa4
+(runs/outline_fixed.rst, Whole run of commit 85f8fa4). Inside the block the
+clk registers spread 0.460 ns at slow and the macros' clock pins are fed
+0.37 to 0.96 ns ahead of the registers' mean (project clock report of the
+same run), which the chip does not see.
 
 Resets
 ------
@@ -250,10 +250,10 @@ putting in the vendor's JEDEC code is an RTL change that must be agreed before
 the final build or made as an ECO.
 
 Scan test uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, which
-hold every flop of the clk and pclk domains. On the stitched database of
-commit cf7661e the chains held 1,811 or 1,812 flops each (14,493 in all), and
-chains 6 and 7, which begin with the APB unit's pclk registers, one lockup
-latch each. The
+hold every flop of the clk and pclk domains. On the final layout (chain
+description of the whole run of commit 85f8fa4) the chains hold 1,811 to
+1,813 cells each, 14,493 flops in all, and chain 7, which begins with the APB
+unit's pclk registers, one lockup latch. The
 chain description lists every scan cell with its chain, position, instance,
 cell, clock and placed location, so a failing chain position maps to a place
 on the die. The tester runs a test as follows:
@@ -317,9 +317,10 @@ The model has three limits that integration must allow for:
   with the netlist, the SPEF and the mode's SDC.
 - The early clock-to-output is not modelled. The tool writes only the late
   arrival, so the model's early figure is the lesser of its rising and falling
-  late delays, which is later than the true early arrival (by up to 86 ps at
-  slow, on ``scan_out[0]`` of the final database of commit cf7661e,
-  runs/handoff_views.rst). Hold at the chip's registers behind the block's
+  late delays, which is later than the true early arrival (by up to 72 ps at
+  slow, 53 ps at fast, on ``res_valid`` of the final layout in the whole run
+  of commit 85f8fa4; 86 ps on ``scan_out[0]`` of the first outline's final
+  database, runs/handoff_views.rst). Hold at the chip's registers behind the block's
   outputs must be timed flat or given that margin.
 - The checks at the inputs are single values, taken with an ideal input
   transition at the pin.
@@ -445,18 +446,22 @@ relation in shift, the modes differ only in the case analysis on ``scan_en``
 and the TAP's scan and BIST mode registers (``u_tap.scan_mode_q``,
 ``u_tap.bist_mode_q``).
 
-The figures below exist only on the final database of the fixed outline and
-will be read from its models:
+The figures below are the Liberty models' values at the ports that
+``make handoff-check`` samples (bits 0 and the top bit of each bus), from the
+models built in the whole run of commit 85f8fa4, in ns from the clock pin;
+flat timing of the same layout agrees within 0.002 ns on each:
 
-======================================================  ===========================
+======================================================  ===============================================
 Figure                                                  Value
-======================================================  ===========================
-Setup and hold of pose_data and caps_data, slow / fast  *pending: final database*
-clk to res_data, slow / fast                            *pending: final database*
-pclk to apb_prdata, slow / fast                         *pending: final database*
-Setup and hold of the APB inputs, slow / fast           *pending: final database*
-tck to tdo, slow / fast                                 *pending: final database*
-======================================================  ===========================
+======================================================  ===============================================
+Setup and hold of pose_data and caps_data, slow         setup -1.80 to -1.19, hold 1.37 to 1.97
+Setup and hold of pose_data and caps_data, fast         setup -0.87 to -0.61, hold 0.69 to 0.95
+clk to res_data (late), slow / fast                     3.58 to 3.68 / 1.60 to 1.63
+pclk to apb_prdata (late), slow / fast                  0.870 to 0.872 / 0.368 to 0.384
+Setup and hold of the APB inputs, slow                  setup 0.35 to 3.06, hold -0.58 to -0.20
+Setup and hold of the APB inputs, fast                  setup 0.11 to 1.13, hold -0.19 to -0.05
+tck to tdo (late), slow / fast                          1.544 / 0.638
+======================================================  ===============================================
 
 Keep-outs
 ---------
