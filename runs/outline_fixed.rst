@@ -766,3 +766,21 @@ TAP with their bad cases, locate-test (12 of 12; breaks at 0.0025 to
 the clock report (clk skew 0.460 ns, macro leads 0.366 to 0.957 ns), the
 four-state reset simulation and the formal proofs (1,341 s). runs/signoff.csv
 is this run's record.
+
+Release run of commit 0b86970
+-----------------------------
+
+``signoff run signoff/tayra_cdu.toml --release -j 8`` from a clean checkout
+of commit 0b86970 (the commit that carries the record above) beside the
+lock folder, on the same build folder, started once the record run had
+ended, with CI's ``.ci/run`` from a clean checkout of commit 44f0cbf beside
+it (passed, about 23 minutes):
+
+    SIGNOFF PASS tayra_cdu: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+record passed 19 of 19 items; every figure equals the record run's (setup
++0.278 ns, hold +0.009 ns, power 170.2 mW, cell area 1,951,077 um2, wire
+7,089,527 um, IR 1.402%). drc ran the release deck's 590 rules in 2,333 s,
+lvs 11 of 11 in 2,069 s. The whole run took about 46 minutes.
+

@@ -54,3 +54,5 @@ whole_run_3c2e6e8,outline_fixed.rst,make signoff from a clean checkout of commit
 hold_round,outline_fixed.rst,hold round on the closing round's extracted layout (commit 28aed1f); signoff --only slack at slow/fast,1,3512x2197,0.278,0.000,0.013,0,0,,
 release_28aed1f,outline_fixed.rst,signoff run --release from a clean checkout of commit 28aed1f (SIGNOFF FAIL on record only: setup slack moved from the recorded 0.105 ns),1,3512x2197,0.278,0.000,0.013,0,0,,111998
 branch_balance,outline_fixed.rst,hold round with the clk branch balance (commit 4cc3eb3) on a copy of the rebuild; the stage's own figures; clk skew 0.460 ns by the clock report,1,3512x2197,0.081,0.000,0.041,0,0,,
+record_85f8fa4,outline_fixed.rst,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 85f8fa4 (SIGNOFF PASS; every project part passes),1,3512x2197,0.278,0.000,0.009,0,0,,112015
+release_0b86970,outline_fixed.rst,signoff run --release from a clean checkout of commit 0b86970 (SIGNOFF PASS; 30 checks; record 19 of 19),1,3512x2197,0.278,0.000,0.009,0,0,,112015

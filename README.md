@@ -32,8 +32,14 @@ repairs hold: clk skew 0.460 ns at slow against the specification's 0.5 ns
 (0.691 ns without the balance). The run's build folder was a copy of the
 rebuild's, whose stamps matched every stage of that commit; the stages
 before the hold round were not run again from a clean checkout in this run.
-Where that run and a `signoff run --release` of the same layout stand is
-in the table below; the known weaknesses are in runs/weaknesses.rst.
+`signoff run signoff/tayra_cdu.toml --release` from a clean checkout of
+commit 0b86970 (which carries that record) on the same build ends in
+**SIGNOFF PASS** (30 checks, record 19 of 19 among them; drc ran the 590
+rules of the release deck). Release 1.0 is tagged on the commit of this
+README; the commits after 0b86970 change documents only. The design is
+signed off; the known weaknesses, among them that the clk skew budget is
+met by a step after routing rather than in the clock stage and that hold at
+fast has 9 ps, are in runs/weaknesses.rst.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
