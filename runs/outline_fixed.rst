@@ -357,7 +357,7 @@ runs/signoff.csv is this run's record (17 figures).
   ``make locate-test-bad`` failed before simulating. The fault list's
   capture case named chain 4, and on this stitching chain 4 captures no 1
   after a reset. Commit a452e75 lets the case take the first chain that
-  does. Run by hand on the same final database, the test then passes 12 of
+  does. Run alone (``make locate-test``) on the same final database, the test then passes 12 of
   12:
   - four breaks stuck at 1 located to 0.0020 to 0.0041% of the die;
   - four memory words to 0.0141 to 0.0144%;
@@ -440,7 +440,7 @@ budget. ``make ci-flow`` now stitches CI's placement with
 ``flow/stitch.tcl`` (``make stitch-ci``, into ``build/tayra_cdu/ci``) and
 runs ``--early`` on the stitched database. Both runs below used the same
 stitched database: CI's placement of commit a03ff18 (same floorplan and
-netlist as the present flow), stitched by hand with the present
+netlist as the present flow), stitched outside the make targets with the present
 ``flow/stitch.tcl`` in 85 s. Its chains hold 1,811 or 1,812 flops, and only
 chain 7 starts with pclk flops, as the SDC assumes.
 
@@ -580,7 +580,7 @@ commit started ten minutes later on the same build. Two whole runs side by
 side needed more than the machine's 47 GB: at 2,285 s the kernel's OOM
 killer ended the first run's signoff process (11 GB), so its signoff part
 failed without a report and wrote no record. Its orphaned DRC processes
-were then ended by hand. The checks it had finished all passed:
+were then ended by their process ids. The checks it had finished all passed:
 
     lock, design, bench 17/17, size, placement, structure, antenna, equiv,
     coverage, crossings, grid, parasitics, electrical 37/37, slack 84/84,
@@ -672,7 +672,7 @@ about:
 - Trial 1, routed on a copy of the build: the delay loop reused the round's
   own variable ``stage``, so its database and reports came out as ``1.odb``
   and ``1_*`` (the stage's stamp was written all the same; the trial's
-  files were set aside by hand and the stage ran again). The clock report
+  files were moved to a scratch folder and the stage ran again). The clock report
   on ``1.odb``: clk skew 0.438 ns, but capsule bank 3's lead 0.294 ns
   against the minimum of 0.3. The pose divider's delay chain had been hung
   on ``delaynet_15_clk``, which also feeds the buffers of capsule banks 2

@@ -15,7 +15,7 @@ and reading. Each names the run or document that shows it.
   placement's time, in CI as in the flow, goes to design repair of about
   1,700 nets over the fanout limit.
 - On extracted parasitics the resizer cannot buffer a net (RSZ-0075), so the
-  repair rounds on the routed layout buffer long nets by hand by fixed
+  repair rounds on the routed layout buffer long nets by scripted, fixed
   rules. Their own slack figures leave new nets without parasitics
   (EST-0027) and keep a buffered net's whole old wire on its driver's side.
 - The router's retry after a pin without an access point (DRT-1231) in
