@@ -709,7 +709,7 @@ the logic mostly from small two-input gates, so the count grew faster than
 the area: the cells average 16 um2, against the 21 um2 that 0.7 mm2 over
 33,000 instances implies. A second lane would add at least its own 25,096
 cells.
-=======
+
 Floorplan
 ---------
 
