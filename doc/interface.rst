@@ -79,9 +79,15 @@ Capsules
 ~~~~~~~~
 
 A frame is up to 128 capsule words, delimited by bits 127 (first) and 126
-(last) in the same way. A word is taken at most every 71 cycles, because each
-capsule is turned into its record before the next is taken, so a full frame
-takes under 10,000 cycles (75 us). caps_ready is low in reset, while a word is
+(last) in the same way. Each word is turned into its capsule record before the
+next word is taken. The record is stored 58 + S - n cycles after its word is
+taken, where n is the bit length of the squared length of p1 - p0 and S sums
+1 + b over the three axes of p1 - p0, with b the bit length of the axis's
+magnitude (at least 1). A capsule with p0 = p1 is stored after 9 cycles. While
+the mailbox holds no frame back, caps_ready rises in the cycle after, so
+words are taken at most 75 cycles apart (every axis 13 bits long and n = 26,
+for example p1 - p0 = (4100, 4100, 4100)) and a full frame takes under 10,000
+cycles (75 us). caps_ready is low in reset, while a word is
 being processed, and while the mailbox holds the next frame back (see
 "Capsule frames" in the specification). Note that the port still takes one
 word of a held-back frame before caps_ready falls, because that word waits
@@ -98,8 +104,10 @@ Framing follows these rules, and every case pulses FAULT.capsule framing once:
 
 A discarded frame is never taken by a step, and the next step to start reports
 fault (the frame fault), whether it takes an older frame or none. For the frame
-age limit, a frame completes when its last record is stored, which is 9 to 71
-clk cycles after its last word is taken at the port.
+age limit, a frame completes when its last record is stored, which is 9 to 74
+clk cycles after its last word is taken at the port. A first word that the
+mailbox holds back is stored when the holding step ends, and a frame of that
+one word completes then.
 
 Results
 ~~~~~~~
