@@ -69,9 +69,15 @@ Poses
 ~~~~~
 
 A step is up to 16 pose words, the first with bit 127 set and the last with
-bit 126 set. pose_ready is low in reset and while both transform banks are full,
-so a planner that runs ahead of the unit is held off. Framing errors are handled as in the specification: words
-before a first flag are dropped, and a step with a first flag before its last
+bit 126 set. pose_ready is low in reset and while the pose ingress has no room
+for another word. The ingress holds up to two words that forward kinematics
+has not taken, and forward kinematics takes no pose of a new step while both
+transform banks hold steps. A planner that runs ahead of the unit is
+therefore held off once both banks hold a step and two more words wait.
+
+Framing errors are handled as in the specification. Words before a first flag
+are dropped. A word with the first flag while a step is open discards that
+step and starts a new one with this word. A step cut short by such a word
 or without a last flag by its 16th pose is discarded and gives a result of its
 own with stop and fault set. Each such event sets FAULT.pose framing.
 
@@ -114,10 +120,10 @@ Results
 
 res_valid stays high with the result until res_ready is seen high. Results
 leave in step order, one per step, including discarded steps. While a result
-waits, the next step's traversal does not start, and pose_ready falls once
-both transform banks are full, so back-pressure on the result port stops the
-pose port after at most one more step. No result is ever dropped or
-overwritten.
+waits, the next step's traversal does not start, so back-pressure on the
+result port stops the pose port once both transform banks hold a step and two
+more words wait (two more steps when each step is a single pose). No result is
+ever dropped or overwritten.
 
 Registers
 ---------
