@@ -149,10 +149,13 @@ Address     Name             Access  Reset           Fields
                                                      [4] depth, [5] discarded step
 0x010       STOP_MARGIN      RW      100             [9:0] stop margin, mm
 0x014       SLOW_MARGIN      RW      300             [9:0] slow-down margin, mm
-0x018       CYCLE_BUDGET     RW      133000          [19:0] cycles per step
+0x018       CYCLE_BUDGET     RW      133000          [19:0] cycles per step (0 ends every
+                                                     step as an overrun)
 0x01C       BODY_ENABLE      RW      0xFF            [7:0] one bit per body
 0x020       FRAME_AGE_LIMIT  RW      133000          [23:0] cycles
-0x024       STEP_COUNT       RO      0               [31:0] results since reset
+0x024       STEP_COUNT       RO      0               [31:0] results since reset, each
+                                                     counted when it is loaded, before
+                                                     res_ready takes it
 0x030       TREE_ADDR        RW      0               [10:8] body, [7:0] node
 0x034       TREE_DATA_LO     RW      0               [31:0] tree word bits 31:0
 0x038       TREE_DATA_HI     RW      0               [31:0] tree word bits 63:32
@@ -176,6 +179,11 @@ Bit    Name              Set when
 4      depth             a step ends with the depth fault
 5      discarded step    a step ends as a discarded step
 =====  ================  ======================================================
+
+A step sets the bit of every event that applies to it. For example, a
+discarded step that found no frame sets both no frame and discarded step, and
+a step that meets the depth fault or runs out of its budget and is discarded
+before it ends also sets depth or overrun.
 
 The margins, the cycle budget and the body enables are copied into a step when
 its traversal starts. A write during a step therefore acts from the next step,
@@ -202,8 +210,10 @@ TREE_ADDR, returns its low half and latches its high half, and a read of
 TREE_DATA_HI returns the latched half and then increments the node. The node
 field wraps from 255 to 0 and never carries into the body field. Note that the
 latch is also the holding register of a TREE_DATA_HI write, so a read of
-TREE_DATA_HI after a write of it returns the written value. A whole tree is
-loaded by writing TREE_ADDR once and then LO and HI for each node in turn.
+TREE_DATA_HI after a write of it returns the written value. A read of
+TREE_DATA_LO does not change the low half held for a TREE_DATA_HI write. A
+whole tree is loaded by writing TREE_ADDR once and then LO and HI for each
+node in turn.
 
 For example, to write word 0x0000_1234_5678_9ABC at body 3, node 7, software
 writes 0x307 to TREE_ADDR, 0x5678_9ABC to TREE_DATA_LO and 0x0000_1234 to
