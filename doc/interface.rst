@@ -180,10 +180,10 @@ Bit    Name              Set when
 5      discarded step    a step ends as a discarded step
 =====  ================  ======================================================
 
-A step sets the bit of every event that applies to it. For example, a
-discarded step that found no frame sets both no frame and discarded step, and
-a step that meets the depth fault or runs out of its budget and is discarded
-before it ends also sets depth or overrun.
+A step that ends sets the bit of every event that applies to it by then. For
+example, a discarded step that found no frame sets both no frame and discarded
+step, and a step that meets the depth fault or runs out of its budget and is
+discarded before it ends also sets depth or overrun.
 
 The margins, the cycle budget and the body enables are copied into a step when
 its traversal starts. A write during a step therefore acts from the next step,
