@@ -73,7 +73,10 @@ bit 126 set. pose_ready is low in reset and while both transform banks are full,
 so a planner that runs ahead of the unit is held off. Framing errors are handled as in the specification: words
 before a first flag are dropped, and a step with a first flag before its last
 or without a last flag by its 16th pose is discarded and gives a result of its
-own with stop and fault set. Each such event sets FAULT.pose framing.
+own with stop and fault set. Every dropped word and every discarded step sets
+FAULT.pose framing. A step that ends early (overrun, no frame or depth fault)
+still takes its remaining words up to its last and throws them away, so its
+words never start or join another step.
 
 Capsules
 ~~~~~~~~

@@ -328,8 +328,15 @@ Step flow
 A step's traversal starts when forward kinematics has begun it, the result
 register is free and the unit is enabled. At that moment the stop margin, slow
 margin, cycle budget and body enables are copied into the step, and the step
-takes the newest complete capsule frame. The step ends when all its walks are
-done and nothing is in flight, and the result is loaded. The result fields:
+takes the newest complete capsule frame. The step ends when its last pose has
+come, all its walks are done and nothing is in flight, and the result is
+loaded. A step that has no frame, meets the depth fault or runs out of its
+budget (CYCLE_BUDGET cycles after its start) ends as soon as nothing is in
+flight, without waiting for its remaining poses. Its result is loaded at most
+1,200 clk cycles after the budget runs out, which covers the eight queued
+spheres and the lane's own work at 128 capsules. Poses of a step that arrive
+after it has ended are taken and thrown away, and the next step starts with the
+next first flag. The result fields:
 
 =============  =============================================================
 Outcome        Result
