@@ -49,7 +49,6 @@ module cdu_pose_in (
   // Framing
   reg       open;
   reg [3:0] count;
-  reg       errored;
   reg       error_q;
 
   wire accept = port_valid & port_ready;
@@ -64,28 +63,23 @@ module cdu_pose_in (
   wire       in_after     = last | full_step;
   wire       in_discard   = ~last;
   wire       discard_step = first ? open : (open & full_step & ~last);
-  wire       error_event  = accept & (discard_step | (drop & ~errored));
+  wire       error_event  = accept & (discard_step | drop);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open    <= 1'b0;
       count   <= 4'd0;
-      errored <= 1'b0;
       error_q <= 1'b0;
     end else begin
       error_q <= error_event;
-      if (accept) begin
-        if (drop) begin
-          errored <= 1'b1;
-        end else if (first) begin
-          errored <= 1'b0;
-          open    <= ~last;
-          count   <= 4'd1;
+      if (accept & ~drop) begin
+        if (first) begin
+          open  <= ~last;
+          count <= 4'd1;
         end else if (in_after) begin
-          errored <= full_step & ~last;
-          open    <= 1'b0;
+          open  <= 1'b0;
         end else begin
-          count   <= count + 4'd1;
+          count <= count + 4'd1;
         end
       end
     end

@@ -221,8 +221,8 @@ module cdu_traverse #(
   wire overrun_now = running_q && !start_q && cycles_q >= budget;
   wire all_quiet   = &walk_quiet;
   wire all_idle    = &walk_idle;
-  wire end_now     = running_q && checked_q && all_quiet && !grant_found && !issuing_now && step_closed &&
-                     (stopping || discard_now || (pairs_done && all_idle));
+  wire end_now     = running_q && checked_q && all_quiet && !grant_found && !issuing_now &&
+                     (stopping || discard_now || (step_closed && pairs_done && all_idle));
 
   // Walk slots
   generate

@@ -61,20 +61,16 @@ def frame_words(words):
     steps = []
     errors = 0
     is_open = False
-    errored = False
     count = 0
     for angles, first, last in words:
         if not first and not is_open:
-            if not errored:
-                errors += 1
-            errored = True
+            errors += 1
             continue
         if first:
             if is_open:
                 steps[-1]["discard"] = 1
                 errors += 1
             steps.append({"poses": [angles], "discard": 0})
-            errored = False
             is_open = not last
             count = 1
             continue
@@ -84,7 +80,6 @@ def frame_words(words):
         elif count == 15:
             steps[-1]["discard"] = 1
             errors += 1
-            errored = True
             is_open = False
         else:
             count += 1
