@@ -306,9 +306,12 @@ module traverse_tb;
   integer    returned;
   integer    last_verdict_cycle;
   integer    end_cycle;
+  integer    start_cycle;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (step_start)
+      start_cycle <= cycle;
     if (issue_valid) begin
       issued <= issued + 1;
       if (stop_seen && cycle > stop_seen_cycle + 2)
@@ -683,6 +686,18 @@ module traverse_tb;
     parity = parity + 1;
     report("overrun");
 
+    // Budget runs out while the step waits for its next pose
+    budget = 20'd300;
+    run_step(4, 5000, -1);
+    if (!causes[6] || end_cycle - start_cycle > 300 + 1200) begin
+      $display("ERROR open step: causes %b, ended %0d cycles after its start", causes, end_cycle - start_cycle);
+      errors = errors + 1;
+    end
+    check_forced;
+    budget = 20'hfffff;
+    parity = parity + 1;
+    report("overrun_open");
+
     // Discard found while walks run
     revolution = 5;
     run_step(8, 10, 60);
@@ -706,9 +721,19 @@ module traverse_tb;
       errors = errors + 1;
     end
     check_forced;
-    frame_ok = 1'b1;
     parity = parity + 1;
     report("no_frame");
+
+    // No frame, and the step's later poses still to come
+    run_step(3, 5000, -1);
+    if (!causes[4] || end_cycle - start_cycle > 20) begin
+      $display("ERROR open no-frame step: causes %b, ended %0d cycles after its start", causes, end_cycle - start_cycle);
+      errors = errors + 1;
+    end
+    check_forced;
+    frame_ok = 1'b1;
+    parity = parity + 1;
+    report("no_frame_open");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (errors != 0)
