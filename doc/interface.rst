@@ -76,7 +76,8 @@ or without a last flag by its 16th pose is discarded and gives a result of its
 own with stop and fault set. Every dropped word and every discarded step sets
 FAULT.pose framing. A step that ends early (overrun, no frame or depth fault)
 still takes its remaining words up to its last and throws them away, so its
-words never start or join another step.
+words never start or join another step. A framing error among them sets
+FAULT.pose framing but gives no second result.
 
 Capsules
 ~~~~~~~~
