@@ -6,6 +6,7 @@
 module cdu_apb (
   input  wire        pclk,
   input  wire        prst_n,
+  input  wire        scan_mode,
 
   input  wire        apb_psel,
   input  wire        apb_penable,
@@ -63,9 +64,6 @@ module cdu_apb (
       state     <= ST_SETTLE;
       settle    <= 2'd0;
       req_q     <= 1'b0;
-      write_q   <= 1'b0;
-      addr_q    <= 12'd0;
-      wdata_q   <= 32'd0;
       prdata_q  <= 32'd0;
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
@@ -92,11 +90,8 @@ module cdu_apb (
               pslverr_q <= 1'b1;
               prdata_q  <= 32'd0;
             end else begin
-              req_q   <= 1'b1;
-              write_q <= apb_pwrite;
-              addr_q  <= apb_paddr;
-              wdata_q <= apb_pwdata;
-              state   <= ST_WAIT_ACK;
+              req_q <= 1'b1;
+              state <= ST_WAIT_ACK;
             end
           end
         end
@@ -141,6 +136,24 @@ module cdu_apb (
           state <= ST_IDLE;
         end
       endcase
+    end
+  end
+
+  // Command. presetn leaves it alone in operation, because the clk side may be
+  // taking it in the very cycle that the reset pulls xreq down. It is loaded
+  // only with the rise of xreq, and in scan test it resets like every flop.
+  wire command_rst_n = prst_n | ~scan_mode;
+  wire command_load  = (state == ST_IDLE) & access & alive_sync;
+
+  always @(posedge pclk or negedge command_rst_n) begin
+    if (!command_rst_n) begin
+      write_q <= 1'b0;
+      addr_q  <= 12'd0;
+      wdata_q <= 32'd0;
+    end else if (command_load) begin
+      write_q <= apb_pwrite;
+      addr_q  <= apb_paddr;
+      wdata_q <= apb_pwdata;
     end
   end
 

@@ -1,13 +1,15 @@
 // Configuration registers, tree window and the clk side of the APB crossing.
-// Once the synchronized xreq is high we capture address and data, run the
-// access in the next cycle (a tree word waits for the tree store), and hold
-// xack, xrdata and xerr until xreq falls. After our own reset clk_alive stays
-// low for 16 cycles and then until xreq is low, so the pclk side has seen the
-// reset and dropped any request that it raised before.
+// Once the synchronized xreq is high we capture address and data and run the
+// access in the next cycle, and a tree word waits until the tree store has
+// done it. The answer is loaded into xrdata and xerr first, and xack rises one
+// cycle later and stays high until xreq falls. After our own reset clk_alive
+// stays low for 16 cycles and then until xreq is low, so the pclk side has
+// seen the reset and dropped any request that it raised before.
 module cdu_regs (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          scan_en,
+  input  wire          scan_mode,
 
   input  wire          xreq,
   input  wire          xwrite,
@@ -34,7 +36,7 @@ module cdu_regs (
   output wire [7:0]    cfg_node,
   output wire [63:0]   cfg_wdata,
   input  wire [63:0]   cfg_rdata,
-  input  wire          cfg_rvalid,
+  input  wire          cfg_done,
 
   input  wire          busy,
   input  wire          ev_pose_framing,
@@ -139,6 +141,7 @@ module cdu_regs (
   wire exec_ok   = (state == ST_EXEC) & ~refuse;
   wire write_ok  = exec_ok & cap_write;
   wire tree_word = (sel_tree_lo & ~cap_write) | (sel_tree_hi & cap_write);
+  wire tree_done = (state == ST_TREE) & cfg_done;
 
   // Read data
   wire [15:0] link_value = link_params[link_index * 16 +: 16];
@@ -163,8 +166,6 @@ module cdu_regs (
       settle    <= 4'd0;
       alive_q   <= 1'b0;
       ack_q     <= 1'b0;
-      err_q     <= 1'b0;
-      rdata_q   <= 32'd0;
       cap_write <= 1'b0;
       cap_addr  <= 12'd0;
       cap_wdata <= 32'd0;
@@ -196,40 +197,32 @@ module cdu_regs (
         end
 
         ST_EXEC: begin
-          if (refuse) begin
-            ack_q   <= 1'b1;
-            err_q   <= 1'b1;
-            rdata_q <= 32'd0;
-            state   <= ST_ACK;
-          end else if (tree_word) begin
+          if (!refuse && tree_word) begin
             cfg_req_q <= 1'b1;
             cfg_we_q  <= cap_write;
             state     <= ST_TREE;
           end else begin
-            ack_q   <= 1'b1;
-            err_q   <= 1'b0;
-            rdata_q <= cap_write ? 32'd0 : read_value;
-            state   <= ST_ACK;
+            state <= ST_ACK;
           end
         end
 
-        // A request withdrawn by presetn gets no late xack, which the next
-        // request could take for its own.
+        // A tree access always runs to its end, so that a word and its
+        // TREE_ADDR increment go together even when presetn withdraws xreq.
         ST_TREE: begin
-          if (!req_sync) begin
-            state <= ST_IDLE;
-          end else if (cfg_we_q || cfg_rvalid) begin
-            ack_q   <= 1'b1;
-            err_q   <= 1'b0;
-            rdata_q <= cfg_we_q ? 32'd0 : cfg_rdata[31:0];
-            state   <= ST_ACK;
+          if (cfg_done) begin
+            state <= ST_ACK;
           end
         end
 
+        // xack rises only while the synchronized xreq is still high, so a
+        // request withdrawn by presetn gets no late xack that the next
+        // request could take for its own.
         ST_ACK: begin
           if (!req_sync) begin
             ack_q <= 1'b0;
             state <= ST_IDLE;
+          end else begin
+            ack_q <= 1'b1;
           end
         end
 
@@ -237,6 +230,25 @@ module cdu_regs (
           state <= ST_IDLE;
         end
       endcase
+    end
+  end
+
+  // Answer. rst_n leaves it alone in operation, so an answer whose xack the
+  // pclk side has already seen stays whole while the pclk side takes it.
+  // xack rises a cycle after the load, so a load that a reset spoils near a
+  // clock edge is never acknowledged.
+  wire answer_rst_n = rst_n | ~scan_mode;
+
+  always @(posedge clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
+      err_q   <= 1'b0;
+      rdata_q <= 32'd0;
+    end else if (state == ST_EXEC && (refuse || !tree_word)) begin
+      err_q   <= refuse;
+      rdata_q <= (refuse || cap_write) ? 32'd0 : read_value;
+    end else if (tree_done) begin
+      err_q   <= 1'b0;
+      rdata_q <= cfg_we_q ? 32'd0 : cfg_rdata[31:0];
     end
   end
 
@@ -313,10 +325,10 @@ module cdu_regs (
       if (exec_ok && sel_tree_hi && !cap_write) begin
         tree_addr_q <= tree_next;
       end
-      if (state == ST_TREE && cfg_we_q) begin
+      if (tree_done && cfg_we_q) begin
         tree_addr_q <= tree_next;
       end
-      if (state == ST_TREE && !cfg_we_q && cfg_rvalid) begin
+      if (tree_done && !cfg_we_q) begin
         tree_hi_q <= cfg_rdata[63:32];
       end
     end

@@ -15,7 +15,7 @@ module cdu_tree_store (
   input  wire [7:0]  cfg_node,
   input  wire [63:0] cfg_wdata,
   output wire [63:0] cfg_rdata,
-  output wire        cfg_rvalid,
+  output wire        cfg_done,
 
   input  wire [7:0]  bist_en,
   input  wire [7:0]  bist_inj,
@@ -46,9 +46,9 @@ module cdu_tree_store (
 
   // Bank select. The window is only used while traversal is idle, and a
   // traversal read wins if both ever meet.
-  wire       access = rd_req | cfg_req;
-  wire       write  = ~rd_req & cfg_req & cfg_we;
-  wire       cfg_rd = ~rd_req & cfg_req & ~cfg_we;
+  wire       access     = rd_req | cfg_req;
+  wire       write      = ~rd_req & cfg_req & cfg_we;
+  wire       cfg_access = ~rd_req & cfg_req;
   wire [2:0] body   = rd_req ? rd_body : cfg_body;
   wire [7:0] node   = rd_req ? rd_node : cfg_node;
 
@@ -79,42 +79,44 @@ module cdu_tree_store (
     end
   endgenerate
 
-  // Return path: three cycles in the wrapper, then the bank mux and a register
+  // Return path: three cycles in the wrapper, then the bank mux and a
+  // register. A window write follows a read's timing to cfg_done, by which
+  // time the macro has held the word for two cycles.
   reg [2:0]  body_d1;
   reg [2:0]  body_d2;
   reg [2:0]  body_d3;
-  reg        cfg_rd_d1;
-  reg        cfg_rd_d2;
-  reg        cfg_rd_d3;
+  reg        cfg_d1;
+  reg        cfg_d2;
+  reg        cfg_d3;
   reg [63:0] data_q;
-  reg        cfg_rvalid_q;
+  reg        cfg_done_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       body_d1      <= 3'd0;
       body_d2      <= 3'd0;
       body_d3      <= 3'd0;
-      cfg_rd_d1    <= 1'b0;
-      cfg_rd_d2    <= 1'b0;
-      cfg_rd_d3    <= 1'b0;
+      cfg_d1       <= 1'b0;
+      cfg_d2       <= 1'b0;
+      cfg_d3       <= 1'b0;
       data_q       <= 64'd0;
-      cfg_rvalid_q <= 1'b0;
+      cfg_done_q   <= 1'b0;
     end else begin
       body_d1      <= body;
       body_d2      <= body_d1;
       body_d3      <= body_d2;
-      cfg_rd_d1    <= cfg_rd;
-      cfg_rd_d2    <= cfg_rd_d1;
-      cfg_rd_d3    <= cfg_rd_d2;
+      cfg_d1       <= cfg_access;
+      cfg_d2       <= cfg_d1;
+      cfg_d3       <= cfg_d2;
       data_q       <= bank_rdata[body_d3];
-      cfg_rvalid_q <= cfg_rd_d3;
+      cfg_done_q   <= cfg_d3;
     end
   end
 
   // Outputs
   assign rd_data    = data_q;
   assign cfg_rdata  = data_q;
-  assign cfg_rvalid = cfg_rvalid_q;
+  assign cfg_done   = cfg_done_q;
   assign bist_fail  = bist_fail_q;
 
 endmodule

@@ -102,6 +102,7 @@ module tayra_cdu #(
   cdu_apb u_apb (
     .pclk        (pclk),
     .prst_n      (apb_rst_n),
+    .scan_mode   (scan_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -134,7 +135,7 @@ module tayra_cdu #(
   wire [7:0]    cfg_node;
   wire [63:0]   cfg_wdata;
   wire [63:0]   cfg_rdata;
-  wire          cfg_rvalid;
+  wire          cfg_done;
   wire          busy;
   wire          pose_framing;
   wire          caps_framing;
@@ -152,6 +153,7 @@ module tayra_cdu #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .xreq            (xreq),
     .xwrite          (xwrite),
     .xaddr           (xaddr),
@@ -174,7 +176,7 @@ module tayra_cdu #(
     .cfg_node        (cfg_node),
     .cfg_wdata       (cfg_wdata),
     .cfg_rdata       (cfg_rdata),
-    .cfg_rvalid      (cfg_rvalid),
+    .cfg_done        (cfg_done),
     .busy            (busy),
     .ev_pose_framing (pose_framing),
     .ev_caps_framing (caps_framing),
@@ -392,7 +394,7 @@ module tayra_cdu #(
     .cfg_node   (cfg_node),
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (cfg_rdata),
-    .cfg_rvalid (cfg_rvalid),
+    .cfg_done   (cfg_done),
     .bist_en    (bist_en[7:0]),
     .bist_inj   (bist_inj[7:0]),
     .bist_cmd   (bist_cmd),

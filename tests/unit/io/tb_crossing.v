@@ -78,6 +78,7 @@ module tb_crossing;
   cdu_apb u_apb (
     .pclk        (pclk),
     .prst_n      (apb_rst_n),
+    .scan_mode   (1'b0),
     .apb_psel    (psel),
     .apb_penable (penable),
     .apb_pwrite  (pwrite),
@@ -124,7 +125,7 @@ module tb_crossing;
   wire [7:0]    cfg_node;
   wire [63:0]   cfg_wdata;
   wire [63:0]   cfg_rdata;
-  wire          cfg_rvalid;
+  wire          cfg_done;
   wire [63:0]   tree_word;
   wire [7:0]    tree_fail;
 
@@ -132,6 +133,7 @@ module tb_crossing;
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (1'b0),
     .xreq            (xreq),
     .xwrite          (xwrite),
     .xaddr           (xaddr),
@@ -154,7 +156,7 @@ module tb_crossing;
     .cfg_node        (cfg_node),
     .cfg_wdata       (cfg_wdata),
     .cfg_rdata       (cfg_rdata),
-    .cfg_rvalid      (cfg_rvalid),
+    .cfg_done        (cfg_done),
     .busy            (busy),
     .ev_pose_framing (ev_pose_framing),
     .ev_caps_framing (ev_caps_framing),
@@ -180,7 +182,7 @@ module tb_crossing;
     .cfg_node   (cfg_node),
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (cfg_rdata),
-    .cfg_rvalid (cfg_rvalid),
+    .cfg_done   (cfg_done),
     .bist_en    (8'd0),
     .bist_inj   (8'd0),
     .bist_cmd   (16'd0),
