@@ -94,17 +94,17 @@ reason = "in scan test the tester drives rst_n and presetn to every flop through
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req_q*"]
-reason = "APB request toggle into the clk domain (u_regs.u_sync)"
+reason = "request level of the four-phase APB handshake into the clk domain (u_regs.u_sync); presetn clears it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_q*", "u_regs.alive_q*"]
-reason = "acknowledge toggle and clk-alive level back into the pclk domain (u_apb.u_sync)"
+reason = "acknowledge and clk-alive levels of the four-phase APB handshake back into the pclk domain (u_apb.u_sync); rst_n clears both"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.ctrl_q*"]
-reason = "BIST_CTRL register into the clk domain (u_mbist.u_ctrl_sync); it is written only while the controller is idle and is read after start has passed the synchronizer"
+reason = "BIST_CTRL register into the clk domain (u_mbist.u_ctrl_sync); the tester writes it while the controller is idle, and Test-Logic-Reset and trst_n clear it in the same tck edge as BIST_MODE, so a run that could see its injection fields change is cut and never sets done"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,17 +115,17 @@ reason = "BIST done level into the tck domain (u_tap.u_done_sync)"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.write_q*", "u_apb.addr_q*", "u_apb.wdata_q*"]
-reason = "APB command, held from the request toggle until its acknowledge returns"
+reason = "APB command, loaded in the pclk edge that raises xreq and taken by the clk side after u_regs.u_sync shows xreq; it is held until the next access, and presetn does not clear it outside scan mode, so a reset that withdraws xreq leaves it stable"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q*", "u_regs.err_q*"]
-reason = "read data and error, held from the acknowledge toggle until the next request"
+reason = "read data and error, loaded one clk cycle before xack rises and held until the next access, and taken by the pclk side after u_apb.u_sync shows xack; rst_n does not clear them outside scan mode, so an answer whose xack has crossed stays whole"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.passed*", "u_mbist.fail_map*", "u_mbist.first_*"]
-reason = "BIST status, stable once done is set and read through BIST_STATUS after done has passed u_tap.u_done_sync"
+reason = "BIST status fields, which change only while done is low or at the moment done is cleared (rst_n or the start of a run), and are captured into BIST_STATUS only while u_tap.u_done_sync shows done"
 
 # Static test-mode signals
 [[crossing]]
