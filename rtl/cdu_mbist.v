@@ -100,12 +100,15 @@ module cdu_mbist (
   );
 
   // Control from the TAP
+  // The synchronizer runs on the free clk. On gclk it would keep the start
+  // of a run cut by a mode change, since the gate closes once the controller
+  // is idle, and start a run when BIST mode returns.
   wire [14:0] ctrl_sync;
 
   cdu_sync #(
     .WIDTH (15)
   ) u_ctrl_sync (
-    .clk   (gclk),
+    .clk   (clk),
     .rst_n (rst_n),
     .d     (bist_ctrl[14:0]),
     .q     (ctrl_sync)

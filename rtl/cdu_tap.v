@@ -118,8 +118,17 @@ module cdu_tap (
     end
   end
 
-  // Data registers
-  wire done_sync;
+  // BIST status copy
+  // A clk reset or the start of a run clears done and the result fields
+  // together, while done_sync shows the old done for two more edges. The
+  // fields are therefore copied once done_sync is 1 and shown only if
+  // done_sync is still 1 three edges later, when it reflects done after the
+  // copy was taken.
+  localparam [2:0] COPY_CONFIRMED = 3'd4;
+
+  wire        done_sync;
+  reg  [31:1] bist_status_q;
+  reg  [2:0]  copy_age;
 
   cdu_sync u_done_sync (
     .clk   (tck),
@@ -128,6 +137,23 @@ module cdu_tap (
     .q     (done_sync)
   );
 
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_status_q <= 31'd0;
+      copy_age      <= 3'd0;
+    end else if (!done_sync) begin
+      copy_age <= 3'd0;
+    end else if (copy_age == 3'd0) begin
+      bist_status_q <= bist_status[31:1];
+      copy_age      <= 3'd1;
+    end else if (copy_age != COPY_CONFIRMED) begin
+      copy_age <= copy_age + 3'd1;
+    end
+  end
+
+  wire copy_valid = (copy_age == COPY_CONFIRMED);
+
+  // Data registers
   wire select_wide = (instruction == IDCODE) | (instruction == BIST_STATUS);
   wire select_ctrl = (instruction == BIST_CTRL);
 
@@ -138,7 +164,7 @@ module cdu_tap (
       case (instruction)
         IDCODE:      dr_shift <= IDCODE_VALUE;
         BIST_CTRL:   dr_shift <= {16'd0, ctrl_q};
-        BIST_STATUS: dr_shift <= done_sync ? {bist_status[31:1], done_sync} : 32'd0;
+        BIST_STATUS: dr_shift <= copy_valid ? {bist_status_q, 1'b1} : 32'd0;
         default:     dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin

@@ -125,7 +125,7 @@ reason = "read data and error, held from the acknowledge toggle until the next r
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.passed*", "u_mbist.fail_map*", "u_mbist.first_*"]
-reason = "BIST status, stable once done is set and read through BIST_STATUS after done has passed u_tap.u_done_sync"
+reason = "BIST status, stable while done is set; copied into u_tap.bist_status_q once done has passed u_tap.u_done_sync, and shown only if done is still set after the copy"
 
 # Static test-mode signals
 [[crossing]]
