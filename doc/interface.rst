@@ -352,9 +352,21 @@ Bits   Field          Meaning
 15     reserved       write 0
 =====  =============  ===================================================
 
-BIST_STATUS captures ``bist_status`` in Capture-DR. Only the done bit is
-synchronized into ``tck``, and the other fields are taken when the
-synchronized done bit is 1. Before that, the whole register reads zero.
+An idle controller in BIST mode starts a run whenever BIST_CTRL.start is 1,
+also after a ``clk`` reset or a cut run. After a finished run the controller
+waits with done set until start goes back to 0 or BIST mode is left. A new run
+then needs start to go back to 0 first, or BIST mode to be left and loaded
+again with start still 1. Clearing start during a run does not stop it.
+
+Only the done bit of ``bist_status`` is synchronized into ``tck``. The TAP
+copies the other fields once the synchronized done is 1, and Capture-DR of
+BIST_STATUS returns the copy only after the synchronized done has stayed 1 for
+three more rising edges of ``tck``. Otherwise the whole register reads zero.
+A capture therefore returns a finished run's whole result or zero, never done
+with fields of another run. BIST_STATUS keeps a finished run's result through
+Test-Logic-Reset, ``trst_n`` and mode changes, until ``rst_n`` or the start of
+the next run. A capture up to the third rising edge of ``tck`` after either
+event can still return that result.
 
 =====  =============  ===================================================
 Bits   Field          Meaning
@@ -387,8 +399,7 @@ A run looks like this, with ``clk`` at 133 MHz and ``rst_n`` released:
 
 The configuration bits must not change while start is 1. They may be written
 in the same Update-DR as start, because the controller first uses them more
-than 256 cycles after it sees start. A new run needs start to go back to 0
-first.
+than 256 cycles after it sees start.
 
 Memory BIST
 -----------
@@ -444,8 +455,8 @@ The run length follows from this. The controller sees start three cycles after
 ``bist_ctrl`` changes (two synchronizer flops and the idle state), runs 15
 passes of 2,562 cycles and then waits 6 cycles for the last fail pulse. That
 is 3 + 15 x 2,562 + 6 = 38,439 cycles, or 289 us at 133 MHz, from the change
-of start to ``bist_status`` done. The TAP sees done within three ``tck``
-cycles.
+of start to ``bist_status`` done. BIST_STATUS reads done within seven ``tck``
+cycles after that.
 
 BIST bus
 ~~~~~~~~
@@ -505,10 +516,12 @@ Mode changes and reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The controller's clock is gated off outside BIST mode, and the gate opens in
-scan shift. ``bist_mode`` is synchronized into ``clk``. When it falls during a
-run, the controller drops the command, keeps ``bist_en`` for one more cycle,
-clears it and stops. Done is then not set, and the results of that run are
-incomplete. A ``clk`` reset ends a run at once and clears the results.
+scan shift. ``bist_mode`` and BIST_CTRL are synchronized into ``clk`` ahead of
+the gate, so the controller sees the current start whenever BIST mode
+returns. When ``bist_mode`` falls during a run, the controller drops the
+command, keeps ``bist_en`` for one more cycle, clears it and stops. Done is
+then not set, and the results of that run are incomplete. A ``clk`` reset ends
+a run at once and clears the results.
 
 Functional requests must not reach a wrapper while its ``bist_en`` is 1, so in
 BIST mode the unit must stay disabled (CTRL.enable = 0) with its ports idle.
