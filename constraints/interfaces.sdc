@@ -31,8 +31,8 @@ set_output_delay {*}$core_outside -max $core_half [get_ports {pose_ready caps_re
 # counted from pclk and the others from clk; the stitching stage stops if its
 # chains start otherwise. Counted from clk, such a port left about 0.43 ns at
 # the slow corner for 2 mm of wire to the APB unit on the first outline.
-set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max $core_half [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max $core_half [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
 # Half pclk's period, as for every port of its clock that the specification
 # gives no budget of its own. Counted from pclk at clk's half period
@@ -41,6 +41,17 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max $core_half [get_ports {scan_out[*]}]
+
+# Scan enable
+# The tester moves scan_en at least 10 ns before the next clk edge
+# (interface specification, Scan tests and tester results). The delay places
+# the edge exactly that lead ahead of the edge that takes it: half the period
+# at 20 ns, and 5 ns at 7.5 ns, where capture mode takes the path over two
+# periods.
+set scan_enable_lead 10.0
+set scan_enable_cycles [expr {int(ceil($scan_enable_lead / $core_period))}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {$scan_enable_cycles * $core_period - $scan_enable_lead}] [get_ports scan_en]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -5,8 +5,8 @@ set asynchronous_clocks {clk tck  tck clk  pclk tck  tck pclk}
 source constraints/clocks.sdc
 
 # Test controls
-# scan_en is high for the whole shift, so every scan flop takes SCD.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held, so that its edges are timed against the shift clock.
+
 # SCAN_MODE was loaded into the TAP before the test, so the resets come straight from the pins.
 set_case_analysis 1 [get_pins -of_objects [get_cells u_tap.scan_mode_q*] -filter "direction == output"]
 # BIST_MODE is clear during scan test.

@@ -24,13 +24,16 @@ if {[sta::network_is_linked]} {
 }
 
 # Test controls
-# Every sign-off mode holds scan_en at 0 by case analysis, and repair skips a
-# constant net, which left its 15,662 loads unbuffered. The flow frees it so
-# that repair builds its tree and shift paths get hold repair; its own
-# transitions are never timed in a sign-off mode, so its setup is not timed.
+# Sign-off holds scan_en at 0 in func and bist mode, and repair skips a
+# constant net, which would leave its 15,662 loads unbuffered. The flow frees
+# it and times it as capture mode does, so that repair builds its tree for
+# the tester's lead and the shift paths get hold repair.
 proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set scan_en [get_ports scan_en]
+  unset_case_analysis $scan_en
+  set_multicycle_path -setup $::scan_enable_cycles -from $scan_en
+  set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from $scan_en
+  set_max_delay [expr {$::scan_enable_cycles * $::core_period}] -ignore_clock_latency -from $scan_en -to [get_clocks pclk]
 }
 
 # The TAP's mode registers are held by case analysis in every mode, which
