@@ -75,8 +75,8 @@
       "+test=random +seed=2",
       "+test=random_long +seed=11",
       "+test=frames +seed=3",
-      "+test=margins +seed=4",
-      "+test=flow +seed=5",
+      "+test=margins,stall +seed=4",
+      "+test=flow,pose_drop +seed=5",
       "+test=geometry +seed=6",
       "+test=apb +seed=7",
       "+test=resets +seed=8",

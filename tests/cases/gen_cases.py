@@ -1651,9 +1651,173 @@ def trst_case():
     return case
 
 
+# Steps that end early, and dropped pose words
+
+# A step that ends early has its result loaded at most BUDGET_DRAIN cycles after its budget runs out.
+# PORT_CYCLES adds the way from the first pose handshake to the step's start in forward kinematics
+# and from the result register to the result handshake, with res_ready high.
+BUDGET_DRAIN = 1200
+PORT_CYCLES = 16
+STALL_BUDGET = 5000
+MIDWALK_BUDGET = 1500
+FK_POSE_CYCLES = 400
+
+
+def open_step(case, poses, figure, **flags):
+    """A step whose poses stop before its last flag; the expected result goes ahead of them."""
+    result = case.step(poses, figure=figure, send=False, **flags)
+    for index, angles in enumerate(poses):
+        case.prog.pose(model.pack_pose_word(angles, index == 0, False), figure if index == 0 else 0)
+    case.prog.wait_pose_count(case.prog.poses)
+    return result
+
+
+def result_by_budget(case, waited=0):
+    case.prog.wait_results(case.budget + BUDGET_DRAIN + PORT_CYCLES - waited)
+
+
+def fault_is(case, value):
+    case.prog.read(FAULT, value)
+    case.prog.write(FAULT, 0x3F)
+
+
+def stall_case():
+    case = Case("stall", "Steps whose later poses never come or come late: overrun, no frame, depth fault", seed=121)
+    prog = case.prog
+    case.start(200000)
+    prog.stalls(pose=0, caps=0, res=0)
+    prog.res_ready("high")
+    base = small_world(case)
+    case.set_budget(STALL_BUDGET)
+    case.enable()
+
+    prog.label("no frame")
+    result = open_step(case, case.random_poses(2), figure=3)
+    assert result["clearance"] == model.CLEAR_MIN and result["stale"] == 0, result
+    result_by_budget(case)
+    fault_is(case, 0x01)
+
+    # Forward kinematics still computes the ended step's poses, and the next step starts after them.
+    # Its first flag is a framing error of the ended step, as is that of every step below that follows
+    # a step without its last pose. A newer frame completes while the step holds the first, so the
+    # third waits at the port until the step ends.
+    prog.label("two poses")
+    case.idle(2 * FK_POSE_CYCLES)
+    case.frame(scene(case, base, 4))
+    open_step(case, case.random_poses(2), figure=4, overrun=True)
+    prog.poll(STATUS, 1, 1, tries=10)
+    newer = [scene(case, base, 2) for _ in range(2)]
+    send_capsules(case, newer[0])
+    case.frame_done(newer[0])
+    send_capsules(case, newer[1])
+    result_by_budget(case)
+    prog.wait_capsules(300)
+    case.frame_done(newer[1])
+    fault_is(case, 0x0A)
+    case.idle(150)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    fault_is(case, 0x02)
+
+    prog.label("late poses")
+    open_step(case, case.random_poses(2), figure=5, overrun=True)
+    result_by_budget(case)
+    fault_is(case, 0x08)
+    send_poses(case, case.random_poses(3), first=False)
+    prog.wait_poses(2000)
+    case.step(case.random_poses(3))
+    prog.wait_results()
+    fault_is(case, 0x00)
+
+    # Every lane holds a sphere for 128 cycles when the budget runs out, so the drain is at its longest.
+    prog.label("128 capsules")
+    case.set_budget(MIDWALK_BUDGET)
+    case.frame(scene(case, base, 128))
+    open_step(case, case.random_poses(2), figure=6, overrun=True)
+    result_by_budget(case)
+    fault_is(case, 0x08)
+
+    # The rest of the step comes during the drain. Its forward kinematics would take far longer.
+    prog.label("late in drain")
+    open_step(case, case.random_poses(2), figure=7, overrun=True)
+    case.idle(MIDWALK_BUDGET + 8)
+    send_poses(case, case.random_poses(14), first=False)
+    result_by_budget(case, MIDWALK_BUDGET + 8)
+    prog.wait_poses(14 * 2 * FK_POSE_CYCLES)
+    fault_is(case, 0x0A)
+    case.set_budget(STALL_BUDGET)
+    case.frame(scene(case, base, 3))
+    case.step(case.random_poses(1))
+    prog.wait_results()
+    fault_is(case, 0x00)
+
+    prog.label("depth")
+    case.enable(False)
+    case.load_tree(0, chain_tree(9))
+    case.enable()
+    case.set_body_enable(0x01)
+    case.frame([((0, 0, -500), (0, 0, 500), 100)])
+    result = open_step(case, [[0] * 7] + case.random_poses(1), figure=8)
+    assert result["clearance"] == model.CLEAR_MIN and result["visited"] >= 8, result
+    result_by_budget(case)
+    fault_is(case, 0x10)
+
+    prog.label("after depth")
+    case.enable(False)
+    case.load_tree(0, sixteen_tree(case.rng))
+    case.enable()
+    case.set_body_enable(0xFF)
+    case.frame(scene(case, base, 3))
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    fault_is(case, 0x02)
+    prog.read(STEP_COUNT, case.step_count)
+    return case
+
+
+def drop_checks(case, count):
+    """Single words without a first flag, each of which must set FAULT.pose framing on its own."""
+    prog = case.prog
+    for index in range(count):
+        send_poses(case, case.random_poses(1), first=False, last=index % 2 == 1)
+        prog.wait_poses()
+        case.idle(40)
+        fault_is(case, 0x02)
+
+
+def pose_drop_case():
+    case = Case("pose_drop", "Consecutive dropped pose words, and drops after a step discarded at its 16th pose", seed=131)
+    prog = case.prog
+    case.start(100000)
+    prog.stalls(pose=0, caps=0, res=0)
+    case.load_trees([root_tree((0, 0, 0), 10)] * 8)
+    case.enable()
+    case.frame([((0, 0, -200), (0, 0, 200), 20)], settle=150)
+
+    prog.label("drops in a row")
+    drop_checks(case, 4)
+    case.step(case.random_poses(2))
+    prog.wait_results()
+    prog.read(FAULT, 0)
+
+    prog.label("after discard")
+    poses = case.random_poses(16)
+    case.step(poses, discarded=True, send=False)
+    send_poses(case, poses, last=False)
+    prog.wait_results()
+    fault_is(case, 0x22)
+    drop_checks(case, 3)
+    case.step(case.random_poses(1))
+    prog.wait_results()
+    prog.read(FAULT, 0)
+    prog.read(STEP_COUNT, case.step_count)
+    return case
+
+
 def main():
     cases = [workload_case, lambda: random_case("random", 21, steps=16),
-             lambda: random_case("random_long", 22, steps=8, poses=12, capsules=16, depth=3), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case, trst_case]
+             lambda: random_case("random_long", 22, steps=8, poses=12, capsules=16, depth=3), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case, trst_case,
+             stall_case, pose_drop_case]
     for make in cases:
         print(make().save())
 
