@@ -583,12 +583,27 @@ module tayra_cdu_tb;
   // Program words are {op 8 bits, arg 24, a 128, b 128}, as tests/cases/gen_cases.py writes them.
   logic [287:0] program_words[PROGRAM_WORDS];
 
+  task automatic load_program(input string name);
+    string file;
+
+    foreach (program_words[i])
+      program_words[i] = '0;
+    file = $sformatf("tests/cases/%0s.hex", name);
+    $display("test %s, seed %0d, clk %0.3f ns", name, seed, clk_period);
+    $readmemh(file, program_words);
+    if (program_words[0][287:280] == OP_END) begin
+      $display("BENCH FAIL program %s is empty or missing", file);
+      $finish;
+    end
+  endtask
+
   function automatic bit timed_out(input longint start, input longint limit);
     return (cycle - start) > (limit == 0 ? DEFAULT_WAIT : limit);
   endfunction
 
   initial begin
-    string        file;
+    string        programs[$];
+    int           from;
     int           pc;
     logic [287:0] word;
     logic [7:0]   op;
@@ -610,16 +625,15 @@ module tayra_cdu_tb;
       $display("BENCH FAIL no +test given");
       $finish;
     end
+    // One run can hold several programs, named in +test with commas between them.
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        programs.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     void'($urandom(seed));
-    foreach (program_words[i])
-      program_words[i] = '0;
-    file = $sformatf("tests/cases/%0s.hex", test_name);
-    $readmemh(file, program_words);
-    if (program_words[0][287:280] == OP_END) begin
-      $display("BENCH FAIL program %s is empty or missing", file);
-      $finish;
-    end
-    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
+    load_program(programs.pop_front());
 
     // Resets stay high for a few edges of every clock first. A reset synchronizer that powers up
     // asserted would otherwise give no falling edge to the flops behind closed clock gates.
@@ -648,11 +662,27 @@ module tayra_cdu_tb;
           repeat (200)
             @(posedge clk);
           $display("%0d results, %0d poses, %0d capsules, %0d cycles", result_count, pose_count, caps_count, cycle);
-          if (errors == 0)
-            $display("BENCH PASS");
-          else
-            $display("BENCH FAIL %0d errors", errors);
-          $finish;
+          if (programs.size() == 0) begin
+            if (errors == 0)
+              $display("BENCH PASS");
+            else
+              $display("BENCH FAIL %0d errors", errors);
+            $finish;
+          end
+
+          // Counters and port settings return to their defaults for the next program, which starts
+          // with its own resets.
+          @(negedge clk);
+          pose_count = 0;
+          caps_count = 0;
+          result_count = 0;
+          res_mode = 0;
+          pose_gap = 20;
+          caps_gap = 20;
+          res_gap = 20;
+          ignore_results = 1'b0;
+          load_program(programs.pop_front());
+          pc = 0;
         end
 
         OP_POSE:
@@ -787,7 +817,7 @@ module tayra_cdu_tb;
         end
 
         OP_WATCHDOG:
-          watchdog_cycles = a[39:0];
+          watchdog_cycles = cycle + a[39:0];
 
         OP_FLUSH: begin
           if (arg[0]) begin
