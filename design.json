@@ -80,8 +80,8 @@
       "+test=geometry +seed=6",
       "+test=apb +seed=7",
       "+test=resets +seed=8",
-      "+test=crossing +seed=9",
-      "+test=tap +seed=10",
+      "+test=crossing,reset_cut +seed=9",
+      "+test=tap,bist_cut +seed=10",
       "+test=trst +seed=12"
     ]
   },

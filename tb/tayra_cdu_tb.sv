@@ -37,6 +37,10 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_CLK_HOLD     = 8'h1e;
   localparam logic [7:0] OP_LATENCY      = 8'h1f;
 
+  localparam logic [7:0] OP_APB_WRITE_NOTE = 8'h28;
+  localparam logic [7:0] OP_TREE_CHECK     = 8'h29;
+  localparam logic [7:0] OP_TAP_DR2        = 8'h2a;
+
   localparam int PROGRAM_WORDS = 16384;
   localparam int DEFAULT_WAIT = 400000;
   localparam int ERROR_LIMIT = 8;
@@ -601,6 +605,9 @@ module tayra_cdu_tb;
     return (cycle - start) > (limit == 0 ? DEFAULT_WAIT : limit);
   endfunction
 
+  // Set by OP_APB_WRITE_NOTE and read by OP_TREE_CHECK
+  logic note_taken;
+
   initial begin
     string        programs[$];
     int           from;
@@ -618,6 +625,8 @@ module tayra_cdu_tb;
     logic         seen;
     int           tries;
     bit           matched;
+    logic [63:0]  tree_word;
+    logic         tree_error;
 
     errors = 0;
     section = "start";
@@ -751,6 +760,33 @@ module tayra_cdu_tb;
                            a[11:0], read_data, error, b[31:0], b[63:32]));
         end
 
+        OP_APB_WRITE_NOTE: begin
+          apb_access(1'b1, a[11:0], b[31:0], read_data, error, aborted);
+          note_taken = !aborted && !error;
+        end
+
+        // The word at TREE_ADDR b must be a[63:0] after a noted write that ended without PSLVERR, and
+        // either a[63:0] or the old word a[127:64] after one that ended with it.
+        OP_TREE_CHECK: begin
+          apb_access(1'b1, 12'h030, b[31:0], read_data, tree_error, aborted);
+          apb_access(1'b0, 12'h034, 32'h0, read_data, error, aborted);
+          tree_error = tree_error | error;
+          tree_word[31:0] = read_data;
+          apb_access(1'b0, 12'h038, 32'h0, read_data, error, aborted);
+          tree_error = tree_error | error;
+          tree_word[63:32] = read_data;
+          if (tree_error)
+            fail($sformatf("tree word %03h could not be read back", b[10:0]));
+          else if (note_taken && tree_word !== a[63:0])
+            fail($sformatf("tree word %03h is %016h after a write of %016h that ended without PSLVERR",
+                           b[10:0], tree_word, a[63:0]));
+          else if (tree_word !== a[63:0] && tree_word !== a[127:64])
+            fail($sformatf("tree word %03h is %016h, neither the written %016h nor the old %016h",
+                           b[10:0], tree_word, a[63:0], a[127:64]));
+          $display("[%0d] tree word %03h %s, write ended %s", cycle, b[10:0],
+                   tree_word === a[63:0] ? "written" : "old", note_taken ? "normally" : "with PSLVERR");
+        end
+
         OP_APB_POLL: begin
           matched = 0;
           for (tries = 0; tries < arg[15:0] && !matched; tries++) begin
@@ -797,6 +833,13 @@ module tayra_cdu_tb;
           if (!matched)
             fail($sformatf("TAP poll ended at %016h, waiting for %016h under mask %016h",
                            captured, b[63:0], b[127:64]));
+        end
+
+        OP_TAP_DR2: begin
+          tap_shift(1'b0, arg[7:0], a[63:0], captured, aborted);
+          captured = captured & ((64'd1 << arg[7:0]) - 64'd1);
+          if (!aborted && captured !== b[63:0] && captured !== b[127:64])
+            fail($sformatf("TAP DR shift captured %016h, expected %016h or %016h", captured, b[63:0], b[127:64]));
         end
 
         OP_RES_READY:

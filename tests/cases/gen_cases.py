@@ -1614,6 +1614,155 @@ def tap_case():
 
 
 
+# Accesses and BIST captures that a reset cuts short
+
+OP.update(APB_WRITE_NOTE=0x28, TREE_CHECK=0x29, TAP_DR2=0x2A)
+
+# An APB access that follows one on the bench starts its setup phase one pclk period later.
+PCLK_NS = 20
+
+# A DR scan from Run-Test/Idle captures on the fourth rising tck edge after the edge that ended the
+# TAP command before it.
+CAPTURE_EDGE_NS = 200
+
+# The tester's own run is captured once 140 cycles before its done is due. A run that had already
+# started at the Update-IR of BIST_MODE is done about 160 cycles before that capture. Without the idle
+# time, the capture comes 97 cycles (725 ns) after the change of BIST_CTRL.
+EARLY_IDLE = BIST_CYCLES - 140 - 97
+
+CUT_READS = {ID: ID_VALUE, STOP_MARGIN: 150, SLOW_MARGIN: 450, CYCLE_BUDGET: 5000, BODY_ENABLE: 0x5A,
+             FRAME_AGE_LIMIT: 0x012345}
+
+
+def write_noted(prog, address, data):
+    prog.op("APB_WRITE_NOTE", a=address, b=data & MASK32)
+
+
+def tree_check(prog, address, written, old):
+    prog.op("TREE_CHECK", a=(old << 64) | written, b=address)
+
+
+def tap_dr_either(prog, length, first, second, value=0):
+    prog.op("TAP_DR2", arg=length, a=value, b=(second << 64) | first)
+
+
+def reset_cut_case():
+    case = Case("reset_cut", "rst_n falling at every ns of the answer of a register read and of a tree word write", seed=121)
+    prog = case.prog
+    rng = case.rng
+    case.start(120000)
+
+    # A read that rst_n cuts ends with PSLVERR and zero, or normally with the value written before it.
+    prog.label("reads cut")
+    for address, value in CUT_READS.items():
+        for fall_ns in range(70, 150):
+            if address == ID:
+                prog.read(ID, ID_VALUE)
+            else:
+                prog.write(address, value)
+            prog.reset(RST, length_ns=200, background=True, delay_ps=(PCLK_NS + fall_ns) * 1000)
+            prog.read(address, value, either=True)
+            prog.reset_wait()
+            case.apb_alive()
+
+    # A TREE_DATA_HI write that ends without PSLVERR has stored its word. One that ends with it leaves
+    # the old word or the new one, never a mix, because the bank keeps its contents through rst_n.
+    prog.label("tree words cut")
+    body = 5
+    falls = range(60, 160)
+    old_words = [rng.getrandbits(64) for _ in falls]
+    case.load_tree(body, old_words)
+    for node_index, fall_ns in enumerate(falls):
+        address = (body << 8) | node_index
+        word = rng.getrandbits(64)
+        prog.write(TREE_ADDR, address)
+        prog.write(TREE_DATA_LO, word & MASK32)
+        prog.reset(RST, length_ns=200, background=True, delay_ps=(PCLK_NS + fall_ns) * 1000)
+        write_noted(prog, TREE_DATA_HI, word >> 32)
+        prog.reset_wait()
+        case.apb_alive()
+        tree_check(prog, address, word, old_words[node_index])
+    case.core_reset_state()
+    return case
+
+
+def status_at_reset(case, before_capture_ns):
+    """After a clean run: BIST_CTRL back to 0, BIST_STATUS selected, and rst_n falling the given time
+    before the Capture-DR edge. The capture holds the whole result or zero."""
+    prog = case.prog
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000, bist_word(), 0xFFFF)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.reset(RST, background=True, delay_ps=(CAPTURE_EDGE_NS - before_capture_ns) * 1000)
+    tap_dr_either(prog, 32, bist_status(), 0)
+    prog.reset_wait()
+
+
+def bist_cut_case():
+    case = Case("bist_cut", "BIST runs cut by SCAN_MODE, and BIST_STATUS captured as rst_n falls", seed=131)
+    prog = case.prog
+    case.start(320000)
+
+    # BIST mode with BIST_CTRL 0 after a cut run starts nothing, so tree bank T0 keeps its words.
+    prog.label("cut, no start")
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000)
+    prog.tap_dr(16, bist_word(), 0x0000, 0xFFFF)
+    prog.idle(3000)
+    prog.tap_ir(IR_LENGTH, IR_SCAN_MODE)
+    prog.idle(2000)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, MASK32)
+    prog.tap_reset()
+    words = [case.rng.getrandbits(64) for _ in range(4)]
+    case.load_tree(0, words)
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    prog.idle(3000)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, MASK32)
+    prog.tap_reset()
+    prog.write(TREE_ADDR, 0)
+    for word in words:
+        prog.read(TREE_DATA_LO, word & MASK32)
+        prog.read(TREE_DATA_HI, word >> 32)
+
+    # A run cut in its middle and waited out, then the tester's own run, which must take the whole
+    # run length from its own start word.
+    prog.label("run after cut")
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000)
+    prog.tap_dr(16, bist_word(), 0x0000, 0xFFFF)
+    prog.idle(20000)
+    prog.tap_ir(IR_LENGTH, IR_SCAN_MODE)
+    prog.idle(20000)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.tap_dr(32, 0, 0, MASK32)
+    prog.tap_reset()
+    prog.tap_ir(IR_LENGTH, IR_BIST_MODE)
+    prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
+    prog.tap_dr(16, 0x0000, 0x0000, 0xFFFF)
+    prog.tap_dr(16, bist_word(), 0x0000, 0xFFFF)
+    prog.tap_ir(IR_LENGTH, IR_BIST_STATUS)
+    prog.idle(EARLY_IDLE)
+    prog.tap_dr(32, 0, 0, 0x1)
+    prog.tap_poll(32, 0x1, 0x1, tries=2)
+    prog.tap_dr(32, 0, bist_status(), MASK32)
+
+    # rst_n from 5 to 140 ns before the capture edge, which covers the two tck edges that the done
+    # synchronizer needs and one after them.
+    prog.label("status at rst_n")
+    for index, before_ns in enumerate((5, 40, 60, 95, 140)):
+        if index > 0:
+            bist_run(case)
+        status_at_reset(case, before_ns)
+    prog.tap_reset()
+    case.apb_alive()
+    case.core_reset_state()
+    return case
+
+
 def trst_case():
     case = Case("trst", "trst_n alone, a scan in the first TCK cycle after it, and trst_n while a BIST run starts", seed=111)
     prog = case.prog
@@ -1654,6 +1803,7 @@ def trst_case():
 def main():
     cases = [workload_case, lambda: random_case("random", 21, steps=16),
              lambda: random_case("random_long", 22, steps=8, poses=12, capsules=16, depth=3), frames_case, margins_case, flow_case, geometry_case, apb_case, resets_case, crossing_case, tap_case, trst_case]
+    cases += [reset_cut_case, bist_cut_case]
     for make in cases:
         print(make().save())
 
