@@ -1688,7 +1688,8 @@ def reset_cut_case():
 
 def status_at_reset(case, before_capture_ns):
     """After a clean run: BIST_CTRL back to 0, BIST_STATUS selected, and rst_n falling the given time
-    before the Capture-DR edge. The capture holds the whole result or zero."""
+    before the Capture-DR edge. The capture holds the whole result or zero, and the next one, many tck
+    edges later, zero."""
     prog = case.prog
     prog.tap_ir(IR_LENGTH, IR_BIST_CTRL)
     prog.tap_dr(16, 0x0000, bist_word(), 0xFFFF)
@@ -1696,6 +1697,7 @@ def status_at_reset(case, before_capture_ns):
     prog.reset(RST, background=True, delay_ps=(CAPTURE_EDGE_NS - before_capture_ns) * 1000)
     tap_dr_either(prog, 32, bist_status(), 0)
     prog.reset_wait()
+    prog.tap_dr(32, 0, 0, MASK32)
 
 
 def bist_cut_case():
