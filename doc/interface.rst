@@ -116,13 +116,15 @@ Registers
 
 The registers sit behind an APB3 slave on ``pclk``. Every access crosses into
 the ``clk`` domain, where the registers live, as a four-phase request and
-acknowledge, and PREADY rises once the answer is back. At the functional
-clocks the access phase lasts about five pclk cycles, one more for a tree word,
-and a single cycle for an access refused at once because the clk domain is in
-reset. The crossing needs the pclk period to lie between one and five clk
-periods (20 ns against 7.5 ns in function, and against 20 ns in scan shift).
-Addresses are byte addresses of 32-bit registers. Bits not listed read as zero
-and ignore writes.
+acknowledge, and PREADY rises once the answer is back. Counted as AMBA 3 APB
+counts the access phase (the cycles with PENABLE high, up to and including the
+one with PREADY), at pclk 20 ns and clk 7.5 ns a register access takes six or
+seven cycles, a tree word (a TREE_DATA_LO read or a TREE_DATA_HI write) eight
+or nine, and an access refused at once because the clk domain is in reset
+takes two, with PREADY in its second cycle. The crossing needs the pclk period
+to lie between one and five clk periods (20 ns against 7.5 ns in function, and
+against 20 ns in scan shift). Addresses are byte addresses of 32-bit
+registers. Bits not listed read as zero and ignore writes.
 
 ==========  ===============  ======  ==============  ==========================================
 Address     Name             Access  Reset           Fields
@@ -215,8 +217,9 @@ An access ends with PSLVERR, and has no effect, in these cases:
 - a write to ID, STATUS or STEP_COUNT;
 - a tree window or link parameter access while the unit is enabled or busy;
 - a margin write that would make the stop margin larger than the slow margin;
-- any access while the ``clk`` domain is in reset, and an access that a
-  ``clk`` reset interrupts.
+- any access while the ``clk`` domain is in reset, and an access that
+  ``rst_n`` meets before the clk side has answered it, although a tree word
+  written in this way may still have reached its bank (see "Resets").
 
 A read that ends with PSLVERR returns zero on PRDATA.
 
@@ -265,17 +268,33 @@ Tayra-CDU specification, "Clocks and resets". At the register interface a
 ``rst_n`` pulse is seen as follows. From the cycle in which ``rst_n`` falls
 until 16 clk cycles after the core reset synchronizer releases, and then until
 the pclk side has ended any access that was pending, the clk domain does not
-accept register accesses. An access during that time ends with PSLVERR, one
-pclk cycle after the access phase starts, and an access that was waiting for
-the clk side when the reset came ends with PSLVERR within three pclk cycles.
-Such an access never takes effect after the reset. At the functional clocks an
-access can expect an answer again about 200 ns after ``rst_n`` rises.
+accept register accesses. An access in that time ends with PSLVERR, at once
+if the pclk side has already seen the reset. Every access whose setup phase
+starts at least 18 clk cycles after ``rst_n`` rises (135 ns at the functional
+clocks) is answered normally, and an access that starts earlier may end with
+PSLVERR.
+
+An access that is under way when ``rst_n`` falls ends normally only if the clk
+side had already answered it, and then with its own result. A read returns the
+register's value from before the reset, and a write has taken effect, a tree
+word in its bank, before the reset sets the registers to their reset values.
+At the functional clocks this needs ``rst_n`` to fall at least 60 ns after the
+access phase starts, or 100 ns for a tree word. Every other access that
+``rst_n`` meets ends with PSLVERR and PRDATA 0, at the latest 80 ns (four pclk
+cycles) after the fall, and never takes effect after the reset. Of these only
+a tree word write can have taken effect before it, so its word may or may not
+be in the bank.
+
+These times are those of RTL simulation. In silicon a synchronizer that
+resolves late can add one cycle of its own clock to each of them.
 
 After ``presetn`` the pclk side first waits four pclk cycles for its
 synchronizers to fill and for the clk side to finish the access that the reset
 cut short, so an access in the first cycles after ``presetn`` rises gets wait
 states and then completes normally. An access cut short by ``presetn`` may or
-may not have taken effect, and no later access ever receives its answer.
+may not have taken effect, and no later access ever receives its answer. A
+write takes effect entirely or not at all, and a tree word always together
+with its TREE_ADDR increment.
 
 Test access port
 ----------------

@@ -481,13 +481,15 @@ The result parity restarts at 0 and the BIST controller returns to idle. The
 tree banks keep their contents, because the macros have no reset. pose_ready,
 caps_ready and res_valid stay low until two clk edges after release, and the
 ingresses then drop words up to the next first flag. An APB access made during
-the reset, or cut short by it, ends with PSLVERR.
+the reset ends with PSLVERR, and so does one that the reset cuts short before
+the clk side has answered it.
 
 ``presetn`` leaves the clk domain running, with its registers, steps and
-results. A write that has already passed to the clk side takes effect entirely
-or not at all. ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE
-selected, which clears SCAN_MODE and BIST_MODE. A running BIST stops without
-setting done.
+results. A write whose request has reached the clk side takes effect entirely,
+a tree word together with its TREE_ADDR increment, so a write cut short by
+``presetn`` takes effect entirely or not at all. ``trst_n`` puts the TAP in
+Test-Logic-Reset with IDCODE selected, which clears SCAN_MODE and BIST_MODE. A
+running BIST stops without setting done.
 
 Since assertion is asynchronous, no clock edge is needed inside the domain
 that is reset. A reset must still last until every handshake that leaves its
@@ -500,7 +502,7 @@ Step                                                  ns
 ====================================================  =======
 xreq fall crosses two clk flops, plus one clk phase   22.5
 The clk side finishes its access (at most 8 cycles,   60.0
-a tree-word read included)
+a tree word included)
 xack falls                                            7.5
 xack fall crosses two pclk flops, plus one pclk       60.0
 phase
