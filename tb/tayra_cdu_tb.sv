@@ -37,9 +37,9 @@ module tayra_cdu_tb;
   localparam logic [7:0] OP_CLK_HOLD     = 8'h1e;
   localparam logic [7:0] OP_LATENCY      = 8'h1f;
 
-  localparam logic [7:0] OP_APB_WRITE_NOTE = 8'h28;
-  localparam logic [7:0] OP_TREE_CHECK     = 8'h29;
-  localparam logic [7:0] OP_TAP_DR2        = 8'h2a;
+  localparam logic [7:0] OP_APB_CUT    = 8'h28;
+  localparam logic [7:0] OP_TREE_CHECK = 8'h29;
+  localparam logic [7:0] OP_TAP_DR2    = 8'h2a;
 
   localparam int PROGRAM_WORDS = 16384;
   localparam int DEFAULT_WAIT = 400000;
@@ -605,8 +605,17 @@ module tayra_cdu_tb;
     return (cycle - start) > (limit == 0 ? DEFAULT_WAIT : limit);
   endfunction
 
-  // Set by OP_APB_WRITE_NOTE and read by OP_TREE_CHECK
+  // Accesses that rst_n meets
   logic note_taken;
+  real  rst_fall_ns;
+  real  setup_ns;
+  real  phase_ns;
+
+  initial
+    rst_fall_ns = -1.0;
+
+  always @(negedge rst_n)
+    rst_fall_ns = $realtime;
 
   initial begin
     string        programs[$];
@@ -627,6 +636,8 @@ module tayra_cdu_tb;
     bit           matched;
     logic [63:0]  tree_word;
     logic         tree_error;
+    logic         met;
+    logic         moved;
 
     errors = 0;
     section = "start";
@@ -760,15 +771,52 @@ module tayra_cdu_tb;
                            a[11:0], read_data, error, b[31:0], b[63:32]));
         end
 
-        OP_APB_WRITE_NOTE: begin
-          apb_access(1'b1, a[11:0], b[31:0], read_data, error, aborted);
+        // An access that rst_n may meet ends normally only with its own result and only when rst_n fell
+        // a[63:32] ps or more after its access phase began. Otherwise it ends with PSLVERR and zero, at
+        // most a[95:64] ps after the fall. note_taken tells OP_TREE_CHECK how a write ended.
+        OP_APB_CUT: begin
+          fork
+            begin
+              @(posedge pclk);
+              setup_ns = $realtime;
+              @(posedge pclk);
+              phase_ns = $realtime;
+            end
+          join_none
+          apb_access(arg[0], a[11:0], b[31:0], read_data, error, aborted);
           note_taken = !aborted && !error;
+          met = rst_fall_ns >= setup_ns;
+          if (aborted)
+            ;
+          else if (!error) begin
+            if (met && rst_fall_ns - phase_ns < a[63:32] * 0.001)
+              fail($sformatf("APB %s of %03h ended without PSLVERR though rst_n fell %0.1f ns into its access phase",
+                             arg[0] ? "write" : "read", a[11:0], rst_fall_ns - phase_ns));
+            if (!arg[0] && read_data !== b[31:0])
+              fail($sformatf("APB read %03h is %08h, expected %08h", a[11:0], read_data, b[31:0]));
+          end else begin
+            if (read_data !== 32'h0)
+              fail($sformatf("APB read %03h ended with PSLVERR but returned %08h", a[11:0], read_data));
+            if (met && $realtime - rst_fall_ns > a[95:64] * 0.001)
+              fail($sformatf("APB %s of %03h ended with PSLVERR %0.1f ns after rst_n fell",
+                             arg[0] ? "write" : "read", a[11:0], $realtime - rst_fall_ns));
+          end
         end
 
         // The word at TREE_ADDR b must be a[63:0] after a noted write that ended without PSLVERR, and
-        // either a[63:0] or the old word a[127:64] after one that ended with it.
+        // either a[63:0] or the old word a[127:64] after one that ended with it. With arg[0] set,
+        // TREE_ADDR must instead have moved on with the word (b + 1 with a[63:0], b with a[127:64]).
         OP_TREE_CHECK: begin
-          apb_access(1'b1, 12'h030, b[31:0], read_data, tree_error, aborted);
+          tree_error = 1'b0;
+          moved = 1'b1;
+          if (arg[0]) begin
+            apb_access(1'b0, 12'h030, 32'h0, read_data, tree_error, aborted);
+            moved = read_data[10:0] == {b[10:8], b[7:0] + 8'd1};
+            if (!tree_error && !moved && read_data[10:0] != b[10:0])
+              fail($sformatf("TREE_ADDR is %03h after a tree word write at %03h", read_data[10:0], b[10:0]));
+          end
+          apb_access(1'b1, 12'h030, b[31:0], read_data, error, aborted);
+          tree_error = tree_error | error;
           apb_access(1'b0, 12'h034, 32'h0, read_data, error, aborted);
           tree_error = tree_error | error;
           tree_word[31:0] = read_data;
@@ -777,14 +825,20 @@ module tayra_cdu_tb;
           tree_word[63:32] = read_data;
           if (tree_error)
             fail($sformatf("tree word %03h could not be read back", b[10:0]));
-          else if (note_taken && tree_word !== a[63:0])
+          else if (arg[0] && tree_word !== (moved ? a[63:0] : a[127:64]))
+            fail($sformatf("tree word %03h is %016h with TREE_ADDR %s", b[10:0], tree_word,
+                           moved ? "moved on" : "left as it was"));
+          else if (!arg[0] && note_taken && tree_word !== a[63:0])
             fail($sformatf("tree word %03h is %016h after a write of %016h that ended without PSLVERR",
                            b[10:0], tree_word, a[63:0]));
           else if (tree_word !== a[63:0] && tree_word !== a[127:64])
             fail($sformatf("tree word %03h is %016h, neither the written %016h nor the old %016h",
                            b[10:0], tree_word, a[63:0], a[127:64]));
-          $display("[%0d] tree word %03h %s, write ended %s", cycle, b[10:0],
-                   tree_word === a[63:0] ? "written" : "old", note_taken ? "normally" : "with PSLVERR");
+          if (arg[0])
+            $display("[%0d] tree word %03h %s", cycle, b[10:0], tree_word === a[63:0] ? "written" : "old");
+          else
+            $display("[%0d] tree word %03h %s, write ended %s", cycle, b[10:0],
+                     tree_word === a[63:0] ? "written" : "old", note_taken ? "normally" : "with PSLVERR");
         end
 
         OP_APB_POLL: begin

@@ -1616,10 +1616,20 @@ def tap_case():
 
 # Accesses and BIST captures that a reset cuts short
 
-OP.update(APB_WRITE_NOTE=0x28, TREE_CHECK=0x29, TAP_DR2=0x2A)
+OP.update(APB_CUT=0x28, TREE_CHECK=0x29, TAP_DR2=0x2A)
 
 # An APB access that follows one on the bench starts its setup phase one pclk period later.
 PCLK_NS = 20
+
+# An access that rst_n meets can end normally only if rst_n falls this long after its access phase
+# starts, and otherwise ends with PSLVERR at most CUT_ERROR_PS after the fall.
+REGISTER_ANSWER_PS = 60000
+TREE_ANSWER_PS = 100000
+CUT_ERROR_PS = 80000
+
+# Every access whose setup phase starts 135 ns or more after rst_n rises is answered. Seven pclk
+# edges after the rise put the next setup phase 140 to 160 ns after it.
+ANSWER_PCLK_EDGES = 7
 
 # A DR scan from Run-Test/Idle captures on the fourth rising tck edge after the edge that ended the
 # TAP command before it.
@@ -1634,23 +1644,29 @@ CUT_READS = {ID: ID_VALUE, STOP_MARGIN: 150, SLOW_MARGIN: 450, CYCLE_BUDGET: 500
              FRAME_AGE_LIMIT: 0x012345}
 
 
-def write_noted(prog, address, data):
-    prog.op("APB_WRITE_NOTE", a=address, b=data & MASK32)
+def apb_cut(prog, address, value, write=False, answer_ps=REGISTER_ANSWER_PS):
+    prog.op("APB_CUT", arg=int(write), a=address | (answer_ps << 32) | (CUT_ERROR_PS << 64), b=value & MASK32)
 
 
-def tree_check(prog, address, written, old):
-    prog.op("TREE_CHECK", a=(old << 64) | written, b=address)
+def tree_check(prog, address, written, old, by_address=False):
+    prog.op("TREE_CHECK", arg=int(by_address), a=(old << 64) | written, b=address)
 
 
 def tap_dr_either(prog, length, first, second, value=0):
     prog.op("TAP_DR2", arg=length, a=value, b=(second << 64) | first)
 
 
+def answered_after_reset(prog):
+    prog.reset_wait()
+    prog.pclk_idle(ANSWER_PCLK_EDGES)
+    prog.read(ID, ID_VALUE)
+
+
 def reset_cut_case():
-    case = Case("reset_cut", "rst_n falling at every ns of the answer of a register read and of a tree word write", seed=121)
+    case = Case("reset_cut", "rst_n falling at every ns of the answer of register reads and tree word writes, presetn in tree word writes", seed=121)
     prog = case.prog
     rng = case.rng
-    case.start(120000)
+    case.start(150000)
 
     # A read that rst_n cuts ends with PSLVERR and zero, or normally with the value written before it.
     prog.label("reads cut")
@@ -1661,9 +1677,8 @@ def reset_cut_case():
             else:
                 prog.write(address, value)
             prog.reset(RST, length_ns=200, background=True, delay_ps=(PCLK_NS + fall_ns) * 1000)
-            prog.read(address, value, either=True)
-            prog.reset_wait()
-            case.apb_alive()
+            apb_cut(prog, address, value)
+            answered_after_reset(prog)
 
     # A TREE_DATA_HI write that ends without PSLVERR has stored its word. One that ends with it leaves
     # the old word or the new one, never a mix, because the bank keeps its contents through rst_n.
@@ -1678,11 +1693,26 @@ def reset_cut_case():
         prog.write(TREE_ADDR, address)
         prog.write(TREE_DATA_LO, word & MASK32)
         prog.reset(RST, length_ns=200, background=True, delay_ps=(PCLK_NS + fall_ns) * 1000)
-        write_noted(prog, TREE_DATA_HI, word >> 32)
-        prog.reset_wait()
-        case.apb_alive()
+        apb_cut(prog, TREE_DATA_HI, word >> 32, write=True, answer_ps=TREE_ANSWER_PS)
+        answered_after_reset(prog)
         tree_check(prog, address, word, old_words[node_index])
     case.core_reset_state()
+
+    # presetn leaves a tree word written together with its TREE_ADDR increment, or neither.
+    prog.label("presetn in tree")
+    body = 6
+    falls = range(20, 200, 3)
+    old_words = [rng.getrandbits(64) for _ in falls]
+    case.load_tree(body, old_words)
+    for node_index, fall_ns in enumerate(falls):
+        address = (body << 8) | node_index
+        word = rng.getrandbits(64)
+        prog.write(TREE_ADDR, address)
+        prog.write(TREE_DATA_LO, word & MASK32)
+        prog.reset(PRESET, background=True, delay_ps=(PCLK_NS + fall_ns) * 1000)
+        prog.write(TREE_DATA_HI, word >> 32, either=True)
+        prog.reset_wait()
+        tree_check(prog, address, word, old_words[node_index], by_address=True)
     return case
 
 
