@@ -152,6 +152,18 @@ $(OUT)/5_5_extract.stamp: FORCE $(OUT)/5_4_eco.stamp $(OUT)/5_4_eco.odb flow/ext
 $(OUT)/5_6_hold.stamp: FORCE $(OUT)/5_5_extract.stamp $(OUT)/5_4_eco.odb $(OUT)/5_5_extract_slow.spef $(OUT)/5_5_extract_fast.spef flow/eco_hold.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,$(OPENROAD) flow/eco_hold.tcl,THREADS=$(ROUTE_THREADS) MARGIN=$(HOLD_MARGIN))
 
+# The hold round's guard on rst_n's split, on its input database with a
+# delay cell put ahead of one of the split's loads, which must fail
+HOLD_GUARD_DB ?= $(OUT)/5_4_eco.odb
+.PHONY: hold-guard-bad
+hold-guard-bad: $(HOLD_GUARD_DB) scripts/hold_guard_case.tcl flow/eco_lib.tcl
+	@mkdir -p build/hold-guard-bad
+	if GUARD_DB=$(HOLD_GUARD_DB) $(OPENROAD) scripts/hold_guard_case.tcl > build/hold-guard-bad/guard.log 2>&1; then \
+	  echo "hold-guard-bad: a split that gained a delay cell passed"; exit 1; fi
+	grep -E "^(rst_n's split keeps|delay cell)|changed the loads" build/hold-guard-bad/guard.log
+	grep -q "^rst_n's split keeps" build/hold-guard-bad/guard.log
+	grep -q "hold repair changed the loads of rst_n's split" build/hold-guard-bad/guard.log
+
 $(OUT)/6_final.stamp: FORCE $(OUT)/5_6_hold.stamp $(OUT)/5_6_hold.odb flow/final.tcl $(SETUP)
 	$(call run_stage,$(OPENROAD) flow/final.tcl)
 
@@ -270,6 +282,7 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 	if sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains_short.csv build/scan-shift-bad; then \
 	  echo "scan-shift-bad: a chain described one flop short passed"; exit 1; fi
 	grep -q '^chain 3: .*FAIL' build/scan-shift-bad/scan_shift.log
+
 
 # Hand-off views
 # The layout views come first (abstract, chain description, one SPEF a

@@ -58,7 +58,7 @@ set_dont_touch [get_nets $held_names]
 if {[llength $held_nets] != 4} {
   error "expected rst_n, its split, presetn and trst_n among the held nets"
 }
-set split_loads_before [lsort [lmap iterm [net_loads [lindex $held_nets 1]] {[$iterm getInst] getName}]]
+set split_loads_before [load_names [lindex $held_nets 1]]
 
 remove_fillers
 set before [net_signatures]
@@ -71,10 +71,6 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -max_utilization 
 set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
 puts "hold round: $added cells added at a margin of $margin ns"
 unset_dont_touch [get_nets $held_names]
-if {[llength $held_nets] != 4} {
-  error "expected rst_n, its split, presetn and trst_n among the held nets"
-}
-set split_loads_before [lsort [lmap iterm [net_loads [lindex $held_nets 1]] {[$iterm getInst] getName}]]
 
 # Reports, in functional mode
 hold_func_mode
@@ -96,10 +92,7 @@ foreach port {rst_n presetn trst_n} {
   }
 }
 remove_reset_port_delays
-set split_loads [lsort [lmap iterm [net_loads [lindex $held_nets 1]] {[$iterm getInst] getName}]]
-if {$split_loads ne $split_loads_before} {
-  error "hold repair changed the loads of rst_n's split: {$split_loads_before} became {$split_loads}"
-}
+check_split_loads [lindex $held_nets 1] $split_loads_before
 hold_func_mode
 report_state after_reset_ports
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 4 > $reports/${stage}_hold_paths_after.txt

@@ -219,3 +219,17 @@ proc net_loads {net} {
   }
   return $loads
 }
+
+# Instances that a net drives, by name
+proc load_names {net} {
+  lsort [lmap iterm [net_loads $net] {[$iterm getInst] getName}]
+}
+
+# rst_n's split against the loads it had before hold repair
+proc check_split_loads {net before} {
+  set after [load_names $net]
+  if {$after ne $before} {
+    error "hold repair changed the loads of rst_n's split: {$before} became {$after}"
+  }
+  puts "rst_n's split keeps its [llength $after] loads"
+}
