@@ -25,9 +25,10 @@ if {[sta::network_is_linked]} {
 
 # Test controls
 # Sign-off holds scan_en at 0 in func and bist mode, and repair skips a
-# constant net, which would leave its 15,662 loads unbuffered. The flow frees
-# it and times it as capture mode does, so that repair builds its tree for
-# the tester's lead and the shift paths get hold repair.
+# constant net, which would leave every scan flop and clock gate on one
+# unbuffered net. The flow frees it and times it as capture mode does, so
+# that repair builds its tree for the tester's lead and the shift paths get
+# hold repair.
 proc free_scan_enable {} {
   set scan_en [get_ports scan_en]
   unset_case_analysis $scan_en
