@@ -455,8 +455,10 @@ The run length follows from this. The controller sees start three cycles after
 ``bist_ctrl`` changes (two synchronizer flops and the idle state), runs 15
 passes of 2,562 cycles and then waits 6 cycles for the last fail pulse. That
 is 3 + 15 x 2,562 + 6 = 38,439 cycles, or 289 us at 133 MHz, from the change
-of start to ``bist_status`` done. BIST_STATUS reads done within seven ``tck``
-cycles after that.
+of start to ``bist_status`` done. BIST_STATUS reads done from the seventh
+rising edge of ``tck`` after that. Only edges count, so a tester that stops
+``tck`` between captures can see done one capture later than the time alone
+suggests.
 
 BIST bus
 ~~~~~~~~
