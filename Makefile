@@ -283,6 +283,13 @@ scan-shift-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
 	  echo "scan-shift-bad: a chain described one flop short passed"; exit 1; fi
 	grep -q '^chain 3: .*FAIL' build/scan-shift-bad/scan_shift.log
 
+# The bench with a tester that drops and raises scan_en 6 ns ahead of the
+# next clk edge, which its lead check must fail
+.PHONY: scan-shift-lead-bad
+scan-shift-lead-bad: $(SHIFT_NETLIST) $(OUT)/scan_chains.csv
+	if SCAN_PLUSARGS=+scan_en_lead=6 sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(OUT)/scan_chains.csv build/scan-shift-lead-bad; then \
+	  echo "scan-shift-lead-bad: a scan_en lead of 6 ns passed"; exit 1; fi
+	grep -q '^ERROR clk edge .* after a scan_en edge' build/scan-shift-lead-bad/scan_shift.log
 
 # Hand-off views
 # The layout views come first (abstract, chain description, one SPEF a

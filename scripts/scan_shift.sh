@@ -4,7 +4,9 @@
 # With SCAN_FAULTS=FILE.vh and SCAN_MASK=FILE (from scripts/scan_faults.tcl)
 # and SCAN_CAPTURE set to a fault-free run's OUT/capture.txt, each fault is
 # simulated on its own instead, in Verilator with SCAN_PATTERNS random capture
-# patterns, and their tester lines go to OUT/tester.txt.
+# patterns, and their tester lines go to OUT/tester.txt. SCAN_PLUSARGS adds
+# plusargs to the Icarus run, such as a shorter +scan_en_lead for the bench's
+# lead check.
 set -e
 
 netlist=$1
@@ -124,7 +126,7 @@ iverilog -g2012 -DFUNCTIONAL -I "$out" -I tb -o "$out/scan_shift.vvp" -s scan_sh
 echo "scan_shift: compiled in $(( $(date +%s) - start )) s"
 
 start=$(date +%s)
-vvp -n "$out/scan_shift.vvp" +seed=${SEED:-1} $lengths +capture_dump="$out/capture.txt" > "$out/scan_shift.log" 2>&1 || true
+vvp -n "$out/scan_shift.vvp" +seed=${SEED:-1} $lengths +capture_dump="$out/capture.txt" $SCAN_PLUSARGS > "$out/scan_shift.log" 2>&1 || true
 grep -E '^(chain|ERROR|SCAN SHIFT|[0-9]+ shift cycles)' "$out/scan_shift.log" || true
 echo "scan_shift: simulated in $(( $(date +%s) - start )) s"
 grep -q '^SCAN SHIFT PASS' "$out/scan_shift.log"

@@ -74,6 +74,32 @@ module scan_shift_tb;
     #(PERIOD / 4);
   endtask
 
+  // Scan enable lead
+  // Capture mode times scan_en over two clk periods, which holds only while
+  // no clock edge comes within 10 ns of a scan_en edge, so every clk and
+  // pclk edge is checked against the last scan_en edge.
+  localparam real SCAN_ENABLE_LEAD = 10.0;
+  real tester_lead = PERIOD / 2;
+  realtime scan_enable_edge = -1.0e6;
+  int lead_errors = 0;
+
+  always @(posedge scan_en or negedge scan_en) begin
+    scan_enable_edge = $realtime;
+  end
+
+  task check_lead(input string clock);
+    if ($realtime - scan_enable_edge < SCAN_ENABLE_LEAD) begin
+      lead_errors++;
+      if (lead_errors <= 4) begin
+        $display("ERROR %s edge at %0.3f ns, %0.3f ns after a scan_en edge (at least %0.1f ns)",
+          clock, $realtime, $realtime - scan_enable_edge, SCAN_ENABLE_LEAD);
+      end
+    end
+  endtask
+
+  always @(posedge clk) check_lead("clk");
+  always @(posedge pclk) check_lead("pclk");
+
 `ifdef FAULTS
   `include "scan_faults.vh"
 `endif
@@ -124,6 +150,13 @@ module scan_shift_tb;
     end
     if (captures < 0 || captures >= MAX_CAPTURES) begin
       $display("ERROR patterns must lie between 0 and %0d", MAX_CAPTURES - 1);
+      $display("SCAN SHIFT FAIL");
+      $finish;
+    end
+    // The tester's scan_en lead around each capture pulse, only ever
+    // changed to see the lead check fail
+    if ($value$plusargs("scan_en_lead=%f", tester_lead) && tester_lead < PERIOD / 4) begin
+      $display("ERROR scan_en_lead must be at least %0.1f ns", PERIOD / 4);
       $display("SCAN SHIFT FAIL");
       $finish;
     end
@@ -307,7 +340,10 @@ module scan_shift_tb;
       end
     end
 
-    if (failed == 0) begin
+    if (lead_errors > 0) begin
+      $display("ERROR %0d clock edges came within %0.1f ns of a scan_en edge", lead_errors, SCAN_ENABLE_LEAD);
+    end
+    if (failed == 0 && lead_errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
       $display("SCAN SHIFT FAIL");
@@ -317,10 +353,10 @@ module scan_shift_tb;
 
   task capture_clock;
     scan_en = 1'b0;
-    #(PERIOD / 4);
+    #(tester_lead - PERIOD / 4);
     clock_pulse();
     scan_en = 1'b1;
-    #(PERIOD / 4);
+    #(tester_lead - PERIOD / 4);
   endtask
 
   // Galois LFSR, x^32 + x^22 + x^2 + x + 1
