@@ -339,9 +339,10 @@ on the die. The tester runs a test as follows:
    capture.
 
 Macro contents are undefined after scan test. Memory BIST runs through the TAP
-(BIST_MODE, BIST_CTRL, BIST_STATUS) with clk at 133 MHz, ``rst_n`` released and
-the unit disabled, and takes 38,439 clk cycles, about 289 us. The interface
-specification gives the sequence and the expected status words.
+(BIST_MODE, BIST_CTRL, BIST_STATUS) with clk at 133 MHz, ``rst_n`` released,
+``scan_en`` low and the unit disabled, and takes 38,439 clk cycles, about
+289 us. The interface specification gives the sequence and the expected
+status words.
 
 Corners
 -------
@@ -545,7 +546,10 @@ res_ready                                                       clk    half the 
 res_valid, res_data                                             clk    3.0 ns out (half the period in
                                                                        shift)
 pose_ready, caps_ready                                          clk    half the period out
-rst_n, scan_en, scan_in[6:0]                                    clk    half the period in
+rst_n, scan_in[6:0]                                             clk    half the period in
+scan_en                                                         clk    10 ns before the next edge, of
+                                                                       which the layout needs 5.9 ns
+                                                                       (tree 1.03 to 5.28 ns at slow)
 scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
@@ -559,9 +563,19 @@ trst_n                                                          tck    25 ns in
 Half the period is 3.75 ns in function, capture and BIST and 10 ns in shift.
 ``scan_in[7]`` is counted from pclk because its chain begins with the APB
 unit's pclk registers. Apart from the clk period and the clk and pclk
-relation in shift, the modes differ only in the case analysis on ``scan_en``
-and the TAP's scan and BIST mode registers (``u_tap.scan_mode_q``,
-``u_tap.bist_mode_q``).
+relation in shift, the modes differ only in the case analysis on the TAP's
+scan and BIST mode registers (``u_tap.scan_mode_q``, ``u_tap.bist_mode_q``)
+and in ``scan_en``.
+
+Function and BIST hold ``scan_en`` at 0. Shift and capture time it against
+the tester's lead in the interface specification ("Scan tests and tester
+results"), so each of its edges has the whole lead to reach the scan-enable
+pins. In shift that is an input delay of half the period. In capture the
+input delay is 5 ns and the path is timed over two periods, to the APB unit's
+pclk flops as well. On the placed layout the tree reaches its 14,613 pins (14,493 scan
+flops and 120 clock gates) in 1.03 to 5.28 ns at slow, with estimated wires,
+and the worst pin (``u_traverse.g_walk[5].mask_q[10]``) keeps 4.08 ns of the
+lead in both modes.
 
 The figures below are the Liberty models' values at the ports that
 ``make handoff-check`` samples (bits 0 and the top bit of each bus), in ns

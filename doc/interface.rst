@@ -532,10 +532,12 @@ Scan tests and tester results
 -----------------------------
 
 Scan test runs with SCAN_MODE loaded, ``scan_en`` driven by the tester and
-``clk`` and ``pclk`` pulsed together at 50 MHz. In scan mode ``rst_n`` and
-``presetn`` reach every scan flop directly, and every scan flop resets to 0,
-so both tests below start from a known state. A reset here means ``rst_n``
-and ``presetn`` low for at least 50 ns and then high again.
+``clk`` and ``pclk`` pulsed together at 50 MHz. Every change of ``scan_en``
+comes at least 10 ns before the next rising edge of ``clk`` and ``pclk``. In
+scan mode ``rst_n`` and ``presetn`` reach every scan flop directly, and every
+scan flop resets to 0, so both tests below start from a known state. A reset
+here means ``rst_n`` and ``presetn`` low for at least 50 ns and then high
+again.
 
 Shift n is the bit on ``scan_out`` after n shift clocks, shift 0 being the
 bit before the first clock. In a chain of L flops, shift n shows what flop
