@@ -204,8 +204,8 @@ clock-report: $(OUT)/6_final.stamp
 # once the GDS stands: the signoff command on eight threads beside the
 # others one after another on up to four. Every part runs even when another
 # fails, and the summary lists each with its status.
-SIGNOFF_OWN := handoff check-final check-final-bad check-chains check-chains-bad scan-shift scan-shift-bad \
-  bist-tap bist-tap-bad locate-test locate-test-bad clock-report xprop formal
+SIGNOFF_OWN := handoff check-final check-final-bad hold-guard-bad check-chains check-chains-bad scan-shift scan-shift-bad \
+  scan-shift-lead-bad bist-tap bist-tap-bad locate-test locate-test-bad clock-report xprop formal
 SIGNOFF_PARTS := signoff-run $(SIGNOFF_OWN)
 .PHONY: signoff signoff-run check-final check-final-bad clock-report
 signoff-run: $(OUT)/6_gds.stamp

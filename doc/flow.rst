@@ -58,9 +58,11 @@ after another:
 - the hand-off views (``make handoff``) and their checks (integration
   notes);
 - the floorplan check on the final layout and its failing case;
+- the failing case of the hold round's guard on rst_n's split;
 - the chain check after stitching and on the final layout, with the chain
   description traced from the final layout, and their failing cases;
-- the scan shift simulation of every chain and its failing case;
+- the scan shift simulation of every chain, its failing case and a tester
+  whose scan_en lead is too short;
 - memory BIST through the TAP on the final netlist and its failing case;
 - the defect localization test and its failing case;
 - the clock report at slow and fast, held to the specification's skew
