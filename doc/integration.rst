@@ -548,8 +548,8 @@ res_valid, res_data                                             clk    3.0 ns ou
 pose_ready, caps_ready                                          clk    half the period out
 rst_n, scan_in[6:0]                                             clk    half the period in
 scan_en                                                         clk    10 ns before the next edge, of
-                                                                       which the layout needs 5.9 ns
-                                                                       (tree 1.03 to 5.28 ns at slow)
+                                                                       which the layout needs 8.5 ns
+                                                                       (tree 1.02 to 5.40 ns at slow)
 scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
@@ -572,10 +572,13 @@ the tester's lead in the interface specification ("Scan tests and tester
 results"), so each of its edges has the whole lead to reach the scan-enable
 pins. In shift that is an input delay of half the period. In capture the
 input delay is 5 ns and the path is timed over two periods, to the APB unit's
-pclk flops as well. On the placed layout the tree reaches its 14,613 pins (14,493 scan
-flops and 120 clock gates) in 1.03 to 5.28 ns at slow, with estimated wires,
-and the worst pin (``u_traverse.g_walk[5].mask_q[10]``) keeps 4.08 ns of the
-lead in both modes.
+pclk flops as well. After the clock tree, with estimated wires, the
+scan-enable tree reaches its 14,613 pins (14,493 scan flops and 120 clock
+gates) 1.02 to 5.40 ns after the port at slow. The APB unit's pclk flops are
+the tightest, because they lie 3.8 to 5.1 ns down the tree and pclk reaches
+them about 2.6 ns before clk reaches its registers. They keep 1.48 ns of the
+lead in capture and 1.64 ns in shift, and every clk pin keeps at least
+3.24 ns.
 
 The figures below are the Liberty models' values at the ports that
 ``make handoff-check`` samples (bits 0 and the top bit of each bus), in ns
