@@ -300,12 +300,11 @@ three, start the clocks, and release them after at least 150 ns.
 
 After ``rst_n`` rises, pose_ready, caps_ready and res_valid stay low for two
 clk edges, and the ingresses then drop words until the next first flag. Every
-register access whose setup phase starts at least 18 clk cycles after
-``rst_n`` rises (135 ns at the functional clocks) is answered normally, and
-one that starts earlier may end with PSLVERR (interface specification,
-"Resets"). After
-``trst_n`` rises the TAP stays in Test-Logic-Reset for two rising edges of
-``tck``.
+register access whose setup phase starts at least 18 clk cycles and three
+pclk cycles after ``rst_n`` rises (195 ns at the functional clocks) is answered
+normally, and one that starts earlier may end with PSLVERR (interface
+specification, "Resets"). After ``trst_n`` rises the TAP stays in
+Test-Logic-Reset for two rising edges of ``tck``.
 
 ``trst_n`` also clears the TAP's mode register, which selects scan and BIST
 mode. The chip should therefore assert it with the other resets at power-up

@@ -81,9 +81,9 @@ step and starts a new one with this word. A step cut short by such a word
 or without a last flag by its 16th pose is discarded and gives a result of its
 own with stop and fault set. Every dropped word and every discarded step sets
 FAULT.pose framing. A step that ends early (overrun, no frame or depth fault)
-still takes its remaining words up to its last and throws them away, so its
-words never start or join another step. A framing error among them sets
-FAULT.pose framing but gives no second result.
+still takes its remaining words and throws them away. A word with the first
+flag among them starts the next step and sets FAULT.pose framing, as it would
+for an open step, but the ended step gives no second result.
 
 Capsules
 ~~~~~~~~
@@ -298,9 +298,9 @@ until 16 clk cycles after the core reset synchronizer releases, and then until
 the pclk side has ended any access that was pending, the clk domain does not
 accept register accesses. An access in that time ends with PSLVERR, at once
 if the pclk side has already seen the reset. Every access whose setup phase
-starts at least 18 clk cycles after ``rst_n`` rises (135 ns at the functional
-clocks) is answered normally, and an access that starts earlier may end with
-PSLVERR.
+starts at least 18 clk cycles and three pclk cycles after ``rst_n`` rises
+(195 ns at the functional clocks) is answered normally, and an access that
+starts earlier may end with PSLVERR.
 
 An access that is under way when ``rst_n`` falls ends normally only if the clk
 side had already answered it, and then with its own result. A read returns the

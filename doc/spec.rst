@@ -336,7 +336,8 @@ flight, without waiting for its remaining poses. Its result is loaded at most
 1,200 clk cycles after the budget runs out, which covers the eight queued
 spheres and the lane's own work at 128 capsules. Poses of a step that arrive
 after it has ended are taken and thrown away, and the next step starts with the
-next first flag. The result fields:
+next first flag. Forward kinematics still spends its usual 380 cycles or so on
+each of them, so the next step can start that much later. The result fields:
 
 =============  =============================================================
 Outcome        Result

@@ -1627,9 +1627,9 @@ REGISTER_ANSWER_PS = 60000
 TREE_ANSWER_PS = 100000
 CUT_ERROR_PS = 80000
 
-# Every access whose setup phase starts 135 ns or more after rst_n rises is answered. Seven pclk
-# edges after the rise put the next setup phase 140 to 160 ns after it.
-ANSWER_PCLK_EDGES = 7
+# Every access whose setup phase starts 18 clk cycles and three pclk cycles (195 ns) or more after
+# rst_n rises is answered. Ten pclk edges after the rise put the next setup phase 200 to 220 ns after it.
+ANSWER_PCLK_EDGES = 10
 
 # A DR scan from Run-Test/Idle captures on the fourth rising tck edge after the edge that ended the
 # TAP command before it.

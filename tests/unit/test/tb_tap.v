@@ -33,6 +33,7 @@ module tb_tap;
   integer errors = 0;
   reg [2:0]  ir_out;
   reg [63:0] dr_out;
+  reg        tdo_seen;
 
   task expect_value;
     input [255:0] what;
@@ -86,6 +87,14 @@ module tb_tap;
     jtag_dr(32, 64'd0, dr_out);
     expect_value("BIST_STATUS before done", dr_out, 64'd0);
     bist_status = 32'h1234_5671;
+    jtag_dr(32, 64'd0, dr_out);
+    expect_value("BIST_STATUS on the third edge after done", dr_out, 64'd0);
+
+    // The TAP shows its copy of the fields from the seventh edge after done
+    bist_status = 32'h1234_5670;
+    repeat (8) jtag_clock(1'b0, 1'b0, tdo_seen);
+    bist_status = 32'h1234_5671;
+    repeat (6) jtag_clock(1'b0, 1'b0, tdo_seen);
     jtag_dr(32, 64'd0, dr_out);
     expect_value("BIST_STATUS after done", dr_out, 64'h1234_5671);
 
