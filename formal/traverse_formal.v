@@ -8,11 +8,11 @@ module traverse_formal #(
   parameter BODY_MASK       = 8'hff,
   parameter COUNT_MASK      = 3'd7,
   parameter LIVE            = 1,
-  parameter CLOSE_LIMIT     = 6,
   parameter POP_LIMIT       = 3,
   parameter LANE_LIMIT      = 4,
   parameter PROGRESS_LIMIT  = 20,
-  parameter PROGRESS_BOUNDS = 0
+  parameter PROGRESS_BOUNDS = 0,
+  parameter OVERRUN_LIMIT   = (QUEUE_DEPTH + LANES + 1) * (POP_LIMIT + LANE_LIMIT + 3) + 3
 ) (
   input wire clk
 );
@@ -37,6 +37,9 @@ module traverse_formal #(
   (* anyseq *) wire        fk_increment;
   (* anyseq *) wire        fk_close;
   (* anyseq *) wire        fk_close_discard;
+  (* anyseq *) wire [4:0]  next_poses;
+  (* anyseq *) wire        next_closed;
+  (* anyseq *) wire        next_discard;
   (* anyseq *) wire        pop_request;
   (* anyseq *) wire [2:0]  pop_choice;
   (* anyseq *) wire [LANES-1:0]    lane_done;
@@ -100,12 +103,13 @@ module traverse_formal #(
     end
   end
 
-  // Forward kinematics: poses become ready one at a time, and a normal step closes together
-  // with its last pose (or with none). A discard can close the step at any time.
+  // Forward kinematics: poses become ready one at a time, and a discard can close the step at
+  // any time. For the stop bound a normal step closes together with its last pose (or with
+  // none), while the liveness checks let it close in any cycle. The next step may already hold
+  // poses, or be closed, when the traversal releases this one.
   reg [4:0] poses_ready;
   reg       closed;
   reg       discard;
-  reg [4:0] close_age;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,9 +117,9 @@ module traverse_formal #(
       closed      <= 1'b0;
       discard     <= 1'b0;
     end else if (step_release) begin
-      poses_ready <= 5'd0;
-      closed      <= 1'b0;
-      discard     <= 1'b0;
+      poses_ready <= (next_poses <= MAX_POSES) ? next_poses : 5'd0;
+      closed      <= next_closed;
+      discard     <= next_closed && next_discard;
     end else if (!closed) begin
       if (fk_close_discard) begin
         closed  <= 1'b1;
@@ -123,19 +127,10 @@ module traverse_formal #(
       end else begin
         if (fk_increment && poses_ready < MAX_POSES)
           poses_ready <= poses_ready + 5'd1;
-        if (fk_close && ((fk_increment && poses_ready < MAX_POSES) || poses_ready == 5'd0))
+        if (fk_close && (LIVE || (fk_increment && poses_ready < MAX_POSES) || poses_ready == 5'd0))
           closed <= 1'b1;
       end
     end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      close_age <= 5'd0;
-    else if (!busy || closed)
-      close_age <= 5'd0;
-    else if (close_age != 5'd31)
-      close_age <= close_age + 5'd1;
   end
 
   // Sphere queue, lanes and verdicts
@@ -333,19 +328,6 @@ module traverse_formal #(
     end
   end
 
-  // Progress
-  reg [5:0] quiet_cycles;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      quiet_cycles <= 6'd0;
-    else if (!busy || issue_valid || (|vt_valid) || end_valid)
-      quiet_cycles <= 6'd0;
-    else if (quiet_cycles != 6'd63)
-      quiet_cycles <= quiet_cycles + 6'd1;
-  end
-
-
   // Invariants that tie the units' own state to the harness, so that induction
   // starts only from consistent states
   reg [3:0] queue_count;
@@ -357,6 +339,7 @@ module traverse_formal #(
       queue_count = queue_count + {3'd0, queued[i]};
   end
 
+  wire [WALKS-1:0] walks_active;
   wire [WALKS-1:0] walks_issuing;
   wire [WALKS-1:0] groups_done;
 
@@ -365,6 +348,7 @@ module traverse_formal #(
     for (walk = 0; walk < WALKS; walk = walk + 1) begin : g_check
       reg [4:0] in_flight;
 
+      assign walks_active[walk]  = u_traverse.g_walk[walk].active_q;
       assign walks_issuing[walk] = u_traverse.g_walk[walk].active_q && u_traverse.g_walk[walk].issuing_q;
       assign groups_done[walk]   = u_traverse.g_walk[walk].group_done;
 
@@ -403,6 +387,93 @@ module traverse_formal #(
     end
   endgenerate
 
+  wire drained = !issue_valid && !sphere_pop && !(|queued) && !(|lane_busy) && !(|lane_valid) && !(|vt_valid);
+
+  // Progress
+  // A step that is still open may have walked every pose that forward kinematics has made
+  // ready. Such cycles are not counted, unless the step is stopping, which must end it.
+  wire pairs_waiting = body_en != 8'd0 && u_traverse.next_pose_q < poses_ready;
+  wire pose_wait     = busy && u_traverse.checked_q && !closed && !u_traverse.stopping && drained &&
+                       !(|walks_active) && !pairs_waiting;
+
+  reg [5:0] quiet_cycles;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      quiet_cycles <= 6'd0;
+    else if (!busy || issue_valid || (|vt_valid) || end_valid || pose_wait)
+      quiet_cycles <= 6'd0;
+    else if (quiet_cycles != 6'd63)
+      quiet_cycles <= quiet_cycles + 6'd1;
+  end
+
+  // End after the budget runs out
+  // The budget runs out CYCLE_BUDGET cycles after the step starts, counted as the unit counts
+  // them. From then on the step must end in the cycle after nothing is left in flight, and
+  // its result must be loaded within OVERRUN_LIMIT cycles, whatever forward kinematics does.
+  reg [19:0] step_age;
+  reg        result_due;
+  reg [7:0]  overrun_wait;
+  reg        end_owed;
+
+  wire run_out = busy && !step_start && step_age >= budget;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      step_age <= 20'd0;
+    else if (step_start)
+      step_age <= 20'd1;
+    else if (busy && step_age != 20'hfffff)
+      step_age <= step_age + 20'd1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_owed <= 1'b0;
+    else
+      end_owed <= result_due && busy && drained && !(|u_traverse.grant_q);
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_due   <= 1'b0;
+      overrun_wait <= 8'd0;
+    end else if (res_load) begin
+      result_due   <= 1'b0;
+      overrun_wait <= 8'd0;
+    end else if (result_due || run_out) begin
+      result_due   <= 1'b1;
+      overrun_wait <= (overrun_wait == 8'hff) ? 8'hff : overrun_wait + 8'd1;
+    end
+  end
+
+  // Drain potential
+  // Each sphere still in flight is charged the longest time it can take to reach the
+  // traversal, and the sum falls by at least one in every cycle while it is not zero. With
+  // stopping set nothing new is issued, so the wait plus this sum bounds the end.
+  localparam integer QUEUED_COST = POP_LIMIT + LANE_LIMIT + 3;
+
+  reg [9:0] drain_cost;
+
+  always @* begin : count_drain
+    integer i;
+    drain_cost = {6'd0, queue_count} * QUEUED_COST;
+    if (issue_valid)
+      drain_cost = drain_cost + QUEUED_COST + 1;
+    if (|u_traverse.grant_q)
+      drain_cost = drain_cost + QUEUED_COST + 2;
+    for (i = 0; i < LANES; i = i + 1) begin
+      if (lane_busy[i])
+        drain_cost = drain_cost + LANE_LIMIT + 2 - {6'd0, lane_age[i*4 +: 4]};
+      if (lane_valid[i])
+        drain_cost = drain_cost + 10'd2;
+      if (vt_valid[i])
+        drain_cost = drain_cost + 10'd1;
+    end
+  end
+
+  wire [9:0] pop_credit = ((|queued) && lane_room) ? {6'd0, pop_wait} : 10'd0;
+
   // Quiet cycles against the work in hand
   // We bound the quiet count by the age of what is in flight (walk stage, queue wait, lane
   // age), so that induction closes within two cycles at the built sizes. Only the live_full
@@ -420,13 +491,9 @@ module traverse_formal #(
     end
   end
 
-  wire drained = !issue_valid && !sphere_pop && !(|queued) && !(|lane_busy) && !(|lane_valid) && !(|vt_valid);
-
   always @(posedge clk) begin : progress_bounds
     integer i;
     if (rst_n && PROGRESS_BOUNDS) begin
-      for (i = 0; i < LANES; i = i + 1)
-        assert (!lane_busy[i] || lane_age[i*4 +: 4] < LANE_LIMIT);
       if (sphere_pop)
         assert (lane_fresh);
       if (|vt_valid)
@@ -434,33 +501,25 @@ module traverse_formal #(
       if (end_valid || res_load)
         assert (u_traverse.result_pending_q);
 
-      // Normal end right after the last verdict
-      if (u_traverse.end_now && !u_traverse.stopping && !u_traverse.discard_now && step_verdicts)
-        assert (verdict_age <= 3'd2);
-      if (end_valid && !(end_overrun || end_discard || end_noframe || end_depth) && step_verdicts)
-        assert (verdict_age <= 3'd3);
-
       // Step start
       if (step_start)
         assert (quiet_cycles == 6'd0 && !u_traverse.stopping);
       if (busy && !u_traverse.checked_q)
         assert (quiet_cycles <= 6'd1);
-      if (busy && !closed)
-        assert (quiet_cycles <= {1'b0, close_age});
 
       // Walk stages
       // A walk waits between groups for one cycle only, and only after a verdict.
       if (busy && (|groups_done))
         assert (quiet_cycles == 6'd0);
-      if (busy && u_traverse.checked_q && closed && drained) begin
+      if (busy && u_traverse.checked_q && drained) begin
         if (|u_traverse.grant_q)
-          assert (quiet_cycles <= CLOSE_LIMIT + 5);
+          assert (quiet_cycles <= 6'd5);
         else if (|(u_traverse.request_q & walks_issuing))
-          assert (quiet_cycles <= CLOSE_LIMIT + 4);
+          assert (quiet_cycles <= 6'd4);
         else if (|walks_issuing)
-          assert (quiet_cycles <= CLOSE_LIMIT + 3);
+          assert (quiet_cycles <= 6'd3);
         else
-          assert (quiet_cycles <= CLOSE_LIMIT + 2);
+          assert (quiet_cycles <= 6'd2);
       end
 
       // Queue and lanes
@@ -513,18 +572,42 @@ module traverse_formal #(
     end
   end
 
+  // Overrun invariants
+  always @(posedge clk) begin : overrun_checks
+    integer i;
+    if (rst_n && LIVE) begin
+      for (i = 0; i < LANES; i = i + 1)
+        assert (!lane_busy[i] || lane_age[i*4 +: 4] < LANE_LIMIT);
+      assert (u_traverse.cycles_q == step_age && budget[19:4] == 16'd0);
+      if (!result_due)
+        assert (overrun_wait == 8'd0);
+      if (busy && !run_out)
+        assert (!result_due);
+      if (busy && !step_start && step_age > budget + 20'd1)
+        assert (result_due);
+      if (result_due && busy)
+        assert (u_traverse.overrun_q && u_traverse.checked_q && !step_start &&
+                overrun_wait + drain_cost + 10'd2 <= OVERRUN_LIMIT + pop_credit);
+      if (result_due && !busy)
+        assert ((end_valid && overrun_wait < OVERRUN_LIMIT) || res_load);
+    end
+  end
+
   // Neighbour rules and checks
   always @(posedge clk) begin
     if (rst_n) begin
       assume (pop_wait < POP_LIMIT);
-      if (LIVE)
-        assume (close_age < CLOSE_LIMIT);
 
       assert (!issue_valid || queue_room);
       assert (!res_load || res_free);
-      assert (!(res_valid && !res_valid_q && normal_end) || verdict_age <= 5);
-      if (LIVE)
+      if (!LIVE)
+        assert (!(res_valid && !res_valid_q && normal_end) || verdict_age <= 5);
+      if (LIVE) begin
+        assert (!(|lane_valid) || (u_reduce.step_open_q && !end_valid));
         assert (quiet_cycles < PROGRESS_LIMIT);
+        assert (!end_owed || end_valid);
+        assert (overrun_wait <= OVERRUN_LIMIT);
+      end
     end
   end
 
