@@ -26,7 +26,7 @@ module traverse_formal #(
 
   // Free inputs
   (* anyseq *) wire        enable;
-  (* anyseq *) wire [3:0]  budget_in;
+  (* anyseq *) wire [19:0] budget_in;
   (* anyseq *) wire [7:0]  body_en_in;
   (* anyseq *) wire        step_avail;
   (* anyseq *) wire        step_bank;
@@ -81,7 +81,7 @@ module traverse_formal #(
       budget  <= 20'd0;
       body_en <= 8'd0;
     end else if (step_start) begin
-      budget  <= {16'd0, budget_in};
+      budget  <= budget_in;
       body_en <= body_en_in & BODY_MASK;
     end
   end
@@ -578,12 +578,12 @@ module traverse_formal #(
     if (rst_n && LIVE) begin
       for (i = 0; i < LANES; i = i + 1)
         assert (!lane_busy[i] || lane_age[i*4 +: 4] < LANE_LIMIT);
-      assert (u_traverse.cycles_q == step_age && budget[19:4] == 16'd0);
+      assert (u_traverse.cycles_q == step_age);
       if (!result_due)
         assert (overrun_wait == 8'd0);
       if (busy && !run_out)
         assert (!result_due);
-      if (busy && !step_start && step_age > budget + 20'd1)
+      if (busy && !step_start && step_age > budget && step_age - budget > 20'd1)
         assert (result_due);
       if (result_due && busy)
         assert (u_traverse.overrun_q && u_traverse.checked_q && !step_start &&
