@@ -17,10 +17,12 @@ source constraints/interfaces.sdc
 # rise ahead of the next shift are timed. No clock edge comes within 10 ns of
 # either, so the edge one period after the launch never takes it, and the
 # scan shift bench fails a tester sequence that breaks this.
-set_multicycle_path -setup $scan_enable_cycles -from [get_ports scan_en]
+set_multicycle_path -setup $scan_enable_cycles -from [get_ports scan_en] -to [get_clocks clk]
 # Hold stays on the launching edge.
-set_multicycle_path -hold [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en]
+set_multicycle_path -hold [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en] -to [get_clocks clk]
 # The APB unit's pclk flops take scan_en across the asynchronous pair, and
 # the tester pulses pclk with clk, so they get the same lead in place of the
-# crossing's one period.
+# crossing's one period. The multicycles above stop at clk, since the flow's
+# hold repair times clk to pclk as shift mode does, where a hold check moved
+# by one period would ask 10 ns of the scan-enable tree.
 set_max_delay [expr {$scan_enable_cycles * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

@@ -32,8 +32,8 @@ if {[sta::network_is_linked]} {
 proc free_scan_enable {} {
   set scan_en [get_ports scan_en]
   unset_case_analysis $scan_en
-  set_multicycle_path -setup $::scan_enable_cycles -from $scan_en
-  set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from $scan_en
+  set_multicycle_path -setup $::scan_enable_cycles -from $scan_en -to [get_clocks clk]
+  set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from $scan_en -to [get_clocks clk]
   set_max_delay [expr {$::scan_enable_cycles * $::core_period}] -ignore_clock_latency -from $scan_en -to [get_clocks pclk]
 }
 

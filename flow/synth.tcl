@@ -28,6 +28,11 @@ chformal -remove
 synth -top $top -run :check -noabc
 splitnets
 yosys rename -wire {t:$_*DFF*}
+# The reset synchronizers stay modules of their own until the logic is
+# mapped. Flat, ABC built the scan bypass of the core reset out of the
+# register file's own scan-mode reset, so that the whole reset tree hung
+# behind a small gate on the TAP's mode register.
+setattr -mod -set keep_hierarchy 1 cdu_reset_sync
 flatten
 opt -purge
 
@@ -54,6 +59,8 @@ abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args \
   -constr $constraints -D $::env(ABC_PERIOD_PS)
 
 # Clean up and tie constants
+setattr -mod -unset keep_hierarchy cdu_reset_sync
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
