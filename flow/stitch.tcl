@@ -88,6 +88,29 @@ proc split_region {flops parts} {
 }
 set regions [split_region $flops $chains]
 
+# pclk flops
+# Only scan_in[7] is counted from pclk (constraints/interfaces.sdc), so the
+# pclk flops of every region join chain 7's region. CI's placement of one
+# RTL put the APB unit across the edge between the regions of chains 5 and
+# 7, and both chains then started with a pclk run.
+set apb_chain 7
+set apb_moved {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain == $apb_chain} {
+    continue
+  }
+  set region [lindex $regions $chain]
+  set apb_flops [lsearch -all -inline -index 3 $region pclk]
+  if {[llength $apb_flops] > 0} {
+    lset regions $chain [lsearch -all -inline -not -index 3 $region pclk]
+    lset regions $apb_chain [concat [lindex $regions $apb_chain] $apb_flops]
+    lappend apb_moved "[llength $apb_flops] from chain $chain"
+  }
+}
+if {[llength $apb_moved] > 0} {
+  puts "pclk flops moved to chain $apb_chain: [join $apb_moved {, }]"
+}
+
 # Serpentine order
 # A region is walked in columns, up the first and down the next. An even
 # column count brings the chain back to the south side, where its scan pins
