@@ -550,8 +550,7 @@ res_valid, res_data                                             clk    3.0 ns ou
 pose_ready, caps_ready                                          clk    half the period out
 rst_n, scan_in[6:0]                                             clk    half the period in
 scan_en                                                         clk    10 ns before the next edge, of
-                                                                       which the layout needs 8.5 ns
-                                                                       (tree 1.02 to 5.40 ns at slow)
+                                                                       which the layout needs 7.9 ns
 scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
@@ -573,14 +572,13 @@ Function and BIST hold ``scan_en`` at 0. Shift and capture time it against
 the tester's lead in the interface specification ("Scan tests and tester
 results"), so each of its edges has the whole lead to reach the scan-enable
 pins. In shift that is an input delay of half the period. In capture the
-input delay is 5 ns and the path is timed over two periods, to the APB unit's
-pclk flops as well. After the clock tree, with estimated wires, the
-scan-enable tree reaches its 14,613 pins (14,493 scan flops and 120 clock
-gates) 1.02 to 5.40 ns after the port at slow. The APB unit's pclk flops are
-the tightest, because they lie 3.8 to 5.1 ns down the tree and pclk reaches
-them about 2.6 ns before clk reaches its registers. They keep 1.48 ns of the
-lead in capture and 1.64 ns in shift, and every clk pin keeps at least
-3.24 ns.
+input delay is 5 ns and the path is timed over two periods, and the APB
+unit's pclk flops get the same 15 ns as a maximum delay. On the tree stage of the layout of commit 968e2ca, with
+estimated wires at slow, the APB unit's pclk flops are the tightest, because
+they lie deep in the scan-enable tree and pclk reaches them about 2.6 ns
+before clk reaches its registers. They keep 2.16 ns of the lead in capture
+and 2.31 ns in shift, every clk pin keeps at least 2.59 ns, and hold at fast
+has 0.245 ns. The routed figures are not measured yet.
 
 The figures below are the Liberty models' values at the ports that
 ``make handoff-check`` samples (bits 0 and the top bit of each bus), in ns

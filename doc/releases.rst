@@ -45,18 +45,41 @@ in doubt (runs/weaknesses.rst of that commit).
 Release 1.1
 -----------
 
-Release 1.1 keeps the RTL of commit a33bfe5, the outline and the
-constraints, and changes the flow, the hand-off views and the tests:
+Release 1.1 keeps the outline and changes the RTL, the constraints, the
+flow, the hand-off views and the tests.
 
+The RTL is mended where it broke the interface specification:
+
+- a step that overruns its budget, has no frame or meets the depth fault
+  ends once nothing is in flight, without waiting for poses that may never
+  come, and its result is loaded at most 1,200 clk cycles after the budget
+  runs out (specification, Step flow);
+- every dropped pose word and every discarded step sets FAULT.pose framing;
+- an APB answer stays whole until the pclk side has taken it, a write is
+  acknowledged only once it has taken effect (a tree word once it is in its
+  bank), and the command stays whole through presetn (interface
+  specification, Resets);
+- a capture of BIST_STATUS gives a run's whole result or zero, and BIST_CTRL
+  is synchronized on the free clk, so a run cut by a mode change leaves no
+  stale start behind (interface specification, BIST registers).
+
+The rest:
+
+- scan_en is timed in shift and capture against the tester's 10 ns lead;
+- synthesis keeps the reset synchronizers as modules until the logic is
+  mapped, so that the core reset's scan bypass stays a gate of its own;
+- the hold round's guard on rst_n's split compares with the loads taken
+  before hold repair;
 - the clk branch balance runs in the tree stage, and no register branch of
   the clock moves after routing; the closing round holds the macros' clock
-  leads (runs/clock_tree.rst);
+  leads (run record Clock tree);
 - the abstract gives each supply tap a feed lane on TopMetal2, and
   ``make handoff-abstract-check`` holds it to signoff's taps;
 - each corner has an early timing model beside the late one;
 - chain breaks stuck at 0 are located with 32 random capture patterns and a
-  diagnosis of candidate places, within the 0.1% bound;
-- the closing round's repeatability is measured again
-  (runs/repeatability.rst).
+  diagnosis of candidate places, within the 0.1% bound.
 
-Release 1.1 is not judged yet. Its judging run is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build folder, then ``signoff run signoff/tayra_cdu.toml --release`` on the same build. A clone of commit 3514664, brought to commit 0e8cd90 after its first repair round, was building its stages when this note was written (runs/clock_tree.rst).
+Release 1.1 is not judged yet. Its judging run is ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder,
+then ``signoff run signoff/tayra_cdu.toml --release`` on the same build. The
+layout of the mended RTL has its run record in Port faults.

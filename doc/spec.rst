@@ -670,9 +670,12 @@ Placed cells, final database   110,601   standard cells of the routed database w
                                          diodes, lockup latches and ties included
 =============================  ========  ==================================================
 
-The first count is from ``make synth`` on the RTL of commit a33bfe5, whose RTL
-and synthesis script have not changed since, and the sign-off's size check
-read the same figure at commit cf7661e. The second is from the placement
+The first count is from ``make synth`` on the RTL of commit a33bfe5, and the
+sign-off's size check read the same figure at commit cf7661e. The mends of
+release 1.1 and its synthesis script change the flat netlist by about 0.1%
+(176,309 cells with buffers and ties at commit 968e2ca, against 176,520 for
+the RTL of commit a33bfe5), and the tables here keep the figures of that
+RTL. The second is from the placement
 stage at commit 8fb0ebb, and the third is the sign-off's placement check on
 the final database of commit cf7661e, which has 1.944 mm2 of cells.
 

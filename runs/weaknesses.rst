@@ -95,10 +95,10 @@ and reading. Each names the run or document that shows it.
 - The repair rounds do without the resizer's buffer removal, which stopped
   the first round on the fixed outline with GRT-0703 while merging routed
   nets, so buffers that setup repair would have removed stay.
-- The scan_in budgets follow the placement: only the chain that starts with
-  the APB unit's pclk run has its scan input counted from pclk, and
-  stitching stops if the chains start otherwise, so a placement change can
-  stop the flow at stitching until ``constraints/interfaces.sdc`` follows.
+- Only chain 7's scan input is counted from pclk, so stitching gathers the
+  pclk flops of every region into chain 7's. Where the APB unit lies across
+  a region's edge (24 flops in chain 5's region on CI's placement of the
+  mended RTL), chain 7 then runs out to them and back.
 - CI places the design with ``flow/place_ci.tcl``, which leaves out the
   timing-driven and routability passes, so CI's placed database is not the
   flow's (runs/ci_time.rst).
@@ -157,3 +157,71 @@ and reading. Each names the run or document that shows it.
   removal checks keep the slack that they had (+0.041 ns in the flow's
   figure for the tck reset synchronizer, under the round's 0.05 ns
   margin).
+- A step that ends early has its result loaded at most 1,200 clk cycles
+  after its budget runs out (specification, Step flow). The traversal's own
+  bench measured 1,047 to 1,174 cycles over 117 budgets with heavy trees and
+  128 near capsules, and the derivation gives about 1,175, so the bound has
+  about 25 cycles to spare. The overrun proof counts the harness's time, in
+  which a sphere leaves the pool within three cycles and a lane answers
+  within four, where a real lane takes about 145 cycles at 128 capsules, so
+  it bounds the end at 113 of those cycles and does not prove the 1,200.
+  The stop-bound proof also holds forward kinematics to closing a normal
+  step with its last pose, which ``cdu_fk`` does at least two cycles later,
+  and the proofs run with two lanes where the unit has one (formal README,
+  Neighbour rules).
+- Forward kinematics still computes each pose that arrives after its step
+  has ended (about 380 cycles each), so the next step starts that much
+  later.
+- A TREE_DATA_HI write that rst_n cuts can end with PSLVERR while its word
+  is already in its bank, for about four clk cycles plus the synchronizer's
+  delay after the clk side has taken it (interface specification, Resets).
+  The access times of that section come from RTL simulation, and a
+  synchronizer that resolves late can add one cycle of its own clock to
+  each.
+- BIST_STATUS shows done from the seventh tck edge after done rises (the
+  third before), because the TAP confirms its copy of the fields. The
+  gate-level BIST bench on the synthesized netlist reads done one poll later
+  than on release 1.0's netlist (328.2 us against 306.4 us from the start).
+- Shift mode now times the functional paths at the shift clock's 20 ns,
+  clk to pclk included, since scan_en is not held there.
+- The scan-enable tree's figure in the integration notes (7.9 ns of the
+  tester's 10 ns lead) comes from the tree stage's estimate on the layout of
+  commit 968e2ca, and no routed figure is measured yet.
+- Nine mutants of signoff's draw survive the bench on the mended RTL (26 of
+  30 over all modules and 15 of 20 in control logic, both above the bars;
+  signoff's mutants part at commit 968e2ca). We found no port behaviour that
+  the specification defines and that any of them changes, by reading the
+  mutated nets in signoff's mutated netlist and, for 96 and 103, by running
+  the crossing and reset programs with and without the mutant. Equivalence
+  was not proved for any of them (signoff's own proof did not finish for 30
+  and 96).
+
+  - 6 puts X1 in every BIST pass. An injection at X1 is still reported with
+    the same macro, port and address, and no port reads a transform row
+    before forward kinematics writes it.
+  - 17 inverts address bit 6 of every BIST access to X0 to X2, which only
+    reorders the march. The reported address comes from the controller's
+    own tag.
+  - 20 takes the reset off ``u_mbist.u_mode_sync.stable``. The core reset
+    keeps its first stage at 0 for two clk edges, so it is cleared before
+    the controller leaves reset.
+  - 30 clocks lane 0's pipeline in every cycle. The accumulator and the
+    verdict load only with ``s16_valid``, so the verdicts stay the same.
+  - 96 loads ``cap_addr`` in idle cycles instead of the cycle of
+    ``req_sync``. The address changes only as ``xreq`` rises, two clk cycles
+    earlier, so the last idle load already holds it.
+  - 98 moves the clearing of ``u_caps_in.count`` from ST_DIFF into ST_IDLE,
+    which every capsule passes first and where the count is not read.
+  - 103 lets presetn clear the APB command registers in operation, which is
+    the fault that the unit bench ``tb_command_skew`` catches with a skewed
+    clear. Without skew a write that presetn cuts before the clk side takes
+    it becomes a read of ID, and in reset_cut's presetn sweep five tree
+    words (presetn at 65 to 77 ns) stay old where the design writes them.
+    The interface specification allows both, since an access that presetn
+    cuts may or may not take effect, and the signoff bench cannot reach
+    the unit bench.
+  - 105 keeps ``newest_q`` through a reset, so the first frame after it goes
+    to bank 0 instead of bank 1. Both banks are handled alike and every
+    frame flag is reset.
+  - 109 takes the reset off ``u_fk.tail_closed``, which is read only while
+    ``tail_valid`` is set and is cleared at the reset's first clk edge.

@@ -1,0 +1,88 @@
+Layout of the mended RTL
+========================
+
+The RTL mends at the ports (a step that ends on its budget without its
+remaining poses, every dropped pose word flagged, the APB crossing held
+whole through both resets, the BIST status copy and the free-running
+BIST_CTRL synchronizer), scan_en timed in shift and capture, and the hold
+round's guard go into one new layout from an empty build folder. This
+record covers its runs. Release 1.0's database was not kept on this
+machine, so an ECO on it would first have needed the same full rebuild.
+
+First run
+---------
+
+The first run, from the merged tree of commit 83918fa, was stopped in the
+repair on the guides (``4_3_grepair``). Two findings:
+
+- Hold repair started at -10.382 ns on ``u_apb.state[1]$_DFF_PN0_/SCE``
+  and ended there after 304 hold buffers. The stage times clk to pclk as
+  shift mode does (it takes off the crossing's hold exceptions), and the
+  scan_en multicycle from the port, which applied to every endpoint, moved
+  the hold check of the APB unit's pclk flops by one period. The
+  multicycles now stop at clk, in ``free_scan_enable`` and in
+  ``constraints/capture.sdc``, and the pclk flops keep their 15 ns maximum
+  delay.
+- ABC had built the core reset's scan bypass out of the register file's
+  new scan-mode reset (``u_regs.answer_rst_n = rst_n | ~scan_mode``): a
+  ``nand2b_1`` on rst_n and scan_mode drove the 33 answer registers and,
+  through a ``nor2b_1``, the whole 14,364-register reset tree. Synthesis
+  now keeps ``cdu_reset_sync`` as a module until the logic is mapped, so
+  the bypass is a pair of ``nand2_2`` gates of its own, as the closing
+  round expects.
+
+Global route read -8.304 ns before design repair, -2.583 ns after it and
+-0.869 ns after setup repair (8,017 endpoints, all reset recovery). The
+second run reads -6.306 and -2.884 ns at the same points, so most of that
+figure is the capture-mode recovery path from rst_n through the bypass and
+its placement-buffered tree, which the closing round strengthens, as in
+release 1.0. The reset structure was not its cause.
+
+CI then stopped at stitching on its own placement: 24 of the APB unit's
+flops fell into chain 5's region, and chains 5 and 7 both started with
+pclk flops. Stitching now gathers every pclk flop into chain 7, the one
+chain whose scan input is counted from pclk. On the flow's placement it
+writes ``3_3_stitch.odb`` byte for byte as before (md5 390246dd...).
+
+Second run
+----------
+
+The second run is ``make gds`` of commit 968e2ca in an empty build
+folder, at the flow's fixed thread counts (four, twelve for routing).
+Stitching of commit 48c0556 gives the same database, so its figures stand
+for that commit too.
+
+=================  ========  ===================  =================  ==============================
+Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
+=================  ========  ===================  =================  ==============================
+synthesis          117 s                                             176,309 cells, 2,030,515 um2
+3_1_place          782 s     -0.358, -10.671
+3_place            99 s      -0.016, -0.016       -0.755
+3_3_stitch         42 s                                              8 chains, 14,492 flops
+4_1_cts            410 s     +0.003, 0.000        +0.045             913 hold buffers
+4_2_groute         76 s                                              no overflow
+4_3_grepair        not yet   -6.306 before repair
+=================  ========  ===================  =================  ==============================
+
+Setup and hold are each stage's own figures in the functional case, on
+its own parasitic estimate.
+
+The tree stage left clk with 0.516 ns of skew at slow (2.574 to 3.089 ns,
+``scripts/clock_report.tcl`` on ``4_1_cts.odb``), over its 0.4 ns share
+of the 0.5 ns budget (specification, Clock tree). The late end is the
+lane's pipeline gate, whose 2,400 registers end 2.92 to 3.09 ns after the
+port: the gate hangs on ``clknet_leaf_26_clk`` (seven loads, 0.760 pF),
+reaches its clock pin at 1.728 ns with a 0.609 ns slew, and the branch
+balance finds no point for a node of that size, because no point may have
+more than 256 registers below it. The second pass moved 29 of the lane
+tree's branches, and 227 branches were left outside the window. Release 1.1's trial on release 1.0's placement had left
+0.375 ns. The step was not changed in this run, so the final figure
+decides whether the budget is met.
+
+scan_en at the tree stage (``4_1_cts.odb``, estimated wires, slow, the
+modes' own SDC with the clock tree built): in capture the APB unit's pclk
+flops keep 2.156 ns of the tester's 10 ns lead and every clk pin at least
+2.593 ns, in shift 2.310 and 2.593 ns, and hold at fast has 0.245 ns.
+
+Not run yet: the stages from ``4_3_grepair`` on, ``make signoff`` and
+the release run.

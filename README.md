@@ -23,54 +23,60 @@ Release 1.0 (commit c0af0a8) is signed off: `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of commit 85f8fa4 gave **SIGNOFF
 PASS** with every project part passing, and `signoff run --release` on the
 same build gave **SIGNOFF PASS**, record 19 of 19. Both runs used a build
-folder copied from the working build (`doc/releases.rst`). The RTL is frozen
-at commit a33bfe5 (LANES = 1) and the outline is fixed at 3,512 x 2,197 um.
+folder copied from the working build (Tayra-CDU releases, Release 1.0). Its RTL is that
+of commit a33bfe5 (LANES = 1), on the fixed outline of 3,512 x 2,197 um.
 
-Release 1.1 keeps that RTL, outline and constraints and changes the flow,
-the hand-off views and the tests: the clk skew budget met by the tree stage
-(runs/clock_tree.rst), feed lanes for the supply taps in the abstract, early
-timing models, chain breaks stuck at 0 held to 0.1% of the die. Its judging
-run, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty
-build folder and then `signoff run --release` on that build, has not ended
-yet, so release 1.1 is not signed off; the figures below marked 1.1 come
-from that clone's stages so far.
+The present RTL mends faults of that RTL at the ports: a step that waits
+for poses that never come now ends on its cycle budget, every dropped pose
+word sets its fault bit, an APB access that either reset meets ends whole
+or with PSLVERR, and BIST_STATUS reads a whole result or zero. scan_en is
+now timed in shift and capture, and the hold round's guard compares with
+the loads it had before hold repair. These changes and release 1.1's flow
+(Tayra-CDU releases, Release 1.1) go into one new layout from an empty build folder.
+That layout was built up to its repair on the guides and **is not signed
+off**: `make signoff` has not been run on it (run record Layout of the
+mended RTL). The rows below that name R1.0 give release 1.0's figures on
+its own RTL, and the present RTL has no such figure yet.
 
 ## Targets
 
 Runs: **R1.0** is the record run of release 1.0 (clean checkout of commit
-85f8fa4, runs/signoff.csv); **C1.1** is the fresh clone of commit 3514664
-brought to 0e8cd90 (runs/clock_tree.rst). Other runs are named in the row.
+85f8fa4, signoff's record in runs/); **L1.1** is `make gds` of commit
+968e2ca from an empty build folder (run record Layout of the mended RTL),
+whose stitching commit 48c0556 repeats byte for byte. Other runs are named
+in the row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, peak step | BENCH PASS, at most 68,536 cycles | 12 of 12, 65,970 cycles | signoff `--only bench`, commit e5d00ea | met |
-| Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (16 of 20), 98.99% lines, 97.88% branches | signoff, commits e5d00ea and 15db06d | met |
-| Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved at the built sizes; pass | `make formal`, `make xprop`, RTL of a33bfe5 | met |
-| Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.1% | R1.0 | met |
-| clk skew, tree stage | at most 0.4 ns at slow (specification, Clock tree) | 0.375 ns (was 0.609) | C1.1, `4_1_cts` | met |
-| clk skew, routed | at most 0.5 ns at slow | 0.367 ns before the repair rounds | C1.1, `5_route` | met |
-| clk skew, closing round | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.482 ns, leads 0.410 to 0.960 ns | C1.1, `5_4_eco` | met, 18 ps to spare |
-| clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 after routing |
-| Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met |
-| Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met, 9 ps |
-| Clock tree | clock-pin slew 150 ps, port skew 0.5 ns | 106.9 ps, 0.300 ns | R1.0 | met |
-| Static IR drop | 1.6% per rail | VDD 1.402%, VSS 1.370%, 170.2 mW | R1.0 | met |
-| DRC, LVS, antennas | clean, notch empty | drc 3 of 3, lvs 11 of 11, antenna 1 of 1 | R1.0 | met |
-| Slew, capacitance, fanout | within limits | electrical 37 of 37 | R1.0 | met |
-| Scan shift and BIST | every chain shifts, March C- on 15 macros | 8 chains, gatesim 24 of 24; bad cases fail | R1.0 | met |
-| Defect location | chain break (stuck at 0 or 1), memory word within 0.1% of the die | breaks 0.0021 to 0.0132% (1.0: 2.16% stuck at 0), words 0.0141 to 0.0144% | `make locate-test` on 1.0's layout, commit d72a7aa | met on the test breaks |
-| Supply feeds | every tap reachable in the abstract | 10 of 10 taps, bad case fails | `make handoff-abstract-check` on 1.0, commit af2902e | met |
-| Early timing model | within 20 ps of flat timing | within 0.5 ps at every corner (was 72 ps) | `make handoff-check` on 1.0, commit 5995a92 | met |
+| Bench, peak step | BENCH PASS, at most 68,536 cycles | 17 of 17, 65,970 cycles | `make bench`, commit 48c0556 | met |
+| Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (15 of 20), 98.89% lines, 97.78% branches; nine survivors listed in Known weaknesses | signoff mutants and coverage, commit 968e2ca | met |
+| Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved with the pose port and the 20-bit cycle budget free, at the built walk, level and queue sizes with two lanes; a step whose budget runs out ends within 113 cycles of the harness's lane timing; pass | `make formal`, `make xprop`, commit 48c0556 | met (the 1,200-cycle bound of Step flow rests on its derivation and the unit bench) |
+| Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.1% | R1.0 | met in 1.0 |
+| clk skew, tree stage | at most 0.4 ns at slow (specification, Clock tree) | 0.516 ns (2.574 to 3.089 ns, the lane's pipeline gate late) | L1.1, `4_1_cts` | missed |
+| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.9 ns needed, 2.156 ns left in capture, hold +0.245 ns at fast | L1.1, `4_1_cts`, estimated wires | met at the tree stage |
+| clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 |
+| Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met in 1.0 |
+| Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met in 1.0, 9 ps |
+| Clock tree | clock-pin slew 150 ps, port skew 0.5 ns | 106.9 ps, 0.300 ns | R1.0 | met in 1.0 |
+| Static IR drop | 1.6% per rail | VDD 1.402%, VSS 1.370%, 170.2 mW | R1.0 | met in 1.0 |
+| DRC, LVS, antennas | clean, notch empty | drc 3 of 3, lvs 11 of 11, antenna 1 of 1 | R1.0 | met in 1.0 |
+| Slew, capacitance, fanout | within limits | electrical 37 of 37 | R1.0 | met in 1.0 |
+| Scan shift and BIST | every chain shifts, March C- on 15 macros | 8 chains, gatesim 24 of 24; bad cases fail | R1.0 | met in 1.0 |
+| Defect location | chain break (stuck at 0 or 1), memory word within 0.1% of the die | breaks 0.0021 to 0.0132%, words 0.0141 to 0.0144% | `make locate-test` on 1.0's layout, commit d72a7aa | met in 1.0 on the test breaks |
+| Supply feeds | every tap reachable in the abstract | 10 of 10 taps, bad case fails | `make handoff-abstract-check` on 1.0, commit af2902e | met in 1.0 |
+| Early timing model | within 20 ps of flat timing | within 0.5 ps at every corner | `make handoff-check` on 1.0, commit 5995a92 | met in 1.0 |
 
 ## Closed and open
 
-Closed since 1.0: the clk skew budget is met by the tree stage, with no
-register branch moved after routing; the abstract gives each supply tap a
-feed lane on TopMetal2; each corner has an early timing model; a chain
-break stuck at 0 is located within the bound. Open: release 1.1's judging
-run; the weaknesses in runs/weaknesses.rst, among them the macros' leads,
-which the closing round on the routed layout still has to bring back into
-their window.
+Closed in the RTL and its tests: the faults at the ports above, each with a
+test of the top-level bench that fails on the RTL of commit a33bfe5 (the
+presetn skew case is a unit bench, since the bench cannot reach inside the
+design); the liveness proof without its assumption that every step closes
+within six cycles; the interface specification's figures at the ports.
+Open: the layout of the present RTL and its sign-off; the tree stage's clk
+skew on that placement (0.516 ns); the rest of Known weaknesses (runs/).
+The changes went into a new run from the mended RTL rather than an ECO on
+release 1.0's database, so there is no ECO script or patch.
 
 ## Tools
 
@@ -84,9 +90,9 @@ under `$PDK_ROOT`.
 `make ci` is the test command, and `.ci/run` calls it: the flow through
 placement with its checks, signoff's lock, design, bench, mutants and
 coverage checks, the formal proofs, the four-state reset simulation and the
-unit benches (`doc/flow.rst`, CI). `make signoff` rebuilds every stage from
+unit benches (implementation flow, CI). `make signoff` rebuilds every stage from
 a clean checkout and runs the signoff command and the project's own checks
-(`doc/flow.rst`, make signoff). Results go under `build/`, which can be a
+(implementation flow, make signoff). Results go under `build/`, which can be a
 link to a cache folder.
 
 ## Layout of the repository
