@@ -146,6 +146,46 @@ while {[llength [$net getBTerms]] == 0} {
 dict set register_nets [$net getName] 1
 puts "register tree and trunk nets: [dict size $register_nets]"
 
+# A tap's wire comes on every register below it. On the tree of commit
+# 968e2ca five macro buffers, up to 1.8 mm away, hung on the net of the
+# lane's pipeline gate (0.760 pF), whose 2,400 registers then came last at
+# 3.09 ns, where no branch move could reach them. So a net with more than
+# 256 registers below is no tap, as it is no point of the branch balance.
+proc registers_below {net} {
+  set count 0
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set next [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          incr count
+        }
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $count
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -167,6 +207,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set loads [expr {[llength [$net getITerms]] - 1}]
+  if {[registers_below $net] > 256} {
+    continue
+  }
   set location [$inst getLocation]
   lappend candidates [list $net $arrival $loads [lindex $location 0] [lindex $location 1]]
 }
