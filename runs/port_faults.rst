@@ -48,9 +48,38 @@ Second run
 ----------
 
 The second run is ``make gds`` of commit 968e2ca in an empty build
-folder, at the flow's fixed thread counts (four, twelve for routing).
-Stitching of commit 48c0556 gives the same database, so its figures stand
-for that commit too.
+folder, at the flow's fixed thread counts (four, twelve for routing). It
+was stopped in the repair on the guides, once the tree stage had been
+read. Stitching of commit 48c0556 writes the same database, and the stages
+up to it are those of the third run below.
+
+The tree stage left clk with 0.516 ns of skew at slow (2.574 to 3.089 ns,
+``scripts/clock_report.tcl`` on ``4_1_cts.odb``), over its 0.4 ns share
+of the 0.5 ns budget (specification, Clock tree). The late end was the
+lane's pipeline gate, whose 2,400 registers ended 2.92 to 3.09 ns after
+the port. The gate's clock net, ``clknet_leaf_26_clk``, also carried five
+of the macros' clock buffers, four of them 1.8 mm east and one 1.5 mm
+north, so it drove 0.760 pF and the gate's clock pin saw 1.728 ns with a
+0.609 ns slew. The macro taps are chosen by arrival alone, and the branch
+balance finds no point for a node of 2,400 registers, because no point may
+have more than 256 registers below it. Release 1.1's trial on release
+1.0's placement had left 0.375 ns.
+
+The tree stage now takes no macro tap on a net with more than 256
+registers below, the balance's own rule for its points (commit 82cb796).
+71 of the 105 tree buffers remain taps.
+
+scan_en at the tree stage of this run (estimated wires, slow, the modes'
+own SDC with the clock tree built): in capture the APB unit's pclk flops
+kept 2.156 ns of the tester's 10 ns lead and every clk pin at least
+2.593 ns, in shift 2.310 and 2.593 ns, and hold at fast had 0.245 ns.
+
+Third run
+---------
+
+The third run is ``make gds`` of commit 82cb796 in the same build folder,
+so it reran stitching (the same database) and every stage from the tree
+on.
 
 =================  ========  ===================  =================  ==============================
 Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
@@ -58,31 +87,14 @@ Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
 synthesis          117 s                                             176,309 cells, 2,030,515 um2
 3_1_place          782 s     -0.358, -10.671
 3_place            99 s      -0.016, -0.016       -0.755
-3_3_stitch         42 s                                              8 chains, 14,492 flops
-4_1_cts            410 s     +0.003, 0.000        +0.045             913 hold buffers
-4_2_groute         76 s                                              no overflow
-4_3_grepair        not yet   -6.306 before repair
+3_3_stitch         65 s                                              8 chains, 14,492 flops
+4_1_cts            510 s     -0.015, -0.036       +0.050             clk skew 0.378 ns at slow
 =================  ========  ===================  =================  ==============================
 
 Setup and hold are each stage's own figures in the functional case, on
-its own parasitic estimate.
+its own parasitic estimate. The clk skew is the clock report's on
+``4_1_cts.odb`` (2.549 to 2.927 ns; macro leads 0.414 to 0.785 ns), where
+the second run had 0.516 ns.
 
-The tree stage left clk with 0.516 ns of skew at slow (2.574 to 3.089 ns,
-``scripts/clock_report.tcl`` on ``4_1_cts.odb``), over its 0.4 ns share
-of the 0.5 ns budget (specification, Clock tree). The late end is the
-lane's pipeline gate, whose 2,400 registers end 2.92 to 3.09 ns after the
-port: the gate hangs on ``clknet_leaf_26_clk`` (seven loads, 0.760 pF),
-reaches its clock pin at 1.728 ns with a 0.609 ns slew, and the branch
-balance finds no point for a node of that size, because no point may have
-more than 256 registers below it. The second pass moved 29 of the lane
-tree's branches, and 227 branches were left outside the window. Release 1.1's trial on release 1.0's placement had left
-0.375 ns. The step was not changed in this run, so the final figure
-decides whether the budget is met.
-
-scan_en at the tree stage (``4_1_cts.odb``, estimated wires, slow, the
-modes' own SDC with the clock tree built): in capture the APB unit's pclk
-flops keep 2.156 ns of the tester's 10 ns lead and every clk pin at least
-2.593 ns, in shift 2.310 and 2.593 ns, and hold at fast has 0.245 ns.
-
-Not run yet: the stages from ``4_3_grepair`` on, ``make signoff`` and
-the release run.
+Not run yet: the stages from ``4_2_groute`` on, ``make signoff`` and the
+release run.

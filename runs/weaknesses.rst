@@ -41,8 +41,10 @@ and reading. Each names the run or document that shows it.
   (runs/repeatability.rst), so we cannot now reproduce the variation, and
   its cause inside the router is not found.
 - The tree stage meets its 0.4 ns share of the clk skew budget on the
-  placement estimate (0.375 ns on the flow of commit a40a5f7), and the
-  routed layout kept it (0.367 ns), but the macros' clock leads do not
+  placement estimate (0.375 ns on the flow of commit a40a5f7 with release
+  1.0's placement, 0.378 ns on commit 82cb796 with the mended RTL's), and
+  the routed layout of the first kept it (0.367 ns), but the macros' clock
+  leads do not
   survive routing: a macro's clock comes over up to 1 mm of wire, which the
   estimate misjudged by up to 0.23 ns, so three macros left the 0.3 to
   1.0 ns window on the routed layout. The closing round moves their buffers
@@ -50,7 +52,11 @@ and reading. Each names the run or document that shows it.
   macros only (runs/clock_tree.rst). Two leaves of the register tree in the
   south arm's east corner (11 registers) find no point within the step's
   rules and are the late end of the tree stage (2.974 ns). Moves are decided
-  by an estimate of 0.1 ns per mm of wire.
+  by an estimate of 0.1 ns per mm of wire. The macros' taps are chosen by
+  their arrival and a wire estimate of 0.25 ns per mm, and they keep off
+  nets with more than 256 registers below, but a tap still puts up to
+  1.8 mm of wire on a smaller gate's clock net, which the balance then has
+  to make good.
 - The first repair round's slew rule for register clock pins puts a buffer
   beside a slow pin, whose delay comes on top of the pin's long wire. On
   release 1.1's clone it made u_tree_store.g_bank[2].u_sram.a_men the

@@ -42,9 +42,9 @@ its own RTL, and the present RTL has no such figure yet.
 
 Runs: **R1.0** is the record run of release 1.0 (clean checkout of commit
 85f8fa4, signoff's record in runs/); **L1.1** is `make gds` of commit
-968e2ca from an empty build folder (run record Layout of the mended RTL),
-whose stitching commit 48c0556 repeats byte for byte. Other runs are named
-in the row.
+82cb796, which took synthesis and placement from the run of commit 968e2ca
+in the same, first empty, build folder (run record Layout of the mended
+RTL, Third run). Other runs are named in the row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,8 +52,8 @@ in the row.
 | Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (15 of 20), 98.89% lines, 97.78% branches; nine survivors listed in Known weaknesses | signoff mutants and coverage, commit 968e2ca | met |
 | Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved with the pose port and the 20-bit cycle budget free, at the built walk, level and queue sizes with two lanes; a step whose budget runs out ends within 113 cycles of the harness's lane timing; pass | `make formal`, `make xprop`, commit 48c0556 | met (the 1,200-cycle bound of Step flow rests on its derivation and the unit bench) |
 | Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.1% | R1.0 | met in 1.0 |
-| clk skew, tree stage | at most 0.4 ns at slow (specification, Clock tree) | 0.516 ns (2.574 to 3.089 ns, the lane's pipeline gate late) | L1.1, `4_1_cts` | missed |
-| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.9 ns needed, 2.156 ns left in capture, hold +0.245 ns at fast | L1.1, `4_1_cts`, estimated wires | met at the tree stage |
+| clk skew, tree stage | at most 0.4 ns at slow (specification, Clock tree) | 0.378 ns, macro leads 0.414 to 0.785 ns | L1.1, `4_1_cts` | met |
+| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.9 ns needed, 2.156 ns left in capture, hold +0.245 ns at fast | tree stage of commit 968e2ca, estimated wires | met at the tree stage |
 | clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 |
 | Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met in 1.0 |
 | Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met in 1.0, 9 ps |
@@ -73,8 +73,8 @@ test of the top-level bench that fails on the RTL of commit a33bfe5 (the
 presetn skew case is a unit bench, since the bench cannot reach inside the
 design); the liveness proof without its assumption that every step closes
 within six cycles; the interface specification's figures at the ports.
-Open: the layout of the present RTL and its sign-off; the tree stage's clk
-skew on that placement (0.516 ns); the rest of Known weaknesses (runs/).
+Open: the layout of the present RTL and its sign-off, and the rest of
+Known weaknesses (runs/).
 The changes went into a new run from the mended RTL rather than an ECO on
 release 1.0's database, so there is no ECO script or patch.
 
