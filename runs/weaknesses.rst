@@ -231,3 +231,7 @@ and reading. Each names the run or document that shows it.
     frame flag is reset.
   - 109 takes the reset off ``u_fk.tail_closed``, which is read only while
     ``tail_valid`` is set and is cleared at the reset's first clk edge.
+- The unit bench ``tb_command_skew`` repeats the harness of ``tb_crossing``
+  (the unit's ports, clocks and register tasks; ``duplicates --change`` lists
+  twelve shared runs), since it drives the same two units with a skewed
+  clear of the command bits. The two could share an include file.
