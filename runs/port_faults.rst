@@ -96,5 +96,10 @@ its own parasitic estimate. The clk skew is the clock report's on
 ``4_1_cts.odb`` (2.549 to 2.927 ns; macro leads 0.414 to 0.785 ns), where
 the second run had 0.516 ns.
 
+scan_en at the tree stage (``scripts/scan_enable_report.tcl``): the tree
+reaches its 14,612 pins 0.498 to 5.002 ns after the port at slow, the APB
+unit's pclk flops keep 2.466 ns of the lead in capture and 2.619 ns in
+shift, every clk pin 2.902 ns, and hold at fast has 0.100 ns.
+
 Not run yet: the stages from ``4_2_groute`` on, ``make signoff`` and the
 release run.

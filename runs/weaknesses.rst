@@ -190,9 +190,11 @@ and reading. Each names the run or document that shows it.
   than on release 1.0's netlist (328.2 us against 306.4 us from the start).
 - Shift mode now times the functional paths at the shift clock's 20 ns,
   clk to pclk included, since scan_en is not held there.
-- The scan-enable tree's figure in the integration notes (7.9 ns of the
+- The scan-enable tree's figure in the integration notes (7.6 ns of the
   tester's 10 ns lead) comes from the tree stage's estimate on the layout of
-  commit 968e2ca, and no routed figure is measured yet.
+  commit 82cb796, and no routed figure is measured yet. Hold from scan_en
+  had 0.100 ns at fast there, with the tester's edge taken right at the
+  clock edge (no minimum time after it is given).
 - Nine mutants of signoff's draw survive the bench on the mended RTL (26 of
   30 over all modules and 15 of 20 in control logic, both above the bars;
   signoff's mutants part at commit 968e2ca). We found no port behaviour that
