@@ -88,7 +88,10 @@ synthesis          117 s                                             176,309 cel
 3_1_place          782 s     -0.358, -10.671
 3_place            99 s      -0.016, -0.016       -0.755
 3_3_stitch         65 s                                              8 chains, 14,492 flops
-4_1_cts            510 s     -0.015, -0.036       +0.050             clk skew 0.378 ns at slow
+4_1_cts            510 s     -0.015, -0.036       +0.050             clk skew 0.378 ns at slow,
+                                                                     698 hold buffers
+4_2_groute         94 s                                              no overflow, 27.8% of tracks
+4_3_grepair        1,472 s   -0.718, -157.546     +0.024             343 hold buffers, no overflow
 =================  ========  ===================  =================  ==============================
 
 Setup and hold are each stage's own figures in the functional case, on
@@ -101,5 +104,10 @@ reaches its 14,612 pins 0.498 to 5.002 ns after the port at slow, the APB
 unit's pclk flops keep 2.466 ns of the lead in capture and 2.619 ns in
 shift, every clk pin 2.902 ns, and hold at fast has 0.100 ns.
 
-Not run yet: the stages from ``4_2_groute`` on, ``make signoff`` and the
+The repair on the guides read -2.456 ns after design repair (13,631
+endpoints, the worst on the register file's answer registers' reset) and
+ended at -0.692 ns on a transform-unit product, as release 1.0's flow
+reached -0.926 ns there on an earlier run.
+
+Not run yet: the stages from ``5_route`` on, ``make signoff`` and the
 release run.
