@@ -106,8 +106,8 @@ shift, every clk pin 2.902 ns, and hold at fast has 0.100 ns.
 
 The repair on the guides read -2.456 ns after design repair (13,631
 endpoints, the worst on the register file's answer registers' reset) and
-ended at -0.692 ns on a transform-unit product, as release 1.0's flow
-reached -0.926 ns there on an earlier run.
+ended at -0.692 ns on a transform-unit product. The rebuild of commit
+a452e75's inputs had ended this step at -0.926 ns (run table).
 
 Not run yet: the stages from ``5_route`` on, ``make signoff`` and the
 release run.

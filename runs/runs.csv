@@ -59,3 +59,7 @@ release_0b86970,outline_fixed.rst,signoff run --release from a clean checkout of
 tree_balance_trial1,clock_tree.rst,tree stage (clk skew 0.402 ns at slow),1,3512x2197,0.048,0.000,0.050,,,,
 tree_balance_trial3,clock_tree.rst,tree stage (clk skew 0.375 ns at slow),1,3512x2197,0.048,0.000,0.050,,,,108473
 release_1_1_clone,clock_tree.rst,detailed route (clk skew 0.367 ns at slow),1,3512x2197,,,,0,0,,
+mended_run1,port_faults.rst,repair on the guides of commit 83918fa (stopped: hold -10.382 ns at u_apb.state[1] SCE from the scan_en multicycle); the stage's own figures after setup repair,1,3512x2197,-0.869,,,0,,,
+mended_run2,port_faults.rst,tree stage of commit 968e2ca (clk skew 0.516 ns at slow; macro taps on the lane gate's net),1,3512x2197,0.003,0.000,0.045,,,,
+mended_run3_cts,port_faults.rst,tree stage of commit 82cb796 (clk skew 0.378 ns at slow),1,3512x2197,-0.015,-0.036,0.050,,,,
+mended_run3_grepair,port_faults.rst,repair on the guides of commit 82cb796; the stage's own figures,1,3512x2197,-0.718,-157.546,0.024,0,,,
