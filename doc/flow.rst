@@ -16,14 +16,17 @@ Stages
 =================  =========================================================
 Stage              What it does
 =================  =========================================================
-``1_synth``        yosys synthesis to the kit's cells, with ABC at 7.5 ns
+``1_synth``        yosys synthesis to the kit's cells, with ABC at 7.5 ns;
+                   the reset synchronizers stay modules until mapped
 ``2_1_floorplan``  the L outline, macros, pins, rows and placement blockages
 ``2_2_scan``       scan flops swapped in
 ``2_3_pdn``        the power grid
 ``3_1_place``      global and detailed placement
 ``3_place``        design and setup repair after placement
-``3_3_stitch``     eight scan chains stitched by location, lockup latches
-``4_1_cts``        clock trees, early macro taps, the clk branch balance
+``3_3_stitch``     eight scan chains stitched by location, every pclk flop
+                   in chain 7, lockup latches
+``4_1_cts``        clock trees, early macro taps (none on a net with more
+                   than 256 registers below), the clk branch balance
                    (``flow/clock_branches.tcl``), repair after the tree
 ``4_2_groute``     global route
 ``4_3_grepair``    design, setup, hold and antenna repair on the guides
