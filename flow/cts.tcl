@@ -226,13 +226,19 @@ set macro_lead 0.7
 set wire_delay_per_um 0.00025
 set buffer_delay 0.15
 set target [expr {$sink_mean - $macro_lead}]
+# One macro a tap: the routed layout of commit 82cb796 had nine macro
+# buffers on the four nets of one delay chain, which leads to the capsule
+# ingress divider's gate, and its registers came 0.3 ns later than the
+# placement estimate of the long wires had them (clk skew 0.692 ns routed
+# against 0.378 ns at the tree stage).
+set tapped [dict create]
 foreach entry $macro_buffers {
   lassign $entry buffer x y
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate net arrival loads cx cy
-    if {$loads >= 7} {
+    if {$loads >= 7 || [dict exists $tapped [$net getName]]} {
       continue
     }
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
@@ -248,6 +254,7 @@ foreach entry $macro_buffers {
   }
   set net [lindex $best 0]
   [$buffer findITerm A] connect $net
+  dict set tapped [$net getName] 1
   set index [lsearch -exact -index 0 $candidates $net]
   lset candidates $index 2 [expr {[lindex $best 2] + 1}]
 }
