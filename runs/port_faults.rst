@@ -92,6 +92,8 @@ synthesis          117 s                                             176,309 cel
                                                                      698 hold buffers
 4_2_groute         94 s                                              no overflow, 27.8% of tracks
 4_3_grepair        1,472 s   -0.718, -157.546     +0.024             343 hold buffers, no overflow
+5_route            2,010 s                                           no DRC error, no antenna
+5_1_extract        66 s      -0.304, -63.756      -0.302             read by the first repair round
 =================  ========  ===================  =================  ==============================
 
 Setup and hold are each stage's own figures in the functional case, on
@@ -109,5 +111,20 @@ endpoints, the worst on the register file's answer registers' reset) and
 ended at -0.692 ns on a transform-unit product. The rebuild of commit
 a452e75's inputs had ended this step at -0.926 ns (run table).
 
-Not run yet: the stages from ``5_route`` on, ``make signoff`` and the
-release run.
+On the routed layout the clock report read 0.692 ns of clk skew at slow
+(2.491 to 3.183 ns) and a lead of 0.181 ns at capsule bank 2, against
+0.378 ns and 0.414 ns at the tree stage. The late end was the capsule
+ingress divider's registers. The divider's gate takes its clock through
+a chain of four delay buffers, and nine macro buffers had their taps on
+that chain's nets (five on ``delaynet_18_clk``), because the taps are
+chosen by arrival and the chain's nets had the arrival the macros want.
+The placement estimate put those long wires at 0.1 ns per mm, and the
+routed wires came 0.3 ns later. The run was stopped in the first repair
+round.
+
+Fourth run
+----------
+
+The tree stage now gives each tap one macro buffer at most (commit
+aa7351a). The fourth run is ``make gds`` of that commit in the same build
+folder, from the tree stage on.
