@@ -118,9 +118,9 @@ ingress divider's registers. The divider's gate takes its clock through
 a chain of four delay buffers, and nine macro buffers had their taps on
 that chain's nets (five on ``delaynet_18_clk``), because the taps are
 chosen by arrival and the chain's nets had the arrival the macros want.
-The placement estimate put those long wires at 0.1 ns per mm, and the
-routed wires came 0.3 ns later. The run was stopped in the first repair
-round.
+With the routed wires the divider's registers came 0.3 ns later than the
+tree stage's placement estimate had them. The run was stopped in the first
+repair round.
 
 Fourth run
 ----------
