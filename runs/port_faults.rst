@@ -126,5 +126,8 @@ Fourth run
 ----------
 
 The tree stage now gives each tap one macro buffer at most (commit
-aa7351a). The fourth run is ``make gds`` of that commit in the same build
+aa7351a). A trial that kept the taps' subtrees apart as well (no register
+below two taps) was dropped: after the balance's first pass 693 of the
+14,399 register clock pins had no arrival, and setup repair then read
+-2.547 ns at a link register's scan enable. Its cause was not found. The fourth run is ``make gds`` of that commit in the same build
 folder, from the tree stage on.
