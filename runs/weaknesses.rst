@@ -237,3 +237,13 @@ and reading. Each names the run or document that shows it.
   (the unit's ports, clocks and register tasks; ``duplicates --change`` lists
   twelve shared runs), since it drives the same two units with a skewed
   clear of the command bits. The two could share an include file.
+- In one trial of the tree stage with other macro taps (each tap's subtree
+  kept apart), the branch balance's first pass left 693 of the 14,399 clk
+  register clock pins without an arrival, so one of its moves can break the
+  tree. The clock report's check of sinks without an arrival fails such a
+  layout, but the cause inside ``flow/clock_branches.tcl`` is not found
+  (run record Layout of the mended RTL, Fourth run).
+- The macro taps are chosen by arrival, one macro a tap, and several taps
+  can still sit on one delay chain that leads to a small gate (four on the
+  capsule ingress divider's chain in the fourth run), whose registers then
+  carry that wire, which the tree stage's estimate judges short.
