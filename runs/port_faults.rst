@@ -129,5 +129,46 @@ The tree stage now gives each tap one macro buffer at most (commit
 aa7351a). A trial that kept the taps' subtrees apart as well (no register
 below two taps) was dropped: after the balance's first pass 693 of the
 14,399 register clock pins had no arrival, and setup repair then read
--2.547 ns at a link register's scan enable. Its cause was not found. The fourth run is ``make gds`` of that commit in the same build
+-2.547 ns at a link register's scan enable. Its cause was not found.
+
+=================  ========  ===================  =================  ==============================
+Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
+=================  ========  ===================  =================  ==============================
+4_1_cts            504 s     -0.018, -0.046       +0.050             708 hold buffers
+4_2_groute         84 s                                              no overflow, 27.8% of tracks
+4_3_grepair        1,068 s   -0.664, -147.436     +0.002             6 hold buffers, no overflow
+5_route            1,676 s                                           no DRC error, no antenna
+5_1_extract        37 s
+=================  ========  ===================  =================  ==============================
+
+Hold repair on the guides stopped at -0.193 ns on ``u_regs.u_sync.meta[0]``
+with six buffers, where the third run's inserted 343 and ended at
++0.030 ns. The stage times clk and pclk together there, as shift mode
+does, and the stage's own figure in the functional case (+0.002 ns)
+leaves that crossing out, so the repair rounds after routing have to
+take it.
+
+The clock report on the routed layout (``5_route.odb``, slow):
+
+================================  ==============  ==============  ==============
+Figure                            Third run       Fourth run      Budget
+================================  ==============  ==============  ==============
+clk skew, tree stage              0.378 ns        not read        0.4 ns
+clk skew, routed                  0.692 ns        0.496 ns        0.5 ns
+latest register, routed           3.183 ns        2.990 ns
+macro leads, routed               0.181 to        -0.119 to       0.3 to 1.0 ns
+                                  0.914 ns        1.005 ns
+================================  ==============  ==============  ==============
+
+The register skew is inside the budget by 4 ps, again with the capsule
+ingress divider's registers at the late end. Four macros are outside
+their lead window: tree banks 5 and 7 come after the registers' mean
+(-0.119 and -0.048 ns), bank 6 is 0.075 ns ahead and bank 4 1.005 ns. The
+taps of tree banks 1 to 7 lie on the seven nets of one delay chain
+(``delaynet_31_clk`` to ``delaynet_37_clk``), so the later banks come
+later, and the routed wires are slower than the tree stage's estimate of
+them. The closing round moves a macro's buffer whose lead has left its
+window; on release 1.1's flow with release 1.0's placement it brought
+three macros back from 0.294, 1.021 and 1.057 ns, a smaller correction
+than the 0.42 ns that bank 5 needs here. The fourth run is ``make gds`` of that commit in the same build
 folder, from the tree stage on.
