@@ -153,7 +153,9 @@ The clock report on the routed layout (``5_route.odb``, slow):
 ================================  ==============  ==============  ==============
 Figure                            Third run       Fourth run      Budget
 ================================  ==============  ==============  ==============
-clk skew, tree stage              0.378 ns        not read        0.4 ns
+clk skew, tree stage              0.378 ns        0.329 ns        0.4 ns
+macro leads, tree stage           0.414 to        -0.327 to       0.3 to 1.0 ns
+                                  0.785 ns        0.913 ns
 clk skew, routed                  0.692 ns        0.496 ns        0.5 ns
 latest register, routed           3.183 ns        2.990 ns
 macro leads, routed               0.181 to        -0.119 to       0.3 to 1.0 ns
@@ -165,9 +167,10 @@ ingress divider's registers at the late end. Four macros are outside
 their lead window: tree banks 5 and 7 come after the registers' mean
 (-0.119 and -0.048 ns), bank 6 is 0.075 ns ahead and bank 4 1.005 ns. The
 taps of tree banks 1 to 7 lie on the seven nets of one delay chain
-(``delaynet_31_clk`` to ``delaynet_37_clk``), so the later banks come
-later, and the routed wires are slower than the tree stage's estimate of
-them. The closing round moves a macro's buffer whose lead has left its
+(``delaynet_31_clk`` to ``delaynet_37_clk``). The taps are chosen one
+after another on the arrivals read before the first of them, so every tap
+on the chain slows the nets after it, and the later banks come later, at
+the tree stage already (bank 7 at -0.327 ns). The closing round moves a macro's buffer whose lead has left its
 window; on release 1.1's flow with release 1.0's placement it brought
 three macros back from 0.294, 1.021 and 1.057 ns, a smaller correction
 than the 0.42 ns that bank 5 needs here. The fourth run is ``make gds`` of that commit in the same build
