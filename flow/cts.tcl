@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set location [$inst getLocation]
-  lappend candidates [list $net $arrival $loads [lindex $location 0] [lindex $location 1]]
+  lappend candidates [list $net $arrival $loads [lindex $location 0] [lindex $location 1] $pin_name]
 }
 puts "clk tree buffers: [llength $candidates]"
 if {[llength $candidates] < [llength $macro_buffers]} {
@@ -257,6 +257,18 @@ foreach entry $macro_buffers {
   dict set tapped [$net getName] 1
   set index [lsearch -exact -index 0 $candidates $net]
   lset candidates $index 2 [expr {[lindex $best 2] + 1}]
+
+  # A tap slows its net and every net after it, so the arrivals are read
+  # again before the next choice. Read once before the first choice, seven
+  # taps on one delay chain put tree bank 7's clock 0.327 ns after the
+  # registers' mean at the tree stage of commit aa7351a.
+  estimate_parasitics -placement
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    set arrival [get_property [get_pins [lindex $candidates $index 5]] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lset candidates $index 1 $arrival
+    }
+  }
 }
 detailed_placement
 global_connect
