@@ -175,3 +175,25 @@ window; on release 1.1's flow with release 1.0's placement it brought
 three macros back from 0.294, 1.021 and 1.057 ns, a smaller correction
 than the 0.42 ns that bank 5 needs here. The fourth run is ``make gds`` of that commit in the same build
 folder, from the tree stage on.
+
+Fifth run
+---------
+
+The taps now read the tree's arrivals again after each tap (commit
+f921e19). The fifth run is ``make gds`` of that commit in the same build
+folder, from the tree stage on.
+
+=================  ========  ===================  =================  ==============================
+Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
+=================  ========  ===================  =================  ==============================
+4_1_cts            661 s     +0.008, 0.000        +0.050             679 hold buffers
+=================  ========  ===================  =================  ==============================
+
+The tree stage left 0.329 ns of register skew at slow (2.555 to
+2.884 ns), but the leads of tree banks 4 to 7 stayed near zero (0.003 to
+0.139 ns; the others 0.446 to 0.917 ns). Those four banks lie at the south
+arm's east end (x = 3,003 um), and every tap within reach of them comes
+too late once the wire to the bank's buffer is counted, so the late leads
+come from the taps' places, not from their order. A planned feed for the
+east banks, such as a buffer of their own on an early net of the tree
+with a wire estimate that grows with length, was not tried.

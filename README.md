@@ -42,9 +42,9 @@ its own RTL, and the present RTL has no such figure yet.
 
 Runs: **R1.0** is the record run of release 1.0 (clean checkout of commit
 85f8fa4, signoff's record in runs/); **L1.1** is `make gds` of commit
-82cb796, which took synthesis and placement from the run of commit 968e2ca
+f921e19, which took synthesis and placement from the run of commit 968e2ca
 in the same, first empty, build folder (run record Layout of the mended
-RTL, Third run). Other runs are named in the row.
+RTL, Fifth run). Other runs are named in the row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,8 +52,8 @@ RTL, Third run). Other runs are named in the row.
 | Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (15 of 20), 98.89% lines, 97.78% branches; nine survivors listed in Known weaknesses | signoff mutants and coverage, commit 968e2ca | met |
 | Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved with the pose port and the 20-bit cycle budget free, at the built walk, level and queue sizes with two lanes; a step whose budget runs out ends within 113 cycles of the harness's lane timing; pass | `make formal`, `make xprop`, commit 48c0556 | met (the 1,200-cycle bound of Step flow rests on its derivation and the unit bench) |
 | Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.1% | R1.0 | met in 1.0 |
-| clk skew, tree stage | at most 0.4 ns at slow (specification, Clock tree) | 0.378 ns, macro leads 0.414 to 0.785 ns | L1.1, `4_1_cts` | met |
-| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.6 ns needed (tree 0.50 to 5.00 ns), 2.466 ns left in capture, hold +0.100 ns at fast | L1.1, `4_1_cts`, estimated wires (`scripts/scan_enable_report.tcl`) | met at the tree stage |
+| clk skew, tree stage | at most 0.4 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.329 ns; macro leads 0.003 to 0.917 ns, tree banks 4 to 7 under 0.3 ns | L1.1, `4_1_cts` | skew met, leads missed |
+| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.6 ns needed (tree 0.50 to 5.00 ns), 2.466 ns left in capture, hold +0.100 ns at fast | tree stage of commit 82cb796, estimated wires (`scripts/scan_enable_report.tcl`) | met at the tree stage |
 | clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 |
 | Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met in 1.0 |
 | Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met in 1.0, 9 ps |
