@@ -243,7 +243,12 @@ and reading. Each names the run or document that shows it.
   tree. The clock report's check of sinks without an arrival fails such a
   layout, but the cause inside ``flow/clock_branches.tcl`` is not found
   (run record Layout of the mended RTL, Fourth run).
-- The macro taps are chosen by arrival, one macro a tap, and several taps
-  can still sit on one delay chain that leads to a small gate (four on the
-  capsule ingress divider's chain in the fourth run), whose registers then
-  carry that wire, which the tree stage's estimate judges short.
+- The macro taps are chosen by arrival and a wire estimate of 0.25 ns per
+  mm, one macro a tap, with the arrivals read again after each tap. On the
+  mended RTL's placement no tap within reach of tree banks 4 to 7, at the
+  south arm's east end, gives them their lead: the tree stage of commit
+  f921e19 left them 0.003 to 0.139 ns ahead of the registers' mean, against
+  the specification's 0.3 ns, and only the closing round's macro step on
+  the routed layout can still move them. Several taps can also sit on one
+  delay chain that leads to a small gate, whose registers then carry their
+  wires (run record Layout of the mended RTL).
