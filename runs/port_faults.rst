@@ -187,7 +187,16 @@ folder, from the tree stage on.
 Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
 =================  ========  ===================  =================  ==============================
 4_1_cts            661 s     +0.008, 0.000        +0.050             679 hold buffers
+4_2_groute         74 s                                              no overflow
+4_3_grepair        972 s     -0.672, -147.455     -0.001             11 hold buffers, no overflow
 =================  ========  ===================  =================  ==============================
+
+As in the fourth run, hold repair on the guides stopped at -0.193 ns on
+``u_regs.u_sync.meta[0]``, the clk side's first stage for the APB
+request, which that stage times against pclk as shift mode does. The
+third run's repair had ended at +0.030 ns with 343 buffers. The repair
+rounds after routing and sign-off's shift mode still have to be read for
+it.
 
 The tree stage left 0.329 ns of register skew at slow (2.555 to
 2.884 ns), but the leads of tree banks 4 to 7 stayed near zero (0.003 to
