@@ -252,3 +252,9 @@ and reading. Each names the run or document that shows it.
   the routed layout can still move them. Several taps can also sit on one
   delay chain that leads to a small gate, whose registers then carry their
   wires (run record Layout of the mended RTL).
+- On the tree of commits aa7351a and f921e19, hold repair on the guides
+  stops at -0.193 ns on ``u_regs.u_sync.meta[0]`` (the APB request's first
+  synchronizer stage, timed against pclk as shift mode times it) after 6 to
+  11 buffers, with RSZ-0064, where the run before them ended at +0.030 ns
+  with 343. The stage's own figure in the functional case leaves that
+  crossing out, so it shows -0.001 ns.
