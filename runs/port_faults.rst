@@ -189,6 +189,8 @@ Stage              Time      Setup (worst, TNS)   Hold (worst)       Notes
 4_1_cts            661 s     +0.008, 0.000        +0.050             679 hold buffers
 4_2_groute         74 s                                              no overflow
 4_3_grepair        972 s     -0.672, -147.455     -0.001             11 hold buffers, no overflow
+5_route            1,464 s                                           no DRC error, no antenna
+5_1_extract        32 s      -1.230, -4,346.284   -0.213             read by the first repair round
 =================  ========  ===================  =================  ==============================
 
 As in the fourth run, hold repair on the guides stopped at -0.193 ns on
@@ -206,3 +208,12 @@ too late once the wire to the bank's buffer is counted, so the late leads
 come from the taps' places, not from their order. A planned feed for the
 east banks, such as a buffer of their own on an early net of the tree
 with a wire estimate that grows with length, was not tried.
+
+On the routed layout the clock report read 0.485 ns of register skew at
+slow (2.524 to 3.009 ns, the capsule ingress divider's registers last)
+and macro leads of -0.077 to 0.956 ns: tree banks 4, 5 and 7 at -0.077,
+0.059 and 0.190 ns. The first repair round then started from -1.230 ns
+of setup (TNS -4,346 ns) on the extracted layout, against -0.304 ns in
+the third run, whose leads were all inside the window at the tree stage.
+The run was in its first repair round when this record was written, and
+``make signoff`` has not been run on it.

@@ -33,9 +33,10 @@ or with PSLVERR, and BIST_STATUS reads a whole result or zero. scan_en is
 now timed in shift and capture, and the hold round's guard compares with
 the loads it had before hold repair. These changes and release 1.1's flow
 (Tayra-CDU releases, Release 1.1) go into one new layout from an empty build folder.
-That layout was built up to its repair on the guides and **is not signed
-off**: `make signoff` has not been run on it (run record Layout of the
-mended RTL). The rows below that name R1.0 give release 1.0's figures on
+That layout is routed with no DRC error and was in its first repair round
+when this was written. It **is not signed off**: `make signoff` has not
+been run on it, and its macros' clock leads miss their window (run record
+Layout of the mended RTL). The rows below that name R1.0 give release 1.0's figures on
 its own RTL, and the present RTL has no such figure yet.
 
 ## Targets
@@ -54,6 +55,8 @@ RTL, Fifth run). Other runs are named in the row.
 | Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.1% | R1.0 | met in 1.0 |
 | clk skew, tree stage | at most 0.4 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.329 ns; macro leads 0.003 to 0.917 ns, tree banks 4 to 7 under 0.3 ns | L1.1, `4_1_cts` | skew met, leads missed |
 | scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.6 ns needed (tree 0.50 to 5.00 ns), 2.466 ns left in capture, hold +0.100 ns at fast | tree stage of commit 82cb796, estimated wires (`scripts/scan_enable_report.tcl`) | met at the tree stage |
+| clk skew, routed | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.485 ns; leads -0.077 to 0.956 ns, tree banks 4, 5 and 7 under 0.3 ns | L1.1, `5_route` | skew met, leads missed |
+| Setup, routed before repair | (repaired by the rounds that follow) | -1.230 ns at slow on extracted wires (the late tree banks' read paths) | L1.1, `5_1_extract` | open |
 | clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 |
 | Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met in 1.0 |
 | Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met in 1.0, 9 ps |
@@ -73,8 +76,10 @@ test of the top-level bench that fails on the RTL of commit a33bfe5 (the
 presetn skew case is a unit bench, since the bench cannot reach inside the
 design); the liveness proof without its assumption that every step closes
 within six cycles; the interface specification's figures at the ports.
-Open: the layout of the present RTL and its sign-off, and the rest of
-Known weaknesses (runs/).
+Open: the macros' clock leads on the present RTL's placement (tree banks
+4 to 7 at the south arm's east end get no tap that leads them by 0.3 ns),
+the layout's repair rounds and its sign-off, and the rest of Known
+weaknesses (runs/).
 The changes went into a new run from the mended RTL rather than an ECO on
 release 1.0's database, so there is no ECO script or patch.
 
