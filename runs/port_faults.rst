@@ -212,8 +212,9 @@ with a wire estimate that grows with length, was not tried.
 On the routed layout the clock report read 0.485 ns of register skew at
 slow (2.524 to 3.009 ns, the capsule ingress divider's registers last)
 and macro leads of -0.077 to 0.956 ns: tree banks 4, 5 and 7 at -0.077,
-0.059 and 0.190 ns. The first repair round then started from -1.230 ns
-of setup (TNS -4,346 ns) on the extracted layout, against -0.304 ns in
-the third run, whose leads were all inside the window at the tree stage.
-The run was in its first repair round when this record was written, and
+0.059 and 0.190 ns. The first repair round read -1.230 ns of setup
+(TNS -4,346 ns) on the extracted layout, against -0.304 ns in the third
+run, and -0.043 ns after its first setup repair, on a traversal
+register's reset (its log). We did not read the paths behind the
+-1.230 ns. The run was in that round when this record was written, and
 ``make signoff`` has not been run on it.

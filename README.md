@@ -56,7 +56,7 @@ RTL, Fifth run). Other runs are named in the row.
 | clk skew, tree stage | at most 0.4 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.329 ns; macro leads 0.003 to 0.917 ns, tree banks 4 to 7 under 0.3 ns | L1.1, `4_1_cts` | skew met, leads missed |
 | scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.6 ns needed (tree 0.50 to 5.00 ns), 2.466 ns left in capture, hold +0.100 ns at fast | tree stage of commit 82cb796, estimated wires (`scripts/scan_enable_report.tcl`) | met at the tree stage |
 | clk skew, routed | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.485 ns; leads -0.077 to 0.956 ns, tree banks 4, 5 and 7 under 0.3 ns | L1.1, `5_route` | skew met, leads missed |
-| Setup, routed before repair | (repaired by the rounds that follow) | -1.230 ns at slow on extracted wires (the late tree banks' read paths) | L1.1, `5_1_extract` | open |
+| Setup, first repair round | no negative slack after the rounds | -1.230 ns at slow on extracted wires before it, -0.043 ns after its first setup repair (a traversal register's reset) | L1.1, `5_2_eco` log | open, round running |
 | clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead | 0.460 ns, leads 0.366 to 0.957 ns | R1.0 (`make clock-report`) | met in 1.0 |
 | Setup, every mode | no negative slack | +0.278 ns at slow (func, capture, bist) | R1.0 | met in 1.0 |
 | Hold, every mode | no negative slack | +0.009 ns at fast | R1.0 | met in 1.0, 9 ps |
