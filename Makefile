@@ -141,7 +141,7 @@ $(OUT)/5_2_eco.stamp: FORCE $(OUT)/5_1_extract.stamp $(OUT)/5_route.odb $(OUT)/5
 $(OUT)/5_3_extract.stamp: FORCE $(OUT)/5_2_eco.stamp $(OUT)/5_2_eco.odb flow/extract.tcl flow/spef.tcl
 	$(call run_stage,EXTRACT_IN=5_2_eco EXTRACT_OUT=5_3_extract $(OPENROAD) flow/extract.tcl)
 
-$(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5_3_extract_slow.spef $(OUT)/5_3_extract_fast.spef flow/eco_close.tcl flow/clock_branches.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
+$(OUT)/5_4_eco.stamp: FORCE $(OUT)/5_3_extract.stamp $(OUT)/5_2_eco.odb $(OUT)/5_3_extract_slow.spef $(OUT)/5_3_extract_fast.spef flow/eco_close.tcl flow/clock_branches.tcl flow/macro_feed.tcl flow/eco_lib.tcl flow/droute.tcl $(SETUP) $(SDC)
 	$(call run_stage,ECO_IN=5_2_eco ECO_SPEF=5_3_extract ECO_OUT=5_4_eco $(OPENROAD) flow/eco_close.tcl,THREADS=$(ROUTE_THREADS) PASSES=$(REPAIR_PASSES))
 
 # Parasitics of the closing round's layout, and a hold round on them, in

@@ -13,7 +13,8 @@
 #   2. stronger buffers in the bypass's reset tree on failing paths;
 #   3. a buffer for each net still over a slew or capacitance limit;
 #   4. stronger or extra buffers on failing setup paths;
-#   5. macro clock leads back in their window, and buffers on late clock
+#   5. macro clock leads back in their window (a feed for a late macro far
+#      from every early point), and buffers on late clock
 #      branches and slow register clock pins;
 #   6. setup repair by the resizer, then hold repair.
 # Cells that the round does not add or resize stay where they are, and only
@@ -442,6 +443,9 @@ report_state failing
 set branch_early_edge -1.0
 set branch_late_edge 1.0
 source flow/clock_branches.tcl
+# A late macro that no point within reach serves gets a feed from an early
+# point further off (flow/macro_feed.tcl).
+source flow/macro_feed.tcl
 
 # On the first round's database signoff found
 # capture-mode port skew of 0.647 ns at slow (limit 0.5): the transform

@@ -1,0 +1,215 @@
+# Feeds for late macros in the closing round (sourced by flow/eco_close.tcl
+# after flow/clock_branches.tcl; uses its tree walks, moves and failed macros,
+# and new_buffer, core_point and iterm_location from flow/eco_lib.tcl)
+#
+# The branch balance moves a late macro's buffer to a point within
+# 1,000 um. Every early point of the clk tree lies in the west half, near
+# the clk port, so tree banks 4, 5 and 7 at the east end of the south arm
+# found none: on the routed layout of commit f921e19 their leads were
+# -0.077 to 0.190 ns against the specification's 0.3 (Clock tree). The
+# taps of tree banks 4 to 7 lay 2.3 to 2.7 mm away, and that wire gave
+# their macro buffers' inputs 0.41 to 0.55 ns of slew at the tree stage.
+#
+# Such macros, grouped by place (within feed_group_um of the group's first),
+# share a feed: feed_stages sixteen-drive buffers spaced evenly on an
+# L-shaped path from a free-tree point to the group's centre, the last of
+# which drives the group's macro buffers. The point carries one buffer
+# input more and a short wire. The timer has no wire for the new nets, so
+# the point is chosen on a model of the feed's delay at slow: the point's
+# arrival plus feed_delay_base and feed_delay_per_mm of path length, aimed
+# at feed_lead_target. The model fits two readings of this feed on
+# placement estimates: 1.006 ns over 2,459 um (this file on the routed
+# layout of commit f921e19, every net estimated) and 1.023 ns over
+# 3,152 um (the same feed built in the tree stage of a trial that was not
+# kept).
+
+set feed_group_um 800
+set feed_lead_min 0.45
+set feed_stages 4
+set feed_lead_target 0.65
+set feed_delay_base 0.86
+set feed_delay_per_mm 0.06
+set feed_halo_um 20
+
+# A place outside every macro and its halo: a point inside one moves to the
+# nearer of the macro's lower and upper halo edge.
+proc feed_clear_of_macros {x y} {
+  global feed_halo_um
+  set block [ord::get_db_block]
+  set halo [expr {$feed_halo_um * [$block getDbUnitsPerMicron]}]
+  foreach pass {1 2 3} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        set below [expr {[$box yMin] - $halo - 5000}]
+        set above [expr {[$box yMax] + $halo + 5000}]
+        set y [expr {$y - $below < $above - $y ? $below : $above}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  core_point $x $y
+}
+
+# The place of stage index of count on the L-shaped path from (tx, ty) to
+# (cx, cy), first across, then up or down
+proc feed_stage_place {index count tx ty cx cy} {
+  set length [expr {abs($cx - $tx) + abs($cy - $ty)}]
+  set along [expr {$count == 1 ? $length : double($length) * $index / ($count - 1)}]
+  set across [expr {abs($cx - $tx)}]
+  if {$along <= $across} {
+    set x [expr {$tx + ($cx >= $tx ? 1 : -1) * $along}]
+    set y $ty
+  } else {
+    set x $cx
+    set y [expr {$ty + ($cy >= $ty ? 1 : -1) * ($along - $across)}]
+  }
+  feed_clear_of_macros [expr {int($x)}] [expr {int($y)}]
+}
+
+set feed_buffers [lmap name $branch_failed {$branch_block findInst $name}]
+set feed_groups {}
+foreach buffer $feed_buffers {
+  lassign [$buffer getLocation] x y
+  set joined 0
+  for {set index 0} {$index < [llength $feed_groups]} {incr index} {
+    lassign [lindex $feed_groups $index 0] first fx fy
+    if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
+      lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $buffer $x $y]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend feed_groups [list [list $buffer $x $y]]
+  }
+}
+
+# A macro that the balance left in place with a lead under feed_lead_min
+# joins a group that lies within feed_group_um: on the routed layout of
+# commit f921e19 tree bank 6, beside banks 5 and 7, kept a tap 2.5 mm away
+# with a lead of 0.355 ns, just inside the window.
+set feed_moved [dict create]
+foreach move $branch_moves {
+  dict set feed_moved [[[lindex $move 0] getInst] getName] 1
+}
+foreach inst $branch_macro_buffers {
+  if {[lsearch -exact $feed_buffers $inst] >= 0 || [dict exists $feed_moved [$inst getName]]} {
+    continue
+  }
+  set lead ""
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set lead [expr {$branch_new_mean - [branch_arrival $iterm]}]
+      break
+    }
+  }
+  if {$lead eq "" || $lead >= $feed_lead_min} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < [llength $feed_groups]} {incr index} {
+    lassign [lindex $feed_groups $index 0] first fx fy
+    if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
+      lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $inst $x $y]]]
+      lappend feed_buffers $inst
+      puts [format "  macro %-70s lead %.3f ns: joins the feed of %s" [$inst getName] $lead [$first getName]]
+      break
+    }
+  }
+}
+puts "macro feeds: [llength $feed_groups] for [llength $feed_buffers] macro buffers"
+
+set feed_built 0
+foreach group $feed_groups {
+  set x_sum 0
+  set y_sum 0
+  foreach entry $group {
+    lassign $entry buffer x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set cx [expr {$x_sum / [llength $group]}]
+  set cy [expr {$y_sum / [llength $group]}]
+  set here [list $cx $cy]
+
+  # The point whose modelled lead lies nearest the target: any net of the
+  # free tree that a buffer drives, with a free load. The branch balance's
+  # points leave out nets with many registers below, because a move hangs
+  # a wire on them; a feed hangs one buffer input.
+  set best ""
+  set best_cost 1e9
+  foreach net [$branch_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_macro_* [$net getName]] || [dict exists $branch_touched [$net getName]]} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [net_loads $net]] >= $branch_max_fanout || [branch_root $net] ne "port"} {
+      continue
+    }
+    set ancestors [branch_ancestors $net]
+    if {[llength $ancestors] == 0} {
+      continue
+    }
+    set root_terms [[[branch_input [lindex $ancestors end]] getNet] getBTerms]
+    if {[llength $root_terms] == 0 || [[lindex $root_terms 0] getName] ne "clk"} {
+      continue
+    }
+    set below_moved 0
+    foreach inst $ancestors {
+      if {[dict exists $branch_moved_nodes [$inst getName]]} {
+        set below_moved 1
+        break
+      }
+    }
+    if {$below_moved} {
+      continue
+    }
+    set arrival [branch_arrival $driver]
+    set place [iterm_location $driver]
+    set distance [branch_distance $place $here]
+    set lead [expr {$branch_new_mean - ($arrival + $feed_delay_base + $distance / 1000.0 * $feed_delay_per_mm)}]
+    set cost [expr {abs($lead - $feed_lead_target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $place $distance $lead]
+    }
+  }
+  if {$best eq ""} {
+    error "no free clk tree point for a macro feed to [[lindex $group 0 0] getName]"
+  }
+  lassign $best point arrival place distance lead
+  lassign $place tx ty
+  dict set branch_touched [$point getName] 1
+
+  # The chain, from the point to the centre; the last stage takes the
+  # group's macro buffers.
+  set net $point
+  for {set stage 0} {$stage < $feed_stages} {incr stage} {
+    set loads {}
+    if {$stage == $feed_stages - 1} {
+      set loads [lmap entry $group {[lindex $entry 0] findITerm A}]
+    }
+    lassign [feed_stage_place $stage $feed_stages $tx $ty $cx $cy] x y
+    set stage_buffer [new_buffer sg13g2_buf_16 clk_macro_feed $net $loads $x $y]
+    set net [[$stage_buffer findITerm X] getNet]
+    $net setSigType CLOCK
+    dict set branch_touched [$net getName] 1
+  }
+  incr feed_built
+  foreach entry $group {
+    puts [format "  macro %-70s feed from %s (%.3f ns, %.0f um), lead %.3f ns (model)" [[lindex $entry 0] getName] \
+      [$point getName] $arrival $distance $lead]
+  }
+}
+puts "macro feeds built: $feed_built"
