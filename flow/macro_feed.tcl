@@ -17,17 +17,16 @@
 # input more and a short wire. The timer has no wire for the new nets, so
 # the point is chosen on a model of the feed's delay at slow: the point's
 # arrival plus feed_delay_base and feed_delay_per_mm of path length, aimed
-# at feed_lead_target. The model fits two readings of this feed on
-# placement estimates: 1.006 ns over 2,459 um (this file on the routed
-# layout of commit f921e19, every net estimated) and 1.023 ns over
-# 3,152 um (the same feed built in the tree stage of a trial that was not
-# kept).
+# at feed_lead_target. The model lies between two readings of this feed
+# on placement estimates: 1.120 ns over 3,168 um (scripts/macro_feed_dry.tcl
+# on the routed layout of commit f921e19) and 1.023 ns over 3,152 um (the
+# same feed built in the tree stage of a trial that was not kept).
 
 set feed_group_um 800
 set feed_lead_min 0.45
 set feed_stages 4
 set feed_lead_target 0.65
-set feed_delay_base 0.86
+set feed_delay_base 0.88
 set feed_delay_per_mm 0.06
 set feed_halo_um 20
 
