@@ -73,142 +73,150 @@ proc feed_stage_place {index count tx ty cx cy} {
   feed_clear_of_macros [expr {int($x)}] [expr {int($y)}]
 }
 
-set feed_buffers [lmap name $branch_failed {$branch_block findInst $name}]
-set feed_groups {}
-foreach buffer $feed_buffers {
-  lassign [$buffer getLocation] x y
-  set joined 0
-  for {set index 0} {$index < [llength $feed_groups]} {incr index} {
-    lassign [lindex $feed_groups $index 0] first fx fy
-    if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
-      lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $buffer $x $y]]]
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    lappend feed_groups [list [list $buffer $x $y]]
-  }
-}
-
-# A macro that the balance left in place with a lead under feed_lead_min
-# joins a group that lies within feed_group_um: on the routed layout of
-# commit f921e19 tree bank 6, beside banks 5 and 7, kept a tap 2.5 mm away
-# with a lead of 0.355 ns, just inside the window.
-set feed_moved [dict create]
-foreach move $branch_moves {
-  dict set feed_moved [[[lindex $move 0] getInst] getName] 1
-}
-foreach inst $branch_macro_buffers {
-  if {[lsearch -exact $feed_buffers $inst] >= 0 || [dict exists $feed_moved [$inst getName]]} {
-    continue
-  }
-  set lead ""
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set lead [expr {$branch_new_mean - [branch_arrival $iterm]}]
-      break
-    }
-  }
-  if {$lead eq "" || $lead >= $feed_lead_min} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < [llength $feed_groups]} {incr index} {
-    lassign [lindex $feed_groups $index 0] first fx fy
-    if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
-      lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $inst $x $y]]]
-      lappend feed_buffers $inst
-      puts [format "  macro %-70s lead %.3f ns: joins the feed of %s" [$inst getName] $lead [$first getName]]
-      break
-    }
-  }
-}
-puts "macro feeds: [llength $feed_groups] for [llength $feed_buffers] macro buffers"
-
-set feed_built 0
-foreach group $feed_groups {
-  set x_sum 0
-  set y_sum 0
-  foreach entry $group {
-    lassign $entry buffer x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  set cx [expr {$x_sum / [llength $group]}]
-  set cy [expr {$y_sum / [llength $group]}]
-  set here [list $cx $cy]
-
-  # The point whose modelled lead lies nearest the target: any net of the
-  # free tree that a buffer drives, with a free load. The branch balance's
-  # points leave out nets with many registers below, because a move hangs
-  # a wire on them; a feed hangs one buffer input.
-  set best ""
-  set best_cost 1e9
-  foreach net [$branch_block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clk_macro_* [$net getName]] || [dict exists $branch_touched [$net getName]]} {
-      continue
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[llength [net_loads $net]] >= $branch_max_fanout || [branch_root $net] ne "port"} {
-      continue
-    }
-    set ancestors [branch_ancestors $net]
-    if {[llength $ancestors] == 0} {
-      continue
-    }
-    set root_terms [[[branch_input [lindex $ancestors end]] getNet] getBTerms]
-    if {[llength $root_terms] == 0 || [[lindex $root_terms 0] getName] ne "clk"} {
-      continue
-    }
-    set below_moved 0
-    foreach inst $ancestors {
-      if {[dict exists $branch_moved_nodes [$inst getName]]} {
-        set below_moved 1
+# The step runs inside a procedure, so that its names leave the closing
+# round's own alone (a first run of this file set the round's stage to 4).
+proc macro_feeds {} {
+  global branch_failed branch_block branch_moves branch_macro_buffers branch_new_mean branch_touched
+  global branch_max_fanout branch_moved_nodes feed_group_um feed_lead_min feed_stages feed_lead_target
+  global feed_delay_base feed_delay_per_mm
+  set feed_buffers [lmap name $branch_failed {$branch_block findInst $name}]
+  set feed_groups {}
+  foreach buffer $feed_buffers {
+    lassign [$buffer getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $feed_groups]} {incr index} {
+      lassign [lindex $feed_groups $index 0] first fx fy
+      if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
+        lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $buffer $x $y]]]
+        set joined 1
         break
       }
     }
-    if {$below_moved} {
+    if {!$joined} {
+      lappend feed_groups [list [list $buffer $x $y]]
+    }
+  }
+
+  # A macro that the balance left in place with a lead under feed_lead_min
+  # joins a group that lies within feed_group_um: on the routed layout of
+  # commit f921e19 tree bank 6, beside banks 5 and 7, kept a tap 2.5 mm away
+  # with a lead of 0.355 ns, just inside the window.
+  set feed_moved [dict create]
+  foreach move $branch_moves {
+    dict set feed_moved [[[lindex $move 0] getInst] getName] 1
+  }
+  foreach inst $branch_macro_buffers {
+    if {[lsearch -exact $feed_buffers $inst] >= 0 || [dict exists $feed_moved [$inst getName]]} {
       continue
     }
-    set arrival [branch_arrival $driver]
-    set place [iterm_location $driver]
-    set distance [branch_distance $place $here]
-    set lead [expr {$branch_new_mean - ($arrival + $feed_delay_base + $distance / 1000.0 * $feed_delay_per_mm)}]
-    set cost [expr {abs($lead - $feed_lead_target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $place $distance $lead]
+    set lead ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set lead [expr {$branch_new_mean - [branch_arrival $iterm]}]
+        break
+      }
+    }
+    if {$lead eq "" || $lead >= $feed_lead_min} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < [llength $feed_groups]} {incr index} {
+      lassign [lindex $feed_groups $index 0] first fx fy
+      if {abs($x - $fx) + abs($y - $fy) <= $feed_group_um * [$branch_block getDbUnitsPerMicron]} {
+        lset feed_groups $index [concat [lindex $feed_groups $index] [list [list $inst $x $y]]]
+        lappend feed_buffers $inst
+        puts [format "  macro %-70s lead %.3f ns: joins the feed of %s" [$inst getName] $lead [$first getName]]
+        break
+      }
     }
   }
-  if {$best eq ""} {
-    error "no free clk tree point for a macro feed to [[lindex $group 0 0] getName]"
-  }
-  lassign $best point arrival place distance lead
-  lassign $place tx ty
-  dict set branch_touched [$point getName] 1
+  puts "macro feeds: [llength $feed_groups] for [llength $feed_buffers] macro buffers"
 
-  # The chain, from the point to the centre; the last stage takes the
-  # group's macro buffers.
-  set net $point
-  for {set stage 0} {$stage < $feed_stages} {incr stage} {
-    set loads {}
-    if {$stage == $feed_stages - 1} {
-      set loads [lmap entry $group {[lindex $entry 0] findITerm A}]
+  set feed_built 0
+  foreach group $feed_groups {
+    set x_sum 0
+    set y_sum 0
+    foreach entry $group {
+      lassign $entry buffer x y
+      incr x_sum $x
+      incr y_sum $y
     }
-    lassign [feed_stage_place $stage $feed_stages $tx $ty $cx $cy] x y
-    set stage_buffer [new_buffer sg13g2_buf_16 clk_macro_feed $net $loads $x $y]
-    set net [[$stage_buffer findITerm X] getNet]
-    $net setSigType CLOCK
-    dict set branch_touched [$net getName] 1
+    set cx [expr {$x_sum / [llength $group]}]
+    set cy [expr {$y_sum / [llength $group]}]
+    set here [list $cx $cy]
+
+    # The point whose modelled lead lies nearest the target: any net of the
+    # free tree that a buffer drives, with a free load. The branch balance's
+    # points leave out nets with many registers below, because a move hangs
+    # a wire on them; a feed hangs one buffer input.
+    set best ""
+    set best_cost 1e9
+    foreach net [$branch_block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match clk_macro_* [$net getName]] || [dict exists $branch_touched [$net getName]]} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[llength [net_loads $net]] >= $branch_max_fanout || [branch_root $net] ne "port"} {
+        continue
+      }
+      set ancestors [branch_ancestors $net]
+      if {[llength $ancestors] == 0} {
+        continue
+      }
+      set root_terms [[[branch_input [lindex $ancestors end]] getNet] getBTerms]
+      if {[llength $root_terms] == 0 || [[lindex $root_terms 0] getName] ne "clk"} {
+        continue
+      }
+      set below_moved 0
+      foreach inst $ancestors {
+        if {[dict exists $branch_moved_nodes [$inst getName]]} {
+          set below_moved 1
+          break
+        }
+      }
+      if {$below_moved} {
+        continue
+      }
+      set arrival [branch_arrival $driver]
+      set place [iterm_location $driver]
+      set distance [branch_distance $place $here]
+      set lead [expr {$branch_new_mean - ($arrival + $feed_delay_base + $distance / 1000.0 * $feed_delay_per_mm)}]
+      set cost [expr {abs($lead - $feed_lead_target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $arrival $place $distance $lead]
+      }
+    }
+    if {$best eq ""} {
+      error "no free clk tree point for a macro feed to [[lindex $group 0 0] getName]"
+    }
+    lassign $best point arrival place distance lead
+    lassign $place tx ty
+    dict set branch_touched [$point getName] 1
+
+    # The chain, from the point to the centre; the last stage takes the
+    # group's macro buffers.
+    set net $point
+    for {set stage 0} {$stage < $feed_stages} {incr stage} {
+      set loads {}
+      if {$stage == $feed_stages - 1} {
+        set loads [lmap entry $group {[lindex $entry 0] findITerm A}]
+      }
+      lassign [feed_stage_place $stage $feed_stages $tx $ty $cx $cy] x y
+      set stage_buffer [new_buffer sg13g2_buf_16 clk_macro_feed $net $loads $x $y]
+      set net [[$stage_buffer findITerm X] getNet]
+      $net setSigType CLOCK
+      dict set branch_touched [$net getName] 1
+    }
+    incr feed_built
+    foreach entry $group {
+      puts [format "  macro %-70s feed from %s (%.3f ns, %.0f um), lead %.3f ns (model)" [[lindex $entry 0] getName] \
+        [$point getName] $arrival $distance $lead]
+    }
   }
-  incr feed_built
-  foreach entry $group {
-    puts [format "  macro %-70s feed from %s (%.3f ns, %.0f um), lead %.3f ns (model)" [[lindex $entry 0] getName] \
-      [$point getName] $arrival $distance $lead]
-  }
+  puts "macro feeds built: $feed_built"
 }
-puts "macro feeds built: $feed_built"
+macro_feeds
