@@ -12,22 +12,26 @@
 #
 # Such macros, grouped by place (within feed_group_um of the group's first),
 # share a feed: feed_stages sixteen-drive buffers spaced evenly on an
-# L-shaped path from a free-tree point to the group's centre, the last of
-# which drives the group's macro buffers. The point carries one buffer
-# input more and a short wire. The timer has no wire for the new nets, so
-# the point is chosen on a model of the feed's delay at slow: the point's
-# arrival plus feed_delay_base and feed_delay_per_mm of path length, aimed
-# at feed_lead_target. The model lies between two readings of this feed
-# on placement estimates: 1.120 ns over 3,168 um (scripts/macro_feed_dry.tcl
-# on the routed layout of commit f921e19) and 1.023 ns over 3,152 um (the
-# same feed built in the tree stage of a trial that was not kept).
+# L-shaped path from a free-tree point to the group's centre, and one more
+# beside each macro buffer. The point carries one buffer input more and a
+# short wire. The timer has no wire for the new nets, so the point is
+# chosen on a model of the feed's delay at slow: the point's arrival plus
+# feed_delay_base and feed_delay_per_mm of path length, aimed at
+# feed_lead_target. The model fits two readings of scripts/macro_feed_dry.tcl
+# on the routed layout of commit f921e19 (placement estimates): 1.224 ns
+# over 2,988 um and 0.913 ns over 1,531 um from the point to the macro
+# buffers' outputs. The last buffer for each macro is there because in the
+# closing round of commit 18ab1a9's flow, whose feed ended in one buffer
+# for the group, the macro buffers 270 to 390 um from that buffer came
+# 0.2 ns after the others (leads 0.344 and 0.541 to 0.557 ns, extracted).
 
 set feed_group_um 800
 set feed_lead_min 0.45
+set feed_move_max_um 600
 set feed_stages 4
 set feed_lead_target 0.65
-set feed_delay_base 0.88
-set feed_delay_per_mm 0.06
+set feed_delay_base 0.59
+set feed_delay_per_mm 0.21
 set feed_halo_um 20
 
 # A place outside every macro and its halo: a point inside one moves to the
@@ -78,8 +82,24 @@ proc feed_stage_place {index count tx ty cx cy} {
 proc macro_feeds {} {
   global branch_failed branch_block branch_moves branch_macro_buffers branch_new_mean branch_touched
   global branch_max_fanout branch_moved_nodes feed_group_um feed_lead_min feed_stages feed_lead_target
-  global feed_delay_base feed_delay_per_mm
+  global feed_delay_base feed_delay_per_mm feed_move_max_um
   set feed_buffers [lmap name $branch_failed {$branch_block findInst $name}]
+  # A macro that the balance moved further than feed_move_max_um takes a
+  # feed instead: in the closing round of commit 18ab1a9's flow capsule bank
+  # 2 was moved 989 um for an estimated lead of 0.354 ns and came to
+  # 0.250 ns on the routed layout.
+  foreach move $branch_moves {
+    lassign $move pin candidate
+    set inst [$pin getInst]
+    if {![string match clk_macro_buf_* [$inst getName]]} {
+      continue
+    }
+    set distance [branch_distance [iterm_location $pin] [iterm_location [driver_iterm $candidate]]]
+    if {$distance > $feed_move_max_um} {
+      puts [format "  macro %-70s moved %.0f um: takes a feed instead" [$inst getName] $distance]
+      lappend feed_buffers $inst
+    }
+  }
   set feed_groups {}
   foreach buffer $feed_buffers {
     lassign [$buffer getLocation] x y
@@ -197,19 +217,22 @@ proc macro_feeds {} {
     lassign $place tx ty
     dict set branch_touched [$point getName] 1
 
-    # The chain, from the point to the centre; the last stage takes the
-    # group's macro buffers.
+    # The chain, from the point to the centre, and a last buffer beside
+    # each macro buffer.
     set net $point
     for {set stage 0} {$stage < $feed_stages} {incr stage} {
-      set loads {}
-      if {$stage == $feed_stages - 1} {
-        set loads [lmap entry $group {[lindex $entry 0] findITerm A}]
-      }
       lassign [feed_stage_place $stage $feed_stages $tx $ty $cx $cy] x y
-      set stage_buffer [new_buffer sg13g2_buf_16 clk_macro_feed $net $loads $x $y]
+      set stage_buffer [new_buffer sg13g2_buf_16 clk_macro_feed $net {} $x $y]
       set net [[$stage_buffer findITerm X] getNet]
       $net setSigType CLOCK
       dict set branch_touched [$net getName] 1
+    }
+    foreach entry $group {
+      lassign $entry buffer x y
+      lassign [feed_clear_of_macros [expr {$x - 12000}] $y] x y
+      set last [new_buffer sg13g2_buf_16 clk_macro_feed $net [list [$buffer findITerm A]] $x $y]
+      [[$last findITerm X] getNet] setSigType CLOCK
+      dict set branch_touched [[[$last findITerm X] getNet] getName] 1
     }
     incr feed_built
     foreach entry $group {
