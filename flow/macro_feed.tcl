@@ -12,26 +12,34 @@
 #
 # Such macros, grouped by place (within feed_group_um of the group's first),
 # share a feed: feed_stages sixteen-drive buffers spaced evenly on an
-# L-shaped path from a free-tree point to the group's centre, and one more
-# beside each macro buffer. The point carries one buffer input more and a
-# short wire. The timer has no wire for the new nets, so the point is
-# chosen on a model of the feed's delay at slow: the point's arrival plus
-# feed_delay_base and feed_delay_per_mm of path length, aimed at
-# feed_lead_target. The model fits two readings of scripts/macro_feed_dry.tcl
-# on the routed layout of commit f921e19 (placement estimates): 1.224 ns
-# over 2,988 um and 0.913 ns over 1,531 um from the point to the macro
-# buffers' outputs. The last buffer for each macro is there because in the
-# closing round of commit 18ab1a9's flow, whose feed ended in one buffer
-# for the group, the macro buffers 270 to 390 um from that buffer came
-# 0.2 ns after the others (leads 0.344 and 0.541 to 0.557 ns, extracted).
+# L-shaped path from a free-tree point to the group's branch point, and
+# there one more for each macro buffer, which drives that buffer's wire
+# alone. The point carries one buffer input more and a short wire. The
+# timer has no wire for the new nets, so the point is chosen on a model of
+# the feed's delay at slow: the point's arrival plus feed_delay_base and
+# feed_delay_per_mm of path length, aimed at feed_lead_target.
+#
+# The model comes from the extracted closing round of commit 9322692's
+# flow, whose feed had four stages to the group's centre, moved off the
+# macros up or down, and a last buffer beside each macro buffer: from the
+# point to the macro buffers' outputs 1.43 ns over 2,988 um (tree banks 4
+# and 5) and 0.97 ns over 1,088 um (capsule bank 2), 0.15 to 0.2 ns more
+# than the placement estimate. Tree banks 6 and 7 came another 0.22 ns
+# later (leads 0.228 to 0.230 ns), since the centre lay in the channel of
+# banks 4 and 5; the branch point and a buffer for each macro there take
+# that detour off the shared part.
+# On the routed layout of commit f921e19 (scripts/macro_feed_dry.tcl, the
+# branch point, five stages) the placement estimate gave the feed 0.1 ns
+# more than the model, and extraction has given more than the estimate, so
+# the target lies above the window's middle.
 
 set feed_group_um 800
 set feed_lead_min 0.45
 set feed_move_max_um 600
-set feed_stages 4
-set feed_lead_target 0.65
-set feed_delay_base 0.59
-set feed_delay_per_mm 0.21
+set feed_stages 5
+set feed_lead_target 0.85
+set feed_delay_base 0.62
+set feed_delay_per_mm 0.24
 set feed_halo_um 20
 
 # A place outside every macro and its halo: a point inside one moves to the
@@ -75,6 +83,39 @@ proc feed_stage_place {index count tx ty cx cy} {
     set y [expr {$ty + ($cy >= $ty ? 1 : -1) * ($along - $across)}]
   }
   feed_clear_of_macros [expr {int($x)}] [expr {int($y)}]
+}
+
+# The group's branch point: its centre, or, where that lies on a macro or
+# its halo, the point beside that macro's edge on the clk port's side. The
+# centre of tree banks 4 to 7 lies on banks 5 and 6; moved up or down it
+# lay in one channel, 270 to 390 um of detour from the other's macros.
+proc feed_branch_point {x y} {
+  global feed_halo_um
+  set block [ord::get_db_block]
+  set halo [expr {$feed_halo_um * [$block getDbUnitsPerMicron]}]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  foreach pass {1 2 3} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        if {$port_x < $x} {
+          set x [expr {[$box xMin] - $halo - 5000}]
+        } else {
+          set x [expr {[$box xMax] + $halo + 5000}]
+        }
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  core_point $x $y
 }
 
 # The step runs inside a procedure, so that its names leave the closing
@@ -161,8 +202,7 @@ proc macro_feeds {} {
       incr x_sum $x
       incr y_sum $y
     }
-    set cx [expr {$x_sum / [llength $group]}]
-    set cy [expr {$y_sum / [llength $group]}]
+    lassign [feed_branch_point [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]] cx cy
     set here [list $cx $cy]
 
     # The point whose modelled lead lies nearest the target: any net of the
@@ -217,8 +257,8 @@ proc macro_feeds {} {
     lassign $place tx ty
     dict set branch_touched [$point getName] 1
 
-    # The chain, from the point to the centre, and a last buffer beside
-    # each macro buffer.
+    # The chain, from the point to the branch point, and there a last
+    # buffer for each macro buffer, which drives its wire alone.
     set net $point
     for {set stage 0} {$stage < $feed_stages} {incr stage} {
       lassign [feed_stage_place $stage $feed_stages $tx $ty $cx $cy] x y
@@ -228,9 +268,8 @@ proc macro_feeds {} {
       dict set branch_touched [$net getName] 1
     }
     foreach entry $group {
-      lassign $entry buffer x y
-      lassign [feed_clear_of_macros [expr {$x - 12000}] $y] x y
-      set last [new_buffer sg13g2_buf_16 clk_macro_feed $net [list [$buffer findITerm A]] $x $y]
+      lassign $entry buffer
+      set last [new_buffer sg13g2_buf_16 clk_macro_feed $net [list [$buffer findITerm A]] $cx $cy]
       [[$last findITerm X] getNet] setSigType CLOCK
       dict set branch_touched [[[$last findITerm X] getNet] getName] 1
     }
