@@ -48,8 +48,10 @@ change only the cells they add or resize, and route again only the nets
 whose pins changed. After the tree no register branch of the clock moves.
 The first round splits clock roots with 16 loads, and the closing round
 moves a macro's clock buffer whose lead has left its window
-(specification, Clock tree) and buffers clock nets whose far loads arrive
-late or whose register clock pins are slow.
+(specification, Clock tree), or gives a late group of macros far from every
+early point a feed (``flow/macro_feed.tcl``; ``scripts/macro_feed_dry.tcl``
+runs that step on a routed database without writing it), and buffers clock
+nets whose far loads arrive late or whose register clock pins are slow.
 
 make signoff
 ------------

@@ -550,8 +550,8 @@ res_valid, res_data                                             clk    3.0 ns ou
 pose_ready, caps_ready                                          clk    half the period out
 rst_n, scan_in[6:0]                                             clk    half the period in
 scan_en                                                         clk    10 ns before the next edge, of
-                                                                       which the layout needs 7.6 ns
-                                                                       (tree 0.50 to 5.00 ns at slow)
+                                                                       which the layout needs 7.9 ns
+                                                                       (tree 1.17 to 6.31 ns at slow)
 scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
@@ -574,15 +574,16 @@ the tester's lead in the interface specification ("Scan tests and tester
 results"), so each of its edges has the whole lead to reach the scan-enable
 pins. In shift that is an input delay of half the period. In capture the
 input delay is 5 ns and the path is timed over two periods, and the APB
-unit's pclk flops get the same 15 ns as a maximum delay. On the tree stage
-of the layout of commit 82cb796, with estimated wires at slow
-(``scripts/scan_enable_report.tcl``), the scan-enable tree reaches its
-14,612 pins 0.50 to 5.00 ns after the port. The APB unit's pclk flops are
-the tightest, because they lie deep in that tree and pclk reaches them
-about 2.6 ns before clk reaches its registers. They keep 2.47 ns of the
-lead in capture and 2.62 ns in shift, every clk pin keeps at least
-2.90 ns, and hold at fast has 0.100 ns. The routed figures are not
-measured yet.
+unit's pclk flops get the same 15 ns as a maximum delay. On the final
+layout (the sign-off run of the README's Targets), the scan-enable tree
+reaches its 14,612 pins 1.17 to 6.31 ns after the port at slow
+(``scripts/scan_enable_report.tcl`` with signoff's extracted wires). The
+sign-off timing leaves 2.12 ns of the lead in shift, at a transform
+store input register (``u_xform_store.u_x0.a_din[47]``), and 2.47 ns in
+capture, at the APB unit's pclk flops (``u_apb.prdata_q[30]``), which lie
+deep in the tree while pclk reaches them about 2.3 ns before clk reaches
+its registers. Hold at fast keeps 0.27 ns (that script, both corners
+in one session). So the layout needs 7.9 ns of the 10 ns lead.
 
 The figures below are the Liberty models' values at the ports that
 ``make handoff-check`` samples (bits 0 and the top bit of each bus), in ns

@@ -205,9 +205,8 @@ The tree stage left 0.329 ns of register skew at slow (2.555 to
 0.139 ns; the others 0.446 to 0.917 ns). Those four banks lie at the south
 arm's east end (x = 3,003 um), and every tap within reach of them comes
 too late once the wire to the bank's buffer is counted, so the late leads
-come from the taps' places, not from their order. A planned feed for the
-east banks, such as a buffer of their own on an early net of the tree
-with a wire estimate that grows with length, was not tried.
+come from the taps' places, not from their order. This run's tree stage
+has no feed for them; the closing round's feed below came after it.
 
 On the routed layout the clock report read 0.485 ns of register skew at
 slow (2.524 to 3.009 ns, the capsule ingress divider's registers last)
@@ -216,5 +215,103 @@ and macro leads of -0.077 to 0.956 ns: tree banks 4, 5 and 7 at -0.077,
 (TNS -4,346 ns) on the extracted layout, against -0.304 ns in the third
 run, and -0.043 ns after its first setup repair, on a traversal
 register's reset (its log). We did not read the paths behind the
--1.230 ns. The run was in that round when this record was written, and
-``make signoff`` has not been run on it.
+-1.230 ns.
+
+Fifth run, repair rounds
+------------------------
+
+The first repair round ran again from its start in the same build folder
+(about 2,000 s), since the folder had come back without it:
+
+- ``5_2_eco``: setup -1.230 ns (TNS -4,346.284 ns) and hold -0.213 ns
+  before it, on the routed layout's extracted wires; -0.043 ns (TNS
+  -0.599 ns) after its setup repair; +0.124 ns and +0.050 ns after its hold
+  repair, on its own figures, in which its new nets have no wire. Detailed
+  routing ended with no violation and no antenna net.
+
+The closing round (``5_4_eco``) then got a feed for the macros that the
+branch balance cannot reach (``flow/macro_feed.tcl``, specification,
+Clock tree). Each version was read with the clock report at slow on the
+round's own database (extracted by the report):
+
+=========================  ============================================  =====================================
+Flow of commit             Feed                                          Clock report on ``5_4_eco``
+=========================  ============================================  =====================================
+4cf222e                    four stages to the group's centre, one        stopped after routing: the step's
+                           last buffer for tree banks 4 to 7             loop set the round's stage name, and
+                                                                         the database was written as ``4.odb``
+18ab1a9                    the same, in a procedure                      skew 0.414 ns; banks 4 and 5 at 0.557
+                                                                         and 0.541 ns, 6 and 7 at 0.345 and
+                                                                         0.344 ns; capsule bank 2 at 0.250 ns
+                                                                         (FAIL)
+9322692                    a last buffer beside each macro buffer;       skew 0.414 ns; banks 4 and 5 at 0.450
+                           a balance move over 600 um fed instead        and 0.452 ns, 6 and 7 at 0.228 and
+                           (capsule bank 2)                              0.230 ns; capsule bank 2 at 0.492 ns
+                                                                         (FAIL)
+5b72a8e                    five stages to a branch point beside the      skew 0.422 ns (2.518 to 2.940 ns);
+                           macros on the clk port's side, a last         leads 0.438 to 0.958 ns; banks 4 to 7
+                           buffer for each macro there; model 0.62 ns    at 0.777 to 0.823 ns, capsule bank 2
+                           + 0.24 ns/mm aimed at 0.85 ns                 at 0.668 ns (PASS)
+=========================  ============================================  =====================================
+
+Capsule bank 2 is in the feeds because the balance moved its buffer
+989 um, to ``clknet_leaf_27_clk``, for an estimated lead of 0.354 ns, and
+it came to 0.250 ns. In the second version the group's centre, moved off
+banks 5 and 6, lay in the channel of banks 4 and 5, so banks 6 and 7 took
+a detour round their macros and came 0.22 ns after banks 4 and 5. The
+model of the last version is fitted to the second version's extracted
+readings (1.43 ns from the point to the macro buffers' outputs over
+2,988 um, 0.97 ns over 1,088 um); its feed for tree banks 4 to 7 starts at
+``delaynet_60_clk`` (0.658 ns, 2,190 um) and its model put their lead at
+0.854 ns, read 0.777 to 0.823 ns.
+
+The last version's stages (``make gds`` of commit 5b72a8e in the same
+build folder, from ``5_4_eco`` on):
+
+- ``5_4_eco``, 1,147 s: before it -1.013 ns (TNS -4,034.086 ns) and
+  -0.007 ns on the first round's extracted layout; +0.114 ns and +0.100 ns
+  after it, on its own figures, in which the feeds' nets have no wire.
+  606 cells legalized, 1,202 nets changed, no congested gcell, no
+  violation after detailed routing, no antenna net after two repair
+  rounds.
+- ``5_6_hold``, 629 s: no hold miss at the 0.05 ns margin on the closing
+  round's extracted layout, two delay cells on reset ports, rst_n's split
+  keeps its two loads; +0.112 ns and +0.019 ns after it.
+- ``6_final`` 7 s, ``6_gds`` 14 s.
+
+The hold stop of the repair on the guides at ``u_regs.u_sync.meta[0]``
+(-0.193 ns) was mended by the first repair round's hold repair: the hold
+round found no miss.
+
+``runs/tayra_cdu_routed.png`` is drawn from this run's final layout
+(``scripts/layout_picture.tcl``, 560 px wide).
+
+Tree-stage feed trial
+---------------------
+
+A second build folder took the fifth run's stitched database, and the
+flow of commit 6c85e84 with a feed built in the tree stage
+(``flow/cts.tcl``: a macro whose lead stays under 0.45 ns after its tap
+leaves it, and the macros within 800 um of each other share four
+sixteen-drive buffers from a tap chosen by timing the feed). That change
+was not kept; it is ``runs/cts_feed_trial.patch``, which applies to
+``flow/cts.tcl`` of commit 6c85e84 and later. Its stages ran beside the fifth run's, at a lower priority,
+and its closing round had the feed of commit 9322692, which built none.
+
+- ``4_1_cts``, 781 s: tree banks 4 to 7 fed from ``delaynet_54_clk``
+  (0.961 ns, 3,152 um), leads 0.662 to 0.671 ns; every macro 0.433 to
+  0.912 ns; setup -0.018 ns, hold +0.050 ns. A first version, whose taps
+  were only the register taps' candidates (at most 256 registers below),
+  found no point earlier than 1.85 ns and left the banks behind the
+  registers' mean (-0.15 to -0.39 ns); it was stopped.
+- ``4_3_grepair``: setup -0.692 ns; hold repair stopped at -0.187 ns on
+  the same synchronizer stage.
+- ``5_route``, 2,583 s; then both repair rounds and the hold round to GDS
+  (setup +0.135 ns, hold +0.018 ns on the hold round's own figures).
+- Clock report at slow on its final layout: register skew 0.663 ns
+  (FAIL; the capsule ingress divider's registers last at 3.171 ns), tree
+  banks 4 to 7 at 0.402 to 0.520 ns, capsule bank 2 at 0.275 ns (FAIL).
+
+So the feed in the tree stage kept the east banks in their window to the
+end, but that layout missed the skew budget, which the fifth run meets;
+signoff was not run on it.

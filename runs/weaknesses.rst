@@ -246,15 +246,30 @@ and reading. Each names the run or document that shows it.
 - The macro taps are chosen by arrival and a wire estimate of 0.25 ns per
   mm, one macro a tap, with the arrivals read again after each tap. On the
   mended RTL's placement no tap within reach of tree banks 4 to 7, at the
-  south arm's east end, gives them their lead: the tree stage of commit
-  f921e19 left them 0.003 to 0.139 ns ahead of the registers' mean, against
-  the specification's 0.3 ns, and only the closing round's macro step on
-  the routed layout can still move them. Several taps can also sit on one
-  delay chain that leads to a small gate, whose registers then carry their
-  wires (run record Layout of the mended RTL).
+  south arm's east end, gives them their lead (0.003 to 0.139 ns at the tree
+  stage of commit f921e19), and only the closing round's feed
+  (``flow/macro_feed.tcl``) brings them into the window. Every stage before
+  it repairs those macros' inputs against clocks 0.4 to 0.9 ns later than
+  the final ones, and the closing round's own setup and hold repair sees no
+  wire on the feeds' nets; only the hold round after it, on the extracted
+  layout, sees them. The feed's tap is chosen on a model of its delay
+  (0.62 ns + 0.24 ns per mm) fitted to one extracted round of this
+  floorplan, so another placement can need it refitted. A feed built in the
+  tree stage instead (``runs/cts_feed_trial.patch``) kept the east banks
+  in their window but its layout missed the skew budget (0.663 ns), and it
+  was not kept. Several taps can still sit on one delay chain that leads to
+  a small gate, whose registers then carry their wires (run record Layout
+  of the mended RTL).
+- The branch balance in the closing round estimates a macro move at 0.1 ns
+  per mm: capsule bank 2, moved 989 um for an estimated lead of 0.354 ns,
+  came to 0.250 ns. A move over 600 um now takes a feed instead; shorter
+  moves keep that estimate.
 - On the tree of commits aa7351a and f921e19, hold repair on the guides
   stops at -0.193 ns on ``u_regs.u_sync.meta[0]`` (the APB request's first
   synchronizer stage, timed against pclk as shift mode times it) after 6 to
-  11 buffers, with RSZ-0064, where the run before them ended at +0.030 ns
-  with 343. The stage's own figure in the functional case leaves that
-  crossing out, so it shows -0.001 ns.
+  11 buffers, with RSZ-0064, though that path keeps 4.7 ns of its setup
+  bound; the cause inside the resizer was not found. The repair rounds
+  after routing mend it: the fifth run's hold round, which times that
+  crossing, found no hold miss at its 0.05 ns margin.
+  The stage's own figure in the functional case leaves that crossing out,
+  so it shows -0.001 ns.

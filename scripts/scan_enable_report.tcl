@@ -1,6 +1,7 @@
 # scan_en against the tester's lead in one test mode (openroad -no_init -exit)
 # SCAN_EN_DB is a database of the flow (after the tree), SCAN_EN_MODE shift
-# or capture; estimated wires.
+# or capture; estimated wires, or on a routed database the SPEFs
+# SCAN_EN_SPEF_SLOW and SCAN_EN_SPEF_FAST when both are given.
 read_db $::env(SCAN_EN_DB)
 set ::env(FLOW_OUT) [file dirname $::env(SCAN_EN_DB)]
 source flow/setup.tcl
@@ -8,7 +9,14 @@ source flow/rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(SCAN_EN_MODE).sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SCAN_EN_SPEF_SLOW)] && [info exists ::env(SCAN_EN_SPEF_FAST)]} {
+  read_spef -corner slow $::env(SCAN_EN_SPEF_SLOW)
+  read_spef -corner fast $::env(SCAN_EN_SPEF_FAST)
+  puts "parasitics: $::env(SCAN_EN_SPEF_SLOW), $::env(SCAN_EN_SPEF_FAST)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
 report_worst_slack -max -digits 3
 
 # Tree insertion from the port's input buffer to every scan-enable pin
