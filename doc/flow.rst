@@ -38,6 +38,8 @@ Stage              What it does
 ``5_5_extract``    parasitics of the closing round's layout
 ``5_6_hold``       hold repair only, on parasitics in which every net has
                    its extracted wire
+``5_7_fanout``     a twin for each clock buffer over the fanout limit of
+                   eight (``flow/eco_fanout.tcl``)
 ``6_final``        final database, netlist and DEF
 ``6_gds``          GDS by KLayout
 =================  =========================================================
