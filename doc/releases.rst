@@ -72,14 +72,23 @@ The rest:
   before hold repair;
 - the clk branch balance runs in the tree stage, and no register branch of
   the clock moves after routing; the closing round holds the macros' clock
-  leads (run record Clock tree);
+  leads (run record Clock tree), and feeds the macros that lie far from
+  every early point of the tree (run record Layout of the mended RTL);
+- a fanout round after the hold round splits any clock buffer still over
+  the fanout limit;
 - the abstract gives each supply tap a feed lane on TopMetal2, and
   ``make handoff-abstract-check`` holds it to signoff's taps;
 - each corner has an early timing model beside the late one;
 - chain breaks stuck at 0 are located with 32 random capture patterns and a
-  diagnosis of candidate places, within the 0.1% bound.
+  diagnosis of candidate places: within the 0.1% bound on release 1.0's
+  layout, and for two of the five stuck-at-0 test breaks on release 1.1's
+  (README, Targets).
 
-Release 1.1 is not judged yet. Its judging run is ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder,
-then ``signoff run signoff/tayra_cdu.toml --release`` on the same build. The
-layout of the mended RTL has its run record in Port faults.
+Release 1.1 is judged by ``make signoff SIGNOFF_ARGS=--record`` on the
+fifth run of the mended RTL (README, Targets, run S1.1), in that run's
+build folder: signoff gave SIGNOFF PASS, and of the project's own parts
+all passed but ``make locate-test``, which misses the 0.1% bound for three
+stuck-at-0 chain breaks. Release 1.1 is therefore not released. A rebuild from a clean checkout with an
+empty build folder and ``signoff run signoff/tayra_cdu.toml --release``
+on it have not been run. The layout has its run record in Layout of the
+mended RTL.

@@ -279,12 +279,57 @@ build folder, from ``5_4_eco`` on):
   keeps its two loads; +0.112 ns and +0.019 ns after it.
 - ``6_final`` 7 s, ``6_gds`` 14 s.
 
+``make signoff SIGNOFF_ARGS=--record`` on that layout (commit 8804b95) was
+stopped after 40 minutes: signoff's electrical check failed on fanout,
+``delaybuf_8_tck`` driving 15 loads against the kit's 8, in every mode and
+corner (electrical 25 of 37). The first repair round splits only the
+roots ``clkbuf_0_*``, and this delay buffer of the tck tree has had 15
+loads since the tree stage. Every other item that had ended by then
+passed, among them slack (84 of 84; setup +0.083 ns at slow in capture),
+lvs, antenna, clocks, power and ir; of the project's parts, handoff,
+check-final and its bad case, hold-guard-bad, check-chains and its bad
+case, the scan-shift cases and bist-tap passed.
+
+The fanout round (``flow/eco_fanout.tcl``, commit a43d7eb, stage
+``5_7_fanout``, 553 s) gave ``delaybuf_8_tck`` a twin on its input net
+that took 8 of its 15 loads; 3 nets changed, no congested gcell, no
+violation after detailed routing and no antenna net. ``6_final`` 9 s,
+``6_gds`` 18 s.
+
 The hold stop of the repair on the guides at ``u_regs.u_sync.meta[0]``
 (-0.193 ns) was mended by the first repair round's hold repair: the hold
 round found no miss.
 
-``runs/tayra_cdu_routed.png`` is drawn from this run's final layout
-(``scripts/layout_picture.tcl``, 560 px wide).
+``runs/tayra_cdu_routed.png`` is drawn from this run's final layout, after
+the fanout round (``scripts/layout_picture.tcl``, 560 px wide).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 64b5ad7 in the fifth
+run's build folder, after the fanout round (every stage's inputs
+unchanged, so nothing was built again): signoff-run 4,663 s, **SIGNOFF
+PASS**, 29 checks passed (drc 3 of 3 in 4,632 s, lvs 11 of 11, electrical
+37 of 37, slack 84 of 84, clocks 44 of 44, ir 2 of 2: VDD 1.41%, VSS
+1.38%), with signoff's record in ``runs/signoff.csv``: setup +0.083 ns
+(slow, capture, rst_n's recovery at a traversal register), hold +0.072 ns
+(fast), 171.2 mW. Setup at slow by mode, from signoff's reports: func and
+bist +0.312 ns, capture +0.083 ns, shift +2.119 ns; scan_en keeps 2.119 ns
+of its lead in shift and 2.474 ns in capture.
+
+The project's parts: 16 of 17 passed. ``make clock-report``: clk skew
+0.421 ns at slow (2.518 to 2.940 ns), macro leads 0.438 to 0.957 ns
+(tree banks 4 to 7 at 0.779 to 0.824 ns), pclk 0.022 ns, tck 0.209 ns.
+``make check-final``: utilization 53.0%, notch empty. ``make formal``
+1,069 s. ``make locate-test`` failed: the chain breaks stuck at 1 were
+located to 0.0021 to 0.0100% of the die and the memory words to 0.0141 to
+0.0144%, but three of the five breaks stuck at 0 (chain 3 after flop 181,
+chain 6 after flop 453, chain 2 after flop 1629, all among traversal
+registers) to 0.3313, 0.1463 and 0.2276%, over the 0.1% bound. The
+diagnosis left 36 to 43 places open for each. Run again afterwards with
+every one of the 32 patterns in the diagnosis (``make locate-test
+LOCATE_DIAGNOSE_PATTERNS=32``), the three came to 0.1875, 0.1463 and
+0.1399%, and the test failed again.
 
 Tree-stage feed trial
 ---------------------

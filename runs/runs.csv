@@ -63,3 +63,6 @@ mended_run1,port_faults.rst,repair on the guides of commit 83918fa (stopped: hol
 mended_run2,port_faults.rst,tree stage of commit 968e2ca (clk skew 0.516 ns at slow; macro taps on the lane gate's net),1,3512x2197,0.003,0.000,0.045,,,,
 mended_run3_cts,port_faults.rst,tree stage of commit 82cb796 (clk skew 0.378 ns at slow),1,3512x2197,-0.015,-0.036,0.050,,,,
 mended_run3_grepair,port_faults.rst,repair on the guides of commit 82cb796; the stage's own figures,1,3512x2197,-0.718,-157.546,0.024,0,,,
+mended_run5_eco,port_faults.rst,first repair round of the fifth run (flow of commit f921e19) run again; the stage's own figures after its hold repair,1,3512x2197,0.124,0.000,0.050,0,0,,
+mended_run5_close,port_faults.rst,closing round with the macro feed (flow of commit 5b72a8e); the stage's own figures; clock report at slow 0.422 ns with macro leads 0.438 to 0.958 ns,1,3512x2197,0.114,0.000,0.100,0,0,,
+mended_run5_hold,port_faults.rst,hold round of the fifth run (flow of commit 5b72a8e); the stage's own figures,1,3512x2197,0.112,0.000,0.019,0,0,,

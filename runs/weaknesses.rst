@@ -95,6 +95,13 @@ and reading. Each names the run or document that shows it.
   on chain 0 was not found before the search stopped, because the 32 places
   nearest the last flop that read a 1 fit nothing (runs/defect_localization.rst,
   Capture patterns for breaks stuck at 0).
+  On release 1.1's layout three of the five stuck-at-0 breaks of
+  ``make locate-test`` (chain 3 after flop 181, chain 6 after flop 453,
+  chain 2 after flop 1629) fall among traversal registers, and the test
+  fails on them: 0.3313, 0.1463 and 0.2276% of the die in the sign-off run
+  (README, Targets, S1.1), and 0.1875, 0.1463 and 0.1399% with all 32
+  patterns in the diagnosis (``LOCATE_DIAGNOSE_PATTERNS=32``). The test
+  stays as it is, a listed miss.
 - The capture fault of the localization test fails one flop in 24 of its 33
   patterns, and always the same one, so its cone stays at 4.04% of the die.
   Cones narrow only when one stuck net fails several flops.
@@ -272,4 +279,17 @@ and reading. Each names the run or document that shows it.
   after routing mend it: the fifth run's hold round, which times that
   crossing, found no hold miss at its 0.05 ns margin.
   The stage's own figure in the functional case leaves that crossing out,
-  so it shows -0.001 ns.
+  so it shows -0.001 ns.- ``duplicates --change`` finds the fanout round's legalization, routing and
+  write (``flow/eco_fanout.tcl``) repeated from the hold round and the
+  closing round, the two macro-halo searches of ``flow/macro_feed.tcl``
+  repeated within it, and the dry run's set-up
+  (``scripts/macro_feed_dry.tcl``) repeated from the closing round. Sharing
+  them through ``flow/eco_lib.tcl`` would change an input of every stage
+  from the tree stage on and rerun the layout, so it waits for the next
+  run from the tree stage.
+- The fanout round's guards (a buffer still over the limit, a twin that
+  takes its input net over it) have no failing case of their own.
+- The first repair round splits only clock roots named ``clkbuf_0_*``; a
+  delay buffer of the tck tree kept 15 loads through every round until the
+  fanout round after the hold round, and signoff's electrical check found
+  it (run record Layout of the mended RTL).
