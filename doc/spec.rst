@@ -883,10 +883,12 @@ that no register lies outside: only a macro whose lead has left 0.32 to
 0.98 ns is moved, to a point that puts its lead at 0.6 ns, or gets a delay
 cell ahead of its buffer. Every early point lies near the clk port in the
 west, so a late macro with no point within 1,000 um (the tree banks at the
-south arm's east end) gets a feed instead: four sixteen-drive buffers from
-an early point of the free tree to the centre of its group, chosen on a
-model of their delay. A macro beside such a group whose lead is under
-0.45 ns joins it. The repair rounds' other clock changes are
+south arm's east end) gets a feed instead: five sixteen-drive buffers from
+an early point of the free tree to a branch point beside the group's
+macros, and one more there for each macro, the point chosen on a model of
+their delay. A macro beside such a group whose lead is under 0.45 ns
+joins it, and so does a macro that the balance would move more than
+600 um. The repair rounds' other clock changes are
 electrical (a buffer on a late group of loads or at slow clock pins, and
 root splits at fanout 16). On the tree of the flow of commit a40a5f7 this gives 0.375 ns
 (2.599 to 2.974 ns) at the tree stage, against 0.609 ns before
