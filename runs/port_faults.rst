@@ -331,6 +331,12 @@ every one of the 32 patterns in the diagnosis (``make locate-test
 LOCATE_DIAGNOSE_PATTERNS=32``), the three came to 0.1875, 0.1463 and
 0.1399%, and the test failed again.
 
+After the run, on its hand-off views (commit 64e320e):
+``make handoff-abstract-check`` passed (10 of 10 taps) and its bad case
+failed as it must; ``make handoff-check`` passed at every corner, the
+models within 0.008 ns of flat timing (72 figures, the worst at
+``scan_out[7]``, late).
+
 Tree-stage feed trial
 ---------------------
 

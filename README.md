@@ -72,8 +72,8 @@ run). Other runs are named in the row.
 | Slew, capacitance, fanout | within limits | electrical 37 of 37 | S1.1 | met |
 | Scan shift and BIST | every chain shifts, March C- on 15 macros | 8 chains, gatesim 24 of 24; `scan-shift`, `bist-tap` and their bad cases pass | S1.1 | met |
 | Defect location | chain break (stuck at 0 or 1), memory word within 0.1% of the die | stuck at 1: 0.0021 to 0.0100%; stuck at 0: two of five breaks at 0.0022 and 0.0037%, three over the bound at 0.1463, 0.2276 and 0.3313% (traversal registers; 0.1399 to 0.1875% with all 32 patterns in the diagnosis); memory words 0.0141 to 0.0144% | S1.1 (`make locate-test`, FAIL) | missed for three stuck-at-0 breaks |
-| Supply feeds | every tap reachable in the abstract | 10 of 10 taps, bad case fails | `make handoff-abstract-check` on 1.0, commit af2902e | met in 1.0; not run on this layout |
-| Early timing model | within 20 ps of flat timing | within 0.5 ps at every corner | `make handoff-check` on 1.0, commit 5995a92 | met in 1.0; not run on this layout |
+| Supply feeds | every tap reachable in the abstract | 10 of 10 taps, bad case fails | `make handoff-abstract-check` and its bad case on S1.1's abstract, commit 64e320e | met |
+| Early timing model | within 20 ps of flat timing | within 8 ps at every corner (72 figures; the worst scan_out[7] late) | `make handoff-check` on S1.1's models, commit 64e320e | met |
 
 ## Closed and open
 
