@@ -77,13 +77,14 @@ therefore held off once both banks hold a step and two more words wait.
 
 Framing errors are handled as in the specification. Words before a first flag
 are dropped. A word with the first flag while a step is open discards that
-step and starts a new one with this word. A step cut short by such a word
+step and starts a new one with this word, unless the step ends early (overrun,
+no frame or depth fault) before forward kinematics reaches the word, which it
+does only after the step's earlier poses. In that case the word only sets
+FAULT.pose framing and starts the next step. A step cut short by a first flag
 or without a last flag by its 16th pose is discarded and gives a result of its
 own with stop and fault set. Every dropped word and every discarded step sets
-FAULT.pose framing. A step that ends early (overrun, no frame or depth fault)
-still takes its remaining words and throws them away. A word with the first
-flag among them starts the next step and sets FAULT.pose framing, as it would
-for an open step, but the ended step gives no second result.
+FAULT.pose framing. A step that ends early still takes its remaining words and
+throws them away.
 
 Capsules
 ~~~~~~~~
@@ -137,12 +138,15 @@ the ``clk`` domain, where the registers live, as a four-phase request and
 acknowledge, and PREADY rises once the answer is back. Counted as AMBA 3 APB
 counts the access phase (the cycles with PENABLE high, up to and including the
 one with PREADY), at pclk 20 ns and clk 7.5 ns a register access takes six or
-seven cycles, a tree word (a TREE_DATA_LO read or a TREE_DATA_HI write) eight
-or nine, and an access refused at once because the clk domain is in reset
-takes two, with PREADY in its second cycle. The crossing needs the pclk period
-to lie between one and five clk periods (20 ns against 7.5 ns in function, and
-against 20 ns in scan shift). Addresses are byte addresses of 32-bit
-registers. Bits not listed read as zero and ignore writes.
+seven cycles and a tree word (a TREE_DATA_LO read or a TREE_DATA_HI write)
+eight or nine. Each takes one more cycle when its setup phase follows at once
+the PREADY of an access that the clk side answered. An access refused at once
+because the clk domain is in reset takes two, with PREADY in its second cycle,
+and up to three when it follows an answered access in the same way. The
+crossing needs the pclk period to lie between one and five clk periods (20 ns
+against 7.5 ns in function, and against 20 ns in scan shift). Addresses are
+byte addresses of 32-bit registers. Bits not listed read as zero and ignore
+writes.
 
 ==========  ===============  ======  ==============  ==========================================
 Address     Name             Access  Reset           Fields
@@ -308,7 +312,7 @@ register's value from before the reset, and a write has taken effect, a tree
 word in its bank, before the reset sets the registers to their reset values.
 At the functional clocks this needs ``rst_n`` to fall at least 60 ns after the
 access phase starts, or 100 ns for a tree word. Every other access that
-``rst_n`` meets ends with PSLVERR and PRDATA 0, at the latest 80 ns (four pclk
+``rst_n`` meets ends with PSLVERR and PRDATA 0, at the latest 100 ns (five pclk
 cycles) after the fall, and never takes effect after the reset. Of these only
 a tree word write can have taken effect before it, so its word may or may not
 be in the bank.

@@ -353,12 +353,11 @@ depth fault    stop = slow = fault = 1, clearance -4096, pose, body and
                capsule 0
 =============  =============================================================
 
-A discarded step (no last flag by its 16th pose, or a first flag before its
-last) is kept in order as an empty step and gives its own result. It starts
-like any other step, copying the registers and taking the newest complete
-frame, but runs no walk. A capsule frame discarded since the previous step
-started sets the fault bit (the frame fault) of the next step to start,
-whether that step is discarded or not.
+A discarded step (interface specification, "Poses") is kept in order as an
+empty step and gives its own result. It starts like any other step, copying the
+registers and taking the newest complete frame, but runs no walk. A capsule
+frame discarded since the previous step started sets the fault bit (the frame
+fault) of the next step to start, whether that step is discarded or not.
 
 Stale is set when the step takes the same frame as the step before it, or when
 the frame it takes completed more than the frame age limit (FRAME_AGE_LIMIT,
