@@ -386,18 +386,23 @@ locate: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt
 # Simulated dies: one a fault of tests/cases/locate_faults.txt in the scan
 # simulation, one a BIST case, then their tester lines located and checked
 # against the injected faults. Dies whose chains do not read stuck at 1 get
-# LOCATE_PATTERNS random capture patterns after the reset capture, and the
-# diagnosis of a chain stuck at 0 simulates each place with the first
+# LOCATE_PATTERNS capture patterns after the reset capture, the first 49 with
+# the traversal stack's care bits (build/locate/care.txt), and the diagnosis
+# of a chain stuck at 0 simulates each place with the first
 # LOCATE_DIAGNOSE_PATTERNS of them.
-LOCATE_PATTERNS ?= 32
-LOCATE_DIAGNOSE_PATTERNS ?= 8
-locate-test: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt build/scan-shift/capture.txt build/bist-tap/tester.txt
+LOCATE_PATTERNS ?= 64
+LOCATE_DIAGNOSE_PATTERNS ?= 64
+build/locate/care.txt: $(LOCATE_CHAINS) scripts/stack_patterns.py
+	mkdir -p build/locate
+	python3 scripts/stack_patterns.py $(LOCATE_CHAINS) $@ || { rm -f $@; exit 1; }
+
+locate-test: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt build/locate/care.txt build/scan-shift/capture.txt build/bist-tap/tester.txt
 	FAULT_DB=$(LOCATE_DB) FAULT_CHAINS=$(LOCATE_CHAINS) FAULT_LIST=tests/cases/locate_faults.txt \
 	  FAULT_CAPTURE=build/scan-shift/capture.txt FAULT_OUT=build/locate/faults \
 	  $(OPENROAD) scripts/scan_faults.tcl > build/locate/faults.log 2>&1 || { tail -20 build/locate/faults.log; exit 1; }
 	grep -E '^(fault|mask)' build/locate/faults.log
 	SCAN_FAULTS=build/locate/faults.vh SCAN_MASK=build/locate/faults.mask SCAN_CAPTURE=build/scan-shift/capture.txt \
-	  SCAN_PATTERNS=$(LOCATE_PATTERNS) SCAN_DIAGNOSE_PATTERNS=$(LOCATE_DIAGNOSE_PATTERNS) sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(LOCATE_CHAINS) build/locate/shift
+	  SCAN_CARE=build/locate/care.txt SCAN_PATTERNS=$(LOCATE_PATTERNS) SCAN_DIAGNOSE_PATTERNS=$(LOCATE_DIAGNOSE_PATTERNS) sh scripts/scan_shift.sh $(SHIFT_NETLIST) $(LOCATE_CHAINS) build/locate/shift
 	cat build/locate/shift/tester.txt build/bist-tap/tester.txt > build/locate/tester.txt
 	$(LOCATE_ENV) LOCATE_RESULTS=build/locate/tester.txt LOCATE_REPORT=build/locate/report.txt \
 	  $(OPENROAD) scripts/locate_defect.tcl > build/locate/locate.log 2>&1 || { tail -20 build/locate/locate.log; exit 1; }
@@ -407,7 +412,8 @@ locate-test: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt build/scan
 	  status=$$?; grep -E '^(PASS|FAIL|  |[0-9]+ passed)' build/locate/check.log; exit $$status
 
 # The tester lines of locate-test with the second die's chain break moved 150
-# shifts along, which the check must fail
+# shifts along, which the check must fail, and care bits asked of a chain
+# description that lacks one walk's active flop, which must stop
 locate-test-bad: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt
 	@test -f build/locate/tester.txt && test -f build/locate/faults.txt && test -f build/bist-tap/cases.txt || \
 	  { echo "locate-test-bad: no tester lines of a locate-test run in build/locate"; exit 1; }
@@ -421,6 +427,10 @@ locate-test-bad: $(LOCATE_DB) $(LOCATE_CHAINS) build/locate/sram_rows.txt
 	  status=$$?; grep -E '^(FAIL|  |[0-9]+ passed)' build/locate/check_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "locate-test-bad: a break located 150 shifts away passed"; exit 1; fi; \
 	  grep -q '^FAIL fault 2: chain' build/locate/check_bad.log
+	grep -v 'g_walk\\\[3\\\]\.active_q' $(LOCATE_CHAINS) > build/locate/chains_no_active.csv
+	! cmp -s $(LOCATE_CHAINS) build/locate/chains_no_active.csv
+	if python3 scripts/stack_patterns.py build/locate/chains_no_active.csv build/locate/care_bad.txt; then \
+	  echo "locate-test-bad: care bits written without a walk's active flop"; exit 1; fi
 
 
 # Each SDC in a fresh sta with the kit's Liberty and the netlist alone, which

@@ -4,7 +4,8 @@
 # With SCAN_FAULTS=FILE.vh and SCAN_MASK=FILE (from scripts/scan_faults.tcl)
 # and SCAN_CAPTURE set to a fault-free run's OUT/capture.txt, each fault is
 # simulated on its own instead, in Verilator with SCAN_PATTERNS random capture
-# patterns, and their tester lines go to OUT/tester.txt. SCAN_PLUSARGS adds
+# patterns, and their tester lines go to OUT/tester.txt. SCAN_CARE names the
+# care bits of those patterns (scripts/stack_patterns.py). SCAN_PLUSARGS adds
 # plusargs to the Icarus run, such as a shorter +scan_en_lead for the bench's
 # lead check.
 set -e
@@ -37,6 +38,15 @@ fault_runs() {
       exit 1
     fi
   done
+  care=""
+  if [ -n "$SCAN_CARE" ]; then
+    if [ ! -f "$SCAN_CARE" ]; then
+      echo "scan_shift: care bits '$SCAN_CARE' not found"
+      echo "SCAN SHIFT FAIL"
+      exit 1
+    fi
+    care="+care=$SCAN_CARE"
+  fi
   faults=$(sed -n 's/^localparam FAULT_COUNT = \([0-9]*\);/\1/p' "$SCAN_FAULTS")
   cp "$SCAN_FAULTS" "$out/scan_faults.vh"
 
@@ -52,7 +62,7 @@ fault_runs() {
   # Its unload of pattern 0 must match the Icarus run's at every bit that
   # Icarus knows, since both simulate the same netlist from a reset.
   start=$(date +%s)
-  "$out/obj/scan_shift_tb" +seed=${SEED:-1} $lengths +patterns=$patterns +capture_dump="$out/expected.txt" \
+  "$out/obj/scan_shift_tb" +seed=${SEED:-1} $lengths +patterns=$patterns $care +capture_dump="$out/expected.txt" \
     > "$out/fault_free.log" 2>&1 || true
   if ! grep -q '^SCAN SHIFT PASS' "$out/fault_free.log"; then
     grep -E '^(chain|ERROR)' "$out/fault_free.log"
@@ -77,7 +87,7 @@ fault_runs() {
   # fails the script; whether its tester lines locate the fault is judged later.
   start=$(date +%s)
   seq 1 "$faults" | xargs -P 3 -I FAULT sh -c "nice -n 10 '$out/obj/scan_shift_tb' +seed=${SEED:-1} $lengths \
-    +fault=FAULT +patterns=$patterns +diagnose_patterns=${SCAN_DIAGNOSE_PATTERNS:-$patterns} \
+    +fault=FAULT +patterns=$patterns $care +diagnose_patterns=${SCAN_DIAGNOSE_PATTERNS:-$patterns} \
     +capture_expect='$out/expected.txt' +capture_mask='$SCAN_MASK' > '$out/fault_FAULT.log' 2>&1" || true
   echo "scan_shift: $faults faults simulated in $(( $(date +%s) - start )) s"
   : > "$out/tester.txt"

@@ -126,7 +126,8 @@ module scan_shift_tb;
   byte unload [MAX_CAPTURES][CHAINS][MAX_LENGTH];
   byte expected [MAX_CAPTURES][CHAINS][MAX_LENGTH];
   bit masked [CHAINS][MAX_LENGTH];
-  byte trial [MAX_LENGTH];
+  byte trial [CHAINS][MAX_LENGTH];
+  byte care [MAX_CAPTURES][CHAINS][MAX_LENGTH];
 
   int longest;
 
@@ -186,6 +187,8 @@ module scan_shift_tb;
       length[chain] = value;
       longest = (value > longest) ? value : longest;
     end
+
+    read_care();
 
     // 0011 0101, then random bits
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -311,6 +314,9 @@ module scan_shift_tb;
             if (capture < captures) begin
               scan_in[chain] = lfsr_bit();
               if (longest - 1 - shift < length[chain]) begin
+                if (care[capture + 1][chain][longest - 1 - shift] != 0) begin
+                  scan_in[chain] = care[capture + 1][chain][longest - 1 - shift] == "1";
+                end
                 load_bits[capture + 1][chain][longest - 1 - shift] = scan_in[chain];
               end
             end
@@ -357,6 +363,55 @@ module scan_shift_tb;
     clock_pulse();
     scan_en = 1'b1;
     #(tester_lead - PERIOD / 4);
+  endtask
+
+  // Care bits of the capture patterns
+  // Lines of +care=FILE (scripts/stack_patterns.py) set one flop of one
+  // pattern, "pattern chain flop value"; the other bits come from the LFSR,
+  // which runs on as before so that they do not change.
+  task read_care;
+    int file;
+    int pattern_index;
+    int chain;
+    int flop;
+    int value;
+    int lines;
+    string care_file;
+    string line;
+
+    for (int index = 0; index < MAX_CAPTURES; index++) begin
+      for (int chain_index = 0; chain_index < CHAINS; chain_index++) begin
+        for (int flop_index = 0; flop_index < MAX_LENGTH; flop_index++) begin
+          care[index][chain_index][flop_index] = 0;
+        end
+      end
+    end
+    if (!$value$plusargs("care=%s", care_file)) begin
+      return;
+    end
+    file = $fopen(care_file, "r");
+    if (file == 0) begin
+      $display("ERROR cannot read %s", care_file);
+      $display("SCAN SHIFT FAIL");
+      $finish;
+    end
+    lines = 0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() == 0 || line[0] == "#" || line == "\n") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d %d %d", pattern_index, chain, flop, value) != 4 || pattern_index < 1
+          || pattern_index > captures || chain < 0 || chain >= CHAINS || flop < 0 || flop >= length[chain]
+          || value < 0 || value > 1) begin
+        $display("ERROR %s line '%s' is no care bit of patterns 1 to %0d", care_file, line, captures);
+        $display("SCAN SHIFT FAIL");
+        $finish;
+      end
+      care[pattern_index][chain][flop] = value ? "1" : "0";
+      lines++;
+    end
+    $fclose(file);
+    $display("%0d care bits from %s", lines, care_file);
   endtask
 
   // Galois LFSR, x^32 + x^22 + x^2 + x + 1
@@ -485,7 +540,7 @@ module scan_shift_tb;
   // of the pattern, and those flops capture from that state; flops 0 to k
   // capture from the pattern but unload as V. With the fault released, each
   // place below the last flop seen past the break is simulated with that
-  // load, and its unload compared with the die's. The net into flop k+1 may
+  // load, and its unloads on every chain compared with the die's. The net into flop k+1 may
   // also be flop k's own output, which then holds V for the logic too, so
   // every load with V from flop m onwards stands for a break after flop m-1
   // and for one on flop m's output. Each load is tried with the first
@@ -527,11 +582,11 @@ module scan_shift_tb;
 
       for (int capture = 1; capture <= trials + 1 && (fits_output || fits_wire); capture++) begin
         for (int shift = 0; shift < longest; shift++) begin
-          if (capture > 1 && shift < length[chain]) begin
-            trial[shift] = (scan_out[chain] === 1'b1) ? "1" : (scan_out[chain] === 1'b0) ? "0" : "x";
-          end
           for (int other_chain = 0; other_chain < CHAINS; other_chain++) begin
             int flop;
+            if (capture > 1 && shift < length[other_chain]) begin
+              trial[other_chain][shift] = (scan_out[other_chain] === 1'b1) ? "1" : (scan_out[other_chain] === 1'b0) ? "0" : "x";
+            end
             flop = longest - 1 - shift;
             scan_in[other_chain] = 1'b0;
             if (capture <= trials && flop < length[other_chain]) begin
@@ -566,6 +621,8 @@ module scan_shift_tb;
 
   // The die's unload of one pattern against a break after flop k: flops
   // past k unload what the trial (or the fault-free run) captured, the rest V.
+  // A trial's other chains must unload as the die's did, because the flops
+  // that its load changed also feed flops on them.
   function bit unload_fits(input int chain, input int capture, input int k, input byte level, input bit from_trial);
     byte predicted;
     unload_fits = 1'b1;
@@ -574,12 +631,20 @@ module scan_shift_tb;
         continue;
       end
       if (length[chain] - 1 - shift > k) begin
-        predicted = from_trial ? trial[shift] : expected[capture][chain][shift];
+        predicted = from_trial ? trial[chain][shift] : expected[capture][chain][shift];
       end else begin
         predicted = level;
       end
       if (predicted != "x" && unload[capture][chain][shift] != predicted) begin
         return 1'b0;
+      end
+    end
+    for (int other_chain = 0; other_chain < CHAINS && from_trial; other_chain++) begin
+      for (int shift = 0; shift < length[other_chain] && other_chain != chain; shift++) begin
+        predicted = trial[other_chain][shift];
+        if (!masked[other_chain][shift] && predicted != "x" && unload[capture][other_chain][shift] != predicted) begin
+          return 1'b0;
+        end
       end
     end
   endfunction
