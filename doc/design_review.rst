@@ -219,13 +219,16 @@ DR-22 and DR-23 from the run records of release 1.0.
        chain 1 was located only between two of them, to 2.16% of the die
        against the 0.1% that a break stuck at 1 meets.
      - medium
-     - 32 capture patterns from an LFSR after the reset capture, a tester mask
-       of the flops behind macro outputs, and a diagnosis that simulates each
-       candidate place with the load that the break gives it (interface
-       specification, Scan tests and tester results). Registers that hold
-       unless a decoded enable selects them stay out of reach (weaknesses).
+     - 64 capture patterns from an LFSR after the reset capture, the first 49
+       with care bits that make every walk read one stack entry back, a
+       tester mask of the flops behind macro outputs, and a diagnosis that
+       simulates each candidate place with the load that the break gives it
+       and compares every chain (interface specification, Scan tests and
+       tester results). Stack entries whose mask bit lies past the break on
+       the same chain, and the link parameters, stay out of reach
+       (weaknesses).
      - ``make locate-test``: breaks stuck at 0 on five chains held to 0.1%,
-       and a trial of 15 places (runs/defect_localization.rst).
+       and probes of 15 places (runs/defect_localization.rst).
    * - DR-21
      - The hand-off timing models carry only the late clock-to-output, so a
        chip timed with them takes res_valid at slow as 72 ps later than it

@@ -629,7 +629,21 @@ polynomial x^32 + x^22 + x^2 + x + 1 (tap mask 0x80200003, shifted right)
 and the seed 0x5EEDC0DE. It gives one bit per chain and shift, chains 0 to 7
 in turn, and each bit is the register's bit 0 before it steps. The bit that
 goes in at shift s of a load ends in flop 1,811-s, so a chain of 1,811 flops
-loses its first bit. ``make locate-test`` applies 32 such patterns.
+loses its first bit. ``make locate-test`` applies 64 such patterns.
+
+Patterns 1 to 49 also hold care bits for the traversal stacks, and the LFSR
+steps for a care bit as for any other. A walk's child ranges and pending mask
+are written only when a verdict descends into that walk, level and sibling,
+so a random pattern leaves them holding their load. Pattern e+1 therefore
+loads every walk with a pending mask that holds entry e alone, ``active_q``
+set, ``issuing_q``, ``pending_q`` and the walk's ``grant_q`` bit clear, and
+``running_q``, ``overrun_q``, ``discard_q``, ``noframe_q`` and ``depth_q`` of
+the traversal clear. Every walk then descends in the capture clock, and its
+``node_q`` and ``last_q`` take entry e's range. This shows the load of each
+range and mask flop on other flops, often on another chain.
+``scripts/stack_patterns.py`` writes the care bits from the chain
+description, one line per bit (pattern, chain, flop, value), and
+``make locate-test`` keeps them in ``build/locate/care.txt``.
 
 The expected unload of each pattern is that of the fault-free final
 netlist in simulation. ``make scan-shift`` writes pattern 0 to
@@ -654,12 +668,20 @@ often capture V too, because their neighbours were loaded with V, and the
 fault-free unload cannot tell them from flops before the break. The
 diagnosis therefore simulates the fault-free netlist with the load of each
 candidate place, working from that flop towards ``scan_in``, and keeps the
-places whose unload matches the die's in every compared bit and pattern.
-The net into flop k+1 may be flop k's own output, which then also holds V
-for the logic, so each place is tried both ways. Each load is compared on
-pattern 0 and the first 8 random patterns. The search stops after 32 loads
-in a row that fit no place. After 96 loads it gives up, and every place
-before the last one tried stays open.
+places whose unloads match the die's in every compared bit and pattern, on
+every chain. The net into flop k+1 may be flop k's own output, which then
+also holds V for the logic, so each place is tried both ways. Each load is
+compared on pattern 0 and all 64 further patterns. The flops just past the
+break may hold their load, and their places then fit nothing, so the search
+goes on until a place fits and stops after 32 loads in a row after it that
+fit no place. After 160 loads it gives up, and every place before the last
+one tried stays open.
+
+Behind a break stuck at 0, a stack entry whose mask bit lies past the break
+on the same chain loads that bit as 0, so the die never descends to the
+entry, and places among the entry's range flops stay open. The link
+parameters and other registers that hold unless a decoded enable selects
+them get no care bits.
 
 The tests and the diagnosis give one line per failure, in the format that
 ``scripts/locate_defect.tcl`` reads:

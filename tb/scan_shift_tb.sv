@@ -545,10 +545,12 @@ module scan_shift_tb;
   // every load with V from flop m onwards stands for a break after flop m-1
   // and for one on flop m's output. Each load is tried with the first
   // diagnose_patterns random patterns (all by default) to bound the time.
-  // Places are tried towards scan_in until 32 loads in a row fit neither.
-  // That stop is not a proof, since a run of loads that do not fit can lie
-  // between the last flop seen past the break and the break itself. After
-  // 96 loads the search gives up, and every place before the last one tried
+  // Places are tried towards scan_in until one fits and 32 loads in a row
+  // after it fit neither. Flops that hold their load can lie between the last
+  // flop seen past the break and the break itself, and their places fit
+  // nothing, so the search goes on until one fits. The stop is not a proof,
+  // since another run of such places can lie below a place that fits. After
+  // 160 loads the search gives up, and every place before the last one tried
   // stays open.
   task diagnose(input int chain, input bit value, input int first_past, output int low, output int high);
     byte level;
@@ -569,7 +571,7 @@ module scan_shift_tb;
 `ifdef FAULTS
     release_fault(fault);
 `endif
-    for (int start = first_past; start >= 0 && misses < 32 && tried < 96; start--) begin
+    for (int start = first_past; start >= 0 && (high < 0 || misses < 32) && tried < 160; start--) begin
       tried++;
       fits_output = (start < first_past);
       fits_wire = 1'b1;
