@@ -225,8 +225,8 @@ DR-22 and DR-23 from the run records of release 1.0.
        simulates each candidate place with the load that the break gives it
        and compares every chain (interface specification, Scan tests and
        tester results). Stack entries whose mask bit lies past the break on
-       the same chain, and the link parameters, stay out of reach
-       (weaknesses).
+       the same chain or whose walk's node registers lie before it, and the
+       link parameters, stay out of reach (weaknesses).
      - ``make locate-test``: breaks stuck at 0 on five chains held to 0.1%,
        and probes of 15 places (runs/defect_localization.rst).
    * - DR-21

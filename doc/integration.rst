@@ -331,7 +331,10 @@ description of the whole run of commit 85f8fa4) the chains hold 1,811 to
 unit's pclk registers, one lockup latch. The
 chain description lists every scan cell with its chain, position, instance,
 cell, clock and placed location, so a failing chain position maps to a place
-on the die. The tester runs a test as follows:
+on the die. The capture patterns that locate a chain break stuck at 0 carry
+care bits taken from the chain description (interface specification, "Scan
+tests and tester results"), so they must be made again from the description
+of the layout that is built. The tester runs a test as follows:
 
 1. Load SCAN_MODE through the TAP. The core and APB resets then come straight
    from ``rst_n`` and ``presetn``, and every SRAM wrapper holds its macro's

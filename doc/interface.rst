@@ -679,7 +679,9 @@ one tried stays open.
 
 Behind a break stuck at 0, a stack entry whose mask bit lies past the break
 on the same chain loads that bit as 0, so the die never descends to the
-entry, and places among the entry's range flops stay open. The link
+entry, and places among the entry's range flops stay open. So do places
+among a walk's stack when its ``node_q`` and ``last_q`` lie before the break
+on the same chain, because what they read back unloads as 0. The link
 parameters and other registers that hold unless a decoded enable selects
 them get no care bits.
 

@@ -79,16 +79,19 @@ The rest:
 - the abstract gives each supply tap a feed lane on TopMetal2, and
   ``make handoff-abstract-check`` holds it to signoff's taps;
 - each corner has an early timing model beside the late one;
-- chain breaks stuck at 0 are located with 32 random capture patterns and a
-  diagnosis of candidate places: within the 0.1% bound on release 1.0's
-  layout, and for two of the five stuck-at-0 test breaks on release 1.1's
+- chain breaks stuck at 0 are located with 64 capture patterns, the first
+  49 with care bits that make every walk read one stack entry back, and a
+  diagnosis of candidate places that compares every chain: all five
+  stuck-at-0 test breaks within the 0.1% bound on release 1.1's layout
   (README, Targets).
 
-Release 1.1 is judged by ``make signoff SIGNOFF_ARGS=--record`` on the
-fifth run of the mended RTL (README, Targets, run S1.1), in that run's
-build folder: signoff gave SIGNOFF PASS, and of the project's own parts
-all passed but ``make locate-test``, which misses the 0.1% bound for three
-stuck-at-0 chain breaks. Release 1.1 is therefore not released. A rebuild from a clean checkout with an
-empty build folder and ``signoff run signoff/tayra_cdu.toml --release``
-on it have not been run. The layout has its run record in Layout of the
-mended RTL.
+Release 1.1 is judged by ``make signoff SIGNOFF_ARGS=--record`` at commit
+3c79d98 on the fifth run of the mended RTL (README, Targets, run S1.3), in
+that run's build folder, whose stamps matched every stage, so no stage ran
+again: SIGNOFF PASS, 29 checks, and every one of the project's 17 parts
+passing. A rebuild from a clean checkout with an empty build folder and
+``signoff run signoff/tayra_cdu.toml --release`` on it have not been run, so
+release 1.1 is signed off in its build folder but not yet released. The
+layout has its run record in Layout of the mended RTL, and the chain-break
+diagnosis in Defect localization and BIST through the TAP on the final
+netlist.

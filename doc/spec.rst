@@ -634,8 +634,8 @@ Neighbouring flops on a chain lie one step of the serpentine apart, 18 to
 32 um on average (the stitching report's wire over its flop count), so a
 break between them should be located to two 17 um flops and a few tens of um
 of wire, a few hundred um2. We require a chain break, stuck at 0 or at 1,
-and a memory word line to be located within 0.1% of the die (7,716 um2 on
-the 7.72 mm2 L of the fixed outline, an 88 um square), which leaves room
+and a memory word line to be located within 0.1% of the die (6,330 um2 on
+the 6.33 mm2 L of the frozen outline, an 80 um square), which leaves room
 for hops five times the average. On the final database of the previous
 outline, 14,418 of the 14,501 places where a chain can break meet this for
 a break stuck at 1, and the rest are the 16 hops between a scan port and
@@ -646,8 +646,9 @@ every place fits among registers that hold their value unless a decoded
 enable selects them, so the capture patterns carry care bits that make every
 walk read one stack entry back (interface specification, Scan tests and
 tester results). Places still fit together among a stack entry's flops when
-the entry's mask bit lies past the break on the same chain, and among the
-link parameters, which get no care bits (runs/defect_localization.rst).
+the entry's mask bit lies past the break on the same chain or its walk's
+node registers before it, and among the link parameters, which get no care
+bits (runs/defect_localization.rst).
 
 Size
 ----

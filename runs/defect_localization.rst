@@ -171,6 +171,7 @@ after a reset. Commit a452e75 lets that case take the first chain that
 does. With it, both ran by hand on the same final database:
 
 - ``make locate-test``: 12 of 12.
+
   - Four breaks stuck at 1 located to 0.0020 to 0.0041% of the die.
   - Four failing memory words to 0.0141 to 0.0144%, each area holding its
     fault. The specification's bound is 0.1%.
@@ -308,3 +309,131 @@ Not run, or not checked:
   macro outputs in the other patterns.
 - The stop after 32 places that fit nothing is not a proof that no place
   further towards ``scan_in`` fits.
+
+Care bits for the traversal stacks
+----------------------------------
+
+On the layout of the mended RTL, ``make locate-test`` in run S1.1 (README,
+Targets) failed on three of its five breaks stuck at 0::
+
+   FAIL fault 6: chain 3 stuck at 0 after flop 181 (u_traverse.g_walk[5].g_entry[47].range_q[9])
+     fault6/chain3 covers 20963.6 um2, 0.3313% of the die, over the bound of 0.1%
+   FAIL fault 8: chain 6 stuck at 0 after flop 453 (u_traverse.g_walk[2].g_entry[11].range_q[5])
+   FAIL fault 9: chain 2 stuck at 0 after flop 1629 (u_traverse.g_walk[5].mask_q[32])
+
+All three lie among the walks' child ranges and pending masks. A range is
+written only when a verdict descends into its walk, level and sibling, and
+a mask bit only sets, so under a random load the flops past the break hold
+the 0 that it shifted in, whatever the place. The diagnosis left 43, 36 and
+42 places, and with all 32 patterns in it 0.1875, 0.1463 and 0.1399% of the
+die.
+
+We gave the first 49 patterns care bits (interface specification, Scan
+tests and tester results). Pattern e+1 loads every walk with a mask that
+holds entry e alone, active and with nothing pending or granted, and the
+traversal neither running nor stopping, so every walk descends in the
+capture clock and its node and last-sibling registers take entry e's range.
+That reads the load of each range flop, and a mask flop decides whether the
+walk descends at all. The fault-free unload shows it, for example walk 2's ``level_q`` reads 3 after patterns 11 to 13 (entries 10 to
+12, level 2). ``scripts/stack_patterns.py`` takes the flops from the chain
+description and stops when one is missing, which ``make locate-test-bad``
+now also tries.
+
+The first run by hand on S1.1's database (64 patterns, all in the
+diagnosis, commit 5649f84 without the second change below) narrowed the
+chain 3 break to 12 places (0.0602%) and the chain 2 break to 17 (0.1399%),
+and left the chain 6 break at 36 (0.1463%). Walk 2's node registers lie on
+chain 7 and walk 5's on chain 3, and the diagnosis compared only the failing
+chain. It
+now compares a candidate's unloads on every chain with the die's. The
+second run gave:
+
+=====  =================================  ================  ================
+Die    Break                              Before (S1.1)     After
+=====  =================================  ================  ================
+5      chain 1 after flop 906             1 place, 0.0037%  1 place, 0.0037%
+6      chain 3 after flop 181             43, 0.3313%       12, 0.0602%
+7      chain 4 after flop 1448            1, 0.0022%        1, 0.0022%
+8      chain 6 after flop 453             36, 0.1463%       4, 0.0152%
+9      chain 2 after flop 1629            42, 0.2276%       2, 0.0108%
+=====  =================================  ================  ================
+
+The chain 3 break keeps 12 places (flops 178 to 189). Its neighbours past
+it are ranges of walk 5's entries 45 to 47, whose mask bits lie on the same
+chain at flops 270 to 272, so the die loads them as 0 and never descends to
+those entries. The four breaks stuck at 1 and the BIST dies read as before,
+and the capture fault fails the same flop in 48 of its 65 patterns (5.32%,
+not held to the bound). The fault simulation took 10 min 47 s on three
+threads, with the Verilator build 147 s.
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 5649f84 (run S1.2, in
+the fifth run's build folder, no stage run again) then gave SIGNOFF PASS,
+29 checks, with all 17 of the project's parts passing, ``make locate-test``
+16 of 16 in 668 s.
+
+A probe of 15 places stuck at 0 on the same database (the test's five and
+ten more at round shares of their chains, from a list outside the
+repository, the same scripts) then showed three breaks that the search did
+not reach. Their last flop reading a 1 lay 45 to 102 flops past them, the
+flops between hold their loads, and with the care bits those places fit
+nothing, so the search stopped after 32 of them. It now goes on until a
+place fits and gives up after 160 places (commit 3c79d98). With that, the
+probe gave:
+
+=====================  ========================================  ===========  ========
+Break                  Registers at the break                    Places left  Area
+=====================  ========================================  ===========  ========
+chain 1 after 906      lane pipeline                             1            0.0037%
+chain 3 after 181      walk 5 stack (test die 6)                 12           0.0602%
+chain 4 after 1448     lane pipeline                             1            0.0022%
+chain 6 after 453      walk 2 stack (test die 8)                 4            0.0152%
+chain 2 after 1629     walk 5 masks (test die 9)                 2            0.0108%
+chain 0 after 815      link parameters                           53           0.5706%
+chain 0 after 1358     link parameters                           103          0.4667%
+chain 1 after 543      transform entries                         11           0.0200%
+chain 2 after 1086     walk 5 stack, its masks on chain 2 past   49           0.1821%
+                       the break
+chain 3 after 1358     walk 7 stack                              20           0.0828%
+chain 4 after 543      lane pipeline                             2            0.0077%
+chain 5 after 815      walk 6 stack                              5            0.0132%
+chain 6 after 1086     walk 2 stack                              2            0.0059%
+chain 7 after 1268     walk 1 stack, its node registers on       all 160      95.58%
+                       chain 7 before the break                  tried
+chain 7 after 272      walk 4 stack                              3            0.0095%
+=====================  ========================================  ===========  ========
+
+Eleven of the 15 meet the bound, as in the trial on release 1.0's layout
+above, but the three test breaks among the stacks are now among them. Every
+area contains its break. Three causes remain:
+
+- The two breaks among the link parameters still fit every place near
+  them. The care bits give the link parameters nothing, and the forward
+  kinematics registers that read them only bound the places from below.
+- In the walk 5 break on chain 2, the mask bits of entries 17 to 32 lie on
+  chain 2 past the break (flops 1626 to 1636 and 1751 to 1755), so the die
+  never descends to the entries whose ranges surround it.
+- In the walk 1 break on chain 7, walk 1's node and last-sibling registers
+  lie on chain 7 at flops 515 to 588, before the break, so what they read
+  back unloads as 0. All 160 places tried fit, and the rest of the chain
+  stays open.
+
+Reading those entries needs the write path of the stack in the capture
+clock, a verdict for that walk, level and sibling, which one pattern gives
+to one entry of one walk only. The simulation of the 15 dies took 91
+minutes on three threads beside the sign-off run, most of it in the dies
+whose places all fit.
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 3c79d98 (run S1.3, the
+same build, no stage run again) gave SIGNOFF PASS, 29 checks, with all 17
+parts passing and the same figures as S1.2. ``make locate-test`` took 717 s
+there and located its five breaks stuck at 0 as above.
+
+Not run, or not checked:
+
+- The probe's places are 15 of about 14,500, and the breaks stuck at 0
+  elsewhere in the link parameters and the stacks were not swept.
+- The dies and the diagnosis still simulate in two states, with the
+  mask standing for the unknown macro outputs.
+- The stop after 32 places that fit nothing, once one has fitted, is not
+  a proof that no place further towards ``scan_in`` fits.
+- A rebuild from an empty build folder was not run.

@@ -67,3 +67,5 @@ mended_run5_eco,port_faults.rst,first repair round of the fifth run (flow of com
 mended_run5_close,port_faults.rst,closing round with the macro feed (flow of commit 5b72a8e); the stage's own figures; clock report at slow 0.422 ns with macro leads 0.438 to 0.958 ns,1,3512x2197,0.114,0.000,0.100,0,0,,
 mended_run5_hold,port_faults.rst,hold round of the fifth run (flow of commit 5b72a8e); the stage's own figures,1,3512x2197,0.112,0.000,0.019,0,0,,
 record_64b5ad7,port_faults.rst,make signoff SIGNOFF_ARGS=--record at commit 64b5ad7 in the fifth run's build folder (SIGNOFF PASS; 29 checks; the project's locate-test failed),1,3512x2197,0.083,0.000,0.072,0,0,,
+record_5649f84,defect_localization.rst,make signoff SIGNOFF_ARGS=--record at commit 5649f84 in the fifth run's build folder (SIGNOFF PASS; 29 checks; all 17 project parts pass; no stage ran again),1,3512x2197,0.083,0.000,0.072,0,0,,
+record_3c79d98,defect_localization.rst,make signoff SIGNOFF_ARGS=--record at commit 3c79d98 in the fifth run's build folder (SIGNOFF PASS; 29 checks; all 17 project parts pass; no stage ran again),1,3512x2197,0.083,0.000,0.072,0,0,,

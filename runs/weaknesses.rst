@@ -86,25 +86,23 @@ and reading. Each names the run or document that shows it.
   not the flow's, so its stitching can still differ from the flow's.
 - A chain break stuck at 0 is located by simulating candidate places, and
   it is held to the 0.1% bound only where the diagnosis leaves a few of
-  them. Inside registers that hold their value unless a decoded enable
-  selects them, such as the traversal stacks and the link parameters, every
-  place fits the unloads. In a trial of 15 places, 11 met the bound and
-  four did not: a break among walk 2's stack entries on chain 6 was left
-  with 47 places (0.29% of the die), two among walk 3's and walk 7's stacks
-  on chain 7 with the rest of the chain, and one among the link parameters
-  on chain 0 was not found before the search stopped, because the 32 places
-  nearest the last flop that read a 1 fit nothing (runs/defect_localization.rst,
-  Capture patterns for breaks stuck at 0).
-  On release 1.1's layout three of the five stuck-at-0 breaks of
-  ``make locate-test`` (chain 3 after flop 181, chain 6 after flop 453,
-  chain 2 after flop 1629) fall among traversal registers, and the test
-  fails on them: 0.3313, 0.1463 and 0.2276% of the die in the sign-off run
-  (README, Targets, S1.1), and 0.1875, 0.1463 and 0.1399% with all 32
-  patterns in the diagnosis (``LOCATE_DIAGNOSE_PATTERNS=32``). The test
-  stays as it is, a listed miss.
-- The capture fault of the localization test fails one flop in 24 of its 33
-  patterns, and always the same one, so its cone stays at 4.04% of the die.
-  Cones narrow only when one stuck net fails several flops.
+  them. Registers that hold their value unless a decoded enable selects
+  them fit every place under random loads. The capture patterns make every
+  walk read one stack entry back, which reaches the traversal stacks, but
+  not a stack entry whose mask bit lies past the break on the same chain
+  (the die then loads that bit as 0 and never reads the entry), and the
+  link parameters get no care bits. Where a walk's node and last-sibling
+  registers lie on the same chain before the break, what they read back
+  unloads as 0, so that walk's stack is not reached either. In a probe of
+  15 places stuck at 0 on the fifth run's layout, 11 met the bound. Two
+  among the link parameters (0.57 and 0.47% of the die), one among walk 5's
+  entries with their mask bits on the same chain (0.18%) and one among walk
+  1's entries with its node registers before the break (the rest of chain
+  7) did not (runs/defect_localization.rst, Care bits for the traversal
+  stacks).
+- The capture fault of the localization test fails one flop in 48 of its 65
+  patterns, and always the same one, so its cone stays at 5.32% of the die
+  (run S1.3). Cones narrow only when one stuck net fails several flops.
 - The repair rounds do without the resizer's buffer removal, which stopped
   the first round on the fixed outline with GRT-0703 while merging routed
   nets, so buffers that setup repair would have removed stay.

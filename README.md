@@ -10,7 +10,7 @@ for the lockstep safety cores. The block is one flat level, `tayra_cdu`, in
 IHP SG13G2 at 133 MHz, with 15 SRAM macros, full scan, clock gating, a JTAG
 TAP and memory BIST, on an L-shaped outline around the safety cores.
 
-![Final layout of the fifth run of the mended RTL (run S1.1 below), notch empty](runs/tayra_cdu_routed.png)
+![Final layout of the fifth run of the mended RTL (run S1.3 below), notch empty](runs/tayra_cdu_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their tests in
@@ -37,41 +37,42 @@ the loads it had before hold repair. These changes and release 1.1's flow
 of the run record Layout of the mended RTL, with the closing round's macro
 feed and the fanout round after the hold round.
 
-On that layout `make signoff SIGNOFF_ARGS=--record` (run **S1.1** below)
+On that layout `make signoff SIGNOFF_ARGS=--record` (run **S1.3** below)
 gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults
-and record not applicable). Of the project's own parts, 16 of 17 passed;
-`make locate-test` **failed**: three of its five chain breaks stuck at 0 are
-located to more than 0.1% of the die (Targets, Defect location). So the
-layout meets every limit that signoff checks, and the project's own
-defect-location target is missed on it.
+and record not applicable), and all 17 of the project's own parts passed.
+The layout is therefore signed off in its build folder. A rebuild from an
+empty build folder and `signoff run --release` have not been run on it, so
+release 1.1 is not yet released (Tayra-CDU releases, Release 1.1).
 
 ## Targets
 
-Runs: **S1.1** is `make signoff SIGNOFF_ARGS=--record` at commit
-64b5ad7 in the fifth run's build folder: synthesis to the first
+Runs: **S1.3** is `make signoff SIGNOFF_ARGS=--record` at commit
+3c79d98 in the fifth run's build folder: synthesis to the first
 extraction from the flow of commit f921e19, whose stage inputs are the same
 as this commit's, the first repair round run again on this machine, the
 closing round from commit 5b72a8e and the fanout round from commit a43d7eb
-(run record Layout of the mended RTL). **R1.0** is the record run of
-release 1.0 (clean checkout of commit 85f8fa4, signoff's record of that
-run). Other runs are named in the row.
+(run record Layout of the mended RTL). Its stamps matched every stage, so
+no stage ran again. **S1.1** and **S1.2** are the same command at commits
+64b5ad7 and 5649f84 on the same build. **R1.0** is the record run of release 1.0 (clean checkout of
+commit 85f8fa4, signoff's record of that run). Other runs are named in the
+row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, peak step | BENCH PASS, at most 68,536 cycles | 17 of 17, 65,970 cycles | S1.1 (signoff bench) | met |
-| Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (15 of 20), 98.89% lines, 97.78% branches; nine survivors listed in Known weaknesses | signoff mutants and coverage, commit 968e2ca; S1.1 mutants and coverage PASS | met |
-| Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved with the pose port and the 20-bit cycle budget free, at the built walk, level and queue sizes with two lanes; a step whose budget runs out ends within 113 cycles of the harness's lane timing; four-state reset simulation passes | `make formal` (1,069 s) and `make xprop` in S1.1 | met (the 1,200-cycle bound of Step flow rests on its derivation and the unit bench) |
-| Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.0% | S1.1 (`make check-final`) | met |
-| clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.421 ns (2.518 to 2.940 ns); macro leads 0.438 to 0.957 ns, tree banks 4 to 7 at 0.779 to 0.824 ns on their feed; pclk 0.022 ns, tck 0.209 ns | S1.1 (`make clock-report`) | met |
-| Setup, every mode | no negative slack | +0.312 ns at slow in func and bist, +0.083 ns in capture (rst_n's recovery), +2.119 ns in shift | S1.1 (signoff slack) | met |
-| Hold, every mode | no negative slack | +0.072 ns at fast | S1.1 (signoff slack) | met |
-| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.9 ns needed: 2.119 ns left in shift, 2.474 ns in capture at slow; tree 1.17 to 6.31 ns | S1.1 (signoff slack; `scripts/scan_enable_report.tcl` for the tree) | met |
-| Clock tree | clock-pin slew 150 ps, port skew 0.5 ns | signoff clocks 44 of 44 | S1.1 | met |
-| Static IR drop | 1.6% per rail | VDD 1.41%, VSS 1.38%, 171.2 mW | S1.1 (signoff ir, power) | met |
-| DRC, LVS, antennas | clean, notch empty | drc 3 of 3, lvs 11 of 11, antenna 1 of 1; notch empty (`make check-final`) | S1.1 | met |
-| Slew, capacitance, fanout | within limits | electrical 37 of 37 | S1.1 | met |
-| Scan shift and BIST | every chain shifts, March C- on 15 macros | 8 chains, gatesim 24 of 24; `scan-shift`, `bist-tap` and their bad cases pass | S1.1 | met |
-| Defect location | chain break (stuck at 0 or 1), memory word within 0.1% of the die | stuck at 1: 0.0021 to 0.0100%; stuck at 0: two of five breaks at 0.0022 and 0.0037%, three over the bound at 0.1463, 0.2276 and 0.3313% (traversal registers; 0.1399 to 0.1875% with all 32 patterns in the diagnosis); memory words 0.0141 to 0.0144% | S1.1 (`make locate-test`, FAIL) | missed for three stuck-at-0 breaks |
+| Bench, peak step | BENCH PASS, at most 68,536 cycles | 17 of 17, 65,970 cycles | S1.3 (signoff bench) | met |
+| Mutants, coverage | 26 of 30 (14 of 20 control), 90% | 26 of 30 (15 of 20), 98.89% lines, 97.78% branches; nine survivors listed in Known weaknesses | signoff mutants and coverage, commit 968e2ca; S1.3 mutants and coverage PASS | met |
+| Stop bound, deadlock freedom, reset state | proved; no control output unknown | proved with the pose port and the 20-bit cycle budget free, at the built walk, level and queue sizes with two lanes; a step whose budget runs out ends within 113 cycles of the harness's lane timing; four-state reset simulation passes | `make formal` (760 s) and `make xprop` in S1.3 | met (the 1,200-cycle bound of Step flow rests on its derivation and the unit bench) |
+| Outline, utilization | die 7,640,000 to 7,795,000 um2, 53% +/- 2 of the L | 7,715,864 um2, 53.0% | S1.3 (`make check-final`) | met |
+| clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.421 ns (2.518 to 2.940 ns); macro leads 0.438 to 0.957 ns, tree banks 4 to 7 at 0.779 to 0.824 ns on their feed; pclk 0.022 ns, tck 0.209 ns | S1.3 (`make clock-report`) | met |
+| Setup, every mode | no negative slack | +0.312 ns at slow in func and bist, +0.083 ns in capture (rst_n's recovery), +2.119 ns in shift | S1.3 (signoff slack) | met |
+| Hold, every mode | no negative slack | +0.072 ns at fast | S1.3 (signoff slack) | met |
+| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | 7.9 ns needed: 2.119 ns left in shift, 2.474 ns in capture at slow; tree 1.17 to 6.31 ns | S1.3 (signoff slack; `scripts/scan_enable_report.tcl` for the tree) | met |
+| Clock tree | clock-pin slew 150 ps, port skew 0.5 ns | signoff clocks 44 of 44 | S1.3 | met |
+| Static IR drop | 1.6% per rail | VDD 1.41%, VSS 1.38%, 171.2 mW | S1.3 (signoff ir, power) | met |
+| DRC, LVS, antennas | clean, notch empty | drc 3 of 3, lvs 11 of 11, antenna 1 of 1; notch empty (`make check-final`) | S1.3 | met |
+| Slew, capacitance, fanout | within limits | electrical 37 of 37 | S1.3 | met |
+| Scan shift and BIST | every chain shifts, March C- on 15 macros | 8 chains, gatesim 24 of 24; `scan-shift`, `bist-tap` and their bad cases pass | S1.3 | met |
+| Defect location | chain break (stuck at 0 or 1), memory word within 0.1% of the die | stuck at 1: 0.0021 to 0.0100%; stuck at 0: 0.0022 to 0.0602% (five of five; the traversal breaks at 0.0602, 0.0152 and 0.0108%); memory words 0.0141 to 0.0144%; a probe of 15 stuck-at-0 places in Known weaknesses | S1.3 (`make locate-test`) | met |
 | Supply feeds | every tap reachable in the abstract | 10 of 10 taps, bad case fails | `make handoff-abstract-check` and its bad case on S1.1's abstract, commit 64e320e | met |
 | Early timing model | within 20 ps of flat timing | within 8 ps at every corner (72 figures; the worst scan_out[7] late) | `make handoff-check` on S1.1's models, commit 64e320e | met |
 
@@ -85,10 +86,16 @@ within six cycles; the interface specification's figures at the ports.
 Closed in the layout: the macros' clock leads (the closing round's feed),
 the clock buffer over the fanout limit (the fanout round), scan_en timed at
 sign-off in shift and capture.
-Open: the three stuck-at-0 chain breaks that `make locate-test` locates
-to more than 0.1% of the die on this layout, and the rest of Known weaknesses (runs/). A rebuild from
-an empty build folder and `signoff run --release` have not been run on
-this layout.
+Closed in the tests: the three stuck-at-0 chain breaks of `make locate-test`
+that fell among traversal registers, by care bits in the capture patterns
+and a diagnosis that compares every chain (run record Defect localization
+and BIST through the TAP on the final netlist, Care bits for the traversal
+stacks).
+Open: Known weaknesses (runs/), among them chain breaks stuck at 0 among
+the link parameters, and among stack entries whose mask bit lies on the
+same chain past the break or whose walk's node registers lie before it
+(4 of 15 places in a probe missed the bound). A rebuild from an empty build folder and `signoff run
+--release` have not been run on this layout.
 The changes went into a new run from the mended RTL rather than an ECO on
 release 1.0's database, so there is no ECO script or patch for release
 1.0's layout. `runs/cts_feed_trial.patch` is a tree-stage change that a
