@@ -553,8 +553,10 @@ res_valid, res_data                                             clk    3.0 ns ou
 pose_ready, caps_ready                                          clk    half the period out
 rst_n, scan_in[6:0]                                             clk    half the period in
 scan_en                                                         clk    10 ns before the next edge, of
-                                                                       which the layout needs 7.9 ns
-                                                                       (tree 1.17 to 6.31 ns at slow)
+                                                                       which the layout needs 9.2 ns
+                                                                       (run S1.4), so a chip has only
+                                                                       0.8 ns at slow for its own path
+                                                                       to the port
 scan_in[7]                                                      pclk   10 ns in (half pclk's period)
 scan_out[7:0]                                                   clk    half the period out
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata        pclk   8 ns in
@@ -577,16 +579,21 @@ the tester's lead in the interface specification ("Scan tests and tester
 results"), so each of its edges has the whole lead to reach the scan-enable
 pins. In shift that is an input delay of half the period. In capture the
 input delay is 5 ns and the path is timed over two periods, and the APB
-unit's pclk flops get the same 15 ns as a maximum delay. On the final
-layout (the sign-off run of the README's Targets), the scan-enable tree
-reaches its 14,612 pins 1.17 to 6.31 ns after the port at slow
-(``scripts/scan_enable_report.tcl`` with signoff's extracted wires). The
-sign-off timing leaves 2.12 ns of the lead in shift, at a transform
-store input register (``u_xform_store.u_x0.a_din[47]``), and 2.47 ns in
-capture, at the APB unit's pclk flops (``u_apb.prdata_q[30]``), which lie
-deep in the tree while pclk reaches them about 2.3 ns before clk reaches
-its registers. Hold at fast keeps 0.27 ns (that script, both corners
-in one session). So the layout needs 7.9 ns of the 10 ns lead.
+unit's pclk flops get the same 15 ns as a maximum delay.
+
+On the final layout (run S1.4), scan_en reaches the tree's 14,612 pins
+1.14 to 7.27 ns after the port at slow when it falls and 1.16 to 8.26 ns
+when it rises, the slowest being a transform store input register
+(``u_xform_store.u_x0.a_din[47]``) on both edges
+(``scripts/scan_enable_report.tcl`` with signoff's extracted wires, which
+prints the falling edge). At that register the timing leaves
+0.78 ns of the lead at slow, in shift and in capture alike. The APB unit's
+pclk flops (``u_apb.prdata_q[30]``) keep 2.49 ns in shift and 2.36 ns in
+capture. Hold at fast keeps 0.30 ns, at ``u_caps_in.seg_y[0]`` in both
+modes. So the layout needs 9.2 ns of the 10 ns lead. Signoff's own timing
+of the same paths leaves 0.97 ns of the lead and 0.34 ns of hold, because
+it reads its own copies of the Liberty files and takes another register as
+the reference of the input delay. The figures above are the smaller ones.
 
 The figures below are the Liberty models' values at the ports that
 ``make handoff-check`` samples (bits 0 and the top bit of each bus), in ns

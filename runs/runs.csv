@@ -71,3 +71,4 @@ record_5649f84,defect_localization.rst,make signoff SIGNOFF_ARGS=--record at com
 record_3c79d98,defect_localization.rst,make signoff SIGNOFF_ARGS=--record at commit 3c79d98 in the fifth run's build folder (SIGNOFF PASS; 29 checks; all 17 project parts pass; no stage ran again),1,3512x2197,0.083,0.000,0.072,0,0,,
 rebuild_macro_diodes,antenna_macros.rst,make gds from an empty build folder at commits 407a0f9 to 231b1b6 (macro diodes; first final database; make signoff stopped on Verilog names and one slew miss),1,3512x2197,,,,0,,,
 record_4a03c92,antenna_macros.rst,make signoff SIGNOFF_ARGS=--record at commit 4a03c92 on the rebuild with macro diodes from an empty build folder (SIGNOFF PASS; 29 checks; all 18 project parts pass; antenna-strict no gate over the limits; no stage ran again),1,3512x2197,0.077,0.000,0.067,0,0,,
+scan_enable_4a03c92,scan_enable_lead.rst,scripts/scan_enable_report.tcl in shift and capture on the final database of S1.4 with signoff's extracted wires (no stage ran; scan_en leaves 0.776 ns of the lead at slow and 0.299 ns of hold at fast; the session's worst capture slack -0.036 ns at rst_n recovery),1,3512x2197,,,,,,,

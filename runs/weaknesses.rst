@@ -213,11 +213,25 @@ and reading. Each names the run or document that shows it.
   than on release 1.0's netlist (328.2 us against 306.4 us from the start).
 - Shift mode now times the functional paths at the shift clock's 20 ns,
   clk to pclk included, since scan_en is not held there.
-- The scan-enable tree's figure in the integration notes (7.6 ns of the
-  tester's 10 ns lead) comes from the tree stage's estimate on the layout of
-  commit 82cb796, and no routed figure is measured yet. Hold from scan_en
-  had 0.100 ns at fast there, with the tester's edge taken right at the
-  clock edge (no minimum time after it is given).
+- On the final layout of run S1.4 the scan-enable tree takes 9.2 ns of
+  the tester's 10 ns lead at slow, which leaves a chip 0.8 ns for its own
+  path to the port (integration notes, Port budgets). The path to the
+  slowest register (``u_xform_store.u_x0.a_din[47]``) starts with a 0.65 ns
+  delay cell that hold repair put at the port and runs through buf_1
+  stages with slews up to 1.45 ns. Hold from scan_en keeps 0.30 ns at fast,
+  with the tester's edge taken right at the clock edge (no minimum time
+  after it is given).
+- ``scripts/scan_enable_report.tcl`` prints the tree's range for a falling
+  edge only. On S1.4 the rising edge reaches the slowest pin 1 ns later
+  (8.26 against 7.27 ns), which was read in a session set up as the
+  script's, not by a committed script.
+- The flow's own timing, which reads the kit's Liberty files, and
+  signoff's, which reads copies of its own, differ on the same layout and
+  wires. On S1.4 the flow's view leaves 0.19 ns less of the scan_en lead
+  (0.78 against 0.97 ns) and shows capture mode 0.036 ns short at rst_n's
+  recovery check into ``g_lane[0].u_lane.s10_slow_reach[11]``, where
+  signoff gives +0.077 ns at other traversal registers. Each also takes a
+  different register as the reference of the input delays.
 - Nine mutants of signoff's draw survive the bench on the mended RTL (26 of
   30 over all modules and 15 of 20 in control logic, both above the bars;
   signoff's mutants part at commit 968e2ca). We found no port behaviour that

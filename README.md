@@ -90,7 +90,7 @@ row.
 | clk skew, final | at most 0.5 ns at slow, macros 0.3 to 1.0 ns ahead (specification, Clock tree) | 0.454 ns (2.520 to 2.974 ns); macro leads 0.430 to 0.943 ns; pclk 0.022 ns, tck 0.210 ns | S1.4 (`make clock-report`) | met |
 | Setup, every mode | no negative slack | +0.247 ns at slow in func and bist, +0.077 ns in capture, +0.970 ns in shift | S1.4 (signoff slack) | met |
 | Hold, every mode | no negative slack | +0.067 ns at fast | S1.4 (signoff slack) | met |
-| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | signoff's shift and capture modes time scan_en against that lead: +0.970 ns and +0.077 ns at slow; the tree figures of S1.3 (7.9 ns needed, tree 1.17 to 6.31 ns) were not measured again | S1.4 (signoff slack); S1.3 (`scripts/scan_enable_report.tcl`) | met |
+| scan_en lead | the tester's 10 ns (interface specification, Scan tests and tester results) | the layout needs 9.2 ns of it, so a chip has only 0.8 ns at slow for its own path to the port: tree 1.14 to 7.27 ns falling and 1.16 to 8.26 ns rising at slow, 0.78 ns of the lead left at `u_xform_store.u_x0.a_din[47]` in shift and capture, hold 0.30 ns at fast | S1.4 (`scripts/scan_enable_report.tcl` with signoff's extracted wires; run record scan_en's lead on the rebuilt layout) | met |
 | Clock tree | clock-pin slew 150 ps, port skew 0.5 ns | signoff clocks 44 of 44 | S1.4 | met |
 | Static IR drop | 1.6% per rail | VDD 1.41%, VSS 1.38%, 171.2 mW | S1.4 (signoff ir, power) | met |
 | DRC, LVS, antennas | clean, notch empty | drc 3 of 3, lvs 11 of 11, antenna 1 of 1; notch empty (`make check-final`) | S1.4 | met |
